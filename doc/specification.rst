@@ -1,0 +1,314 @@
+..
+   ===========================================================================
+   specification.rst  Portolan-TMO block specification
+   ===========================================================================
+
+==============================
+Portolan-TMO specification
+==============================
+
+Portolan-TMO is the local tone-mapping array of an 8-megapixel camera
+processor, built on the IHP SG13G2 standard cells and SRAMs. The frame (up to
+3840 x 2160) is cut into four overlapping vertical stripes. Each stripe goes
+to a stripe engine (``stripe_engine``, hardened once and placed four times),
+which converts 20-bit linear luma to a log code, builds a two-level Gaussian
+and Laplacian pyramid, splats level-1 samples into a shared bilateral grid,
+slices the previous frame's blurred grid for a smooth base, and blends base
+and boosted detail through a tone curve. The top (``portolan_tmo``) holds the
+grid in eight two-port SRAM banks, its arbiter and read-modify-write logic,
+the blur between frames, the configuration decoder and the clock-crossing
+FIFOs. Ports, registers and ordering rules are in the Portolan-TMO interface
+document. This specification refines the architecture plan and wins where the
+two differ.
+
+1. Parameters and figures
+=========================
+
+The main figures of the design are listed below.
+
+=============================== ============== ================================
+Item                            Value          Note
+=============================== ============== ================================
+core clock                      115 MHz        8.695 ns
+fabric clock                    133 MHz        7.518 ns, asynchronous to core
+scan shift clock                25 MHz         40 ns on both clock ports
+``TONE_CURVE_ENTRIES``          64             sizing parameter, 32 to 128
+input pixel                     u20            linear luma
+log code                        u5.11          0 to 40,960
+output luma                     u12            0 to 4,095
+chroma gain                     s4.5           -16 to +15.97 stops
+stripe input width              at most 1,024  including aprons of up to 32
+grid                            16 x 8 x 8     x columns, y rows, z bins
+grid banks                      8 x 512 x 32   four pairs, two frame buffers
+engine throughput               1 pixel/cycle  at most 16 cycles extra a line
+=============================== ============== ================================
+
+``TONE_CURVE_ENTRIES`` is a parameter of the package ``portolan_pkg`` and is
+never overridden at instantiation.
+
+2. Clocks and resets
+====================
+
+``core_clk`` clocks the engines, the grid and the core side of every FIFO.
+``fabric_clk`` clocks the stream ports and the fabric side of every FIFO. The
+only crossings are the eight FIFOs (Gray-coded pointers through two-flop
+synchronizers) and the reset synchronizers. Each reset asserts asynchronously
+and is released through ``reset_sync`` in its own domain.
+
+The core logic reset is the synchronized ``core_rst_n`` combined with the
+fabric reset seen through a two-flop synchronizer in the core domain, so a
+reset of either domain resets all core logic. The fabric side of each FIFO is
+reset by the synchronized ``fabric_rst_n`` and, synchronously, by the core
+logic reset seen through a two-flop synchronizer in the fabric domain. A core
+reset therefore lowers ``tready`` and freezes the write-stream output register
+only on ``fabric_clk`` edges, and a write beat that is presented stays
+presented until it is taken. The behaviour at the ports is in the interface
+document, section 6.
+
+In the ``shift`` mode ``scan_en`` and ``test_mode`` are 1. ``test_mode`` holds
+every asynchronous reset inactive (the reset synchronizers' outputs are forced
+inactive) and opens every clock gate through the gate's test enable. Scan is
+full. Chains do not mix clocks and never end on a synchronizer's first stage.
+
+Clock gates are the kit's ``sg13g2_slgcp_1`` behind the wrapper
+``clock_gate`` and are placed on the tone curve, the configuration registers,
+the slice cache and the splat bins. Synchronizers are the wrapper
+``sync_2ff``. SRAMs sit behind ``sram_1p_512x64`` and ``sram_2p_512x32``,
+which tie the BIST inputs off, tie ``A_DLY`` and ``B_DLY`` to 1, write all
+bits (bit mask all ones) and keep the macro's pin names visible.
+
+3. Frame and stripes
+====================
+
+The frame is up to 3840 x 2160. Stripe k receives ``in_width`` columns per
+line starting at frame column ``first_column``, of which the first
+``apron_left`` and the last ``apron_right`` are apron columns. Apron columns
+feed the filters and are neither splatted nor sent out. A typical 3840-wide
+frame gives every stripe 960 output columns, with 32 apron columns on each
+inner side (``in_width`` 992 for the outer stripes and 1,024 for the inner).
+
+Within the engine an input pixel has input column c (0 to ``in_width`` - 1)
+and row r (0 to ``height`` - 1). Its frame column is X = ``first_column`` + c
+and its frame row is Y = r. ``first_column`` and the aprons are even, so
+level-1 columns line up across stripes.
+
+4. Pixel path arithmetic
+========================
+
+Every figure below is exact. The reference model (``model/portolan_model.py``)
+implements these rules, and the RTL must match them bit for bit. ``>>`` is an
+arithmetic (flooring) shift, ``round(v)`` is ``floor(v + 0.5)`` and
+``clamp(v, lo, hi)`` limits v to the range.
+
+4.1 Log conversion
+------------------
+
+The table ``LOG[i] = round(2048 * log2(1 + i / 64))`` has 65 entries (i = 0 to
+64, ``LOG[64]`` = 2048). For an input p:
+
+- p = 0 gives code 0.
+- Otherwise e = floor(log2 p) (0 to 19), m = (p << (19 - e)) & 0x7FFFF, i = m
+  >> 13, t = (m >> 6) & 127, and the code is Y0 = (e << 11) + LOG[i] +
+  (((LOG[i+1] - LOG[i]) * t + 64) >> 7).
+
+The code lies in 0 to 40,960.
+
+4.2 Level-1 Gaussian
+--------------------
+
+Level 1 has H1 = ceil(height / 2) rows and W1 = ceil(in_width / 2) columns.
+With the binomial weights w = [1, 4, 6, 4, 1] for offsets -2 to +2 and
+coordinates clamped to the stripe (rows to 0 to height - 1, columns to 0 to
+``in_width`` - 1):
+
+    G1(i, j) = ( sum over a, b of w[a] * w[b] * Y0(2i + a, 2j + b) + 128 ) >> 8
+
+Clamping at the top and left edges is done by the line buffers (row 0 is
+written as all four buffered lines), and at the bottom and right edges by
+repeating the last line (drain lines) and the last column.
+
+4.3 Expansion and Laplacian
+---------------------------
+
+The expanded level-1 Gaussian E(r, c) is separable. Level-1 indices are
+clamped to 0 to H1 - 1 and 0 to W1 - 1. First, for each level-1 column j:
+
+- r even, k = r / 2: V(r, j) = G1(k - 1, j) + 6 G1(k, j) + G1(k + 1, j)
+- r odd, k = (r - 1) / 2: V(r, j) = 4 G1(k, j) + 4 G1(k + 1, j)
+
+Then along the row:
+
+- c even, m = c / 2: S = V(r, m - 1) + 6 V(r, m) + V(r, m + 1)
+- c odd, m = (c - 1) / 2: S = 4 V(r, m) + 4 V(r, m + 1)
+
+and E(r, c) = (S + 32) >> 6. The Laplacian is L(r, c) = Y0(r, c) - E(r, c),
+a signed 17-bit value.
+
+4.4 Splat
+---------
+
+Every level-1 sample (i, j) whose input column 2j is not an apron column
+(``apron_left`` <= 2j < ``in_width`` - ``apron_right``) is splatted into the
+cell
+
+    x = min(15, (X * grid_x_step) >> 20), with X = first_column + 2j
+    y = min(7,  (Y * grid_y_step) >> 20), with Y = 2i
+    z = min(7,  (G1(i, j) * grid_z_step) >> 20)
+
+adding G1(i, j) to the cell's sum and 1 to its count. Since the grid only
+sums, the final grid does not depend on how the engine batches updates. The
+engine keeps eight bins (sum and count) for the current run of samples with
+one (x, y), and flushes every bin with a count above zero when x changes or
+the level-1 row ends. Each flush is one update (cell, 24-bit sum, 8-bit
+count); a run holds at most 121 samples, so neither field overflows.
+``frame_splat_done`` rises once the last level-1 row (which needs the drain
+lines) is flushed and every update is committed.
+
+4.5 Slice
+---------
+
+Each output pixel (non-apron, row r, column c) takes its base from the
+previous frame's grid, read at the continuous position
+
+    gx = clamp(X * grid_x_step + (grid_x_step >> 1) - 2^19, 0, 15 * 2^20)
+    gy = clamp(Y * grid_y_step + (grid_y_step >> 1) - 2^19, 0,  7 * 2^20)
+    gz = clamp(E(r, c) * grid_z_step + (grid_z_step >> 1) - 2^19, 0, 7 * 2^20)
+
+with integer parts ix = gx >> 20 (likewise iy, iz), weights fx = (gx >> 12) &
+255 (likewise fy, fz), and upper taps ix1 = min(ix + 1, 15), iy1 = min(iy +
+1, 7), iz1 = min(iz + 1, 7). The slice cache holds six grid columns from
+x_base, the ix of the stripe's first output column, for two grid rows; the x
+taps are clamped to x_base to x_base + 5. With the interpolation
+
+    lerp(a, b, w) = a + (((b - a) * w + 128) >> 8)
+
+the base is formed along x, then y, then z:
+
+    vyz = lerp(G[ix][y][z], G[ix1][y][z], fx)   for y in {iy, iy1}, z in {iz, iz1}
+    vz  = lerp(v(iy)z, v(iy1)z, fy)             for z in {iz, iz1}
+    B   = lerp(v(iz), v(iz1), fz)
+
+where G is the 16-bit value that a slice fetch returns. When the grid row
+pair changes between lines, the engine fetches the new row and may stall its
+input for up to 128 cycles.
+
+4.6 Tone curve and blend
+------------------------
+
+With N = ``TONE_CURVE_ENTRIES``, entries C[0] to C[N-1] and the base B:
+
+    q     = B * (N - 1)
+    idx   = q >> 16,  frac = (q >> 8) & 255,  idx1 = min(idx + 1, N - 1)
+    T     = C[idx] + (((C[idx1] - C[idx]) * frac + 128) >> 8)
+    out   = T + (E - B) + ((L * detail_gain + 128) >> 8)
+    Yout  = clamp(out, 0, 24575)
+
+The tone curve maps the input log code to the output log code, whose full
+scale 24,576 stands for 4,096. The expanded Gaussian minus the base passes at
+unit gain and the Laplacian is scaled by ``detail_gain`` (u4.8).
+
+4.7 Output
+----------
+
+The table ``EXP[i] = round(4096 * 2^(i / 64))`` has 65 entries (``EXP[64]`` =
+8192). With e = Yout >> 11, f = Yout & 2047, i = f >> 5 and t = f & 31:
+
+    m     = EXP[i] + (((EXP[i+1] - EXP[i]) * t + 16) >> 5)
+    luma  = min(4095, (m << e) >> 12)
+    gain  = clamp((Yout - Y0 + 16384 + 32) >> 6, -512, 511)
+
+The gain is the log2 ratio of output to input luma, each as a fraction of its
+full scale, in 1/32 stop. The offset 16,384 is 20 - 12 stops in code units.
+
+4.8 Latency and order
+---------------------
+
+Output row r leaves the engine while input row r + 4 (or a drain line) is
+taken, so output is four lines and a fixed number of cycles behind input.
+After the last input line the engine generates four drain lines itself, which
+repeat the last line. Output is in raster order with ``pix_out_first`` on the
+first pixel of the frame and ``pix_out_last`` on the last pixel of each line.
+
+5. Grid
+=======
+
+5.1 Cells and banks
+-------------------
+
+The grid has 1,024 cells a frame: 16 columns, 8 rows and 8 bins. A cell's
+index is {x[3:0], y[2:0], z[2:0]}. Its pair is z[1:0] and its address in the
+pair is {parity, x, y, z[2]}, so each pair holds 256 cells of each of the two
+frame buffers. Each pair is a sum bank and a count bank
+(``RM_IHPSG13_2P_512x32_c2_bm_bist``), at the same address. Port B reads and
+port A writes.
+
+The splat buffer has parity P and the slice buffer parity P xor 1. P is 0
+after a reset and toggles at step 3 of every frame boundary.
+
+5.2 Read-modify-write
+---------------------
+
+Each pair accepts one update (cell, sum, count) per cycle. An update's
+address reaches ``B_ADDR`` in cycle n and is captured at the end of it,
+``B_DOUT`` is valid late in cycle n + 1, and the new value is captured from
+``A_DIN`` at the end of cycle n + 1. An update to the same cell in cycle n + 1
+issues no read. Its addend is added to the first one from registers while the
+macro reads, and ``A_DIN`` takes ``B_DOUT`` plus both. An update to that cell
+in cycle n + 2 reads normally and sees the folded write. No flop captures the
+adder's output, so the only path after the read access is ``B_DOUT`` through
+one 32-bit adder to ``A_DIN``. Register-launched writes (blur, clear,
+initialization) get their hold delay before the write-data multiplexer, never
+on the shared ``A_DIN`` net.
+
+5.3 Arbitration and slice fetch
+-------------------------------
+
+Each pair's port B serves one slice read or one update read per cycle, slice
+reads first, and the engines are served round robin within each kind. Each
+engine has an 8-entry queue for updates and one for fetches at the bank
+section, matched by its 8 credits. A fetch without contention passes these
+registers: the engine's request register (edge 0), the request register at
+the bank section (1), the macro's capture of ``B_ADDR``, which is driven
+straight from arbitration (2), the response register at the pair's pins (3),
+the spine return register (4) and the engine's response register (5). One
+more register slice each way fits the limit of 7 cycles.
+
+5.4 Blur and normalization
+--------------------------
+
+With s and c the sum and count of the splat buffer as arrays over (x, y, z),
+the sequencer runs three passes, along x, then y, then z. Each pass takes
+
+    s'(k) = (s(k - 1) + 2 s(k) + s(k + 1) + 2) >> 2
+    c'(k) = c(k - 1) + 2 c(k) + c(k + 1)
+
+with zero outside the grid. Sums keep their scale and counts grow by 4 a
+pass. With at most 16,200 samples of at most 40,960 in a cell, no sum
+exceeds 6.7e8 and no count 1,036,800, so neither overflows 32 bits. The
+normalized value of a cell is
+
+    v = centre(z)                           if c''' = 0
+    v = min(65535, (s''' * 64) / c''')      otherwise (quotient floored)
+
+    centre(z) = min(65535, floor((2z + 1) * 2^19 / grid_z_step))
+
+and is written into the sum bank (the count bank is written with zero). A
+slice fetch returns bits [15:0] of the sum bank. Blur and normalization take
+at most 2,048 cycles.
+
+5.5 Clear, initialization and bin centres
+-----------------------------------------
+
+At step 3 the old slice buffer is written with zeros in both banks of every
+pair. Grid initialization after a reset writes zeros into the splat buffer
+and bin centres into the slice buffer. Writing bin centres stores centre(z)
+in every cell of the current slice buffer, with the grid steps of the new
+configuration. Each of these takes 256 cycles, all four pairs in parallel.
+
+6. Verification rules in the RTL
+================================
+
+The RTL carries these assertions for simulation: no blur word overflows
+(sequencer), a slice fetch without contention takes at most 7 cycles for
+every engine and pair (top), and every stream port keeps the AXI4-Stream
+rule that a presented beat holds its data until it is taken (top).
