@@ -320,6 +320,11 @@ pixel. The engines are released when all four numbers agree. This keeps the
 stripes of one output frame from one input frame after a reset near a frame
 boundary.
 
+The rule needs the read DMA to keep the next frame start of every stream
+within one frame of the others, also across a reset. Two-bit numbers cannot
+order streams that are two or more frames apart: with stream 0 two frames
+ahead, stripes four frames apart would be released together.
+
 7.4 Requests that meet on one resource
 --------------------------------------
 
