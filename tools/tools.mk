@@ -1,0 +1,20 @@
+# ---------------------------------------------------------------------------
+# tools.mk
+# Tool commands for synthesis, layout, simulation and equivalence
+# ---------------------------------------------------------------------------
+# Every rule outside tools/ calls the tools through these variables.
+
+THREADS       := 4
+
+# Synthesis: SYNTHESIZE TOP TECH_TCL SETTINGS SDC OUT_DIR FILE_LIST
+SYNTHESIZE    := gatesyn tools/synth.tcl
+
+# Layout: LAYOUT SCRIPT, with the stage's inputs in FLOW_* variables
+LAYOUT        := laypnr -exit -no_splash -threads $(THREADS)
+
+# Simulation and equivalence
+SIMULATE      := poppy sim
+EQUIVALENCE   := eqcheck
+
+# Versions, for the run records
+TOOL_VERSIONS := gatesyn laypnr poppy eqcheck
