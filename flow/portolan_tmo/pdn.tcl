@@ -1,0 +1,47 @@
+# ---------------------------------------------------------------------------
+# pdn.tcl
+# Top power grid over engines and banks
+# ---------------------------------------------------------------------------
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$}       -power
+add_global_connection -net VSS -pin_pattern {^VSS$}       -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}      -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS!$}      -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ===========================================================================
+# Core grid
+# ===========================================================================
+# Rails on Metal1 reach TopMetal1 straps through via stacks, as in the
+# engine.  TopMetal2 runs the whole length east to west, carries power only
+# and is the level's supply pin layer.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe  -grid core -layer Metal1    -width $grid(rail_width) -followpins
+add_pdn_stripe  -grid core -layer TopMetal1 -width $grid(tm1_width) -pitch $grid(tm1_pitch) -offset $grid(tm1_offset) \
+    -snap_to_grid
+add_pdn_stripe  -grid core -layer TopMetal2 -width $grid(tm2_width) -pitch $grid(tm2_pitch) -offset $grid(tm2_offset) \
+    -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# ===========================================================================
+# Engine grid
+# ===========================================================================
+# The engines' supply pins are their upright TopMetal1 straps: the
+# TopMetal2 straps cross them and only vias are added.
+define_pdn_grid -name engine -macro -cells $design(block) -grid_over_boundary
+add_pdn_connect -grid engine -layers {TopMetal1 TopMetal2}
+
+# ===========================================================================
+# Bank grid
+# ===========================================================================
+# The banks' supply pins run upright on Metal4: Metal5 straps cross them
+# and meet the TopMetal1 straps above.
+define_pdn_grid -name sram -macro -cells $grid(sram_cells) -halo $floorplan(halo) -grid_over_boundary
+add_pdn_stripe  -grid sram -layer Metal5 -width $grid(sram_m5_width) -pitch $grid(sram_m5_pitch) \
+    -offset $grid(sram_m5_offset)
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

@@ -1,0 +1,91 @@
+# ---------------------------------------------------------------------------
+# settings.tcl
+# Stripe engine flow settings by stage
+# ---------------------------------------------------------------------------
+# Margins are the least worst setup slack (ns) that each stage accepts.
+
+set design(top)    stripe_engine
+set design(clock)  core_clk
+set design(period) 8.695
+
+# Scan enable and test mode stay free in the flow, so that shift paths get
+# timing and hold repair; sign-off holds them in each mode.
+set sdc(free_ports) {scan_en test_mode}
+
+# ===========================================================================
+# Synthesis
+# ===========================================================================
+set margin(synth) -0.90                ;# netlist timing before sizing, buffering and placement
+
+# ===========================================================================
+# Floorplan
+# ===========================================================================
+set margin(floorplan)        -0.90     ;# register paths, no placed wires yet
+set floorplan(utilization)   0.53      ;# standard cells and SRAMs over core, synthesized cells only
+set floorplan(die_height)    1280.0    ;# block height of 1430 um (9.2 mm2 at 4.5:1) less the 150 um spine
+set floorplan(margin_x)      4.80      ;# die to core, ten sites
+set floorplan(margin_y)      3.78      ;# die to core, one row
+set floorplan(halo)          10.0      ;# keep-out ring of every SRAM, no rows inside
+set floorplan(pin_channel)   60.0      ;# level-0 pair's shared pin channel, 40 um of rows for its registers
+set floorplan(macro_gap)     20.0      ;# level-0 to level-1 body gap, two halos so no row is left
+set floorplan(macro_west)    0.0       ;# SRAM column flush with the west core edge, so no thin rows
+set floorplan(macro_orients) {R0 MX}   ;# pins south, or north for the mirrored level-0 SRAM
+set floorplan(pin_layer)     Metal2    ;# south-edge pins on the vertical layer
+set floorplan(pin_keepout)   20.0      ;# no pin this close to a corner
+
+# Signal pin groups from west to east: data flow first, then clock, reset
+# and test in the order of the engine's port list
+set floorplan(pin_groups) {
+    pix_in_*
+    cfg_*
+    frame_*
+    slice_*
+    splat_*
+    pix_out_*
+    core_clk
+    core_rst_n
+    scan_en
+    test_mode
+    scan_in*
+    scan_out*
+    stripe_id*
+}
+
+# ===========================================================================
+# Power grid
+# ===========================================================================
+set margin(pdn)           -0.90        ;# netlist unchanged by the grid
+set grid(rail_width)      0.44         ;# the cells' own rail width
+set grid(tm1_width)       2.20         ;# TopMetal1 straps, also the supply pins
+set grid(tm1_pitch)       36.48        ;# 16 tracks, half the kit's reference pitch, for the 2.0% drop share
+set grid(tm1_offset)      9.12         ;# first strap a quarter pitch inside the west edge
+set grid(sram_cells)      RM_IHPSG13_1P_512x64_c2_bm_bist
+set grid(sram_m5_width)   1.60         ;# Metal5 straps across the SRAMs' Metal4 supply pins
+set grid(sram_m5_pitch)   15.12        ;# at least two VDD! crossings in its 38.8 um pin band
+set grid(sram_m5_offset)  3.78         ;# first strap one row inside the macro
+
+# ===========================================================================
+# Scan
+# ===========================================================================
+set margin(scan)          -0.90        ;# scan flops, no placed wires yet
+set scan(enable_port)     scan_en
+set scan(twins) {
+    sg13g2_dfrbpq_* sg13g2_sdfrbpq_1
+    sg13g2_dfrbp_*  sg13g2_sdfrbp_1
+}
+
+# Chains by clock, as pairs of scan input and output
+set scan(chains) {
+    core_clk {scan_in[0] scan_out[0] scan_in[1] scan_out[1]}
+}
+set margin(scan_stitch)   -0.43        ;# as after global placement
+set scan(band)            30.24        ;# eight rows a band of the serpentine walk
+set scan(no_chain_end)    *.stage1*    ;# first stage of a sync_2ff
+
+# ===========================================================================
+# Placement
+# ===========================================================================
+set margin(global_place)  -0.43        ;# 5% of the period, after timing-driven placement and repair
+set margin(detail_place)  -0.43        ;# the same once legal
+set place(density)        0.60         ;# local target above the 53% outline, so logic stays compact
+set place(padding)        1            ;# one site either side of each cell for pin access
