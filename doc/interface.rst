@@ -110,7 +110,7 @@ low and the chains are stitched after placement.
 
 A packet is a run of 20-bit words on read stream 0, all with ``tuser[1]`` set,
 the first with ``tuser[0]`` set as well and ``tlast`` on the last. Its layout
-is given below, where N is ``TONE_CURVE_ENTRIES`` (64 in this release).
+is given below, where N is ``TONE_CURVE_ENTRIES`` (32 in this release).
 
 ========== ============== ========== =========================================
 Word       Field          Format     Range accepted

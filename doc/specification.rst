@@ -32,7 +32,7 @@ Item                            Value          Note
 core clock                      115 MHz        8.695 ns
 fabric clock                    133 MHz        7.518 ns, asynchronous to core
 scan shift clock                25 MHz         40 ns on both clock ports
-``TONE_CURVE_ENTRIES``          64             sizing parameter, 32 to 128
+``TONE_CURVE_ENTRIES``          32             sizing parameter, 32 to 128
 input pixel                     u20            linear luma
 log code                        u5.11          0 to 40,960
 output luma                     u12            0 to 4,095
@@ -44,7 +44,12 @@ engine throughput               1 pixel/cycle  at most 16 cycles extra a line
 =============================== ============== ================================
 
 ``TONE_CURVE_ENTRIES`` is a parameter of the package ``portolan_pkg`` and is
-never overridden at instantiation.
+never overridden at instantiation. It sets the engine's size more than any
+other figure and leaves throughput unchanged. The first full-size synthesis
+of the engine gave 30,897 cells at 64 entries and 29,652 at 32, counting
+every mapped standard cell and SRAM of ``files.synth`` (buffers and
+inverters included). Both lie far above the estimate of 15,000, so the
+parameter is set to 32, the value of its range nearest the estimate.
 
 2. Clocks and resets
 ====================
@@ -72,7 +77,10 @@ full. Chains do not mix clocks and never end on a synchronizer's first stage.
 
 Clock gates are the kit's ``sg13g2_slgcp_1`` behind the wrapper
 ``clock_gate`` and are placed on the tone curve, the configuration registers,
-the slice cache and the splat bins. Synchronizers are the wrapper
+the slice cache and the splat bins. The pipeline registers of the back half
+of the engine (splat, slice, interpolation, tone and output stages) are also
+clock-gated on the engine's stall enable ``advance``, in place of a hold
+multiplexer on every flop, which saves about 2,800 cells an engine. Synchronizers are the wrapper
 ``sync_2ff``. SRAMs sit behind ``sram_1p_512x64`` and ``sram_2p_512x32``,
 which tie the BIST inputs off, tie ``A_DLY`` and ``B_DLY`` to 1, write all
 bits (bit mask all ones) and keep the macro's pin names visible.

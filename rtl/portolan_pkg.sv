@@ -5,7 +5,7 @@
 package portolan_pkg;
 
   // Sizing
-  localparam int TONE_CURVE_ENTRIES = 64;
+  localparam int TONE_CURVE_ENTRIES = 32;
 
   // Widths
   localparam int PIXEL_WIDTH  = 20;
