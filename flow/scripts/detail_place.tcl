@@ -9,6 +9,12 @@ open_stage
 set_placement_padding -global -left $place(padding) -right $place(padding)
 detailed_placement
 optimize_mirroring
+
+# Legalizing the repair's new cells moves them off the spots that the
+# repair timed, so setup is repaired once more on legal positions
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_macros $floorplan(macro_orients)
 check_supplies detail_place
 check_placement -verbose -report_file_name $out_dir/reports/detail_place.check.rpt

@@ -22,7 +22,7 @@ set margin(synth) -0.90                ;# netlist timing before sizing, bufferin
 # ===========================================================================
 set margin(floorplan)        -0.90     ;# register paths, no placed wires yet
 set floorplan(utilization)   0.53      ;# standard cells and SRAMs over core, synthesized cells only
-set floorplan(die_height)    1280.0    ;# block height of 1430 um (9.2 mm2 at 4.5:1) less the 150 um spine
+set floorplan(die_height)    1390.0    ;# 4.5:1 block with a 150 um spine and a 1.55 mm bank section
 set floorplan(margin_x)      4.80      ;# die to core, ten sites
 set floorplan(margin_y)      3.78      ;# die to core, one row
 set floorplan(halo)          10.0      ;# keep-out ring of every SRAM, no rows inside
