@@ -1,0 +1,750 @@
+#!/usr/bin/env python3
+# =============================================================================
+# make_cases.py  Generates the testbench cases in tests/cases
+# =============================================================================
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import portolan_model as model  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+PACKAGE = os.path.join(ROOT, "rtl", "portolan_pkg.sv")
+CASES = os.path.join(ROOT, "tests", "cases")
+
+# =============================================================================
+# Geometry and settings
+# =============================================================================
+
+# full 3840-column frame, 240-column cells
+WIDE_STRIPES = (
+    model.Stripe(992,  0,  32, 0),
+    model.Stripe(1024, 32, 32, 928),
+    model.Stripe(1024, 32, 32, 1888),
+    model.Stripe(992,  32, 0,  2848),
+)
+
+# 192-column frame, 48 output columns a stripe
+SMALL_STRIPES = (
+    model.Stripe(64, 0,  16, 0),
+    model.Stripe(80, 16, 16, 32),
+    model.Stripe(80, 16, 16, 80),
+    model.Stripe(64, 16, 0,  128),
+)
+
+# every engine on the same columns
+SAME_STRIPES = (model.Stripe(512, 0, 0, 0),) * 4
+
+SMALL_HEIGHT   = 16
+WORKLOAD_LINES = 40
+MID_GREY       = 188743
+
+PATTERN_FLAT    = 0
+PATTERN_RAMP    = 1
+PATTERN_NOISE   = 2
+PATTERN_HDR     = 3
+PATTERN_SCENE   = 4
+PATTERN_CLIPPED = 5
+
+# estimate of core cycles per frame beyond the pixels
+LINE_OVERHEAD  = 16
+DRAIN_LINES    = 4
+BOUNDARY_COST  = 2048 + 256 + 256
+RESET_COST     = 256
+
+
+def curve(entries, gamma, top=1.0):
+    """Tone curve out = top * 24575 * (code / 40960) ^ gamma, as packet entries."""
+    values = []
+    for i in range(entries):
+        code = i * 65536 / (entries - 1)
+        values.append(min(65535, int(round(top * 24575 * min(1.0, code / 40960) ** gamma))))
+    return tuple(values)
+
+
+def config(entries, stripes, height, x_step, y_step, z_step, gain, gamma, top=1.0):
+    return model.Config(height, tuple(stripes), x_step, y_step, z_step, gain, curve(entries, gamma, top))
+
+
+# =============================================================================
+# Case builder
+# =============================================================================
+
+class Case:
+
+    def __init__(self, name, entries, title):
+        self.name = name
+        self.entries = entries
+        self.lines = [f"entries {entries}"]
+        self.title = title
+        self.bad_packets = 0
+        self.stray_beats = 0
+        self.cycles = 0
+        self.segment_cycles = 0
+
+    def comment(self, text):
+        self.lines.append(f"# {text}")
+
+    def packet(self, number, cfg, words=None):
+        words = words if words is not None else model.encode_packet(cfg, self.entries)
+        self.lines.append(f"packet {number & 3} " + " ".join(f"{word:05x}" for word in words))
+        self.segment_cycles += len(words)
+
+    def beats(self, k, beats):
+        for tdata, tuser, tlast in beats:
+            self.lines.append(f"beat {k} {tdata:05x} {tuser:x} {tlast}")
+        self.segment_cycles += len(beats)
+
+    def frame(self, number, cfg, kind, param, seeds, lines=None, streams=range(4)):
+        height = cfg.height if lines is None else lines
+        for k in streams:
+            stripe = cfg.stripes[k]
+            seed = seeds[k] if isinstance(seeds, (tuple, list)) else seeds
+            self.lines.append(f"frame {k} {number & 3} {stripe.in_width} {height} "
+                              f"{stripe.first_column} {kind} {param} {seed}")
+        widest = max(cfg.stripes[k].in_width for k in streams)
+        self.segment_cycles += (widest + LINE_OVERHEAD) * (height + DRAIN_LINES) + BOUNDARY_COST
+
+    def reset(self, domain, delay, length):
+        self.lines.append(f"reset {domain} {delay} {length}")
+        self.cycles += self.segment_cycles + delay + length + RESET_COST
+        self.segment_cycles = 0
+
+    def estimate(self):
+        return self.cycles + self.segment_cycles
+
+
+def pixel_beats(number, stripe, kind, param, seed, row, start, stop, first=False):
+    """Raw pixel beats of columns START to STOP - 1 of one line."""
+    columns = np.arange(start, stop)
+    values = model.pattern(kind, param, seed, stripe.first_column + columns, np.full(len(columns), row))
+    beats = []
+    for column, value in zip(columns, values):
+        tuser = (number & 3) << 2
+        if first and row == 0 and column == 0:
+            tuser |= model.TUSER_FIRST_PIXEL
+        beats.append((int(value), tuser, int(column == stripe.in_width - 1)))
+    return beats
+
+
+def packet_beats(number, words, tlast_at=None, tuser_at=None):
+    """A packet as raw beats, with tlast and tuser overrides by word index."""
+    tlast_at = {len(words) - 1} if tlast_at is None else set(tlast_at)
+    tuser_at = tuser_at or {}
+    beats = []
+    for index, word in enumerate(words):
+        kind = model.TUSER_PACKET_FIRST if index == 0 else model.TUSER_PACKET_WORD
+        kind = tuser_at.get(index, kind)
+        beats.append((word, (number & 3) << 2 | kind, int(index in tlast_at)))
+    return beats
+
+
+# =============================================================================
+# Cases
+# =============================================================================
+
+def case_workload(entries):
+    case = Case("workload", entries, "three full-width frames of a scene")
+    cfg = config(entries, WIDE_STRIPES, WORKLOAD_LINES, 4369, 32768, 210, 320, 0.8)
+    for number in range(3):
+        case.packet(number, cfg)
+        case.frame(number, cfg, PATTERN_SCENE, 1500, 11 + number)
+    return case
+
+
+def case_flat(entries):
+    case = Case("flat", entries, "flat frames at full scale and at mid grey")
+    cfg = config(entries, SMALL_STRIPES, SMALL_HEIGHT, 4369, 3884, 190, 256, 1.0)
+    for number, level in enumerate((0xFFFFF, 0xFFFFF, MID_GREY, MID_GREY)):
+        case.packet(number, cfg)
+        case.frame(number, cfg, PATTERN_FLAT, level, 0)
+    return case
+
+
+def case_hdr(entries):
+    case = Case("hdr", entries, "deep shadows and clipped highlights")
+    boost = config(entries, SMALL_STRIPES, SMALL_HEIGHT, 32768, 32768, 300, 512, 0.45, top=0.85)
+    lift = config(entries, SMALL_STRIPES, SMALL_HEIGHT, 32768, 32768, 300, 24, 0.35, top=1.15)
+    plan = ((boost, PATTERN_HDR), (boost, PATTERN_CLIPPED), (lift, PATTERN_HDR), (lift, PATTERN_CLIPPED))
+    for number, (cfg, kind) in enumerate(plan):
+        case.packet(number, cfg)
+        case.frame(number, cfg, kind, 0, 21 + number)
+    return case
+
+
+def case_same_cell(entries):
+    case = Case("same_cell", entries, "four engines updating the same cells")
+    cfg = config(entries, SAME_STRIPES, 48, 32768, 32768, 240, 256, 0.7)
+    seeds = ((5, 5, 5, 5), (6, 7, 8, 9), (10, 10, 10, 10))
+    for number, seed in enumerate(seeds):
+        case.packet(number, cfg)
+        case.frame(number, cfg, PATTERN_HDR, 0, seed)
+    return case
+
+
+def reset_case(name, domain, entries):
+    case = Case(name, entries, f"{domain} reset mid-line, mid-packet and during the blur")
+    first = config(entries, SMALL_STRIPES, SMALL_HEIGHT, 32768, 32768, 230, 300, 0.7)
+    second = config(entries, SMALL_STRIPES, SMALL_HEIGHT, 21845, 32768, 250, 200, 0.6)
+    seed = 31 if domain == "core" else 41
+    length = 10
+
+    case.comment("segment 0: a frame, then the next frame stops mid-line")
+    case.packet(0, first)
+    case.frame(0, first, PATTERN_SCENE, 60000, seed)
+    case.packet(1, first)
+    case.frame(1, first, PATTERN_SCENE, 60000, seed + 1, lines=6)
+    for k in range(4):
+        case.beats(k, pixel_beats(1, first.stripes[k], PATTERN_SCENE, 60000, seed + 1, 6, 0, 30))
+    case.reset(domain, 200, length)
+
+    case.comment("segment 1: a frame, then half of the next packet")
+    case.packet(2, second)
+    case.frame(2, second, PATTERN_SCENE, 60000, seed + 2)
+    words = model.encode_packet(first, entries)
+    case.beats(0, packet_beats(3, words[:len(words) // 2], tlast_at=()))
+    case.reset(domain, 400, length)
+
+    case.comment("segment 2: two frames, the reset lands in the blur of the second")
+    case.packet(3, first)
+    case.frame(3, first, PATTERN_HDR, 0, seed + 3)
+    case.packet(0, first)
+    case.frame(0, first, PATTERN_SCENE, 60000, seed + 4)
+    case.reset(domain, 800, length)
+
+    case.comment("segment 3: two frames after the last reset")
+    case.packet(1, second)
+    case.frame(1, second, PATTERN_SCENE, 60000, seed + 5)
+    case.packet(2, second)
+    case.frame(2, second, PATTERN_RAMP, 300, seed + 6)
+    return case
+
+
+def case_frame_skew(entries):
+    case = Case("frame_skew", entries, "core reset while streams 1 to 3 lead stream 0")
+    cfg = config(entries, SMALL_STRIPES, SMALL_HEIGHT, 32768, 32768, 230, 300, 0.7)
+    skipped = config(entries, SMALL_STRIPES, SMALL_HEIGHT, 32768, 32768, 400, 700, 0.3)
+
+    case.comment("segment 0: stream 0 stops in frame 1, streams 1 to 3 start frame 2")
+    case.packet(0, cfg)
+    case.frame(0, cfg, PATTERN_SCENE, 60000, 51)
+    case.packet(1, cfg)
+    case.frame(1, cfg, PATTERN_SCENE, 60000, 52, lines=6, streams=[0])
+    case.beats(0, pixel_beats(1, cfg.stripes[0], PATTERN_SCENE, 60000, 52, 6, 0, 30))
+    case.frame(1, cfg, PATTERN_SCENE, 60000, 52, streams=[1, 2, 3])
+    for k in (1, 2, 3):
+        case.beats(k, pixel_beats(2, cfg.stripes[k], PATTERN_SCENE, 60000, 53, 0, 0, 8, first=True))
+    case.reset("core", 3000, 10)
+
+    case.comment("segment 1: stream 0 drops frame 2, every stream restarts on frame 3")
+    case.beats(0, pixel_beats(1, cfg.stripes[0], PATTERN_SCENE, 60000, 52, 6, 30, 50))
+    case.packet(2, skipped)
+    case.frame(2, skipped, PATTERN_SCENE, 60000, 53, streams=[0])
+    for k in (1, 2, 3):
+        case.beats(k, pixel_beats(2, cfg.stripes[k], PATTERN_SCENE, 60000, 53, 0, 8, 18))
+    case.packet(3, cfg)
+    case.frame(3, cfg, PATTERN_SCENE, 60000, 54)
+    case.packet(0, cfg)
+    case.frame(0, cfg, PATTERN_SCENE, 60000, 55)
+    case.reset("core", 300, 10)
+
+    case.comment("segment 2: streams 1 and 3 are a frame behind and drop it")
+    case.frame(0, cfg, PATTERN_SCENE, 60000, 56, streams=[1, 3])
+    case.packet(1, cfg)
+    case.frame(1, cfg, PATTERN_SCENE, 60000, 57)
+    case.packet(2, cfg)
+    case.frame(2, cfg, PATTERN_SCENE, 60000, 58)
+    case.comment("streams 1 to 3 skip frame 3, stream 0 drops it after its packet changed the scale")
+    case.packet(3, skipped)
+    case.frame(3, skipped, PATTERN_SCENE, 60000, 59, streams=[0])
+    case.packet(0, cfg)
+    case.frame(0, cfg, PATTERN_SCENE, 60000, 60)
+    return case
+
+
+def case_packet_cut(entries):
+    case = Case("packet_cut", entries, "core reset with a packet half sent")
+    cfg = config(entries, SMALL_STRIPES, SMALL_HEIGHT, 32768, 32768, 230, 300, 0.7)
+    other = config(entries, SMALL_STRIPES, SMALL_HEIGHT, 32768, 32768, 400, 700, 0.3)
+    words = model.encode_packet(other, entries)
+    half = len(words) // 2
+
+    case.comment("segment 0: a frame, then the first half of a packet")
+    case.packet(0, cfg)
+    case.frame(0, cfg, PATTERN_SCENE, 60000, 61)
+    case.beats(0, packet_beats(1, words[:half], tlast_at=()))
+    case.reset("core", 400, 10)
+
+    case.comment("segment 1: the second half is dropped, the next packet starts the frame")
+    case.beats(0, [(word, 1 << 2 | model.TUSER_PACKET_WORD, int(index == len(words) - half - 1))
+                   for index, word in enumerate(words[half:])])
+    case.packet(1, cfg)
+    case.frame(1, cfg, PATTERN_SCENE, 60000, 62)
+    case.packet(2, cfg)
+    case.frame(2, cfg, PATTERN_SCENE, 60000, 63)
+    return case
+
+
+def case_scale_change(entries):
+    case = Case("scale_change", entries, "grid scale and geometry change between frames")
+    first = config(entries, SMALL_STRIPES, SMALL_HEIGHT, 32768, 32768, 220, 256, 0.7)
+    scaled = config(entries, SMALL_STRIPES, SMALL_HEIGHT, 21845, 32768, 260, 256, 0.7)
+    toned = config(entries, SMALL_STRIPES, SMALL_HEIGHT, 21845, 32768, 260, 400, 0.5)
+    taller = config(entries, SMALL_STRIPES, 20, 21845, 32768, 260, 400, 0.5)
+    full_range = model.Config(20, SMALL_STRIPES, 21845, 32768, 1, 400,
+                              tuple(65535 * i // (entries - 1) for i in range(entries)))
+    plan = ((first, "first frame, bin centres"),
+            (first, "blurred grid of frame 0"),
+            (scaled, "x and z steps change, bin centres"),
+            (scaled, "blurred grid of frame 2"),
+            (toned, "curve and gain change only, blurred grid of frame 3"),
+            (taller, "height changes, bin centres"),
+            (full_range, "z step 1, bin centres at 65535 reach the last curve entry"),
+            (full_range, "blurred grid of frame 6"))
+    for number, (cfg, note) in enumerate(plan):
+        case.comment(f"frame {number}: {note}")
+        case.packet(number, cfg)
+        if cfg is toned:
+            case.frame(number, cfg, PATTERN_NOISE, 0, 71 + number)
+        else:
+            case.frame(number, cfg, PATTERN_SCENE, 60000, 71 + number)
+    return case
+
+
+def case_bad_packets(entries):
+    case = Case("bad_packets", entries, "rejected packets and stray packet beats")
+    good = config(entries, SMALL_STRIPES, SMALL_HEIGHT, 32768, 32768, 230, 300, 0.7)
+    wrong = config(entries, SMALL_STRIPES, SMALL_HEIGHT, 32768, 32768, 400, 700, 0.3)
+    good_words = model.encode_packet(good, entries)
+    bad_words = model.encode_packet(wrong, entries)
+    length = len(bad_words)
+    half = length // 2
+    cut = length * 3 // 5
+
+    def changed(index, value):
+        words = list(bad_words)
+        words[index] = value
+        return words
+
+    def changed_stripe(k, in_width, apron_left, apron_right):
+        words = list(bad_words)
+        words[2 + 4 * k:5 + 4 * k] = [in_width, apron_left, apron_right]
+        return words
+
+    stripe_word = {"in_width": 2, "apron_left": 3, "apron_right": 4, "first_column": 5}
+    field_errors = [
+        ("wrong sync code",               changed(0, (0xC4 << 12) | (21 + entries))),
+        ("height below 16",               changed(1, 15)),
+        ("height above 2160",             changed(1, 2161)),
+        ("in_width below 64",             changed(2 + 4, 63)),
+        ("in_width above 1024",           changed(stripe_word["in_width"], 1025)),
+        ("odd apron_left",                changed(4 + stripe_word["apron_left"], 17)),
+        ("apron_right above 32",          changed(8 + stripe_word["apron_right"], 34)),
+        ("odd first_column",              changed(12 + stripe_word["first_column"], 129)),
+        ("output width below 16",         changed_stripe(1, 64, 32, 24)),
+        ("grid_x_step below 4369",        changed(18, 4368)),
+        ("grid_y_step below 3884",        changed(19, 3883)),
+        ("grid_z_step zero",              changed(20, 0)),
+        ("height high bits set",          changed(1, 0x80010)),
+        ("detail_gain high bits set",     changed(21, 0x01100)),
+        ("tone curve high bits set",      changed(22 + entries // 2, 0x10000 | bad_words[22 + entries // 2])),
+    ]
+    framing_errors = [
+        ("length field one short, packet one word short",
+         packet_beats(0, [(0xC5 << 12) | (20 + entries)] + bad_words[1:-1])),
+        ("length field one long, packet one word long",
+         packet_beats(0, [(0xC5 << 12) | (22 + entries)] + bad_words[1:] + [0])),
+        (f"packet cut to {cut} words, tlast on the last",
+         packet_beats(0, bad_words[:cut])),
+        (f"tlast on word {half} and on the last word",
+         packet_beats(0, bad_words, tlast_at=(half, length - 1))),
+        ("tlast missing",
+         packet_beats(0, bad_words, tlast_at=())),
+        ("word 10 without tuser[1]",
+         packet_beats(0, bad_words, tuser_at={10: 0b00})),
+        (f"{half} words without tlast, then the next packet",
+         packet_beats(0, bad_words[:half], tlast_at=())),
+    ]
+
+    number = 0
+    case.comment("first frame, so that later frames slice a blurred grid")
+    case.packet(number, good)
+    case.frame(number, good, PATTERN_SCENE, 60000, 81)
+    for note, beats in framing_errors:
+        number += 1
+        case.comment(f"rejected: {note}")
+        case.beats(0, [(tdata, (number & 3) << 2 | (tuser & 3), tlast) for tdata, tuser, tlast in beats])
+        case.bad_packets += 1
+        case.packet(number, good)
+        case.frame(number, good, PATTERN_SCENE, 60000, 81 + number)
+    for note, words in field_errors:
+        number += 1
+        case.comment(f"rejected: {note}")
+        case.packet(number, good, words=words)
+        case.bad_packets += 1
+        case.packet(number, good)
+        case.frame(number, good, PATTERN_SCENE, 60000, 81 + number)
+
+    number += 1
+    case.comment("stray packet beats in the last line of stream 0, enough to saturate the count")
+    case.packet(number, good)
+    case.frame(number, good, PATTERN_SCENE, 60000, 81 + number, lines=good.height - 1, streams=[0])
+    last_line = good.height - 1
+    stripe = good.stripes[0]
+    stray = [(good_words[0], (number & 3) << 2 | model.TUSER_PACKET_FIRST, 0),
+             (good_words[1], (number & 3) << 2 | model.TUSER_PACKET_WORD, 0)]
+    case.beats(0, stray)
+    case.beats(0, pixel_beats(number, stripe, PATTERN_SCENE, 60000, 81 + number, last_line, 0, 32))
+    case.beats(0, [(good_words[2], (number & 3) << 2 | model.TUSER_PACKET_WORD, 1)])
+    flood = [(good_words[1 + index % (length - 1)], (number & 3) << 2 | model.TUSER_PACKET_WORD, 0)
+             for index in range(240)]
+    case.beats(0, flood)
+    case.beats(0, pixel_beats(number, stripe, PATTERN_SCENE, 60000, 81 + number, last_line, 32,
+                              stripe.in_width))
+    case.frame(number, good, PATTERN_SCENE, 60000, 81 + number, streams=[1, 2, 3])
+    case.stray_beats = 3 + len(flood)
+    case.reset("core", 400, 10)
+
+    case.comment("segment 1: the count restarts from zero")
+    case.packet(0, good, words=field_errors[0][1])
+    case.packet(0, good)
+    case.frame(0, good, PATTERN_SCENE, 60000, 120)
+    case.packet(1, good)
+    case.frame(1, good, PATTERN_SCENE, 60000, 121)
+    return case
+
+
+CASE_BUILDERS = (
+    case_workload,
+    case_flat,
+    case_hdr,
+    case_same_cell,
+    lambda entries: reset_case("reset_core", "core", entries),
+    lambda entries: reset_case("reset_fabric", "fabric", entries),
+    case_frame_skew,
+    case_packet_cut,
+    case_scale_change,
+    case_bad_packets,
+)
+
+
+# =============================================================================
+# Scalar cross-check of the pixel path
+# =============================================================================
+
+def scalar_engine(pixels, cfg, stripe, grid):
+    """Pixel path written pixel by pixel, to check the array code."""
+    height, width = len(pixels), len(pixels[0])
+    log_table = [int(v) for v in model.LOG_TABLE]
+    exp_table = [int(v) for v in model.EXP_TABLE]
+
+    def log_code(p):
+        if p == 0:
+            return 0
+        e = p.bit_length() - 1
+        m = (p << (19 - e)) & 0x7FFFF
+        i, t = m >> 13, (m >> 6) & 127
+        return (e << 11) + log_table[i] + (((log_table[i + 1] - log_table[i]) * t + 64) >> 7)
+
+    y0 = [[log_code(p) for p in row] for row in pixels]
+    h1, w1 = (height + 1) // 2, (width + 1) // 2
+    w = model.BINOMIAL
+    g1 = [[(sum(w[a + 2] * w[b + 2] * y0[min(max(2 * i + a, 0), height - 1)][min(max(2 * j + b, 0), width - 1)]
+                for a in range(-2, 3) for b in range(-2, 3)) + 128) >> 8
+           for j in range(w1)] for i in range(h1)]
+
+    def g(i, j):
+        return g1[min(max(i, 0), h1 - 1)][min(max(j, 0), w1 - 1)]
+
+    def v(r, j):
+        k = r // 2
+        if r % 2 == 0:
+            return g(k - 1, j) + 6 * g(k, j) + g(k + 1, j)
+        return 4 * g(k, j) + 4 * g(k + 1, j)
+
+    def e_value(r, c):
+        m = c // 2
+        vm = lambda index: v(r, min(max(index, 0), w1 - 1))
+        s = vm(m - 1) + 6 * vm(m) + vm(m + 1) if c % 2 == 0 else 4 * vm(m) + 4 * vm(m + 1)
+        return (s + 32) >> 6
+
+    def position(coordinate, step, limit):
+        value = min(max(coordinate * step + (step >> 1) - (1 << 19), 0), limit << 20)
+        return value >> 20, (value >> 12) & 255
+
+    def lerp(a, b, weight):
+        return a + (((b - a) * weight + 128) >> 8)
+
+    entries = len(cfg.curve)
+    x_base = position(stripe.first_column + stripe.apron_left, cfg.grid_x_step, 15)[0]
+    stages = {"expanded": [], "base": [], "tone": [], "tdata": []}
+    for r in range(height):
+        for name in stages:
+            stages[name].append([])
+        for c in range(stripe.apron_left, width - stripe.apron_right):
+            e = e_value(r, c)
+            lap = y0[r][c] - e
+            ix, fx = position(stripe.first_column + c, cfg.grid_x_step, 15)
+            ix1 = min(ix + 1, 15)
+            ix, ix1 = min(max(ix, x_base), x_base + 5), min(max(ix1, x_base), x_base + 5)
+            iy, fy = position(r, cfg.grid_y_step, 7)
+            iy1 = min(iy + 1, 7)
+            iz, fz = position(e, cfg.grid_z_step, 7)
+            iz1 = min(iz + 1, 7)
+            vz = []
+            for z in (iz, iz1):
+                vy = [lerp(int(grid[ix][y][z]), int(grid[ix1][y][z]), fx) for y in (iy, iy1)]
+                vz.append(lerp(vy[0], vy[1], fy))
+            base = lerp(vz[0], vz[1], fz)
+            q = base * (entries - 1)
+            idx, frac = q >> 16, (q >> 8) & 255
+            idx1 = min(idx + 1, entries - 1)
+            tone = cfg.curve[idx] + (((cfg.curve[idx1] - cfg.curve[idx]) * frac + 128) >> 8)
+            y_out = min(max(tone + (e - base) + ((lap * cfg.detail_gain + 128) >> 8), 0), 24575)
+            ex, f = y_out >> 11, y_out & 2047
+            i, t = f >> 5, f & 31
+            m = exp_table[i] + (((exp_table[i + 1] - exp_table[i]) * t + 16) >> 5)
+            luma = min(4095, (m << ex) >> 12)
+            gain = min(max((y_out - y0[r][c] + 16384 + 32) >> 6, -512), 511)
+            for name, value in (("expanded", e), ("base", base), ("tone", y_out),
+                                ("tdata", ((gain & 0x3FF) << 12) | luma)):
+                stages[name][-1].append(value)
+
+    sums = [0] * model.GRID_CELLS
+    counts = [0] * model.GRID_CELLS
+    for i in range(h1):
+        for j in range(w1):
+            if stripe.apron_left <= 2 * j < width - stripe.apron_right:
+                x = min(15, ((stripe.first_column + 2 * j) * cfg.grid_x_step) >> 20)
+                y = min(7, (2 * i * cfg.grid_y_step) >> 20)
+                z = min(7, (g1[i][j] * cfg.grid_z_step) >> 20)
+                sums[x << 6 | y << 3 | z] += g1[i][j]
+                counts[x << 6 | y << 3 | z] += 1
+    return stages, sums, counts
+
+
+def scalar_blur(sums, counts, z_step):
+    """Blur and normalization cell by cell."""
+    s = {(x, y, z): sums[x << 6 | y << 3 | z] for x in range(16) for y in range(8) for z in range(8)}
+    c = {(x, y, z): counts[x << 6 | y << 3 | z] for x in range(16) for y in range(8) for z in range(8)}
+    for axis in range(3):
+        def near(values, key, delta):
+            moved = list(key)
+            moved[axis] += delta
+            return values.get(tuple(moved), 0)
+        s = {key: (near(s, key, -1) + 2 * s[key] + near(s, key, 1) + 2) >> 2 for key in s}
+        c = {key: near(c, key, -1) + 2 * c[key] + near(c, key, 1) for key in c}
+    values = []
+    for x in range(16):
+        for y in range(8):
+            for z in range(8):
+                if c[x, y, z] == 0:
+                    values.append(min(65535, ((2 * z + 1) << 19) // z_step))
+                else:
+                    values.append(min(65535, (s[x, y, z] * 64) // c[x, y, z]))
+    return values
+
+
+def check_scalar(entries):
+    """Array and scalar pixel paths agree on small frames with odd sizes."""
+    rng = np.random.default_rng(7)
+    trials = (
+        (model.Stripe(70, 6, 10, 36), 17, 21845, 4000, 333, PATTERN_SCENE, 90000),
+        (model.Stripe(64, 0, 0, 0), 16, 32768, 32768, 1048575, PATTERN_HDR, 0),
+        (model.Stripe(96, 32, 32, 900), 19, 4369, 3884, 1, PATTERN_CLIPPED, 0),
+        (model.Stripe(65, 2, 30, 2000), 18, 32768, 32768, 205, PATTERN_NOISE, 0),
+    )
+    for number, (stripe, height, x_step, y_step, z_step, kind, param) in enumerate(trials):
+        cfg = model.Config(height, (stripe,) * 4, x_step, y_step, z_step, int(rng.integers(0, 4096)),
+                           tuple(int(v) for v in np.sort(rng.integers(0, 65536, entries))))
+        grid = rng.integers(0, 65536, (16, 8, 8))
+        columns = stripe.first_column + np.arange(stripe.in_width)
+        pixels = model.pattern(kind, param, number, columns[None, :], np.arange(height)[:, None])
+        pixels[0, :3] = (0, 1, 0xFFFFF)
+        stages = model.engine_stages(pixels, cfg, stripe, grid)
+        sums, counts, _ = model.splat(stages["level1"], cfg, stripe)
+        scalar, scalar_sums, scalar_counts = scalar_engine(pixels.tolist(), cfg, stripe, grid.tolist())
+        for name, values in scalar.items():
+            if stages[name].tolist() != values:
+                raise model.ModelError(f"scalar check {number}: {name} differs")
+        if sums.ravel().tolist() != scalar_sums or counts.ravel().tolist() != scalar_counts:
+            raise model.ModelError(f"scalar check {number}: splat differs")
+        values, _, _ = model.blur_normalize(sums, counts, z_step)
+        if values.ravel().tolist() != scalar_blur(scalar_sums, scalar_counts, z_step):
+            raise model.ModelError(f"scalar check {number}: blur differs")
+    return len(trials)
+
+
+# =============================================================================
+# Checks of each case
+# =============================================================================
+
+def frames_per_stream(block):
+    return [len(outputs) for outputs in block.outputs]
+
+
+def require(condition, message):
+    if not condition:
+        raise model.ModelError(message)
+
+
+def uses_real_grid(block, index):
+    """The frame slices a blurred grid, not bin centres."""
+    record = block.frames[index]
+    centres = model.bin_centres(record.config.grid_z_step)
+    require(not record.centres, f"frame {index} expects bin centres")
+    require(not np.array_equal(record.grid_values, centres), f"frame {index} slices bin centres")
+    return record
+
+
+def check_case(case, blocks):
+    name = case.name
+    counts = [frames_per_stream(block) for block in blocks]
+    errors = [block.errors for block in blocks]
+    centres = [[record.centres for record in block.frames] for block in blocks]
+
+    if name == "workload":
+        require(counts == [[3, 3, 3, 3]], f"frames {counts}")
+        require(centres == [[True, False, False]], f"bin centres {centres}")
+        for index in (1, 2):
+            uses_real_grid(blocks[0], index)
+            record = blocks[0].frames[index]
+            for k in range(4):
+                stripe = record.config.stripes[k]
+                item = [i for i in case_items(case, 0, k) if i.number == record.number][0]
+                pixels = item.pixels().reshape(item.height, item.width)
+                plain, _, _, _ = model.engine_frame(pixels, record.config, stripe,
+                                                    model.bin_centres(record.config.grid_z_step))
+                require(not np.array_equal(plain, blocks[0].outputs[k][index] & 0x3FFFFF),
+                        f"frame {index} stream {k} equals the bin-centre output")
+    elif name == "flat":
+        require(counts == [[4, 4, 4, 4]], f"frames {counts}")
+        require(centres == [[True, False, False, False]], f"bin centres {centres}")
+        for index, level in ((1, 0xFFFFF), (3, MID_GREY)):
+            record = uses_real_grid(blocks[0], index)
+            code = int(model.log_convert(np.array([level]))[0])
+            previous = blocks[0].frames[index - 1]
+            cfg = previous.config
+            z = min(7, (code * cfg.grid_z_step) >> 20)
+            value = int(record.grid_values[0, 0, z])
+            require(abs(value - code) <= 64, f"flat grid value {value} against code {code}")
+    elif name == "hdr":
+        require(counts == [[4, 4, 4, 4]], f"frames {counts}")
+        require(centres == [[True, False, False, False]], f"bin centres {centres}")
+        for k in range(4):
+            beats = np.concatenate([frame.ravel() for frame in blocks[0].outputs[k]])
+            luma = beats & 0xFFF
+            gain = ((beats >> 12) & 0x3FF) - (((beats >> 12) & 0x200) << 1)
+            require(luma.min() < 64 and luma.max() > 2048, f"luma range {luma.min()} {luma.max()}")
+            require(gain.max() == model.GAIN_MAX and gain.min() < -16, f"gain range {gain.min()} {gain.max()}")
+            require(luma.max() == 4095 or (luma == 4094).any(), "no full-scale luma")
+    elif name == "same_cell":
+        require(counts == [[3, 3, 3, 3]], f"frames {counts}")
+        for index, same in ((0, True), (1, False), (2, True)):
+            outputs = [blocks[0].outputs[k][index] for k in range(4)]
+            identical = all(np.array_equal(outputs[0], other) for other in outputs[1:])
+            require(identical == same, f"frame {index} identical {identical}")
+    elif name in ("reset_core", "reset_fabric"):
+        require(counts == [[1] * 4, [1] * 4, [2] * 4, [2] * 4], f"frames {counts}")
+        require(errors == [0, 0, 0, 0], f"errors {errors}")
+        require(all(frames[0] for frames in centres), "first frame after reset without bin centres")
+    elif name == "frame_skew":
+        require(counts == [[1, 2, 2, 2], [2] * 4, [3] * 4], f"frames {counts}")
+        require([block.frames[0].number for block in blocks[1:]] == [3, 1], "restart frame numbers")
+        require([record.number for record in blocks[2].frames] == [1, 2, 0], "frames after the drop")
+        require(blocks[1].frames[0].config.grid_z_step == 230, "restarted on the skipped packet")
+        require(centres[2] == [True, False, True], "no bin centres after the dropped packet")
+        require(errors == [0, 0, 0], f"errors {errors}")
+    elif name == "packet_cut":
+        require(counts == [[1] * 4, [2] * 4], f"frames {counts}")
+        require(errors == [0, 0], f"errors {errors}")
+    elif name == "scale_change":
+        require(counts == [[8] * 4], f"frames {counts}")
+        require(centres == [[True, False, True, False, False, True, True, False]], f"bin centres {centres}")
+        for index in (1, 3, 4):
+            uses_real_grid(blocks[0], index)
+    elif name == "bad_packets":
+        frames = 1 + case.bad_packets + 1
+        require(counts == [[frames] * 4, [2] * 4], f"frames {counts}")
+        require(blocks[0].rejected == case.bad_packets, f"rejected {blocks[0].rejected}")
+        require(blocks[0].dropped == case.stray_beats, f"stray beats {blocks[0].dropped}")
+        require(case.bad_packets + case.stray_beats > model.COUNTER_MAX, "count does not saturate")
+        require(errors == [model.COUNTER_MAX, 1], f"errors {errors}")
+        require(centres == [[True] + [False] * (frames - 1), [True, False]], "bin centres after a rejected packet")
+    else:
+        raise model.ModelError(f"no checks for {name}")
+
+
+def case_items(case, segment, k):
+    _, segments, _, _ = model.parse_case("\n".join(case.lines))
+    return [item for item in segments[segment][k] if isinstance(item, model.FrameItem)]
+
+
+# =============================================================================
+# Main
+# =============================================================================
+
+def package_entries():
+    return model.package_entries(PACKAGE)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Generate tests/cases/*.case")
+    parser.add_argument("--output", default=CASES, help="folder for the case files")
+    arguments = parser.parse_args()
+
+    entries = package_entries()
+    trials = check_scalar(entries)
+    print(f"scalar cross-check: {trials} frames agree")
+
+    os.makedirs(arguments.output, exist_ok=True)
+    figures = []
+    print(f"{'case':<14} {'bytes':>7} {'segments':>8} {'frames':>14} {'errors':>10} {'cycles':>8}")
+    for builder in CASE_BUILDERS:
+        case = builder(entries)
+        text = "\n".join(case.lines) + "\n"
+        _, blocks, _, _ = model.run_case(text)
+        check_case(case, blocks)
+        expected = [model.format_item(item) for item in model.expected_items(blocks)]
+        header = [
+            f"# {case.name}.case: {case.title}",
+            "# Generated by model/make_cases.py with TONE_CURVE_ENTRIES from rtl/portolan_pkg.sv.",
+            "# Expected items come from model/portolan_model.py. Do not edit by hand.",
+            f"# Estimated traffic: {case.estimate()} core cycles.",
+        ]
+        body = "\n".join(header + case.lines + expected) + "\n"
+        path = os.path.join(arguments.output, f"{case.name}.case")
+        with open(path, "w") as handle:
+            handle.write(body)
+        frames = "/".join(",".join(str(n) for n in frames_per_stream(block)) for block in blocks)
+        errors = ",".join(str(block.errors) for block in blocks)
+        print(f"{case.name:<14} {len(body):>7} {len(blocks):>8} {frames:>14} {errors:>10} {case.estimate():>8}")
+        figures.append((case.name, blocks))
+
+    print()
+    print(f"{'case':<14} {'first CRC':>9} {'flushes':>8} {'flush sum':>10} {'blur sum':>11} {'blur count':>10}"
+          f" {'luma':>10} {'gain':>10}")
+    for name, blocks in figures:
+        records = [record for block in blocks for record in block.frames]
+        flushes = [flush for record in records for flush in record.flushes]
+        first = model.line_crcs(blocks[0].outputs[0][0][:1])[0]
+        beats = np.concatenate([frame.ravel() for block in blocks for outputs in block.outputs for frame in outputs])
+        luma = beats & 0xFFF
+        gain = ((beats >> 12) & 0x1FF) - ((beats >> 12) & 0x200)
+        print(f"{name:<14}  {first:08x} {max(f['count'] for f in flushes):>8} "
+              f"{max(f['max_sum'] for f in flushes):>10} {max(r.peak_sum for r in records):>11} "
+              f"{max(r.peak_count for r in records):>10} {luma.min():>4}..{luma.max():<4} "
+              f"{gain.min():>4}..{gain.max():<4}")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except model.ModelError as error:
+        print(f"ERROR: {error}")
+        sys.exit(1)
