@@ -12,9 +12,10 @@ SYNTHESIZE    := gatesyn tools/synth.tcl
 # Layout: LAYOUT SCRIPT, with the stage's inputs in FLOW_* variables
 LAYOUT        := laypnr -exit -no_splash -threads $(THREADS)
 
-# Simulation and equivalence
+# Simulation and equivalence, with the word-level reference of the RTL
 SIMULATE      := poppy sim
 EQUIVALENCE   := eqcheck
+REFERENCE     := gatesyn ref
 
 # Versions, for the run records
 TOOL_VERSIONS := gatesyn laypnr poppy eqcheck
