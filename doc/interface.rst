@@ -102,8 +102,9 @@ status_cfg_errors   out   8      count of rejected configuration packets and
 
 Chains 0 to 7 run through the engines (two each, engine k holding chains 2k
 and 2k+1), chains 8 and 9 through the top's core_clk registers and chains 10
-and 11 through its fabric_clk registers. In the RTL the scan outputs are tied
-low and the chains are stitched after placement.
+and 11 through its fabric_clk registers. In the RTL the engines' scan outputs
+reach ``scan_out[7:0]`` and the engine ties its own outputs low. Every chain
+is stitched after placement.
 
 3. Configuration packet
 =======================

@@ -320,3 +320,171 @@ The RTL carries these assertions for simulation: no blur word overflows
 (sequencer), a slice fetch without contention takes at most 7 cycles for
 every engine and pair (top), and every stream port keeps the AXI4-Stream
 rule that a presented beat holds its data until it is taken (top).
+
+7. Floorplan
+============
+
+7.1 Outline and utilization
+---------------------------
+
+Utilization is the area of the synthesized standard cells and SRAMs over the
+core area. Cells added by the flow (buffers, hold cells, taps, fill) are not
+counted. At the top the engines' footprints are taken out of both terms.
+Each level's outline is derived from its synthesized area with the targets
+below, and is derived again whenever ``TONE_CURVE_ENTRIES`` moves.
+
+=================== ============ ==================================================
+Level               Utilization  Outline
+=================== ============ ==================================================
+``stripe_engine``   53%          die height fixed at 1,390 um, width from the area
+``portolan_tmo``    52%          4.5:1, long axis east to west
+=================== ============ ==================================================
+
+The engine's height is set by the top. With a 150 um spine and a bank
+section about 1.55 mm wide, four engines in a row make a 4.5:1 block when
+each is about 1.39 mm tall. At 29,652 cells the engine's synthesized area is
+955,390 um2, of which 450,307 um2 are its three SRAMs, so its core is
+1.80 mm2 and its die 1,316.6 x 1,387.3 um (placement run of commit
+6e5285b). The placed level is held to its target within one point.
+
+7.2 Engine
+----------
+
+All signal pins of the engine are on its south edge, on Metal2, ordered by
+data flow from west to east (pixel input, configuration, frame handshake,
+slice, splat, pixel output, then clock, reset and test), and keep 20 um from
+each corner. The two level-0 SRAMs (784.5 x 191.3 um) stand along the north
+edge, flush with the west core edge, and face each other across a 60 um
+shared pin channel: the upper one is mirrored (MX) so that its pins face
+south, the lower one is R0. The level-1 SRAM stands below them, 20 um from
+the lower body, with its pins facing the logic to the south. No SRAM pin edge
+faces another macro's body. Every SRAM has a 10 um keep-out ring with no
+rows in it.
+
+7.3 Top
+-------
+
+The engines stand in a row along the north side, E0 and E1 west of the bank
+section and E2 and E3 east of it. Engines of one side are 20 um apart, which
+leaves a plain channel well under the 40 um limit, and each side keeps 20 um
+(two keep-out rings) from the bank section. The bank section holds the four
+pairs in two columns of two. A pair's sum and count banks (685.5 x 219.8 um)
+face each other across a 140 um read-modify-write channel, which holds the
+pair's two 32-bit adders, about 180 registers and the tie cells of the
+macro's unused inputs at about 40% density. The upper bank of each pair is
+R0 and the lower one MX; the west column is mirrored about its vertical axis,
+so that every adder's high-order end lies away from the centre channel. The
+centre channel between the columns is at least 150 um wide and holds the
+arbiter and the sequencer.
+
+A spine channel of 150 um runs along the south edge under the engines and
+the bank section. It carries the streams, the FIFOs and the grid request and
+response buses, with register slices where a hop needs them. Read streams,
+reset, test and status ports are on the west edge, write streams on the east
+edge, on Metal3 and Metal5, at least 10 um from the spine's edges.
+``core_clk`` and ``fabric_clk`` enter at the middle of the south edge on
+Metal4, 20 um apart.
+
+7.4 Routing layers
+------------------
+
+The engine routes signals on Metal1 to Metal5 and carries its power grid on
+Metal5 and TopMetal1, with its supply pins on TopMetal1 straps (2.2 um wide,
+36.48 um pitch). The top routes signals up to TopMetal1 and uses TopMetal2
+for power only (4 um straps at 50.4 um pitch). Metal5 straps at 15.12 um
+pitch cross the SRAMs' Metal4 supply pins at both levels.
+
+7.5 Scan chains
+---------------
+
+Scan flops replace the functional flops after the floorplan, and chains are
+stitched by location after the first global placement. Each chain holds
+registers of one clock and never ends on a synchronizer's first stage.
+
+================= ====== ======================= ==============
+Level             Chains Ports                   Clock
+================= ====== ======================= ==============
+``stripe_engine`` 2      ``scan_in[1:0]``        ``core_clk``
+``portolan_tmo``  2      ``scan_in[9:8]``        ``core_clk``
+``portolan_tmo``  2      ``scan_in[11:10]``      ``fabric_clk``
+================= ====== ======================= ==============
+
+At the top, chains 0 to 7 are the engines' chains, two an engine
+(``u_engineK`` on ``scan_in[2k+1:2k]``). ``scan_en`` reaches every scan flop
+through a buffer tree.
+
+8. Timing budgets
+=================
+
+8.1 Clocks and margins
+----------------------
+
+Both levels are timed at the slow corner with 5% on-chip variation on cells
+and nets, early and late, and with each clock's uncertainty (``core_clk``
+0.26 ns setup and 0.05 ns hold, ``fabric_clk`` 0.23 ns and 0.05 ns). Each
+stage's checkpoint enforces the least setup slack that it accepts.
+
+=================================== ============== ===================================
+Stage                               Least slack    Note
+=================================== ============== ===================================
+synthesis, floorplan, power, scan   -0.90 ns       no placed wires yet
+global and detailed placement       -0.43 ns       5% of the core period
+placement, ``fabric_clk`` (top)     -0.38 ns       5% of the fabric period
+clock tree                          0.00 ns        propagated clocks, hold met at fast
+global route                        -0.10 ns       routed estimate reads worse than
+                                                   extraction
+detailed route and final            0.00 ns        extracted, setup slow and hold fast
+=================================== ============== ===================================
+
+8.2 SRAM timing
+---------------
+
+At the slow corner the grid banks give ``B_DOUT`` 6.45 to 6.86 ns after
+``B_CLK`` and take ``A_DIN`` with a setup of -1.08 to -0.34 ns. The
+line-buffer SRAMs are alike. Every SRAM output is registered next to its
+macro, except on the grid's read-modify-write path.
+
+8.3 Bank read-modify-write
+--------------------------
+
+The path from ``B_DOUT`` through the 32-bit adder to ``A_DIN`` starts
+about 6.7 ns after the clock edge. With 0.26 ns of uncertainty, 5% late
+derate on the access and a setup of -0.34 ns or better, about 1.7 ns remain
+for the adder and its wires. The adders are bit-sliced along the pair's pin
+edge in the read-modify-write channel. ``A_DIN`` needs up to 1.2 ns of hold
+at the slow corner, so register-launched writes take their delay cells
+before the write-data multiplexer.
+
+8.4 Ports and engine budgets
+----------------------------
+
+Stream ports are timed against the mean clock arrival at the top's
+registers: the read streams at the west edge with 3.4 ns outside, the write
+streams at the east edge with 3.0 ns. Other functional ports have 40% of
+their clock's period outside, and scan shift has 8.0 ns at every port.
+
+Every engine output leaves a flop and every engine input reaches a flop
+through at most one gate. Such a path takes about 2.0 ns inside the engine
+at the slow corner (0.5 ns clock to output, 0.3 ns for a gate, 0.9 ns of
+buffers and wire to the edge, 0.3 ns of setup and uncertainty). The engine
+keeps 40% of the period (3.48 ns) and the outside gets 60% (5.22 ns) for the
+spine's wires and register slices.
+
+8.5 Clock insertion
+-------------------
+
+Core clock insertion through the hierarchy is at most 5.1 ns with at most
+0.6 ns of skew over every core register, engines included. The plan gives
+1.2 ns to the top's trunk and 2.0 ns to an engine's tree at the slow corner.
+The engine's tree is built within 2.0 ns and 0.3 ns of skew, and the top
+balances the engines' clock pins with the latency that the engine's timing
+view gives. The fabric tree reaches both short edges, and the port
+registers stay within the window that the stream budgets leave.
+
+9. Power
+========
+
+Static IR drop is at most 3% a rail, split as 2.0% inside an engine and
+1.0% at the top. The engine's TopMetal1 pitch (36.48 um) is half the kit's
+reference pitch for that share, and the top's TopMetal2 straps at 50.4 um
+land 27 vias a net on each engine strap.
