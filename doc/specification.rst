@@ -355,8 +355,8 @@ data flow from west to east (pixel input, configuration, frame handshake,
 slice, splat, pixel output, then clock, reset and test), and keep 20 um from
 each corner. The two level-0 SRAMs (784.5 x 191.3 um) stand along the north
 edge, flush with the west core edge, and face each other across a 60 um
-shared pin channel: the upper one is mirrored (MX) so that its pins face
-south, the lower one is R0. The level-1 SRAM stands below them, 20 um from
+shared pin channel: the upper one is R0, with its pins facing south, and the
+lower one is mirrored (MX), so that its pins face north. The level-1 SRAM stands below them, 20 um from
 the lower body, with its pins facing the logic to the south. No SRAM pin edge
 faces another macro's body. Every SRAM has a 10 um keep-out ring with no
 rows in it.
