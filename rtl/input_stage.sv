@@ -410,7 +410,7 @@ module input_stage (
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       pop_from_empty : assert (!(pop && skid_count == 2'd0));
       push_into_full : assert (!(push && !pop && skid_count == 2'd2));

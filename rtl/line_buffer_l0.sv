@@ -211,7 +211,7 @@ module line_buffer_l0 (
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       even_access_shared : assert (!(advance && read_even && write_even));
       odd_access_shared  : assert (!(advance && read_odd && write_odd));

@@ -110,7 +110,7 @@ module line_buffer_l1 (
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       access_shared : assert (!(advance && read_request && write_request));
     end

@@ -350,7 +350,7 @@ module output_stage (
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk) begin
     if (core_rst_n) begin
       push_into_free_entry : assert (!push || ({1'b0, buffer_count} + {2'b00, pix_out_valid} < 3'(BUFFER_DEPTH + 1)));
     end

@@ -383,7 +383,7 @@ module slice_cache
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk) begin
     if (core_rst_n) begin
       read_of_ready_rows       : assert (!(advance && window_valid[2]) || !blocked[2]);
       response_for_filling_row : assert (!response_valid || |response_slot);

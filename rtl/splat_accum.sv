@@ -521,7 +521,7 @@ module splat_accum
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk) begin
     if (core_rst_n) begin
       flush_into_free_buffer : assert (!flush_on_sample || buffer_free);
       count_in_range         : assert (!(consume && !first_sample) || selected_count != 8'hFF);
