@@ -222,16 +222,25 @@ frame on which the block restarts follows from the items after the reset
 alone. The delay places the reset in the intended phase. A reset mid-line or
 mid-packet follows a frame or packet cut short in the case itself, so the
 block waits for beats that never come and the delay only has to cover the
-pipeline. A reset during the blur follows a complete frame. Its delay of 800
-core cycles is an estimate. The last of the four drain lines of a 96-cycle
-line ends about 400 cycles after the last input beat, and the blur then takes
-up to 2,048 cycles. The model cannot check where the reset lands.
+pipeline. A packet cut short is read only at step 4 of the frame boundary,
+and the bench reaches the barrier only once its words are taken, so the reset
+finds the decoder inside the packet. A reset during the blur follows a
+complete frame. Its delay of 800 core cycles is an estimate. The last of the
+four drain lines of a 96-cycle line ends about 400 cycles after the last input
+beat, and the blur then takes up to 2,048 cycles. Every reset that follows a
+complete frame therefore has a delay of 800 cycles or more. The model cannot
+check where the reset lands.
 
 A segment that ends in a reset expects only the frames that end before it.
 This assumes that the write streams take every finished frame within the
-delay. The bench must therefore not hold ``wrK_axis_tready`` low for long in
-the delay before a reset. Backpressure for the held write beat (design
-review, D7) belongs to the cut frame, whose output is not expected.
+delay. The bench therefore holds ``wrK_axis_tready`` low before a reset only
+in two cases: in the last two core cycles of the delay, and on a stream that
+has sent its part of the segment and put out every listed line. The second
+keeps the output of a frame cut by the reset in the egress FIFO, so that a
+write beat is still presented when the reset comes (design review, D7). In
+the runs of section 4.1 this happens on streams 0 and 3 at the mid-line
+resets of ``reset_core`` and ``reset_fabric``, and on stream 0 at the first
+reset of ``frame_skew``.
 
 3. Cases
 ========
@@ -239,22 +248,24 @@ review, D7) belongs to the cut frame, whose output is not expected.
 3.1 Case list
 -------------
 
-Ten cases are generated. Frames are kept small, except in ``workload`` and
-``same_cell``, so that a simulation of the whole block runs each case in a
-few seconds. The small frames are 192 columns wide (four stripes of 48
+Ten cases are generated. Frames are kept small, except in ``workload``,
+``same_cell`` and the two tall frames of ``scale_change``, so that a
+simulation of the whole block runs each case in a few seconds. The small frames are 192 columns wide (four stripes of 48
 output columns, 16 apron columns on inner edges) and 16 lines high. The
 cases are listed below.
 
 ============== =============================== ===============================
 Case           Traffic                         Purpose
 ============== =============================== ===============================
-workload       3 frames, 3840 x 40, stripes of Sustained traffic at full
-               992, 1,024, 1,024 and 992       stripe width. Frames 1 and 2
-               columns, 240-column cells,      slice a blurred grid, the
-               scene pattern, a curve that     tone curve compresses
-               lifts shadows and compresses    highlights and lifts shadows,
-               highlights                      the last level-1 row reaches
-                                               grid row 1.
+workload       3 frames, 3840 x 40 twice, then Sustained traffic at full
+               3840 x 16, stripes of 992,      stripe width. Frame 1 slices
+               1,024, 1,024 and 992 columns,   a blurred grid, the tone curve
+               240-column cells, scene         compresses highlights and
+               pattern, a curve that lifts     lifts shadows, the last
+               shadows and compresses          level-1 row reaches grid row
+               highlights                      1. The first pixel of the
+                                               short frame 2 closes the
+                                               throughput window.
 flat           4 frames, flat at full scale    Blur words with large sums in
                (0xFFFFF) twice, then at mid    one cell (240 x 270 cells, the
                grey twice                      largest allowed).
@@ -262,7 +273,7 @@ hdr            4 frames, hdr and clipped       Deep shadows and clipped
                patterns, detail gain 2.0 with  highlights. The chroma gain
                a curve below white, then 0.09  reaches +511 and -38, curve
                with a curve above 24,575       entries above 24,575.
-same_cell      3 frames, 512 x 48, all four    Every engine updates the same
+same_cell      3 frames, 256 x 40, all four    Every engine updates the same
                stripes at column 0, 32-column  cells in the same cycles.
                cells, hdr pattern with equal   Equal seeds give identical
                seeds, then four seeds, then    flushes from four engines,
@@ -290,20 +301,25 @@ packet_cut     2 segments                      A core reset with a packet
                                                half sent. The rest, sent
                                                after the reset, is dropped
                                                without an error.
-scale_change   8 frames                        x and z steps, then height,
-                                               then a z step of 1 change
-                                               between frames. The packet
-                                               follows the previous frame's
-                                               last pixels. A change of curve
-                                               and gain alone keeps the
-                                               blurred grid.
-bad_packets    2 segments, 26 frames           22 rejected packets, each
-                                               followed by a good packet and
-                                               a frame, and 243 stray packet
-                                               beats in one frame, so the
-                                               count saturates at 255. After
-                                               a reset one more rejected
-                                               packet counts 1.
+scale_change   10 frames, two of them 136      x and z steps, then the first
+               lines high on stripes of 64     columns alone, then height and
+               columns                         width, then a z step of 1
+                                               change between frames. The
+                                               packet follows the previous
+                                               frame's last pixels. A change
+                                               of curve and gain alone keeps
+                                               the blurred grid. The second
+                                               tall frame slices grid rows 0
+                                               to 4 of a blurred grid and
+                                               fetches new grid rows between
+                                               lines.
+bad_packets    2 segments, 7 frames            22 rejected packets in three
+                                               groups, each followed by a
+                                               good packet and a frame, and
+                                               243 stray packet beats in one
+                                               frame, so the count saturates
+                                               at 255. After a reset one
+                                               more rejected packet counts 1.
 ============== =============================== ===============================
 
 The rejected packets of ``bad_packets`` are of two kinds. Seven break the
@@ -316,9 +332,12 @@ framing and a bad field: the sync code, height 15 and 2,161, ``in_width`` 63
 and 1,025, an odd ``apron_left``, ``apron_right`` 34, an odd
 ``first_column``, an output width of 8, ``grid_x_step`` 4,368,
 ``grid_y_step`` 3,883, ``grid_z_step`` 0, and high bits set in the height,
-the detail gain and one curve entry. Every rejected packet carries a
-different grid scale, curve and gain from the good one, so a rejected packet
-that took effect would change the output.
+the detail gain and one curve entry. The seven framing errors form one
+group, and the fifteen field errors two groups of eight and seven. Every
+rejected packet carries a different grid scale, curve and gain from the good
+one. A rejected packet that took effect would be released with the group's
+frame, because the decoder then drops every later packet word up to the
+frame's first pixel, and the output would change.
 
 3.2 What each case must show
 ----------------------------
@@ -326,8 +345,8 @@ that took effect would change the output.
 ``make_cases.py`` fails when a case does not show its purpose in the model.
 It checks the number of output frames of every stream in every segment, the
 error count of every segment, and which frames slice bin centres. In
-addition it requires that frames 1 and 2 of ``workload`` slice a grid other
-than bin centres and give output different from bin centres, that the
+addition it requires that frame 1 of ``workload`` slices a grid other than
+bin centres and gives output different from bin centres, that the
 blurred value of the flat cell lies within 64 codes of the flat frame's log
 code, that ``hdr`` reaches a gain of +511 and a negative gain, that
 ``same_cell`` gives identical output on all streams exactly for the frames
@@ -335,7 +354,309 @@ with equal seeds, that ``frame_skew`` restarts on frames 3 and 1 and
 releases the frame after a dropped one with bin centres, and that
 ``bad_packets`` rejects every bad packet and counts every stray beat.
 
-4. Coverage of the design review
+4. Testbench
+============
+
+4.1 Runs
+--------
+
+The self-checking testbench (``tb/portolan_tmo_tb.sv``) holds the whole block
+as ``dut``, with a source and a sink on every stream. It is built once with
+Verilator and runs a case for each set of plusargs. A source leaves a gap of 1
+to 4 fabric cycles before a beat with the gap percentage as its chance, and
+one in fifty of those gaps grows by up to 95 cycles. A sink drops ``tready`` for a cycle
+with the stall percentage as its chance. Both draw from a private generator
+seeded by ``+seed``, and the seed also sets the phase of ``fabric_clk``
+against ``core_clk``. With ``+end_hold=N`` the sink of stream k holds
+``tready`` low for N fabric cycles from the first beat of the second-to-last
+line of every frame F with F mod 4 = k. The engine has then sent its last
+splat, so the blur runs while that engine alone still has output to send. The
+twelve runs are listed below.
+
+======================= ===== ===== ====== ===================================
+Case                    Seed  Gaps  Stalls Purpose of the settings
+======================= ===== ===== ====== ===================================
+``workload``            1     0%    0%     Throughput figure, no waiting on
+                                           the DMA side
+``flat``                2     10%   10%
+``hdr``                 3     10%   10%
+``same_cell``           4     10%   10%
+``reset_core``          5     10%   10%
+``reset_fabric``        6     10%   10%
+``frame_skew``          7     10%   10%
+``packet_cut``          8     10%   10%
+``scale_change``        9     10%   10%    End hold of 2,500 cycles
+``bad_packets``         10    10%   10%
+``packet_cut``          11    60%   60%    A reset with long gaps and stalls
+``hdr``                 12    70%   70%    Deep backpressure on every stream
+======================= ===== ===== ====== ===================================
+
+``tb/run_bench.sh all`` builds the bench and runs the list. The sign-off
+bench check runs the same list from ``designs/portolan_tmo.json``, at the top
+and for the engine through ``dut.u_engine0`` to ``dut.u_engine3``.
+
+4.2 Checks
+----------
+
+A run ends with ``BENCH PASS`` only when every check below holds. The first
+four errors of each kind are printed.
+
+=============================== ==============================================
+Check                           Rule
+=============================== ==============================================
+Lines                           Every listed line comes out with its number
+                                of beats and its CRC. Lines beyond the listed
+                                ones are allowed only in a frame that a reset
+                                cuts.
+Frames and errors               The complete frames of every stream and
+                                ``status_cfg_errors`` at the end of every
+                                segment match the case.
+Handshake                       On all eight stream ports ``tvalid`` and
+                                ``tready`` are never unknown, a presented
+                                beat has no unknown bit, and a beat waiting
+                                for ``tready`` keeps ``tvalid`` and its bits.
+                                Only a fabric reset may withdraw it.
+Restart                         After a reset a write stream presents nothing
+                                new until a first pixel, and nothing new
+                                while the reset is in progress.
+Fabric reset                    ``tready`` and ``tvalid`` are low at once
+                                when ``fabric_rst_n`` falls, while it is low
+                                and until the second ``fabric_clk`` edge
+                                after it rises.
+Core reset                      Every ``rdK_axis_tready`` is low from the
+                                second ``fabric_clk`` edge after
+                                ``core_rst_n`` falls until the second edge
+                                after the core logic leaves reset.
+Fabric edges                    From the fall of ``core_rst_n`` until 16
+                                ``fabric_clk`` edges after its release,
+                                ``rdK_axis_tready`` and ``wrK_axis_tvalid``,
+                                ``tdata``, ``tuser`` and ``tlast`` change only
+                                in the time step of a ``fabric_clk`` rising
+                                edge.
+Line rate                       In a run without gaps and stalls, every
+                                line after a frame's first is taken at the
+                                read port within W + 161 core cycles of the
+                                line before, for W input columns. That is the
+                                specification's 16 extra cycles a line, 128
+                                for a new grid row and 17 beats of FIFO. The
+                                workload's worst line takes W + 9.
+Boundary order                  While a write stream holds back the end of
+                                frame F, no read stream takes more than 17
+                                beats after its last pixel of frame F (16 in
+                                the ingress FIFO and one in its output
+                                register). The next packet is read only after
+                                every engine's last output pixel.
+Test mode                       At the end of every run ``test_mode`` is
+                                raised and both reset pins are pulled low for
+                                8 core cycles. ``rdK_axis_tready`` and
+                                ``status_cfg_errors`` must not change.
+End                             Nothing is left half a line out, and no
+                                output starts in 512 quiet core cycles.
+Watchdog                        A run fails after 20,000 core cycles without
+                                a transfer or after 3,000,000 core cycles.
+RTL assertions                  The write beat is held (top), the slice fetch
+                                takes at most 7 cycles without contention
+                                (design review, D10), the bank queues never
+                                overflow, no blur count outgrows its word,
+                                and the engines' own FIFO and buffer
+                                assertions hold.
+=============================== ==============================================
+
+The fabric-edge check was seen to fail on two broken copies of the top, one
+with ``wr0_axis_tvalid`` gated by the core logic reset and one with the
+ingress FIFO of stream 2 flushed by the unsynchronized core reset. The
+boundary-order check failed on a copy whose engine 2 signals the end of its
+output after the first pixel (18 beats taken on stream 0 in ``scale_change``),
+the test-mode check on a copy whose fabric reset synchronizer ignores
+``test_mode`` (``tready`` fell from 1111 to 0000), and the line-rate check on
+a copy whose splat accumulator stalls on every flush (1,993 cycles for a line
+of 1,024).
+
+4.3 Results
+-----------
+
+The figures below were printed by ``tb/run_bench.sh all`` on the RTL of this
+revision. Every run ended with ``BENCH PASS``. Cycles are core cycles from the
+release of the power-on reset to the last listed line.
+
+======================= ========= ============================================
+Run                     Cycles    Notes
+======================= ========= ============================================
+workload, seed 1        112,988   3.367 output pixels a core cycle over frame 1
+flat, seed 2             13,457
+hdr, seed 3              13,293
+same_cell, seed 4        42,908
+reset_core, seed 5       23,300   Write beats presented at the mid-line reset
+                                  on streams 0 and 3
+reset_fabric, seed 6     22,665   The same at the mid-line fabric reset
+frame_skew, seed 7       30,051   Write beat presented at the first reset on
+                                  stream 0
+packet_cut, seed 8       10,956
+scale_change, seed 9     62,003   With the end hold
+bad_packets, seed 10     24,777
+packet_cut, seed 11      17,326
+hdr, seed 12             22,564
+======================= ========= ============================================
+
+The twelve runs take 396,288 core cycles together, against 506,000 for the
+earlier, longer cases. Their wall time depends on the load of the machine,
+which other work kept at 7 to 15 on 15 cores. The sign-off bench check
+reported 46 s for the runs of the top at a load of 7, and 51 s (top) and
+49 s (engine) at a load of 15, where the earlier cases gave 67 s at a load
+of 8. The runs were therefore not timed under the 40 s that the check asks
+for.
+
+5. Resets and frame boundaries
+==============================
+
+The four findings R1 to R4 of the design review are held by the runs below.
+
+5.1 Reset near a frame boundary (R1)
+------------------------------------
+
+In ``frame_skew`` a core reset comes while stream 0 is in frame 1 and streams
+1 to 3 have started frame 2. After it stream 0 drops frame 2 and all four
+streams restart on frame 3 (segment 1). A second reset is followed by streams
+1 and 3 one frame behind, which drop their frame, and by a frame that streams
+1 to 3 skip after its packet changed the grid scale. Every line of the three
+segments must match the model, which releases the engines only on a frame
+number that all four streams share. Two faults were found by this run and
+fixed. The decoder compared a packet with the last released configuration,
+so the frame after a dropped scale change sliced the old blurred grid. It
+now counts a packet whose frame stream 0 drops as written (Portolan-TMO
+protocol models, section 3.5). The case gave the reset after segment 1 a
+delay of 300 core cycles, less than the drain of the last frame, and now
+gives it 800.
+
+5.2 Rest of a cut packet (R2)
+-----------------------------
+
+In ``packet_cut`` a core reset comes with half a packet sent. The second
+half is sent after the release, followed by good packets and frames. The
+decoder must drop it while it waits for a first word, so segment 1 must give
+two frames and an error count of 0. The run with seed 11 repeats this with
+60% gaps and stalls.
+
+5.3 Fabric-side ports in a core reset (R3)
+------------------------------------------
+
+The fabric-edge check of section 4.2 runs in every run with a core reset:
+``reset_core``, ``frame_skew``, ``packet_cut`` and ``bad_packets``, and at
+the power-on reset of every run. Before a reset a write stream whose listed
+lines are all out stops taking beats (section 2.3), so the check also sees a
+presented write beat held across a core reset. The RTL passed it unchanged.
+
+5.4 Bin centres for a new scale (R4)
+------------------------------------
+
+In ``scale_change`` the packet of each frame is sent after the previous
+frame's last pixels, so it is read at step 4 of the frame boundary. Frames 2,
+5, 6 and 8 follow a change of x and z step, of the first columns alone, of
+height and width, and of z step, and must slice bin centres of the new
+scale. Bin centres of the old scale, or a
+bin-centre write that ended after the release, would change the CRC of their
+lines. Frame 4 follows a change of curve and gain alone and must keep the
+blurred grid.
+
+6. Mutants and coverage
+=======================
+
+6.1 Mutants
+-----------
+
+The sign-off mutant check was run at both levels with
+``signoff run signoff/NAME.toml --only mutants``. Its bars are 26 of 30
+mutants drawn over all modules and 14 of 20 in control logic. The results of
+the last runs on the RTL of this revision are listed below, with the wall
+time of each run on a machine loaded with layout runs.
+
+============== ========== ========== ========== ========== =========
+Level          All        Bar        Control    Bar        Wall time
+============== ========== ========== ========== ========== =========
+portolan_tmo   26 of 30   met        17 of 20   met        9.8 min
+stripe_engine  21 of 30   missed     19 of 20   met        5.9 min
+============== ========== ========== ========== ========== =========
+
+The first runs of this revision's bench, before the tests of section 4.2 on
+line rate, boundary order and test mode and before the new ``scale_change``
+frames, gave 23 of 30 and 17 of 20 at the top and 20 of 30 and 18 of 20 in
+the engine. Five survivors were answered with a better test, and each now
+fails a run. They are listed below.
+
+========================================= ====================================
+Survivor                                  Test that catches it
+========================================= ====================================
+Fabric reset synchronizer ignores         Test-mode check at the end of every
+``test_mode`` (top)                       run
+Engine 2 signals the end of its output    Boundary-order check with the end
+after its first pixel (top)               hold of ``scale_change``
+First columns never enter the decoder's   ``scale_change`` frame 5, whose
+comparison copy (top)                     first columns alone move by 64
+Slice cache stall on a new grid row       Tall frames of ``scale_change``,
+ignored (engine)                          whose rows 48 and 80 need new rows
+Flush pair term inverted, which halves    Line-rate check in ``workload``
+the engine's rate (engine)
+========================================= ====================================
+
+The remaining survivors were each read in the RTL and are listed below. The
+cycle counts come from runs of a copy of the bench built on the mutated
+design.
+
+========================================= ====================================
+Survivor                                  Why no run fails
+========================================= ====================================
+Zero flag of the log conversion stuck at  Equivalent. A zero pixel gives code
+0 (top)                                   0 through the table as well.
+Arbiter pointer of pair 1 rotated the     Only the grant order changes, and
+other way (top)                           updates commute. Cycle counts are
+                                          unchanged.
+Flush buffer busy term inverted, flush    Timing only. ``same_cell`` takes 36
+step stuck, window term stuck (top,       and 111 more and 95 fewer cycles,
+engine)                                   with the same output.
+Input stage frame counters (top, engine:  The decoder passes exactly one frame
+row and column reset, end-of-frame room   of pixels, so the engine's own
+guard, ready in the release cycle, skid   frame-end guards never act, and the
+count without reset)                      skid count is cleared at every
+                                          frame start.
+Level-1 row bit 8 of the splat row tag,   Needs frames of 512 lines or more.
+input row bit 9 (engine)                  The tallest frame has 136.
+Pixel row bit 7 of the expansion          Only a change of row is used, which
+(engine)                                  the stuck bit does not hide.
+Read-column limit, capture on a stall,    The reads they add or repeat are
+SRAM read enable during writes (engine)   never used.
+Z pass term of ``middle_held`` (top)      The flag is cleared at the start of
+                                          every pass and not read in the z
+                                          pass.
+Test pin of one slice-cache clock gate    Acts only in scan, which the scan
+(engine)                                  shift check covers.
+========================================= ====================================
+
+6.2 Coverage
+------------
+
+The sign-off coverage check was run at both levels with
+``signoff run signoff/NAME.toml --only coverage``. Its bars are 90% of lines
+and 90% of branches over all runs together. No exclusion is used. The results
+on the RTL of this revision are listed below.
+
+============== ==================== ==================== =========
+Level          Lines                Branches             Wall time
+============== ==================== ==================== =========
+portolan_tmo   1,990 of 2,015       790 of 807           45 s
+               (98.8%)              (97.9%)
+stripe_engine  1,227 of 1,245       448 of 462           49 s
+               (98.6%)              (97.0%)
+============== ==================== ==================== =========
+
+Most of what is not reached saturates a position beyond the grid: a frame
+wider than 16 cells or taller than 8 rows (slice and splat position limits),
+the last grid row as the upper interpolation row, a chroma gain below -512
+and luma above full scale. The rest are the ``default`` items of three state
+machines, which no reachable state selects, one arm of the input skid buffer
+and one arm of the slice cache's row lookup.
+
+
+7. Coverage of the design review
 ================================
 
 Each finding of the Portolan-TMO design review that a case covers is listed
@@ -361,25 +682,27 @@ D5      every case with more  Every line of frames after the first, whose
                               frame's last level-1 row.
 D6      reset_fabric          Restart after a fabric reset mid-line,
                               mid-packet and during the blur.
-D7      reset_core            A frame cut by a core reset, checked for
-                              protocol, then a new frame.
-D11     scale_change          Frames after each change of grid scale or
-                              height, and the frame after a change of curve
-                              and gain only.
+D7      reset_core            A frame cut by a core reset, with its write
+                              beat presented across the reset and checked
+                              for protocol, then a new frame.
+D11     scale_change          Frames after each change of grid scale,
+                              first column or height, and the frame after a
+                              change of curve and gain only.
 R1      frame_skew            Segments 1 and 2, restarting on the frame that
                               all four streams share.
 R2      packet_cut            Segment 1, with the rest of the cut packet
                               dropped and no error counted.
-R3      reset_core            The bench's protocol checks on ``tready`` and
-                              the write streams at three core resets. The
-                              model gives only the restart.
+R3      reset_core,           The fabric-edge check (section 4.2) at every
+        frame_skew,           core reset, with write beats held across the
+        packet_cut,           mid-line reset. The model gives only the
+        bad_packets           restart.
 R4      scale_change,         Bin centres of the new grid scale for packets
         every case            that follow the previous frame's last pixels,
                               and for the first frame of every segment, whose
                               z step is never the reset value of 205.
 ======= ===================== ================================================
 
-5. Figures
+8. Figures
 ==========
 
 The figures below were printed by ``python3 model/make_cases.py`` with
@@ -393,19 +716,19 @@ a comma.
 ============== ======= ======== =============================== ======= ========
 Case           Bytes   Segments Output frames                   Errors  Cycles
 ============== ======= ======== =============================== ======= ========
-workload        15,537        1 3,3,3,3                         0        145,122
+workload        12,747        1 3,3,3,3                         0        120,162
 flat             9,190        1 4,4,4,4                         0         18,136
 hdr              9,111        1 4,4,4,4                         0         18,136
-same_cell       18,249        1 3,3,3,3                         0         90,210
+same_cell       15,465        1 3,3,3,3                         0         43,746
 reset_core      17,100        4 1,1,1,1/1,1,1,1/2,2,2,2/2,2,2,2 0,0,0,0   33,123
 reset_fabric    17,110        4 1,1,1,1/1,1,1,1/2,2,2,2/2,2,2,2 0,0,0,0   33,123
-frame_skew      18,437        3 1,2,2,2/2,2,2,2/3,3,3,3         0,0,0     51,942
+frame_skew      18,437        3 1,2,2,2/2,2,2,2/3,3,3,3         0,0,0     52,442
 packet_cut       8,138        2 1,1,1,1/2,2,2,2                 0,0       14,322
-scale_change    19,699        1 8,8,8,8                         0         37,424
-bad_packets     75,879        2 24,24,24,24/2,2,2,2             255,1    124,130
+scale_change    51,020        1 10,10,10,10                     0         64,668
+bad_packets     33,063        2 5,5,5,5/2,2,2,2                 255,1     38,384
 ============== ======= ======== =============================== ======= ========
 
-The ten files hold 211,000 bytes together. The grid and output figures of
+The ten files hold 191,381 bytes together. The grid and output figures of
 the same run follow. The first CRC is that of line 0 of the first output
 frame on stream 0. Flushes are the most of any engine in one frame, and the
 flush and blur columns give the largest word of any frame.
@@ -417,25 +740,25 @@ Case           First CRC Flushes Flush sum Blur sum   Blur   Luma         Gain
 workload       f13ddb37      151 4,807,510 54,421,227 29,696 1 to 4,094   8 to 256
 flat           181be1b6        8   983,040 31,457,280  6,144 666 to 3,703 -5 to 32
 hdr            324771bd       55   273,629  1,597,360  1,504 1 to 4,094   -38 to 511
-same_cell      9954ac27    1,207   377,798 14,205,300 15,652 1 to 4,094   0 to 256
+same_cell      32857ea0      511   345,132 14,205,300 14,140 1 to 4,094   0 to 256
 reset_core     7166c189       50   897,781  6,006,738  2,892 1 to 4,094   0 to 298
 reset_fabric   4856f12b       44   897,785  6,007,267  2,892 1 to 4,094   0 to 298
 frame_skew     98f03e8b       38   626,558  4,128,247  1,724 1 to 4,094   21 to 224
 packet_cut     f398285c       37   626,556  4,127,452  1,720 1 to 4,094   21 to 205
-scale_change   909065e5       38   922,004  8,391,507  3,880 1 to 4,094   -74 to 276
-bad_packets    55c15fb8       39   626,559  4,127,999  1,728 1 to 4,094   21 to 256
+scale_change   909065e5      159   922,004 15,728,640 12,285 1 to 4,094   -74 to 272
+bad_packets    55c15fb8       37   626,559  4,127,410  1,724 1 to 4,094   21 to 256
 ============== ========= ======= ========= ========== ====== ============ ==========
 
-6. Limits of the plan
+9. Limits of the plan
 =====================
 
 The cases leave the following untested or rest on an assumption.
 
-- Frames are at most 48 lines high, so only grid rows 0 and 1 are ever
-  splatted, and the slice interpolates along y only in ``workload``,
-  ``same_cell`` and the 20-line frames of ``scale_change``. The bottom lines
-  of a full 2,160-line frame, which the design review names for D5, are not
-  run.
+- Frames are at most 136 lines high, so grid rows 5 to 7 are never
+  splatted or sliced, and rows 2 to 4 only in the two tall frames of
+  ``scale_change``. The bottom lines of a full 2,160-line frame, which the
+  design review names for D5, are not run, nor are the row and column
+  counters of the engine beyond 136 lines.
 - The placement of the reset during the blur and the drain of the last frame
   before a reset rest on the estimates of section 2.3.
 - No case sends a packet beat on streams 1 to 3, and no case puts streams

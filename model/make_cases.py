@@ -36,10 +36,25 @@ SMALL_STRIPES = (
     model.Stripe(64, 16, 0,  128),
 )
 
+# the small frame moved 64 columns right
+SHIFTED_STRIPES = tuple(model.Stripe(stripe.in_width, stripe.apron_left, stripe.apron_right,
+                                     stripe.first_column + 64) for stripe in SMALL_STRIPES)
+
+# narrow stripes for the tall frames, which reach grid row 4
+TALL_STRIPES = (
+    model.Stripe(64, 0,  16, 0),
+    model.Stripe(64, 16, 16, 32),
+    model.Stripe(64, 16, 16, 64),
+    model.Stripe(64, 16, 0,  96),
+)
+TALL_HEIGHT = 136
+TALL_Y_STEP = 32768
+
 # every engine on the same columns
-SAME_STRIPES = (model.Stripe(512, 0, 0, 0),) * 4
+SAME_STRIPES = (model.Stripe(256, 0, 0, 0),) * 4
 
 SMALL_HEIGHT   = 16
+BAD_GROUP      = 8
 WORKLOAD_LINES = 40
 MID_GREY       = 188743
 
@@ -82,6 +97,7 @@ class Case:
         self.lines = [f"entries {entries}"]
         self.title = title
         self.bad_packets = 0
+        self.groups = 0
         self.stray_beats = 0
         self.cycles = 0
         self.segment_cycles = 0
@@ -148,11 +164,17 @@ def packet_beats(number, words, tlast_at=None, tuser_at=None):
 # =============================================================================
 
 def case_workload(entries):
-    case = Case("workload", entries, "three full-width frames of a scene")
+    case = Case("workload", entries, "full-width frames of a scene")
     cfg = config(entries, WIDE_STRIPES, WORKLOAD_LINES, 4369, 32768, 210, 320, 0.8)
-    for number in range(3):
+    for number in range(2):
         case.packet(number, cfg)
         case.frame(number, cfg, PATTERN_SCENE, 1500, 11 + number)
+
+    # The throughput window ends at the first pixel of frame 2, so a short
+    # frame is enough there
+    short = config(entries, WIDE_STRIPES, SMALL_HEIGHT, 4369, 32768, 210, 320, 0.8)
+    case.packet(2, short)
+    case.frame(2, short, PATTERN_SCENE, 1500, 13)
     return case
 
 
@@ -178,7 +200,7 @@ def case_hdr(entries):
 
 def case_same_cell(entries):
     case = Case("same_cell", entries, "four engines updating the same cells")
-    cfg = config(entries, SAME_STRIPES, 48, 32768, 32768, 240, 256, 0.7)
+    cfg = config(entries, SAME_STRIPES, 40, 32768, 32768, 240, 256, 0.7)
     seeds = ((5, 5, 5, 5), (6, 7, 8, 9), (10, 10, 10, 10))
     for number, seed in enumerate(seeds):
         case.packet(number, cfg)
@@ -250,7 +272,7 @@ def case_frame_skew(entries):
     case.frame(3, cfg, PATTERN_SCENE, 60000, 54)
     case.packet(0, cfg)
     case.frame(0, cfg, PATTERN_SCENE, 60000, 55)
-    case.reset("core", 300, 10)
+    case.reset("core", 800, 10)
 
     case.comment("segment 2: streams 1 and 3 are a frame behind and drop it")
     case.frame(0, cfg, PATTERN_SCENE, 60000, 56, streams=[1, 3])
@@ -294,7 +316,8 @@ def case_scale_change(entries):
     first = config(entries, SMALL_STRIPES, SMALL_HEIGHT, 32768, 32768, 220, 256, 0.7)
     scaled = config(entries, SMALL_STRIPES, SMALL_HEIGHT, 21845, 32768, 260, 256, 0.7)
     toned = config(entries, SMALL_STRIPES, SMALL_HEIGHT, 21845, 32768, 260, 400, 0.5)
-    taller = config(entries, SMALL_STRIPES, 20, 21845, 32768, 260, 400, 0.5)
+    shifted = config(entries, SHIFTED_STRIPES, SMALL_HEIGHT, 21845, 32768, 260, 400, 0.5)
+    tall = config(entries, TALL_STRIPES, TALL_HEIGHT, 21845, TALL_Y_STEP, 260, 400, 0.5)
     full_range = model.Config(20, SMALL_STRIPES, 21845, 32768, 1, 400,
                               tuple(65535 * i // (entries - 1) for i in range(entries)))
     plan = ((first, "first frame, bin centres"),
@@ -302,7 +325,9 @@ def case_scale_change(entries):
             (scaled, "x and z steps change, bin centres"),
             (scaled, "blurred grid of frame 2"),
             (toned, "curve and gain change only, blurred grid of frame 3"),
-            (taller, "height changes, bin centres"),
+            (shifted, "first columns alone move 64 columns right, bin centres"),
+            (tall, f"{TALL_HEIGHT} lines, narrow stripes, grid rows 0 to 4, bin centres"),
+            (tall, "blurred grid of the tall frame, with new grid rows fetched between lines"),
             (full_range, "z step 1, bin centres at 65535 reach the last curve entry"),
             (full_range, "blurred grid of frame 6"))
     for number, (cfg, note) in enumerate(plan):
@@ -370,24 +395,30 @@ def case_bad_packets(entries):
          packet_beats(0, bad_words[:half], tlast_at=())),
     ]
 
+    # Rejected packets come in groups, each followed by a good packet and a
+    # frame. A wrongly accepted packet anywhere in a group is released with
+    # that frame, since every later packet word is then dropped.
+    framing = [("beats", note, beats) for note, beats in framing_errors]
+    fields = [("words", note, words) for note, words in field_errors]
+    groups = [kinds[start:start + BAD_GROUP] for kinds in (framing, fields)
+              for start in range(0, len(kinds), BAD_GROUP)]
+
     number = 0
     case.comment("first frame, so that later frames slice a blurred grid")
     case.packet(number, good)
     case.frame(number, good, PATTERN_SCENE, 60000, 81)
-    for note, beats in framing_errors:
+    for group in groups:
         number += 1
-        case.comment(f"rejected: {note}")
-        case.beats(0, [(tdata, (number & 3) << 2 | (tuser & 3), tlast) for tdata, tuser, tlast in beats])
-        case.bad_packets += 1
+        for kind, note, content in group:
+            case.comment(f"rejected: {note}")
+            if kind == "beats":
+                case.beats(0, [(tdata, (number & 3) << 2 | (tuser & 3), tlast) for tdata, tuser, tlast in content])
+            else:
+                case.packet(number, good, words=content)
+            case.bad_packets += 1
         case.packet(number, good)
         case.frame(number, good, PATTERN_SCENE, 60000, 81 + number)
-    for note, words in field_errors:
-        number += 1
-        case.comment(f"rejected: {note}")
-        case.packet(number, good, words=words)
-        case.bad_packets += 1
-        case.packet(number, good)
-        case.frame(number, good, PATTERN_SCENE, 60000, 81 + number)
+        case.groups += 1
 
     number += 1
     case.comment("stray packet beats in the last line of stream 0, enough to saturate the count")
@@ -407,7 +438,7 @@ def case_bad_packets(entries):
                               stripe.in_width))
     case.frame(number, good, PATTERN_SCENE, 60000, 81 + number, streams=[1, 2, 3])
     case.stray_beats = 3 + len(flood)
-    case.reset("core", 400, 10)
+    case.reset("core", 800, 10)
 
     case.comment("segment 1: the count restarts from zero")
     case.packet(0, good, words=field_errors[0][1])
@@ -609,8 +640,8 @@ def check_case(case, blocks):
 
     if name == "workload":
         require(counts == [[3, 3, 3, 3]], f"frames {counts}")
-        require(centres == [[True, False, False]], f"bin centres {centres}")
-        for index in (1, 2):
+        require(centres == [[True, False, True]], f"bin centres {centres}")
+        for index in (1,):
             uses_real_grid(blocks[0], index)
             record = blocks[0].frames[index]
             for k in range(4):
@@ -663,12 +694,13 @@ def check_case(case, blocks):
         require(counts == [[1] * 4, [2] * 4], f"frames {counts}")
         require(errors == [0, 0], f"errors {errors}")
     elif name == "scale_change":
-        require(counts == [[8] * 4], f"frames {counts}")
-        require(centres == [[True, False, True, False, False, True, True, False]], f"bin centres {centres}")
-        for index in (1, 3, 4):
+        require(counts == [[10] * 4], f"frames {counts}")
+        require(centres == [[True, False, True, False, False, True, True, False, True, False]],
+                f"bin centres {centres}")
+        for index in (1, 3, 4, 7):
             uses_real_grid(blocks[0], index)
     elif name == "bad_packets":
-        frames = 1 + case.bad_packets + 1
+        frames = 1 + case.groups + 1
         require(counts == [[frames] * 4, [2] * 4], f"frames {counts}")
         require(blocks[0].rejected == case.bad_packets, f"rejected {blocks[0].rejected}")
         require(blocks[0].dropped == case.stray_beats, f"stray beats {blocks[0].dropped}")

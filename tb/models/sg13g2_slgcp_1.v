@@ -1,0 +1,23 @@
+// ============================================================================
+// sg13g2_slgcp_1.v  Behavioural clock gate for simulation
+// ============================================================================
+
+module sg13g2_slgcp_1 (
+  input  CLK,
+  input  GATE,
+  input  SCE,
+  output GCLK
+);
+
+  reg enable_latch;
+
+  // Enable latch, transparent while the clock is low
+  /* verilator lint_off LATCH */
+  always @(CLK or GATE or SCE)
+    if (!CLK)
+      enable_latch = GATE | SCE;
+  /* verilator lint_on LATCH */
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule

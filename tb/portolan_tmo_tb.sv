@@ -1,0 +1,551 @@
+// ============================================================================
+// portolan_tmo_tb.sv  Self-checking top-level testbench of Portolan-TMO
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module portolan_tmo_tb;
+
+  import portolan_tb_pkg::*;
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  string       case_name;
+  string       case_path;
+  real         core_period_ns;
+  real         fabric_period_ns;
+  real         fabric_phase_ns;
+  int unsigned seed;
+  int          gap_percent;
+  int          stall_percent;
+  int          end_hold;
+  longint      max_cycles;
+  longint      stall_limit;
+  logic        loaded;
+
+  // ==========================================================================
+  // Clocks, resets and test inputs
+  // ==========================================================================
+
+  // Clocks start low and resets high, and the resets fall at time zero, so
+  // that every asynchronous reset sees an edge and no clock edge comes
+  // first, whatever the random start of the flops
+  logic        core_clk     = 1'b0;
+  logic        fabric_clk   = 1'b0;
+  logic        core_rst_n   = 1'b1;
+  logic        fabric_rst_n = 1'b1;
+  logic        scan_en      = 1'b0;
+  logic        test_mode    = 1'b0;
+  logic [11:0] scan_in      = '0;
+  logic [11:0] scan_out;
+  logic [7:0]  status_cfg_errors;
+
+  // ==========================================================================
+  // Streams
+  // ==========================================================================
+
+  logic [19:0] rd_tdata  [4];
+  logic [3:0]  rd_tuser  [4];
+  logic        rd_tlast  [4];
+  logic        rd_tvalid [4];
+  logic        rd_tready [4];
+
+  logic [21:0] wr_tdata  [4];
+  logic        wr_tuser  [4];
+  logic        wr_tlast  [4];
+  logic        wr_tvalid [4];
+  logic        wr_tready [4];
+
+  // Barrier handshake with the sources and sinks
+  int          run_segment;
+  int          sent_segments [4];
+  int          closed_segments;
+  int          released_segments;
+  logic        hold_ready;
+  logic        hold_cut [4];
+  logic        finish;
+  logic        sink_complete [4];
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  portolan_tmo dut (
+    .core_clk          (core_clk),
+    .fabric_clk        (fabric_clk),
+    .core_rst_n        (core_rst_n),
+    .fabric_rst_n      (fabric_rst_n),
+    .rd0_axis_tdata    (rd_tdata[0]),
+    .rd0_axis_tuser    (rd_tuser[0]),
+    .rd0_axis_tlast    (rd_tlast[0]),
+    .rd0_axis_tvalid   (rd_tvalid[0]),
+    .rd0_axis_tready   (rd_tready[0]),
+    .rd1_axis_tdata    (rd_tdata[1]),
+    .rd1_axis_tuser    (rd_tuser[1]),
+    .rd1_axis_tlast    (rd_tlast[1]),
+    .rd1_axis_tvalid   (rd_tvalid[1]),
+    .rd1_axis_tready   (rd_tready[1]),
+    .rd2_axis_tdata    (rd_tdata[2]),
+    .rd2_axis_tuser    (rd_tuser[2]),
+    .rd2_axis_tlast    (rd_tlast[2]),
+    .rd2_axis_tvalid   (rd_tvalid[2]),
+    .rd2_axis_tready   (rd_tready[2]),
+    .rd3_axis_tdata    (rd_tdata[3]),
+    .rd3_axis_tuser    (rd_tuser[3]),
+    .rd3_axis_tlast    (rd_tlast[3]),
+    .rd3_axis_tvalid   (rd_tvalid[3]),
+    .rd3_axis_tready   (rd_tready[3]),
+    .wr0_axis_tdata    (wr_tdata[0]),
+    .wr0_axis_tuser    (wr_tuser[0]),
+    .wr0_axis_tlast    (wr_tlast[0]),
+    .wr0_axis_tvalid   (wr_tvalid[0]),
+    .wr0_axis_tready   (wr_tready[0]),
+    .wr1_axis_tdata    (wr_tdata[1]),
+    .wr1_axis_tuser    (wr_tuser[1]),
+    .wr1_axis_tlast    (wr_tlast[1]),
+    .wr1_axis_tvalid   (wr_tvalid[1]),
+    .wr1_axis_tready   (wr_tready[1]),
+    .wr2_axis_tdata    (wr_tdata[2]),
+    .wr2_axis_tuser    (wr_tuser[2]),
+    .wr2_axis_tlast    (wr_tlast[2]),
+    .wr2_axis_tvalid   (wr_tvalid[2]),
+    .wr2_axis_tready   (wr_tready[2]),
+    .wr3_axis_tdata    (wr_tdata[3]),
+    .wr3_axis_tuser    (wr_tuser[3]),
+    .wr3_axis_tlast    (wr_tlast[3]),
+    .wr3_axis_tvalid   (wr_tvalid[3]),
+    .wr3_axis_tready   (wr_tready[3]),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out),
+    .status_cfg_errors (status_cfg_errors)
+  );
+
+  // ==========================================================================
+  // Stream agents
+  // ==========================================================================
+
+  for (genvar stream = 0; stream < 4; stream++) begin : g_stream
+    axis_source #(
+      .STREAM (stream)
+    ) u_source (
+      .fabric_clk    (fabric_clk),
+      .fabric_rst_n  (fabric_rst_n),
+      .loaded        (loaded),
+      .run_segment   (run_segment),
+      .seed          (seed),
+      .gap_percent   (gap_percent),
+      .stall_percent (stall_percent),
+      .sent_segments (sent_segments[stream]),
+      .tdata         (rd_tdata[stream]),
+      .tuser         (rd_tuser[stream]),
+      .tlast         (rd_tlast[stream]),
+      .tvalid        (rd_tvalid[stream]),
+      .tready        (rd_tready[stream])
+    );
+
+    axis_sink #(
+      .STREAM (stream)
+    ) u_sink (
+      .fabric_clk        (fabric_clk),
+      .fabric_rst_n      (fabric_rst_n),
+      .loaded            (loaded),
+      .seed              (seed),
+      .stall_percent     (stall_percent),
+      .end_hold          (end_hold),
+      .hold_ready        (hold_ready || hold_cut[stream]),
+      .closed_segments   (closed_segments),
+      .released_segments (released_segments),
+      .finish            (finish),
+      .segment_complete  (sink_complete[stream]),
+      .tdata             (wr_tdata[stream]),
+      .tuser             (wr_tuser[stream]),
+      .tlast             (wr_tlast[stream]),
+      .tvalid            (wr_tvalid[stream]),
+      .tready            (wr_tready[stream])
+    );
+
+    axis_monitor #(
+      .NAME       ($sformatf("read stream %0d", stream)),
+      .DATA_WIDTH (20),
+      .USER_WIDTH (4)
+    ) u_read_monitor (
+      .fabric_clk   (fabric_clk),
+      .fabric_rst_n (fabric_rst_n),
+      .tdata        (rd_tdata[stream]),
+      .tuser        (rd_tuser[stream]),
+      .tlast        (rd_tlast[stream]),
+      .tvalid       (rd_tvalid[stream]),
+      .tready       (rd_tready[stream])
+    );
+
+    axis_monitor #(
+      .NAME       ($sformatf("write stream %0d", stream)),
+      .DATA_WIDTH (22),
+      .USER_WIDTH (1)
+    ) u_write_monitor (
+      .fabric_clk   (fabric_clk),
+      .fabric_rst_n (fabric_rst_n),
+      .tdata        (wr_tdata[stream]),
+      .tuser        (wr_tuser[stream]),
+      .tlast        (wr_tlast[stream]),
+      .tvalid       (wr_tvalid[stream]),
+      .tready       (wr_tready[stream])
+    );
+
+    reset_checker #(
+      .STREAM (stream)
+    ) u_reset_checker (
+      .fabric_clk   (fabric_clk),
+      .core_clk     (core_clk),
+      .core_rst_n   (core_rst_n),
+      .fabric_rst_n (fabric_rst_n),
+      .test_mode    (test_mode),
+      .read_tready  (rd_tready[stream]),
+      .write_tvalid (wr_tvalid[stream]),
+      .write_tdata  (wr_tdata[stream]),
+      .write_tuser  (wr_tuser[stream]),
+      .write_tlast  (wr_tlast[stream])
+    );
+  end
+
+  // ==========================================================================
+  // Write backpressure before a reset
+  // ==========================================================================
+
+  // Once a stream has sent its part of a segment that ends in a reset and
+  // every listed line is out, whatever else comes out belongs to a frame
+  // that the reset cuts. Its write DMA stops taking beats, so that one is
+  // still presented when the reset comes.
+  always_comb begin
+    for (int stream = 0; stream < 4; stream++)
+      hold_cut[stream] = run_segment >= 0 && run_segment < segment_count - 1 &&
+                         sent_segments[stream] > run_segment && sink_complete[stream];
+  end
+
+  // ==========================================================================
+  // Frame boundary order
+  // ==========================================================================
+
+  // The next packet is read and the engines released only once the last
+  // output pixel of every engine is in its egress FIFO. While a write stream
+  // holds back the end of frame F, a read stream can therefore take no more
+  // beats after frame F's last pixel than its ingress FIFO and output
+  // register hold.
+  localparam int BOUNDARY_BEATS = 17;
+
+  always @(negedge fabric_clk) begin
+    longint key;
+    for (int held = 0; held < 4; held++) begin
+      if (held_frame[held] < 0)
+        continue;
+      key = stream_key(held_frame[held], run_segment);
+      for (int stream = 0; stream < 4; stream++)
+        if (frame_end_taken[stream].exists(key) &&
+            beats_taken[stream] - frame_end_taken[stream][key] > BOUNDARY_BEATS)
+          report_error($sformatf("read stream %0d: %0d beats after frame %0d while write stream %0d holds its end",
+                                 stream, beats_taken[stream] - frame_end_taken[stream][key],
+                                 held_frame[held], held));
+    end
+  end
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  // The periods do not divide, so the fabric phase drifts against the core
+  initial begin
+    core_clk = 1'b0;
+    wait (loaded);
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    fabric_clk = 1'b0;
+    wait (loaded);
+    #(fabric_phase_ns);
+    forever #(fabric_period_ns / 2.0) fabric_clk = ~fabric_clk;
+  end
+
+  // ==========================================================================
+  // Cycle count and watchdog
+  // ==========================================================================
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (core_cycle - last_progress > stall_limit)
+      abort_run($sformatf("watchdog: no transfer for %0d core cycles", stall_limit));
+    if (core_cycle > max_cycles)
+      abort_run($sformatf("watchdog: run longer than %0d core cycles", max_cycles));
+  end
+
+  // The simulator lets the calling process run on after $finish, so the
+  // process stops here and nothing is printed after the verdict
+  task automatic end_run(string verdict);
+    $display("%s", verdict);
+    $finish;
+    wait (0);
+  endtask
+
+  task automatic abort_run(string reason);
+    for (int stream = 0; stream < 4; stream++)
+      $display("INFO stream %0d: %0d of %0d segments sent, %0d beats in, %0d beats out, tready %0b, tvalid %0b",
+               stream, sent_segments[stream], segment_count, beats_taken[stream], beats_out[stream],
+               rd_tready[stream], wr_tvalid[stream]);
+    report_error_summary();
+    end_run($sformatf("BENCH FAIL %s (%0d errors before)", reason, error_count));
+  endtask
+
+  // ==========================================================================
+  // Checks at the end of a segment
+  // ==========================================================================
+
+  // The count changes at core_clk rising edges, so it is read mid-cycle
+  task automatic check_errors(int segment);
+    @(negedge core_clk);
+    if (expected_errors.exists(segment)) begin
+      if (status_cfg_errors !== expected_errors[segment][7:0])
+        report_error($sformatf("segment %0d: status_cfg_errors %0d, expected %0d",
+                               segment, status_cfg_errors, expected_errors[segment]));
+      else
+        $display("INFO segment %0d: status_cfg_errors %0d as expected", segment, status_cfg_errors);
+    end
+  endtask
+
+  function automatic bit all_sent(int segments);
+    for (int stream = 0; stream < 4; stream++)
+      if (sent_segments[stream] < segments)
+        return 0;
+    return 1;
+  endfunction
+
+  // ==========================================================================
+  // Reset barrier
+  // ==========================================================================
+
+  // The write DMA holds tready low from shortly before the reset until after
+  // its release, so that a write beat is presented across the reset.
+  task automatic reset_barrier(int segment);
+    reset_item_t barrier;
+    int          lead;
+    string       kind;
+
+    barrier = resets[segment];
+    lead    = (barrier.delay > 2) ? barrier.delay - 2 : 0;
+    for (int cycle = 0; cycle < barrier.delay; cycle++) begin
+      if (cycle == lead)
+        hold_ready = 1'b1;
+      @(posedge core_clk);
+      last_progress = core_cycle;
+    end
+    hold_ready = 1'b1;
+    check_errors(segment);
+
+    // Assert between core edges, release between edges of the reset's own clock
+    #(core_period_ns * 0.3);
+    closed_segments = segment + 1;
+    kind = barrier.core ? "core" : "fabric";
+    $display("INFO %.1f ns %s reset for %0d cycles after %0d core cycles, write beats presented %b%b%b%b",
+             $realtime, kind, barrier.length, barrier.delay, wr_tvalid[3], wr_tvalid[2], wr_tvalid[1],
+             wr_tvalid[0]);
+    if (barrier.core) begin
+      core_rst_n = 1'b0;
+      repeat (barrier.length) @(posedge core_clk);
+      #(core_period_ns * 0.3);
+    end else begin
+      fabric_rst_n = 1'b0;
+      repeat (barrier.length) @(posedge fabric_clk);
+      #(fabric_period_ns * 0.3);
+    end
+    released_segments = segment + 1;
+    core_rst_n        = 1'b1;
+    fabric_rst_n      = 1'b1;
+    run_segment       = segment + 1;
+    last_progress     = core_cycle;
+
+    repeat (4) @(posedge fabric_clk);
+    hold_ready = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Test mode
+  // ==========================================================================
+
+  // Test mode holds both resets inactive, so neither reset pin may empty the
+  // read FIFOs or clear the error count. This runs last, as test mode also
+  // opens every clock gate.
+  task automatic check_test_mode();
+    logic [3:0] ready_before;
+    logic [7:0] errors_before;
+
+    hold_ready = 1'b1;
+    test_mode  = 1'b1;
+    repeat (4) @(posedge core_clk);
+    @(negedge core_clk);
+    ready_before  = {rd_tready[3], rd_tready[2], rd_tready[1], rd_tready[0]};
+    errors_before = status_cfg_errors;
+
+    core_rst_n   = 1'b0;
+    fabric_rst_n = 1'b0;
+    repeat (8) @(posedge core_clk);
+    @(negedge core_clk);
+    if ({rd_tready[3], rd_tready[2], rd_tready[1], rd_tready[0]} !== ready_before ||
+        status_cfg_errors !== errors_before)
+      report_error($sformatf("test mode: reset pins acted, tready %b to %b, status_cfg_errors %0d to %0d",
+                             ready_before, {rd_tready[3], rd_tready[2], rd_tready[1], rd_tready[0]},
+                             errors_before, status_cfg_errors));
+    else
+      $display("INFO test mode: both reset pins held low for 8 core cycles without effect");
+  endtask
+
+  // ==========================================================================
+  // Figures
+  // ==========================================================================
+
+  // Output pixels of one frame over the core cycles between the first
+  // accepted input pixels of that frame and the next
+  task automatic report_throughput();
+    int      frames;
+    int      measured;
+    longint  start_cycle;
+    longint  end_cycle;
+    realtime start_time;
+    realtime end_time;
+
+    frames = 1 << 30;
+    for (int stream = 0; stream < 4; stream++)
+      if (first_pixel_cycle[stream].size() < frames)
+        frames = first_pixel_cycle[stream].size();
+    if (frames < 2) begin
+      report_error("workload: fewer than two frames, no throughput figure");
+      return;
+    end
+    measured = (frames >= 3) ? 1 : 0;
+
+    start_cycle = first_pixel_cycle[0][measured];
+    end_cycle   = first_pixel_cycle[0][measured + 1];
+    start_time  = first_pixel_time[0][measured];
+    end_time    = first_pixel_time[0][measured + 1];
+    for (int stream = 1; stream < 4; stream++) begin
+      if (first_pixel_cycle[stream][measured] < start_cycle) begin
+        start_cycle = first_pixel_cycle[stream][measured];
+        start_time  = first_pixel_time[stream][measured];
+      end
+      if (first_pixel_cycle[stream][measured + 1] < end_cycle) begin
+        end_cycle = first_pixel_cycle[stream][measured + 1];
+        end_time  = first_pixel_time[stream][measured + 1];
+      end
+    end
+    if (!frame_output_beats.exists(measured) || end_cycle <= start_cycle) begin
+      report_error($sformatf("workload: frame %0d has no output, no throughput figure", measured));
+      return;
+    end
+
+    $display("INFO frame %0d: %0d output pixels in %0d core cycles", measured,
+             frame_output_beats[measured], end_cycle - start_cycle);
+    $display("FIGURE pixels_per_clock %.3f",
+             real'(frame_output_beats[measured]) / real'(end_cycle - start_cycle));
+    $display("FIGURE window_start_ns %.1f", start_time);
+    $display("FIGURE window_end_ns %.1f", end_time);
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin : run
+    string  problem;
+    longint start_cycle;
+    longint end_cycle;
+
+    core_rst_n        = 1'b0;
+    fabric_rst_n      = 1'b0;
+    scan_en           = 1'b0;
+    test_mode         = 1'b0;
+    scan_in           = '0;
+    loaded            = 1'b0;
+    run_segment       = -1;
+    closed_segments   = 0;
+    released_segments = 0;
+    hold_ready        = 1'b0;
+    finish            = 1'b0;
+
+    // Settings
+    core_period_ns   = 8.695;
+    fabric_period_ns = 7.518;
+    seed             = 1;
+    max_cycles       = 3000000;
+    stall_limit      = 20000;
+    case_name        = "";
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    void'($value$plusargs("stall_limit=%d", stall_limit));
+    if (!$value$plusargs("case=%s", case_name))
+      end_run("BENCH FAIL no +case=NAME given");
+
+    // The workload measures throughput, so the DMA side never waits there
+    gap_percent   = (case_name == "workload") ? 0 : 10;
+    stall_percent = (case_name == "workload") ? 0 : 10;
+    end_hold      = 0;
+    void'($value$plusargs("gap_pct=%d", gap_percent));
+    void'($value$plusargs("stall_pct=%d", stall_percent));
+    void'($value$plusargs("end_hold=%d", end_hold));
+    fabric_phase_ns = real'(hash32(seed) % 1000) / 1000.0 * fabric_period_ns;
+
+    case_path = {"tests/cases/", case_name, ".case"};
+    problem   = load_case(case_path, portolan_pkg::TONE_CURVE_ENTRIES);
+    if (problem != "")
+      end_run($sformatf("BENCH FAIL %s", problem));
+    $display("INFO case %s: %0d segments, core %.3f ns, fabric %.3f ns, seed %0d, gaps %0d%%, stalls %0d%%, end hold %0d",
+             case_name, segment_count, core_period_ns, fabric_period_ns, seed, gap_percent,
+             stall_percent, end_hold);
+    loaded = 1'b1;
+
+    // Power-on reset
+    repeat (8) @(posedge fabric_clk);
+    #(fabric_period_ns * 0.3);
+    fabric_rst_n = 1'b1;
+    repeat (12) @(posedge core_clk);
+    #(core_period_ns * 0.3);
+    core_rst_n  = 1'b1;
+    start_cycle = core_cycle;
+    run_segment = 0;
+
+    // Segments and their reset barriers
+    for (int segment = 0; segment < segment_count - 1; segment++) begin
+      while (!all_sent(segment + 1))
+        @(posedge fabric_clk);
+      reset_barrier(segment);
+    end
+
+    // Last segment: every listed line out, then a short quiet spell in which
+    // any extra output would start
+    while (!all_sent(segment_count))
+      @(posedge fabric_clk);
+    wait (sink_complete[0] && sink_complete[1] && sink_complete[2] && sink_complete[3]);
+    end_cycle = core_cycle;
+    for (int cycle = 0; cycle < 512; cycle++) begin
+      @(posedge core_clk);
+      last_progress = core_cycle;
+    end
+    check_errors(segment_count - 1);
+    finish = 1'b1;
+    @(posedge core_clk);
+
+    if (case_name == "workload" && gap_percent == 0 && stall_percent == 0)
+      report_throughput();
+    $display("FIGURE cycles %0d", end_cycle - start_cycle);
+    check_test_mode();
+
+    report_error_summary();
+    if (error_count == 0)
+      end_run("BENCH PASS");
+    else
+      end_run($sformatf("BENCH FAIL %0d errors", error_count));
+  end
+
+endmodule

@@ -1,0 +1,112 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_bench.sh  Builds the testbench once and runs the named runs
+# ============================================================================
+set -euo pipefail
+
+root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
+cd "$root"
+
+# Runs, as plusargs; a NAME selects the runs of that case
+runs=(
+  "+case=workload +seed=1"
+  "+case=flat +seed=2"
+  "+case=hdr +seed=3"
+  "+case=same_cell +seed=4"
+  "+case=reset_core +seed=5"
+  "+case=reset_fabric +seed=6"
+  "+case=frame_skew +seed=7"
+  "+case=packet_cut +seed=8"
+  "+case=scale_change +seed=9 +end_hold=2500"
+  "+case=bad_packets +seed=10"
+  "+case=packet_cut +seed=11 +gap_pct=60 +stall_pct=60"
+  "+case=hdr +seed=12 +gap_pct=70 +stall_pct=70"
+)
+core_period_ns=8.695
+
+if [ $# -eq 0 ]; then
+  echo "usage: tb/run_bench.sh NAME... (a case name, 'all', or quoted plusargs)" >&2
+  exit 2
+fi
+
+# ============================================================================
+# Selection
+# ============================================================================
+
+selected=()
+for name in "$@"; do
+  if [ "$name" = all ]; then
+    selected+=("${runs[@]}")
+  elif [[ "$name" == +* ]]; then
+    selected+=("$name")
+  else
+    found=0
+    for run in "${runs[@]}"; do
+      if [[ " $run " == *" +case=$name "* ]]; then
+        selected+=("$run")
+        found=1
+      fi
+    done
+    if [ "$found" -eq 0 ]; then
+      echo "run_bench: no run of case '$name'" >&2
+      exit 2
+    fi
+  fi
+done
+
+# ============================================================================
+# Build
+# ============================================================================
+
+build=build/tb
+mkdir -p "$build/logs"
+
+sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+packages=$(grep -l '^ *package ' rtl/*.sv | sort)
+modules=$(grep -L '^ *package ' rtl/*.sv | sort)
+
+verilator --binary --timing -j 4 \
+  --top-module portolan_tmo_tb \
+  --timescale 1ns/1ps \
+  -Wno-fatal -Wno-lint -Wno-style \
+  -DFUNCTIONAL \
+  -Mdir "$build/obj" \
+  $packages $modules \
+  tb/models/sg13g2_slgcp_1.v \
+  "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  "$sram_models/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
+  "$sram_models/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+  "$sram_models/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
+  -f tb/bench_files.f \
+  > "$build/build.log" 2>&1 || {
+    tail -n 40 "$build/build.log"
+    echo "run_bench: build failed, see $build/build.log" >&2
+    exit 1
+  }
+
+# ============================================================================
+# Runs
+# ============================================================================
+
+failed=0
+for run in "${selected[@]}"; do
+  name=$(echo "$run" | sed -e 's/^+//' -e 's/ +/,/g')
+  log="$build/logs/$name.log"
+  start=$(date +%s%N)
+  status=0
+  # shellcheck disable=SC2086
+  "$build/obj/Vportolan_tmo_tb" $run "+period_ns=$core_period_ns" > "$log" 2>&1 || status=$?
+  elapsed=$(( ($(date +%s%N) - start) / 100000000 ))
+  seconds="$((elapsed / 10)).$((elapsed % 10))"
+  # The simulator's own closing lines start with '- '
+  last=$(grep -v '^- ' "$log" | tail -n 1)
+  if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] &&
+     ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log"; then
+    printf 'PASS  %-60s %6s s\n' "$name" "$seconds"
+  else
+    printf 'FAIL  %-60s %6s s  %s\n' "$name" "$seconds" "$(grep -m 1 -e ERROR -e 'BENCH FAIL' -e '%Error' "$log" || echo "$last")"
+    failed=1
+  fi
+  grep '^FIGURE' "$log" | sed 's/^/      /' || true
+done
+exit "$failed"
