@@ -19,3 +19,14 @@ REFERENCE     := gatesyn ref
 
 # Versions, for the run records
 TOOL_VERSIONS := gatesyn laypnr poppy eqcheck
+
+# ===========================================================================
+# Installed tools
+# ===========================================================================
+# The four tools come with the machine: each must answer with its version.
+.PHONY: tools-check
+tools-check:
+	@for tool in $(TOOL_VERSIONS); do \
+	   version=$$($$tool --version 2>&1) || { echo "tools: $$tool is missing or gave no version"; exit 1; }; \
+	   printf '%s\n' "$$version" | head -1; \
+	 done
