@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------------------
 # flow.mk
-# Stripe engine flow from RTL to placed views
+# Stripe engine flow from RTL to GDS and views
 # ---------------------------------------------------------------------------
 # Included by the top-level Makefile, from the repository root.  A stage is
 # redone when the content of its inputs changes: each stage depends on a
@@ -131,6 +131,13 @@ $(STAMPS)/scan_stitch.sha256: $(ENGINE_DIR)/global_place.odb flow/scripts/scan_s
 $(ENGINE_DIR)/scan_stitch.odb: $(STAMPS)/scan_stitch.sha256
 	$(call layout,scan_stitch,$(ENGINE_DIR)/global_place.odb)
 
+# Gate netlist of a saved stage, for the equivalence check
+.PHONY: engine-netlist
+engine-netlist: $(ENGINE_DIR)/scan_stitch.v
+
+$(ENGINE_DIR)/%.v: $(ENGINE_DIR)/%.odb flow/scripts/netlist.tcl $(FLOW_SCRIPTS)
+	$(call layout,netlist,$<)
+
 $(STAMPS)/detail_place.sha256: $(ENGINE_DIR)/scan_stitch.odb flow/scripts/detail_place.tcl \
                                $(FLOW_SCRIPTS) $(ENGINE_SETTINGS) $(ENGINE_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
@@ -139,9 +146,98 @@ $(ENGINE_DIR)/detail_place.odb: $(STAMPS)/detail_place.sha256
 	$(call layout,detail_place,$(ENGINE_DIR)/scan_stitch.odb)
 
 # ===========================================================================
+# Clock tree, routing and final layout
+# ===========================================================================
+# Each stage after placement loads the slow and the fast corner, so that
+# setup and hold are repaired and judged in one session.
+BACKEND_SCRIPTS := $(FLOW_SCRIPTS) flow/scripts/corners.tcl
+KLAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: engine-cts engine-global-route engine-route engine-final engine-gds engine-picture \
+        engine-all engine-signoff
+
+engine-cts:          $(ENGINE_DIR)/cts.odb
+engine-global-route: $(ENGINE_DIR)/global_route.odb
+engine-route:        $(ENGINE_DIR)/detail_route.odb
+engine-final:        $(ENGINE_DIR)/final.odb
+engine-gds:          $(ENGINE_DIR)/final.gds
+engine-picture:      $(ENGINE_DIR)/final.png
+
+$(STAMPS)/cts.sha256: $(ENGINE_DIR)/detail_place.odb flow/scripts/cts.tcl $(BACKEND_SCRIPTS) \
+                      $(ENGINE_SETTINGS) $(ENGINE_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(ENGINE_DIR)/cts.odb: $(STAMPS)/cts.sha256
+	$(call layout,cts,$(ENGINE_DIR)/detail_place.odb)
+
+$(STAMPS)/global_route.sha256: $(ENGINE_DIR)/cts.odb flow/scripts/global_route.tcl $(BACKEND_SCRIPTS) \
+                               $(ENGINE_SETTINGS) $(ENGINE_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(ENGINE_DIR)/global_route.odb: $(STAMPS)/global_route.sha256
+	$(call layout,global_route,$(ENGINE_DIR)/cts.odb)
+
+$(STAMPS)/detail_route.sha256: $(ENGINE_DIR)/global_route.odb flow/scripts/detail_route.tcl \
+                               $(BACKEND_SCRIPTS) $(ENGINE_SETTINGS) $(ENGINE_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(ENGINE_DIR)/detail_route.odb: $(STAMPS)/detail_route.sha256
+	$(call layout,detail_route,$(ENGINE_DIR)/global_route.odb)
+
+# Fill, the final database and DEF, and the final netlist
+$(STAMPS)/final.sha256: $(ENGINE_DIR)/detail_route.odb flow/scripts/final.tcl $(BACKEND_SCRIPTS) \
+                        $(ENGINE_SETTINGS) $(ENGINE_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(ENGINE_DIR)/final.odb: $(STAMPS)/final.sha256
+	$(call layout,final,$(ENGINE_DIR)/detail_route.odb)
+
+$(ENGINE_DIR)/final.def $(ENGINE_DIR)/final.v: $(ENGINE_DIR)/final.odb
+	@test -f $@
+
+# GDS merged by KLayout from the final DEF and the kit's layouts
+$(STAMPS)/gds.sha256: $(ENGINE_DIR)/final.def flow/scripts/merge_gds.py $(TECH_DIR)/lef.list \
+                      $(TECH_DIR)/gds.list FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(ENGINE_DIR)/final.gds: $(STAMPS)/gds.sha256
+	@echo "gds: $(ENGINE)"
+	@$(KLAYOUT_PYTHON) flow/scripts/merge_gds.py --def $(ENGINE_DIR)/final.def \
+	    --lef-list $(TECH_DIR)/lef.list --gds-list $(TECH_DIR)/gds.list --top $(ENGINE) --out $@ \
+	    > $(ENGINE_DIR)/logs/gds.log 2>&1 || { tail -20 $(ENGINE_DIR)/logs/gds.log; exit 1; }
+
+# The picture comes from OpenROAD's viewer, which reads the DEF
+$(ENGINE_DIR)/final.png: $(ENGINE_DIR)/final.def flow/scripts/picture.tcl
+	@echo "picture: $(ENGINE)"
+	@FLOW_LEF="$$(cat $(TECH_DIR)/lef.list)" FLOW_IN=$(abspath $(ENGINE_DIR)/final.def) \
+	 FLOW_OUT=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	 openroad -exit -no_splash flow/scripts/picture.tcl > $(ENGINE_DIR)/logs/picture.log 2>&1 \
+	 || { tail -20 $(ENGINE_DIR)/logs/picture.log; exit 1; }
+
+# RTL to GDS, picture and routed views.  The views are made by a second
+# make, which sees the final database and so takes the routed views.
+engine-all: $(ENGINE_DIR)/views/$(ENGINE).gds $(ENGINE_DIR)/final.png
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) engine-views
+
+# The full sign-off of the engine
+engine-signoff: engine-all
+	signoff run $(ENGINE_SIGNOFF)
+
+# ===========================================================================
 # Views for the top
 # ===========================================================================
-engine-views: $(ENGINE_DIR)/views/$(ENGINE)_slow.lib
+# Views come from the final database once it exists, else from the placed
+# one, which lets the top start before the engine is routed.  The stage is
+# chosen when the rule runs, not when make reads this file, so that a make
+# that has just built the final database takes it (VIEW_STAGE=detail_place
+# forces the placed views).  Each corner is written in a session of its own,
+# and the slow one writes the LEF.  The top merges the engine's GDS from the
+# same folder.
+VIEW_STAGE   ?=
+VIEW_CORNERS := slow typical fast
+view_stage    = $(or $(VIEW_STAGE),$$(test -f $(ENGINE_DIR)/final.odb && echo final || echo detail_place))
+
+engine-views: $(ENGINE_DIR)/views/$(ENGINE).lef $(VIEW_CORNERS:%=$(ENGINE_DIR)/views/$(ENGINE)_%.lib)
 
 $(ENGINE_DIR)/views.sdc: $(ENGINE_SDC)
 	@mkdir -p $(@D)
@@ -149,10 +245,27 @@ $(ENGINE_DIR)/views.sdc: $(ENGINE_SDC)
 
 $(STAMPS)/views.sha256: $(ENGINE_DIR)/detail_place.odb $(ENGINE_DIR)/views.sdc flow/scripts/views.tcl \
                         $(FLOW_SCRIPTS) $(ENGINE_SETTINGS) FORCE
-	$(call stamp,$(filter-out FORCE,$^))
+	@mkdir -p $(@D)
+	@sha256sum $(ENGINE_DIR)/$(view_stage).odb $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
-$(ENGINE_DIR)/views/$(ENGINE)_slow.lib: $(STAMPS)/views.sha256
-	$(call layout,views,$(ENGINE_DIR)/detail_place.odb,FLOW_CORNER=slow FLOW_SDC=$(abspath $(ENGINE_DIR)/views.sdc))
+$(ENGINE_DIR)/views/$(ENGINE)_%.lib: $(STAMPS)/views.sha256
+	@mkdir -p $(ENGINE_DIR)/logs
+	@stage=$(view_stage); echo "views: $(ENGINE) $* from $$stage"; \
+	 FLOW_TECH=$(abspath $(TECH_TCL)) FLOW_SETTINGS=$(abspath $(ENGINE_SETTINGS)) \
+	 FLOW_SDC=$(abspath $(ENGINE_DIR)/views.sdc) FLOW_IN=$(abspath $(ENGINE_DIR))/$$stage.odb \
+	 FLOW_OUT=$(abspath $(ENGINE_DIR)) FLOW_CORNER=$* FLOW_ROUTED=$$(test $$stage = final && echo 1 || echo 0) \
+	 FLOW_LEF=$(if $(filter slow,$*),1,0) \
+	 $(LAYOUT) flow/scripts/views.tcl > $(ENGINE_DIR)/logs/views_$*.log 2>&1 \
+	 || { grep -E "Error|ERROR" $(ENGINE_DIR)/logs/views_$*.log | head -20; \
+	      echo "views: $* failed, see $(ENGINE_DIR)/logs/views_$*.log"; exit 1; }
+
+$(ENGINE_DIR)/views/$(ENGINE).lef: $(ENGINE_DIR)/views/$(ENGINE)_slow.lib
+	@test -f $@
+
+$(ENGINE_DIR)/views/$(ENGINE).gds: $(ENGINE_DIR)/final.gds
+	@mkdir -p $(@D)
+	@cp $< $@
 
 # ===========================================================================
 # Continuous integration
@@ -161,5 +274,9 @@ $(ENGINE_DIR)/views/$(ENGINE)_slow.lib: $(STAMPS)/views.sha256
 # then the early sign-off on that DEF.
 engine-ci: engine-early
 
+# EARLY_OUT moves the early run's reports from sign-off's own folder
 engine-early: $(ENGINE_DIR)/scan_stitch.odb
-	signoff run $(ENGINE_SIGNOFF) --early $(ENGINE_DIR)/scan_stitch.def
+	signoff run $(ENGINE_SIGNOFF) --early $(ENGINE_DIR)/scan_stitch.def $(if $(EARLY_OUT),--out $(EARLY_OUT))
+
+# Equivalence of the stitched netlist with the RTL
+include tools/equivalence.mk

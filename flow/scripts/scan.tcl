@@ -54,6 +54,10 @@ foreach inst [$block getInsts] {
     }
 }
 fail_on $left "flops without a scan twin"
+
+# The swap re-creates every flop and the timer drops each exception that
+# named one, so the constraints are read again for the margin check
+read_constraints $sdc(free_ports)
 check_supplies scan pins
 
 set report [open $out_dir/reports/scan.swap.rpt w]

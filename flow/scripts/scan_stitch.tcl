@@ -88,16 +88,49 @@ proc serpentine {insts band} {
     lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
 }
 
+# With scan(shape) loop each chain runs out and back, so that both of its
+# ends lie at the edge of the level's scan pins.  The strips are stacked
+# along that edge, and each strip is walked away from it through one half
+# and back through the other, in steps one band wide.  ALONG is the axis
+# that leads away from the edge: 0 (x) from the west, 1 (y) from the south.
+proc loop_order {insts band along} {
+    set across [expr {1 - $along}]
+    set sorted [lsort -command [list apply {{axis a b} {
+        expr {[lindex [$a getLocation] $axis] - [lindex [$b getLocation] $axis]}
+    }} $across] $insts]
+    set half [expr {[llength $sorted] / 2}]
+    set keyed {}
+    foreach inst $sorted {
+        set location [$inst getLocation]
+        set step [expr {int([lindex $location $along] / $band)}]
+        set side [expr {$step % 2 ? -[lindex $location $across] : [lindex $location $across]}]
+        if {[llength $keyed] < $half} {
+            lappend keyed [list $step $side $inst]
+        } else {
+            lappend keyed [list [expr {1000000 - $step}] $side $inst]
+        }
+    }
+    lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
+}
+
+set loop  [expr {[info exists scan(shape)] && $scan(shape) eq "loop"}]
+set along [expr {[info exists scan(end_edge)] && $scan(end_edge) eq "west" ? 0 : 1}]
 set chains {}
 foreach {clock ports} $scan(chains) {
-    set insts [lsort -command {apply {{a b} {
-        expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
-    }}} [dict get $by_clock $clock]]
+    set axis [expr {$loop ? 1 - $along : 0}]
+    set insts [lsort -command [list apply {{axis a b} {
+        expr {[lindex [$a getLocation] $axis] - [lindex [$b getLocation] $axis]}
+    }} $axis] [dict get $by_clock $clock]]
     set strips [expr {[llength $ports] / 2}]
     set size   [expr {int(ceil(double([llength $insts]) / $strips))}]
     for {set index 0} {$index < $strips} {incr index} {
         set strip [lrange $insts [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
-        set order [serpentine $strip [expr {int($scan(band) * $dbu)}]]
+        set band  [expr {int($scan(band) * $dbu)}]
+        if {$loop} {
+            set order [loop_order $strip $band $along]
+        } else {
+            set order [serpentine $strip $band]
+        }
 
         # A chain never ends on a synchronizer's first stage
         set last [expr {[llength $order] - 1}]
@@ -144,6 +177,12 @@ foreach {in_port out_port order} $chains {
         [expr {double($length) / $dbu}] [[lindex $order end] getName]]
 }
 close $report
+
+# A level may buffer its ports here, so that its placed views carry the
+# buffers that the clock tree stage would add later
+if {[info exists place(port_buffers)] && $place(port_buffers) eq "stitch"} {
+    buffer_ports -inputs -outputs
+}
 
 # Scan data changed, so the new scan nets get their repair
 estimate_parasitics -placement

@@ -79,7 +79,9 @@ set scan(chains) {
     core_clk {scan_in[0] scan_out[0] scan_in[1] scan_out[1]}
 }
 set margin(scan_stitch)   -0.43        ;# as after global placement
-set scan(band)            30.24        ;# eight rows a band of the serpentine walk
+set scan(band)            30.24        ;# eight rows a band of the chain walk
+set scan(end_edge)        south        ;# edge of the scan pins
+set scan(shape)           loop         ;# out and back, so both chain ends lie by the pins
 set scan(no_chain_end)    *.stage1*    ;# first stage of a sync_2ff
 
 # ===========================================================================
@@ -89,3 +91,41 @@ set margin(global_place)  -0.43        ;# 5% of the period, after timing-driven 
 set margin(detail_place)  -0.43        ;# the same once legal
 set place(density)        0.60         ;# local target above the 53% outline, so logic stays compact
 set place(padding)        1            ;# one site either side of each cell for pin access
+set place(port_buffers)   stitch       ;# with the chains, so the placed views drive the top
+
+# ===========================================================================
+# Clock tree
+# ===========================================================================
+set margin(cts)               0.00     ;# met with propagated clocks, before any wire is routed
+set margin(hold,cts)          0.00     ;# every hold check met at the fast corner
+set cts(root_buffer)          sg13g2_buf_16
+set cts(leaf_fanout)          8        ;# the kit's Liberty fanout limit, clock nets too
+set cts(max_skew)             0.30     ;# registers on port paths within 300 ps of the mean at sign-off
+set cts(max_insertion)        2.00     ;# the engine's share of the 5.1 ns insertion, slow corner
+set cts(hold_margin)          0.10     ;# the SRAMs' hold at the fast corner needs it
+set cts(max_hold_share)       0.10     ;# hold cells over all standard-cell area
+
+# ===========================================================================
+# Routing
+# ===========================================================================
+set margin(global_route)      -0.10    ;# estimate from routes reads worse than extraction
+set margin(hold,global_route) 0.00
+set margin(detail_route)      0.00     ;# extracted, slow corner
+set margin(hold,detail_route) 0.00     ;# extracted, fast corner
+set route(adjustment) {
+    Metal1 0.80
+    Metal2 0.65
+    Metal3 0.35
+    Metal4 0.15
+    Metal5 0.15
+}
+set route(drv_margin)         15       ;# percent of slew and load limits in hand, for sign-off's 1.12 RC
+set route(antenna_cell)       sg13g2_antennanp
+set route(antenna_margin)     30       ;# percent below the ratio limits, so that detailed routing keeps them
+set route(threads)            4
+
+# ===========================================================================
+# Fill and final
+# ===========================================================================
+set margin(final)             0.00
+set margin(hold,final)        0.00

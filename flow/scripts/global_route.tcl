@@ -1,0 +1,72 @@
+# ---------------------------------------------------------------------------
+# global_route.tcl
+# Global routes, repair on them and antenna repair
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+open_corners
+
+set signal_layers $tech($design(top),signal_layers)
+set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end]
+foreach {layer adjustment} $route(adjustment) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+global_route -congestion_report_file $out_dir/reports/global_route.congestion.rpt -verbose
+
+# ===========================================================================
+# Repair on the routes
+# ===========================================================================
+estimate_parasitics -global_routing
+global_route -start_incremental
+
+# A level may keep a share of each slew and load limit in hand, because
+# sign-off extracts its slow corner with more capacitance than this estimate
+set drv_margin [expr {[info exists route(drv_margin)] ? $route(drv_margin) : 0}]
+repair_design -slew_margin $drv_margin -cap_margin $drv_margin
+repair_timing -setup
+
+unset_dont_use $tech(hold_cells)
+repair_timing -hold -hold_margin $cts(hold_margin)
+set_dont_use $tech(hold_cells)
+detailed_placement
+global_route -end_incremental
+
+# ===========================================================================
+# Antennas
+# ===========================================================================
+# The diode is barred from every other repair, so it is freed here only
+unset_dont_use $route(antenna_cell)
+repair_antennas $route(antenna_cell) -ratio_margin $route(antenna_margin)
+set_dont_use $route(antenna_cell)
+check_antennas -report_file $out_dir/reports/global_route.antenna.rpt
+
+# ===========================================================================
+# Checks and reports
+# ===========================================================================
+check_macros $floorplan(macro_orients)
+check_supplies global_route
+check_placement -verbose -report_file_name $out_dir/reports/global_route.check.rpt
+
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $out_dir/reports/global_route.drv.rpt
+report_design_area > $out_dir/reports/global_route.area.rpt
+check_clock_tree global_route
+
+save_stage global_route
+check_margin global_route
+
+# Tracks over the adjusted capacity, from the last congestion report.  The
+# route itself fails where an edge runs out of real tracks.
+set handle [open $out_dir/reports/global_route.congestion.rpt]
+set overflow 0
+foreach {match tracks} [regexp -all -inline -line {congestion:([0-9]+)} [read $handle]] {
+    incr overflow $tracks
+}
+close $handle
+set summary [open $out_dir/reports/global_route.summary.rpt a]
+puts $summary [format "%-24s %d" overflow $overflow]
+close $summary
+check_hold global_route
