@@ -456,6 +456,15 @@ module portolan_tmo_tb;
   // Run
   // ==========================================================================
 
+  // Gate-level runs start every flop from a random value, so the design's
+  // assertions are held off until the power-on reset has acted.
+  initial begin
+    $assertoff;
+    wait (!core_rst_n && !fabric_rst_n);
+    wait (core_rst_n && fabric_rst_n);
+    $asserton;
+  end
+
   initial begin : run
     string  problem;
     longint start_cycle;
