@@ -1,0 +1,106 @@
+# ============================================================================
+# Makefile  Portolan-TMO build, checks and sign-off
+# ============================================================================
+
+.DEFAULT_GOAL := ci
+
+include flow/flow.mk
+include flow/top.mk
+include checks.mk
+
+PYTHON      ?= python3
+SIGNOFF_OUT ?= build/signoff
+
+.PHONY: ci model cases cases-check bench function function-engine function-top mutants \
+        mutants-engine mutants-top early signoff signoff-engine signoff-top all
+
+# ===========================================================================
+# Protocol models, outside CI
+# ===========================================================================
+model:
+	model/murphi/run.sh
+
+# ===========================================================================
+# Test cases and testbench
+# ===========================================================================
+cases:
+	$(PYTHON) model/make_cases.py
+
+# The committed cases must be what the generator writes for the committed
+# RTL package, and must pass the model's own checks.  The floorplan and flat
+# timing checks' cases beside them are written by hand.
+cases-check:
+	@rm -rf build/cases && mkdir -p build/cases
+	$(PYTHON) model/make_cases.py --output build/cases
+	diff -r --exclude=floorplan --exclude=flat_timing tests/cases build/cases
+	$(PYTHON) model/portolan_model.py tests/cases/*.case --package rtl/portolan_pkg.sv
+
+bench:
+	tb/run_bench.sh all
+
+# ===========================================================================
+# Sign-off groups
+# ===========================================================================
+# Each group writes to a folder of its own, because a run empties its folder.
+FUNCTION_CHECKS ?= lock,design,bench
+
+function:
+	$(call run_each,function-engine function-top)
+
+function-engine:
+	signoff run $(ENGINE_SIGNOFF) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/$(ENGINE).function
+
+function-top:
+	signoff run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/$(TOP).function
+
+mutants:
+	$(call run_each,mutants-engine mutants-top)
+
+mutants-engine:
+	signoff run $(ENGINE_SIGNOFF) --only mutants --out $(SIGNOFF_OUT)/$(ENGINE).mutants
+
+mutants-top:
+	signoff run signoff/$(TOP).toml --only mutants --out $(SIGNOFF_OUT)/$(TOP).mutants
+
+# Constraints at every level, each on its stitched DEF
+early:
+	$(call run_each,engine-early top-early)
+
+# ===========================================================================
+# Continuous integration
+# ===========================================================================
+# Every step runs even after an earlier one has failed, and the summary
+# gives each step's verdict and wall time.  The engine's early sign-off is part of
+# engine-ci, so only the top's follows.
+CI_STEPS   ?= tools-check cases-check floorplan-check-selftest check-reset-x-rtl function \
+              engine-ci floorplan-check-engine top-early floorplan-check-top-stitch mutants
+CI_SUMMARY := $(CHECKS_DIR)/ci_summary.txt
+
+ci:
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CI_SUMMARY)
+	@failed=0; \
+	 for step in $(CI_STEPS); do \
+	   echo "ci: $$step"; \
+	   start=$$(date +%s); \
+	   if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step; then result=pass; \
+	   else result=FAIL; failed=1; fi; \
+	   printf '%-26s %-5s %6d s\n' $$step $$result $$(( $$(date +%s) - start )) >> $(CI_SUMMARY); \
+	 done; \
+	 echo "ci: summary"; cat $(CI_SUMMARY); \
+	 exit $$failed
+
+# ===========================================================================
+# Full sign-off, outside CI
+# ===========================================================================
+# Rebuilds every result from the committed files: both levels through GDS
+# and their sign-off, then the project's own checks.
+signoff:
+	$(call run_each,signoff-engine signoff-top checks)
+
+signoff-engine: engine-signoff
+
+signoff-top: engine-all top-all
+	signoff run signoff/$(TOP).toml
+
+all: signoff

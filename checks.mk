@@ -1,0 +1,291 @@
+# ---------------------------------------------------------------------------
+# checks.mk
+# Project checks of targets outside sign-off
+# ---------------------------------------------------------------------------
+# Included by the top-level Makefile after flow/flow.mk and flow/top.mk,
+# whose level names, build folders and tool variables it uses.
+
+CHECKS_DIR           := build/checks
+ENGINE_STAGE_CHECKED ?= final
+TOP_STAGE_CHECKED    ?= final
+RUN_TABLE            ?= runs/runs.csv
+RUN_NOTE             ?=
+
+ENGINE_CHAINS        := 2
+TOP_CHAINS           := 12
+ENGINE_STAGES        ?= synthesis floorplan pdn scan global_place scan_stitch detail_place \
+                        cts global_route detail_route final
+TOP_STAGES           ?= synthesis floorplan pdn scan guides global_place scan_stitch detail_place \
+                        cts global_route detail_route final
+
+ENGINE_CHECKS        := $(CHECKS_DIR)/$(ENGINE)
+TOP_CHECKS           := $(CHECKS_DIR)/$(TOP)
+ENGINE_DB            := $(ENGINE_DIR)/$(ENGINE_STAGE_CHECKED).odb
+TOP_DB               := $(TOP_DIR)/$(TOP_STAGE_CHECKED).odb
+ENGINE_NETLIST       := $(ENGINE_CHECKS)/$(ENGINE_STAGE_CHECKED).v
+TOP_NETLIST          := $(TOP_CHECKS)/$(TOP_STAGE_CHECKED).v
+
+.PHONY: checks check-scan check-scan-engine check-scan-top check-reset-x check-hold check-reset-x-rtl record-runs \
+        floorplan-check floorplan-check-engine floorplan-check-top floorplan-check-top-stitch \
+        floorplan-check-selftest
+
+# $(call run_each,TARGETS): every target is made, then the call fails if any failed
+define run_each
+	@failed=0; \
+	 for target in $(1); do \
+	   $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed=1; \
+	 done; \
+	 exit $$failed
+endef
+
+checks:
+	$(call run_each,floorplan-check check-scan check-reset-x check-hold check-flat)
+
+# ===========================================================================
+# Netlists of the checked stage
+# ===========================================================================
+# $(call check_netlist,LEVEL): netlist of the level's database in $@
+define check_netlist
+	@mkdir -p $(@D)
+	@FLOW_TECH=$(abspath $(TECH_TCL)) FLOW_SETTINGS=$(abspath flow/$(1)/settings.tcl) \
+	 FLOW_SDC=$(abspath constraints/$(1)/func.sdc) FLOW_IN=$(abspath $<) FLOW_OUT=$(abspath $(@D)) \
+	 $(LAYOUT) flow/scripts/netlist.tcl > $(@D)/netlist.log 2>&1 \
+	 || { tail -20 $(@D)/netlist.log; echo "checks: no netlist of $<"; exit 1; }
+endef
+
+$(ENGINE_NETLIST): $(ENGINE_DB) flow/scripts/netlist.tcl
+	$(call check_netlist,$(ENGINE))
+
+$(TOP_NETLIST): $(TOP_DB) flow/scripts/netlist.tcl
+	$(call check_netlist,$(TOP))
+
+# ===========================================================================
+# Scan shift
+# ===========================================================================
+# Lengths come from each level's stitch report.  The top's chains 0 to 7
+# run through the engines, so its simulation holds the engine netlist too.
+SCAN_SHIFT_FILES := scripts/scan_chains.py tools/scan_shift.sh tests/scan_shift/scan_shift_tb.sv
+
+check-scan:
+	$(call run_each,check-scan-engine check-scan-top)
+
+check-scan-engine: $(ENGINE_CHECKS)/scan_shift.rpt
+check-scan-top:    $(TOP_CHECKS)/scan_shift.rpt
+
+$(ENGINE_CHECKS)/scan_shift.rpt: $(ENGINE_NETLIST) $(ENGINE_DIR)/reports/scan_stitch.rpt $(SCAN_SHIFT_FILES)
+	@echo "checks: scan shift of $(ENGINE_DB)"
+	@python3 scripts/scan_chains.py --chains $(ENGINE_CHAINS) --report $(ENGINE_DIR)/reports/scan_stitch.rpt \
+	    --netlist $(ENGINE_NETLIST) -o $(@D)/scan_lengths.f
+	@tools/scan_shift.sh $(ENGINE) $(ENGINE_CHAINS) $(@D)/scan_lengths.f $(@D) $(ENGINE_NETLIST)
+
+$(TOP_CHECKS)/scan_shift.rpt: $(TOP_NETLIST) $(ENGINE_NETLIST) $(TOP_DIR)/reports/scan_stitch.rpt \
+                              $(ENGINE_DIR)/reports/scan_stitch.rpt $(SCAN_SHIFT_FILES)
+	@echo "checks: scan shift of $(TOP_DB) with $(ENGINE_DB)"
+	@python3 scripts/scan_chains.py --chains $(TOP_CHAINS) --report $(TOP_DIR)/reports/scan_stitch.rpt \
+	    --netlist $(TOP_NETLIST) --block $(ENGINE_DIR)/reports/scan_stitch.rpt:$(ENGINE_NETLIST):0:8 \
+	    -o $(@D)/scan_lengths.f
+	@tools/scan_shift.sh $(TOP) $(TOP_CHAINS) $(@D)/scan_lengths.f $(@D) $(TOP_NETLIST) $(ENGINE_NETLIST) --fabric
+
+# ===========================================================================
+# Known control outputs after reset
+# ===========================================================================
+# Four-state runs with idle inputs: the top on its RTL and on its netlist
+# with the engine's, and the engine on its RTL and on its netlist.
+RESET_X_RUNS := $(TOP_CHECKS)/reset_x_rtl.rpt $(TOP_CHECKS)/reset_x_netlist.rpt \
+                $(ENGINE_CHECKS)/reset_x_rtl.rpt $(ENGINE_CHECKS)/reset_x_netlist.rpt
+RTL_FILES    := $(sort $(wildcard rtl/*.sv)) tb/models/sg13g2_slgcp_1.v
+
+check-reset-x:
+	$(call run_each,$(RESET_X_RUNS))
+
+# The RTL runs alone, which need no layout, for CI
+check-reset-x-rtl:
+	$(call run_each,$(TOP_CHECKS)/reset_x_rtl.rpt $(ENGINE_CHECKS)/reset_x_rtl.rpt)
+
+$(TOP_CHECKS)/reset_x_rtl.rpt: tests/reset_x/$(TOP)_reset_tb.sv tools/reset_x.sh $(RTL_FILES)
+	@echo "checks: reset X of $(TOP) RTL"
+	@tools/reset_x.sh $< $@ rtl
+
+$(TOP_CHECKS)/reset_x_netlist.rpt: tests/reset_x/$(TOP)_reset_tb.sv tools/reset_x.sh $(TOP_NETLIST) $(ENGINE_NETLIST)
+	@echo "checks: reset X of $(TOP_DB) with $(ENGINE_DB)"
+	@tools/reset_x.sh $< $@ netlist $(TOP_NETLIST) $(ENGINE_NETLIST)
+
+$(ENGINE_CHECKS)/reset_x_rtl.rpt: tests/reset_x/$(ENGINE)_reset_tb.sv tools/reset_x.sh $(RTL_FILES)
+	@echo "checks: reset X of $(ENGINE) RTL"
+	@tools/reset_x.sh $< $@ rtl
+
+$(ENGINE_CHECKS)/reset_x_netlist.rpt: tests/reset_x/$(ENGINE)_reset_tb.sv tools/reset_x.sh $(ENGINE_NETLIST)
+	@echo "checks: reset X of $(ENGINE_DB)"
+	@tools/reset_x.sh $< $@ netlist $(ENGINE_NETLIST)
+
+# ===========================================================================
+# Floorplan and scan targets
+# ===========================================================================
+# Each level is judged at detailed placement, and in CI the top at the
+# stitch, the last stage it reaches there, where only rows are held to the
+# keep-out.  The top reads the engine's abstract as its flow does.
+floorplan-check:
+	$(call run_each,floorplan-check-engine floorplan-check-top)
+
+floorplan-check-engine:     $(ENGINE_CHECKS)/floorplan_detail_place.rpt
+floorplan-check-top:        $(TOP_CHECKS)/floorplan_detail_place.rpt
+floorplan-check-top-stitch: $(TOP_CHECKS)/floorplan_scan_stitch.rpt
+
+# $(call floorplan,LEVEL,DIR,SETTINGS[,OPTIONS]): check of the stage's DEF in $@
+define floorplan
+	@mkdir -p $(@D)
+	@echo "checks: floorplan of $(2)/$*.def"
+	@python3 scripts/check_floorplan.py $(1) --tech $(TECH_TCL) --def $(2)/$*.def \
+	    --netlist $(2)/synth.v --settings $(3) $(4) > $@.new; status=$$?; \
+	 cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
+endef
+
+$(ENGINE_CHECKS)/floorplan_%.rpt: $(ENGINE_DIR)/%.odb $(ENGINE_SETTINGS) $(TECH_TCL) scripts/check_floorplan.py
+	$(call floorplan,$(ENGINE),$(ENGINE_DIR),$(ENGINE_SETTINGS))
+
+$(TOP_CHECKS)/floorplan_%.rpt: $(TOP_DIR)/%.odb $(TOP_SETTINGS) $(TECH_TCL) scripts/check_floorplan.py
+	$(call floorplan,$(TOP),$(TOP_DIR),$(TOP_SETTINGS),--lef $(firstword $(TOP_VIEWS)))
+
+# The check on its own cases, each of which must fail on the check it
+# was written for
+floorplan-check-selftest: $(TECH_TCL)
+	@scripts/check_floorplan_cases.sh $(TECH_TCL) $(CHECKS_DIR)/floorplan_cases
+
+# ===========================================================================
+# Hold cell share
+# ===========================================================================
+# Hold repair names its buffers and delay cells hold<N>, and the top's
+# write-leg padding names its delay cells leg_hold<N>.  Delay cells count
+# whatever their name, since they appear only as hold fixes.
+HOLD_LIMIT      := 0.10
+HOLD_NAMES      := ^hold[0-9]+$$ ^leg_hold[0-9]+$$
+HOLD_CELLS      := sg13g2_dlygate*
+
+check-hold:
+	$(call run_each,$(ENGINE_CHECKS)/hold_share.rpt $(TOP_CHECKS)/hold_share.rpt)
+
+# hold_share: share of the database $< in $@
+define hold_share
+	@mkdir -p $(@D)
+	@echo "checks: hold cell share of $<"
+	@CHECK_DB=$(abspath $<) CHECK_REPORT=$(abspath $@).new CHECK_LIMIT=$(HOLD_LIMIT) \
+	 CHECK_HOLD_NAMES='$(HOLD_NAMES)' CHECK_HOLD_CELLS='$(HOLD_CELLS)' \
+	 $(LAYOUT) scripts/hold_share.tcl > $(@D)/hold_share.log 2>&1; status=$$?; \
+	 cat $@.new 2>/dev/null; grep Error $(@D)/hold_share.log; \
+	 [ $$status -eq 0 ] && grep -q '^result *pass' $@.new && mv $@.new $@
+endef
+
+$(ENGINE_CHECKS)/hold_share.rpt: $(ENGINE_DB) scripts/hold_share.tcl
+	$(hold_share)
+
+$(TOP_CHECKS)/hold_share.rpt: $(TOP_DB) scripts/hold_share.tcl
+	$(hold_share)
+
+# ===========================================================================
+# Run table
+# ===========================================================================
+# One row a level after a full run; a missed stage margin adds the row and
+# then fails.
+record-runs:
+	@python3 scripts/stage_figures.py --level $(ENGINE) --reports $(ENGINE_DIR)/reports \
+	    --stages "$(ENGINE_STAGES)" --table $(RUN_TABLE) --note "$(RUN_NOTE)"; engine=$$?; \
+	 python3 scripts/stage_figures.py --level $(TOP) --reports $(TOP_DIR)/reports \
+	    --stages "$(TOP_STAGES)" --table $(RUN_TABLE) --note "$(RUN_NOTE)"; top=$$?; \
+	 [ $$engine -eq 0 ] && [ $$top -eq 0 ]
+
+# ===========================================================================
+# Flat timing across the hierarchy
+# ===========================================================================
+# Both levels' final netlists and SPEF are copied first, since either flow
+# may rewrite them while the check runs.  Every mode at every corner is a
+# session of its own, with the one corner's libraries loaded.
+FLAT_DIR           := build/flat
+FLAT_INPUTS        := $(FLAT_DIR)/inputs
+FLAT_CASES         := tests/cases/flat_timing
+FLAT_MODES         := func shift
+FLAT_CORNERS       := slow fast
+FLAT_INSTANCES     := u_engine0 u_engine1 u_engine2 u_engine3
+FLAT_MIN_ANNOTATED := 0.95
+FLAT_TOP_NETLIST   ?= $(TOP_DIR)/final.v
+FLAT_TOP_SPEF      ?= $(TOP_DIR)/final.spef
+FLAT_BLOCK_NETLIST ?= $(ENGINE_DIR)/final.v
+FLAT_BLOCK_SPEF    ?= $(ENGINE_DIR)/final.spef
+FLAT_COPIES        := $(FLAT_INPUTS)/$(TOP).v $(FLAT_INPUTS)/$(TOP).spef \
+                      $(FLAT_INPUTS)/$(ENGINE).v $(FLAT_INPUTS)/$(ENGINE).spef
+
+.PHONY: check-flat check-flat-selftest flat-inputs
+
+# $(call flat_run,MODE,CORNER,SDC,REPORT[,VARIABLES]): one session, logged
+# beside its report; VARIABLES replace inputs for the self-test
+define flat_run
+env CHECK_TECH=$(abspath $(TECH_TCL)) CHECK_CORNER=$(2) CHECK_MODE=$(1) CHECK_SDC=$(3) \
+CHECK_TOP=$(TOP) CHECK_TOP_NETLIST=$(FLAT_INPUTS)/$(TOP).v CHECK_TOP_SPEF=$(FLAT_INPUTS)/$(TOP).spef \
+CHECK_BLOCK=$(ENGINE) CHECK_BLOCK_NETLIST=$(FLAT_INPUTS)/$(ENGINE).v \
+CHECK_BLOCK_SPEF=$(FLAT_INPUTS)/$(ENGINE).spef CHECK_BLOCK_INSTANCES="$(FLAT_INSTANCES)" \
+CHECK_MIN_ANNOTATED=$(FLAT_MIN_ANNOTATED) CHECK_REPORT=$(4) $(5) \
+$(LAYOUT) scripts/flat_timing.tcl > $(basename $(4)).log 2>&1
+endef
+
+flat-inputs:
+	@mkdir -p $(FLAT_INPUTS)
+	@for file in $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_BLOCK_NETLIST) $(FLAT_BLOCK_SPEF); do \
+	   test -s $$file || { echo "check-flat: no input $$file"; exit 1; }; \
+	 done
+	@cp $(FLAT_TOP_NETLIST) $(FLAT_INPUTS)/$(TOP).v
+	@cp $(FLAT_TOP_SPEF) $(FLAT_INPUTS)/$(TOP).spef
+	@cp $(FLAT_BLOCK_NETLIST) $(FLAT_INPUTS)/$(ENGINE).v
+	@cp $(FLAT_BLOCK_SPEF) $(FLAT_INPUTS)/$(ENGINE).spef
+	@{ echo "# copied from $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_BLOCK_NETLIST) $(FLAT_BLOCK_SPEF)"; \
+	   sha256sum $(FLAT_COPIES); } > $(FLAT_INPUTS)/SHA256SUMS
+
+# Each section must end in its result line, so a session that stopped
+# early leaves its section missing and fails the check.
+check-flat: $(TECH_TCL) flat-inputs
+	@echo "checks: flat timing of $(TOP) with $(FLAT_INSTANCES)"
+	@rm -f $(FLAT_DIR)/*.rpt
+	@failed=0; report=$(FLAT_DIR)/flat_timing.rpt; \
+	 cat $(FLAT_INPUTS)/SHA256SUMS > $$report; \
+	 for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	   section=$(FLAT_DIR)/$$mode.$$corner.rpt; \
+	   $(call flat_run,$$mode,$$corner,constraints/$(TOP)/$$mode.sdc,$$section); status=$$?; \
+	   if ! tail -1 $$section 2>/dev/null | grep -Eq '^result +(pass|FAIL)$$'; then \
+	     echo "check-flat: no report section for $$mode at $$corner (exit $$status)"; \
+	     grep Error $(FLAT_DIR)/$$mode.$$corner.log; failed=1; continue; \
+	   fi; \
+	   { echo; cat $$section; } >> $$report; \
+	   awk -v section="$$mode $$corner" '/_wns_ns/ { line = line " " $$1 "_" $$2 "=" $$3 } \
+	     /^result/ { line = line " result=" $$2 } \
+	     END { print "check-flat:", section line }' $$section; \
+	   if [ $$status -ne 0 ] || ! tail -1 $$section | grep -q pass; then \
+	     grep Error $(FLAT_DIR)/$$mode.$$corner.log; failed=1; \
+	   fi; \
+	 done; done; \
+	 echo "check-flat: report $$report"; \
+	 exit $$failed
+
+# Every bad input must stop the check with its own message: clocks cut to
+# 1 ns, a block SPEF whose names match no net, a block netlist without the
+# block, and a missing SPEF.
+FLAT_SELFTEST := $(FLAT_DIR)/selftest
+
+check-flat-selftest: $(TECH_TCL) flat-inputs
+	@mkdir -p $(FLAT_SELFTEST)
+	@sed -E '/^\*PORTS/,$$!s/^(\*[0-9]+) /\1 mismatch_/' $(FLAT_INPUTS)/$(ENGINE).spef \
+	    > $(FLAT_SELFTEST)/mismatch.spef
+	@failed=0; \
+	 run_case() { \
+	   name=$$1; expected=$$2; shift 2; \
+	   rm -f $(FLAT_SELFTEST)/$$name.*; \
+	   $(call flat_run,func,slow,constraints/$(TOP)/func.sdc,$(FLAT_SELFTEST)/$$name.rpt,"$$@"); status=$$?; \
+	   if [ $$status -ne 0 ] && grep -q "^Error: .*$$expected" $(FLAT_SELFTEST)/$$name.log; then \
+	     echo "check-flat-selftest: $$name fails as expected ($$expected)"; \
+	   else \
+	     echo "check-flat-selftest: $$name MISS (exit $$status, expected '$$expected')"; \
+	     grep Error $(FLAT_SELFTEST)/$$name.log; failed=1; \
+	   fi; \
+	 }; \
+	 run_case short_clock "fails on setup slack" CHECK_SDC=$(FLAT_CASES)/short_clock.sdc; \
+	 run_case spef_mismatch "of drivers annotated" CHECK_BLOCK_SPEF=$(FLAT_SELFTEST)/mismatch.spef; \
+	 run_case no_block "does not link" CHECK_BLOCK_NETLIST=$(FLAT_CASES)/no_block.v; \
+	 run_case missing_spef "no file" CHECK_BLOCK_SPEF=$(FLAT_SELFTEST)/absent.spef; \
+	 exit $$failed

@@ -1,0 +1,216 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# stage_figures.py
+# Stage margins of a run, and its row in the run table
+# ---------------------------------------------------------------------------
+"""Check every stage summary of one level and append the run's row.
+
+Usage: stage_figures.py --level LEVEL --reports DIR --stages "S1 S2 .."
+                        --table runs/runs.csv [--note TEXT]
+
+The stages are given in flow order.  A stage counts as reached when its
+summary exists and is not older than the summary of the stage before it,
+so that summaries left from an earlier run end the walk.  A summary of a
+stage outside the list is named in the output and in the row's note.
+Every reached stage must state its setup margin and meet it, and its hold
+margin where it states hold slack.  The row takes setup figures and area from the last
+stage reached (without fill where the summary gives that), and hold,
+overflow and DRC figures (hold_wns_ns, overflow, drc_markers) from the last
+stage that gives them; a figure that no stage gives stays empty.  The row is appended
+also when a margin is missed, and the script then exits 1.
+"""
+
+import argparse
+import csv
+import datetime
+import glob
+import math
+import os
+import subprocess
+import sys
+
+COLUMNS = ["run", "date", "commit", "level", "stage", "wns_ns", "tns_ns", "hold_wns_ns",
+           "overflow", "drc", "cell_area_um2", "note"]
+TEXT = {"stage", "margin_paths"}
+
+
+def fail(message):
+    sys.exit(f"stage_figures.py: {message}")
+
+
+# ===========================================================================
+# Summaries
+# ===========================================================================
+def read_summary(path):
+    figures = {}
+    for number, line in enumerate(open(path).read().splitlines(), start=1):
+        if not line.strip():
+            continue
+        fields = line.split()
+        if len(fields) != 2 or fields[0] in figures:
+            fail(f"{path}:{number}: unparsed line: {line.strip()}")
+        key, value = fields
+        if key in TEXT:
+            figures[key] = value
+            continue
+        try:
+            figures[key] = float(value)
+        except ValueError:
+            fail(f"{path}:{number}: {key} is not a number: {value}")
+        if not math.isfinite(figures[key]):
+            fail(f"{path}:{number}: {key} is {value}")
+    if "stage" not in figures:
+        fail(f"{path}: no stage line")
+    return figures
+
+
+def read_summaries(directory):
+    summaries = {}
+    for path in sorted(glob.glob(os.path.join(directory, "*.summary.rpt"))):
+        figures = read_summary(path)
+        stage = figures["stage"]
+        if stage in summaries:
+            fail(f"{path}: stage {stage} also in {summaries[stage][0]}")
+        summaries[stage] = (path, os.path.getmtime(path), figures)
+    return summaries
+
+
+def reached_stages(stages, summaries):
+    reached = []
+    previous = -math.inf
+    for stage in stages:
+        if stage not in summaries:
+            break
+        path, mtime, figures = summaries[stage]
+        if mtime < previous:
+            break
+        reached.append(stage)
+        previous = mtime
+    return reached
+
+
+def check_margins(stage, path, figures):
+    misses = []
+    for slack, margin, kind in (("wns_ns", "margin_ns", "setup"),
+                                ("hold_wns_ns", "hold_margin_ns", "hold")):
+        if kind == "setup" and (slack not in figures or margin not in figures):
+            fail(f"{path}: stage {stage} lacks {slack} or {margin}")
+        if kind == "hold" and (slack in figures) != (margin in figures):
+            fail(f"{path}: stage {stage} gives {slack} or {margin} without the other")
+        if slack in figures and figures[slack] < figures[margin]:
+            misses.append(f"{stage} {kind} {figures[slack]:.3f} ns below {figures[margin]:.3f} ns")
+    return misses
+
+
+# ===========================================================================
+# Run table
+# ===========================================================================
+def commit_name():
+    try:
+        commit = subprocess.run(["git", "rev-parse", "--short=12", "HEAD"], check=True,
+                                capture_output=True, text=True).stdout.strip()
+        changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
+                                 check=True, capture_output=True, text=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError) as error:
+        fail(f"no commit: {error}")
+    return commit + ("-modified" if changed else "")
+
+
+def read_table(path):
+    if not os.path.exists(path):
+        return []
+    with open(path, newline="") as handle:
+        reader = csv.DictReader(handle)
+        if reader.fieldnames != COLUMNS:
+            fail(f"{path}: columns {reader.fieldnames}, expected {COLUMNS}")
+        return list(reader)
+
+
+def figure(value, digits):
+    return "" if value is None else f"{value:.{digits}f}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--reports", required=True)
+    parser.add_argument("--stages", required=True)
+    parser.add_argument("--table", required=True)
+    parser.add_argument("--note", default="")
+    args = parser.parse_args()
+
+    if not os.path.isdir(args.reports):
+        fail(f"no report folder {args.reports}")
+    stages = args.stages.split()
+    summaries = read_summaries(args.reports)
+    if not summaries:
+        fail(f"no stage summary in {args.reports}")
+    unlisted = sorted(stage for stage in summaries if stage not in stages)
+    reached = reached_stages(stages, summaries)
+    if not reached:
+        fail(f"no summary of the first stage, {stages[0]}, in {args.reports}")
+
+    # Margins of every stage of the run
+    misses = []
+    print(f"{'stage':<14} {'wns_ns':>8} {'margin_ns':>9} {'hold_ns':>8} {'hold_margin':>11}")
+    for stage in reached:
+        path, _, figures = summaries[stage]
+        misses += check_margins(stage, path, figures)
+        print(f"{stage:<14} {figures['wns_ns']:>8.3f} {figures['margin_ns']:>9.3f} "
+              f"{figure(figures.get('hold_wns_ns'), 3):>8} {figure(figures.get('hold_margin_ns'), 3):>11}")
+    left = [stage for stage in stages if stage in summaries and stage not in reached]
+    if left:
+        print(f"older summaries, not of this run: {' '.join(left)}")
+    if unlisted:
+        print(f"summaries of stages outside the list, not checked: {' '.join(unlisted)}")
+
+    # Figures of the run
+    last = summaries[reached[-1]][2]
+    latest = {}
+    for column, keys in (("hold_wns_ns", ["hold_wns_ns"]), ("overflow", ["overflow"]),
+                         ("drc", ["drc_markers", "drc"])):
+        for stage in reached:
+            for key in keys:
+                if key in summaries[stage][2]:
+                    latest[column] = summaries[stage][2][key]
+    area = last.get("cell_area_no_fill_um2", last.get("cell_area_um2"))
+    notes = [args.note] if args.note else []
+    if unlisted:
+        notes.append("not checked: " + " ".join(unlisted))
+    if misses:
+        notes.append("missed " + ", ".join(misses))
+
+    rows = read_table(args.table)
+    numbers = [int(row["run"]) for row in rows if row["run"].isdigit()]
+    row = {
+        "run":           str(max(numbers, default=0) + 1),
+        "date":          datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M"),
+        "commit":        commit_name(),
+        "level":         args.level,
+        "stage":         reached[-1],
+        "wns_ns":        figure(last.get("wns_ns"), 3),
+        "tns_ns":        figure(last.get("tns_ns"), 3),
+        "hold_wns_ns":   figure(latest.get("hold_wns_ns"), 3),
+        "overflow":      figure(latest.get("overflow"), 0),
+        "drc":           figure(latest.get("drc"), 0),
+        "cell_area_um2": figure(area, 1),
+        "note":          "; ".join(notes),
+    }
+    new_table = not os.path.exists(args.table)
+    os.makedirs(os.path.dirname(os.path.abspath(args.table)), exist_ok=True)
+    with open(args.table, "a", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=COLUMNS, lineterminator="\n")
+        if new_table:
+            writer.writeheader()
+        writer.writerow(row)
+    print(f"run {row['run']}: {args.level} reached {row['stage']}, wns {row['wns_ns']} ns, "
+          f"appended to {args.table}")
+
+    if misses:
+        for miss in misses:
+            print(f"stage_figures.py: margin missed: {miss}", file=sys.stderr)
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
