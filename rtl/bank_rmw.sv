@@ -225,9 +225,8 @@ module bank_rmw (
   // Assertions
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-    end else begin
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
       read_meets_write : assert (!(read_enable && write_enable && read_address == write_port_address));
       write_port_shared : assert (!(write_valid && seq_write_pending));
     end

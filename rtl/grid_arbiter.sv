@@ -207,9 +207,8 @@ module grid_arbiter
     end
 
     // Queue bounds
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-      end else begin
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
         update_queue_overflow : assert (!(update_push && update_fill == FILL_WIDTH'(QUEUE_DEPTH)));
         fetch_queue_overflow  : assert (!(fetch_push && fetch_fill == FILL_WIDTH'(QUEUE_DEPTH)));
       end
@@ -463,9 +462,8 @@ module grid_arbiter
                          || (update_queued != '0)
                          || (update_busy != '0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-    end else begin
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
       seq_write_alone : assert (!((seq_write_valid != '0) && update_in_flight));
     end
   end
@@ -473,9 +471,8 @@ module grid_arbiter
   // A fetch that meets no other request at its pair and no queue reaches
   // the engine within the limit, counting the fixed edges outside
   for (genvar k = 0; k < ENGINES; k++) begin : g_fetch_latency
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-      end else begin
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
         fetch_latency : assert (!$past(fetch_uncontended[k], ARBITER_EDGES)
                                 || (slice_resp_valid[k]
                                     && slice_resp_cell[k] == $past(fetch_input[k], ARBITER_EDGES)

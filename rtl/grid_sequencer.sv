@@ -36,7 +36,7 @@ module grid_sequencer
   // Cycles between the last write of a pass and the first read of the next
   localparam int PASS_GAP    = 4;
   localparam int GUARD       = 2;
-  localparam int DIV_STAGES  = 8;
+  localparam int DIV_STAGES  = 16;
 
   // ==========================================================================
   // Sequence
@@ -469,7 +469,7 @@ module grid_sequencer
   end
 
   // ==========================================================================
-  // Divider: min(65535, floor(dividend * 64 / divisor)), two bits a stage
+  // Divider: min(65535, floor(dividend * 64 / divisor)), one bit a stage
   // ==========================================================================
 
   typedef struct packed {
@@ -497,7 +497,6 @@ module grid_sequencer
   divide_t     divide_first;
   divide_t     divide_stage [DIV_STAGES];
   divide_t     divide_next  [DIV_STAGES];
-  divide_t     divide_half  [DIV_STAGES];
   logic        divider_busy;
 
   assign computing_centres = state == INIT_CENTRES || state == NEW_CENTRES;
@@ -572,11 +571,9 @@ module grid_sequencer
   endfunction
 
   always_comb begin
-    divide_half[0] = divide_step(divide_first);
-    divide_next[0] = divide_step(divide_half[0]);
+    divide_next[0] = divide_step(divide_first);
     for (int stage = 1; stage < DIV_STAGES; stage++) begin
-      divide_half[stage] = divide_step(divide_stage[stage - 1]);
-      divide_next[stage] = divide_step(divide_half[stage]);
+      divide_next[stage] = divide_step(divide_stage[stage - 1]);
     end
   end
 
