@@ -1,17 +1,22 @@
 # ---------------------------------------------------------------------------
 # top.mk
-# Top-level flow from RTL to placed design
+# Top-level flow from RTL to GDS
 # ---------------------------------------------------------------------------
 # Included by the top-level Makefile after flow/flow.mk, whose stamp and
-# technology rules it reuses.  The engine enters as its abstract LEF and
-# slow-corner Liberty view from the engine flow's views target.
+# technology rules it reuses.  The engine enters as its abstract LEF, its
+# Liberty views and its GDS from the engine flow's views target.
 
 TOP             := portolan_tmo
 TOP_DIR         := build/$(TOP)
 TOP_SETTINGS    := flow/$(TOP)/settings.tcl
 TOP_SDC         ?= constraints/$(TOP)/func.sdc
+TOP_FLOW_SDC    := flow/$(TOP)/flow.sdc
 TOP_STAMPS      := $(TOP_DIR)/stamps
-TOP_VIEWS       := $(ENGINE_DIR)/views/$(ENGINE).lef $(ENGINE_DIR)/views/$(ENGINE)_slow.lib
+
+# Engine views: the engine flow's own by default, or a saved set of them
+# (make ENGINE_VIEWS=FOLDER), which then is taken as it stands
+ENGINE_VIEWS    ?= $(ENGINE_DIR)/views
+TOP_VIEWS       := $(ENGINE_VIEWS)/$(ENGINE).lef $(ENGINE_VIEWS)/$(ENGINE)_slow.lib
 
 # The top's own RTL: every unit outside the engine, in dependency order
 TOP_RTL         := rtl/portolan_pkg.sv \
@@ -27,19 +32,21 @@ TOP_RTL         := rtl/portolan_pkg.sv \
                    rtl/config_decoder.sv \
                    rtl/$(TOP).sv
 
-TOP_SCRIPTS     := flow/scripts/common.tcl $(TOP_SETTINGS) flow/$(TOP)/floorplan.tcl \
-                   flow/$(TOP)/pdn.tcl flow/$(TOP)/clock_margins.tcl
+TOP_SCRIPTS     := flow/scripts/common.tcl $(TOP_SETTINGS) flow/$(TOP)/clock_margins.tcl $(TOP_FLOW_SDC)
 
-.PHONY: top-synth top-floorplan top-pdn top-scan top-channels top-place top-timing top-picture top-ci
+.PHONY: top-synth top-floorplan top-pdn top-scan top-guides top-place top-timing top-picture top-ci
 
 # $(call top_layout,STAGE,SCRIPT,INPUT): one layout stage of the top, logged.
-# Placed stages run through clock_margins.tcl, which holds each clock to
-# its own margin after the shared stage script.
+# Every stage runs through clock_margins.tcl, which holds each clock to its
+# own margin once cells are placed, and reads the functional constraints
+# through the layout-only additions of flow.sdc.
 define top_layout
 	@mkdir -p $(TOP_DIR)/logs
 	@echo "layout: $(TOP) $(1)"
 	@FLOW_TECH=$(abspath $(TECH_TCL)) FLOW_SETTINGS=$(abspath $(TOP_SETTINGS)) \
-	 FLOW_SDC=$(abspath $(TOP_SDC)) FLOW_IN=$(abspath $(3)) FLOW_OUT=$(abspath $(TOP_DIR)) \
+	 FLOW_BLOCK_VIEWS=$(abspath $(ENGINE_VIEWS)) \
+	 FLOW_SDC=$(abspath $(TOP_FLOW_SDC)) FLOW_FUNC_SDC=$(abspath $(TOP_SDC)) \
+	 FLOW_IN=$(abspath $(3)) FLOW_OUT=$(abspath $(TOP_DIR)) \
 	 FLOW_STAGE=$(1) FLOW_SCRIPT=$(abspath $(2)) \
 	 $(LAYOUT) flow/$(TOP)/clock_margins.tcl > $(TOP_DIR)/logs/$(1).log 2>&1 \
 	 || { grep -E "Error|ERROR" $(TOP_DIR)/logs/$(1).log | head -20; \
@@ -63,10 +70,11 @@ $(TOP_STAMPS)/synth.sha256: $(TOP_DIR)/rtl.f $(TOP_RTL) $(TOP_VIEWS) tools/synth
 $(TOP_DIR)/synth.v: $(TOP_STAMPS)/synth.sha256
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
 	@echo "synthesis: $(TOP)"
-	@$(SYNTHESIZE) $(TOP) $(TECH_TCL) $(TOP_SETTINGS) $(TOP_SDC) $(TOP_DIR) \
+	@FLOW_BLOCK_VIEWS=$(abspath $(ENGINE_VIEWS)) \
+	 $(SYNTHESIZE) $(TOP) $(TECH_TCL) $(TOP_SETTINGS) $(TOP_SDC) $(TOP_DIR) \
 	    $(TOP_DIR)/rtl.f > $(TOP_DIR)/logs/synth.log 2>&1 \
 	 || { tail -20 $(TOP_DIR)/logs/synth.log; exit 1; }
-	@python3 flow/scripts/cell_report.py $@ $$(cat $(TECH_DIR)/slow.lib.list) $(ENGINE_DIR)/views/$(ENGINE)_slow.lib \
+	@python3 flow/scripts/cell_report.py $@ $$(cat $(TECH_DIR)/slow.lib.list) $(ENGINE_VIEWS)/$(ENGINE)_slow.lib \
 	    > $(TOP_DIR)/reports/synth.cells.rpt
 	@cat $(TOP_DIR)/reports/synth.cells.rpt
 
@@ -77,13 +85,15 @@ top-floorplan: $(TOP_DIR)/floorplan.odb
 top-pdn:       $(TOP_DIR)/pdn.odb
 top-scan:      $(TOP_DIR)/scan.odb
 
-$(TOP_STAMPS)/floorplan.sha256: $(TOP_DIR)/synth.v $(TOP_VIEWS) $(TOP_SCRIPTS) $(TOP_SDC) $(TECH_TCL) FORCE
+$(TOP_STAMPS)/floorplan.sha256: $(TOP_DIR)/synth.v $(TOP_VIEWS) flow/$(TOP)/floorplan.tcl $(TOP_SCRIPTS) \
+                                $(TOP_SDC) $(TECH_TCL) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(TOP_DIR)/floorplan.odb: $(TOP_STAMPS)/floorplan.sha256
 	$(call top_layout,floorplan,flow/$(TOP)/floorplan.tcl,$(TOP_DIR)/synth.v)
 
-$(TOP_STAMPS)/pdn.sha256: $(TOP_DIR)/floorplan.odb flow/scripts/pdn.tcl $(TOP_SCRIPTS) $(TOP_SDC) FORCE
+$(TOP_STAMPS)/pdn.sha256: $(TOP_DIR)/floorplan.odb flow/scripts/pdn.tcl flow/$(TOP)/pdn.tcl $(TOP_SCRIPTS) \
+                          $(TOP_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(TOP_DIR)/pdn.odb: $(TOP_STAMPS)/pdn.sha256
@@ -96,23 +106,23 @@ $(TOP_DIR)/scan.odb: $(TOP_STAMPS)/scan.sha256
 	$(call top_layout,scan,flow/scripts/scan.tcl,$(TOP_DIR)/pdn.odb)
 
 # ===========================================================================
-# Write legs and placement
+# Placement guides and placement
 # ===========================================================================
-top-channels: $(TOP_DIR)/rmw_channels.odb
-top-place: $(TOP_DIR)/detail_place.odb
+top-guides: $(TOP_DIR)/guides.odb
+top-place:  $(TOP_DIR)/detail_place.odb
 
-$(TOP_STAMPS)/rmw_channels.sha256: $(TOP_DIR)/scan.odb flow/$(TOP)/rmw_channels.tcl $(TOP_SCRIPTS) $(TOP_SDC) FORCE
+$(TOP_STAMPS)/guides.sha256: $(TOP_DIR)/scan.odb flow/$(TOP)/guides.tcl $(TOP_SCRIPTS) $(TOP_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
-$(TOP_DIR)/rmw_channels.odb: $(TOP_STAMPS)/rmw_channels.sha256
-	$(call top_layout,rmw_channels,flow/$(TOP)/rmw_channels.tcl,$(TOP_DIR)/scan.odb)
+$(TOP_DIR)/guides.odb: $(TOP_STAMPS)/guides.sha256
+	$(call top_layout,guides,flow/$(TOP)/guides.tcl,$(TOP_DIR)/scan.odb)
 
-$(TOP_STAMPS)/global_place.sha256: $(TOP_DIR)/rmw_channels.odb flow/scripts/global_place.tcl $(TOP_SCRIPTS) \
+$(TOP_STAMPS)/global_place.sha256: $(TOP_DIR)/guides.odb flow/scripts/global_place.tcl $(TOP_SCRIPTS) \
                                    $(TOP_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(TOP_DIR)/global_place.odb: $(TOP_STAMPS)/global_place.sha256
-	$(call top_layout,global_place,flow/scripts/global_place.tcl,$(TOP_DIR)/rmw_channels.odb)
+	$(call top_layout,global_place,flow/scripts/global_place.tcl,$(TOP_DIR)/guides.odb)
 
 $(TOP_STAMPS)/scan_stitch.sha256: $(TOP_DIR)/global_place.odb flow/scripts/scan_stitch.tcl $(TOP_SCRIPTS) \
                                   $(TOP_SDC) FORCE
@@ -121,12 +131,18 @@ $(TOP_STAMPS)/scan_stitch.sha256: $(TOP_DIR)/global_place.odb flow/scripts/scan_
 $(TOP_DIR)/scan_stitch.odb: $(TOP_STAMPS)/scan_stitch.sha256
 	$(call top_layout,scan_stitch,flow/scripts/scan_stitch.tcl,$(TOP_DIR)/global_place.odb)
 
-$(TOP_STAMPS)/detail_place.sha256: $(TOP_DIR)/scan_stitch.odb flow/scripts/detail_place.tcl $(TOP_SCRIPTS) \
+$(TOP_STAMPS)/release.sha256: $(TOP_DIR)/scan_stitch.odb flow/$(TOP)/release.tcl $(TOP_SCRIPTS) $(TOP_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(TOP_DIR)/release.odb: $(TOP_STAMPS)/release.sha256
+	$(call top_layout,release,flow/$(TOP)/release.tcl,$(TOP_DIR)/scan_stitch.odb)
+
+$(TOP_STAMPS)/detail_place.sha256: $(TOP_DIR)/release.odb flow/scripts/detail_place.tcl $(TOP_SCRIPTS) \
                                    $(TOP_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(TOP_DIR)/detail_place.odb: $(TOP_STAMPS)/detail_place.sha256
-	$(call top_layout,detail_place,flow/scripts/detail_place.tcl,$(TOP_DIR)/scan_stitch.odb)
+	$(call top_layout,detail_place,flow/scripts/detail_place.tcl,$(TOP_DIR)/release.odb)
 
 # ===========================================================================
 # Placed timing report and picture
@@ -141,7 +157,7 @@ $(TOP_DIR)/reports/timing.summary.rpt: $(TOP_DIR)/detail_place.odb flow/$(TOP)/t
 top-picture: $(TOP_DIR)/place.png
 
 $(TOP_DIR)/place.png: $(TOP_DIR)/detail_place.odb flow/$(TOP)/picture.tcl
-	@FLOW_LEF="$$(cat $(TECH_DIR)/lef.list) $(ENGINE_DIR)/views/$(ENGINE).lef" \
+	@FLOW_LEF="$$(cat $(TECH_DIR)/lef.list) $(ENGINE_VIEWS)/$(ENGINE).lef" \
 	 FLOW_IN=$(abspath $(TOP_DIR)/detail_place.def) FLOW_OUT=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	 openroad -exit -no_splash flow/$(TOP)/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1 \
 	 || { tail -20 $(TOP_DIR)/logs/picture.log; exit 1; }
@@ -150,6 +166,78 @@ $(TOP_DIR)/place.png: $(TOP_DIR)/detail_place.odb flow/$(TOP)/picture.tcl
 # Continuous integration
 # ===========================================================================
 # The top through the chain stitch that follows global placement, then the
-# early sign-off on that DEF.
-top-ci: $(TOP_DIR)/scan_stitch.odb
-	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/scan_stitch.def
+# early sign-off on that DEF, with the same engine views as the layout.
+TOP_EARLY_OUT ?= build/signoff/$(TOP).early
+
+.PHONY: top-early
+top-ci: top-early
+
+top-early: $(TOP_DIR)/scan_stitch.odb
+	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/scan_stitch.def -D engine_views=$(ENGINE_VIEWS) \
+	    --out $(TOP_EARLY_OUT)
+
+# ===========================================================================
+# Clock tree, routing and final layout
+# ===========================================================================
+# The engine's stage scripts, each loading the slow and the fast corner.
+# The engine's layout lies beside its views, as sign-off also reads it.
+TOP_BACKEND := $(TOP_SCRIPTS) flow/scripts/corners.tcl
+ENGINE_GDS  ?= $(ENGINE_VIEWS)/$(ENGINE).gds
+
+.PHONY: top-cts top-global-route top-route top-final top-gds top-all
+
+top-cts:          $(TOP_DIR)/cts.odb
+top-global-route: $(TOP_DIR)/global_route.odb
+top-route:        $(TOP_DIR)/detail_route.odb
+top-final:        $(TOP_DIR)/final.odb
+top-gds:          $(TOP_DIR)/final.gds
+top-all:          $(TOP_DIR)/final.gds
+
+$(TOP_STAMPS)/cts.sha256: $(TOP_DIR)/detail_place.odb flow/scripts/cts.tcl $(TOP_BACKEND) $(TOP_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(TOP_DIR)/cts.odb: $(TOP_STAMPS)/cts.sha256
+	$(call top_layout,cts,flow/scripts/cts.tcl,$(TOP_DIR)/detail_place.odb)
+
+$(TOP_STAMPS)/global_route.sha256: $(TOP_DIR)/cts.odb flow/scripts/global_route.tcl $(TOP_BACKEND) $(TOP_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(TOP_DIR)/global_route.odb: $(TOP_STAMPS)/global_route.sha256
+	$(call top_layout,global_route,flow/scripts/global_route.tcl,$(TOP_DIR)/cts.odb)
+
+$(TOP_STAMPS)/detail_route.sha256: $(TOP_DIR)/global_route.odb flow/scripts/detail_route.tcl $(TOP_BACKEND) \
+                                   $(TOP_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(TOP_DIR)/detail_route.odb: $(TOP_STAMPS)/detail_route.sha256
+	$(call top_layout,detail_route,flow/scripts/detail_route.tcl,$(TOP_DIR)/global_route.odb)
+
+$(TOP_STAMPS)/final.sha256: $(TOP_DIR)/detail_route.odb flow/scripts/final.tcl $(TOP_BACKEND) $(TOP_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(TOP_DIR)/final.odb: $(TOP_STAMPS)/final.sha256
+	$(call top_layout,final,flow/scripts/final.tcl,$(TOP_DIR)/detail_route.odb)
+
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
+	@test -f $@
+
+# GDS merged by KLayout from the final DEF, the kit's layouts and the engine's
+$(TOP_DIR)/lef.list: $(TECH_DIR)/lef.list FORCE
+	@mkdir -p $(@D)
+	@{ cat $<; echo $(abspath $(ENGINE_VIEWS)/$(ENGINE).lef); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(TOP_DIR)/gds.list: $(TECH_DIR)/gds.list FORCE
+	@mkdir -p $(@D)
+	@{ cat $<; echo $(abspath $(ENGINE_GDS)); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(TOP_STAMPS)/gds.sha256: $(TOP_DIR)/final.def flow/scripts/merge_gds.py $(TOP_DIR)/lef.list $(TOP_DIR)/gds.list \
+                          $(ENGINE_GDS) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(TOP_DIR)/final.gds: $(TOP_STAMPS)/gds.sha256
+	@echo "gds: $(TOP)"
+	@$(KLAYOUT_PYTHON) flow/scripts/merge_gds.py --def $(TOP_DIR)/final.def \
+	    --lef-list $(TOP_DIR)/lef.list --gds-list $(TOP_DIR)/gds.list --top $(TOP) --out $@ \
+	    > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }

@@ -26,7 +26,7 @@ proc clock_slack {clock} {
     list $worst $total [llength $paths]
 }
 
-set placed [expr {$stage in {global_place scan_stitch detail_place timing}}]
+set placed [expr {$stage in {global_place scan_stitch release detail_place timing}}]
 set report [open $out_dir/reports/$stage.clocks.rpt w]
 puts $report [format "%-12s %10s %12s %10s %10s" clock wns_ns tns_ns endpoints margin_ns]
 set missed {}

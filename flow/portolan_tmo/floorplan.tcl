@@ -74,35 +74,36 @@ set engine_area [expr {4 * $engine_width * $engine_height}]
 # ===========================================================================
 # Outline
 # ===========================================================================
-# The area at the target utilization, plus the engines, gives a 4.5:1
-# rectangle.  The engine row and the bank columns also need a least width
-# and height; where they do not fit, the rectangle grows to them at the same
+# The area at the target utilization, plus the engines, gives the core of
+# a 4.5:1 die.  The engine row and the bank columns also need a least width
+# and height; where they do not fit, the die grows to them at the same
 # aspect and the utilization falls below the target (reported below).
-set core_area      [expr {($std_area + $sram_area) / $floorplan(utilization) + $engine_area}]
-set area_height    [expr {sqrt($core_area / $floorplan(aspect))}]
+set aspect    $floorplan(aspect)
+set margin_x  $floorplan(margin_x)
+set margin_y  $floorplan(margin_y)
+set core_area [expr {($std_area + $sram_area) / $floorplan(utilization) + $engine_area}]
+
+# Core height h with (aspect * (h + 2 margin_y) - 2 margin_x) * h = core area
+set linear      [expr {2 * $aspect * $margin_y - 2 * $margin_x}]
+set area_height [expr {(-$linear + sqrt($linear * $linear + 4 * $aspect * $core_area)) / (2 * $aspect)}]
 
 set section_width  [expr {2 * $bank_width + $floorplan(centre_min)}]
 set row_width      [expr {4 * $engine_width + 2 * $floorplan(engine_gap) + 2 * $floorplan(section_gap) + $section_width}]
 set column_height  [expr {4 * $bank_height + 2 * $floorplan(rmw_channel) + $floorplan(pair_gap)}]
 set stack_height   [expr {$floorplan(spine) + max($engine_height, $column_height)}]
-set row_height_min [expr {max(($row_width + 2 * $floorplan(margin_x)) / $floorplan(aspect) - 2 * $floorplan(margin_y),
-                              $stack_height)}]
+set row_height_min [expr {max(($row_width + 2 * $margin_x) / $aspect - 2 * $margin_y, $stack_height)}]
 
-if {$area_height >= $row_height_min} {
-    set bound area
-    set core_height [snap_up $area_height $row_height]
-} else {
-    set bound row
-    set core_height [snap_up $row_height_min $row_height]
-}
-set die_height [expr {$core_height + 2 * $floorplan(margin_y)}]
-set core_width [snap_up [expr {$floorplan(aspect) * $die_height - 2 * $floorplan(margin_x)}] $site_width]
-set die_width  [expr {$core_width + 2 * $floorplan(margin_x)}]
+set area_rows [expr {round($area_height / $row_height) * $row_height}]
+set fit_rows  [snap_up $row_height_min $row_height]
+set bound       [expr {$area_rows >= $fit_rows ? "area" : "row"}]
+set core_height [expr {max($area_rows, $fit_rows)}]
+set die_height  [expr {$core_height + 2 * $margin_y}]
+set core_width  [expr {round(($aspect * $die_height - 2 * $margin_x) / $site_width) * $site_width}]
+set die_width   [expr {$core_width + 2 * $margin_x}]
 
 initialize_floorplan -site [lindex $tech(site) 0] \
     -die_area  [list 0 0 $die_width $die_height] \
-    -core_area [list $floorplan(margin_x) $floorplan(margin_y) \
-                     [expr {$floorplan(margin_x) + $core_width}] [expr {$floorplan(margin_y) + $core_height}]]
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 source [file join [file dirname $::env(FLOW_TECH)] tracks.tcl]
 set signal_layers $tech($design(top),signal_layers)
 set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end]
@@ -112,8 +113,15 @@ lassign [ord::get_core_area] core_lx core_ly core_ux core_uy
 # Engine row
 # ===========================================================================
 # E0 and E1 stand at the west end and E2 and E3 at the east end, on the
-# spine.  All their signal pins face south onto it.
-set row_y [snap_down [expr {$core_ly + $floorplan(spine)}] $row_height $core_ly]
+# spine.  All their signal pins face south onto it.  The engines stand
+# against the north core edge, so the spine takes every row that the
+# outline leaves below them.  Its least height sets the outline above; the
+# rows over it relieve the spine's routing where it passes under E2.
+set row_y [snap_down [expr {$core_uy - $engine_height}] $row_height $core_ly]
+if {$row_y - $core_ly < $floorplan(spine) - 1e-6} {
+    puts "Error: spine of [format %.2f [expr {$row_y - $core_ly}]] um, less than $floorplan(spine) um"
+    exit 1
+}
 set engine_x [list \
     $core_lx \
     [snap_down [expr {$core_lx + $engine_width + $floorplan(engine_gap)}] $site_width $core_lx] \
@@ -124,6 +132,15 @@ foreach index {0 1 2 3} {
     set engine [one_instance $design(block) "u_engine$index"]
     place_macro -macro_name [$engine getName] -location [list [lindex $engine_x $index] $row_y] -orientation R0
     $engine setPlacementStatus FIRM
+}
+
+# Plain channels between engines are at most 40 um
+foreach {west east} {0 1 2 3} {
+    set gap [expr {[lindex $engine_x $east] - [lindex $engine_x $west] - $engine_width}]
+    if {$gap > 40.0} {
+        puts "Error: E$west and E$east stand [format %.2f $gap] um apart, more than 40 um"
+        exit 1
+    }
 }
 
 # ===========================================================================
@@ -139,16 +156,22 @@ set west_column [snap_down [expr {[lindex $engine_x 1] + $engine_width + $floorp
 set east_column [snap_down [expr {[lindex $engine_x 2] - $floorplan(section_gap) - $bank_width}] $site_width $core_lx]
 set centre_width [expr {$east_column - $west_column - $bank_width}]
 
-set columns [list $west_column [lrange $floorplan(pairs) 0 1] $east_column [lrange $floorplan(pairs) 2 3]]
-foreach {column_x pairs} $columns {
+# The carry of each adder runs from bit 0 to bit 31 along the pin edge.  The
+# west column is mirrored east to west, so that in both columns bit 31, the
+# end of the carry, lies at the outer end of the channel, away from the
+# arbiter logic that crowds the end next to the centre channel.
+set columns [list $west_column [lrange $floorplan(pairs) 0 1] $floorplan(west_orients) \
+                  $east_column [lrange $floorplan(pairs) 2 3] $floorplan(east_orients)]
+foreach {column_x pairs orients} $columns {
+    lassign $orients sum_orient count_orient
     set top $core_uy
     foreach pair [lreverse $pairs] {
         set sum   [one_instance $floorplan(bank_master) "*$pair.$floorplan(sum_bank).*"]
         set count [one_instance $floorplan(bank_master) "*$pair.$floorplan(count_bank).*"]
         set sum_y   [snap_down [expr {$top - $bank_height}] $row_height $core_ly]
         set count_y [snap_down [expr {$sum_y - $floorplan(rmw_channel) - $bank_height}] $row_height $core_ly]
-        place_macro -macro_name [$sum getName]   -location [list $column_x $sum_y]   -orientation R0
-        place_macro -macro_name [$count getName] -location [list $column_x $count_y] -orientation MX
+        place_macro -macro_name [$sum getName]   -location [list $column_x $sum_y]   -orientation $sum_orient
+        place_macro -macro_name [$count getName] -location [list $column_x $count_y] -orientation $count_orient
         $sum   setPlacementStatus FIRM
         $count setPlacementStatus FIRM
         set top [expr {$count_y - $floorplan(pair_gap)}]
@@ -208,8 +231,8 @@ check_macros $floorplan(macro_orients)
 
 # The core logic reset and a few broadcast nets leave registers with
 # fanouts of several hundred, which the unplaced stages' register margin
-# would time unbuffered.  Buffer trees by load alone are built here, placed
-# with the rest, and repaired again once placed.
+# would time unbuffered.  Buffer trees by load alone are built here; they
+# are placed with the rest and repaired once placed.
 set_dont_use $tech(dont_use)
 repair_design
 
@@ -225,7 +248,7 @@ puts $report [format "%-24s %.2f x %.2f" die_um $die_width $die_height]
 puts $report [format "%-24s %.2f x %.2f" core_um $core_width $core_height]
 puts $report [format "%-24s %.3f" aspect [expr {$die_width / $die_height}]]
 puts $report [format "%-24s %.2f" area_height_um $area_height]
-puts $report [format "%-24s %.2f" row_height_um $row_height_min]
+puts $report [format "%-24s %.2f" fit_height_um $row_height_min]
 puts $report [format "%-24s %s" outline_bound $bound]
 puts $report [format "%-24s %.1f" utilization_pct [expr {100 * ($std_area + $sram_area) / $core_free}]]
 puts $report [format "%-24s %.1f" target_utilization_pct [expr {100 * $floorplan(utilization)}]]

@@ -14,12 +14,15 @@ set design(period) 8.695
 # port at the functional period.
 set sdc(free_ports) {scan_en}
 
-# Hardened engine, by the abstract and slow-corner view of its own flow.
-# Its RTL is never read here.
+# Hardened engine, by the abstract and timing views of its own flow, or of
+# the folder that FLOW_BLOCK_VIEWS names.  Its RTL is never read here.
 set design(block)       stripe_engine
 set design(block_views) [file normalize [file join [file dirname [info script]] .. .. build $design(block) views]]
-lappend tech(macro_lef) $design(block_views)/$design(block).lef
-lappend tech(lib,slow)  $design(block_views)/$design(block)_slow.lib
+if {[info exists ::env(FLOW_BLOCK_VIEWS)]} { set design(block_views) $::env(FLOW_BLOCK_VIEWS) }
+lappend tech(macro_lef)   $design(block_views)/$design(block).lef
+lappend tech(lib,slow)    $design(block_views)/$design(block)_slow.lib
+lappend tech(lib,typical) $design(block_views)/$design(block)_typical.lib
+lappend tech(lib,fast)    $design(block_views)/$design(block)_fast.lib
 
 # Placed setup margin of each clock, 5% of its period
 set clock_margin(core_clk)   -0.43
@@ -39,14 +42,15 @@ set floorplan(aspect)          4.5     ;# width over height, long axis east to w
 set floorplan(margin_x)        4.80    ;# die to core, ten sites
 set floorplan(margin_y)        3.78    ;# die to core, one row
 set floorplan(halo)            10.0    ;# keep-out ring of every SRAM, no rows inside
-set floorplan(macro_orients)   {R0 MX} ;# engines and upper banks R0, lower banks of a pair mirrored
-set floorplan(spine)           150.0   ;# south channel for streams, FIFOs and grid requests
+set floorplan(macro_orients)   {R0 MX MY R180} ;# engines R0, banks by column below
+set floorplan(east_orients)    {R0 MX}   ;# sum and count bank of an east pair, pins facing
+set floorplan(west_orients)    {MY R180} ;# the same mirrored east to west, bit 31 at the west end
+set floorplan(spine)           150.0   ;# south channel for streams, FIFOs and grid requests, at least
 set floorplan(engine_gap)      20.0    ;# E0 to E1 and E2 to E3, plain channel of at most 40 um
 set floorplan(section_gap)     20.0    ;# engine to bank section, two halos so no row sliver is left
-set floorplan(rmw_channel)     100.0   ;# pair's pin channel: two 32-bit adders and 180 registers on 685 um
+set floorplan(rmw_channel)     140.0   ;# pair's pin channel: two adders, 180 registers and 500 tie cells at 40%
 set floorplan(pair_gap)        20.0    ;# body to body between the pairs of a column, two halos
-set floorplan(centre_density)  0.55    ;# arbiter and sequencer cells over the centre channel's area
-set floorplan(centre_min)      150.0   ;# centre channel never narrower, for the request and response buses
+set floorplan(centre_min)      150.0   ;# centre channel at least, for the request and response buses
 set floorplan(pin_layers)      {Metal3 Metal5} ;# west and east edge pins, horizontal layers
 set floorplan(clock_layer)     Metal4  ;# clock pins on the south edge, vertical layer
 set floorplan(clock_pitch)     20.0    ;# core_clk and fabric_clk apart at the middle of the south edge
@@ -54,8 +58,6 @@ set floorplan(pin_band)        10.0    ;# edge pins keep this far from the spine
 
 # Units of the bank section by instance name
 set floorplan(bank_master)     RM_IHPSG13_2P_512x32_c2_bm_bist
-set floorplan(arbiter)         u_grid_arbiter
-set floorplan(sequencer)       u_grid_sequencer
 set floorplan(pairs)           {u_bank_rmw0 u_bank_rmw1 u_bank_rmw2 u_bank_rmw3}
 set floorplan(sum_bank)        u_sum_bank
 set floorplan(count_bank)      u_count_bank
@@ -73,11 +75,11 @@ set floorplan(clock_pins) {core_clk fabric_clk}
 # ===========================================================================
 set margin(pdn)             -0.90      ;# netlist unchanged by the grid
 set grid(rail_width)        0.44       ;# the cells' own rail width
-set grid(tm1_width)         2.20       ;# TopMetal1 straps over the top's own rows
+set grid(tm1_width)         2.20       ;# TopMetal1 straps over the top's own rows and the banks
 set grid(tm1_pitch)         36.48      ;# as in the engine, so both levels share one strap rhythm
 set grid(tm1_offset)        9.12       ;# first strap a quarter pitch inside the west edge
 set grid(tm2_width)         4.00       ;# TopMetal2 straps across the whole block, power only
-set grid(tm2_pitch)         50.40      ;# about three crossings of each engine strap every 150 um
+set grid(tm2_pitch)         50.40      ;# 27 vias a net on each engine strap, for the 1.0% drop share
 set grid(tm2_offset)        12.60      ;# first strap a quarter pitch above the south edge
 set grid(sram_cells)        RM_IHPSG13_2P_512x32_c2_bm_bist
 set grid(sram_m5_width)     1.60       ;# Metal5 straps across the banks' Metal4 supply pins
@@ -103,12 +105,26 @@ set scan(chains) {
 set margin(scan_stitch)   -0.43        ;# as after global placement
 set scan(band)            30.24        ;# eight rows a band of the serpentine walk
 set scan(no_chain_end)    *.stage[12]*  ;# any synchronizer stage, also a reset synchronizer's output
+set scan(end_edge)        west         ;# scan ports on the west edge
+set scan(shape)           loop         ;# chains run out and back, both ends at that edge
 
 # ===========================================================================
-# Write legs
+# Placement guides
 # ===========================================================================
+# Roots of the two reset trees, kept in the middle of the spine.  The
+# fabric side's view of the core reset stays free: it also gates the read
+# streams' tready at the west edge.
+set floorplan(reset_registers) {u_core_reset_sync.* u_fabric_reset_sync.* u_fabric_reset_to_core.*}
+set floorplan(reset_box)  60.0         ;# square at the middle of the south edge, inside the spine
+set floorplan(return_box) 60.0         ;# square for one engine's 29 return registers, at the top of the spine
+
+# Request registers and queues of the arbiter, in the band under the banks
+set floorplan(queue_registers) {
+    u_grid_arbiter.update_input* u_grid_arbiter.fetch_input* u_grid_arbiter.g_engine*
+}
+
 # Registers that launch into port A of the banks, by instance name
-set margin(rmw_channels)  -0.90        ;# delay cells and regions, no placed wires yet
+set margin(guides)        -0.90        ;# delay cells and regions, no placed wires yet
 set hold(leg_registers) {
     u_grid_arbiter.u_bank_rmw*.seq_write_sum_q*
     u_grid_arbiter.u_bank_rmw*.seq_write_count_q*
@@ -129,6 +145,43 @@ set hold(leg_rounds)      4            ;# most delay cells in series on one leg
 # The shared stage check holds every path to the looser core margin, and
 # the top's own check then holds each clock to its own.
 set margin(global_place)  -0.43        ;# core_clk's margin, fabric_clk held by clock_margin
+set margin(release)       -0.43        ;# regions dropped, nothing moved
 set margin(detail_place)  -0.43        ;# the same once legal
 set place(density)        0.60         ;# local target, so the bank section's logic stays compact
 set place(padding)        1            ;# one site either side of each cell for pin access
+
+# ===========================================================================
+# Clock tree
+# ===========================================================================
+set margin(cts)               0.00     ;# met with propagated clocks, before any wire is routed
+set margin(hold,cts)          0.00     ;# every hold check met at the fast corner
+set cts(root_buffer)          sg13g2_buf_16
+set cts(leaf_fanout)          8        ;# the kit's Liberty fanout limit, clock nets too
+set cts(max_skew)             0.50     ;# registers on port paths within 500 ps of the mean, as with macros at sign-off
+set cts(max_insertion)        3.10     ;# the top's share of the 5.1 ns insertion, the engine taking 2.0
+set cts(hold_margin)          0.10     ;# the banks' hold at the fast corner needs it
+set cts(max_hold_share)       0.10     ;# hold cells over all standard-cell area
+
+# ===========================================================================
+# Routing
+# ===========================================================================
+set margin(global_route)      -0.10    ;# estimate from routes reads worse than extraction
+set margin(hold,global_route) 0.00
+set margin(detail_route)      0.00     ;# extracted, slow corner
+set margin(hold,detail_route) 0.00     ;# extracted, fast corner
+set route(adjustment) {
+    Metal1 0.80
+    Metal2 0.65
+    Metal3 0.35
+    Metal4 0.15
+    Metal5 0.15
+}
+set route(antenna_cell)       sg13g2_antennanp
+set route(antenna_margin)     30       ;# percent below the ratio limits, so that detailed routing keeps them
+set route(threads)            4
+
+# ===========================================================================
+# Fill and final
+# ===========================================================================
+set margin(final)             0.00
+set margin(hold,final)        0.00

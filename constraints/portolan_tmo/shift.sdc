@@ -1,0 +1,174 @@
+# ---------------------------------------------------------------------------
+# shift.sdc
+# Portolan-TMO top constraints, scan shift
+# ---------------------------------------------------------------------------
+
+set shift_period  40.0
+
+# Functional periods, for the bounds on resets and crossings
+set core_period   8.695
+set fabric_period 7.518
+
+# ===========================================================================
+# Clocks
+# ===========================================================================
+# The tester drives both clock ports at 25 MHz. Chains never mix the two
+# clocks, which stay asynchronous as in functional mode.
+create_clock -name core_clk   -period $shift_period [get_ports core_clk]
+create_clock -name fabric_clk -period $shift_period [get_ports fabric_clk]
+
+set_clock_uncertainty -setup 0.26 [get_clocks {core_clk fabric_clk}]
+set_clock_uncertainty -hold  0.05 [get_clocks {core_clk fabric_clk}]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ===========================================================================
+# Test controls
+# ===========================================================================
+# Shift holds scan enable and test mode high: every register loads its scan
+# input, every clock gate is open and the reset synchronizers are bypassed.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# ===========================================================================
+# Port environment
+# ===========================================================================
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside   [at_mean_arrival core_clk]
+set fabric_outside [at_mean_arrival fabric_clk]
+
+# Every port of the block in shift
+set port_budget 8.0
+
+# ===========================================================================
+# fabric_clk interfaces
+# ===========================================================================
+# Read streams, west edge
+set read_inputs  [get_ports {rd*_axis_tdata* rd*_axis_tuser* rd*_axis_tlast rd*_axis_tvalid}]
+set read_outputs [get_ports rd*_axis_tready]
+set_input_delay  {*}$fabric_outside -max $port_budget $read_inputs
+set_input_delay  {*}$fabric_outside -min 0.0          $read_inputs
+set_output_delay {*}$fabric_outside -max $port_budget $read_outputs
+set_output_delay {*}$fabric_outside -min 0.0          $read_outputs
+
+# Write streams, east edge
+set write_inputs  [get_ports wr*_axis_tready]
+set write_outputs [get_ports {wr*_axis_tdata* wr*_axis_tuser wr*_axis_tlast wr*_axis_tvalid}]
+set_input_delay  {*}$fabric_outside -max $port_budget $write_inputs
+set_input_delay  {*}$fabric_outside -min 0.0          $write_inputs
+set_output_delay {*}$fabric_outside -max $port_budget $write_outputs
+set_output_delay {*}$fabric_outside -min 0.0          $write_outputs
+
+# Scan chains 10 and 11 run through the fabric registers
+set fabric_scan_in  [get_ports {scan_in[10] scan_in[11]}]
+set fabric_scan_out [get_ports {scan_out[10] scan_out[11]}]
+set_input_delay  {*}$fabric_outside -max $port_budget $fabric_scan_in
+set_input_delay  {*}$fabric_outside -min 0.0          $fabric_scan_in
+set_output_delay {*}$fabric_outside -max $port_budget $fabric_scan_out
+set_output_delay {*}$fabric_outside -min 0.0          $fabric_scan_out
+
+# ===========================================================================
+# core_clk interfaces
+# ===========================================================================
+# Status
+set status_outputs [get_ports status_cfg_errors*]
+set_output_delay {*}$core_outside -max $port_budget $status_outputs
+set_output_delay {*}$core_outside -min 0.0          $status_outputs
+
+# Scan chains 0 to 7 run through the engines, 8 and 9 through the top
+set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+                              scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
+                              scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+set_input_delay  {*}$core_outside -max $port_budget $core_scan_in
+set_input_delay  {*}$core_outside -min 0.0          $core_scan_in
+set_output_delay {*}$core_outside -max $port_budget $core_scan_out
+set_output_delay {*}$core_outside -min 0.0          $core_scan_out
+
+# Test controls
+set test_inputs [get_ports {scan_en test_mode}]
+set_input_delay  {*}$core_outside -max $port_budget $test_inputs
+set_input_delay  {*}$core_outside -min 0.0          $test_inputs
+
+# ===========================================================================
+# Asynchronous resets
+# ===========================================================================
+# Each reset port drives only the clears of its own reset synchronizer,
+# whose output test mode holds inactive. The port's path to those clears
+# keeps its functional bound of one period of the domain's clock.
+set core_reset   [get_ports core_rst_n]
+set fabric_reset [get_ports fabric_rst_n]
+
+# Core reset assertion, asynchronous to every clock
+set_max_delay $core_period -ignore_clock_latency -from $core_reset
+# The two stages resolve a release at any time, so no removal check
+set_false_path -hold -from $core_reset
+
+# Fabric reset assertion, asynchronous to every clock
+set_max_delay $fabric_period -ignore_clock_latency -from $fabric_reset
+# The two stages resolve a release at any time, so no removal check
+set_false_path -hold -from $fabric_reset
+
+# ===========================================================================
+# Clock crossings
+# ===========================================================================
+# The clocks are asynchronous. The only paths between them are the FIFO
+# pointers and words; the resets that each domain sees of the other are held
+# inactive by test mode, as the synchronizers' outputs are. Each is bounded
+# to the fabric period, the shorter one, so that the bits of one Gray pointer
+# value arrive within one cycle of either clock and a FIFO word is stable
+# before its pointer has passed the synchronizer.
+set crossing_bound $fabric_period
+
+# fabric_clk to core_clk
+# ---------------------------------------------------------------------------
+set from [get_cells {u_ingress_fifo*.write_gray[*}]
+set to   [get_cells u_ingress_fifo*.u_write_pointer_sync.stage1*]
+# Ingress write pointer, Gray-coded, into its two-flop synchronizer
+set_max_delay $crossing_bound -ignore_clock_latency -from $from -to $to
+# No hold check between asynchronous clocks
+set_false_path -hold -from $from -to $to
+
+set from [get_cells {u_egress_fifo*.read_gray[*}]
+set to   [get_cells u_egress_fifo*.u_read_pointer_sync.stage1*]
+# Egress read pointer, Gray-coded, into its two-flop synchronizer
+set_max_delay $crossing_bound -ignore_clock_latency -from $from -to $to
+# No hold check between asynchronous clocks
+set_false_path -hold -from $from -to $to
+
+set from [get_cells u_ingress_fifo*.memory*]
+set to   [get_cells {u_ingress_fifo*.read_control* u_ingress_fifo*.read_payload*}]
+# Ingress words, read only after their write pointer has passed the synchronizer
+set_max_delay $crossing_bound -ignore_clock_latency -from $from -to $to
+# No hold check between asynchronous clocks
+set_false_path -hold -from $from -to $to
+
+# core_clk to fabric_clk
+# ---------------------------------------------------------------------------
+set from [get_cells {u_ingress_fifo*.read_gray[*}]
+set to   [get_cells u_ingress_fifo*.u_read_pointer_sync.stage1*]
+# Ingress read pointer, Gray-coded, into its two-flop synchronizer
+set_max_delay $crossing_bound -ignore_clock_latency -from $from -to $to
+# No hold check between asynchronous clocks
+set_false_path -hold -from $from -to $to
+
+set from [get_cells {u_egress_fifo*.write_gray[*}]
+set to   [get_cells u_egress_fifo*.u_write_pointer_sync.stage1*]
+# Egress write pointer, Gray-coded, into its two-flop synchronizer
+set_max_delay $crossing_bound -ignore_clock_latency -from $from -to $to
+# No hold check between asynchronous clocks
+set_false_path -hold -from $from -to $to
+
+set from [get_cells u_egress_fifo*.memory*]
+set to   [get_cells {u_egress_fifo*.read_control* u_egress_fifo*.read_payload*}]
+# Egress words, read only after their write pointer has passed the synchronizer
+set_max_delay $crossing_bound -ignore_clock_latency -from $from -to $to
+# No hold check between asynchronous clocks
+set_false_path -hold -from $from -to $to
