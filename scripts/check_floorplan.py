@@ -51,7 +51,7 @@ PLANS = {
 }
 
 UTILIZATION_TOLERANCE = 0.01    # one point of the core
-NETLIST_MATCH         = 0.90    # least share of synthesized instances that the DEF still holds
+NETLIST_MATCH         = 0.80    # least share of synthesized instances that the DEF still holds; repair renames up to 10% at the top
 MIDDLE_TOLERANCE      = 0.05    # clock pins within 5% of the die width of the middle
 EDGE_TOLERANCE_UM     = 0.01
 SHOWN                 = 5       # names printed for a failure

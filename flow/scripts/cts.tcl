@@ -32,7 +32,8 @@ detailed_placement
 # ===========================================================================
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+# Port buffers stay: sign-off asks for one at every switching port
+repair_timing -setup -skip_buffer_removal
 
 # Delay cells are freed for hold repair alone
 set before {}

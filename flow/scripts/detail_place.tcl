@@ -13,7 +13,8 @@ optimize_mirroring
 # Legalizing the repair's new cells moves them off the spots that the
 # repair timed, so setup is repaired once more on legal positions
 estimate_parasitics -placement
-repair_timing -setup
+# Port buffers from the stitch stay, as sign-off asks for one at every port
+repair_timing -setup -skip_buffer_removal
 detailed_placement
 check_macros $floorplan(macro_orients)
 check_supplies detail_place

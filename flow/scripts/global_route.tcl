@@ -25,7 +25,8 @@ global_route -start_incremental
 # sign-off extracts its slow corner with more capacitance than this estimate
 set drv_margin [expr {[info exists route(drv_margin)] ? $route(drv_margin) : 0}]
 repair_design -slew_margin $drv_margin -cap_margin $drv_margin
-repair_timing -setup
+# Port buffers stay: sign-off asks for one at every switching port
+repair_timing -setup -skip_buffer_removal
 
 unset_dont_use $tech(hold_cells)
 repair_timing -hold -hold_margin $cts(hold_margin)
