@@ -172,7 +172,8 @@ TOP_EARLY_OUT ?= build/signoff/$(TOP).early
 .PHONY: top-early
 top-ci: top-early
 
-top-early: $(TOP_DIR)/scan_stitch.odb
+# The early check reads the engine's view at every corner
+top-early: $(TOP_DIR)/scan_stitch.odb $(VIEW_CORNERS:%=$(ENGINE_VIEWS)/$(ENGINE)_%.lib)
 	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/scan_stitch.def -D engine_views=$(ENGINE_VIEWS) \
 	    --out $(TOP_EARLY_OUT)
 

@@ -31,6 +31,10 @@ repair_timing -setup -skip_buffer_removal
 unset_dont_use $tech(hold_cells)
 repair_timing -hold -hold_margin $cts(hold_margin)
 set_dont_use $tech(hold_cells)
+
+# Hold and setup repair load nets again after the first pass, so slew and
+# load are repaired once more with the same margin
+repair_design -slew_margin $drv_margin -cap_margin $drv_margin
 detailed_placement
 global_route -end_incremental
 
