@@ -119,7 +119,7 @@ set route(adjustment) {
     Metal4 0.15
     Metal5 0.15
 }
-set route(drv_margin)         15       ;# percent of slew and load limits in hand, for sign-off's 1.12 RC
+set route(drv_margin)         25       ;# percent of slew and load limits in hand: sign-off scales RC by 1.12 and detailed routes run longer
 set route(antenna_cell)       sg13g2_antennanp
 set route(antenna_margin)     30       ;# percent below the ratio limits, so that detailed routing keeps them
 set route(threads)            4
