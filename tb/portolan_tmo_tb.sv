@@ -458,10 +458,11 @@ module portolan_tmo_tb;
 
   // Gate-level runs start every flop from a random value, so the design's
   // assertions are held off until the power-on reset has acted.
+  logic powered_on;
+
   initial begin
     $assertoff;
-    wait (!core_rst_n && !fabric_rst_n);
-    wait (core_rst_n && fabric_rst_n);
+    @(posedge powered_on);
     $asserton;
   end
 
@@ -472,6 +473,7 @@ module portolan_tmo_tb;
 
     core_rst_n        = 1'b0;
     fabric_rst_n      = 1'b0;
+    powered_on        = 1'b0;
     scan_en           = 1'b0;
     test_mode         = 1'b0;
     scan_in           = '0;
@@ -514,13 +516,23 @@ module portolan_tmo_tb;
              stall_percent, end_hold);
     loaded = 1'b1;
 
-    // Power-on reset
-    repeat (8) @(posedge fabric_clk);
-    #(fabric_period_ns * 0.3);
-    fabric_rst_n = 1'b1;
-    repeat (12) @(posedge core_clk);
-    #(core_period_ns * 0.3);
-    core_rst_n  = 1'b1;
+    // Power-on reset, given twice.  A simulated asynchronous reset acts only
+    // on its falling edge, so logic behind a reset synchronizer that starts
+    // at 0 from a random state is reset by the second pulse alone.
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      if (pulse > 0) begin
+        repeat (8) @(posedge core_clk);
+        core_rst_n   = 1'b0;
+        fabric_rst_n = 1'b0;
+      end
+      repeat (8) @(posedge fabric_clk);
+      #(fabric_period_ns * 0.3);
+      fabric_rst_n = 1'b1;
+      repeat (12) @(posedge core_clk);
+      #(core_period_ns * 0.3);
+      core_rst_n = 1'b1;
+    end
+    powered_on  = 1'b1;
     start_cycle = core_cycle;
     run_segment = 0;
 
