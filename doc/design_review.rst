@@ -11,8 +11,9 @@ The architecture plan was reviewed before design work against the
 requirements alone. Each finding was worked as a concrete failing case, and
 the plan was changed where the case held. A second review of the plan raised
 four more cases (R1 to R4), which are settled in the specification and the
-interface document. Every finding has a test or a run that covers it. The
-bench runs named below are those of the Portolan-TMO verification plan.
+interface document. Findings R5 to R13 came from the first runs of the
+design. Every finding has a test or a run that covers it. The bench runs
+named below are those of the Portolan-TMO verification plan.
 
 1. Findings
 ===========
@@ -70,4 +71,91 @@ R4   Bin centres for a new scale are     serious  The bin-centre write moves int
      written at step 3, before the                step 4, after the packet is read,  packet sent after the last pixels.
      packet that changes the scale is             and release waits for it.
      read.
+R5   Synthesized cells are about twice   serious  ``TONE_CURVE_ENTRIES`` at 32, the  First synthesis of each level
+     the plan's estimates (engine                 bottom of its range. The outlines  (cell report), sign-off size check.
+     29,652 for 15,000, top 49,374 for            are derived from the synthesized
+     17,000).                                     area. No fix for the count.
+R6   The engine's scan outputs left the  serious  Port buffers go in at the scan     Placed engine views (engine-full-2),
+     engine as bare wires (0.31 pF), so           stitch and the chains end near     top placement (top-place-3).
+     the top missed setup on them.                their south-edge pins.
+R7   The scan flop swap dropped every    minor    The scan stage reads the           Top scan stage margin
+     constraint on a swapped flop for             constraints again after the swap.  (top-place-1 and later).
+     the rest of its session.
+R8   A packet accepted and then dropped  serious  The decoder compares with the last Bench run ``frame_skew``.
+     with its frame left the next frame           accepted packet and keeps the
+     without bin centres for a new                bin-centre write owed until the
+     scale.                                       next release.
+R9   Two restoring divide steps a stage  serious  One step a stage (16 stages, 8     Routed top (top-route-2), bench
+     missed setup after routing by                cycles more within the 2,048 of    runs ``workload`` and
+     0.058 ns.                                    the blur).                         ``scale_change``.
+R10  Setup repair after the clock tree   minor    Repair keeps the port buffers.     Sign-off electrical check at the
+     removed two port buffers, which                                                 top.
+     sign-off asks for at every port.
+R11  Gate-level runs from a random start minor    The testbench holds assertions off Sign-off gatesim at the engine.
+     fired the arbiter's assertions at            until the power-on reset has
+     time zero, before reset had acted.           acted.
+R12  An SRAM output carried 64.07 fF     minor    Global route repairs slew and load Sign-off electrical check
+     against its 64 fF limit at                   with 25% in hand, and again after  (engine-full-5).
+     sign-off's capacitance scale.                hold repair.
+R13  From some random starts the engines minor    The testbench gives the power-on   Sign-off gatesim at the top.
+     kept their start state through the           reset twice and holds assertions
+     power-on reset: a simulated                  off until it has ended.
+     asynchronous reset acts on its
+     falling edge only, and the core
+     reset's synchronizer can start
+     at 0.
 ==== =================================== ======== ================================== ===================================
+
+2. Results
+==========
+
+The result of each finding's test or run on the design as it stands is
+listed below. Bench runs are those of ``make ci`` at the commit named in
+the README, where all 12 runs pass.
+
+==== ======================================================== ===============
+Id   Result                                                   Run
+==== ======================================================== ===============
+D1   Flat frames match the model, no overflow assertion       bench ``flat``
+D2   Shadows and highlights match the model                   bench ``hdr``
+D3   Folded updates match the model; placed B_DOUT to A_DIN   bench
+     at +0.238 ns or better, routed at +0.317 ns (the worst   ``same_cell``,
+     core path)                                               top-place-4,
+                                                              top-route-2
+D4   No control output unknown after reset (RTL, both         reset-X check,
+     levels); first frames after each reset match             bench resets
+D5   Every line of frames after the first matches             bench
+                                                              ``workload``
+D6   Fabric resets mid-line, mid-packet and in the blur       bench
+     recover at the next frame                                ``reset_fabric``
+D7   Held write beat taken across each core reset, no stream  bench
+     protocol error                                           ``reset_core``
+D8   Floorplan check passes at both levels; engine global     floorplan check,
+     route 150 tracks over adjusted capacity, all with free   engine-full-5
+     tracks, no router marker
+D9   Outlines derived from the synthesized area; see R5       cell reports
+D10  Slice-latency assertion holds in every run               all bench runs
+D11  Scale change slices with new bin centres                 bench
+                                                              ``scale_change``
+R1   Streams restart on one frame after resets near a frame   bench
+     boundary                                                 ``frame_skew``
+R2   Remainder of a cut packet dropped, no error counted      bench
+                                                              ``packet_cut``
+R3   Stream ports change only on fabric_clk edges during a    all bench runs
+     core reset                                               with resets
+R4   Packet after the last pixels: bin centres written        bench
+     before release                                           ``scale_change``
+R5   Open: the top's 49,374 synthesized cells exceed the      top synthesis
+     specification's ceiling of 34,000 (sign-off's size bar
+     of 51,000 passes)
+R6   Engine scan outputs at 0.001 pF and 0.44 to 0.95 ns      engine-full-2
+R7   Scan stage times the crossings with their exceptions     top-place-1
+R8   Fixed as R1                                              bench
+                                                              ``frame_skew``
+R9   Divider path met after routing                           top-route-2
+R10  Every port buffered; electrical passes at the top        top-full-1
+R11  Gate-level runs pass from every start                    engine-full-5
+R12  Electrical passes at both modes                          engine-full-5
+R13  Runs from the random seeds that failed now pass on the   bench with
+     RTL; the top's gate-level check was not run again        random starts
+==== ======================================================== ===============

@@ -301,8 +301,9 @@ normalized value of a cell is
     centre(z) = min(65535, floor((2z + 1) * 2^19 / grid_z_step))
 
 and is written into the sum bank (the count bank is written with zero). A
-slice fetch returns bits [15:0] of the sum bank. Blur and normalization take
-at most 2,048 cycles.
+slice fetch returns bits [15:0] of the sum bank. The division is a
+restoring divider of 16 stages, one quotient bit a stage, with a new cell
+every cycle. Blur and normalization take at most 2,048 cycles.
 
 5.5 Clear, initialization and bin centres
 -----------------------------------------
@@ -377,8 +378,12 @@ so that every adder's high-order end lies away from the centre channel. The
 centre channel between the columns is at least 150 um wide and holds the
 arbiter and the sequencer.
 
-A spine channel of 150 um runs along the south edge under the engines and
-the bank section. It carries the streams, the FIFOs and the grid request and
+A spine channel of at least 150 um runs along the south edge under the
+engines and the bank section. The engines stand against the north core
+edge, so the spine takes every row below them (193 um at a 4.5:1 outline),
+because at 147 um the buses of E2, E3 and the streams of E0 and E1 left 41
+routing edges short of tracks under the south-west corner of E2
+(run top-route-2). It carries the streams, the FIFOs and the grid request and
 response buses, with register slices where a hop needs them. Read streams,
 reset, test and status ports are on the west edge, write streams on the east
 edge, on Metal3 and Metal5, at least 10 um from the spine's edges.
@@ -399,7 +404,11 @@ pitch cross the SRAMs' Metal4 supply pins at both levels.
 
 Scan flops replace the functional flops after the floorplan, and chains are
 stitched by location after the first global placement. Each chain holds
-registers of one clock and never ends on a synchronizer's first stage.
+registers of one clock and never ends on a synchronizer's first stage. A
+chain runs out and back in bands, so that both of its ends lie at the edge
+of its ports: the south edge in the engine and the west edge at the top.
+Port buffers go in at the engine's stitch and at the top's clock tree, and
+no later repair removes them.
 
 ================= ====== ======================= ==============
 Level             Chains Ports                   Clock

@@ -395,6 +395,12 @@ Case                    Seed  Gaps  Stalls Purpose of the settings
 bench check runs the same list from ``designs/portolan_tmo.json``, at the top
 and for the engine through ``dut.u_engine0`` to ``dut.u_engine3``.
 
+Every run starts with the power-on reset given twice, and the design's
+assertions are held off until the second release. A simulated asynchronous
+reset acts only on its falling edge, and the core logic reset comes from a
+synchronizer, so in a gate-level run from a random start whose synchronizer
+starts at 0 the engines would see no reset edge from the first pulse.
+
 4.2 Checks
 ----------
 
