@@ -73,7 +73,7 @@ R4   Bin centres for a new scale are     serious  The bin-centre write moves int
      read.
 R5   Synthesized cells are about twice   serious  ``TONE_CURVE_ENTRIES`` at 32, the  First synthesis of each level
      the plan's estimates (engine                 bottom of its range. The outlines  (cell report), sign-off size check.
-     29,652 for 15,000, top 49,374 for            are derived from the synthesized
+     29,652 for 15,000, top 49,543 for            are derived from the synthesized
      17,000).                                     area. No fix for the count.
 R6   The engine's scan outputs left the  serious  Port buffers go in at the scan     Placed engine views (engine-full-2),
      engine as bare wires (0.31 pF), so           stitch and the chains end near     top placement (top-place-3).
@@ -145,7 +145,7 @@ R3   Stream ports change only on fabric_clk edges during a    all bench runs
      core reset                                               with resets
 R4   Packet after the last pixels: bin centres written        bench
      before release                                           ``scale_change``
-R5   Open: the top's 49,374 synthesized cells exceed the      top synthesis
+R5   Open: the top's 49,543 synthesized cells exceed the      top-full-1
      specification's ceiling of 34,000 (sign-off's size bar
      of 51,000 passes)
 R6   Engine scan outputs at 0.001 pF and 0.44 to 0.95 ns      engine-full-2
@@ -156,6 +156,6 @@ R9   Divider path met after routing                           top-route-2
 R10  Every port buffered; electrical passes at the top        top-full-1
 R11  Gate-level runs pass from every start                    engine-full-5
 R12  Electrical passes at both modes                          engine-full-5
-R13  Runs from the random seeds that failed now pass on the   bench with
-     RTL; the top's gate-level check was not run again        random starts
+R13  The top's gate-level check passes 24 of 24 on the        top-full-1
+     netlists of top-full-1 with the bench of ``63e19da``     netlists
 ==== ======================================================== ===============

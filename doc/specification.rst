@@ -345,8 +345,10 @@ The engine's height is set by the top. With a 150 um spine and a bank
 section about 1.55 mm wide, four engines in a row make a 4.5:1 block when
 each is about 1.39 mm tall. At 29,652 cells the engine's synthesized area is
 955,390 um2, of which 450,307 um2 are its three SRAMs, so its core is
-1.80 mm2 and its die 1,316.6 x 1,387.3 um (placement run of commit
-6e5285b). The placed level is held to its target within one point.
+1.80 mm2 and its die 1,316.6 x 1,387.3 um (run engine-full-5). The top's
+synthesized cells and SRAMs take 2.08 mm2 outside the engines, which gives
+a die of 7,144.3 x 1,587.6 um (run top-full-1). The placed level is held to
+its target within one point.
 
 7.2 Engine
 ----------
