@@ -509,8 +509,10 @@ earlier, longer cases. Their wall time depends on the load of the machine,
 which other work kept at 7 to 15 on 15 cores. The sign-off bench check
 reported 46 s for the runs of the top at a load of 7, and 51 s (top) and
 49 s (engine) at a load of 15, where the earlier cases gave 67 s at a load
-of 8. The runs were therefore not timed under the 40 s that the check asks
-for.
+of 8. At a load of 6, ``tb/run_bench.sh all`` timed the twelve runs at
+36.5 s together, while the sign-off bench check, whose build randomizes
+every start value, reported 45 s at about the same load. The check's 40 s
+is therefore met by the project's own build only.
 
 5. Resets and frame boundaries
 ==============================
