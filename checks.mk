@@ -39,7 +39,8 @@ define run_each
 endef
 
 checks:
-	$(call run_each,floorplan-check check-scan check-reset-x check-hold check-flat)
+	$(call run_each,floorplan-check check-scan check-reset-x check-hold check-flat check-flat-clock \
+	                check-rc-fit)
 
 # ===========================================================================
 # Netlists of the checked stage
@@ -223,7 +224,7 @@ CHECK_TOP=$(TOP) CHECK_TOP_NETLIST=$(FLAT_INPUTS)/$(TOP).v CHECK_TOP_SPEF=$(FLAT
 CHECK_BLOCK=$(ENGINE) CHECK_BLOCK_NETLIST=$(FLAT_INPUTS)/$(ENGINE).v \
 CHECK_BLOCK_SPEF=$(FLAT_INPUTS)/$(ENGINE).spef CHECK_BLOCK_INSTANCES="$(FLAT_INSTANCES)" \
 CHECK_MIN_ANNOTATED=$(FLAT_MIN_ANNOTATED) CHECK_REPORT=$(4) $(5) \
-$(LAYOUT) scripts/flat_timing.tcl > $(basename $(4)).log 2>&1
+$(LAYOUT) scripts/flat_timing.tcl > $(4:.rpt=).log 2>&1
 endef
 
 flat-inputs:
@@ -247,7 +248,7 @@ check-flat: $(TECH_TCL) flat-inputs
 	 cat $(FLAT_INPUTS)/SHA256SUMS > $$report; \
 	 for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	   section=$(FLAT_DIR)/$$mode.$$corner.rpt; \
-	   $(call flat_run,$$mode,$$corner,constraints/$(TOP)/$$mode.sdc,$$section); status=$$?; \
+	   $(call flat_run,$$mode,$$corner,constraints/$(TOP)/$$mode.sdc,$(FLAT_DIR)/$$mode.$$corner.rpt); status=$$?; \
 	   if ! tail -1 $$section 2>/dev/null | grep -Eq '^result +(pass|FAIL)$$'; then \
 	     echo "check-flat: no report section for $$mode at $$corner (exit $$status)"; \
 	     grep Error $(FLAT_DIR)/$$mode.$$corner.log; failed=1; continue; \
@@ -288,4 +289,162 @@ check-flat-selftest: $(TECH_TCL) flat-inputs
 	 run_case spef_mismatch "of drivers annotated" CHECK_BLOCK_SPEF=$(FLAT_SELFTEST)/mismatch.spef; \
 	 run_case no_block "does not link" CHECK_BLOCK_NETLIST=$(FLAT_CASES)/no_block.v; \
 	 run_case missing_spef "no file" CHECK_BLOCK_SPEF=$(FLAT_SELFTEST)/absent.spef; \
+	 exit $$failed
+
+# ===========================================================================
+# Clock insertion across the hierarchy
+# ===========================================================================
+# The flat timing check's inputs, one corner a session.  Limits are the
+# specification's (Portolan-TMO specification, section 8.5).  The window of
+# the stream ports' registers is derived there from the port budgets.
+FLAT_CLOCK_DIR      := build/flat_clock
+FLAT_CLOCK_CASES    := tests/cases/flat_clock
+FLAT_CLOCK_CORNERS  := slow fast
+FLAT_MAX_INSERTION  := 5.1
+FLAT_MAX_SKEW       := 0.6
+FLAT_WEST_PORTS     := rd*_axis_*
+FLAT_EAST_PORTS     := wr*_axis_*
+
+.PHONY: check-flat-clock check-flat-clock-selftest
+
+# $(call flat_clock_run,CORNER,STEM[,VARIABLES]): one session, its report in
+# STEM.rpt and its log in STEM.log; VARIABLES replace inputs for the self-test
+define flat_clock_run
+env CHECK_TECH=$(abspath $(TECH_TCL)) CHECK_CORNER=$(1) CHECK_SDC=constraints/$(TOP)/func.sdc \
+CHECK_TOP=$(TOP) CHECK_TOP_NETLIST=$(FLAT_INPUTS)/$(TOP).v CHECK_TOP_SPEF=$(FLAT_INPUTS)/$(TOP).spef \
+CHECK_BLOCK=$(ENGINE) CHECK_BLOCK_NETLIST=$(FLAT_INPUTS)/$(ENGINE).v \
+CHECK_BLOCK_SPEF=$(FLAT_INPUTS)/$(ENGINE).spef CHECK_BLOCK_INSTANCES="$(FLAT_INSTANCES)" \
+CHECK_MIN_ANNOTATED=$(FLAT_MIN_ANNOTATED) CHECK_CORE_CLOCK=core_clk CHECK_FABRIC_CLOCK=fabric_clk \
+CHECK_MAX_INSERTION=$(FLAT_MAX_INSERTION) CHECK_MAX_SKEW=$(FLAT_MAX_SKEW) \
+CHECK_WEST_PORTS='$(FLAT_WEST_PORTS)' CHECK_EAST_PORTS='$(FLAT_EAST_PORTS)' CHECK_REPORT=$(2).rpt $(3) \
+$(LAYOUT) scripts/flat_clock.tcl > $(2).log 2>&1
+endef
+
+# Each corner's section must end in its result line, as in check-flat
+check-flat-clock: $(TECH_TCL) flat-inputs
+	@echo "checks: clock insertion of $(TOP) with $(FLAT_INSTANCES)"
+	@mkdir -p $(FLAT_CLOCK_DIR)
+	@rm -f $(FLAT_CLOCK_DIR)/*.rpt
+	@failed=0; report=$(FLAT_CLOCK_DIR)/flat_clock.rpt; \
+	 cat $(FLAT_INPUTS)/SHA256SUMS > $$report; \
+	 for corner in $(FLAT_CLOCK_CORNERS); do \
+	   section=$(FLAT_CLOCK_DIR)/$$corner.rpt; \
+	   $(call flat_clock_run,$$corner,$(FLAT_CLOCK_DIR)/$$corner); status=$$?; \
+	   if ! tail -1 $$section 2>/dev/null | grep -Eq '^result +(pass|FAIL)$$'; then \
+	     echo "check-flat-clock: no report section for $$corner (exit $$status)"; \
+	     grep Error $(FLAT_CLOCK_DIR)/$$corner.log; failed=1; continue; \
+	   fi; \
+	   { echo; cat $$section; } >> $$report; \
+	   awk -v corner=$$corner '/^core_(insertion|skew)_ns|_margin_ns/ { line = line " " $$1 "=" $$2 } \
+	     /^result/ { line = line " result=" $$2 } \
+	     END { print "check-flat-clock:", corner line }' $$section; \
+	   if [ $$status -ne 0 ] || ! tail -1 $$section | grep -q pass; then \
+	     grep Error $(FLAT_CLOCK_DIR)/$$corner.log; failed=1; \
+	   fi; \
+	 done; \
+	 echo "check-flat-clock: report $$report"; \
+	 exit $$failed
+
+# Every bad input must stop the check with its own message: the skew limit
+# halved, one engine's tree slowed, a read budget that leaves no window,
+# and a missing SPEF.
+FLAT_CLOCK_SELFTEST := $(FLAT_CLOCK_DIR)/selftest
+
+check-flat-clock-selftest: $(TECH_TCL) flat-inputs
+	@mkdir -p $(FLAT_CLOCK_SELFTEST)
+	@failed=0; \
+	 run_case() { \
+	   name=$$1; expected=$$2; shift 2; \
+	   rm -f $(FLAT_CLOCK_SELFTEST)/$$name.*; \
+	   $(call flat_clock_run,slow,$(FLAT_CLOCK_SELFTEST)/$$name,"$$@"); status=$$?; \
+	   if [ $$status -ne 0 ] && grep -q "^Error: .*$$expected" $(FLAT_CLOCK_SELFTEST)/$$name.log; then \
+	     echo "check-flat-clock-selftest: $$name fails as expected ($$expected)"; \
+	   else \
+	     echo "check-flat-clock-selftest: $$name MISS (exit $$status, expected '$$expected')"; \
+	     grep Error $(FLAT_CLOCK_SELFTEST)/$$name.log; failed=1; \
+	   fi; \
+	 }; \
+	 run_case half_skew "core_clk skew" CHECK_MAX_SKEW=0.3; \
+	 run_case engine_late "core_clk skew" CHECK_SDC=$(FLAT_CLOCK_CASES)/engine_late.sdc; \
+	 run_case long_read_budget "west port window closed" CHECK_SDC=$(FLAT_CLOCK_CASES)/long_read_budget.sdc; \
+	 run_case missing_spef "no file" CHECK_TOP_SPEF=$(FLAT_CLOCK_SELFTEST)/absent.spef; \
+	 exit $$failed
+
+# ===========================================================================
+# Layer RC of the estimates
+# ===========================================================================
+# Each routed level at the slow corner in functional mode.  A judged
+# layer's estimate value must lie within 15% of its least-squares fit to
+# extraction, because sign-off's slow and fast parasitics already stand
+# about 12% from nominal and an estimate further off than that steers
+# repair by more than the corners do.  Layers with under 1% of the routed
+# length are listed but not judged, since their fit rests on too few
+# wires.  Every one of the worst 200 setup endpoints of either run must
+# agree within 4% of its clock's period.
+RC_FIT_DIR          := build/rc_fit
+RC_FIT_CASES        := tests/cases/rc_fit
+RC_FIT_ERROR        := 0.15
+RC_FIT_LAYER_SHARE  := 0.01
+RC_FIT_PATHS        := 200
+RC_FIT_SLACK_SHARE  := 0.04
+
+.PHONY: check-rc-fit check-rc-fit-selftest
+
+# $(call rc_fit_run,LEVEL,DATABASE,LIBS,STEM[,VARIABLES]): one session, its
+# report in STEM.rpt, its log in STEM.log and its SPEF and wire lengths in
+# STEM/; VARIABLES replace inputs for the self-test
+define rc_fit_run
+env CHECK_TECH=$(abspath $(TECH_TCL)) CHECK_LEVEL=$(1) CHECK_DB=$(2) CHECK_SDC=constraints/$(1)/func.sdc \
+CHECK_LIBS="$(3)" CHECK_SET_RC= CHECK_RCX_RULES= CHECK_MAX_FIT_ERROR=$(RC_FIT_ERROR) \
+CHECK_MIN_LAYER_SHARE=$(RC_FIT_LAYER_SHARE) CHECK_PATHS=$(RC_FIT_PATHS) \
+CHECK_MAX_SLACK_SHARE=$(RC_FIT_SLACK_SHARE) CHECK_WORK=$(4) CHECK_REPORT=$(4).rpt $(5) \
+$(LAYOUT) scripts/rc_fit.tcl > $(4).log 2>&1
+endef
+
+check-rc-fit: $(TECH_TCL)
+	@echo "checks: layer RC of $(ENGINE_DB) and $(TOP_DB)"
+	@mkdir -p $(RC_FIT_DIR)
+	@rm -f $(RC_FIT_DIR)/*.rpt
+	@failed=0; \
+	 for level in $(ENGINE) $(TOP); do \
+	   if [ $$level = $(ENGINE) ]; then db=$(ENGINE_DB); libs=; \
+	   else db=$(TOP_DB); libs=$(ENGINE_VIEWS)/$(ENGINE)_slow.lib; fi; \
+	   report=$(RC_FIT_DIR)/$$level.rpt; \
+	   $(call rc_fit_run,$$level,$$db,$$libs,$(RC_FIT_DIR)/$$level); status=$$?; \
+	   if ! tail -1 $$report 2>/dev/null | grep -Eq '^result +(pass|FAIL)$$'; then \
+	     echo "check-rc-fit: no report for $$level (exit $$status)"; \
+	     grep Error $(RC_FIT_DIR)/$$level.log; failed=1; continue; \
+	   fi; \
+	   awk -v level=$$level '/^(global_route_[cr]_ratio|within_bound|compared_endpoints)/ { line = line " " $$1 "=" $$2 } \
+	     /^worst_difference_ns/ { line = line " " $$1 "=" $$2 } /^result/ { line = line " result=" $$2 } \
+	     END { print "check-rc-fit:", level line }' $$report; \
+	   if [ $$status -ne 0 ] || ! tail -1 $$report | grep -q pass; then \
+	     grep Error $(RC_FIT_DIR)/$$level.log; failed=1; \
+	   fi; \
+	 done; \
+	 echo "check-rc-fit: reports $(RC_FIT_DIR)/$(ENGINE).rpt $(RC_FIT_DIR)/$(TOP).rpt"; \
+	 exit $$failed
+
+# Every bad input must stop the check on the engine with its own message:
+# Metal3 capacitance doubled, a slack bound of a tenth, and a missing
+# database.
+RC_FIT_SELFTEST := $(RC_FIT_DIR)/selftest
+
+check-rc-fit-selftest: $(TECH_TCL)
+	@mkdir -p $(RC_FIT_SELFTEST)
+	@failed=0; \
+	 run_case() { \
+	   name=$$1; expected=$$2; shift 2; \
+	   rm -rf $(RC_FIT_SELFTEST)/$$name $(RC_FIT_SELFTEST)/$$name.*; \
+	   $(call rc_fit_run,$(ENGINE),$(ENGINE_DB),,$(RC_FIT_SELFTEST)/$$name,"$$@"); status=$$?; \
+	   if [ $$status -ne 0 ] && grep -q "^Error: .*$$expected" $(RC_FIT_SELFTEST)/$$name.log; then \
+	     echo "check-rc-fit-selftest: $$name fails as expected ($$expected)"; \
+	   else \
+	     echo "check-rc-fit-selftest: $$name MISS (exit $$status, expected '$$expected')"; \
+	     grep Error $(RC_FIT_SELFTEST)/$$name.log; failed=1; \
+	   fi; \
+	 }; \
+	 run_case metal3_doubled "Metal3 C factor" CHECK_SET_RC=$(RC_FIT_CASES)/metal3_doubled.tcl; \
+	 run_case tight_slack "endpoints outside the slack bound" CHECK_MAX_SLACK_SHARE=0.004; \
+	 run_case missing_db "no file" CHECK_DB=$(RC_FIT_SELFTEST)/absent.odb; \
 	 exit $$failed

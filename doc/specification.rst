@@ -490,7 +490,12 @@ Core clock insertion through the hierarchy is at most 5.1 ns with at most
 The engine's tree is built within 2.0 ns and 0.3 ns of skew, and the top
 balances the engines' clock pins with the latency that the engine's timing
 view gives. The fabric tree reaches both short edges, and the port
-registers stay within the window that the stream budgets leave.
+registers stay within the window that the stream budgets leave. The window
+is centred on the mean fabric arrival at the top's registers, from which
+the stream budgets of section 8.4 count. A port register clocked early
+loses setup slack on its input paths and hold slack on its output paths,
+and one clocked late loses the reverse, so each side of the window is the
+least of those slacks with ideal clocks, at each corner.
 
 9. Power
 ========

@@ -1,0 +1,509 @@
+# ---------------------------------------------------------------------------
+# rc_fit.tcl
+# Layer RC of the estimates against extraction
+# ---------------------------------------------------------------------------
+# One routed level a session, at the slow corner in functional mode.  The
+# estimate is the flow's own: the platform's layer values on the global
+# routes kept in the database.  CHECK_SET_RC and CHECK_RCX_RULES replace
+# the technology set-up's files, and CHECK_LIBS adds Liberty files, where
+# they are not empty.
+
+foreach variable {CHECK_TECH CHECK_LEVEL CHECK_DB CHECK_SDC CHECK_MAX_FIT_ERROR CHECK_MIN_LAYER_SHARE
+                  CHECK_PATHS CHECK_MAX_SLACK_SHARE CHECK_WORK CHECK_REPORT} {
+    if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+        puts "Error: $variable is not set"
+        exit 1
+    }
+}
+source $::env(CHECK_TECH)
+foreach {variable key} {CHECK_SET_RC set_rc CHECK_RCX_RULES rcx_rules} {
+    if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+        set ::env($variable) [lindex $tech($key) 0]
+    }
+}
+if {![info exists ::env(CHECK_LIBS)]} { set ::env(CHECK_LIBS) {} }
+foreach variable {CHECK_DB CHECK_SDC CHECK_SET_RC CHECK_RCX_RULES} {
+    if {![file isfile $::env($variable)] || [file size $::env($variable)] == 0} {
+        puts "Error: no file $::env($variable) ($variable)"
+        exit 1
+    }
+}
+foreach lib $::env(CHECK_LIBS) {
+    if {![file isfile $lib]} {
+        puts "Error: no file $lib (CHECK_LIBS)"
+        exit 1
+    }
+}
+file delete -force $::env(CHECK_REPORT)
+file mkdir $::env(CHECK_WORK)
+set start_time [clock milliseconds]
+set work       $::env(CHECK_WORK)
+set path_count $::env(CHECK_PATHS)
+
+# ===========================================================================
+# Routed database and constraints
+# ===========================================================================
+foreach lib [concat $tech(lib,slow) $::env(CHECK_LIBS)] { read_liberty $lib }
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+    puts "Error: $::env(CHECK_DB) holds no block"
+    exit 1
+}
+# The port budgets' reference register is chosen here, once, so both runs
+# below time the ports from the same register.
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
+source $::env(CHECK_SET_RC)
+
+# ===========================================================================
+# Layer values in force
+# ===========================================================================
+# The table gives three digits, so a factor below reads to about 0.5%.
+with_output_to_variable text { report_layer_rc }
+set layers {}
+foreach {line name resistance capacitance} \
+    [regexp -all -inline -line {^\s*(\S+)\s*\|\s*([-0-9.eE+]+)\s*\|\s*([-0-9.eE+]+)\s*$} $text] {
+    lappend layers $name
+    set unit_r($name) [expr {$resistance * 1000.0}]
+    set unit_c($name) $capacitance
+}
+set via_r {}
+foreach {line name resistance} [regexp -all -inline -line {^\s*(\S+)\s*\|\s*([-0-9.eE+]+)\s*$} $text] {
+    lappend via_r $resistance
+}
+if {![llength $layers] || ![llength $via_r]} {
+    puts $text
+    puts "Error: no layer or via values in the layer RC report"
+    exit 1
+}
+# Signal wires of both levels change layer through Via1 to Via4, whose
+# values are equal; the top's few TopVia1 cuts are priced at that value too.
+set unit_via [expr {1000.0 * [lindex $via_r 0]}]
+
+# ===========================================================================
+# Routed length by layer
+# ===========================================================================
+set nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        lappend nets [$net getName]
+    }
+}
+if {![llength $nets]} {
+    puts "Error: $::env(CHECK_DB) holds no routed signal net"
+    exit 1
+}
+report_wire_length -net $nets -detailed_route -verbose -file $work/wires.txt
+
+# Lines are "drt: NAME TOTAL PINS VIAS" and one length a layer, as the
+# header names them.  Names are compared without their escapes, which the
+# SPEF puts on more characters.
+set handle [open $work/wires.txt]
+set header [gets $handle]
+set columns [lrange $header 5 end]
+foreach name $columns {
+    if {![regexp {^(.+)_wl$} $name -> layer] || $layer ni $layers} {
+        puts "Error: wire length column $name names no layer of the layer RC report"
+        exit 1
+    }
+}
+set wire_layers [lmap name $columns { string range $name 0 end-3 }]
+set unparsed 0
+while {[gets $handle line] >= 0} {
+    set fields [split [string trim $line]]
+    set count [llength $wire_layers]
+    if {[lindex $fields 0] ne "drt:" || [llength $fields] < $count + 5} {
+        incr unparsed
+        continue
+    }
+    set name [string map {\\ ""} [join [lrange $fields 1 end-[expr {$count + 3}]] " "]]
+    set wire($name) [concat [lindex $fields end-$count] [lrange $fields end-[expr {$count - 1}] end]]
+}
+close $handle
+if {$unparsed} {
+    puts "Error: $unparsed unparsed lines in $work/wires.txt"
+    exit 1
+}
+if {[array size wire] != [llength $nets]} {
+    puts "Error: wire lengths of [array size wire] nets for [llength $nets] routed nets"
+    exit 1
+}
+
+# ===========================================================================
+# SPEF totals
+# ===========================================================================
+# {net {capacitance resistance}}: the net's total capacitance and the sum
+# of its resistors, in pF and ohm
+proc spef_totals {file} {
+    set handle [open $file]
+    set names [dict create]
+    set totals [dict create]
+    set section ""
+    set net ""
+    set c_scale 0
+    set r_scale 0
+    set unparsed 0
+    while {[gets $handle line] >= 0} {
+        if {[string index $line 0] eq "*"} {
+            set fields [regexp -all -inline {\S+} $line]
+            switch -- [lindex $fields 0] {
+                *C_UNIT {
+                    set c_scale [expr {[lindex $fields 1] * [dict get {PF 1.0 FF 1e-3} [lindex $fields 2]]}]
+                }
+                *R_UNIT {
+                    set r_scale [expr {[lindex $fields 1] * [dict get {OHM 1.0 KOHM 1e3} [lindex $fields 2]]}]
+                }
+                *NAME_MAP { set section map }
+                *D_NET {
+                    if {[llength $fields] != 3 || ![string is double -strict [lindex $fields 2]]} {
+                        puts "Error: unparsed net line in $file: $line"
+                        exit 1
+                    }
+                    set key [lindex $fields 1]
+                    set net [expr {[dict exists $names $key] ? [dict get $names $key] : $key}]
+                    dict set totals $net [list [expr {[lindex $fields 2] * $c_scale}] 0.0]
+                    set resistance 0.0
+                    set section net
+                }
+                *RES { set section res }
+                *CAP - *CONN { set section net }
+                *END {
+                    dict set totals $net [list [lindex [dict get $totals $net] 0] $resistance]
+                    set section ""
+                }
+                default {
+                    if {$section eq "map" && [regexp {^\*[0-9]+$} [lindex $fields 0]]} {
+                        dict set names [lindex $fields 0] [string map {\\ ""} [join [lrange $fields 1 end] " "]]
+                    } elseif {$section eq "map"} {
+                        set section ""
+                    }
+                }
+            }
+        } elseif {$section eq "res"} {
+            if {[llength $line] == 4 && [string is double -strict [lindex $line 3]]} {
+                set resistance [expr {$resistance + [lindex $line 3] * $r_scale}]
+            } elseif {[string trim $line] ne ""} {
+                incr unparsed
+            }
+        }
+    }
+    close $handle
+    if {$c_scale == 0 || $r_scale == 0} {
+        puts "Error: $file gives no capacitance or resistance unit"
+        exit 1
+    }
+    if {$unparsed} {
+        puts "Error: $unparsed unparsed resistor lines in $file"
+        exit 1
+    }
+    return $totals
+}
+
+# ===========================================================================
+# Setup slack by endpoint
+# ===========================================================================
+# Worst paths over every group, as {pin slack clock}, and the slack of
+# every endpoint, so that each list can be looked up in the other run.
+proc worst_endpoints {count} {
+    set ends {}
+    foreach end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 \
+                     -sort_by_slack] {
+        set pin [get_full_name [get_property $end endpoint]]
+        set clock [get_property $end endpoint_clock]
+        if {![llength $clock]} {
+            puts "Error: endpoint $pin has no capture clock, so it has no slack bound"
+            exit 1
+        }
+        lappend ends [list $pin [get_property $end slack] [get_full_name $clock]]
+    }
+    set worst {}
+    set seen [dict create]
+    foreach end [lsort -real -index 1 $ends] {
+        if {[dict exists $seen [lindex $end 0]]} continue
+        dict set seen [lindex $end 0] 1
+        lappend worst $end
+        if {[llength $worst] == $count} break
+    }
+    return $worst
+}
+
+proc endpoint_slacks {} {
+    set slacks [dict create]
+    foreach pin [concat [all_registers -data_pins] [all_outputs]] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && abs($slack) < 1e6} {
+            dict set slacks [get_full_name $pin] $slack
+        }
+    }
+    return $slacks
+}
+
+# ===========================================================================
+# Estimate from the global routes
+# ===========================================================================
+estimate_parasitics -global_routing -spef_file $work/estimate.spef
+set estimate_worst  [worst_endpoints $path_count]
+set estimate_slacks [endpoint_slacks]
+set estimate_wns    [worst_slack -max]
+
+# ===========================================================================
+# Extraction
+# ===========================================================================
+extract_parasitics -ext_model_file $::env(CHECK_RCX_RULES)
+write_spef $work/extracted.spef
+read_spef $work/extracted.spef
+set extracted_worst  [worst_endpoints $path_count]
+set extracted_slacks [endpoint_slacks]
+set extracted_wns    [worst_slack -max]
+
+if {[llength $estimate_worst] < $path_count || [llength $extracted_worst] < $path_count} {
+    puts "Error: fewer than $path_count timed endpoints"
+    exit 1
+}
+
+# ===========================================================================
+# Slack agreement
+# ===========================================================================
+# Both runs' worst endpoints are compared, so that an estimate that reads
+# too well is caught as surely as one that reads too badly.
+set compared [dict create]
+foreach end [concat $extracted_worst $estimate_worst] {
+    lassign $end pin slack clock
+    if {[dict exists $compared $pin]} continue
+    if {![dict exists $estimate_slacks $pin] || ![dict exists $extracted_slacks $pin]} {
+        puts "Error: endpoint $pin has no setup slack in one of the runs"
+        exit 1
+    }
+    set period [get_property [get_clocks $clock] period]
+    set difference [expr {[dict get $estimate_slacks $pin] - [dict get $extracted_slacks $pin]}]
+    dict set compared $pin [list $difference [expr {$::env(CHECK_MAX_SLACK_SHARE) * $period}] $clock]
+}
+set within 0
+set worst_difference 0.0
+set worst_pin ""
+dict for {pin figures} $compared {
+    lassign $figures difference bound
+    if {abs($difference) <= $bound} { incr within }
+    if {abs($difference) > abs($worst_difference)} {
+        set worst_difference $difference
+        set worst_pin $pin
+    }
+}
+set extracted_pins [lmap end $extracted_worst { lindex $end 0 }]
+
+# ===========================================================================
+# Layer fit
+# ===========================================================================
+# Extracted net totals are fitted by least squares to the routed length on
+# each layer (and, for resistance, the via count).  A layer's factor is the
+# estimate's value over the fitted one.
+set estimated [spef_totals $work/estimate.spef]
+set extracted [spef_totals $work/extracted.spef]
+
+# Solves the normal equations of a least-squares fit by elimination
+proc least_squares {rows} {
+    set size [expr {[llength [lindex $rows 0]] - 1}]
+    for {set i 0} {$i < $size} {incr i} {
+        for {set j 0} {$j <= $size} {incr j} { set sum($i,$j) 0.0 }
+    }
+    foreach row $rows {
+        set target [lindex $row end]
+        for {set i 0} {$i < $size} {incr i} {
+            set x [lindex $row $i]
+            if {$x == 0} continue
+            for {set j 0} {$j < $size} {incr j} {
+                set sum($i,$j) [expr {$sum($i,$j) + $x * [lindex $row $j]}]
+            }
+            set sum($i,$size) [expr {$sum($i,$size) + $x * $target}]
+        }
+    }
+    for {set i 0} {$i < $size} {incr i} {
+        set pivot $i
+        for {set k $i} {$k < $size} {incr k} {
+            if {abs($sum($k,$i)) > abs($sum($pivot,$i))} { set pivot $k }
+        }
+        if {$sum($pivot,$i) == 0} { return {} }
+        for {set j 0} {$j <= $size} {incr j} {
+            lassign [list $sum($i,$j) $sum($pivot,$j)] sum($pivot,$j) sum($i,$j)
+        }
+        for {set k 0} {$k < $size} {incr k} {
+            if {$k == $i} continue
+            set factor [expr {$sum($k,$i) / $sum($i,$i)}]
+            for {set j $i} {$j <= $size} {incr j} {
+                set sum($k,$j) [expr {$sum($k,$j) - $factor * $sum($i,$j)}]
+            }
+        }
+    }
+    set solution {}
+    for {set i 0} {$i < $size} {incr i} { lappend solution [expr {$sum($i,$size) / $sum($i,$i)}] }
+    return $solution
+}
+
+# Layers with wire; a layer below the share is reported but not judged
+set total_length 0.0
+foreach layer $wire_layers { set layer_length($layer) 0.0 }
+foreach name [array names wire] {
+    foreach layer $wire_layers length [lrange $wire($name) 1 end] {
+        set layer_length($layer) [expr {$layer_length($layer) + $length}]
+        set total_length [expr {$total_length + $length}]
+    }
+}
+set fitted_layers {}
+foreach layer $wire_layers {
+    if {$layer_length($layer) > 0} { lappend fitted_layers $layer }
+}
+
+set c_rows {}
+set r_rows {}
+set missing 0
+foreach layer $fitted_layers {
+    foreach kind {c r} { set dominant($layer,$kind) {0.0 0.0 0} }
+}
+foreach name [array names wire] {
+    if {![dict exists $extracted $name]} {
+        incr missing
+        continue
+    }
+    lassign [dict get $extracted $name] capacitance resistance
+    set vias [lindex $wire($name) 0]
+    set lengths {}
+    set net_length 0.0
+    set estimate_c 0.0
+    set estimate_r [expr {$vias * $unit_via}]
+    foreach layer $wire_layers length [lrange $wire($name) 1 end] {
+        set net_length [expr {$net_length + $length}]
+        set estimate_c [expr {$estimate_c + $length * $unit_c($layer)}]
+        set estimate_r [expr {$estimate_r + $length * $unit_r($layer)}]
+        if {$layer in $fitted_layers} { lappend lengths $length }
+    }
+    if {$net_length <= 0} continue
+    lappend c_rows [concat $lengths $capacitance]
+    lappend r_rows [concat $lengths $vias $resistance]
+
+    # Nets with at least 80% of their length on one layer
+    foreach layer $fitted_layers length $lengths {
+        if {$length < 0.8 * $net_length} continue
+        lassign $dominant($layer,c) estimate_sum extracted_sum count
+        set dominant($layer,c) [list [expr {$estimate_sum + $estimate_c}] \
+                                    [expr {$extracted_sum + $capacitance}] [incr count]]
+        lassign $dominant($layer,r) estimate_sum extracted_sum count
+        set dominant($layer,r) [list [expr {$estimate_sum + $estimate_r}] \
+                                    [expr {$extracted_sum + $resistance}] [incr count]]
+    }
+}
+if {$missing} {
+    puts "Error: $missing routed nets are missing from the extracted SPEF"
+    exit 1
+}
+set c_fit [least_squares $c_rows]
+set r_fit [least_squares $r_rows]
+if {![llength $c_fit] || ![llength $r_fit]} {
+    puts "Error: the layer fit is singular"
+    exit 1
+}
+
+# Net totals of the global-route estimate against extraction
+set totals {0.0 0.0 0.0 0.0}
+dict for {name figures} $extracted {
+    if {![info exists wire($name)] || ![dict exists $estimated $name]} continue
+    lassign $totals estimate_c extracted_c estimate_r extracted_r
+    set totals [list [expr {$estimate_c + [lindex [dict get $estimated $name] 0]}] \
+                    [expr {$extracted_c + [lindex $figures 0]}] \
+                    [expr {$estimate_r + [lindex [dict get $estimated $name] 1]}] \
+                    [expr {$extracted_r + [lindex $figures 1]}]]
+}
+
+# ===========================================================================
+# Report
+# ===========================================================================
+set bound  $::env(CHECK_MAX_FIT_ERROR)
+set reasons {}
+set rows {}
+foreach layer $fitted_layers fitted_c [lrange $c_fit 0 end] fitted_r [lrange $r_fit 0 end-1] {
+    set share [expr {$layer_length($layer) / $total_length}]
+    # A fitted value of zero or below leaves the layer unresolved, which
+    # fails a judged layer as a missed bound would.
+    set factor_c unfit
+    set factor_r unfit
+    if {$fitted_c > 0} { set factor_c [format %.3f [expr {$unit_c($layer) / $fitted_c}]] }
+    if {$fitted_r > 0} { set factor_r [format %.3f [expr {$unit_r($layer) / $fitted_r}]] }
+    set judged [expr {$share >= $::env(CHECK_MIN_LAYER_SHARE)}]
+    if {$judged} {
+        foreach kind {C R} factor [list $factor_c $factor_r] {
+            if {$factor eq "unfit" || abs($factor - 1.0) > $bound} {
+                lappend reasons "$layer $kind factor $factor"
+            }
+        }
+    }
+    lappend rows [list $layer $share $factor_c $factor_r $judged]
+}
+if {$within < [dict size $compared]} {
+    lappend reasons "[expr {[dict size $compared] - $within}] endpoints outside the slack bound"
+}
+
+proc ratio {pair} {
+    lassign $pair estimate extracted count
+    expr {$extracted > 0 ? [format %.3f [expr {$estimate / $extracted}]] : "-"}
+}
+
+set report [open $::env(CHECK_REPORT).new w]
+puts $report [format "%-34s %s" level      $::env(CHECK_LEVEL)]
+puts $report [format "%-34s %s" database   $::env(CHECK_DB)]
+puts $report [format "%-34s %s" layer_rc   [file tail $::env(CHECK_SET_RC)]]
+puts $report [format "%-34s %s" rules      [file tail $::env(CHECK_RCX_RULES)]]
+puts $report [format "%-34s %d" routed_nets [llength $nets]]
+puts $report ""
+puts $report "Layer fit: estimate value over least-squares value (factor), and"
+puts $report "estimate over extraction on nets with 80% of their length on the layer."
+puts $report [format "%-10s %6s %9s %9s %8s %7s %8s %7s %8s %7s %6s %6s" layer share \
+                  c_pf_um c_fit factor_c ratio_c r_ohm_um r_fit factor_r ratio_r nets judged]
+foreach row $rows fitted_c [lrange $c_fit 0 end] fitted_r [lrange $r_fit 0 end-1] {
+    lassign $row layer share factor_c factor_r judged
+    puts $report [format "%-10s %5.1f%% %9.3e %9.3e %8s %7s %8.4f %7.4f %8s %7s %6d %6s" $layer \
+                      [expr {100 * $share}] $unit_c($layer) $fitted_c \
+                      $factor_c [ratio $dominant($layer,c)] $unit_r($layer) $fitted_r $factor_r \
+                      [ratio $dominant($layer,r)] [lindex $dominant($layer,c) 2] \
+                      [expr {$judged ? "yes" : "no"}]]
+}
+puts $report [format "%-34s %.2f ohm fitted %.2f ohm" via_r $unit_via [lindex $r_fit end]]
+puts $report [format "%-34s %.1f" max_fit_error_pct [expr {100 * $bound}]]
+puts $report [format "%-34s %.1f" min_layer_share_pct [expr {100 * $::env(CHECK_MIN_LAYER_SHARE)}]]
+lassign $totals estimate_c extracted_c estimate_r extracted_r
+puts $report [format "%-34s %.3f" global_route_c_ratio [expr {$estimate_c / $extracted_c}]]
+puts $report [format "%-34s %.3f" global_route_r_ratio [expr {$estimate_r / $extracted_r}]]
+puts $report ""
+puts $report [format "%-34s %.3f" estimate_wns_ns  $estimate_wns]
+puts $report [format "%-34s %.3f" extracted_wns_ns $extracted_wns]
+puts $report [format "%-34s %d"   worst_endpoints  $path_count]
+puts $report [format "%-34s %d"   compared_endpoints [dict size $compared]]
+puts $report [format "%-34s %d"   within_bound     $within]
+foreach clock [all_clocks] {
+    set name [get_full_name $clock]
+    puts $report [format "%-34s %.3f" "bound_ns $name" \
+                      [expr {$::env(CHECK_MAX_SLACK_SHARE) * [get_property $clock period]}]]
+}
+puts $report [format "%-34s %.3f %s" worst_difference_ns $worst_difference $worst_pin]
+puts $report [format "%-34s %.3f" estimate_slack_ns  [dict get $estimate_slacks $worst_pin]]
+puts $report [format "%-34s %.3f" extracted_slack_ns [dict get $extracted_slacks $worst_pin]]
+puts $report [format "%-34s %s"   worst_in_extracted_list [expr {$worst_pin in $extracted_pins ? "yes" : "no"}]]
+if {$within < [dict size $compared]} {
+    puts $report [format "%-34s %8s %8s %8s %s" "" estimate extract differ endpoint]
+}
+dict for {pin figures} $compared {
+    lassign $figures difference bound clock
+    if {abs($difference) <= $bound} continue
+    puts $report [format "%-34s %8.3f %8.3f %8.3f %s" outside_bound [dict get $estimate_slacks $pin] \
+                      [dict get $extracted_slacks $pin] $difference $pin]
+}
+puts $report ""
+puts $report [format "%-34s %.1f" run_s [expr {([clock milliseconds] - $start_time) / 1000.0}]]
+puts $report [format "%-34s %s"   result [expr {[llength $reasons] ? "FAIL" : "pass"}]]
+close $report
+file rename -force $::env(CHECK_REPORT).new $::env(CHECK_REPORT)
+
+if {[llength $reasons]} {
+    puts "Error: $::env(CHECK_LEVEL) fails on [join $reasons {, }]"
+    exit 1
+}
