@@ -32,7 +32,8 @@ cases:
 cases-check:
 	@rm -rf build/cases && mkdir -p build/cases
 	$(PYTHON) model/make_cases.py --output build/cases
-	diff -r --exclude=floorplan --exclude=flat_timing tests/cases build/cases
+	diff -r --exclude=floorplan --exclude=flat_timing --exclude=flat_clock --exclude=rc_fit \
+	    --exclude=scan_shift tests/cases build/cases
 	$(PYTHON) model/portolan_model.py tests/cases/*.case --package rtl/portolan_pkg.sv
 
 bench:

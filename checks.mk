@@ -87,6 +87,17 @@ $(TOP_CHECKS)/scan_shift.rpt: $(TOP_NETLIST) $(ENGINE_NETLIST) $(TOP_DIR)/report
 	    -o $(@D)/scan_lengths.f
 	@tools/scan_shift.sh $(TOP) $(TOP_CHAINS) $(@D)/scan_lengths.f $(@D) $(TOP_NETLIST) $(ENGINE_NETLIST) --fabric
 
+# The check on broken copies of the engine's netlist and stitch report,
+# each of which must fail where its case says
+.PHONY: check-scan-selftest
+SCAN_SELFTEST := $(CHECKS_DIR)/scan_shift_selftest
+
+check-scan-selftest: $(ENGINE_NETLIST) $(ENGINE_DIR)/reports/scan_stitch.rpt $(SCAN_SHIFT_FILES) \
+                     tests/scan_shift/scan_shift_cases.sh tests/cases/scan_shift/cases.txt \
+                     tests/cases/scan_shift/make_cases.py
+	@tests/scan_shift/scan_shift_cases.sh $(ENGINE) $(ENGINE_CHAINS) $(ENGINE_DIR)/reports/scan_stitch.rpt \
+	    $(ENGINE_NETLIST) $(SCAN_SELFTEST)
+
 # ===========================================================================
 # Known control outputs after reset
 # ===========================================================================

@@ -47,6 +47,8 @@ PLANS = {
         "top_supply_layer": "TopMetal2",
         "blocks": {"stripe_engine": {"lef": "build/stripe_engine/views/stripe_engine.lef",
                                      "clock_pin": "core_clk"}},
+        "block_sides": {"west": ["u_engine0", "u_engine1"], "east": ["u_engine2", "u_engine3"]},
+        "plain_channel_um": 40.0,
     },
 }
 
@@ -397,6 +399,7 @@ class Design:
         self.nets = {}              # name: [(instance or "PIN", pin)]
         self.net_layers = {}        # name: set of layers of its wires
         self.special_layers = {}    # name: set of layers
+        self.sites = {}             # site name: (width, height) in um, from the LEF
 
 
 def def_statements(tokens, index, section):
@@ -909,6 +912,53 @@ def in_front(box, side, other):
     return gap if gap >= 0 else None
 
 
+def check_block_row(plan, design, boxes, problems):
+    """Engines in one row on the north core edge, each side of the banks in order."""
+    core = core_box(design, design.sites)
+    tolerance = EDGE_TOLERANCE_UM * design.units
+    engines = {name: boxes[name] for name in boxes if design.components[name][0] in plan["blocks"]}
+    banks = [box for name, box in boxes.items() if name not in engines]
+
+    for name, box in sorted(engines.items()):
+        if abs(box[3] - core[3]) > tolerance:
+            problems.append(f"{name}: north edge {microns(design, box[3] - core[3]):+.2f} um from the north "
+                            f"core edge, planned on it")
+
+    # Order along the row
+    sides = plan["block_sides"]
+    missing = [name for name in sides["west"] + sides["east"] if name not in engines]
+    if missing:
+        problems.append(f"no placed engine {listed(missing)}")
+    elif banks:
+        section = (min(box[0] for box in banks), max(box[2] for box in banks))
+        for name in sides["west"]:
+            if engines[name][2] > section[0]:
+                problems.append(f"{name} is not west of the bank section")
+        for name in sides["east"]:
+            if engines[name][0] < section[1]:
+                problems.append(f"{name} is not east of the bank section")
+        for first, second in zip(sides["west"][:-1] + sides["east"][:-1], sides["west"][1:] + sides["east"][1:]):
+            if engines[first][0] >= engines[second][0]:
+                problems.append(f"{first} is not west of {second}")
+
+    # Plain channels: engines next to each other with no macro between
+    widths = []
+    ordered = sorted(engines, key=lambda name: engines[name][0])
+    for west, east in zip(ordered, ordered[1:]):
+        left, right = engines[west], engines[east]
+        channel = (left[2], max(left[1], right[1]), right[0], min(left[3], right[3]))
+        if any(overlaps(box, channel) for name, box in boxes.items() if name not in (west, east)):
+            continue
+        width = microns(design, right[0] - left[2])
+        widths.append(width)
+        if width < 0:
+            problems.append(f"{west} and {east} overlap by {-width:.2f} um")
+        elif width > plan["plain_channel_um"] + EDGE_TOLERANCE_UM:
+            problems.append(f"plain channel between {west} and {east} is {width:.2f} um wide, "
+                            f"limit {plan['plain_channel_um']:g} um")
+    return widths
+
+
 def check_macros(report, plan, level, values, settings_path, design, masters):
     macros = sorted(name for name, component in design.components.items() if masters[component[0]].is_block)
     boxes = {name: component_box(design, masters, name) for name in macros}
@@ -967,7 +1017,10 @@ def check_macros(report, plan, level, values, settings_path, design, masters):
             if len(engines) != 4:
                 problems.append(f"{len(engines)} {block} instances, planned 4")
             facing_side(engines, "south", block)
-        arranged = f"the {len(pairs)} bank pairs face across their channels and the engines face south"
+        widths = check_block_row(plan, design, boxes, problems)
+        arranged = (f"the {len(pairs)} bank pairs face across their channels, the engines face south in one row "
+                    f"on the north core edge, two each side of the banks, with plain channels of "
+                    f"{', '.join(f'{width:.2f}' for width in widths) or 'none'} um")
 
     # No SRAM pin edge against another macro's body
     for name in macros:
@@ -1147,8 +1200,12 @@ def check_chains(report, plan, values, settings_path, design, masters):
         problems.append(f"{len(chains)} complete chains, planned {plan['chains']}")
     for clock, ports in zip(planned_pairs[0::2], planned_pairs[1::2]):
         for scan_in in tcl_list(ports)[0::2]:
-            if scan_in not in {chain[0] for chain in chains}:
+            found = [chain for chain in chains if chain[0] == scan_in]
+            if not found:
                 problems.append(f"the settings' chain {scan_in} on {clock} is not complete")
+            elif len(found[0][3]) == 1 and found[0][3] != {clock}:
+                problems.append(f"chain {scan_in} to {found[0][1]} is clocked by {found[0][3].copy().pop()}, "
+                                f"planned {clock}")
     loose = sorted(set(scan_flops) - chained)
     if loose:
         problems.append(f"{len(loose)} scan flops are on no chain: {listed(loose)}")
@@ -1238,6 +1295,7 @@ def main():
             if block not in masters:
                 raise Unreadable(f"no LEF defines the block {block}")
         design = read_def(def_path)
+        design.sites = sites
         if design.name != level:
             raise Unreadable(f"{def_path} holds {design.name}, not {level}")
         missing = sorted({component[0] for component in design.components.values()} - set(masters))
