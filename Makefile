@@ -12,7 +12,8 @@ PYTHON      ?= python3
 SIGNOFF_OUT ?= build/signoff
 
 .PHONY: ci model cases cases-check bench function function-engine function-top mutants \
-        mutants-engine mutants-top early signoff signoff-engine signoff-top all
+        mutants-engine mutants-top early signoff signoff-engine signoff-top all \
+        scan-selftest-stitch
 
 # ===========================================================================
 # Protocol models, outside CI
@@ -74,8 +75,14 @@ early:
 # gives each step's verdict and wall time.  The engine's early sign-off is part of
 # engine-ci, so only the top's follows.
 CI_STEPS   ?= tools-check cases-check floorplan-check-selftest check-reset-x-rtl function \
-              engine-ci floorplan-check-engine top-early floorplan-check-top-stitch mutants
+              engine-ci floorplan-check-engine scan-selftest-stitch top-early floorplan-check-top-stitch \
+              mutants
 CI_SUMMARY := $(CHECKS_DIR)/ci_summary.txt
+
+# The scan shift self-test on the stitched engine, the last stage CI builds
+scan-selftest-stitch:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ENGINE_STAGE_CHECKED=scan_stitch \
+	    check-scan-selftest
 
 ci:
 	@mkdir -p $(CHECKS_DIR)
