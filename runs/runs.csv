@@ -14,3 +14,4 @@ top-route-2,2026-12-20,7ec4c76,portolan_tmo,final,0.317,0.000,0.107,5438,0,11705
 engine-full-4,2026-12-20,46e1410,stripe_engine,final,0.801,0.000,0.073,6,0,646808.2,15% slew and load margin at global route; partial sign-off with record setup 0.776 hold 0.076 all 12 checks pass; tree had uncommitted work
 engine-full-5,2026-12-20,6a5b101,stripe_engine,final,0.740,0.000,0.088,150,0,656400.9,clean clone; port buffers kept through repair; slew and load repaired again after hold with 25% in hand; full sign-off
 top-full-1,2026-12-20,6a5b101,portolan_tmo,final,0.042,0.000,0.078,4767,0,1181869.3,clean clone on engine-full-5 views; placed core +0.193 fabric +0.790; first full sign-off of the top
+engine-rc-1,2026-12-21,55596c7,stripe_engine,final,0.763,0.000,0.097,7,0,650701.9,trial with layer RC fitted to extraction (not committed); GR overflow 7; RC check fails only on Metal1 C (0.846)
