@@ -14,7 +14,7 @@ NumPy) computes every output beat of the block from the beats fed to its four
 read streams. A generator (``model/make_cases.py``) writes the test cases in
 ``tests/cases``, and the self-checking testbench feeds each case to the RTL
 and compares the write streams and the error count with the expectations
-that the case carries. Each of the two programs runs in about one second.
+that the case carries. Each of the two programs runs in a few seconds.
 
 1. Reference model
 ==================
@@ -231,16 +231,20 @@ beat, and the blur then takes up to 2,048 cycles. Every reset that follows a
 complete frame therefore has a delay of 800 cycles or more. The model cannot
 check where the reset lands.
 
-A segment that ends in a reset expects only the frames that end before it.
-This assumes that the write streams take every finished frame within the
-delay. The bench therefore holds ``wrK_axis_tready`` low before a reset only
+A segment that ends in a reset expects the frames that end before it and,
+of a frame that the reset cuts, the output lines whose input is complete.
+Output row r leaves while input row r + 4 is taken and depends on no later
+row (Portolan-TMO specification, section 4.8), so with R whole input lines
+in, rows 0 to R - 5 are listed. The sink counts such a frame as complete
+once its listed lines are out. This assumes that the write streams take
+every finished line within the delay. The bench therefore holds ``wrK_axis_tready`` low before a reset only
 in two cases: in the last two core cycles of the delay, and on a stream that
 has sent its part of the segment and put out every listed line. The second
 keeps the output of a frame cut by the reset in the egress FIFO, so that a
 write beat is still presented when the reset comes (design review, D7). In
-the runs of section 4.1 this happens on streams 0 and 3 at the mid-line
-resets of ``reset_core`` and ``reset_fabric``, and on stream 0 at the first
-reset of ``frame_skew``.
+the runs of section 4.1 this happens on stream 0 at the mid-line resets of
+``reset_core`` and ``reset_fabric`` and at the first reset of
+``frame_skew``.
 
 3. Cases
 ========
@@ -249,31 +253,33 @@ reset of ``frame_skew``.
 -------------
 
 Ten cases are generated. Frames are kept small, except in ``workload``,
-``same_cell`` and the two tall frames of ``scale_change``, so that a
-simulation of the whole block runs each case in a few seconds. The small frames are 192 columns wide (four stripes of 48
+``same_cell``, the first frame of ``reset_core`` and the two tall frames of
+``scale_change``, so that a simulation of the whole block runs each case in
+a few seconds. The small frames are 192 columns wide (four stripes of 48
 output columns, 16 apron columns on inner edges) and 16 lines high. The
 cases are listed below.
 
 ============== =============================== ===============================
 Case           Traffic                         Purpose
 ============== =============================== ===============================
-workload       3 frames, 3840 x 40 twice, then Sustained traffic at full
-               3840 x 16, stripes of 992,      stripe width. Frame 1 slices
-               1,024, 1,024 and 992 columns,   a blurred grid, the tone curve
-               240-column cells, scene         compresses highlights and
-               pattern, a curve that lifts     lifts shadows, the last
-               shadows and compresses          level-1 row reaches grid row
-               highlights                      1. The first pixel of the
-                                               short frame 2 closes the
+workload       2 frames, 3840 x 34, stripes of Sustained traffic at full
+               992, 1,024, 1,024 and 992       stripe width. Frame 1 slices
+               columns, 240-column cells,      the blurred grid of frame 0,
+               scene pattern, a curve that     the tone curve compresses
+               lifts shadows and compresses    highlights and lifts shadows,
+               highlights                      the last level-1 row reaches
+                                               grid row 1. The first output
+                                               pixel of frame 1 closes the
                                                throughput window.
 flat           4 frames, flat at full scale    Blur words with large sums in
                (0xFFFFF) twice, then at mid    one cell (240 x 270 cells, the
                grey twice                      largest allowed).
-hdr            4 frames, hdr and clipped       Deep shadows and clipped
-               patterns, detail gain 2.0 with  highlights. The chroma gain
-               a curve below white, then 0.09  reaches +511 and -38, curve
-               with a curve above 24,575       entries above 24,575.
-same_cell      3 frames, 256 x 40, all four    Every engine updates the same
+hdr            2 frames, clipped pattern with  Deep shadows and clipped
+               detail gain 2.0 and a curve     highlights. The chroma gain
+               below white, then hdr pattern   reaches +511 and -46, curve
+               with 0.09 and a curve above     entries above 24,575.
+               24,575
+same_cell      3 frames, 256 x 16, all four    Every engine updates the same
                stripes at column 0, 32-column  cells in the same cycles.
                cells, hdr pattern with equal   Equal seeds give identical
                seeds, then four seeds, then    flushes from four engines,
@@ -283,11 +289,18 @@ same_cell      3 frames, 256 x 40, all four    Every engine updates the same
                                                uses the slice cache clamp.
 reset_core     4 segments, core resets         A frame cut mid-line, a packet
                mid-line, mid-packet and during cut mid-packet and a reset
-               the blur                        during the blur, each followed
-                                               by a frame start. The first
-                                               frame after each reset uses
-                                               bin centres.
-reset_fabric   as reset_core, fabric resets    The same with a fabric reset.
+               the blur. Segment 0 is a frame  during the blur, each followed
+               of 514 lines on stripes of 64   by a frame start. The first
+               columns (cells of 270 rows,     frame after each reset uses
+               ramp pattern) and the same      bin centres. The cut frame
+               frame cut in line 6             slices the grid of 514 lines,
+                                               whose level-1 rows from 256
+                                               and input rows from 512 on
+                                               share grid row 1 with rows
+                                               270 to 511, and its first two
+                                               lines are compared.
+reset_fabric   as reset_core, with the small   The same with a fabric reset.
+               frame in segment 0
 frame_skew     3 segments                      Stream 0 stopped in frame 1
                                                while streams 1 to 3 have
                                                started frame 2, then a core
@@ -300,7 +313,8 @@ frame_skew     3 segments                      Stream 0 stopped in frame 1
 packet_cut     2 segments                      A core reset with a packet
                                                half sent. The rest, sent
                                                after the reset, is dropped
-                                               without an error.
+                                               without an error, and the
+                                               next packet starts a frame.
 scale_change   10 frames, two of them 136      x and z steps, then the first
                lines high on stripes of 64     columns alone, then height and
                columns                         width, then a z step of 1
@@ -313,7 +327,7 @@ scale_change   10 frames, two of them 136      x and z steps, then the first
                                                to 4 of a blurred grid and
                                                fetches new grid rows between
                                                lines.
-bad_packets    2 segments, 7 frames            22 rejected packets in three
+bad_packets    2 segments, 6 frames            22 rejected packets in two
                                                groups, each followed by a
                                                good packet and a frame, and
                                                243 stray packet beats in one
@@ -333,7 +347,7 @@ and 1,025, an odd ``apron_left``, ``apron_right`` 34, an odd
 ``first_column``, an output width of 8, ``grid_x_step`` 4,368,
 ``grid_y_step`` 3,883, ``grid_z_step`` 0, and high bits set in the height,
 the detail gain and one curve entry. The seven framing errors form one
-group, and the fifteen field errors two groups of eight and seven. Every
+group, and the fifteen field errors the other. Every
 rejected packet carries a different grid scale, curve and gain from the good
 one. A rejected packet that took effect would be released with the group's
 frame, because the decoder then drops every later packet word up to the
@@ -350,9 +364,14 @@ bin centres and gives output different from bin centres, that the
 blurred value of the flat cell lies within 64 codes of the flat frame's log
 code, that ``hdr`` reaches a gain of +511 and a negative gain, that
 ``same_cell`` gives identical output on all streams exactly for the frames
-with equal seeds, that ``frame_skew`` restarts on frames 3 and 1 and
+with equal seeds, that the frame cut by the first reset of ``reset_core``
+follows the 514-line frame, slices its blurred grid and has two listed lines
+on every stream (``reset_fabric`` likewise after its small frame), that
+``frame_skew`` restarts on frames 3 and 1 and
 releases the frame after a dropped one with bin centres, and that
-``bad_packets`` rejects every bad packet and counts every stray beat.
+``bad_packets`` rejects every bad packet and counts every stray beat. The
+check on the cut frame's listed lines failed on a copy of the generator that
+cut the frame of ``reset_core`` after five lines.
 
 4. Testbench
 ============
@@ -369,8 +388,8 @@ with the stall percentage as its chance. Both draw from a private generator
 seeded by ``+seed``, and the seed also sets the phase of ``fabric_clk``
 against ``core_clk``. With ``+end_hold=N`` the sink of stream k holds
 ``tready`` low for N fabric cycles from the first beat of the second-to-last
-line of every frame F with F mod 4 = k. The engine has then sent its last
-splat, so the blur runs while that engine alone still has output to send. The
+line of frame k of every segment. The engine has then sent its last splat,
+so the blur runs while that engine alone still has output to send. The
 twelve runs are listed below.
 
 ======================= ===== ===== ====== ===================================
@@ -391,9 +410,10 @@ Case                    Seed  Gaps  Stalls Purpose of the settings
 ``hdr``                 12    70%   70%    Deep backpressure on every stream
 ======================= ===== ===== ====== ===================================
 
-``tb/run_bench.sh all`` builds the bench and runs the list. The sign-off
-bench check runs the same list from ``designs/portolan_tmo.json``, at the top
-and for the engine through ``dut.u_engine0`` to ``dut.u_engine3``.
+``tb/run_bench.sh all`` builds the bench and runs the list, then the engine
+bench of section 4.4. The sign-off bench check runs the same list from
+``designs/portolan_tmo.json``, at the top and for the engine through
+``dut.u_engine0`` to ``dut.u_engine3``.
 
 Every run starts with the power-on reset given twice, and the design's
 assertions are held off until the second release. A simulated asynchronous
@@ -444,8 +464,7 @@ Line rate                       In a run without gaps and stalls, every
                                 read port within W + 161 core cycles of the
                                 line before, for W input columns. That is the
                                 specification's 16 extra cycles a line, 128
-                                for a new grid row and 17 beats of FIFO. The
-                                workload's worst line takes W + 9.
+                                for a new grid row and 17 beats of FIFO.
 Boundary order                  While a write stream holds back the end of
                                 frame F, no read stream takes more than 17
                                 beats after its last pixel of frame F (16 in
@@ -483,36 +502,101 @@ of 1,024).
 
 The figures below were printed by ``tb/run_bench.sh all`` on the RTL of this
 revision. Every run ended with ``BENCH PASS``. Cycles are core cycles from the
-release of the power-on reset to the last listed line.
+release of the power-on reset to the last listed line. The throughput figure
+``pixels_per_clock`` is the number of output pixels of frame 0 over the core
+cycles between the first output beats of frames 0 and 1, so it includes the
+four drain lines and the boundary of a 34-line frame. Both ends are taken at
+the write ports, because the read ports take the first pixels of the next
+frame into the ingress FIFOs before the release.
 
 ======================= ========= ============================================
 Run                     Cycles    Notes
 ======================= ========= ============================================
-workload, seed 1        112,988   3.367 output pixels a core cycle over frame 1
-flat, seed 2             13,457
-hdr, seed 3              13,293
-same_cell, seed 4        42,908
-reset_core, seed 5       23,300   Write beats presented at the mid-line reset
-                                  on streams 0 and 3
-reset_fabric, seed 6     22,665   The same at the mid-line fabric reset
-frame_skew, seed 7       30,051   Write beat presented at the first reset on
+workload, seed 1         79,463   3.310 output pixels a core cycle over frame
+                                  0 (130,560 pixels in 39,445 cycles)
+flat, seed 2             13,492
+hdr, seed 3               6,303
+same_cell, seed 4        21,116
+reset_core, seed 5       60,504   Write beat presented at the mid-line reset
+                                  on stream 0
+reset_fabric, seed 6     22,761   The same at the mid-line fabric reset
+frame_skew, seed 7       30,144   Write beat presented at the first reset on
                                   stream 0
-packet_cut, seed 8       10,956
-scale_change, seed 9     62,003   With the end hold
-bad_packets, seed 10     24,777
-packet_cut, seed 11      17,326
-hdr, seed 12             22,564
+packet_cut, seed 8        7,465
+scale_change, seed 9     56,733   With the end hold
+bad_packets, seed 10     17,983
+packet_cut, seed 11      11,679
+hdr, seed 12             10,919
+engine_intake, seed 1    42,082   Engine bench (section 4.4)
 ======================= ========= ============================================
 
-The twelve runs take 396,288 core cycles together, against 506,000 for the
-earlier, longer cases. Their wall time depends on the load of the machine,
-which other work kept at 7 to 15 on 15 cores. The sign-off bench check
-reported 46 s for the runs of the top at a load of 7, and 51 s (top) and
-49 s (engine) at a load of 15, where the earlier cases gave 67 s at a load
-of 8. At a load of 6, ``tb/run_bench.sh all`` timed the twelve runs at
-36.5 s together, while the sign-off bench check, whose build randomizes
-every start value, reported 45 s at about the same load. The check's 40 s
-is therefore met by the project's own build only.
+The twelve runs of the top take 338,578 core cycles together, against
+396,288 for the cases of the previous revision, although the first frame of
+``reset_core`` alone adds about 37,000. The workload went from three frames
+of 40, 40 and 16 lines to two of 34 lines, ``same_cell`` from 40 lines to
+16, ``hdr`` from four frames to two, and ``packet_cut`` and ``bad_packets``
+lost the second frame after their reset. Only the frames that
+their purpose needs were kept (section 3.1).
+
+Wall and CPU time depend on the load of the machine, which other work kept
+at 5 to 8 on 15 cores during these runs. Run one after
+another with the bench of this revision, the twelve runs took 32.9 CPU
+seconds on the new cases and 39.7 on the previous ones, and ``tb/run_bench.sh
+all`` timed them at 33.0 s. The sign-off bench check, which builds with
+random start values and runs the twelve runs side by side, reported "the
+runs took 46 s in all" at a load of 6 (run ``bm-bench-top``), against 42 s to
+51 s for the previous cases at loads of 6 to 19, and the engine's check
+reported 43 s (run ``bm-bench-engine``). Its 40 s are therefore not
+shown on this machine. The sign-off figure moves with the load by more than
+the cases have saved, and a further cut would have to drop a purpose of a
+case, such as the workload's second grid row (frames of 34 lines) or the
+514-line frame of ``reset_core`` (about 6 s of the sign-off figure).
+
+4.4 Engine bench
+----------------
+
+The engine bench (``tb/stripe_engine_tb.sv``) drives one ``stripe_engine``
+alone, for the rule that the top cannot reach. A frame has ``height`` x
+``in_width`` pixels, so an engine must take no pixel of the next frame before
+that frame's release. At the top the decoder passes each engine exactly the
+pixels of one frame, so the engine's own limit on ``pix_in_ready`` never acts
+there. The bench presents every frame's pixels right after the last pixel of
+the frame before, so the next frame's first pixel waits at ``pix_in`` from
+the end of a frame until its release. It writes the geometry registers and
+pulses ``frame_release`` once ``frame_splat_done`` and ``frame_out_done`` are
+both high. The grid side returns one credit a cycle for the updates and
+fetches it has taken, and answers each fetch four cycles after taking it
+with the bin centre of the reset z step. The sink drops ``pix_out_ready`` for
+a cycle with a chance of 10%.
+
+The case ``tests/cases/engine_intake.case`` is written by hand. It holds
+frames of 16 x 64, 514 x 64 and 16 x 80 pixels, and the second takes the
+engine's row counters past 511. The checks are listed below.
+
+=============================== ==============================================
+Check                           Rule
+=============================== ==============================================
+Intake                          No pixel of a frame is taken before that
+                                frame's release.
+Output framing                  Every frame has ``height`` lines of output
+                                width beats, ``pix_out_first`` on its first
+                                beat, ``pix_out_last`` on the last beat of
+                                each line and no unknown bit.
+Done levels                     When both levels are high, every output
+                                pixel of the frame has been taken.
+End                             Every frame is taken in and put out, and
+                                nothing more in 256 cycles.
+Watchdog                        The run fails after 5,000 cycles without a
+                                transfer or after 200,000 cycles.
+=============================== ==============================================
+
+The bench checks framing, not pixel values, which the top's runs compare.
+Its run is listed in ``signoff/stripe_engine.toml`` as an extra bench, so the
+engine's mutant and coverage checks include it, while a release does not
+count it. Its intake check was seen to fail on two mutated copies of the
+engine (section 6.1), and its framing check on a copy whose
+``pix_out_first`` was kept low except on the last pixel of a line (first
+flag 0 on every frame).
 
 5. Resets and frame boundaries
 ==============================
@@ -575,21 +659,23 @@ blurred grid.
 The sign-off mutant check was run at both levels with
 ``signoff run signoff/NAME.toml --only mutants``. Its bars are 26 of 30
 mutants drawn over all modules and 14 of 20 in control logic. The results of
-the last runs on the RTL of this revision are listed below, with the wall
-time of each run on a machine loaded with layout runs.
+the last runs on the RTL and cases of this revision are listed below, with
+the wall time of each run on a machine loaded with other work (runs
+``bm-mut-top`` and ``bm-mut-engine2``).
 
 ============== ========== ========== ========== ========== =========
 Level          All        Bar        Control    Bar        Wall time
 ============== ========== ========== ========== ========== =========
-portolan_tmo   26 of 30   met        17 of 20   met        9.8 min
-stripe_engine  21 of 30   missed     19 of 20   met        5.9 min
+portolan_tmo   26 of 30   met        17 of 20   met        7.4 min
+stripe_engine  24 of 30   missed     19 of 20   met        4.6 min
 ============== ========== ========== ========== ========== =========
 
-The first runs of this revision's bench, before the tests of section 4.2 on
-line rate, boundary order and test mode and before the new ``scale_change``
-frames, gave 23 of 30 and 17 of 20 at the top and 20 of 30 and 18 of 20 in
-the engine. Five survivors were answered with a better test, and each now
-fails a run. They are listed below.
+The engine's figures include its own bench (section 4.4), which catches two
+of them. By the top's bench alone, which is what a release counts, the engine
+gives 22 of 30. The runs before this revision gave 26 of 30 and 17 of 20 at
+the top and 21 of 30 and 19 of 20 in the engine. Eight survivors of the
+earlier runs were answered with a better test, and each now fails a run.
+They are listed below.
 
 ========================================= ====================================
 Survivor                                  Test that catches it
@@ -604,11 +690,32 @@ Slice cache stall on a new grid row       Tall frames of ``scale_change``,
 ignored (engine)                          whose rows 48 and 80 need new rows
 Flush pair term inverted, which halves    Line-rate check in ``workload``
 the engine's rate (engine)
+Level-1 row bit 8 of the splat row tag    ``reset_core``, seed 5. Samples of
+stuck at 0 (engine)                       level-1 row 256 go to the grid
+                                          column of the stripe's first output
+                                          column, and their y position
+                                          advances with every sample. Line 0
+                                          of the cut frame, which slices the
+                                          514-line frame's grid, differs on
+                                          all four streams at 370.3 us.
+End-of-frame guard on ``pix_in_ready``    Engine bench. The first pixel of
+stuck open (engine)                       frame 2 is taken before its release
+                                          at 345.0 us, after the 514-line
+                                          frame.
+Input row bit 9 of the acceptance         Engine bench. The row count wraps
+counter stuck at 0 (engine)               at 512, the frame never counts as
+                                          taken, the first pixels of frame 2
+                                          are taken at 345.0 us and frame 2
+                                          then waits for a first pixel until
+                                          the watchdog.
 ========================================= ====================================
 
-The remaining survivors were each read in the RTL and are listed below. The
-cycle counts come from runs of a copy of the bench built on the mutated
-design.
+The first of the three new tests was seen to fail on the mutant bench of an
+earlier sign-off run with the mutant selected, and the engine bench on two
+copies of the RTL with the change made by hand, before the sign-off runs
+above repeated both. The remaining survivors were each read in the RTL and
+are listed below. The cycle counts come from runs of a copy of the bench
+built on the mutated design, with the cases of the previous revision.
 
 ========================================= ====================================
 Survivor                                  Why no run fails
@@ -621,23 +728,45 @@ other way (top)                           updates commute. Cycle counts are
 Flush buffer busy term inverted, flush    Timing only. ``same_cell`` takes 36
 step stuck, window term stuck (top,       and 111 more and 95 fewer cycles,
 engine)                                   with the same output.
-Input stage frame counters (top, engine:  The decoder passes exactly one frame
-row and column reset, end-of-frame room   of pixels, so the engine's own
-guard, ready in the release cycle, skid   frame-end guards never act, and the
-count without reset)                      skid count is cleared at every
-                                          frame start.
-Level-1 row bit 8 of the splat row tag,   Needs frames of 512 lines or more.
-input row bit 9 (engine)                  The tallest frame has 136.
-Pixel row bit 7 of the expansion          Only a change of row is used, which
-(engine)                                  the stuck bit does not hide.
-Read-column limit, capture on a stall,    The reads they add or repeat are
-SRAM read enable during writes (engine)   never used.
+Input stage frame counters (top:          The decoder passes exactly one frame
+acceptance column held at zero, ready     of pixels, so the engine's own
+in the release cycle)                     frame-end guards never act at the
+                                          top. The engine bench catches two
+                                          such mutants of the engine's draw.
+Skid count without reset (engine)         Equivalent. The count is read only
+                                          while a frame runs, and every frame
+                                          start clears it first.
+Pixel row bit 7 of the expansion          Equivalent. Only a change of row is
+(engine)                                  used, and two consecutive rows
+                                          always differ in bit 0.
+Read-column limit stuck open (engine)     Equivalent. The extra read falls on
+                                          a pad column, where the right clamp
+                                          repeats the last level-1 column
+                                          instead of using the word read.
+Capture of the level-1 read on a stall    Equivalent. The SRAM output changes
+(engine)                                  only on a read, and every read is
+                                          captured in the next cycle, so the
+                                          extra capture loads the word the
+                                          register already holds.
+Read enable of a level-0 SRAM high        Equivalent. Write-through changes
+during writes (engine)                    the output only after the capture
+                                          of the last read.
 Z pass term of ``middle_held`` (top)      The flag is cleared at the start of
                                           every pass and not read in the z
                                           pass.
-Test pin of one slice-cache clock gate    Acts only in scan, which the scan
-(engine)                                  shift check covers.
+Test pin of one slice-cache clock gate    Acts only while ``test_mode`` is
+(engine)                                  high. With functional clocks in test
+                                          mode every cache word takes the
+                                          last fetched value on every cycle,
+                                          so a check at the ports would have
+                                          to know which cache word the gate
+                                          serves.
 ========================================= ====================================
+
+The engine's bar of 26 is therefore not met. Of its six survivors five were
+read as equivalent, and the sixth shows only in test mode with functional
+clocks, which the specification does not describe beyond opening the gates.
+The sign-off proof did not decide the equivalent ones within its time.
 
 6.2 Coverage
 ------------
@@ -645,16 +774,20 @@ Test pin of one slice-cache clock gate    Acts only in scan, which the scan
 The sign-off coverage check was run at both levels with
 ``signoff run signoff/NAME.toml --only coverage``. Its bars are 90% of lines
 and 90% of branches over all runs together. No exclusion is used. The results
-on the RTL of this revision are listed below.
+on the RTL and cases of this revision are listed below (runs ``bm-cov-top``
+and ``bm-cov-engine``).
 
 ============== ==================== ==================== =========
 Level          Lines                Branches             Wall time
 ============== ==================== ==================== =========
-portolan_tmo   1,990 of 2,015       790 of 807           45 s
+portolan_tmo   1,984 of 2,009       790 of 807           56 s
                (98.8%)              (97.9%)
-stripe_engine  1,227 of 1,245       448 of 462           49 s
-               (98.6%)              (97.0%)
+stripe_engine  1,231 of 1,245       452 of 462           42 s
+               (98.9%)              (97.8%)
 ============== ==================== ==================== =========
+
+The engine's figures include its own bench. By the top's bench alone the
+check reported 98.6% of lines and 97.0% of branches.
 
 Most of what is not reached saturates a position beyond the grid: a frame
 wider than 16 cells or taller than 8 rows (slice and splat position limits),
@@ -724,19 +857,22 @@ a comma.
 ============== ======= ======== =============================== ======= ========
 Case           Bytes   Segments Output frames                   Errors  Cycles
 ============== ======= ======== =============================== ======= ========
-workload        12,747        1 3,3,3,3                         0        120,162
+workload         9,079        1 2,2,2,2                         0         84,268
 flat             9,190        1 4,4,4,4                         0         18,136
-hdr              9,111        1 4,4,4,4                         0         18,136
-same_cell       15,465        1 3,3,3,3                         0         43,746
-reset_core      17,100        4 1,1,1,1/1,1,1,1/2,2,2,2/2,2,2,2 0,0,0,0   33,123
-reset_fabric    17,110        4 1,1,1,1/1,1,1,1/2,2,2,2/2,2,2,2 0,0,0,0   33,123
-frame_skew      18,437        3 1,2,2,2/2,2,2,2/3,3,3,3         0,0,0     52,442
-packet_cut       8,138        2 1,1,1,1/2,2,2,2                 0,0       14,322
+hdr              4,732        1 2,2,2,2                         0          9,068
+same_cell        7,113        1 3,3,3,3                         0         24,162
+reset_core      74,739        4 1,1,1,1/1,1,1,1/2,2,2,2/2,2,2,2 0,0,0,0   72,483
+reset_fabric    17,326        4 1,1,1,1/1,1,1,1/2,2,2,2/2,2,2,2 0,0,0,0   33,123
+frame_skew      18,491        3 1,2,2,2/2,2,2,2/3,3,3,3         0,0,0     52,442
+packet_cut       5,930        2 1,1,1,1/1,1,1,1                 0,0        9,788
 scale_change    51,020        1 10,10,10,10                     0         64,668
-bad_packets     33,063        2 5,5,5,5/2,2,2,2                 255,1     38,384
+bad_packets     28,649        2 4,4,4,4/1,1,1,1                 255,1     29,316
 ============== ======= ======== =============================== ======= ========
 
-The ten files hold 191,381 bytes together. The grid and output figures of
+The ten files hold 226,269 bytes together. Output frames count complete
+frames only. The frame cut by the first reset of ``reset_core`` and
+``reset_fabric``, and stream 0's cut frame in ``frame_skew``, add two listed
+lines each to the files. The grid and output figures of
 the same run follow. The first CRC is that of line 0 of the first output
 frame on stream 0. Flushes are the most of any engine in one frame, and the
 flush and blur columns give the largest word of any frame.
@@ -745,16 +881,16 @@ flush and blur columns give the largest word of any frame.
 Case           First CRC Flushes Flush sum Blur sum   Blur   Luma         Gain
                                                       count
 ============== ========= ======= ========= ========== ====== ============ ==========
-workload       f13ddb37      151 4,807,510 54,421,227 29,696 1 to 4,094   8 to 256
+workload       f13ddb37      127 4,746,448 54,421,227 26,822 1 to 4,094   16 to 256
 flat           181be1b6        8   983,040 31,457,280  6,144 666 to 3,703 -5 to 32
-hdr            324771bd       55   273,629  1,597,360  1,504 1 to 4,094   -38 to 511
-same_cell      32857ea0      511   345,132 14,205,300 14,140 1 to 4,094   0 to 256
-reset_core     7166c189       50   897,781  6,006,738  2,892 1 to 4,094   0 to 298
+hdr            a4157c75       51   315,314  1,608,128  1,496 1 to 4,094   -46 to 511
+same_cell      32857ea0      208   316,133  7,568,364  6,312 1 to 4,094   0 to 256
+reset_core     dcec31cc      536   897,781 91,664,575 65,821 1 to 4,094   0 to 298
 reset_fabric   4856f12b       44   897,785  6,007,267  2,892 1 to 4,094   0 to 298
 frame_skew     98f03e8b       38   626,558  4,128,247  1,724 1 to 4,094   21 to 224
-packet_cut     f398285c       37   626,556  4,127,452  1,720 1 to 4,094   21 to 205
+packet_cut     f398285c       37   626,555  4,127,452  1,720 1 to 4,094   21 to 205
 scale_change   909065e5      159   922,004 15,728,640 12,285 1 to 4,094   -74 to 272
-bad_packets    55c15fb8       37   626,559  4,127,410  1,724 1 to 4,094   21 to 256
+bad_packets    55c15fb8       37   626,559  4,127,310  1,724 1 to 4,094   21 to 256
 ============== ========= ======= ========= ========== ====== ============ ==========
 
 9. Limits of the plan
@@ -762,11 +898,20 @@ bad_packets    55c15fb8       37   626,559  4,127,410  1,724 1 to 4,094   21 to 
 
 The cases leave the following untested or rest on an assumption.
 
-- Frames are at most 136 lines high, so grid rows 5 to 7 are never
-  splatted or sliced, and rows 2 to 4 only in the two tall frames of
-  ``scale_change``. The bottom lines of a full 2,160-line frame, which the
-  design review names for D5, are not run, nor are the row and column
-  counters of the engine beyond 136 lines.
+- Only the first frame of ``reset_core`` is taller than 136 lines, with 514
+  lines in cells of 270 rows, so grid rows 5 to 7 are never splatted or
+  sliced, and rows 2 to 4 only in the two tall frames of ``scale_change``.
+  The bottom lines of a full 2,160-line frame, which the design review names
+  for D5, are not run, and the engine's row counters are run up to 513 but
+  not beyond. Of the frame cut after the 514-line frame only two lines are
+  compared.
+- The engine bench (section 4.4) checks the framing of the engine's output
+  and the order of intake, not pixel values, and a release does not count
+  it. The engine's acceptance guards are therefore held at a release by no
+  run of the top's bench.
+- Six engine mutants of the sign-off draw survive every run (section 6.1).
+  Five of them were read as changing no output, and the sixth acts only in
+  test mode.
 - The placement of the reset during the blur and the drain of the last frame
   before a reset rest on the estimates of section 2.3.
 - No case sends a packet beat on streams 1 to 3, and no case puts streams

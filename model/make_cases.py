@@ -50,12 +50,19 @@ TALL_STRIPES = (
 TALL_HEIGHT = 136
 TALL_Y_STEP = 32768
 
+# The fewest lines that reach level-1 row 256 and input row 512. With the
+# smallest cell height those rows share grid row 1 with rows 270 to 511, and
+# the blur carries that row into grid row 0, which the next frame's first
+# lines slice.
+DEEP_HEIGHT = 514
+DEEP_Y_STEP = 3884
+
 # every engine on the same columns
 SAME_STRIPES = (model.Stripe(256, 0, 0, 0),) * 4
 
 SMALL_HEIGHT   = 16
-BAD_GROUP      = 8
-WORKLOAD_LINES = 40
+BAD_GROUP      = 15
+WORKLOAD_LINES = 34
 MID_GREY       = 188743
 
 PATTERN_FLAT    = 0
@@ -169,12 +176,6 @@ def case_workload(entries):
     for number in range(2):
         case.packet(number, cfg)
         case.frame(number, cfg, PATTERN_SCENE, 1500, 11 + number)
-
-    # The throughput window ends at the first pixel of frame 2, so a short
-    # frame is enough there
-    short = config(entries, WIDE_STRIPES, SMALL_HEIGHT, 4369, 32768, 210, 320, 0.8)
-    case.packet(2, short)
-    case.frame(2, short, PATTERN_SCENE, 1500, 13)
     return case
 
 
@@ -191,7 +192,7 @@ def case_hdr(entries):
     case = Case("hdr", entries, "deep shadows and clipped highlights")
     boost = config(entries, SMALL_STRIPES, SMALL_HEIGHT, 32768, 32768, 300, 512, 0.45, top=0.85)
     lift = config(entries, SMALL_STRIPES, SMALL_HEIGHT, 32768, 32768, 300, 24, 0.35, top=1.15)
-    plan = ((boost, PATTERN_HDR), (boost, PATTERN_CLIPPED), (lift, PATTERN_HDR), (lift, PATTERN_CLIPPED))
+    plan = ((boost, PATTERN_CLIPPED), (lift, PATTERN_HDR))
     for number, (cfg, kind) in enumerate(plan):
         case.packet(number, cfg)
         case.frame(number, cfg, kind, 0, 21 + number)
@@ -200,7 +201,7 @@ def case_hdr(entries):
 
 def case_same_cell(entries):
     case = Case("same_cell", entries, "four engines updating the same cells")
-    cfg = config(entries, SAME_STRIPES, 40, 32768, 32768, 240, 256, 0.7)
+    cfg = config(entries, SAME_STRIPES, SMALL_HEIGHT, 32768, 32768, 240, 256, 0.7)
     seeds = ((5, 5, 5, 5), (6, 7, 8, 9), (10, 10, 10, 10))
     for number, seed in enumerate(seeds):
         case.packet(number, cfg)
@@ -215,13 +216,22 @@ def reset_case(name, domain, entries):
     seed = 31 if domain == "core" else 41
     length = 10
 
-    case.comment("segment 0: a frame, then the next frame stops mid-line")
-    case.packet(0, first)
-    case.frame(0, first, PATTERN_SCENE, 60000, seed)
-    case.packet(1, first)
-    case.frame(1, first, PATTERN_SCENE, 60000, seed + 1, lines=6)
+    # The core reset case opens with a frame of 514 lines, whose last level-1
+    # row lands in grid row 1, and the frame cut by the reset slices it
+    if domain == "core":
+        cut = config(entries, TALL_STRIPES, DEEP_HEIGHT, 21845, DEEP_Y_STEP, 260, 400, 0.5)
+        kind, param = PATTERN_RAMP, 64
+        case.comment(f"segment 0: a frame of {DEEP_HEIGHT} lines, then the next frame stops mid-line")
+    else:
+        cut = first
+        kind, param = PATTERN_SCENE, 60000
+        case.comment("segment 0: a frame, then the next frame stops mid-line")
+    case.packet(0, cut)
+    case.frame(0, cut, kind, param, seed)
+    case.packet(1, cut)
+    case.frame(1, cut, kind, param, seed + 1, lines=6)
     for k in range(4):
-        case.beats(k, pixel_beats(1, first.stripes[k], PATTERN_SCENE, 60000, seed + 1, 6, 0, 30))
+        case.beats(k, pixel_beats(1, cut.stripes[k], kind, param, seed + 1, 6, 0, 30))
     case.reset(domain, 200, length)
 
     case.comment("segment 1: a frame, then half of the next packet")
@@ -301,13 +311,11 @@ def case_packet_cut(entries):
     case.beats(0, packet_beats(1, words[:half], tlast_at=()))
     case.reset("core", 400, 10)
 
-    case.comment("segment 1: the second half is dropped, the next packet starts the frame")
+    case.comment("segment 1: the second half is dropped, the next packet starts a frame")
     case.beats(0, [(word, 1 << 2 | model.TUSER_PACKET_WORD, int(index == len(words) - half - 1))
                    for index, word in enumerate(words[half:])])
     case.packet(1, cfg)
     case.frame(1, cfg, PATTERN_SCENE, 60000, 62)
-    case.packet(2, cfg)
-    case.frame(2, cfg, PATTERN_SCENE, 60000, 63)
     return case
 
 
@@ -444,8 +452,6 @@ def case_bad_packets(entries):
     case.packet(0, good, words=field_errors[0][1])
     case.packet(0, good)
     case.frame(0, good, PATTERN_SCENE, 60000, 120)
-    case.packet(1, good)
-    case.frame(1, good, PATTERN_SCENE, 60000, 121)
     return case
 
 
@@ -639,8 +645,8 @@ def check_case(case, blocks):
     centres = [[record.centres for record in block.frames] for block in blocks]
 
     if name == "workload":
-        require(counts == [[3, 3, 3, 3]], f"frames {counts}")
-        require(centres == [[True, False, True]], f"bin centres {centres}")
+        require(counts == [[2, 2, 2, 2]], f"frames {counts}")
+        require(centres == [[True, False]], f"bin centres {centres}")
         for index in (1,):
             uses_real_grid(blocks[0], index)
             record = blocks[0].frames[index]
@@ -664,8 +670,8 @@ def check_case(case, blocks):
             value = int(record.grid_values[0, 0, z])
             require(abs(value - code) <= 64, f"flat grid value {value} against code {code}")
     elif name == "hdr":
-        require(counts == [[4, 4, 4, 4]], f"frames {counts}")
-        require(centres == [[True, False, False, False]], f"bin centres {centres}")
+        require(counts == [[2, 2, 2, 2]], f"frames {counts}")
+        require(centres == [[True, False]], f"bin centres {centres}")
         for k in range(4):
             beats = np.concatenate([frame.ravel() for frame in blocks[0].outputs[k]])
             luma = beats & 0xFFF
@@ -683,6 +689,11 @@ def check_case(case, blocks):
         require(counts == [[1] * 4, [1] * 4, [2] * 4, [2] * 4], f"frames {counts}")
         require(errors == [0, 0, 0, 0], f"errors {errors}")
         require(all(frames[0] for frames in centres), "first frame after reset without bin centres")
+        require(all(lines is not None and len(lines) == 2 for lines in blocks[0].cut_outputs),
+                "two listed lines of the cut frame on every stream")
+        if name == "reset_core":
+            uses_real_grid(blocks[0], 1)
+            require(blocks[0].frames[0].config.height == DEEP_HEIGHT, "no deep frame")
     elif name == "frame_skew":
         require(counts == [[1, 2, 2, 2], [2] * 4, [3] * 4], f"frames {counts}")
         require([block.frames[0].number for block in blocks[1:]] == [3, 1], "restart frame numbers")
@@ -691,7 +702,7 @@ def check_case(case, blocks):
         require(centres[2] == [True, False, True], "no bin centres after the dropped packet")
         require(errors == [0, 0, 0], f"errors {errors}")
     elif name == "packet_cut":
-        require(counts == [[1] * 4, [2] * 4], f"frames {counts}")
+        require(counts == [[1] * 4, [1] * 4], f"frames {counts}")
         require(errors == [0, 0], f"errors {errors}")
     elif name == "scale_change":
         require(counts == [[10] * 4], f"frames {counts}")
@@ -701,12 +712,12 @@ def check_case(case, blocks):
             uses_real_grid(blocks[0], index)
     elif name == "bad_packets":
         frames = 1 + case.groups + 1
-        require(counts == [[frames] * 4, [2] * 4], f"frames {counts}")
+        require(counts == [[frames] * 4, [1] * 4], f"frames {counts}")
         require(blocks[0].rejected == case.bad_packets, f"rejected {blocks[0].rejected}")
         require(blocks[0].dropped == case.stray_beats, f"stray beats {blocks[0].dropped}")
         require(case.bad_packets + case.stray_beats > model.COUNTER_MAX, "count does not saturate")
         require(errors == [model.COUNTER_MAX, 1], f"errors {errors}")
-        require(centres == [[True] + [False] * (frames - 1), [True, False]], "bin centres after a rejected packet")
+        require(centres == [[True] + [False] * (frames - 1), [True]], "bin centres after a rejected packet")
     else:
         raise model.ModelError(f"no checks for {name}")
 

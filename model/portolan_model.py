@@ -560,6 +560,7 @@ class Stream:
         self.items = items
         self.index = 0
         self.offset = 0
+        self.partial = None
 
     def at_end(self):
         return self.index >= len(self.items)
@@ -629,6 +630,7 @@ class Stream:
                 taken += 1
             self.advance()
         if taken < count:
+            self.partial = np.concatenate(parts) if parts else np.zeros(0, dtype=np.int64)
             return None, dropped
         return np.concatenate(parts), dropped
 
@@ -665,6 +667,7 @@ class Block:
         self.slice_centres = True
         self.frames = []
         self.outputs = [[] for _ in range(STRIPES)]
+        self.cut_outputs = [None] * STRIPES
         self.rejected = 0
         self.dropped = 0
         self.grid.initialize(reset_config(entries).grid_z_step)
@@ -765,6 +768,8 @@ class Block:
             flushes = []
             for k in range(STRIPES):
                 if pixels[k] is None:
+                    self.cut_outputs[k] = cut_frame_lines(streams[k].partial, config, config.stripes[k],
+                                                          grid_values)
                     continue
                 stripe = config.stripes[k]
                 frame = pixels[k].reshape(config.height, stripe.in_width)
@@ -786,6 +791,24 @@ class Block:
             self.slice_centres = False
 
 
+def cut_frame_lines(partial, config, stripe, grid):
+    """Output lines of a frame cut by a reset that leave before the reset.
+
+    Output row r leaves while input row r + 4 is taken (specification,
+    section 4.8), and depends on no later input row, so rows up to R - 5 are
+    complete once R whole input rows are in. Later rows are filled with the
+    last whole row only to give the frame its configured height.
+    """
+    rows = len(partial) // stripe.in_width
+    listed = rows - 4
+    if listed <= 0:
+        return None
+    frame = partial[:rows * stripe.in_width].reshape(rows, stripe.in_width)
+    frame = np.concatenate([frame, np.repeat(frame[-1:], config.height - rows, axis=0)])
+    tdata = engine_stages(frame, config, stripe, grid)["tdata"]
+    return output_beats(tdata)[:listed]
+
+
 def run_case(text):
     """Model a case. Returns entries, the blocks of every segment and the resets."""
     entries, segments, resets, expectations = parse_case(text)
@@ -802,12 +825,16 @@ def expected_items(blocks):
     items = []
     for segment, block in enumerate(blocks):
         for k in range(STRIPES):
-            for frame, beats in enumerate(block.outputs[k]):
+            frames = list(block.outputs[k])
+            if block.cut_outputs[k] is not None:
+                frames.append(block.cut_outputs[k])
+            for frame, beats in enumerate(frames):
                 for row, crc in enumerate(line_crcs(beats)):
                     items.append(("expect", k, segment, frame, row, beats.shape[1], crc))
         items.append(("expect_errors", segment, block.errors))
         for k in range(STRIPES):
-            items.append(("expect_frames", k, segment, len(block.outputs[k])))
+            listed = len(block.outputs[k]) + (block.cut_outputs[k] is not None)
+            items.append(("expect_frames", k, segment, listed))
     return items
 
 

@@ -91,3 +91,15 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 workload = "case=workload,seed=1"
 from_ns  = "window_start_ns"
 to_ns    = "window_end_ns"
+
+# ===========================================================================
+# Engine bench
+# ===========================================================================
+# The top's decoder passes exactly one frame of pixels to each engine, so the
+# engine's own guards against a beat beyond its frame never act there. This
+# bench drives the engine alone with every frame's first pixel presented
+# before its release.
+[[extra_bench]]
+top      = "stripe_engine_tb"
+files    = ["tb/portolan_tb_pkg.sv", "tb/stripe_engine_tb.sv"]
+plusargs = ["+case=engine_intake +seed=1"]

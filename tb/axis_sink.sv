@@ -166,13 +166,17 @@ module axis_sink
     // The write DMA stops for END_HOLD cycles after the first beat of a
     // frame's second-to-last listed line. The engine has then sent its last
     // splat, so the blur runs while output is still to come, and the clear
-    // and the next packet must wait for that output. One stream at a time
-    // holds, in turn from frame to frame, so that its engine alone is late.
-    if (beats == 1 && end_hold > 0 && frame % 4 == STREAM &&
+    // and the next packet must wait for that output. Stream k holds in frame
+    // k of a segment, so that each engine is once the late one.
+    if (beats == 1 && end_hold > 0 && frame == STREAM &&
         expected_lines.exists(line_key(STREAM, segment, frame, line + 1)) &&
         !expected_lines.exists(line_key(STREAM, segment, frame, line + 2)))
       hold_cycles = end_hold;
     if (segment == 0) begin
+      if (tuser) begin
+        first_output_cycle[STREAM].push_back(core_cycle);
+        first_output_time[STREAM].push_back($realtime);
+      end
       if (!frame_output_beats.exists(frame))
         frame_output_beats[frame] = 0;
       frame_output_beats[frame]++;

@@ -199,10 +199,6 @@ module axis_source
       if (presented_width > 0 && line_starts)
         check_line_rate();
       line_starts = tlast;
-      if (tuser[1:0] == 2'b01 && presented_segment == 0) begin
-        first_pixel_cycle[STREAM].push_back(core_cycle);
-        first_pixel_time[STREAM].push_back($realtime);
-      end
     end
 
     if (!fabric_rst_n) begin

@@ -405,49 +405,44 @@ module portolan_tmo_tb;
   // Figures
   // ==========================================================================
 
-  // Output pixels of one frame over the core cycles between the first
-  // accepted input pixels of that frame and the next
+  // Output pixels of frame 0 over the core cycles between the first output
+  // beats of frames 0 and 1. Both ends are taken at the write ports, because
+  // the read side takes the first pixels of frame 1 into its FIFO early.
   task automatic report_throughput();
-    int      frames;
-    int      measured;
     longint  start_cycle;
     longint  end_cycle;
     realtime start_time;
     realtime end_time;
 
-    frames = 1 << 30;
     for (int stream = 0; stream < 4; stream++)
-      if (first_pixel_cycle[stream].size() < frames)
-        frames = first_pixel_cycle[stream].size();
-    if (frames < 2) begin
-      report_error("workload: fewer than two frames, no throughput figure");
-      return;
-    end
-    measured = (frames >= 3) ? 1 : 0;
+      if (first_output_cycle[stream].size() < 2) begin
+        report_error("workload: fewer than two output frames, no throughput figure");
+        return;
+      end
 
-    start_cycle = first_pixel_cycle[0][measured];
-    end_cycle   = first_pixel_cycle[0][measured + 1];
-    start_time  = first_pixel_time[0][measured];
-    end_time    = first_pixel_time[0][measured + 1];
+    start_cycle = first_output_cycle[0][0];
+    end_cycle   = first_output_cycle[0][1];
+    start_time  = first_output_time[0][0];
+    end_time    = first_output_time[0][1];
     for (int stream = 1; stream < 4; stream++) begin
-      if (first_pixel_cycle[stream][measured] < start_cycle) begin
-        start_cycle = first_pixel_cycle[stream][measured];
-        start_time  = first_pixel_time[stream][measured];
+      if (first_output_cycle[stream][0] < start_cycle) begin
+        start_cycle = first_output_cycle[stream][0];
+        start_time  = first_output_time[stream][0];
       end
-      if (first_pixel_cycle[stream][measured + 1] < end_cycle) begin
-        end_cycle = first_pixel_cycle[stream][measured + 1];
-        end_time  = first_pixel_time[stream][measured + 1];
+      if (first_output_cycle[stream][1] < end_cycle) begin
+        end_cycle = first_output_cycle[stream][1];
+        end_time  = first_output_time[stream][1];
       end
     end
-    if (!frame_output_beats.exists(measured) || end_cycle <= start_cycle) begin
-      report_error($sformatf("workload: frame %0d has no output, no throughput figure", measured));
+    if (!frame_output_beats.exists(0) || end_cycle <= start_cycle) begin
+      report_error("workload: frame 0 has no output, no throughput figure");
       return;
     end
 
-    $display("INFO frame %0d: %0d output pixels in %0d core cycles", measured,
-             frame_output_beats[measured], end_cycle - start_cycle);
+    $display("INFO frame 0: %0d output pixels in %0d core cycles", frame_output_beats[0],
+             end_cycle - start_cycle);
     $display("FIGURE pixels_per_clock %.3f",
-             real'(frame_output_beats[measured]) / real'(end_cycle - start_cycle));
+             real'(frame_output_beats[0]) / real'(end_cycle - start_cycle));
     $display("FIGURE window_start_ns %.1f", start_time);
     $display("FIGURE window_end_ns %.1f", end_time);
   endtask

@@ -1,13 +1,14 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run_bench.sh  Builds the testbench once and runs the named runs
+# run_bench.sh  Builds the testbenches and runs the named runs
 # ============================================================================
 set -euo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 cd "$root"
 
-# Runs, as plusargs; a NAME selects the runs of that case
+# Runs, as plusargs; a NAME selects the runs of that case. Engine runs use
+# the engine's own bench.
 runs=(
   "+case=workload +seed=1"
   "+case=flat +seed=2"
@@ -21,6 +22,9 @@ runs=(
   "+case=bad_packets +seed=10"
   "+case=packet_cut +seed=11 +gap_pct=60 +stall_pct=60"
   "+case=hdr +seed=12 +gap_pct=70 +stall_pct=70"
+)
+engine_runs=(
+  "+case=engine_intake +seed=1"
 )
 core_period_ns=8.695
 
@@ -36,12 +40,12 @@ fi
 selected=()
 for name in "$@"; do
   if [ "$name" = all ]; then
-    selected+=("${runs[@]}")
+    selected+=("${runs[@]}" "${engine_runs[@]}")
   elif [[ "$name" == +* ]]; then
     selected+=("$name")
   else
     found=0
-    for run in "${runs[@]}"; do
+    for run in "${runs[@]}" "${engine_runs[@]}"; do
       if [[ " $run " == *" +case=$name "* ]]; then
         selected+=("$run")
         found=1
@@ -64,25 +68,49 @@ mkdir -p "$build/logs"
 sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 packages=$(grep -l '^ *package ' rtl/*.sv | sort)
 modules=$(grep -L '^ *package ' rtl/*.sv | sort)
+engine_modules=$(python3 -c 'import json; print(" ".join(json.load(open("designs/stripe_engine.json"))["files"]))')
 
-verilator --binary --timing -j 4 \
-  --top-module portolan_tmo_tb \
-  --timescale 1ns/1ps \
-  -Wno-fatal -Wno-lint -Wno-style \
-  -DFUNCTIONAL \
-  -Mdir "$build/obj" \
-  $packages $modules \
-  tb/models/sg13g2_slgcp_1.v \
-  "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  "$sram_models/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
-  "$sram_models/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-  "$sram_models/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
-  -f tb/bench_files.f \
-  > "$build/build.log" 2>&1 || {
-    tail -n 40 "$build/build.log"
-    echo "run_bench: build failed, see $build/build.log" >&2
-    exit 1
-  }
+# build TOP FOLDER FILE...
+build_bench() {
+  local top=$1 folder=$2
+  shift 2
+  verilator --binary --timing -j 4 \
+    --top-module "$top" \
+    --timescale 1ns/1ps \
+    -Wno-fatal -Wno-lint -Wno-style \
+    -DFUNCTIONAL \
+    -Mdir "$build/$folder" \
+    "$@" \
+    tb/models/sg13g2_slgcp_1.v \
+    "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    "$sram_models/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
+    "$sram_models/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+    "$sram_models/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
+    > "$build/$folder.log" 2>&1 || {
+      tail -n 40 "$build/$folder.log"
+      echo "run_bench: build failed, see $build/$folder.log" >&2
+      exit 1
+    }
+}
+
+engine_selected=0
+top_selected=0
+for run in "${selected[@]}"; do
+  is_engine=0
+  for engine_run in "${engine_runs[@]}"; do
+    [ "$run" = "$engine_run" ] && is_engine=1
+  done
+  if [ "$is_engine" -eq 1 ]; then engine_selected=1; else top_selected=1; fi
+done
+
+if [ "$top_selected" -eq 1 ]; then
+  # shellcheck disable=SC2086
+  build_bench portolan_tmo_tb obj $packages $modules -f tb/bench_files.f
+fi
+if [ "$engine_selected" -eq 1 ]; then
+  # shellcheck disable=SC2086
+  build_bench stripe_engine_tb engine_obj $engine_modules tb/portolan_tb_pkg.sv tb/stripe_engine_tb.sv
+fi
 
 # ============================================================================
 # Runs
@@ -95,7 +123,11 @@ for run in "${selected[@]}"; do
   start=$(date +%s%N)
   status=0
   # shellcheck disable=SC2086
-  "$build/obj/Vportolan_tmo_tb" $run "+period_ns=$core_period_ns" > "$log" 2>&1 || status=$?
+  binary="$build/obj/Vportolan_tmo_tb"
+  for engine_run in "${engine_runs[@]}"; do
+    [ "$run" = "$engine_run" ] && binary="$build/engine_obj/Vstripe_engine_tb"
+  done
+  "$binary" $run "+period_ns=$core_period_ns" > "$log" 2>&1 || status=$?
   elapsed=$(( ($(date +%s%N) - start) / 100000000 ))
   seconds="$((elapsed / 10)).$((elapsed % 10))"
   # The simulator's own closing lines start with '- '
