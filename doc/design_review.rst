@@ -11,7 +11,7 @@ The architecture plan was reviewed before design work against the
 requirements alone. Each finding was worked as a concrete failing case, and
 the plan was changed where the case held. A second review of the plan raised
 four more cases (R1 to R4), which are settled in the specification and the
-interface document. Findings R5 to R13 came from the first runs of the
+interface document. Findings R5 to R15 came from the runs of the
 design. Every finding has a test or a run that covers it. The bench runs
 named below are those of the Portolan-TMO verification plan.
 
@@ -104,6 +104,19 @@ R13  From some random starts the engines minor    The testbench gives the power-
      falling edge only, and the core
      reset's synchronizer can start
      at 0.
+R14  The layer R and C that placement,   minor    None yet. Values fitted to         Own RC fit check on both levels;
+     the tree and global routing use              extraction were tried on the       trial engine-rc-1.
+     (the kit platform's) give 2.4 to             engine and are to be taken into
+     2.6 times the extracted                      the flow with both levels' next
+     resistance and no Metal1                     full sign-off.
+     capacitance, so repair works on
+     estimates up to 1.17 ns off
+     extracted slack at the top.
+R15  Six engine mutants survive every    minor    None in the design, which is not   Sign-off mutant check
+     run: five change no output (a                changed to remove a mutant. The    (engine-full-6).
+     row bit, a skid count, three                 514-line frame and the engine
+     unused SRAM reads) and one acts              bench catch three earlier
+     only in test mode.                           survivors.
 ==== =================================== ======== ================================== ===================================
 
 2. Results
@@ -111,7 +124,7 @@ R13  From some random starts the engines minor    The testbench gives the power-
 
 The result of each finding's test or run on the design as it stands is
 listed below. Bench runs are those of ``make ci`` at the commit named in
-the README, where all 12 runs pass.
+the README, where all 12 top runs and the engine run pass.
 
 ==== ======================================================== ===============
 Id   Result                                                   Run
@@ -156,6 +169,9 @@ R9   Divider path met after routing                           top-route-2
 R10  Every port buffered; electrical passes at the top        top-full-1
 R11  Gate-level runs pass from every start                    engine-full-5
 R12  Electrical passes at both modes                          engine-full-5
-R13  The top's gate-level check passes 24 of 24 on the        top-full-1
-     netlists of top-full-1 with the bench of ``63e19da``     netlists
+R13  The top's gate-level check passes 24 of 24 on the        top-full-2,
+     netlists of top-full-1 from every start                  top-full-3
+R14  Open: the RC fit check fails at both levels; the trial   own checks,
+     with fitted values meets it but for Metal1 capacitance   engine-rc-1
+R15  Open: 24 of 30 engine mutants caught, bar 26             engine-full-6
 ==== ======================================================== ===============

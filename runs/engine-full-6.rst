@@ -3,9 +3,9 @@
    engine-full-6.rst  Engine sign-off with the current testbench
    ===========================================================================
 
-=============================================
+==============================================
 Run engine-full-6: sign-off, current testbench
-=============================================
+==============================================
 
 This run judged the engine layout of engine-full-5 (built from commit
 ``6a5b101``) with ``signoff run signoff/stripe_engine.toml --record`` at
