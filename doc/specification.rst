@@ -75,6 +75,12 @@ every asynchronous reset inactive (the reset synchronizers' outputs are forced
 inactive) and opens every clock gate through the gate's test enable. Scan is
 full. Chains do not mix clocks and never end on a synchronizer's first stage.
 
+With functional clocks and ``test_mode`` at 1, every clock-gated register
+loads on each ``core_clk`` edge. A slice-cache word then takes the engine's
+slice response register, which captures ``slice_resp_value`` in every cycle,
+and a configuration register or tone-curve entry takes the engine's
+registered configuration bus.
+
 Clock gates are the kit's ``sg13g2_slgcp_1`` behind the wrapper
 ``clock_gate`` and are placed on the tone curve, the configuration registers,
 the slice cache and the splat bins. The pipeline registers of the back half

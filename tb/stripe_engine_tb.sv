@@ -26,6 +26,7 @@ module stripe_engine_tb;
     int          pattern;
     int unsigned param;
     int unsigned seed;
+    int          fill;
   } frame_t;
 
   frame_t      frames[$];
@@ -42,6 +43,7 @@ module stripe_engine_tb;
 
   logic                   core_clk = 1'b0;
   logic                   core_rst_n = 1'b1;
+  logic                   test_mode = 1'b0;
   logic [1:0]             scan_out;
 
   logic                   pix_in_valid;
@@ -82,7 +84,7 @@ module stripe_engine_tb;
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
     .scan_en          (1'b0),
-    .test_mode        (1'b0),
+    .test_mode        (test_mode),
     .scan_in          (2'b00),
     .scan_out         (scan_out),
     .stripe_id        (2'd0),
@@ -142,11 +144,14 @@ module stripe_engine_tb;
   // ==========================================================================
 
   // Items: 'entries N', then one 'frame HEIGHT IN_WIDTH APRON_LEFT
-  // APRON_RIGHT FIRST_COLUMN PATTERN PARAM SEED' a line
+  // APRON_RIGHT FIRST_COLUMN PATTERN PARAM SEED' a line. 'fill VALUE' before
+  // a frame fills the slice cache with VALUE in test mode after the frame's
+  // first line.
   function automatic string load_frames(string path);
     int     file;
     int     line_number;
     int     entries;
+    int     fill;
     string  line;
     string  words[$];
     longint numbers[$];
@@ -157,6 +162,7 @@ module stripe_engine_tb;
     if (file == 0)
       return $sformatf("cannot open %s", path);
     entries     = 0;
+    fill        = -1;
     line_number = 0;
     while (!$feof(file)) begin
       line = "";
@@ -176,6 +182,9 @@ module stripe_engine_tb;
       end
       if (words[0] == "entries" && numbers.size() == 1) begin
         entries = int'(numbers[0]);
+      end else if (words[0] == "fill" && numbers.size() == 1 && numbers[0] >= 0
+                   && numbers[0] <= 65535) begin
+        fill = int'(numbers[0]);
       end else if (words[0] == "frame" && numbers.size() == 8 && entries != 0) begin
         frame.height       = int'(numbers[0]);
         frame.in_width     = int'(numbers[1]);
@@ -185,6 +194,13 @@ module stripe_engine_tb;
         frame.pattern      = int'(numbers[5]);
         frame.param        = numbers[6][31:0];
         frame.seed         = numbers[7][31:0];
+        frame.fill         = fill;
+        fill               = -1;
+        if (frame.fill >= 0 && (frame.pattern != 0 || frame.height < 2)) begin
+          $fclose(file);
+          return $sformatf("%s line %0d: a filled frame must be flat and two lines high",
+                           path, line_number);
+        end
         frames.push_back(frame);
       end else begin
         $fclose(file);
@@ -192,6 +208,8 @@ module stripe_engine_tb;
       end
     end
     $fclose(file);
+    if (fill >= 0)
+      return $sformatf("%s: 'fill' without a frame after it", path);
     if (entries != TONE_CURVE_ENTRIES)
       return $sformatf("case made for %0d tone-curve entries, the design has %0d", entries,
                        TONE_CURVE_ENTRIES);
@@ -225,11 +243,13 @@ module stripe_engine_tb;
 
   // Every frame follows the one before without a gap, so the first pixel of
   // the next frame is presented from the cycle after the last pixel of the
-  // current one is taken, long before its release.
+  // current one is taken, long before its release. A filled frame's second
+  // line waits until the fill is over.
   int source_frame;
   int source_row;
   int source_column;
   int released;
+  int filled;
 
   function automatic void present(int frame_index, int row, int column);
     frame_t frame;
@@ -238,6 +258,10 @@ module stripe_engine_tb;
       return;
     end
     frame = frames[frame_index];
+    if (frame.fill >= 0 && row >= 1 && filled < frame_index) begin
+      pix_in_valid <= 1'b0;
+      return;
+    end
     pix_in_valid <= 1'b1;
     pix_in_data  <= pattern_pixel(frame.pattern, frame.param, frame.seed,
                                   frame.first_column + column, row);
@@ -277,6 +301,9 @@ module stripe_engine_tb;
   int          out_column;
   int unsigned stall_state;
 
+  logic [LUMA_WIDTH-1:0] flat_luma;
+  logic [GAIN_WIDTH-1:0] flat_gain;
+
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       pix_out_ready <= 1'b0;
@@ -296,6 +323,21 @@ module stripe_engine_tb;
           if ($isunknown({pix_out_luma, pix_out_gain}))
             report_error($sformatf("frame %0d pixel (%0d, %0d): unknown bits", out_frame, out_row,
                                    out_column));
+
+          // After a fill every cached grid value is the fill value, and the
+          // interpolation of equal values returns that value, so the base is
+          // the same at every pixel. A flat frame also has E = Y0 and L = 0
+          // everywhere, so every output pixel of a filled frame is the same.
+          if (frames[out_frame].fill >= 0) begin
+            if (out_row == 0 && out_column == 0) begin
+              flat_luma = pix_out_luma;
+              flat_gain = pix_out_gain;
+            end else if (pix_out_luma !== flat_luma || pix_out_gain !== flat_gain) begin
+              report_error($sformatf("frame %0d pixel (%0d, %0d): luma %0d gain %0d, not %0d %0d",
+                                     out_frame, out_row, out_column, pix_out_luma,
+                                     $signed(pix_out_gain), flat_luma, $signed(flat_gain)));
+            end
+          end
           out_column++;
           if (pix_out_last) begin
             out_column = 0;
@@ -317,18 +359,33 @@ module stripe_engine_tb;
 
   // The bank section returns one credit a cycle for each request taken from
   // its queue, and answers a fetch a fixed time later. Every fetched cell
-  // holds its bin centre for the reset z step.
+  // holds its bin centre for the reset z step. In a filled frame the cells
+  // fall by 4096 a grid column from 65535 instead, so that its output pixels
+  // are equal only if the fill reached every cached word. While fill_value
+  // is set, slice_resp_value holds it.
   localparam int RESPONSE_DELAY = 4;
 
   int                    splat_queue;
   logic [CELL_WIDTH-1:0] fetch_queue[$];
   logic [CELL_WIDTH-1:0] response_cell[RESPONSE_DELAY];
   logic                  response_valid[RESPONSE_DELAY];
+  int                    fill_value = -1;
+  int                    fetch_count;
 
-  function automatic logic [CODE_WIDTH-1:0] centre(logic [CELL_WIDTH-1:0] fetched);
+  function automatic logic [CODE_WIDTH-1:0] grid_value(logic [CELL_WIDTH-1:0] fetched);
     int unsigned value;
+    if (released > 0 && frames[released - 1].fill >= 0)
+      return 16'hFFFF - {fetched[9:6], 12'h000};
     value = ((2 * int'(fetched[2:0]) + 1) << 19) / int'(RESET_GRID_Z_STEP);
     return (value > 65535) ? 16'hFFFF : value[15:0];
+  endfunction
+
+  function automatic bit grid_idle();
+    bit idle;
+    idle = fetch_queue.size() == 0 && !slice_valid && !slice_resp_valid;
+    for (int stage = 0; stage < RESPONSE_DELAY; stage++)
+      idle &= !response_valid[stage];
+    return idle;
   endfunction
 
   always @(posedge core_clk or negedge core_rst_n) begin
@@ -343,8 +400,10 @@ module stripe_engine_tb;
     end else begin
       if (splat_valid)
         splat_queue++;
-      if (slice_valid)
+      if (slice_valid) begin
         fetch_queue.push_back(slice_cell);
+        fetch_count++;
+      end
 
       splat_credit <= splat_queue > 0;
       if (splat_queue > 0)
@@ -352,7 +411,8 @@ module stripe_engine_tb;
 
       slice_resp_valid <= response_valid[RESPONSE_DELAY - 1];
       slice_resp_cell  <= response_cell[RESPONSE_DELAY - 1];
-      slice_resp_value <= centre(response_cell[RESPONSE_DELAY - 1]);
+      slice_resp_value <= (fill_value >= 0) ? CODE_WIDTH'(fill_value)
+                                            : grid_value(response_cell[RESPONSE_DELAY - 1]);
       for (int stage = RESPONSE_DELAY - 1; stage > 0; stage--) begin
         response_valid[stage] = response_valid[stage - 1];
         response_cell[stage]  = response_cell[stage - 1];
@@ -377,22 +437,77 @@ module stripe_engine_tb;
     cfg_valid <= 1'b0;
   endtask
 
-  // The next frame is configured and released once both done levels of the
-  // frame before are high, as at the top's frame boundary
-  task automatic release_frame(int index);
-    frame_t frame;
-    frame = frames[index];
+  task automatic write_geometry(frame_t frame);
     write_register(CFG_HEIGHT, frame.height);
     write_register(CFG_IN_WIDTH, frame.in_width);
     write_register(CFG_APRON_LEFT, frame.apron_left);
     write_register(CFG_APRON_RIGHT, frame.apron_right);
     write_register(CFG_FIRST_COLUMN, frame.first_column);
+  endtask
+
+  // The next frame is configured and released once both done levels of the
+  // frame before are high, as at the top's frame boundary
+  task automatic release_frame(int index);
+    write_geometry(frames[index]);
     repeat (2) @(posedge core_clk);
     frame_release <= 1'b1;
-    released = index + 1;
+    released    = index + 1;
+    fetch_count = 0;
     @(posedge core_clk);
     frame_release <= 1'b0;
     repeat (2) @(posedge core_clk);
+  endtask
+
+  // ==========================================================================
+  // Cache fill in test mode
+  // ==========================================================================
+
+  // With functional clocks, test_mode opens every clock gate, so every
+  // slice-cache word loads the fetch response register and every register
+  // and curve entry the configuration bus. The fill is made after the
+  // frame's first line, once the grid side is quiet. No fetch can then
+  // overwrite a word, and the gated stages behind the line buffers hold no
+  // pixel yet, since level-1 samples start at line 2 and output at line 4.
+  // The registers are written again before the second line is presented.
+  localparam int FILL_QUIET  = 32;
+  localparam int FILL_CYCLES = 4;
+
+  task automatic fill_cache(int index);
+    int quiet;
+    int fetches;
+
+    while (source_frame == index && source_row == 0)
+      @(posedge core_clk);
+    quiet = 0;
+    while (quiet < FILL_QUIET) begin
+      @(posedge core_clk);
+      quiet = grid_idle() ? quiet + 1 : 0;
+    end
+    if (fetch_count == 0)
+      report_error($sformatf("frame %0d: no slice fetch before the fill", index));
+
+    fetches    = fetch_count;
+    fill_value = frames[index].fill;
+    repeat (2) @(posedge core_clk);
+    test_mode <= 1'b1;
+    repeat (FILL_CYCLES) @(posedge core_clk);
+    test_mode <= 1'b0;
+    repeat (2) @(posedge core_clk);
+    fill_value = -1;
+
+    // Configuration lost in the fill
+    write_geometry(frames[index]);
+    write_register(CFG_GRID_X_STEP, RESET_GRID_STEP);
+    write_register(CFG_GRID_Y_STEP, RESET_GRID_STEP);
+    write_register(CFG_GRID_Z_STEP, RESET_GRID_Z_STEP);
+    write_register(CFG_DETAIL_GAIN, RESET_DETAIL_GAIN);
+    for (int entry = 0; entry < TONE_CURVE_ENTRIES; entry++)
+      write_register(CFG_TONE_CURVE + 8'(entry), (24575 * entry) / (TONE_CURVE_ENTRIES - 1));
+    repeat (2) @(posedge core_clk);
+    if (fetch_count != fetches || !grid_idle())
+      report_error($sformatf("frame %0d: slice fetch during the fill", index));
+    filled        = index;
+    last_progress = cycle;
   endtask
 
   // ==========================================================================
@@ -413,6 +528,8 @@ module stripe_engine_tb;
     source_row    = 0;
     source_column = 0;
     released      = 0;
+    filled        = -1;
+    fetch_count   = 0;
     out_frame     = 0;
     out_row       = 0;
     out_column    = 0;
@@ -452,6 +569,8 @@ module stripe_engine_tb;
       end
       release_frame(index);
       last_progress = cycle;
+      if (frames[index].fill >= 0)
+        fill_cache(index);
     end
     while (!(frame_splat_done && frame_out_done))
       @(posedge core_clk);
