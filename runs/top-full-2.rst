@@ -15,7 +15,9 @@ minutes, in DRC, when the machine ran out of memory with top-full-3 (the
 same layout with the next testbench) in its own DRC. Two of the six extra
 rule decks were still running; the four that ended, and the front-end,
 back-end and well decks, left report files with no marker. DRC, levels, goals and
-record did not end.
+record did not end. Its merged GDS for DRC was 223 MB, against 272 MB
+in top-full-1 and top-full-3 on the same layout, and the cause was not
+found, so these partial DRC results are not taken as the top's.
 
 Every other check ended and passed but LVS, which failed only on its
 pending row::
