@@ -36,11 +36,13 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# Stripe engine, hardened once and placed four times
+# Stripe engine, hardened once and placed four times.  Its own sign-off
+# report is named so that a top run with its own --out still finds it.
 [[macro]]
-name = "stripe_engine"
-lef  = "$engine_views/stripe_engine.lef"
-gds  = "$engine_views/stripe_engine.gds"
+name   = "stripe_engine"
+lef    = "$engine_views/stripe_engine.lef"
+gds    = "$engine_views/stripe_engine.gds"
+report = "build/signoff/stripe_engine/report.json"
 
 [macro.lib]
 slow    = "$engine_views/stripe_engine_slow.lib"
