@@ -112,11 +112,11 @@ R14  The layer R and C that placement,   minor    None yet. Values fitted to    
      capacitance, so repair works on
      estimates up to 1.17 ns off
      extracted slack at the top.
-R15  Six engine mutants survive every    minor    None in the design, which is not   Sign-off mutant check
-     run: five change no output (a                changed to remove a mutant. The    (engine-full-6).
-     row bit, a skid count, three                 514-line frame and the engine
-     unused SRAM reads) and one acts              bench catch three earlier
-     only in test mode.                           survivors.
+R15  Five engine mutants survive every   minor    None in the design, which is not   Sign-off mutant check
+     run, and none changes an output (a           changed to remove a mutant. The    (engine-full-6, and the
+     row bit, a skid count, three                 514-line frame and the engine      mutant run at ``6f61615``).
+     unused SRAM reads).                          bench catch four earlier
+                                                  survivors.
 ==== =================================== ======== ================================== ===================================
 
 2. Results
@@ -173,5 +173,6 @@ R13  The top's gate-level check passes 24 of 24 on the        top-full-2,
      netlists of top-full-1 from every start                  top-full-3
 R14  Open: the RC fit check fails at both levels; the trial   own checks,
      with fitted values meets it but for Metal1 capacitance   engine-rc-1
-R15  Open: 24 of 30 engine mutants caught, bar 26             engine-full-6
+R15  Open: 25 of 30 engine mutants caught, bar 26             mutant run at
+                                                              ``6f61615``
 ==== ======================================================== ===============
