@@ -171,7 +171,7 @@ R11  Gate-level runs pass from every start                    engine-full-5
 R12  Electrical passes at both modes                          engine-full-5
 R13  The top's gate-level check passes 24 of 24 on the        top-full-2,
      netlists of top-full-1 from every start                  top-full-3
-R14  Open: the RC fit check fails at both levels; trials     own checks,
+R14  Open: the RC fit check fails at both levels; trials      own checks,
      with fitted values bring every compared endpoint within  engine-rc-1,
      the bound, and each level needs its own capacitance      top-rc-1
 R15  Open: 25 of 30 engine mutants caught, bar 26             mutant run at
