@@ -127,8 +127,8 @@ Word       Field          Format     Range accepted
 19         grid_y_step    u0.20      3884 to 32768 (cells per row)
 20         grid_z_step    u0.20      1 to 1048575 (bins per log code)
 21         detail_gain    u4.8       any (bits [19:12] must be zero)
-22 to     tone curve     u16        any (bits [19:16] must be zero)
-21 + N    entry 0 to N-1
+22 to      tone curve     u16        any (bits [19:16] must be zero)
+21 + N     entry 0 to N-1
 ========== ============== ========== =========================================
 
 k runs from 0 to 3, so words 2 to 17 hold the four stripes. Unused high bits

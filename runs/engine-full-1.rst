@@ -3,9 +3,9 @@
    engine-full-1.rst  Engine from RTL to GDS with port buffers at the tree
    ===========================================================================
 
-==========================================
+===========================================
 Run engine-full-1: port buffers at the tree
-==========================================
+===========================================
 
 The build folder was lost in a machine stop, so the stripe engine was built
 again from an empty folder, with the back-end scripts as they stood after
