@@ -16,8 +16,10 @@ same layout with the next testbench) in its own DRC. Two of the six extra
 rule decks were still running; the four that ended, and the front-end,
 back-end and well decks, left report files with no marker. DRC, levels, goals and
 record did not end. Its merged GDS for DRC was 223 MB, against 272 MB
-in top-full-1 and top-full-3 on the same layout, and the cause was not
-found, so these partial DRC results are not taken as the top's.
+in top-full-1 and top-full-3 on the same layout. Top-drc-4 merged 223 MB
+as well, and in both runs sign-off had found the engine's report and
+took the engine as a black box, as its LVS note says. These partial DRC
+results are not taken as the top's verdict.
 
 Every other check ended and passed but LVS, which failed only on its
 pending row::
