@@ -34,6 +34,7 @@ cases-check:
 	@rm -rf build/cases && mkdir -p build/cases
 	$(PYTHON) model/make_cases.py --output build/cases
 	diff -r --exclude=floorplan --exclude=flat_timing --exclude=flat_clock --exclude=rc_fit \
+	    --exclude=antenna_strict \
 	    --exclude=scan_shift --exclude=engine_intake.case tests/cases build/cases
 	$(PYTHON) model/portolan_model.py $(filter-out tests/cases/engine_intake.case,$(wildcard tests/cases/*.case)) \
 	    --package rtl/portolan_pkg.sv
@@ -75,7 +76,7 @@ early:
 # Every step runs even after an earlier one has failed, and the summary
 # gives each step's verdict and wall time.  The engine's early sign-off is part of
 # engine-ci, so only the top's follows.
-CI_STEPS   ?= tools-check cases-check floorplan-check-selftest check-reset-x-rtl function \
+CI_STEPS   ?= tools-check cases-check floorplan-check-selftest check-antenna-strict-selftest check-reset-x-rtl function \
               engine-ci floorplan-check-engine scan-selftest-stitch top-early floorplan-check-top-stitch \
               mutants
 CI_SUMMARY := $(CHECKS_DIR)/ci_summary.txt

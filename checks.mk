@@ -40,7 +40,7 @@ endef
 
 checks:
 	$(call run_each,floorplan-check check-scan check-reset-x check-hold check-flat check-flat-clock \
-	                check-rc-fit)
+	                check-rc-fit check-antenna-strict)
 
 # ===========================================================================
 # Netlists of the checked stage
@@ -458,4 +458,72 @@ check-rc-fit-selftest: $(TECH_TCL)
 	 run_case metal3_doubled "Metal3 C factor" CHECK_SET_RC=$(RC_FIT_CASES)/metal3_doubled.tcl; \
 	 run_case tight_slack "endpoints outside the slack bound" CHECK_MAX_SLACK_SHARE=0.004; \
 	 run_case missing_db "no file" CHECK_DB=$(RC_FIT_SELFTEST)/absent.odb; \
+	 exit $$failed
+
+# ===========================================================================
+# Stricter antenna check of the top's merged GDS
+# ===========================================================================
+# The kit's antenna deck takes a net as protected when any diffusion joins
+# it, even through a higher metal than the one being etched.  A net that
+# crosses an engine's edge is joined to its driver only at the top, so an
+# engine's gate can be charged by the top's lower metals with no diode; the
+# router's own antenna check reads the engine's abstract, which has no gate
+# area.  scripts/antenna_strict.py derives a stricter deck from the kit's at
+# run time and judges its markers (Ant.b up to 1.1 times its limit stands).
+ANTENNA_DIR     := build/antenna_strict
+ANTENNA_CASES   := tests/cases/antenna_strict
+ANTENNA_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_THREADS ?= 4
+KLAYOUT         ?= klayout
+
+.PHONY: check-antenna-strict check-antenna-strict-selftest
+
+$(ANTENNA_DIR)/strict.drc: scripts/antenna_strict.py
+	@mkdir -p $(@D)
+	@python3 scripts/antenna_strict.py deck $(ANTENNA_KIT) $@
+
+# $(call antenna_run,GDS,TOP CELL,STEM): the deck's report in STEM.lyrdb,
+# its log in STEM.log; a log with an error or no report fails the run
+define antenna_run
+rm -f $(3).lyrdb; \
+$(KLAYOUT) -b -r $(abspath $(ANTENNA_DIR)/strict.drc) -rd input=$(abspath $(1)) -rd topcell=$(2) \
+  -rd report=$(abspath $(3)).lyrdb -rd threads=$(ANTENNA_THREADS) > $(3).log 2>&1 \
+  && ! grep -q 'ERROR' $(3).log && [ -s $(3).lyrdb ]
+endef
+
+check-antenna-strict: $(ANTENNA_DIR)/$(TOP).rpt
+
+$(ANTENNA_DIR)/$(TOP).rpt: $(TOP_DIR)/final.gds $(ANTENNA_DIR)/strict.drc
+	@echo "checks: stricter antenna rules on $<"
+	@$(call antenna_run,$<,$(TOP),$(ANTENNA_DIR)/$(TOP)) \
+	 || { grep -m5 ERROR $(ANTENNA_DIR)/$(TOP).log; echo "check-antenna-strict: the deck did not end"; exit 1; }
+	@python3 scripts/antenna_strict.py judge $(ANTENNA_DIR)/$(TOP).lyrdb $@.new && mv $@.new $@
+
+# Each drawn case (tests/cases/antenna_strict/make_cases.py) is run through
+# the deck: a gate under a 10 um plate must fail, one over the limit but
+# within the margin and a clean one must pass.  A report that is no report
+# database and a kit deck that the edits do not match must stop the check.
+ANTENNA_SELFTEST := $(ANTENNA_DIR)/selftest
+
+check-antenna-strict-selftest: $(ANTENNA_DIR)/strict.drc
+	@rm -rf $(ANTENNA_SELFTEST) && mkdir -p $(ANTENNA_SELFTEST)
+	@$(KLAYOUT_PYTHON) $(ANTENNA_CASES)/make_cases.py $(ANTENNA_SELFTEST)
+	@failed=0; \
+	 for case in over_limit:1 in_margin:0 clean:0; do \
+	   name=$${case%:*}; expected=$${case#*:}; stem=$(ANTENNA_SELFTEST)/$$name; \
+	   if ! { $(call antenna_run,$$stem.gds,antenna_case,$$stem); }; then \
+	     echo "check-antenna-strict-selftest: $$name: the deck did not end"; failed=1; continue; \
+	   fi; \
+	   python3 scripts/antenna_strict.py judge $$stem.lyrdb $$stem.rpt > /dev/null; status=$$?; \
+	   if [ $$status -eq $$expected ]; then echo "check-antenna-strict-selftest: $$name $$(awk '/^result/ {print $$2}' $$stem.rpt) as expected"; \
+	   else echo "check-antenna-strict-selftest: $$name MISS (exit $$status, expected $$expected)"; failed=1; fi; \
+	 done; \
+	 if python3 scripts/antenna_strict.py judge $(ANTENNA_CASES)/not_a_report.lyrdb $(ANTENNA_SELFTEST)/bad.rpt \
+	      2>&1 | grep -q '^Error: .*no report database'; then \
+	   echo "check-antenna-strict-selftest: not_a_report stops the check as expected"; \
+	 else echo "check-antenna-strict-selftest: not_a_report MISS"; failed=1; fi; \
+	 if python3 scripts/antenna_strict.py deck $(ANTENNA_CASES)/not_a_deck.drc $(ANTENNA_SELFTEST)/bad.drc \
+	      2>&1 | grep -q '^Error: the edit'; then \
+	   echo "check-antenna-strict-selftest: not_a_deck stops the check as expected"; \
+	 else echo "check-antenna-strict-selftest: not_a_deck MISS"; failed=1; fi; \
 	 exit $$failed
