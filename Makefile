@@ -6,6 +6,7 @@
 
 include flow/flow.mk
 include flow/top.mk
+include flow/handoff.mk
 include checks.mk
 
 PYTHON      ?= python3
@@ -113,4 +114,4 @@ signoff-engine: engine-signoff
 signoff-top: engine-all top-all
 	signoff run signoff/$(TOP).toml
 
-all: signoff
+all: signoff handoff
