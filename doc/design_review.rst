@@ -11,7 +11,7 @@ The architecture plan was reviewed before design work against the
 requirements alone. Each finding was worked as a concrete failing case, and
 the plan was changed where the case held. A second review of the plan raised
 four more cases (R1 to R4), which are settled in the specification and the
-interface document. Findings R5 to R15 came from the runs of the
+interface document. Findings R5 to R16 came from the runs of the
 design. Every finding has a test or a run that covers it. The bench runs
 named below are those of the Portolan-TMO verification plan.
 
@@ -113,10 +113,19 @@ R14  The layer R and C that placement,   minor    None yet. Values fitted to    
      estimates up to 1.17 ns off
      extracted slack at the top.
 R15  Five engine mutants survive every   minor    None in the design, which is not   Sign-off mutant check
-     run, and none changes an output (a           changed to remove a mutant. The    (engine-full-6, and the
-     row bit, a skid count, three                 514-line frame and the engine      mutant run at ``6f61615``).
+     run, and none changes an output (a           changed to remove a mutant. The    (engine-full-6,
+     row bit, a skid count, three                 514-line frame and the engine      engine-full-7).
      unused SRAM reads).                          bench catch four earlier
                                                   survivors.
+R16  A net that crosses an engine's edge minor    None needed so far. A stricter     Own stricter antenna check on the
+     is joined to its driver only at the          antenna check runs on the top's    top's merged GDS.
+     top, where the router's antenna              merged GDS: a layer's ratio counts
+     check reads the engine's abstract            while no diffusion is joined
+     (no gate area), and the kit's deck           through it or a layer below.
+     takes a driver joined through a
+     higher metal as protection, so an
+     engine's gate could be charged
+     unseen.
 ==== =================================== ======== ================================== ===================================
 
 2. Results
@@ -174,6 +183,7 @@ R13  The top's gate-level check passes 24 of 24 on the        top-full-2,
 R14  Open: the RC fit check fails at both levels; trials      own checks,
      with fitted values bring every compared endpoint within  engine-rc-1,
      the bound, and each level needs its own capacitance      top-rc-1
-R15  Open: 25 of 30 engine mutants caught, bar 26             mutant run at
-                                                              ``6f61615``
+R15  Open: 25 of 30 engine mutants caught, bar 26             engine-full-7
+R16  No marker on the top's merged GDS, whose engines' gates  stricter
+     and the top's own are all judged                         antenna check
 ==== ======================================================== ===============

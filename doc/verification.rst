@@ -935,9 +935,10 @@ The cases leave the following untested or rest on an assumption.
   and the order of intake, not pixel values, and a release does not count
   it. The engine's acceptance guards are therefore held at a release by no
   run of the top's bench.
-- Six engine mutants of the sign-off draw survive every run (section 6.1).
-  Five of them were read as changing no output, and the sixth acts only in
-  test mode.
+- Five engine mutants of the sign-off draw survive every run (section 6.1),
+  and each was read as changing no output. The one that acts only in test
+  mode is caught by the engine bench's test-mode frame alone, which a
+  release does not count.
 - The placement of the reset during the blur and the drain of the last frame
   before a reset rest on the estimates of section 2.3.
 - No case sends a packet beat on streams 1 to 3, and no case puts streams

@@ -16,3 +16,4 @@ engine-full-5,2026-12-20,6a5b101,stripe_engine,final,0.740,0.000,0.088,150,0,656
 top-full-1,2026-12-20,6a5b101,portolan_tmo,final,0.042,0.000,0.078,4767,0,1181869.3,clean clone on engine-full-5 views; placed core +0.193 fabric +0.790; first full sign-off of the top
 engine-rc-1,2026-12-21,55596c7,stripe_engine,final,0.763,0.000,0.097,7,0,650701.9,trial with layer RC fitted to extraction (not committed); GR overflow 7; RC check fails only on Metal1 C (0.846)
 top-rc-1,2026-12-21,55596c7,portolan_tmo,final,0.331,0.000,0.068,5056,0,1191378.6,trial on engine-rc-1 views with layer RC fitted to extraction (not committed); all 208 endpoints within 4%; RC check fails on Metal1 and TopMetal1 C
+top-rc-2,2026-12-21,55596c7,portolan_tmo,final,0.414,0.000,0.069,5046,0,1194568.3,trial on engine-rc-1 views with the top's own fitted layer RC (not committed); all 209 endpoints within 4%; RC check fails on Metal5 C (1.193) and TopMetal1 R (unfit)

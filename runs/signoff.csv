@@ -1,4 +1,21 @@
 name,figure,value
+portolan_tmo,bench_cycles,79463
+portolan_tmo,bench_pixels_per_clock,3.31
+portolan_tmo,bench_window_end_ns,386109
+portolan_tmo,bench_window_start_ns,43100.3
+portolan_tmo,cell_area_um2,1.18187e+06
+portolan_tmo,core_area_um2,1.12731e+07
+portolan_tmo,die_area_um2,1.13423e+07
+portolan_tmo,excepted_endpoints,1124
+portolan_tmo,exceptions,40
+portolan_tmo,hold_slack_ns,0.096948
+portolan_tmo,max_delays_ns,16.213
+portolan_tmo,period_ns,8.695
+portolan_tmo,power_mw,253.232
+portolan_tmo,setup_slack_ns,0.031679
+portolan_tmo,synth_cells,49543
+portolan_tmo,timed_endpoints,45043
+portolan_tmo,wire_length_um,5.92994e+06
 stripe_engine,bench_cycles,79463
 stripe_engine,bench_pixels_per_clock,3.31
 stripe_engine,bench_window_end_ns,386109
