@@ -77,7 +77,8 @@ early:
 # Every step runs even after an earlier one has failed, and the summary
 # gives each step's verdict and wall time.  The engine's early sign-off is part of
 # engine-ci, so only the top's follows.
-CI_STEPS   ?= tools-check cases-check floorplan-check-selftest check-antenna-strict-selftest check-reset-x-rtl function \
+CI_STEPS   ?= tools-check cases-check layer-rc-check floorplan-check-selftest check-antenna-strict-selftest \
+              check-reset-x-rtl function \
               engine-ci floorplan-check-engine scan-selftest-stitch top-early floorplan-check-top-stitch \
               mutants
 CI_SUMMARY := $(CHECKS_DIR)/ci_summary.txt

@@ -406,7 +406,8 @@ RC_FIT_SLACK_SHARE  := 0.04
 # STEM/; VARIABLES replace inputs for the self-test
 define rc_fit_run
 env CHECK_TECH=$(abspath $(TECH_TCL)) CHECK_LEVEL=$(1) CHECK_DB=$(2) CHECK_SDC=constraints/$(1)/func.sdc \
-CHECK_LIBS="$(3)" CHECK_SET_RC= CHECK_RCX_RULES= CHECK_MAX_FIT_ERROR=$(RC_FIT_ERROR) \
+CHECK_LIBS="$(3)" CHECK_SET_RC= CHECK_LAYER_RC=flow/$(1)/layer_rc.tcl CHECK_RCX_RULES= \
+CHECK_MAX_FIT_ERROR=$(RC_FIT_ERROR) \
 CHECK_MIN_LAYER_SHARE=$(RC_FIT_LAYER_SHARE) CHECK_PATHS=$(RC_FIT_PATHS) \
 CHECK_MAX_SLACK_SHARE=$(RC_FIT_SLACK_SHARE) CHECK_WORK=$(4) CHECK_REPORT=$(4).rpt $(5) \
 $(LAYOUT) scripts/rc_fit.tcl > $(4).log 2>&1
@@ -437,8 +438,8 @@ check-rc-fit: $(TECH_TCL)
 	 exit $$failed
 
 # Every bad input must stop the check on the engine with its own message:
-# Metal3 capacitance doubled, a slack bound of a tenth, and a missing
-# database.
+# Metal3 capacitance doubled, Metal3 resistance doubled, a slack bound of a
+# tenth, and a missing database.
 RC_FIT_SELFTEST := $(RC_FIT_DIR)/selftest
 
 check-rc-fit-selftest: $(TECH_TCL)
@@ -455,7 +456,8 @@ check-rc-fit-selftest: $(TECH_TCL)
 	     grep Error $(RC_FIT_SELFTEST)/$$name.log; failed=1; \
 	   fi; \
 	 }; \
-	 run_case metal3_doubled "Metal3 C factor" CHECK_SET_RC=$(RC_FIT_CASES)/metal3_doubled.tcl; \
+	 run_case metal3_doubled "Metal3 C factor" CHECK_SET_RC=$(RC_FIT_CASES)/metal3_doubled.tcl CHECK_LAYER_RC=; \
+	 run_case metal3_r_doubled "Metal3 R factor" CHECK_SET_RC=$(RC_FIT_CASES)/metal3_r_doubled.tcl CHECK_LAYER_RC=; \
 	 run_case tight_slack "endpoints outside the slack bound" CHECK_MAX_SLACK_SHARE=0.004; \
 	 run_case missing_db "no file" CHECK_DB=$(RC_FIT_SELFTEST)/absent.odb; \
 	 exit $$failed

@@ -18,7 +18,7 @@ ENGINE_SDC      := constraints/$(ENGINE)/func.sdc
 ENGINE_SIGNOFF  := signoff/$(ENGINE).toml
 STAMPS          := $(ENGINE_DIR)/stamps
 
-FLOW_SCRIPTS    := flow/scripts/common.tcl
+FLOW_SCRIPTS    := flow/scripts/common.tcl flow/$(ENGINE)/layer_rc.tcl
 BLOCK_SCRIPTS   := $(ENGINE_SETTINGS) flow/$(ENGINE)/floorplan.tcl flow/$(ENGINE)/pdn.tcl
 
 # A stage that fails, also on its margin, leaves no output behind
@@ -266,6 +266,35 @@ $(ENGINE_DIR)/views/$(ENGINE).lef: $(ENGINE_DIR)/views/$(ENGINE)_slow.lib
 $(ENGINE_DIR)/views/$(ENGINE).gds: $(ENGINE_DIR)/final.gds
 	@mkdir -p $(@D)
 	@cp $< $@
+
+# ===========================================================================
+# Layer R and C of each level
+# ===========================================================================
+# flow/LEVEL/layer_rc.tcl is generated from the fits that the RC fit check
+# (make check-rc-fit) made on routed layouts, kept in runs/layer_rc_fits.csv
+# (add a run's with flow/tech/fit_layer_rc.py add).  Each level takes the
+# mean of the runs named here.
+LAYER_RC_TABLE               := runs/layer_rc_fits.csv
+LAYER_RC_RUNS_stripe_engine  := engine-full-5,engine-rc-1
+LAYER_RC_RUNS_portolan_tmo   := top-full-1,top-rc-1,top-rc-2
+LAYER_RC_LEVELS              := stripe_engine portolan_tmo
+
+.PHONY: layer-rc layer-rc-check
+
+# $(call layer_rc,LEVEL,OUT): the level's values from the table into OUT
+define layer_rc
+python3 flow/tech/fit_layer_rc.py write --table $(LAYER_RC_TABLE) --level $(1) \
+    --runs $(LAYER_RC_RUNS_$(1)) --out $(2)
+endef
+
+layer-rc:
+	@$(foreach level,$(LAYER_RC_LEVELS),$(call layer_rc,$(level),flow/$(level)/layer_rc.tcl) &&) true
+
+# The committed files must be what the generator gives from the table
+layer-rc-check:
+	@mkdir -p build/layer_rc
+	@$(foreach level,$(LAYER_RC_LEVELS),$(call layer_rc,$(level),build/layer_rc/$(level).tcl) \
+	   && diff -u flow/$(level)/layer_rc.tcl build/layer_rc/$(level).tcl &&) true
 
 # ===========================================================================
 # Continuous integration

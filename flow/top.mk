@@ -32,7 +32,8 @@ TOP_RTL         := rtl/portolan_pkg.sv \
                    rtl/config_decoder.sv \
                    rtl/$(TOP).sv
 
-TOP_SCRIPTS     := flow/scripts/common.tcl $(TOP_SETTINGS) flow/$(TOP)/clock_margins.tcl $(TOP_FLOW_SDC)
+TOP_SCRIPTS     := flow/scripts/common.tcl $(TOP_SETTINGS) flow/$(TOP)/layer_rc.tcl flow/$(TOP)/clock_margins.tcl \
+                   $(TOP_FLOW_SDC)
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-guides top-place top-timing top-picture top-ci
 

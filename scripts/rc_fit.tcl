@@ -3,10 +3,17 @@
 # Layer RC of the estimates against extraction
 # ---------------------------------------------------------------------------
 # One routed level a session, at the slow corner in functional mode.  The
-# estimate is the flow's own: the platform's layer values on the global
-# routes kept in the database.  CHECK_SET_RC and CHECK_RCX_RULES replace
-# the technology set-up's files, and CHECK_LIBS adds Liberty files, where
-# they are not empty.
+# estimate is the flow's own: the platform's layer values, then the level's
+# fitted ones (CHECK_LAYER_RC, the flow's flow/LEVEL/layer_rc.tcl), on the
+# global routes kept in the database.  CHECK_SET_RC and CHECK_RCX_RULES
+# replace the technology set-up's files, and CHECK_LIBS adds Liberty
+# files, where they are not empty.
+#
+# A layer's capacitance is judged where it holds CHECK_MIN_LAYER_SHARE of
+# the routed length, and its resistance where it holds that share of the
+# estimate's wire resistance: a layer that adds almost no resistance (the
+# top's thick TopMetal1) leaves its resistance unresolved by the fit, and
+# an error there cannot move a path's delay.
 
 foreach variable {CHECK_TECH CHECK_LEVEL CHECK_DB CHECK_SDC CHECK_MAX_FIT_ERROR CHECK_MIN_LAYER_SHARE
                   CHECK_PATHS CHECK_MAX_SLACK_SHARE CHECK_WORK CHECK_REPORT} {
@@ -56,6 +63,14 @@ set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 source $::env(CHECK_SET_RC)
+if {![info exists ::env(CHECK_LAYER_RC)]} { set ::env(CHECK_LAYER_RC) {} }
+if {$::env(CHECK_LAYER_RC) ne ""} {
+    if {![file isfile $::env(CHECK_LAYER_RC)]} {
+        puts "Error: no file $::env(CHECK_LAYER_RC) (CHECK_LAYER_RC)"
+        exit 1
+    }
+    source $::env(CHECK_LAYER_RC)
+}
 
 # ===========================================================================
 # Layer values in force
@@ -351,8 +366,10 @@ foreach name [array names wire] {
     }
 }
 set fitted_layers {}
+set total_resistance 0.0
 foreach layer $wire_layers {
     if {$layer_length($layer) > 0} { lappend fitted_layers $layer }
+    set total_resistance [expr {$total_resistance + $layer_length($layer) * $unit_r($layer)}]
 }
 
 set c_rows {}
@@ -429,15 +446,16 @@ foreach layer $fitted_layers fitted_c [lrange $c_fit 0 end] fitted_r [lrange $r_
     set factor_r unfit
     if {$fitted_c > 0} { set factor_c [format %.3f [expr {$unit_c($layer) / $fitted_c}]] }
     if {$fitted_r > 0} { set factor_r [format %.3f [expr {$unit_r($layer) / $fitted_r}]] }
-    set judged [expr {$share >= $::env(CHECK_MIN_LAYER_SHARE)}]
-    if {$judged} {
-        foreach kind {C R} factor [list $factor_c $factor_r] {
-            if {$factor eq "unfit" || abs($factor - 1.0) > $bound} {
-                lappend reasons "$layer $kind factor $factor"
-            }
+    set share_r [expr {$layer_length($layer) * $unit_r($layer) / $total_resistance}]
+    set judged {}
+    if {$share >= $::env(CHECK_MIN_LAYER_SHARE)} { lappend judged C }
+    if {$share_r >= $::env(CHECK_MIN_LAYER_SHARE)} { lappend judged R }
+    foreach kind {C R} factor [list $factor_c $factor_r] {
+        if {$kind in $judged && ($factor eq "unfit" || abs($factor - 1.0) > $bound)} {
+            lappend reasons "$layer $kind factor $factor"
         }
     }
-    lappend rows [list $layer $share $factor_c $factor_r $judged]
+    lappend rows [list $layer $share $share_r $factor_c $factor_r [expr {[llength $judged] ? [join $judged ,] : "no"}]]
 }
 if {$within < [dict size $compared]} {
     lappend reasons "[expr {[dict size $compared] - $within}] endpoints outside the slack bound"
@@ -452,20 +470,23 @@ set report [open $::env(CHECK_REPORT).new w]
 puts $report [format "%-34s %s" level      $::env(CHECK_LEVEL)]
 puts $report [format "%-34s %s" database   $::env(CHECK_DB)]
 puts $report [format "%-34s %s" layer_rc   [file tail $::env(CHECK_SET_RC)]]
+puts $report [format "%-34s %s" level_rc   [expr {$::env(CHECK_LAYER_RC) eq "" ? "none" : $::env(CHECK_LAYER_RC)}]]
 puts $report [format "%-34s %s" rules      [file tail $::env(CHECK_RCX_RULES)]]
 puts $report [format "%-34s %d" routed_nets [llength $nets]]
 puts $report ""
 puts $report "Layer fit: estimate value over least-squares value (factor), and"
 puts $report "estimate over extraction on nets with 80% of their length on the layer."
-puts $report [format "%-10s %6s %9s %9s %8s %7s %8s %7s %8s %7s %6s %6s" layer share \
-                  c_pf_um c_fit factor_c ratio_c r_ohm_um r_fit factor_r ratio_r nets judged]
+puts $report "share: of the routed length; share_r: of the estimate's wire resistance;"
+puts $report "judged: C where share, R where share_r reaches the minimum share."
+puts $report [format "%-10s %6s %9s %9s %8s %7s %7s %8s %7s %8s %7s %6s %6s" layer share \
+                  c_pf_um c_fit factor_c ratio_c share_r r_ohm_um r_fit factor_r ratio_r nets judged]
 foreach row $rows fitted_c [lrange $c_fit 0 end] fitted_r [lrange $r_fit 0 end-1] {
-    lassign $row layer share factor_c factor_r judged
-    puts $report [format "%-10s %5.1f%% %9.3e %9.3e %8s %7s %8.4f %7.4f %8s %7s %6d %6s" $layer \
+    lassign $row layer share share_r factor_c factor_r judged
+    puts $report [format "%-10s %5.1f%% %9.3e %9.3e %8s %7s %6.2f%% %8.4f %7.4f %8s %7s %6d %6s" $layer \
                       [expr {100 * $share}] $unit_c($layer) $fitted_c \
-                      $factor_c [ratio $dominant($layer,c)] $unit_r($layer) $fitted_r $factor_r \
-                      [ratio $dominant($layer,r)] [lindex $dominant($layer,c) 2] \
-                      [expr {$judged ? "yes" : "no"}]]
+                      $factor_c [ratio $dominant($layer,c)] [expr {100 * $share_r}] \
+                      $unit_r($layer) $fitted_r $factor_r \
+                      [ratio $dominant($layer,r)] [lindex $dominant($layer,c) 2] $judged]
 }
 puts $report [format "%-34s %.2f ohm fitted %.2f ohm" via_r $unit_via [lindex $r_fit end]]
 puts $report [format "%-34s %.1f" max_fit_error_pct [expr {100 * $bound}]]

@@ -38,6 +38,9 @@ proc read_constraints {{free_ports {}}} {
     read_sdc $::env(FLOW_SDC)
     foreach port $free_ports { unset_case_analysis [get_ports $port] }
     source [lindex $tech(set_rc) 0]
+    # The level's own layer values, fitted to extraction on its routed
+    # layouts (generated beside its settings by flow/tech/fit_layer_rc.py)
+    source [file join [file dirname $::env(FLOW_SETTINGS)] layer_rc.tcl]
 }
 
 # Checkpoint as database and as DEF

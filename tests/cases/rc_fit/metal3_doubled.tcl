@@ -1,9 +1,10 @@
 # ---------------------------------------------------------------------------
 # metal3_doubled.tcl
-# Platform layer values with Metal3 capacitance doubled
+# The engine's layer values with Metal3 capacitance doubled
 # ---------------------------------------------------------------------------
-# Read in place of the platform's file, it must make the RC fit fail on
-# Metal3 capacitance, which passes with the platform's own value.
+# Read in place of the platform's file, with no level file after it, it
+# gives the platform's values and then the engine's fitted ones, Metal3's
+# capacitance doubled.  It must make the RC fit fail on Metal3 capacitance.
 
 rename set_layer_rc platform_set_layer_rc
 proc set_layer_rc {args} {
@@ -15,6 +16,7 @@ proc set_layer_rc {args} {
 }
 
 source [lindex $::tech(set_rc) 0]
+source flow/stripe_engine/layer_rc.tcl
 
 rename set_layer_rc {}
 rename platform_set_layer_rc set_layer_rc
