@@ -275,7 +275,7 @@ $(ENGINE_DIR)/views/$(ENGINE).gds: $(ENGINE_DIR)/final.gds
 # (add a run's with flow/tech/fit_layer_rc.py add).  Each level takes the
 # mean of the runs named here.
 LAYER_RC_TABLE               := runs/layer_rc_fits.csv
-LAYER_RC_RUNS_stripe_engine  := engine-full-5,engine-rc-1
+LAYER_RC_RUNS_stripe_engine  := engine-full-5,engine-rc-1,engine-rc-2
 LAYER_RC_RUNS_portolan_tmo   := top-full-1,top-rc-1,top-rc-2
 LAYER_RC_LEVELS              := stripe_engine portolan_tmo
 

@@ -27,3 +27,14 @@ top-rc-2,portolan_tmo,Metal3,35.3,1.922e-04,0.4397
 top-rc-2,portolan_tmo,Metal4,14.9,1.349e-04,0.4397
 top-rc-2,portolan_tmo,Metal5,23.8,1.476e-04,0.4391
 top-rc-2,portolan_tmo,TopMetal1,1.5,1.351e-04,-0.0031
+engine-rc-2,stripe_engine,Metal1,4.1,1.794e-04,0.6852
+engine-rc-2,stripe_engine,Metal2,29.5,1.352e-04,0.4395
+engine-rc-2,stripe_engine,Metal3,34.1,1.647e-04,0.4403
+engine-rc-2,stripe_engine,Metal4,18.4,1.201e-04,0.4398
+engine-rc-2,stripe_engine,Metal5,13.8,1.255e-04,0.4395
+top-rc-3,portolan_tmo,Metal1,4.0,1.403e-04,0.6870
+top-rc-3,portolan_tmo,Metal2,20.2,1.402e-04,0.4396
+top-rc-3,portolan_tmo,Metal3,35.5,2.006e-04,0.4400
+top-rc-3,portolan_tmo,Metal4,15.0,1.372e-04,0.4397
+top-rc-3,portolan_tmo,Metal5,23.9,1.446e-04,0.4391
+top-rc-3,portolan_tmo,TopMetal1,1.5,1.411e-04,-0.0044
