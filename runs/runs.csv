@@ -17,3 +17,5 @@ top-full-1,2026-12-20,6a5b101,portolan_tmo,final,0.042,0.000,0.078,4767,0,118186
 engine-rc-1,2026-12-21,55596c7,stripe_engine,final,0.763,0.000,0.097,7,0,650701.9,trial with layer RC fitted to extraction (not committed); GR overflow 7; RC check fails only on Metal1 C (0.846)
 top-rc-1,2026-12-21,55596c7,portolan_tmo,final,0.331,0.000,0.068,5056,0,1191378.6,trial on engine-rc-1 views with layer RC fitted to extraction (not committed); all 208 endpoints within 4%; RC check fails on Metal1 and TopMetal1 C
 top-rc-2,2026-12-21,55596c7,portolan_tmo,final,0.414,0.000,0.069,5046,0,1194568.3,trial on engine-rc-1 views with the top's own fitted layer RC (not committed); all 209 endpoints within 4%; RC check fails on Metal5 C (1.193) and TopMetal1 R (unfit)
+engine-rc-2,2026-12-21,41b5059,stripe_engine,final,0.934,0.000,0.095,3,0,647466.8,committed layer RC (mean of two fits); RC check fails only on Metal1 C (0.847); 217 of 217 endpoints within 4%
+top-rc-3,2026-12-21,41b5059,portolan_tmo,final,0.399,0.000,0.091,4878,0,1204103.0,committed layer RC (mean of three fits) on engine-rc-2; RC check passes, 214 of 214 endpoints within 4%
