@@ -193,7 +193,7 @@ top-global-route: $(TOP_DIR)/global_route.odb
 top-route:        $(TOP_DIR)/detail_route.odb
 top-final:        $(TOP_DIR)/final.odb
 top-gds:          $(TOP_DIR)/final.gds
-top-all:          $(TOP_DIR)/final.gds
+top-all:          $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
 
 $(TOP_STAMPS)/cts.sha256: $(TOP_DIR)/detail_place.odb flow/scripts/cts.tcl $(TOP_BACKEND) $(TOP_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
@@ -243,3 +243,11 @@ $(TOP_DIR)/final.gds: $(TOP_STAMPS)/gds.sha256
 	@$(KLAYOUT_PYTHON) flow/scripts/merge_gds.py --def $(TOP_DIR)/final.def \
 	    --lef-list $(TOP_DIR)/lef.list --gds-list $(TOP_DIR)/gds.list --top $(TOP) --out $@ \
 	    > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }
+
+# Picture of the routed top, engines as their abstracts
+$(TOP_DIR)/final.png: $(TOP_DIR)/final.def $(TOP_DIR)/lef.list flow/scripts/picture.tcl
+	@echo "picture: $(TOP)"
+	@FLOW_LEF="$$(cat $(TOP_DIR)/lef.list)" FLOW_IN=$(abspath $(TOP_DIR)/final.def) \
+	 FLOW_OUT=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	 openroad -exit -no_splash flow/scripts/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1 \
+	 || { tail -20 $(TOP_DIR)/logs/picture.log; exit 1; }
