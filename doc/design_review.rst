@@ -104,17 +104,17 @@ R13  From some random starts the engines minor    The testbench gives the power-
      falling edge only, and the core
      reset's synchronizer can start
      at 0.
-R14  The layer R and C that placement,   minor    None yet. Values fitted to         Own RC fit check on both levels;
-     the tree and global routing use              extraction were tried on the       trial engine-rc-1.
-     (the kit platform's) give 2.4 to             engine and are to be taken into
-     2.6 times the extracted                      the flow with both levels' next
-     resistance and no Metal1                     full sign-off.
-     capacitance, so repair works on
+R14  The layer R and C that placement,   minor    Each level reads its own values    Own RC fit check on both levels;
+     the tree and global routing use              after the platform's: the mean of  trials engine-rc-1, top-rc-1,
+     (the kit platform's) give 2.4 to             the least-squares fits on several  top-rc-2, engine-rc-2, top-rc-3;
+     2.6 times the extracted                      routed layouts of that level,      engine-full-8, top-full-6.
+     resistance and no Metal1                     generated into
+     capacitance, so repair works on              ``flow/LEVEL/layer_rc.tcl``.
      estimates up to 1.17 ns off
      extracted slack at the top.
 R15  Five engine mutants survive every   minor    None in the design, which is not   Sign-off mutant check
-     run, and none changes an output (a           changed to remove a mutant. The    (engine-full-6,
-     row bit, a skid count, three                 514-line frame and the engine      engine-full-7).
+     run, and none changes an output (a           changed to remove a mutant. The    (engine-full-6 to
+     row bit, a skid count, three                 514-line frame and the engine      engine-full-8).
      unused SRAM reads).                          bench catch four earlier
                                                   survivors.
 R16  A net that crosses an engine's edge minor    None needed so far. A stricter     Own stricter antenna check on the
@@ -180,10 +180,12 @@ R11  Gate-level runs pass from every start                    engine-full-5
 R12  Electrical passes at both modes                          engine-full-5
 R13  The top's gate-level check passes 24 of 24 on the        top-full-2,
      netlists of top-full-1 from every start                  top-full-3
-R14  Open: the RC fit check fails at both levels; trials      own checks,
-     with fitted values bring every compared endpoint within  engine-rc-1,
-     the bound, and each level needs its own capacitance      top-rc-1
-R15  Open: 25 of 30 engine mutants caught, bar 26             engine-full-7
-R16  No marker on the top's merged GDS, whose engines' gates  stricter
-     and the top's own are all judged                         antenna check
+R14  Open by one endpoint: every judged layer of both         RC fit check on
+     levels fits within 10% and the top's 210 endpoints       engine-full-8,
+     agree within 4% of the period; the engine's agree at     top-full-6
+     219 of 220 (one path, far from critical, 0.013 ns
+     over)
+R15  Open: 25 of 30 engine mutants caught, bar 26             engine-full-8
+R16  No marker on the top's merged GDS of top-full-6, whose   stricter
+     engines' gates and the top's own are all judged          antenna check
 ==== ======================================================== ===============

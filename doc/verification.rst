@@ -546,8 +546,10 @@ all`` timed them at 33.0 s. The sign-off bench check, which builds with
 random start values and runs the twelve runs side by side, reported "the
 runs took 46 s in all" at a load of 6 (run ``bm-bench-top``), against 42 s to
 51 s for the previous cases at loads of 6 to 19, and the engine's check
-reported 43 s (run ``bm-bench-engine``). Its 40 s are therefore not
-shown on this machine. The sign-off figure moves with the load by more than
+reported 43 s (run ``bm-bench-engine``). The full sign-off runs of this
+revision reported 46 and 48 s at the top (top-full-5, top-full-6) and 41
+and 43 s at the engine (engine-full-7, engine-full-8). Its 40 s are
+therefore not shown on this machine. The sign-off figure moves with the load by more than
 the cases have saved, and a further cut would have to drop a purpose of a
 case, such as the workload's second grid row (frames of 34 lines) or the
 514-line frame of ``reset_core`` (about 6 s of the sign-off figure).
@@ -684,7 +686,8 @@ The sign-off mutant check was run at both levels with
 mutants drawn over all modules and 14 of 20 in control logic. The results of
 the last runs on the RTL and cases of this revision are listed below, with
 the wall time of each run on a machine loaded with other work (runs
-``bm-mut-top`` and ``m12-mut``).
+``bm-mut-top`` and ``m12-mut``). The full sign-off runs top-full-6 and
+engine-full-8 gave the same counts.
 
 ============== ========== ========== ========== ========== =========
 Level          All        Bar        Control    Bar        Wall time

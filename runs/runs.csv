@@ -19,3 +19,5 @@ top-rc-1,2026-12-21,55596c7,portolan_tmo,final,0.331,0.000,0.068,5056,0,1191378.
 top-rc-2,2026-12-21,55596c7,portolan_tmo,final,0.414,0.000,0.069,5046,0,1194568.3,trial on engine-rc-1 views with the top's own fitted layer RC (not committed); all 209 endpoints within 4%; RC check fails on Metal5 C (1.193) and TopMetal1 R (unfit)
 engine-rc-2,2026-12-21,41b5059,stripe_engine,final,0.934,0.000,0.095,3,0,647466.8,committed layer RC (mean of two fits); RC check fails only on Metal1 C (0.847); 217 of 217 endpoints within 4%
 top-rc-3,2026-12-21,41b5059,portolan_tmo,final,0.399,0.000,0.091,4878,0,1204103.0,committed layer RC (mean of three fits) on engine-rc-2; RC check passes, 214 of 214 endpoints within 4%
+engine-full-8,2026-12-21,d37d17e,stripe_engine,final,0.748,0.000,0.066,3,0,646171.3,clone of the commit with each level's fitted layer RC; RC check: every layer within 6%, 219 of 220 endpoints within 4%; full sign-off
+top-full-6,2026-12-21,d37d17e,portolan_tmo,final,0.332,0.000,0.076,5270,0,1203226.6,on engine-full-8 views with the top's fitted layer RC; placed core +0.407 fabric +1.523; RC check passes; full sign-off
