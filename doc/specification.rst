@@ -453,6 +453,16 @@ global route                        -0.10 ns       routed estimate reads worse t
 detailed route and final            0.00 ns        extracted, setup slow and hold fast
 =================================== ============== ===================================
 
+Placement, the clock tree and global routing estimate wires with each
+level's own layer resistance and capacitance, fitted to OpenRCX's
+extraction of that level's routed layouts (``flow/LEVEL/layer_rc.tcl``,
+the mean of the fits of several layouts). The project's RC fit check holds
+a layer's capacitance, where the layer carries at least 1% of the routed
+length, and its resistance, where it carries 1% of the wire resistance, to
+within 15% of a fit on the current layout, and the worst 200 setup
+endpoints of the estimate and of extraction to within 4% of the period of
+each other.
+
 8.2 SRAM timing
 ---------------
 
