@@ -356,9 +356,10 @@ check-flat-clock: $(TECH_TCL) flat-inputs
 	 echo "check-flat-clock: report $$report"; \
 	 exit $$failed
 
-# Every bad input must stop the check with its own message: the skew limit
-# halved, one engine's tree slowed, a read budget that leaves no window,
-# and a missing SPEF.
+# Every bad input must stop the check with its own message: a skew limit
+# of 0.1 ns, under any skew measured so far (0.24 to 0.37 ns; half the
+# 0.6 ns limit stopped failing once the skew fell to 0.24 ns), one engine's
+# tree slowed, a read budget that leaves no window, and a missing SPEF.
 FLAT_CLOCK_SELFTEST := $(FLAT_CLOCK_DIR)/selftest
 
 check-flat-clock-selftest: $(TECH_TCL) flat-inputs
@@ -375,7 +376,7 @@ check-flat-clock-selftest: $(TECH_TCL) flat-inputs
 	     grep Error $(FLAT_CLOCK_SELFTEST)/$$name.log; failed=1; \
 	   fi; \
 	 }; \
-	 run_case half_skew "core_clk skew" CHECK_MAX_SKEW=0.3; \
+	 run_case tight_skew "core_clk skew" CHECK_MAX_SKEW=0.1; \
 	 run_case engine_late "core_clk skew" CHECK_SDC=$(FLAT_CLOCK_CASES)/engine_late.sdc; \
 	 run_case long_read_budget "west port window closed" CHECK_SDC=$(FLAT_CLOCK_CASES)/long_read_budget.sdc; \
 	 run_case missing_spef "no file" CHECK_TOP_SPEF=$(FLAT_CLOCK_SELFTEST)/absent.spef; \
