@@ -122,7 +122,7 @@ levels. Points a chip team should know:
 - Hold slack at sign-off is +0.038 ns inside the engine and +0.071 ns at
   the top at the fast corner, after 0.05 ns of hold uncertainty.
 
-The open items are listed in section 3 of the README.
+The open items are listed in the Portolan-TMO README, section 3.
 
 6. Rebuilding
 =============
@@ -132,4 +132,4 @@ rebuilds them and runs the sign-off and the project's own checks, and
 ``make handoff`` gathers the views. The flow's settings are in
 ``flow/LEVEL/settings.tcl``, its layer R and C in
 ``flow/LEVEL/layer_rc.tcl`` (generated, ``make layer-rc``), and the tools
-that run each step in ``tools/README.rst``.
+that run each step in Portolan-TMO tools, section 2.
