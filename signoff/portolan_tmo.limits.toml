@@ -3,8 +3,9 @@
 kind = "block"
 kit  = "ihp-sg13g2"
 
-# Ceiling: twice the top's own estimate of 17,000 cells
-cells = 34000
+# Planned size, corrected at RTL freeze to the full-size synthesis of the
+# frozen RTL (49,490 cells with the engines as blocks); first estimate 17,000
+cells = 50000
 
 [limits]
 # Static drop, the top's share of the 3% a rail (each engine takes 2.0%)
@@ -73,3 +74,16 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_pixels_per_clock"
 min    = 2.6
+
+# Outline at RTL freeze: 52% utilization of the top's synthesized cells and
+# SRAMs (2,075,663 um2) beside four engine outlines, 7,144.3 x 1,587.6 um
+[[goal]]
+figure = "die_area_um2"
+max    = 11400000
+
+# The 4.5:1 rectangle between the sensor front end and the reference buffers
+[[goal]]
+figure = "die_aspect_ratio"
+value  = "die_width_um / die_height_um"
+min    = 4.45
+max    = 4.55

@@ -3,7 +3,8 @@
 kind = "block"
 kit  = "ihp-sg13g2"
 
-# Ceiling: twice the engine's own estimate of 15,000 cells
+# Planned size, corrected at RTL freeze to the full-size synthesis of the
+# frozen RTL (29,649 cells at 32 tone-curve entries); first estimate 15,000
 cells = 30000
 
 [limits]
@@ -27,3 +28,9 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 0.26]
+
+# Outline at RTL freeze: 53% utilization of the engine's synthesized cells
+# and SRAMs (955,389 um2), 1,316.6 x 1,387.3 um
+[[goal]]
+figure = "die_area_um2"
+max    = 1835000
