@@ -14,9 +14,9 @@ RUN_NOTE             ?=
 ENGINE_CHAINS        := 2
 TOP_CHAINS           := 12
 ENGINE_STAGES        ?= synthesis floorplan pdn scan global_place scan_stitch detail_place \
-                        cts global_route detail_route final
+                        cts global_route detail_route fill eco
 TOP_STAGES           ?= synthesis floorplan pdn scan guides global_place scan_stitch detail_place \
-                        cts global_route detail_route final
+                        cts global_route detail_route fill eco
 
 ENGINE_CHECKS        := $(CHECKS_DIR)/$(ENGINE)
 TOP_CHECKS           := $(CHECKS_DIR)/$(TOP)

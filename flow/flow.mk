@@ -153,12 +153,13 @@ $(ENGINE_DIR)/detail_place.odb: $(STAMPS)/detail_place.sha256
 BACKEND_SCRIPTS := $(FLOW_SCRIPTS) flow/scripts/corners.tcl
 KLAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: engine-cts engine-global-route engine-route engine-final engine-gds engine-picture \
+.PHONY: engine-cts engine-global-route engine-route engine-fill engine-final engine-gds engine-picture \
         engine-all engine-signoff
 
 engine-cts:          $(ENGINE_DIR)/cts.odb
 engine-global-route: $(ENGINE_DIR)/global_route.odb
 engine-route:        $(ENGINE_DIR)/detail_route.odb
+engine-fill:         $(ENGINE_DIR)/fill.odb
 engine-final:        $(ENGINE_DIR)/final.odb
 engine-gds:          $(ENGINE_DIR)/final.gds
 engine-picture:      $(ENGINE_DIR)/final.png
@@ -184,15 +185,48 @@ $(STAMPS)/detail_route.sha256: $(ENGINE_DIR)/global_route.odb flow/scripts/detai
 $(ENGINE_DIR)/detail_route.odb: $(STAMPS)/detail_route.sha256
 	$(call layout,detail_route,$(ENGINE_DIR)/global_route.odb)
 
-# Fill, the final database and DEF, and the final netlist
-$(STAMPS)/final.sha256: $(ENGINE_DIR)/detail_route.odb flow/scripts/final.tcl $(BACKEND_SCRIPTS) \
-                        $(ENGINE_SETTINGS) $(ENGINE_SDC) FORCE
+# Fill cells on the routed layout
+$(STAMPS)/fill.sha256: $(ENGINE_DIR)/detail_route.odb flow/scripts/fill.tcl $(BACKEND_SCRIPTS) \
+                       $(ENGINE_SETTINGS) $(ENGINE_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
-$(ENGINE_DIR)/final.odb: $(STAMPS)/final.sha256
-	$(call layout,final,$(ENGINE_DIR)/detail_route.odb)
+$(ENGINE_DIR)/fill.odb: $(STAMPS)/fill.sha256
+	$(call layout,fill,$(ENGINE_DIR)/detail_route.odb)
 
-$(ENGINE_DIR)/final.def $(ENGINE_DIR)/final.v: $(ENGINE_DIR)/final.odb
+$(ENGINE_DIR)/fill.def $(ENGINE_DIR)/fill.v $(ENGINE_DIR)/fill.spef: $(ENGINE_DIR)/fill.odb
+	@test -f $@
+
+# Sign-off extracts the filled layout from its DEF alone, with no GDS.
+# The ECO reads the slow and the fast corner.
+ECO_CORNER_slow := slow_1p08V_125C
+ECO_CORNER_fast := fast_1p32V_m40C
+ENGINE_ECO_OUT  := build/signoff/$(ENGINE).eco
+ENGINE_ECO_SPEF := $(ENGINE_ECO_OUT)/parasitics/$(ECO_CORNER_slow).spef \
+                   $(ENGINE_ECO_OUT)/parasitics/$(ECO_CORNER_fast).spef
+
+$(STAMPS)/eco_parasitics.sha256: $(ENGINE_DIR)/fill.def FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(firstword $(ENGINE_ECO_SPEF)): $(STAMPS)/eco_parasitics.sha256
+	@mkdir -p $(ENGINE_DIR)/logs
+	@echo "parasitics: $(ENGINE) fill"
+	@signoff run $(ENGINE_SIGNOFF) --only parasitics -D layout=fill -j $(THREADS) --out $(ENGINE_ECO_OUT) \
+	    > $(ENGINE_DIR)/logs/eco_parasitics.log 2>&1 || { tail -20 $(ENGINE_DIR)/logs/eco_parasitics.log; exit 1; }
+	@test -f $@
+
+$(lastword $(ENGINE_ECO_SPEF)): $(firstword $(ENGINE_ECO_SPEF))
+	@test -f $@
+
+# ECO on those parasitics: the final database and DEF, and the final netlist
+$(STAMPS)/eco.sha256: $(ENGINE_DIR)/fill.odb $(ENGINE_DIR)/fill.spef $(ENGINE_ECO_SPEF) flow/scripts/eco.tcl \
+                      $(BACKEND_SCRIPTS) $(ENGINE_SETTINGS) $(ENGINE_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(ENGINE_DIR)/final.odb: $(STAMPS)/eco.sha256
+	$(call layout,eco,$(ENGINE_DIR)/fill.odb,$(foreach corner,slow fast, \
+	    FLOW_SPEF_$(corner)=$(abspath $(ENGINE_ECO_OUT)/parasitics/$(ECO_CORNER_$(corner)).spef)))
+
+$(ENGINE_DIR)/final.def $(ENGINE_DIR)/final.v $(ENGINE_DIR)/final.spef: $(ENGINE_DIR)/final.odb
 	@test -f $@
 
 # GDS merged by KLayout from the final DEF and the kit's layouts

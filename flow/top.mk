@@ -37,7 +37,7 @@ TOP_SCRIPTS     := flow/scripts/common.tcl $(TOP_SETTINGS) flow/$(TOP)/layer_rc.
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-guides top-place top-timing top-picture top-ci
 
-# $(call top_layout,STAGE,SCRIPT,INPUT): one layout stage of the top, logged.
+# $(call top_layout,STAGE,SCRIPT,INPUT[,VARIABLES]): one layout stage of the top, logged.
 # Every stage runs through clock_margins.tcl, which holds each clock to its
 # own margin once cells are placed, and reads the functional constraints
 # through the layout-only additions of flow.sdc.
@@ -48,7 +48,7 @@ define top_layout
 	 FLOW_BLOCK_VIEWS=$(abspath $(ENGINE_VIEWS)) \
 	 FLOW_SDC=$(abspath $(TOP_FLOW_SDC)) FLOW_FUNC_SDC=$(abspath $(TOP_SDC)) \
 	 FLOW_IN=$(abspath $(3)) FLOW_OUT=$(abspath $(TOP_DIR)) \
-	 FLOW_STAGE=$(1) FLOW_SCRIPT=$(abspath $(2)) \
+	 FLOW_STAGE=$(1) FLOW_SCRIPT=$(abspath $(2)) $(4) \
 	 $(LAYOUT) flow/$(TOP)/clock_margins.tcl > $(TOP_DIR)/logs/$(1).log 2>&1 \
 	 || { grep -E "Error|ERROR" $(TOP_DIR)/logs/$(1).log | head -20; \
 	      echo "layout: $(TOP) $(1) failed, see $(TOP_DIR)/logs/$(1).log"; exit 1; }
@@ -186,11 +186,12 @@ top-early: $(TOP_DIR)/scan_stitch.odb $(VIEW_CORNERS:%=$(ENGINE_VIEWS)/$(ENGINE)
 TOP_BACKEND := $(TOP_SCRIPTS) flow/scripts/corners.tcl
 ENGINE_GDS  ?= $(ENGINE_VIEWS)/$(ENGINE).gds
 
-.PHONY: top-cts top-global-route top-route top-final top-gds top-all
+.PHONY: top-cts top-global-route top-route top-fill top-final top-gds top-all
 
 top-cts:          $(TOP_DIR)/cts.odb
 top-global-route: $(TOP_DIR)/global_route.odb
 top-route:        $(TOP_DIR)/detail_route.odb
+top-fill:         $(TOP_DIR)/fill.odb
 top-final:        $(TOP_DIR)/final.odb
 top-gds:          $(TOP_DIR)/final.gds
 top-all:          $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
@@ -214,13 +215,46 @@ $(TOP_STAMPS)/detail_route.sha256: $(TOP_DIR)/global_route.odb flow/scripts/deta
 $(TOP_DIR)/detail_route.odb: $(TOP_STAMPS)/detail_route.sha256
 	$(call top_layout,detail_route,flow/scripts/detail_route.tcl,$(TOP_DIR)/global_route.odb)
 
-$(TOP_STAMPS)/final.sha256: $(TOP_DIR)/detail_route.odb flow/scripts/final.tcl $(TOP_BACKEND) $(TOP_SDC) FORCE
+# Fill cells on the routed layout
+$(TOP_STAMPS)/fill.sha256: $(TOP_DIR)/detail_route.odb flow/scripts/fill.tcl $(TOP_BACKEND) $(TOP_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
-$(TOP_DIR)/final.odb: $(TOP_STAMPS)/final.sha256
-	$(call top_layout,final,flow/scripts/final.tcl,$(TOP_DIR)/detail_route.odb)
+$(TOP_DIR)/fill.odb: $(TOP_STAMPS)/fill.sha256
+	$(call top_layout,fill,flow/scripts/fill.tcl,$(TOP_DIR)/detail_route.odb)
 
-$(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
+$(TOP_DIR)/fill.def $(TOP_DIR)/fill.v $(TOP_DIR)/fill.spef: $(TOP_DIR)/fill.odb
+	@test -f $@
+
+# Sign-off's parasitics of the filled top, with the engines as the layout
+# reads them
+TOP_ECO_OUT  := build/signoff/$(TOP).eco
+TOP_ECO_SPEF := $(TOP_ECO_OUT)/parasitics/$(ECO_CORNER_slow).spef \
+                $(TOP_ECO_OUT)/parasitics/$(ECO_CORNER_fast).spef
+
+$(TOP_STAMPS)/eco_parasitics.sha256: $(TOP_DIR)/fill.def $(TOP_VIEWS) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(firstword $(TOP_ECO_SPEF)): $(TOP_STAMPS)/eco_parasitics.sha256
+	@mkdir -p $(TOP_DIR)/logs
+	@echo "parasitics: $(TOP) fill"
+	@signoff run signoff/$(TOP).toml --only parasitics -D layout=fill -D engine_views=$(ENGINE_VIEWS) \
+	    -j $(THREADS) --out $(TOP_ECO_OUT) > $(TOP_DIR)/logs/eco_parasitics.log 2>&1 \
+	 || { tail -20 $(TOP_DIR)/logs/eco_parasitics.log; exit 1; }
+	@test -f $@
+
+$(lastword $(TOP_ECO_SPEF)): $(firstword $(TOP_ECO_SPEF))
+	@test -f $@
+
+# ECO on those parasitics: the final database and DEF, and the final netlist
+$(TOP_STAMPS)/eco.sha256: $(TOP_DIR)/fill.odb $(TOP_DIR)/fill.spef $(TOP_ECO_SPEF) flow/scripts/eco.tcl \
+                          $(TOP_BACKEND) $(TOP_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(TOP_DIR)/final.odb: $(TOP_STAMPS)/eco.sha256
+	$(call top_layout,eco,flow/scripts/eco.tcl,$(TOP_DIR)/fill.odb,$(foreach corner,slow fast, \
+	    FLOW_SPEF_$(corner)=$(abspath $(TOP_ECO_OUT)/parasitics/$(ECO_CORNER_$(corner)).spef)))
+
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
 	@test -f $@
 
 # GDS merged by KLayout from the final DEF, the kit's layouts and the engine's

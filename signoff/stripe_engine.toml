@@ -5,10 +5,15 @@
 include = "signoff/stripe_engine.limits.toml"
 design  = "designs/stripe_engine.json"
 
+# Layout stage that is judged; the ECO stage's parasitics run takes the
+# filled layout ahead of it (-D layout=fill)
+[vars]
+layout = "final"
+
 [files]
 synth = "build/stripe_engine/synth.v"
-def   = "build/stripe_engine/final.def"
-gds   = "build/stripe_engine/final.gds"
+def   = "build/stripe_engine/$layout.def"
+gds   = "build/stripe_engine/$layout.gds"
 
 # ===========================================================================
 # Modes
