@@ -175,10 +175,10 @@ if {[llength $misses]} {
         set_dont_use $tech(hold_cells)
         lappend repaired hold
     }
-    if {"limits" in [eco_misses [eco_figures]]} {
-        repair_design -slew_margin $eco(drv_margin) -cap_margin $eco(drv_margin)
-        lappend repaired limits
-    }
+    # Hold and setup repair load nets again, so slew and load are repaired
+    # once more with the same margin
+    repair_design -slew_margin $eco(drv_margin) -cap_margin $eco(drv_margin)
+    if {"limits" ni $repaired} { lappend repaired limits }
 
     # Only new, resized and moved cells may move in legalization
     set new_cells [cell_records]
