@@ -1,0 +1,147 @@
+..
+   ===========================================================================
+   eco-1.rst  First runs of the ECO stage on the routed engine
+   ===========================================================================
+
+===========================================
+Run eco-1: ECO stage on the routed engine
+===========================================
+
+The ECO stage (commit ``d6a1a11``, changed in ``a4aff83``) reads the
+slow and fast SPEF that sign-off extracts from the filled layout
+(``signoff run ... --only parasitics -D layout=fill``), repairs what
+misses against zero slack and the Liberty and SDC limits, routes the
+touched nets again, places fill and writes the final layout. Each case
+below started from a copy of the engine's filled layout of engine-full-8,
+so only the parasitics run and the ECO stage ran. The parasitics run took
+3 minutes on 4 threads, and the ECO stage 10 to 30 s.
+
+1. Clean layout
+===============
+
+On the signed layout the stage (commit ``a4aff83``) found nothing and
+wrote the layout unchanged: its final DEF and netlist are byte for byte
+those of the fill stage. The report (``build/stripe_engine/reports/eco.rpt``)
+reads::
+
+   misses         none
+   repairs        none
+   layout         unchanged
+   setup_slow_ns               0.586      0.586      0.586
+   hold_fast_ns                0.007      0.007      0.007
+
+This layout is the one that sign-off passed in engine-full-8 (setup
++0.834 ns, hold +0.038 ns), so sign-off was not run on it again.
+
+2. Hold miss
+============
+
+The miss was made in a scratch copy of the project, used only for this
+run: the hold uncertainty of ``core_clk`` was raised from 0.05 to 0.15 ns
+in both modes' constraints, and nothing else changed. On the filled layout
+sign-off then failed hold at the fast corner in both modes::
+
+   fail hold/func/fast_1p32V_m40C: -0.062368 ns (at least 0),
+     u_log_convert.code[0]$_DFFE_PP_/Q to u_line_buffer_l0.u_sram_odd.u_macro/A_DIN[0];
+     4 of 11626 endpoints miss, by 0.1288 ns in all
+
+The stage (commit ``a4aff83``) saw a larger miss than sign-off
+(section 4) and repaired hold with a 0.08 ns aim, then slew and load. It added 4,477 cells (2,532
+buffers and 1,945 delay cells), resized 262, and routed 14,929 nets again.
+Only new and resized cells moved in legalization (98 of the resized
+ones). A comparison of the two DEFs found the wiring of 294 other nets
+changed, which the router moved to make way.
+
+The table gives the worst slack before and after the ECO. Sign-off's
+figures are over both modes.
+
+============================= ============ ============ ==============
+Figure                        Before       After        Judged by
+============================= ============ ============ ==============
+hold, fast corner             -0.062 ns    +0.084 ns    sign-off
+setup, slow corner            +0.834 ns    +0.651 ns    sign-off
+hold, fast corner             -0.093 ns    +0.083 ns    ECO stage
+setup, slow corner            +0.586 ns    +0.647 ns    ECO stage
+hold TNS, fast corner         -1.135 ns    0.000 ns     ECO stage
+router markers                0            0            sign-off
+antenna violations            0            0            sign-off
+standard-cell area            646,171 um2  696,075 um2  ECO stage
+============================= ============ ============ ==============
+
+The stage's "before" figures are its own timing on sign-off's SPEF, and
+its "after" figures its own extraction of the new layout. After the ECO
+sign-off ran the timing, routing and antenna groups
+(``--only timing,routing,antenna``), and all ten checks passed::
+
+   PASS  slack        42 of 42 items passed, 306 s
+   PASS  electrical   19 of 19 items passed, 304 s
+   PASS  routing      6 of 6 items passed, 482 s
+   PASS  antenna      1 of 1 items passed, 75 s
+   figures: wire_length_um=2.1132e+06 period_ns=8.695 setup_slack_ns=0.65054 hold_slack_ns=0.083726
+
+Two earlier aims left the stage short, and each time the stage stopped on
+its hold margin and left no final database. The 0.03 ns aim ran at commit
+``d6a1a11``, without the last repair of slew and load, and sign-off
+judged the DEF that it had written:
+
+========== ============ ================== ======================
+Hold aim   Cells added  Routed hold (ECO)  Sign-off hold after
+========== ============ ================== ======================
+0.03 ns    1,720        -0.015 ns          -0.0002 ns, 1 endpoint
+0.05 ns    2,665        -0.020 ns          not run
+0.08 ns    4,477        +0.083 ns          +0.084 ns
+========== ============ ================== ======================
+
+The cause is in the repair's view. A net that hold repair splits keeps
+sign-off's parasitics of the whole old net on its driver side, so the new
+delay cell looks slower than it is. On the path into ``A_DIN[22]`` of
+``u_line_buffer_l0.u_sram_odd`` the first inserted buffer read 0.25 ns
+during the repair and 0.09 ns once every net was estimated afresh. The aim
+of 0.08 ns covers this at a high price in cells; see section 5.
+
+3. Setup miss
+=============
+
+A scratch copy with the period of ``core_clk`` cut from 8.695 to 7.600 ns
+made sign-off fail setup by 0.189 ns on 31 endpoints. The stage (commit
+``d6a1a11``) saw
+-0.509 ns, resized 269 cells and stopped at -0.173 ns on a path from the
+read port of ``u_line_buffer_l0.u_sram_odd``, whose clock-to-output of
+6.81 ns at the slow corner leaves no room for sizing. It failed its setup
+margin and wrote no final database. That cut is beyond what the SRAM
+allows, so it is no test of the stage.
+
+At 7.826 ns (10% off the period) the stage saw a miss of -0.283 ns, but
+sign-off did not: its setup slack on the same filled layout was
++0.037 ns. The stage (commit ``d6a1a11``) resized 186 cells and routed 430
+nets again, and sign-off then read setup +0.080 ns and hold +0.037 ns,
+with every check of the timing, routing and antenna groups passing.
+
+4. Liberty of the flow and of sign-off
+======================================
+
+The flow reads the kit's standard-cell Liberty, revision 0.1.4, while
+sign-off reads the copy of the OpenROAD flow's IHP platform, revision
+0.1.3. The two differ in their tables. With the platform's slow Liberty
+in place of the kit's, the stage's own session on the 7.826 ns layout
+gave setup +0.0371 ns against sign-off's +0.0374 ns, and with the kit's
+-0.283 ns. Hold at the fast corner also reads worse in the flow than at
+sign-off on the signed layout (+0.007 against +0.038 ns). The fast
+Liberty files differ too, but hold was not timed again with sign-off's.
+The flow is therefore pessimistic against sign-off, by about 4% of a long
+setup path, and the ECO repairs misses that sign-off does not see. The
+technology set-up chooses the Liberty and was not changed here.
+
+5. Open points
+==============
+
+* The hold aim of 0.08 ns comes from this one case and costs many cells
+  (7.7% of the cell area here, against 4 endpoints that sign-off saw
+  missing). The stage re-estimates no split net during the repair. A
+  round that re-times the routed layout and repairs again was not tried,
+  because extraction drops the router's patches from the database.
+* The stage times both corners in one session with the flow's Liberty,
+  and both modes at once with the test ports free, as every stage after
+  placement does. The typical corner, clock-pin slew and pulse width are
+  not judged by it.
+* The top's ECO was not run in this run.
