@@ -188,17 +188,15 @@ if {[llength $misses]} {
             dict set stay $name 1
         }
     }
+    set locked {}
     foreach inst [$block getInsts] {
         if {[dict exists $stay [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
     detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $stay [$inst getName]]} {
-            $inst setPlacementStatus PLACED
-        }
-    }
+    foreach inst $locked { $inst setPlacementStatus PLACED }
 
     # Changes by cell, and the nets on both sides of each change
     set new_cells [cell_records]
