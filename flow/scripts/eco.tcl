@@ -159,44 +159,60 @@ if {[llength $misses]} {
     global_route -start_incremental
 
     # Each repair runs only for a kind of miss that is there, so that a
-    # layout that meets the rest keeps it as it is
-    if {"limits" in $misses} {
+    # layout that meets the rest keeps it as it is.  A net that a repair
+    # splits keeps the parasitics of the whole old net, which makes a new
+    # hold cell look far slower than it is.  After each round the placed
+    # cells are estimated afresh and sign-off's parasitics read again, which
+    # leaves only the changed nets estimated, and the next round repairs
+    # what still misses.
+    set round_misses $misses
+    for {set round 1} {[llength $round_misses] && $round <= $eco(rounds)} {incr round} {
+        if {"limits" in $round_misses} {
+            repair_design -slew_margin $eco(drv_margin) -cap_margin $eco(drv_margin)
+        }
+        if {"setup" in [eco_misses [eco_figures]]} {
+            # Port buffers stay: sign-off asks for one at every switching port
+            repair_timing -setup -setup_margin $eco(setup_margin) -skip_buffer_removal
+            lappend repaired setup
+        }
+        if {"hold" in [eco_misses [eco_figures]]} {
+            unset_dont_use $tech(hold_cells)
+            repair_timing -hold -hold_margin $eco(hold_margin)
+            set_dont_use $tech(hold_cells)
+            lappend repaired hold
+        }
+        # Hold and setup repair load nets again, so slew and load are
+        # repaired once more with the same margin
         repair_design -slew_margin $eco(drv_margin) -cap_margin $eco(drv_margin)
         lappend repaired limits
-    }
-    if {"setup" in [eco_misses [eco_figures]]} {
-        # Port buffers stay: sign-off asks for one at every switching port
-        repair_timing -setup -setup_margin $eco(setup_margin) -skip_buffer_removal
-        lappend repaired setup
-    }
-    if {"hold" in [eco_misses [eco_figures]]} {
-        unset_dont_use $tech(hold_cells)
-        repair_timing -hold -hold_margin $eco(hold_margin)
-        set_dont_use $tech(hold_cells)
-        lappend repaired hold
-    }
-    # Hold and setup repair load nets again, so slew and load are repaired
-    # once more with the same margin
-    repair_design -slew_margin $eco(drv_margin) -cap_margin $eco(drv_margin)
-    if {"limits" ni $repaired} { lappend repaired limits }
 
-    # Only new, resized and moved cells may move in legalization
-    set new_cells [cell_records]
-    set stay {}
-    dict for {name record} $old_cells {
-        if {[dict exists $new_cells $name] && [lrange [dict get $new_cells $name] 0 2] eq [lrange $record 0 2]} {
-            dict set stay $name 1
-        }
-    }
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $stay [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        # Only new, resized and moved cells may move in legalization
+        set new_cells [cell_records]
+        set locked {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![dict exists $old_cells $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+            if {[lrange [dict get $new_cells $name] 0 2] ne [lrange [dict get $old_cells $name] 0 2]} continue
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
+        detailed_placement
+        foreach inst $locked { $inst setPlacementStatus PLACED }
+
+        # Pins that a changed net has gained are missing from sign-off's
+        # file, which the reader reports for each one
+        estimate_parasitics -placement
+        suppress_message STA 1647
+        suppress_message STA 1654
+        foreach corner {slow fast} {
+            read_spef -corner $corner $::env(FLOW_SPEF_$corner)
+        }
+        unsuppress_message STA 1647
+        unsuppress_message STA 1654
+        set round_misses [eco_misses [eco_figures]]
+        puts "ECO round $round leaves misses: [expr {[llength $round_misses] ? $round_misses : "none"}]"
     }
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
+    set repaired [lsort -unique $repaired]
 
     # Changes by cell, and the nets on both sides of each change
     set new_cells [cell_records]

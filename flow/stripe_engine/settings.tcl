@@ -132,6 +132,7 @@ set margin(hold,fill)         0.00
 set margin(eco)               0.00     ;# the flow's extraction of the final layout
 set margin(hold,eco)          0.00
 set eco(setup_margin)         0.03     ;# aimed for where sign-off's parasitics show a setup miss
-set eco(hold_margin)          0.08     ;# repair sees stale parasitics on split nets: 0.03 and 0.05 routed short
+set eco(hold_margin)          0.03     ;# the same for hold
 set eco(drv_margin)           10       ;# percent of slew and load limits in hand where a limit is missed
+set eco(rounds)               3        ;# repair rounds before routing, each re-timing the changed nets
 set eco(antenna_rounds)       3        ;# diode repair and routing again after rerouted nets
