@@ -1,25 +1,25 @@
 ..
    ===========================================================================
-   eco-1.rst  First runs of the ECO stage on the routed engine
+   eco-1.rst  First runs of the ECO stage on routed layouts
    ===========================================================================
 
 ===========================================
-Run eco-1: ECO stage on the routed engine
+Run eco-1: ECO stage on routed layouts
 ===========================================
 
-The ECO stage (commit ``d6a1a11``, changed in ``a4aff83``) reads the
+The ECO stage (commits ``d6a1a11`` to ``321f6a3``) reads the
 slow and fast SPEF that sign-off extracts from the filled layout
 (``signoff run ... --only parasitics -D layout=fill``), repairs what
 misses against zero slack and the Liberty and SDC limits, routes the
-touched nets again, places fill and writes the final layout. Each case
-below started from a copy of the engine's filled layout of engine-full-8,
-so only the parasitics run and the ECO stage ran. The parasitics run took
+touched nets again, places fill and writes the final layout. Each engine
+case below started from a copy of the filled engine of engine-full-8, so
+only the parasitics run and the ECO stage ran. The parasitics run took
 3 minutes on 4 threads, and the ECO stage 10 to 30 s.
 
 1. Clean layout
 ===============
 
-On the signed layout the stage (commit ``a4aff83``) found nothing and
+On the signed layout the stage (commit ``321f6a3``) found nothing and
 wrote the layout unchanged: its final DEF and netlist are byte for byte
 those of the fill stage. The report (``build/stripe_engine/reports/eco.rpt``)
 reads::
@@ -45,12 +45,14 @@ sign-off then failed hold at the fast corner in both modes::
      u_log_convert.code[0]$_DFFE_PP_/Q to u_line_buffer_l0.u_sram_odd.u_macro/A_DIN[0];
      4 of 11626 endpoints miss, by 0.1288 ns in all
 
-The stage (commit ``a4aff83``) saw a larger miss than sign-off
-(section 4) and repaired hold with a 0.08 ns aim, then slew and load. It added 4,477 cells (2,532
-buffers and 1,945 delay cells), resized 262, and routed 14,929 nets again.
-Only new and resized cells moved in legalization (98 of the resized
-ones). A comparison of the two DEFs found the wiring of 294 other nets
-changed, which the router moved to make way.
+The stage (commit ``321f6a3``) saw a larger miss than sign-off
+(section 4). Its first round of hold repair added 1,720 cells, and its
+second, after the changed nets had been timed again, 898 more, after
+which nothing missed. In all it added 2,618 cells (2,268 buffers and 350
+delay cells), resized 140, moved one tie cell and routed 9,042 nets
+again. Only these cells moved in legalization. A comparison of the two
+DEFs found the wiring of 196 other nets changed, which the router moved
+to make way. The router left no marker and no antenna violation.
 
 The table gives the worst slack before and after the ECO. Sign-off's
 figures are over both modes.
@@ -58,14 +60,14 @@ figures are over both modes.
 ============================= ============ ============ ==============
 Figure                        Before       After        Judged by
 ============================= ============ ============ ==============
-hold, fast corner             -0.062 ns    +0.084 ns    sign-off
-setup, slow corner            +0.834 ns    +0.651 ns    sign-off
-hold, fast corner             -0.093 ns    +0.083 ns    ECO stage
-setup, slow corner            +0.586 ns    +0.647 ns    ECO stage
+hold, fast corner             -0.062 ns    +0.055 ns    sign-off
+setup, slow corner            +0.834 ns    +0.643 ns    sign-off
+hold, fast corner             -0.093 ns    +0.043 ns    ECO stage
+setup, slow corner            +0.586 ns    +0.666 ns    ECO stage
 hold TNS, fast corner         -1.135 ns    0.000 ns     ECO stage
 router markers                0            0            sign-off
 antenna violations            0            0            sign-off
-standard-cell area            646,171 um2  696,075 um2  ECO stage
+standard-cell area            646,171 um2  668,514 um2  ECO stage
 ============================= ============ ============ ==============
 
 The stage's "before" figures are its own timing on sign-off's SPEF, and
@@ -73,31 +75,33 @@ its "after" figures its own extraction of the new layout. After the ECO
 sign-off ran the timing, routing and antenna groups
 (``--only timing,routing,antenna``), and all ten checks passed::
 
-   PASS  slack        42 of 42 items passed, 306 s
-   PASS  electrical   19 of 19 items passed, 304 s
-   PASS  routing      6 of 6 items passed, 482 s
-   PASS  antenna      1 of 1 items passed, 75 s
-   figures: wire_length_um=2.1132e+06 period_ns=8.695 setup_slack_ns=0.65054 hold_slack_ns=0.083726
+   PASS  slack        42 of 42 items passed, 292 s
+   PASS  electrical   19 of 19 items passed, 291 s
+   PASS  routing      6 of 6 items passed, 443 s
+   PASS  antenna      1 of 1 items passed, 57 s
+   figures: wire_length_um=2.0899e+06 period_ns=8.695 setup_slack_ns=0.64262 hold_slack_ns=0.055126
 
-Two earlier aims left the stage short, and each time the stage stopped on
-its hold margin and left no final database. The 0.03 ns aim ran at commit
-``d6a1a11``, without the last repair of slew and load, and sign-off
-judged the DEF that it had written:
+The first version of the stage repaired in one round, and fell short.
+A net that hold repair splits keeps sign-off's parasitics of the whole
+old net, so the new delay cell looks slower than it is. On the path into
+``A_DIN[22]`` of ``u_line_buffer_l0.u_sram_odd`` the first inserted
+buffer read 0.25 ns during the repair and 0.09 ns once the nets were
+estimated afresh. The table lists the single-round tries, each of which
+but the last stopped on the stage's hold margin and left no final
+database. Sign-off judged the DEF that the 0.03 ns try had written.
 
-========== ============ ================== ======================
-Hold aim   Cells added  Routed hold (ECO)  Sign-off hold after
-========== ============ ================== ======================
-0.03 ns    1,720        -0.015 ns          -0.0002 ns, 1 endpoint
-0.05 ns    2,665        -0.020 ns          not run
-0.08 ns    4,477        +0.083 ns          +0.084 ns
-========== ============ ================== ======================
+=============== ============ ================== ======================
+Repair          Cells added  Routed hold (ECO)  Sign-off hold after
+=============== ============ ================== ======================
+1 round, 0.03   1,720        -0.015 ns          -0.0002 ns, 1 endpoint
+1 round, 0.05   2,665        -0.020 ns          not run
+1 round, 0.08   4,477        +0.083 ns          +0.084 ns
+2 rounds, 0.03  2,618        +0.043 ns          +0.055 ns
+=============== ============ ================== ======================
 
-The cause is in the repair's view. A net that hold repair splits keeps
-sign-off's parasitics of the whole old net on its driver side, so the new
-delay cell looks slower than it is. On the path into ``A_DIN[22]`` of
-``u_line_buffer_l0.u_sram_odd`` the first inserted buffer read 0.25 ns
-during the repair and 0.09 ns once every net was estimated afresh. The aim
-of 0.08 ns covers this at a high price in cells; see section 5.
+The 0.03 ns try ran at commit ``d6a1a11``, the 0.05 and 0.08 ns tries at
+``a4aff83``, which added the last repair of slew and load after a hold
+cell had loaded a net to its capacitance limit.
 
 3. Setup miss
 =============
@@ -132,16 +136,33 @@ The flow is therefore pessimistic against sign-off, by about 4% of a long
 setup path, and the ECO repairs misses that sign-off does not see. The
 technology set-up chooses the Liberty and was not changed here.
 
-5. Open points
+5. Top layout
+=============
+
+On a copy of the filled top of top-full-6, with the engine views of
+engine-full-8, the stage (commit ``321f6a3``) read the top's own SPEF from
+a parasitics run of 5 minutes and found nothing to repair::
+
+   misses         none
+   layout         unchanged
+   setup_slow_ns               0.314      0.314      0.314
+   hold_fast_ns                0.048      0.048      0.048
+
+The final DEF and netlist equal those of the fill stage, and a second
+``make`` of the top's final database ran nothing. Sign-off was not run on
+it again.
+
+6. Open points
 ==============
 
-* The hold aim of 0.08 ns comes from this one case and costs many cells
-  (7.7% of the cell area here, against 4 endpoints that sign-off saw
-  missing). The stage re-estimates no split net during the repair. A
-  round that re-times the routed layout and repairs again was not tried,
-  because extraction drops the router's patches from the database.
 * The stage times both corners in one session with the flow's Liberty,
   and both modes at once with the test ports free, as every stage after
   placement does. The typical corner, clock-pin slew and pulse width are
   not judged by it.
-* The top's ECO was not run in this run.
+* Between rounds the changed nets are estimated from the placement, and
+  sign-off's file is read again for the rest. A changed net that keeps its
+  name is in that file without its new pins, and is timed on what the
+  reader makes of it. The stage's own extraction after routing is the
+  check, and it agreed with the last round within 0.001 ns of hold here.
+* The setup repair was shown only on a miss that sign-off did not see
+  (section 3), and on one that no sizing can close.
