@@ -53,6 +53,19 @@ proc check_annotation {} {
 }
 check_annotation
 
+# The annotation report covers the first corner only, so the other file
+# must hold as many nets
+proc spef_nets {file} {
+    set handle [open $file]
+    set count [regexp -all -line {^\*D_NET } [read $handle]]
+    close $handle
+    return $count
+}
+if {[spef_nets $::env(FLOW_SPEF_slow)] != [spef_nets $::env(FLOW_SPEF_fast)]} {
+    puts "Error: the slow and fast SPEF hold [spef_nets $::env(FLOW_SPEF_slow)] and [spef_nets $::env(FLOW_SPEF_fast)] nets"
+    exit 1
+}
+
 # ===========================================================================
 # Figures and misses
 # ===========================================================================
