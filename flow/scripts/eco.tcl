@@ -158,6 +158,7 @@ set removed {}
 set rerouted {}
 set markers  0
 set antennas 0
+set diodes   0
 set repaired {}
 
 if {[llength $misses]} {
@@ -270,6 +271,7 @@ if {[llength $misses]} {
     # Rerouted nets can break the antenna rules again: diodes, then the
     # router once more
     set antennas [check_antennas -report_file $out_dir/reports/eco.antenna.rpt]
+    set cells_before_diodes [llength [$block getInsts]]
     for {set round 1} {$antennas > 0 && $round <= $eco(antenna_rounds)} {incr round} {
         unset_dont_use $route(antenna_cell)
         repair_antennas $route(antenna_cell) -ratio_margin $route(antenna_margin)
@@ -278,6 +280,7 @@ if {[llength $misses]} {
         set markers  [router_markers $out_dir/reports/eco.drc.rpt]
         set antennas [check_antennas -report_file $out_dir/reports/eco.antenna.rpt]
     }
+    set diodes [expr {[llength [$block getInsts]] - $cells_before_diodes}]
 
     filler_placement $tech(fill_cells)
     global_connect
@@ -338,6 +341,7 @@ puts $report [format "%-22s %d" cells_moved   [expr {[llength $moved] / 2}]]
 puts $report [format "%-22s %d" cells_rewired [expr {[llength $rewired] / 2}]]
 puts $report [format "%-22s %d" cells_removed [expr {[llength $removed] / 2}]]
 puts $report [format "%-22s %d" nets_rerouted [llength $rerouted]]
+puts $report [format "%-22s %d" diodes_added $diodes]
 puts $report [format "%-22s %d" router_markers $markers]
 puts $report [format "%-22s %d" antenna_violations $antennas]
 foreach {title list} [list added $added resized $resized moved $moved rewired $rewired removed $removed] {
