@@ -152,7 +152,27 @@ The final DEF and netlist equal those of the fill stage, and a second
 ``make`` of the top's final database ran nothing. Sign-off was not run on
 it again.
 
-6. Open points
+Both levels were then built from RTL in the clone, the engine with
+``make engine-all`` at commit ``ea74f9b`` and the top with ``make
+top-all``, which took the diode count of ``bdbfbfe`` and so redid the
+engine's ECO stage too. They took 2.5 and 4.2 minutes. Each filled database came out
+byte for byte equal to the signed final database of engine-full-8 and
+top-full-6, so each ECO stage found nothing and wrote it unchanged. The
+parasitics run was not repeated where its input, the filled DEF, had not
+changed, which the content stamps decide.
+
+6. Bad parasitics
+=================
+
+The stage stops when sign-off's files do not cover the design. With 20
+nets taken out of the slow SPEF it stopped on each of them
+(``Error: net _00903_ has loads and no parasitics``). With 20 nets taken
+out of the fast SPEF it first passed, because the annotation report
+covers the first corner only. The stage now also compares the net counts
+of the two files, and stopped on that input (``Error: the slow and fast
+SPEF hold 36000 and 35980 nets``).
+
+7. Open points
 ==============
 
 * The stage times both corners in one session with the flow's Liberty,
