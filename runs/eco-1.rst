@@ -7,8 +7,8 @@
 Run eco-1: ECO stage on routed layouts
 ===========================================
 
-The ECO stage (commits ``d6a1a11`` to ``321f6a3``) reads the
-slow and fast SPEF that sign-off extracts from the filled layout
+The ECO stage (commits ``d6a1a11`` to ``bdbfbfe``) reads the slow and
+fast SPEF that sign-off extracts from the filled layout
 (``signoff run ... --only parasitics -D layout=fill``), repairs what
 misses against zero slack and the Liberty and SDC limits, routes the
 touched nets again, places fill and writes the final layout. Each engine
@@ -106,12 +106,12 @@ cell had loaded a net to its capacitance limit.
 3. Setup miss
 =============
 
-A scratch copy with the period of ``core_clk`` cut from 8.695 to 7.600 ns
-made sign-off fail setup by 0.189 ns on 31 endpoints. The stage (commit
-``d6a1a11``) saw
--0.509 ns, resized 269 cells and stopped at -0.173 ns on a path from the
-read port of ``u_line_buffer_l0.u_sram_odd``, whose clock-to-output of
-6.81 ns at the slow corner leaves no room for sizing. It failed its setup
+A scratch copy with the period of ``core_clk`` cut from 8.695 to
+7.600 ns made sign-off fail setup by 0.189 ns on 31 endpoints. The stage
+(commit ``d6a1a11``) saw -0.509 ns, resized 269 cells and stopped at
+-0.173 ns on a path from the read port of ``u_line_buffer_l0.u_sram_odd``,
+whose clock-to-output of 6.81 ns at the slow corner leaves no room for
+sizing. It failed its setup
 margin and wrote no final database. That cut is beyond what the SRAM
 allows, so it is no test of the stage.
 
@@ -155,8 +155,8 @@ it again.
 Both levels were then built from RTL in the clone, the engine with
 ``make engine-all`` at commit ``ea74f9b`` and the top with ``make
 top-all``, which took the diode count of ``bdbfbfe`` and so redid the
-engine's ECO stage too. They took 2.5 and 4.2 minutes. Each filled database came out
-byte for byte equal to the signed final database of engine-full-8 and
+engine's ECO stage too. They took 2.5 and 4.2 minutes. Each filled
+database came out byte for byte equal to the signed final database of engine-full-8 and
 top-full-6, so each ECO stage found nothing and wrote it unchanged. The
 parasitics run was not repeated where its input, the filled DEF, had not
 changed, which the content stamps decide.
@@ -184,5 +184,10 @@ SPEF hold 36000 and 35980 nets``).
   name is in that file without its new pins, and is timed on what the
   reader makes of it. The stage's own extraction after routing is the
   check, and it agreed with the last round within 0.001 ns of hold here.
+* After routing, the stage's own check reads one extraction at nominal
+  RC for both corners, as the detailed route and fill stages do, while
+  sign-off extracts the slow corner at maximum and the fast one at
+  minimum RC. Sign-off's figures after the ECO above come from its own
+  runs.
 * The setup repair was shown only on a miss that sign-off did not see
   (section 3), and on one that no sizing can close.
