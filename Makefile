@@ -47,7 +47,7 @@ bench:
 # Sign-off groups
 # ===========================================================================
 # Each group writes to a folder of its own, because a run empties its folder.
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage
 
 function:
 	$(call run_each,function-engine function-top)
