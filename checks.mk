@@ -10,6 +10,8 @@ ENGINE_STAGE_CHECKED ?= final
 TOP_STAGE_CHECKED    ?= final
 RUN_TABLE            ?= runs/runs.csv
 RUN_NOTE             ?=
+ENGINE_RUN           ?=
+TOP_RUN              ?=
 
 ENGINE_CHAINS        := 2
 TOP_CHAINS           := 12
@@ -196,13 +198,15 @@ $(TOP_CHECKS)/hold_share.rpt: $(TOP_DB) scripts/hold_share.tcl
 # ===========================================================================
 # Run table
 # ===========================================================================
-# One row a level after a full run; a missed stage margin adds the row and
-# then fails.
+# One row for each stage that a level's run reached, with the margins that
+# the stage enforces; a missed margin adds the rows and then fails.
+# ENGINE_RUN and TOP_RUN name the runs (engine-full-9, top-full-7); a run
+# without a name gets the next number.
 record-runs:
 	@python3 scripts/stage_figures.py --level $(ENGINE) --reports $(ENGINE_DIR)/reports \
-	    --stages "$(ENGINE_STAGES)" --table $(RUN_TABLE) --note "$(RUN_NOTE)"; engine=$$?; \
+	    --stages "$(ENGINE_STAGES)" --table $(RUN_TABLE) --run "$(ENGINE_RUN)" --note "$(RUN_NOTE)"; engine=$$?; \
 	 python3 scripts/stage_figures.py --level $(TOP) --reports $(TOP_DIR)/reports \
-	    --stages "$(TOP_STAGES)" --table $(RUN_TABLE) --note "$(RUN_NOTE)"; top=$$?; \
+	    --stages "$(TOP_STAGES)" --table $(RUN_TABLE) --run "$(TOP_RUN)" --note "$(RUN_NOTE)"; top=$$?; \
 	 [ $$engine -eq 0 ] && [ $$top -eq 0 ]
 
 # ===========================================================================

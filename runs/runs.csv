@@ -1,23 +1,44 @@
-run,date,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,note
-engine-gr-1,2026-12-20,6e5285b,stripe_engine,global_route,0.803,0.000,0.100,85,,647949.5,Metal3 held back 0.50; congestion at the level-0 pin channel mouth
-engine-gr-2,2026-12-20,6e5285b,stripe_engine,global_route,0.920,0.000,0.100,1368,,647690.0,region adjustment over the pin channel; worse on every layer and dropped
-engine-route-1,2026-12-20,6e5285b,stripe_engine,detail_route,0.628,0.000,0.011,3,0,648288.7,Metal3 at 0.35; hold at unbuffered input ports
-top-place-1,2026-12-20,7ec4c76,portolan_tmo,global_place,-0.505,-5.167,,,,1070085.9,first top placement; west-column carry ends crowded by the centre channel and E3 scan_out unbuffered
-top-place-2,2026-12-20,7ec4c76,portolan_tmo,detail_place,-0.382,-7.270,,,,1078201.8,west column mirrored; legalization pushed tie cells and buffers out of the channel regions
-top-place-3,2026-12-20,7ec4c76,portolan_tmo,detail_place,-0.107,-0.762,,,,1090830.0,regions released before legalization; queue region; chains out and back; engine views of 18:10
-top-route-1,2026-12-20,7ec4c76,portolan_tmo,final,0.076,0.000,0.040,3207,0,1110608.8,routed engine views; all overflow with free tracks; out-and-back chains from a patched stitch copy
-engine-full-1,2026-12-20,7ec4c76,stripe_engine,final,0.333,0.000,0.071,4,0,648880.2,port buffers at the clock tree; rebuilt after the machine stop; tree had uncommitted flow edits
-engine-full-2,2026-12-20,3264f36,stripe_engine,final,0.608,0.000,0.079,11,0,651698.0,port buffers at the stitch and chains ending by scan_out; sign-off setup 0.565 hold 0.097 and FAIL on gatesim mutants record; tree had uncommitted work
-top-place-4,2026-12-20,7ec4c76,portolan_tmo,detail_place,0.238,0.000,,,,1087966.9,shared scripts with the out-and-back stitch; engine placed views of 19:04; fabric_clk +0.709
-engine-full-3,2026-12-20,5ba21cd,stripe_engine,final,0.835,0.000,0.071,1,0,646962.4,out-and-back scan chains; sign-off setup 0.837 hold 0.084 and FAIL on electrical (one SRAM output 64.07 fF of 64) gatesim mutants; tree had uncommitted work
-top-route-2,2026-12-20,7ec4c76,portolan_tmo,final,0.317,0.000,0.107,5438,0,1170578.3,divider one bit a stage; engines against the north edge (spine 193 um); engine routed views of 19:04; all overflow with free tracks
-engine-full-4,2026-12-20,46e1410,stripe_engine,final,0.801,0.000,0.073,6,0,646808.2,15% slew and load margin at global route; partial sign-off with record setup 0.776 hold 0.076 all 12 checks pass; tree had uncommitted work
-engine-full-5,2026-12-20,6a5b101,stripe_engine,final,0.740,0.000,0.088,150,0,656400.9,clean clone; port buffers kept through repair; slew and load repaired again after hold with 25% in hand; full sign-off
-top-full-1,2026-12-20,6a5b101,portolan_tmo,final,0.042,0.000,0.078,4767,0,1181869.3,clean clone on engine-full-5 views; placed core +0.193 fabric +0.790; first full sign-off of the top
-engine-rc-1,2026-12-21,55596c7,stripe_engine,final,0.763,0.000,0.097,7,0,650701.9,trial with layer RC fitted to extraction (not committed); GR overflow 7; RC check fails only on Metal1 C (0.846)
-top-rc-1,2026-12-21,55596c7,portolan_tmo,final,0.331,0.000,0.068,5056,0,1191378.6,trial on engine-rc-1 views with layer RC fitted to extraction (not committed); all 208 endpoints within 4%; RC check fails on Metal1 and TopMetal1 C
-top-rc-2,2026-12-21,55596c7,portolan_tmo,final,0.414,0.000,0.069,5046,0,1194568.3,trial on engine-rc-1 views with the top's own fitted layer RC (not committed); all 209 endpoints within 4%; RC check fails on Metal5 C (1.193) and TopMetal1 R (unfit)
-engine-rc-2,2026-12-21,41b5059,stripe_engine,final,0.934,0.000,0.095,3,0,647466.8,committed layer RC (mean of two fits); RC check fails only on Metal1 C (0.847); 217 of 217 endpoints within 4%
-top-rc-3,2026-12-21,41b5059,portolan_tmo,final,0.399,0.000,0.091,4878,0,1204103.0,committed layer RC (mean of three fits) on engine-rc-2; RC check passes, 214 of 214 endpoints within 4%
-engine-full-8,2026-12-21,d37d17e,stripe_engine,final,0.748,0.000,0.066,3,0,646171.3,clone of the commit with each level's fitted layer RC; RC check: every layer within 6%, 219 of 220 endpoints within 4%; full sign-off
-top-full-6,2026-12-21,d37d17e,portolan_tmo,final,0.332,0.000,0.076,5270,0,1203226.6,on engine-full-8 views with the top's fitted layer RC; placed core +0.407 fabric +1.523; RC check passes; full sign-off
+run,date,commit,level,stage,margin_paths,margin_ns,wns_ns,tns_ns,hold_margin_ns,hold_wns_ns,overflow,drc,cell_area_um2,note
+engine-gr-1,2026-12-20,6e5285b,stripe_engine,global_route,,,0.803,0.000,,0.100,85,,647949.5,Metal3 held back 0.50; congestion at the level-0 pin channel mouth
+engine-gr-2,2026-12-20,6e5285b,stripe_engine,global_route,,,0.920,0.000,,0.100,1368,,647690.0,region adjustment over the pin channel; worse on every layer and dropped
+engine-route-1,2026-12-20,6e5285b,stripe_engine,detail_route,,,0.628,0.000,,0.011,3,0,648288.7,Metal3 at 0.35; hold at unbuffered input ports
+top-place-1,2026-12-20,7ec4c76,portolan_tmo,global_place,,,-0.505,-5.167,,,,,1070085.9,first top placement; west-column carry ends crowded by the centre channel and E3 scan_out unbuffered
+top-place-2,2026-12-20,7ec4c76,portolan_tmo,detail_place,,,-0.382,-7.270,,,,,1078201.8,west column mirrored; legalization pushed tie cells and buffers out of the channel regions
+top-place-3,2026-12-20,7ec4c76,portolan_tmo,detail_place,,,-0.107,-0.762,,,,,1090830.0,regions released before legalization; queue region; chains out and back; engine views of 18:10
+top-route-1,2026-12-20,7ec4c76,portolan_tmo,final,,,0.076,0.000,,0.040,3207,0,1110608.8,routed engine views; all overflow with free tracks; out-and-back chains from a patched stitch copy
+engine-full-1,2026-12-20,7ec4c76,stripe_engine,final,,,0.333,0.000,,0.071,4,0,648880.2,port buffers at the clock tree; rebuilt after the machine stop; tree had uncommitted flow edits
+engine-full-2,2026-12-20,3264f36,stripe_engine,final,,,0.608,0.000,,0.079,11,0,651698.0,port buffers at the stitch and chains ending by scan_out; sign-off setup 0.565 hold 0.097 and FAIL on gatesim mutants record; tree had uncommitted work
+top-place-4,2026-12-20,7ec4c76,portolan_tmo,detail_place,,,0.238,0.000,,,,,1087966.9,shared scripts with the out-and-back stitch; engine placed views of 19:04; fabric_clk +0.709
+engine-full-3,2026-12-20,5ba21cd,stripe_engine,final,,,0.835,0.000,,0.071,1,0,646962.4,out-and-back scan chains; sign-off setup 0.837 hold 0.084 and FAIL on electrical (one SRAM output 64.07 fF of 64) gatesim mutants; tree had uncommitted work
+top-route-2,2026-12-20,7ec4c76,portolan_tmo,final,,,0.317,0.000,,0.107,5438,0,1170578.3,divider one bit a stage; engines against the north edge (spine 193 um); engine routed views of 19:04; all overflow with free tracks
+engine-full-4,2026-12-20,46e1410,stripe_engine,final,,,0.801,0.000,,0.073,6,0,646808.2,15% slew and load margin at global route; partial sign-off with record setup 0.776 hold 0.076 all 12 checks pass; tree had uncommitted work
+engine-full-5,2026-12-20,6a5b101,stripe_engine,final,,,0.740,0.000,,0.088,150,0,656400.9,clean clone; port buffers kept through repair; slew and load repaired again after hold with 25% in hand; full sign-off
+top-full-1,2026-12-20,6a5b101,portolan_tmo,final,,,0.042,0.000,,0.078,4767,0,1181869.3,clean clone on engine-full-5 views; placed core +0.193 fabric +0.790; first full sign-off of the top
+engine-rc-1,2026-12-21,55596c7,stripe_engine,final,,,0.763,0.000,,0.097,7,0,650701.9,trial with layer RC fitted to extraction (not committed); GR overflow 7; RC check fails only on Metal1 C (0.846)
+top-rc-1,2026-12-21,55596c7,portolan_tmo,final,,,0.331,0.000,,0.068,5056,0,1191378.6,trial on engine-rc-1 views with layer RC fitted to extraction (not committed); all 208 endpoints within 4%; RC check fails on Metal1 and TopMetal1 C
+top-rc-2,2026-12-21,55596c7,portolan_tmo,final,,,0.414,0.000,,0.069,5046,0,1194568.3,trial on engine-rc-1 views with the top's own fitted layer RC (not committed); all 209 endpoints within 4%; RC check fails on Metal5 C (1.193) and TopMetal1 R (unfit)
+engine-rc-2,2026-12-21,41b5059,stripe_engine,final,,,0.934,0.000,,0.095,3,0,647466.8,committed layer RC (mean of two fits); RC check fails only on Metal1 C (0.847); 217 of 217 endpoints within 4%
+top-rc-3,2026-12-21,41b5059,portolan_tmo,final,,,0.399,0.000,,0.091,4878,0,1204103.0,"committed layer RC (mean of three fits) on engine-rc-2; RC check passes, 214 of 214 endpoints within 4%"
+engine-full-8,2026-12-21,d37d17e,stripe_engine,synthesis,estimate,-0.900,0.106,,,,,,,
+engine-full-8,2026-12-21,d37d17e,stripe_engine,floorplan,registers,-0.900,1.219,-8691.627,,,,,505270.5,
+engine-full-8,2026-12-21,d37d17e,stripe_engine,pdn,registers,-0.900,1.219,-8691.627,,,,,505270.5,
+engine-full-8,2026-12-21,d37d17e,stripe_engine,scan,registers,-0.900,1.064,-198027.797,,,,,586885.8,
+engine-full-8,2026-12-21,d37d17e,stripe_engine,global_place,all,-0.430,0.979,0.000,,,,,619717.4,
+engine-full-8,2026-12-21,d37d17e,stripe_engine,scan_stitch,all,-0.430,0.775,0.000,,,,,621700.5,
+engine-full-8,2026-12-21,d37d17e,stripe_engine,detail_place,all,-0.430,0.883,0.000,,,,,621484.6,
+engine-full-8,2026-12-21,d37d17e,stripe_engine,cts,all,0.000,0.783,0.000,0.000,0.100,,,644894.0,
+engine-full-8,2026-12-21,d37d17e,stripe_engine,global_route,all,-0.100,0.661,0.000,0.000,0.100,3,,646171.3,
+engine-full-8,2026-12-21,d37d17e,stripe_engine,detail_route,all,0.000,0.748,0.000,0.000,0.066,,0,646171.3,
+engine-full-8,2026-12-21,d37d17e,stripe_engine,final,all,0.000,0.748,0.000,0.000,0.066,,,646171.3,"clone of the commit with each level's fitted layer RC; RC check: every layer within 6%, 219 of 220 endpoints within 4%; full sign-off"
+top-full-6,2026-12-21,d37d17e,portolan_tmo,synthesis,estimate,-0.900,0.052,,,,,,,
+top-full-6,2026-12-21,d37d17e,portolan_tmo,floorplan,registers,-0.900,0.589,0.000,,,,,871637.8,
+top-full-6,2026-12-21,d37d17e,portolan_tmo,pdn,registers,-0.900,0.589,0.000,,,,,871637.8,
+top-full-6,2026-12-21,d37d17e,portolan_tmo,scan,registers,-0.900,0.574,-544326.254,,,,,1024706.0,
+top-full-6,2026-12-21,d37d17e,portolan_tmo,guides,registers,-0.900,0.574,-544326.254,,,,,1036430.6,
+top-full-6,2026-12-21,d37d17e,portolan_tmo,global_place,all,-0.430,0.378,0.000,,,,,1179652.1,
+top-full-6,2026-12-21,d37d17e,portolan_tmo,scan_stitch,all,-0.430,0.380,0.000,,,,,1180824.2,
+top-full-6,2026-12-21,d37d17e,portolan_tmo,detail_place,all,-0.430,0.407,0.000,,,,,1176623.9,
+top-full-6,2026-12-21,d37d17e,portolan_tmo,cts,all,0.000,0.276,0.000,0.000,0.100,,,1182905.3,
+top-full-6,2026-12-21,d37d17e,portolan_tmo,global_route,all,-0.100,0.178,0.000,0.000,0.101,5270,,1203226.6,
+top-full-6,2026-12-21,d37d17e,portolan_tmo,detail_route,all,0.000,0.332,0.000,0.000,0.076,,0,1203226.6,
+top-full-6,2026-12-21,d37d17e,portolan_tmo,final,all,0.000,0.332,0.000,0.000,0.076,,,1203226.6,on engine-full-8 views with the top's fitted layer RC; placed core +0.407 fabric +1.523; RC check passes; full sign-off; not checked: release

@@ -3,21 +3,22 @@
 # stage_figures.py
 # Stage margins of a run, and its row in the run table
 # ---------------------------------------------------------------------------
-"""Check every stage summary of one level and append the run's row.
+"""Check every stage summary of one level and append the run's rows.
 
 Usage: stage_figures.py --level LEVEL --reports DIR --stages "S1 S2 .."
-                        --table runs/runs.csv [--note TEXT]
+                        --table runs/runs.csv [--run NAME] [--note TEXT]
 
 The stages are given in flow order.  A stage counts as reached when its
 summary exists and is not older than the summary of the stage before it,
 so that summaries left from an earlier run end the walk.  A summary of a
 stage outside the list is named in the output and in the row's note.
 Every reached stage must state its setup margin and meet it, and its hold
-margin where it states hold slack.  The row takes setup figures and area from the last
-stage reached (without fill where the summary gives that), and hold,
-overflow and DRC figures (hold_wns_ns, overflow, drc_markers) from the last
-stage that gives them; a figure that no stage gives stays empty.  The row is appended
-also when a margin is missed, and the script then exits 1.
+margin where it states hold slack.  Each reached stage gets a row with
+the margins it enforces, its setup and hold slack, overflow, DRC markers
+and cell area (without fill where the summary gives that); a figure that a
+stage does not give stays empty.  The rows are appended also when a margin
+is missed, and the script then exits 1.  Rows of runs recorded before the
+table had a row for each stage give only their last stage.
 """
 
 import argparse
@@ -29,8 +30,8 @@ import os
 import subprocess
 import sys
 
-COLUMNS = ["run", "date", "commit", "level", "stage", "wns_ns", "tns_ns", "hold_wns_ns",
-           "overflow", "drc", "cell_area_um2", "note"]
+COLUMNS = ["run", "date", "commit", "level", "stage", "margin_paths", "margin_ns", "wns_ns", "tns_ns",
+           "hold_margin_ns", "hold_wns_ns", "overflow", "drc", "cell_area_um2", "note"]
 TEXT = {"stage", "margin_paths"}
 
 
@@ -136,6 +137,7 @@ def main():
     parser.add_argument("--reports", required=True)
     parser.add_argument("--stages", required=True)
     parser.add_argument("--table", required=True)
+    parser.add_argument("--run", default="")
     parser.add_argument("--note", default="")
     args = parser.parse_args()
 
@@ -164,47 +166,53 @@ def main():
     if unlisted:
         print(f"summaries of stages outside the list, not checked: {' '.join(unlisted)}")
 
-    # Figures of the run
-    last = summaries[reached[-1]][2]
-    latest = {}
-    for column, keys in (("hold_wns_ns", ["hold_wns_ns"]), ("overflow", ["overflow"]),
-                         ("drc", ["drc_markers", "drc"])):
-        for stage in reached:
-            for key in keys:
-                if key in summaries[stage][2]:
-                    latest[column] = summaries[stage][2][key]
-    area = last.get("cell_area_no_fill_um2", last.get("cell_area_um2"))
+    # One row for each stage of the run
     notes = [args.note] if args.note else []
     if unlisted:
         notes.append("not checked: " + " ".join(unlisted))
-    if misses:
-        notes.append("missed " + ", ".join(misses))
-
     rows = read_table(args.table)
-    numbers = [int(row["run"]) for row in rows if row["run"].isdigit()]
-    row = {
-        "run":           str(max(numbers, default=0) + 1),
-        "date":          datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M"),
-        "commit":        commit_name(),
-        "level":         args.level,
-        "stage":         reached[-1],
-        "wns_ns":        figure(last.get("wns_ns"), 3),
-        "tns_ns":        figure(last.get("tns_ns"), 3),
-        "hold_wns_ns":   figure(latest.get("hold_wns_ns"), 3),
-        "overflow":      figure(latest.get("overflow"), 0),
-        "drc":           figure(latest.get("drc"), 0),
-        "cell_area_um2": figure(area, 1),
-        "note":          "; ".join(notes),
-    }
+    if args.run:
+        if any(row["run"] == args.run and row["level"] == args.level for row in rows):
+            fail(f"{args.table} already holds run {args.run} of {args.level}")
+        run = args.run
+    else:
+        numbers = [int(row["run"]) for row in rows if row["run"].isdigit()]
+        run = str(max(numbers, default=0) + 1)
+    date = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M")
+    commit = commit_name()
+    new_rows = []
+    for stage in reached:
+        path, _, figures = summaries[stage]
+        stage_notes = list(notes) if stage == reached[-1] else []
+        stage_misses = check_margins(stage, path, figures)
+        if stage_misses:
+            stage_notes.append("missed " + ", ".join(stage_misses))
+        new_rows.append({
+            "run":            run,
+            "date":           date,
+            "commit":         commit,
+            "level":          args.level,
+            "stage":          stage,
+            "margin_paths":   figures.get("margin_paths", ""),
+            "margin_ns":      figure(figures.get("margin_ns"), 3),
+            "wns_ns":         figure(figures.get("wns_ns"), 3),
+            "tns_ns":         figure(figures.get("tns_ns"), 3),
+            "hold_margin_ns": figure(figures.get("hold_margin_ns"), 3),
+            "hold_wns_ns":    figure(figures.get("hold_wns_ns"), 3),
+            "overflow":       figure(figures.get("overflow"), 0),
+            "drc":            figure(figures.get("drc_markers", figures.get("drc")), 0),
+            "cell_area_um2":  figure(figures.get("cell_area_no_fill_um2", figures.get("cell_area_um2")), 1),
+            "note":           "; ".join(stage_notes),
+        })
     new_table = not os.path.exists(args.table)
     os.makedirs(os.path.dirname(os.path.abspath(args.table)), exist_ok=True)
     with open(args.table, "a", newline="") as handle:
         writer = csv.DictWriter(handle, fieldnames=COLUMNS, lineterminator="\n")
         if new_table:
             writer.writeheader()
-        writer.writerow(row)
-    print(f"run {row['run']}: {args.level} reached {row['stage']}, wns {row['wns_ns']} ns, "
-          f"appended to {args.table}")
+        writer.writerows(new_rows)
+    print(f"run {run}: {args.level} reached {reached[-1]}, wns {new_rows[-1]['wns_ns']} ns, "
+          f"{len(new_rows)} rows appended to {args.table}")
 
     if misses:
         for miss in misses:
