@@ -79,13 +79,60 @@ engines (flat clock check on the layouts of top-full-6); the timing models
 carry it. The chip's tree should balance the block's clock pins with that
 latency. ``test_mode`` and ``scan_en`` must be held low in function.
 
-4. Test
+4. Resets and the configuration packet
+======================================
+
+Each reset may be asserted at any time and in any order, and its release
+is synchronized inside the block. A reset of either
+domain aborts the frame in progress and restarts the core from grid
+initialization (interface document, section 6). What the ports show is
+listed below.
+
+=========================== ================================= ================================
+Port                        While ``core_rst_n`` is low       While ``fabric_rst_n`` is low
+=========================== ================================= ================================
+``rdK_axis_tready``         low from the second               low at once, until the
+                            ``fabric_clk`` edge, until two    synchronized release
+                            edges after the core is released
+``wrK_axis_tvalid``         a beat on show is held until      low at once
+                            taken, then nothing until a new
+                            frame's first pixel
+``status_cfg_errors``       0                                 0 from the second ``core_clk``
+                                                              edge (the core is reset too)
+``scan_out``                don't care                        don't care
+=========================== ================================= ================================
+
+Beats offered in the first two fabric cycles of a core reset are lost; the
+first beat offered once ``tready`` is high again is the first of the new
+traffic. Every output changes only on its own clock's edges, reset included.
+
+After a reset the decoder waits for a configuration packet on read stream 0
+(``tuser[1]`` on every word, ``tuser[0]`` on the first, ``tlast`` on the
+last; interface document, section 3), and engines 1 to 3 wait for a first
+pixel. The read DMA must therefore send each frame's packet on stream 0
+ahead of that frame's first pixel, every frame, and keep the four streams'
+frame starts within one frame of each other, also across a reset
+(interface document, section 7.3). A rejected packet is counted in
+``status_cfg_errors`` and its frame is not started.
+
+5. Test
 =======
 
-``test_mode`` holds the asynchronous resets inactive and opens every clock
-gate; ``scan_en`` selects shift. The twelve chains are listed below
-(specification, section 7.5; interface document, section 2.3). Each was
-shifted through on the final netlists by the project's scan shift check.
+Scan is full, with twelve chains (specification, section 7.5; interface
+document, section 2.3). The protocol is:
+
+1. Hold ``test_mode`` at 1 for the whole test. It holds both asynchronous
+   resets inactive and opens every clock gate, so the reset ports are don't
+   care.
+2. Drive ``core_clk`` and ``fabric_clk`` at 25 MHz (40 ns), the shift
+   mode's constraints.
+3. With ``scan_en`` at 1, shift the longest chain's length (4,322 cycles)
+   on both clocks; with ``scan_en`` at 0, pulse each clock once to capture.
+4. Return ``test_mode`` and ``scan_en`` to 0 and assert both resets before
+   function.
+
+The chains are listed below. Each was shifted through on the final
+netlists by the project's scan shift check.
 
 =========== ====================== ============ ==============================
 Chains      Ports                  Flops each   Registers
@@ -98,9 +145,11 @@ Chains      Ports                  Flops each   Registers
                                                 registers
 =========== ====================== ============ ==============================
 
-Outputs leave on the matching ``scan_out`` bits.
+Outputs leave on the matching ``scan_out`` bits. Chains 0 to 9 shift on
+``core_clk`` and chains 10 and 11 on ``fabric_clk``; no chain mixes clocks,
+so no lock-up latch is needed between them.
 
-5. What sign-off covered
+6. What sign-off covered
 ========================
 
 Both levels were judged by the machine's ``signoff`` command in full, in
@@ -124,7 +173,7 @@ levels. Points a chip team should know:
 
 The open items are listed in the Portolan-TMO README, section 3.
 
-6. Rebuilding
+7. Rebuilding
 =============
 
 ``make engine-all top-all`` builds both levels to GDS, ``make signoff``
