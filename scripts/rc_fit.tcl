@@ -14,9 +14,13 @@
 # estimate's wire resistance: a layer that adds almost no resistance (the
 # top's thick TopMetal1) leaves its resistance unresolved by the fit, and
 # an error there cannot move a path's delay.
+#
+# Every via is priced at the Via1 value.  The delay that the vias carry on
+# each compared path is measured by a second estimate with free vias, and
+# must stay within CHECK_MAX_VIA_SHARE of the period.
 
 foreach variable {CHECK_TECH CHECK_LEVEL CHECK_DB CHECK_SDC CHECK_MAX_FIT_ERROR CHECK_MIN_LAYER_SHARE
-                  CHECK_PATHS CHECK_MAX_SLACK_SHARE CHECK_WORK CHECK_REPORT} {
+                  CHECK_PATHS CHECK_MAX_SLACK_SHARE CHECK_MAX_VIA_SHARE CHECK_WORK CHECK_REPORT} {
     if {![info exists ::env($variable)] || $::env($variable) eq ""} {
         puts "Error: $variable is not set"
         exit 1
@@ -85,8 +89,10 @@ foreach {line name resistance capacitance} \
     set unit_c($name) $capacitance
 }
 set via_r {}
+set via_layers {}
 foreach {line name resistance} [regexp -all -inline -line {^\s*(\S+)\s*\|\s*([-0-9.eE+]+)\s*$} $text] {
     lappend via_r $resistance
+    lappend via_layers $name
 }
 if {![llength $layers] || ![llength $via_r]} {
     puts $text
@@ -263,6 +269,15 @@ set estimate_worst  [worst_endpoints $path_count]
 set estimate_slacks [endpoint_slacks]
 set estimate_wns    [worst_slack -max]
 
+# Vias' share: the same estimate with every cut free of resistance.  The
+# change of an endpoint's slack is what its paths' vias carry, launch and
+# capture clock included, which bounds what pricing each cut layer apart
+# from Via1 could move.
+foreach layer $via_layers { set_layer_rc -via $layer -resistance 0 }
+estimate_parasitics -global_routing
+set free_via_slacks [endpoint_slacks]
+foreach layer $via_layers resistance $via_r { set_layer_rc -via $layer -resistance $resistance }
+
 # ===========================================================================
 # Extraction
 # ===========================================================================
@@ -307,6 +322,27 @@ dict for {pin figures} $compared {
     }
 }
 set extracted_pins [lmap end $extracted_worst { lindex $end 0 }]
+
+# Slack that the vias carry on the compared endpoints, against each
+# clock's period
+set via_worst 0.0
+set via_worst_share 0.0
+set via_worst_pin ""
+set via_sum 0.0
+dict for {pin figures} $compared {
+    if {![dict exists $free_via_slacks $pin]} {
+        puts "Error: endpoint $pin has no setup slack with free vias"
+        exit 1
+    }
+    set delay [expr {abs([dict get $free_via_slacks $pin] - [dict get $estimate_slacks $pin])}]
+    set share [expr {$delay / ([lindex $figures 1] / $::env(CHECK_MAX_SLACK_SHARE))}]
+    set via_sum [expr {$via_sum + $delay}]
+    if {$share > $via_worst_share} {
+        set via_worst $delay
+        set via_worst_share $share
+        set via_worst_pin $pin
+    }
+}
 
 # ===========================================================================
 # Layer fit
@@ -460,6 +496,9 @@ foreach layer $fitted_layers fitted_c [lrange $c_fit 0 end] fitted_r [lrange $r_
 if {$within < [dict size $compared]} {
     lappend reasons "[expr {[dict size $compared] - $within}] endpoints outside the slack bound"
 }
+if {$via_worst_share > $::env(CHECK_MAX_VIA_SHARE)} {
+    lappend reasons [format "vias carry %.2f%% of the period at %s" [expr {100 * $via_worst_share}] $via_worst_pin]
+}
 
 proc ratio {pair} {
     lassign $pair estimate extracted count
@@ -506,6 +545,10 @@ foreach clock [all_clocks] {
                       [expr {$::env(CHECK_MAX_SLACK_SHARE) * [get_property $clock period]}]]
 }
 puts $report [format "%-34s %.3f %s" worst_difference_ns $worst_difference $worst_pin]
+puts $report [format "%-34s %.4f" via_delay_mean_ns [expr {$via_sum / [dict size $compared]}]]
+puts $report [format "%-34s %.4f %s" via_delay_worst_ns $via_worst $via_worst_pin]
+puts $report [format "%-34s %.2f" via_delay_worst_pct_period [expr {100 * $via_worst_share}]]
+puts $report [format "%-34s %.1f" max_via_share_pct [expr {100 * $::env(CHECK_MAX_VIA_SHARE)}]]
 puts $report [format "%-34s %.3f" estimate_slack_ns  [dict get $estimate_slacks $worst_pin]]
 puts $report [format "%-34s %.3f" extracted_slack_ns [dict get $extracted_slacks $worst_pin]]
 puts $report [format "%-34s %s"   worst_in_extracted_list [expr {$worst_pin in $extracted_pins ? "yes" : "no"}]]
