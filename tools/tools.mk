@@ -9,6 +9,9 @@ THREADS       := 4
 # Synthesis: SYNTHESIZE TOP TECH_TCL SETTINGS SDC OUT_DIR FILE_LIST
 SYNTHESIZE    := gatesyn tools/synth.tcl
 
+# Synthesis with units kept, one thread: SYNTHESIZE_UNITS as above, then UNITS..
+SYNTHESIZE_UNITS := gatesyn tools/synth_units.tcl
+
 # Layout: LAYOUT SCRIPT, with the stage's inputs in FLOW_* variables
 LAYOUT        := laypnr -exit -no_splash -threads $(THREADS)
 
