@@ -530,3 +530,90 @@ check-antenna-strict-selftest: $(ANTENNA_DIR)/strict.drc
 	   echo "check-antenna-strict-selftest: not_a_deck stops the check as expected"; \
 	 else echo "check-antenna-strict-selftest: not_a_deck MISS"; failed=1; fi; \
 	 exit $$failed
+
+# ===========================================================================
+# Size by unit
+# ===========================================================================
+# Each level is synthesized again with its units kept as modules, by the
+# flow's own script, and set beside the flow's flat netlist.  make
+# unit-sizes writes both tables into the specification (Portolan-TMO
+# specification, section 1.1), and make unit-sizes-check holds the
+# committed tables to a new run.  The top reads the engine's timing view,
+# as its synthesis does (make ENGINE_VIEWS=FOLDER takes a saved set).
+UNIT_SIZES_DIR          := build/unit_sizes
+UNIT_SIZES_UNITS        := flow/unit_sizes.csv
+UNIT_SIZES_DOC          := doc/specification.rst
+UNIT_FLAT_stripe_engine ?= $(ENGINE_DIR)/synth.v
+UNIT_FLAT_portolan_tmo  ?= $(TOP_DIR)/synth.v
+UNITS_stripe_engine     := input_stage log_convert line_buffer_l0 gauss_l0 line_buffer_l1 expand_l1 \
+                           splat_accum slice_cache slice_interp tone_blend output_stage
+UNITS_portolan_tmo      := cdc_fifo config_decoder grid_arbiter bank_rmw grid_sequencer spine_slice \
+                           reset_sync sync_2ff
+UNIT_SIZES_TABLES       := $(UNIT_SIZES_DIR)/$(ENGINE).rst $(UNIT_SIZES_DIR)/$(TOP).rst
+
+# The table names the last commit of its sources, so that writing it into
+# the specification does not change the commit it names
+UNIT_SIZES_SOURCES      := rtl constraints flow tools
+
+.PHONY: unit-sizes unit-sizes-check unit-sizes-selftest
+
+# $(call unit_table,LEVEL,FILE LIST,SETTINGS,SDC,ENVIRONMENT,LIBERTY AND BLOCKS): the
+# level's synthesis with units kept, then its table in $@
+define unit_table
+	@mkdir -p $(UNIT_SIZES_DIR)/$(1)
+	@echo "synthesis: $(1) with its units kept"
+	@$(5) $(SYNTHESIZE_UNITS) $(1) $(TECH_TCL) $(3) $(4) $(UNIT_SIZES_DIR)/$(1) $(2) $(UNITS_$(1)) \
+	    > $(UNIT_SIZES_DIR)/$(1)/synth.log 2>&1 || { tail -20 $(UNIT_SIZES_DIR)/$(1)/synth.log; exit 1; }
+	@python3 flow/scripts/unit_sizes.py table --level $(1) --units $(UNIT_SIZES_UNITS) \
+	    --netlist $(UNIT_SIZES_DIR)/$(1)/synth.v --flat $(UNIT_FLAT_$(1)) \
+	    --commit $$(git log -1 --format=%h -- $(UNIT_SIZES_SOURCES))$$(git diff --quiet HEAD -- \
+	                $(UNIT_SIZES_SOURCES) || echo ' with changes') $(6) > $@.new
+	@mv $@.new $@
+endef
+
+$(UNIT_SIZES_DIR)/$(ENGINE).rst: $(ENGINE_DIR)/rtl.f $(UNIT_FLAT_$(ENGINE)) $(TECH_TCL) FORCE
+	$(call unit_table,$(ENGINE),$(ENGINE_DIR)/rtl.f,$(ENGINE_SETTINGS),$(ENGINE_SDC),,\
+	    $$(cat $(TECH_DIR)/slow.lib.list))
+
+$(UNIT_SIZES_DIR)/$(TOP).rst: $(TOP_DIR)/rtl.f $(UNIT_FLAT_$(TOP)) $(TOP_VIEWS) $(TECH_TCL) FORCE
+	$(call unit_table,$(TOP),$(TOP_DIR)/rtl.f,$(TOP_SETTINGS),$(TOP_SDC),\
+	    FLOW_BLOCK_VIEWS=$(abspath $(ENGINE_VIEWS)),\
+	    --block $(ENGINE) $$(cat $(TECH_DIR)/slow.lib.list) $(ENGINE_VIEWS)/$(ENGINE)_slow.lib)
+
+unit-sizes: $(UNIT_SIZES_TABLES)
+	@for level in $(ENGINE) $(TOP); do \
+	   python3 flow/scripts/unit_sizes.py splice --level $$level --table $(UNIT_SIZES_DIR)/$$level.rst \
+	       --document $(UNIT_SIZES_DOC) || exit 1; \
+	 done
+	@echo "unit-sizes: tables written into $(UNIT_SIZES_DOC)"
+
+unit-sizes-check: $(UNIT_SIZES_TABLES)
+	$(call run_each,$(addprefix unit-sizes-check-,$(ENGINE) $(TOP)))
+
+unit-sizes-check-%:
+	@python3 flow/scripts/unit_sizes.py splice --check --level $* --table $(UNIT_SIZES_DIR)/$*.rst \
+	    --document $(UNIT_SIZES_DOC)
+
+# Bad inputs on the engine's tables, each of which must stop the script
+# with its own message: a unit left out of the units file, and a figure of
+# the specification's table changed by one
+UNIT_SIZES_SELFTEST := $(UNIT_SIZES_DIR)/selftest
+
+unit-sizes-selftest: $(UNIT_SIZES_DIR)/$(ENGINE).rst
+	@mkdir -p $(UNIT_SIZES_SELFTEST)
+	@grep -v '^$(ENGINE),slice_interp,' $(UNIT_SIZES_UNITS) > $(UNIT_SIZES_SELFTEST)/no_slice_interp.csv
+	@sed '/^\.\. unit-sizes $(ENGINE) begin/,/^\.\. unit-sizes $(ENGINE) end/ s/^slice_interp \(.*\) 7,/slice_interp \1 8,/' \
+	    $(UNIT_SIZES_DOC) > $(UNIT_SIZES_SELFTEST)/changed_figure.rst
+	@failed=0; \
+	 if python3 flow/scripts/unit_sizes.py table --level $(ENGINE) --units $(UNIT_SIZES_SELFTEST)/no_slice_interp.csv \
+	      --netlist $(UNIT_SIZES_DIR)/$(ENGINE)/synth.v --flat $(UNIT_FLAT_$(ENGINE)) --commit selftest \
+	      $$(cat $(TECH_DIR)/slow.lib.list) 2>&1 >/dev/null | grep -q '^Error: .*u_slice_interp .* matches 0 rows'; then \
+	   echo "unit-sizes-selftest: no_slice_interp fails as expected"; \
+	 else echo "unit-sizes-selftest: no_slice_interp MISS"; failed=1; fi; \
+	 if cmp -s $(UNIT_SIZES_DOC) $(UNIT_SIZES_SELFTEST)/changed_figure.rst; then \
+	   echo "unit-sizes-selftest: changed_figure MISS (no figure changed)"; failed=1; \
+	 elif python3 flow/scripts/unit_sizes.py splice --check --level $(ENGINE) --table $(UNIT_SIZES_DIR)/$(ENGINE).rst \
+	      --document $(UNIT_SIZES_SELFTEST)/changed_figure.rst 2>&1 | grep -q '^Error: .*differs from'; then \
+	   echo "unit-sizes-selftest: changed_figure fails as expected"; \
+	 else echo "unit-sizes-selftest: changed_figure MISS"; failed=1; fi; \
+	 exit $$failed
