@@ -1,0 +1,360 @@
+..
+   ===========================================================================
+   flow.rst  Portolan-TMO flow and technology set-up
+   ===========================================================================
+
+=======================================
+Portolan-TMO flow and technology set-up
+=======================================
+
+The flow takes each level of Portolan-TMO from RTL to GDS under make. The
+stripe engine is hardened first, and the top then takes four engines as
+blocks through their abstract, timing views and GDS. Every layout stage is
+one session of the layout tool, which runs an OpenROAD script from
+``flow/scripts/`` with its inputs in ``FLOW_*`` variables, writes a
+checkpoint and holds the stage's written margins before the next stage may
+start. Everything that a level needs of its own is in its settings, its
+floorplan and grid scripts and its constraints, so the next block starts
+from a copy of these and keeps the rest.
+
+1. Stages and checkpoints
+=========================
+
+1.1 Stages
+----------
+
+The stages of a level are listed below in order. Each writes
+``build/LEVEL/STAGE.odb`` and ``STAGE.def``, a timing report and
+``reports/STAGE.summary.rpt`` with the worst and total setup slack, the
+margin and the cell area. The margins are those of
+``flow/LEVEL/settings.tcl`` (``margin(STAGE)`` for setup and
+``margin(hold,STAGE)`` for hold), in ns. Scripts are in
+``flow/scripts/`` unless a folder is named. The top's guides and release
+stages have no counterpart in the engine.
+
+================ ================================ ======== ====== ==================================
+Stage            Script                           Setup    Hold   Also held
+================ ================================ ======== ====== ==================================
+synthesis        ``tools/synth.tcl``              -0.90    -      a timed path in the estimate
+floorplan        ``floorplan.tcl``                -0.90    -      macros inside the core, apart,
+                                                                  in allowed orientations
+pdn              ``pdn.tcl``                      -0.90    -      every supply pin on its net, each
+                                                                  grid in one piece
+scan             ``scan.tcl``                     -0.90    -      every flop has its scan twin
+guides (top)     ``portolan_tmo/guides.tcl``      -0.90    -      write-leg delay cells and regions
+global_place     ``global_place.tcl``             -0.43    -      constraints complete
+scan_stitch      ``scan_stitch.tcl``              -0.43    -      constraints complete
+release (top)    ``portolan_tmo/release.tcl``     -0.43    -      regions dropped, nothing moved
+detail_place     ``detail_place.tcl``             -0.43    -      legal placement
+cts              ``cts.tcl``                      0.00     0.00   clock insertion at the slow
+                                                                  corner at most ``cts(max_insertion)``
+global_route     ``global_route.tcl``             -0.10    0.00   antennas repaired, insertion
+detail_route     ``detail_route.tcl``             0.00     0.00   no router marker, no antenna
+                                                                  violation, extracted wires
+final            ``final.tcl``                    0.00     0.00   fill, final netlist and SPEF
+================ ================================ ======== ====== ==================================
+
+The engine's clock insertion limit is 2.00 ns and the top's 3.10 ns, the
+two shares of the 5.1 ns of the Portolan-TMO specification, section 8.5.
+Up to the clock tree the stages time the slow corner with ideal clocks.
+From the clock tree on, each stage loads the slow and the fast corner
+(``flow/scripts/corners.tcl``), repairs setup at the slow corner and hold
+at the fast one, and times with propagated clocks. The detailed route and
+final stages time OpenRCX's extraction with the platform's rules.
+
+1.2 Margins
+-----------
+
+``check_margin`` in ``flow/scripts/common.tcl`` writes the summary and
+stops the stage with an error when the worst setup slack lies below the
+stage's margin. Before global placement it judges only paths between
+registers of the level's clock, because port, reset and scan-enable nets
+are left unbuffered until placement builds their trees. ``check_hold`` in
+``flow/scripts/corners.tcl`` holds the worst hold slack over both corners
+to the hold margin. The synthesis margin is held against the synthesis
+tool's own layout estimate (``tools/README.rst``, section 3).
+
+The margins loosen before the wires are known and tighten as they are
+built. Before placement the netlist has minimum-size gates and no repair,
+so -0.90 ns is accepted. Placement holds 5% of the core period. Global
+routing accepts -0.10 ns because its estimate reads worse than
+extraction, and the routed stages accept no negative slack at all.
+
+At the top every stage runs through ``flow/portolan_tmo/clock_margins.tcl``,
+which also holds each clock to its own margin once cells are placed
+(``clock_margin(core_clk)`` -0.43 ns, ``clock_margin(fabric_clk)``
+-0.38 ns, 5% of each period). A stage that misses any margin exits with an
+error, and make deletes its outputs (``.DELETE_ON_ERROR``), so no later
+stage runs on a checkpoint that failed.
+
+1.3 Restarts
+------------
+
+Every stage target depends on a stamp, ``build/LEVEL/stamps/STAGE.sha256``,
+that holds the SHA-256 sums of the stage's inputs: the previous
+checkpoint, the stage script, the shared scripts, the level's settings and
+constraints, and for synthesis and floorplan the technology set-up. The
+stamp's rule runs on every make but rewrites the file only when a sum
+differs. Make therefore redoes the first stage whose inputs changed in
+content and the stages after it, and a file that is only touched redoes
+nothing. The level's settings file is an input of every stage, so a change
+anywhere in it redoes the level from synthesis. A change of
+``flow/scripts/cts.tcl`` alone redoes the clock tree and the stages after
+it. At the top, new engine views (abstract or slow Liberty) redo the top
+from synthesis.
+
+The technology set-up is written on every make, but a file is rewritten
+only when its content changes, so it never restarts a stage by itself.
+The top reads the engine's views from ``build/stripe_engine/views``, taken
+from the engine's final database once it exists and from the placed one
+before, or from a saved set given with ``make ENGINE_VIEWS=FOLDER``, which
+is then taken as it stands.
+
+2. Technology set-up
+====================
+
+2.1 Inputs
+----------
+
+``flow/tech/make_tech.py`` writes the technology set-up into
+``build/tech/`` from the installed kit under ``$PDK_ROOT/ihp-sg13g2`` and
+the platform folder under ``$FLOW_HOME/platforms/ihp-sg13g2``. It reads the
+files below, and stops if a pattern matches no file or more than one.
+
+=============================== ==================================================
+Input                           Source
+=============================== ==================================================
+technology LEF                   platform, ``lef/sg13g2_tech.lef``
+cell LEF, GDS                   kit, ``libs.ref/sg13g2_stdcell``
+cell Liberty                    kit, slow (1.08 V), typical (1.20 V) and fast
+                                (1.32 V)
+SRAM LEF, GDS, Liberty          kit, ``libs.ref/sg13g2_sram``, for each macro
+                                named with ``--macro``, at the same three corners
+wire R and C                    platform, ``setRC.tcl``
+extraction rules                platform, ``rcx_patterns.rules``
+=============================== ==================================================
+
+The set-up's banner holds the SHA-256 of all these files together, so a
+changed kit shows in ``build/tech/tech.tcl`` and restarts every stage.
+
+2.2 What it narrows
+-------------------
+
+The set-up adds no value of its own to the kit's views. It only chooses
+among them, as listed below, and every cell pattern must match a kit
+cell.
+
+=============================== ==================================================
+Item                            Choice
+=============================== ==================================================
+barred cells                    ``sg13g2_lgcp_1`` (only the clock gate with test
+                                enable is used), ``sg13g2_sighold``, the delay
+                                cells (freed for hold repair only) and
+                                ``sg13g2_antennanp`` (freed for antenna repair only)
+barred in synthesis             also the scan flops, which the scan stage brings in
+clock cells                     the kit's buffers, inverters and ``sg13g2_slgcp_1``
+tie and fill cells              ``sg13g2_tiehi``, ``sg13g2_tielo``, plain fill
+tracks                          Metal1 to Metal5 on the cells' grid (0.48 x
+                                0.42 um), the upper layers on the kit's pitch
+layers of a level               signal and grid layers, from ``--level`` (the
+                                engine Metal1 to Metal5 with its grid on Metal5
+                                and TopMetal1, the top up to TopMetal1 with its
+                                grid on TopMetal2)
+=============================== ==================================================
+
+The make rule in ``flow/flow.mk`` names the macros and the levels. A new
+block adds its own ``--level NAME=LOW-HIGH:GRID`` and any new macro there.
+The set-up is written as Tcl (``tech.tcl``, ``tracks.tcl``), as make
+variables (``tech.mk``) and as plain file lists for the Python and KLayout
+scripts.
+
+3. Layer R and C
+================
+
+3.1 Values of a level
+---------------------
+
+Placement, the clock tree and global routing estimate wires with the
+platform's ``setRC.tcl``, over which ``read_constraints`` in
+``flow/scripts/common.tcl`` reads the level's own values,
+``flow/LEVEL/layer_rc.tcl``. That file is generated by
+``flow/tech/fit_layer_rc.py`` from ``runs/layer_rc_fits.csv``, which holds
+the least-squares fits of each layer's capacitance and resistance per
+micrometre to extraction on routed layouts, one set of rows a run. Each
+layer takes the mean of the runs named in ``LAYER_RC_RUNS_LEVEL`` in
+``flow/flow.mk``, and only where every one of them fitted it above zero on
+at least 1% of the routed length. Other layers and all vias keep the
+platform's values. Placement's signal and clock wire values are the means
+over the layers, weighted by their share of the length.
+
+A fit moves from one layout to the next: the engine's Metal1 capacitance
+ranged from 1.46 to 1.79e-4 pF/um over runs engine-full-5, engine-rc-1 and
+engine-rc-2. A level therefore takes the mean of at least three layouts,
+each built after the values of the one before.
+
+3.2 Fitting a new block
+-----------------------
+
+A new block is fitted in these steps:
+
+1. Start with a ``flow/NEW/layer_rc.tcl`` that sets no layer, so that the
+   platform's values stand, and build the block to its final stage.
+2. Add the level to the loop of ``check-rc-fit`` in ``checks.mk`` and run
+   ``make check-rc-fit``. The report, ``build/rc_fit/NEW.rpt``, gives each
+   layer's share, its fitted values and their ratio to the estimate's.
+3. Add the run to the table with
+   ``python3 flow/tech/fit_layer_rc.py add build/rc_fit/NEW.rpt --run RUN
+   --table runs/layer_rc_fits.csv``.
+4. Name the run in ``LAYER_RC_RUNS_NEW``, add the level to
+   ``LAYER_RC_LEVELS``, and run ``make layer-rc``, which rewrites
+   ``flow/NEW/layer_rc.tcl``. Commit the table and the file together.
+5. Build the block again with the new values and repeat from step 2 until
+   three runs are in the mean and ``make check-rc-fit`` passes.
+
+``make layer-rc-check``, which CI runs, fails when a committed
+``layer_rc.tcl`` differs from what the generator writes from the table.
+
+3.3 Check against extraction
+----------------------------
+
+``make check-rc-fit`` (``scripts/rc_fit.tcl``) extracts each routed level
+at the slow corner in functional mode and fits the layers again. A judged
+layer's estimate must lie within 15% of the fit, because sign-off's slow
+and fast parasitics already stand about 12% from nominal. A layer is
+judged for capacitance when it carries at least 1% of the routed length,
+and for resistance when it carries at least 1% of the wire resistance.
+Every one of the worst 200 setup endpoints of the estimate and of
+extraction must agree within 4% of its clock's period. The check prices
+every via at the Via1 value. ``make check-rc-fit-selftest`` runs it on
+doubled Metal3 capacitance, doubled Metal3 resistance, a slack bound of a
+tenth and a missing database, each of which must fail with its own
+message.
+
+4. Block files and shared files
+===============================
+
+The files of a level fall into those that the next block writes for
+itself and those that it takes unchanged. The block's own files are
+listed below.
+
+======================================== =========================================
+File                                     Contents
+======================================== =========================================
+``flow/LEVEL/settings.tcl``              design name, clock and period, margins
+                                         by stage, outline, grid, scan chains,
+                                         placement, clock tree and routing
+                                         settings, each with its reason
+``flow/LEVEL/floorplan.tcl``             macro and pin placement, sourced by the
+                                         shared floorplan stage after the outline
+                                         (at the top, the whole stage)
+``flow/LEVEL/pdn.tcl``                   supplies and grid, sourced by the shared
+                                         grid stage
+``flow/LEVEL/layer_rc.tcl``              layer R and C, generated (section 3)
+``constraints/LEVEL/``                   functional and shift SDC
+``flow/portolan_tmo/`` only              ``guides.tcl`` (write-leg delay cells
+                                         and placement regions), ``release.tcl``,
+                                         ``clock_margins.tcl``, ``flow.sdc``
+                                         (layout-only additions to the SDC),
+                                         ``timing.tcl`` and ``picture.tcl``
+make rules                               the level's RTL list, the set-up's
+                                         ``--macro`` and ``--level`` arguments,
+                                         ``LAYER_RC_RUNS_LEVEL``
+``signoff/LEVEL.toml``,                  sign-off configuration and the design's
+``designs/LEVEL.json``                   description
+``flow/unit_sizes.csv``                  the level's units, first estimates and
+                                         reasons for the size table
+======================================== =========================================
+
+The engine's floorplan shape is a fixed die height with the width from
+its area, which the shared ``flow/scripts/floorplan.tcl`` derives. A block
+with another shape, like the top at 4.5:1, writes its own floorplan stage.
+
+The shared files take every block figure from the settings and carry over
+unchanged: the stage scripts and ``common.tcl`` and ``corners.tcl`` in
+``flow/scripts/``, the GDS merge (``merge_gds.py``), the cell and unit
+reports (``cell_report.py``, ``unit_sizes.py``), the set-up and fit
+generators in ``flow/tech/``, everything in ``tools/`` and the own checks
+in ``scripts/``, whose limits are set in ``checks.mk`` from the
+specification. The scan stitch reads ``scan(chains)``, ``scan(band)``,
+``scan(shape)``, ``scan(end_edge)`` and ``scan(no_chain_end)``, and the
+clock tree ``cts(...)``, so a new block sets these and edits no script.
+
+5. Tools
+========
+
+The make rules reach the synthesis tool, the layout tool, the simulator
+and the equivalence checker only through ``tools/``, by the variables of
+``tools/tools.mk`` or the scripts beside it, listed below. Their versions,
+the step that each runs and their expected messages are in
+``tools/README.rst``.
+
+=============================== ================================================
+Variable or script              Step
+=============================== ================================================
+``SYNTHESIZE``                  synthesis of a level (``tools/synth.tcl``)
+``SYNTHESIZE_UNITS``            the same synthesis with the units kept, for the
+                                size table (``tools/synth_units.tcl``)
+``LAYOUT``                      every layout stage, on 4 threads
+``EQUIVALENCE``, ``REFERENCE``  the equivalence check of the stitched engine
+                                against its RTL (``tools/equivalence.mk``)
+``tools/scan_shift.sh``,        the scan shift and four-state reset checks in
+``tools/reset_x.sh``            the simulator
+=============================== ================================================
+
+Open tools take the steps that these four do not. Verilator runs the
+bench (``tb/run_bench.sh``). KLayout merges the GDS
+(``flow/scripts/merge_gds.py``) and runs the stricter antenna check, and
+sign-off runs the kit's KLayout DRC and LVS decks. OpenROAD's viewer draws
+the layout pictures from the DEF. Extraction uses OpenRCX's rules of the
+platform. Python 3 writes the technology set-up, the layer values and the
+reports.
+
+6. Sign-off and own checks
+==========================
+
+The machine's ``signoff`` command judges each level, and only its
+verdict SIGNOFF PASS signs a level off. The engine is judged first, and
+the top's ``levels`` check carries the engine's verdict. Each item that
+is not met stands in ``tb/pending`` with its reason. The project's own
+checks judge what sign-off does not, many of them across the hierarchy.
+The floorplan, scan shift, flat timing, flat clock, RC fit and stricter
+antenna checks have self-tests, which must fail on bad inputs. The make
+targets are listed below.
+
+=============================== ================================================
+Target                          Result
+=============================== ================================================
+``make ci``                     the test command: the tool check, generated
+                                files against their generators, self-tests,
+                                the four-state reset check of the RTL,
+                                sign-off's function and mutant checks, the
+                                engine to its stitch with the early check and
+                                the equivalence check, the top to its stitch
+                                with the early check, and the floorplan checks
+``make early``                  sign-off's early check of each level's
+                                constraints and taps on its stitched DEF
+``make signoff``                both levels from the committed files to GDS,
+                                the full sign-off of each, then ``make checks``
+``make checks``                 the own checks on the final layouts: floorplan,
+                                scan shift, four-state reset, hold share, flat
+                                timing, flat clock insertion and skew, layer RC
+                                fit, stricter antennas on the top's GDS
+``make check-*-selftest``       an own check on its bad inputs
+``make handoff``                GDS, LEF, Liberty, netlist, SPEF and SDC of each
+                                level with a manifest (Portolan-TMO
+                                integration notes, section 1)
+``make unit-sizes``,            the size tables by unit written into, or held
+``make unit-sizes-check``       against, the Portolan-TMO specification,
+                                section 1.1
+``make record-runs``            each stage's figures appended to
+                                ``runs/runs.csv``
+=============================== ================================================
+
+Sign-off's partial runs take ``--only CHECKS`` and write to a folder of
+their own (``--out``), because every run empties its folder.
+
+7. ECO stage
+============
+
+An ECO stage after the final stage, which reads sign-off's extracted
+parasitics and repairs and routes incrementally, will be described here.
