@@ -273,9 +273,12 @@ The shared files take every block figure from the settings and carry over
 unchanged: the stage scripts and ``common.tcl`` and ``corners.tcl`` in
 ``flow/scripts/``, the GDS merge (``merge_gds.py``), the cell and unit
 reports (``cell_report.py``, ``unit_sizes.py``), the set-up and fit
-generators in ``flow/tech/``, everything in ``tools/`` and the own checks
-in ``scripts/``, whose limits are set in ``checks.mk`` from the
-specification. The scan stitch reads ``scan(chains)``, ``scan(band)``,
+generators in ``flow/tech/``, the synthesis and simulation scripts in
+``tools/``, which take the level as an argument, and the own checks in
+``scripts/``, whose limits are set in ``checks.mk`` from the
+specification. The equivalence rules (``tools/equivalence.mk``) and the
+make rules of the own checks name the two Portolan-TMO levels, so a new
+block adds its level to them. The scan stitch reads ``scan(chains)``, ``scan(band)``,
 ``scan(shape)``, ``scan(end_edge)`` and ``scan(no_chain_end)``, and the
 clock tree ``cts(...)``, so a new block sets these and edits no script.
 
