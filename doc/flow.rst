@@ -187,7 +187,7 @@ at least 1% of the routed length. Other layers and all vias keep the
 platform's values. Placement's signal and clock wire values are the means
 over the layers, weighted by their share of the length.
 
-A fit moves from one layout to the next: the engine's Metal1 capacitance
+A fit moves from one layout to the next. The engine's Metal1 capacitance
 ranged from 1.46 to 1.79e-4 pF/um over runs engine-full-5, engine-rc-1 and
 engine-rc-2. A level therefore takes the mean of at least three layouts,
 each built after the values of the one before.

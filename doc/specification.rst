@@ -55,7 +55,7 @@ parameter is set to 32, the value of its range nearest the estimate.
 ----------------
 
 The planned sizes were corrected at RTL freeze (commit ``fd722a1``) to the
-synthesis of the frozen RTL: 30,000 cells for the engine (29,649 standard
+synthesis of the frozen RTL, 30,000 cells for the engine (29,649 standard
 cells and 3 SRAMs) and 50,000 for the top (49,490 standard cells and 8
 SRAMs, with the four engines as blocks), in place of the first estimates
 of 15,000 and 17,000. A cell is every mapped standard cell of the
