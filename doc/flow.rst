@@ -78,13 +78,14 @@ The margins loosen before the wires are known and tighten as they are
 built. Before placement the netlist has minimum-size gates and no repair,
 so -0.90 ns is accepted. Placement holds 5% of the core period. Global
 routing accepts -0.10 ns because its estimate reads worse than
-extraction, and the routed stages accept no negative slack at all.
+extraction. The clock tree and the routed stages accept no negative slack
+at all.
 
-At the top every stage runs through ``flow/portolan_tmo/clock_margins.tcl``,
+At the top every layout stage runs through ``flow/portolan_tmo/clock_margins.tcl``,
 which also holds each clock to its own margin once cells are placed
 (``clock_margin(core_clk)`` -0.43 ns, ``clock_margin(fabric_clk)``
 -0.38 ns, 5% of each period). A stage that misses any margin exits with an
-error, and make deletes its outputs (``.DELETE_ON_ERROR``), so no later
+error, and make deletes its checkpoint (``.DELETE_ON_ERROR``), so no later
 stage runs on a checkpoint that failed.
 
 1.3 Restarts
@@ -92,7 +93,7 @@ stage runs on a checkpoint that failed.
 
 Every stage target depends on a stamp, ``build/LEVEL/stamps/STAGE.sha256``,
 that holds the SHA-256 sums of the stage's inputs: the previous
-checkpoint, the stage script, the shared scripts, the level's settings and
+checkpoint (the RTL for synthesis), the stage script, the shared scripts, the level's settings and
 constraints, and for synthesis and floorplan the technology set-up. The
 stamp's rule runs on every make but rewrites the file only when a sum
 differs. Make therefore redoes the first stage whose inputs changed in
@@ -124,7 +125,7 @@ files below, and stops if a pattern matches no file or more than one.
 =============================== ==================================================
 Input                           Source
 =============================== ==================================================
-technology LEF                   platform, ``lef/sg13g2_tech.lef``
+technology LEF                  platform, ``lef/sg13g2_tech.lef``
 cell LEF, GDS                   kit, ``libs.ref/sg13g2_stdcell``
 cell Liberty                    kit, slow (1.08 V), typical (1.20 V) and fast
                                 (1.32 V)
@@ -251,7 +252,7 @@ File                                     Contents
                                          grid stage
 ``flow/LEVEL/layer_rc.tcl``              layer R and C, generated (section 3)
 ``constraints/LEVEL/``                   functional and shift SDC
-``flow/portolan_tmo/`` only              ``guides.tcl`` (write-leg delay cells
+top only, ``flow/portolan_tmo/``         ``guides.tcl`` (write-leg delay cells
                                          and placement regions), ``release.tcl``,
                                          ``clock_margins.tcl``, ``flow.sdc``
                                          (layout-only additions to the SDC),
@@ -278,9 +279,10 @@ generators in ``flow/tech/``, the synthesis and simulation scripts in
 ``scripts/``, whose limits are set in ``checks.mk`` from the
 specification. The equivalence rules (``tools/equivalence.mk``) and the
 make rules of the own checks name the two Portolan-TMO levels, so a new
-block adds its level to them. The scan stitch reads ``scan(chains)``, ``scan(band)``,
-``scan(shape)``, ``scan(end_edge)`` and ``scan(no_chain_end)``, and the
-clock tree ``cts(...)``, so a new block sets these and edits no script.
+block adds its level to them. The scan stitch reads ``scan(chains)``,
+``scan(band)``, ``scan(shape)``, ``scan(end_edge)`` and
+``scan(no_chain_end)``, and the clock tree reads ``cts(...)``, so a new
+block sets these and edits no script.
 
 5. Tools
 ========
