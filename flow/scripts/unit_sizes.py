@@ -14,7 +14,8 @@ table: every instance at the top of the kept netlist must fall in exactly
 one row of the units file (a row whose instances are "-" takes the level's
 own cells).  A row whose instance names hold a dot, such as
 u_grid_arbiter.u_bank_rmw*, shows a part of the row above and is left out
-of the sums.  Flops of each row are compared with the registers of the flat
+of the sums.  A row of several instances of one module is labelled with
+their number.  Flops of each row are compared with the registers of the flat
 netlist under the same instance names.  A cell that no Liberty file
 describes stops the table.
 
@@ -52,6 +53,11 @@ KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule",
 
 def fail(message):
     sys.exit(f"Error: unit_sizes.py: {message}")
+
+
+def base_name(module):
+    """A kept module's name without the suffixes of its variants."""
+    return re.split(r"__|\$", module)[0]
 
 
 def group_of(master):
@@ -182,6 +188,7 @@ def table(arguments):
     for row in rows:
         row["size"] = Size()
         row["instances"] = 0
+        row["modules"] = set()
         row["part"] = any("." in p for p in row["patterns"])
     parts = [row for row in rows if row["part"]]
     rows_whole = [row for row in rows if not row["part"]]
@@ -197,6 +204,7 @@ def table(arguments):
                     if sub_master in modules and fnmatch.fnmatchcase(sub_instance, inner):
                         row["size"].add(module_size(sub_master, modules, areas, blocks, memo))
                         row["instances"] += 1
+                        row["modules"].add(base_name(sub_master))
 
     for master, instance in modules[arguments.level]:
         if master in blocks:
@@ -207,6 +215,7 @@ def table(arguments):
                 fail(f"instance {instance} ({master}) matches {len(matched)} rows of {arguments.units}")
             matched[0]["size"].add(module_size(master, modules, areas, blocks, memo))
             matched[0]["instances"] += 1
+            matched[0]["modules"].add(base_name(master))
         elif matched:
             fail(f"cell {instance} ({master}) matches a unit row but is no kept module")
         elif not own_rows:
@@ -245,7 +254,7 @@ def table(arguments):
     labels = []
     for row in rows:
         label = row["unit"]
-        if row["instances"] > 1:
+        if row["instances"] > 1 and len(row["modules"]) == 1:
             label = f"{label} x {row['instances']}"
         if row["size"].srams:
             label = f"{label} ({row['size'].srams} SRAM{'s' if row['size'].srams > 1 else ''})"
