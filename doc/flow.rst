@@ -332,7 +332,8 @@ Target                          Result
 ``make ci``                     the test command: the tool check, generated
                                 files against their generators, self-tests,
                                 the four-state reset check of the RTL,
-                                sign-off's function and mutant checks, the
+                                sign-off's function checks (lock, design,
+                                bench, coverage) and mutant checks, the
                                 engine to its stitch with the early check and
                                 the equivalence check, the top to its stitch
                                 with the early check, and the floorplan checks
@@ -351,8 +352,10 @@ Target                          Result
 ``make unit-sizes``,            the size tables by unit written into, or held
 ``make unit-sizes-check``       against, the Portolan-TMO specification,
                                 section 1.1
-``make record-runs``            each stage's figures appended to
-                                ``runs/runs.csv``
+``make record-runs``            a row for each stage of a run, with its
+                                figures and the margins it enforced, in
+                                ``runs/runs.csv`` (``ENGINE_RUN=NAME``,
+                                ``TOP_RUN=NAME``)
 =============================== ================================================
 
 Sign-off's partial runs take ``--only CHECKS`` and write to a folder of
