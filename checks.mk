@@ -42,7 +42,7 @@ endef
 
 checks:
 	$(call run_each,floorplan-check check-scan check-reset-x check-hold check-flat check-flat-clock \
-	                check-rc-fit check-antenna-strict)
+	                check-rc-fit check-antenna-strict check-ir-sources)
 
 # ===========================================================================
 # Netlists of the checked stage
@@ -625,3 +625,26 @@ unit-sizes-selftest: $(UNIT_SIZES_DIR)/$(ENGINE).rst
 	   echo "unit-sizes-selftest: changed_figure fails as expected"; \
 	 else echo "unit-sizes-selftest: changed_figure MISS"; failed=1; fi; \
 	 exit $$failed
+
+# ===========================================================================
+# Supply feed points
+# ===========================================================================
+# Sign-off's static drop of each level is fed at the points in
+# signoff/LEVEL.sources.toml: an engine where the top's TopMetal2 straps
+# cross its TopMetal1 pins, the top where the chip's ring meets the ends of
+# its TopMetal2 straps.  The files are generated from the final layouts
+# (make ir-sources) and must match them.
+IR_SOURCES_ENGINE := signoff/$(ENGINE).sources.toml
+IR_SOURCES_TOP    := signoff/$(TOP).sources.toml
+ir_sources         = python3 flow/scripts/ir_sources.py --top-def $(TOP_DIR)/final.def \
+                         --engine-def $(ENGINE_DIR)/final.def --top-out $(IR_SOURCES_TOP) \
+                         --engine-out $(IR_SOURCES_ENGINE)
+
+.PHONY: ir-sources check-ir-sources
+
+ir-sources:
+	@$(ir_sources)
+
+check-ir-sources:
+	@echo "checks: feed points of $(IR_SOURCES_ENGINE) and $(IR_SOURCES_TOP)"
+	@$(ir_sources) --check

@@ -2,7 +2,7 @@
 # portolan_tmo.toml  Sign-off configuration of the Portolan-TMO top
 # ===========================================================================
 
-include = "signoff/portolan_tmo.limits.toml"
+include = ["signoff/portolan_tmo.limits.toml", "signoff/portolan_tmo.sources.toml"]
 design  = "designs/portolan_tmo.json"
 
 # Views of the placed engine; -D engine_views=FOLDER points at another build

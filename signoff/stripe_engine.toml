@@ -2,7 +2,7 @@
 # stripe_engine.toml  Sign-off configuration of the stripe engine
 # ===========================================================================
 
-include = "signoff/stripe_engine.limits.toml"
+include = ["signoff/stripe_engine.limits.toml", "signoff/stripe_engine.sources.toml"]
 design  = "designs/stripe_engine.json"
 
 [files]
