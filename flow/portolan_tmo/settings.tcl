@@ -78,7 +78,7 @@ set grid(rail_width)        0.44       ;# the cells' own rail width
 set grid(tm1_width)         2.20       ;# TopMetal1 straps over the top's own rows and the banks
 set grid(tm1_pitch)         36.48      ;# as in the engine, so both levels share one strap rhythm
 set grid(tm1_offset)        9.12       ;# first strap a quarter pitch inside the west edge
-set grid(tm2_width)         4.00       ;# TopMetal2 straps across the whole block, power only
+set grid(tm2_width)         8.00       ;# TopMetal2 straps, power only: 0.91% drop at 4 um when fed at their ends (top-full-6), and 32% of the layer for its 25% minimum density
 set grid(tm2_pitch)         50.40      ;# 27 vias a net on each engine strap, for the 1.0% drop share
 set grid(tm2_offset)        12.60      ;# first strap a quarter pitch above the south edge
 set grid(sram_cells)        RM_IHPSG13_2P_512x32_c2_bm_bist
