@@ -52,16 +52,25 @@ west edge and write streams on the east edge, on Metal3 and Metal5;
 ``core_clk`` and ``fabric_clk`` enter at the middle of the south edge on
 Metal4 (specification, section 7.3). The top routes signals up to TopMetal1
 and keeps TopMetal2 for power: its ``VDD`` and ``VSS`` pins are TopMetal2
-straps, 4 um wide at a 50.4 um pitch (specification, section 7.4). The
-chip's grid joins them from above.
+straps, 8 um wide at a 50.4 um pitch for each net, running the whole width
+of the block (specification, section 7.4). TopMetal2 is the kit's top
+metal, so the chip's grid cannot cross the block above it.
+
+The block assumes that the chip's TopMetal2 ring meets every strap at both
+of its ends, on the west and east edges of the die. Sign-off's static drop
+of the top is fed at exactly those points (``signoff/portolan_tmo.sources.toml``,
+two a strap), and an engine's at the points where the top's straps cross
+its TopMetal1 pins (``signoff/stripe_engine.sources.toml``). Both files are
+generated from the layouts and checked against them (``make
+check-ir-sources``). A chip that feeds the straps at one end only, or at
+fewer straps, must measure the drop again.
 
 The specification gives the top 1.0% of the 3% static drop on each rail and
-each engine 2.0%. Sign-off measured 0.05% at the top and 0.04% in an engine
-(runs top-full-6 and engine-full-8), with ideal supplies on the pin shapes:
-the drop of the chip's own grid down to those pins comes on top and is the
-chip team's to budget within the rest of the 3%. Power at the workload is
-254 mW at the typical corner (sign-off's power corner), each engine
-counted at its own run's 44.8 mW.
+each engine 2.0%. The drop of the chip's own ring and grid up to the
+straps' ends comes on top and is the chip team's to budget within the rest
+of the 3%. Power at the workload is 254 mW at the typical corner
+(sign-off's power corner, run top-full-6), each engine counted at its own
+run's 44.8 mW.
 
 3. Clocks, resets and constraints
 =================================

@@ -533,7 +533,7 @@ Metal4, 20 um apart.
 The engine routes signals on Metal1 to Metal5 and carries its power grid on
 Metal5 and TopMetal1, with its supply pins on TopMetal1 straps (2.2 um wide,
 36.48 um pitch). The top routes signals up to TopMetal1 and uses TopMetal2
-for power only (4 um straps at 50.4 um pitch). Metal5 straps at 15.12 um
+for power only (8 um straps at 50.4 um pitch). Metal5 straps at 15.12 um
 pitch cross the SRAMs' Metal4 supply pins at both levels.
 
 7.5 Scan chains
@@ -649,3 +649,14 @@ Static IR drop is at most 3% a rail, split as 2.0% inside an engine and
 1.0% at the top. The engine's TopMetal1 pitch (36.48 um) is half the kit's
 reference pitch for that share, and the top's TopMetal2 straps at 50.4 um
 land 27 vias a net on each engine strap.
+
+Each level's drop is measured from the points where the level above feeds
+it. An engine is fed where the top's TopMetal2 straps cross its TopMetal1
+pins (about 1,000 points a net). The top is fed where the chip's TopMetal2
+ring meets the ends of its straps on the west and east edges (two points a
+strap); TopMetal2 is the kit's top metal, so the chip's grid cannot cross
+the block above it. Fed so, the top's straps carry each rail's current
+along the block's 7.1 mm length: at 4 um they dropped 0.91% (trial
+top-ir-1, on the layout of top-full-6, 254 mW), so they are 8 um wide,
+which also brings the layer to 32% against its 25% minimum density. An
+engine dropped 0.04% from its feed points (trial engine-ir-1, 44.8 mW).
