@@ -17,7 +17,7 @@ ENGINE_CHAINS        := 2
 TOP_CHAINS           := 12
 ENGINE_STAGES        ?= synthesis floorplan pdn scan global_place scan_stitch detail_place \
                         cts global_route detail_route final
-TOP_STAGES           ?= synthesis floorplan pdn scan guides global_place scan_stitch detail_place \
+TOP_STAGES           ?= synthesis floorplan pdn scan guides global_place scan_stitch release detail_place \
                         cts global_route detail_route final
 
 ENGINE_CHECKS        := $(CHECKS_DIR)/$(ENGINE)

@@ -37,8 +37,9 @@ top-full-6,2026-12-21,d37d17e,portolan_tmo,scan,registers,-0.900,0.574,-544326.2
 top-full-6,2026-12-21,d37d17e,portolan_tmo,guides,registers,-0.900,0.574,-544326.254,,,,,1036430.6,
 top-full-6,2026-12-21,d37d17e,portolan_tmo,global_place,all,-0.430,0.378,0.000,,,,,1179652.1,
 top-full-6,2026-12-21,d37d17e,portolan_tmo,scan_stitch,all,-0.430,0.380,0.000,,,,,1180824.2,
+top-full-6,2026-12-21,d37d17e,portolan_tmo,release,all,-0.430,0.380,0.000,,,,,1180824.2,
 top-full-6,2026-12-21,d37d17e,portolan_tmo,detail_place,all,-0.430,0.407,0.000,,,,,1176623.9,
 top-full-6,2026-12-21,d37d17e,portolan_tmo,cts,all,0.000,0.276,0.000,0.000,0.100,,,1182905.3,
 top-full-6,2026-12-21,d37d17e,portolan_tmo,global_route,all,-0.100,0.178,0.000,0.000,0.101,5270,,1203226.6,
 top-full-6,2026-12-21,d37d17e,portolan_tmo,detail_route,all,0.000,0.332,0.000,0.000,0.076,,0,1203226.6,
-top-full-6,2026-12-21,d37d17e,portolan_tmo,final,all,0.000,0.332,0.000,0.000,0.076,,,1203226.6,on engine-full-8 views with the top's fitted layer RC; placed core +0.407 fabric +1.523; RC check passes; full sign-off; not checked: release
+top-full-6,2026-12-21,d37d17e,portolan_tmo,final,all,0.000,0.332,0.000,0.000,0.076,,,1203226.6,on engine-full-8 views with the top's fitted layer RC; placed core +0.407 fabric +1.523; RC check passes; full sign-off
