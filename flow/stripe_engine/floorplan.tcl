@@ -47,6 +47,17 @@ place_macro -macro_name [[lindex $level1 0] getName] -location [list $macro_x $l
 
 foreach inst [concat $level0 $level1] { $inst setPlacementStatus FIRM }
 
+# Every wire from the level-0 pin channel to the logic under the level-1
+# SRAM turns the column's south-east corner, where global routing ran out
+# of tracks.  A strip east of the column's keep-out ring takes no cells,
+# so that its tracks carry that traffic rather than the pins of cells.
+set corridor_lx [expr {$macro_x + [[[lindex $level1 0] getMaster] getWidth] / double($dbu) + $floorplan(halo)}]
+set corridor_ly [expr {$level1_y - $floorplan(halo)}]
+set corridor_uy [expr {$level0_y1 + $sram_height + $floorplan(halo)}]
+odb::dbBlockage_create $block \
+    [expr {round($corridor_lx * $dbu)}] [expr {round($corridor_ly * $dbu)}] \
+    [expr {round(($corridor_lx + $floorplan(corridor)) * $dbu)}] [expr {round($corridor_uy * $dbu)}]
+
 # ===========================================================================
 # Signal pins
 # ===========================================================================

@@ -30,6 +30,7 @@ set floorplan(pin_channel)   60.0      ;# level-0 pair's shared pin channel, 40 
 set floorplan(macro_gap)     20.0      ;# level-0 to level-1 body gap, two halos so no row is left
 set floorplan(macro_west)    0.0       ;# SRAM column flush with the west core edge, so no thin rows
 set floorplan(macro_orients) {R0 MX}   ;# pins south, or north for the mirrored level-0 SRAM
+set floorplan(corridor)      28.8      ;# cell-free strip east of the SRAM column's ring, four gcells
 set floorplan(pin_layer)     Metal2    ;# south-edge pins on the vertical layer
 set floorplan(pin_keepout)   20.0      ;# no pin this close to a corner
 
