@@ -126,14 +126,30 @@ set region [odb::dbRegion_create $block request_queues]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region $section_lx $spine_top $section_ux [expr {$section_ly - $halo}]
 set group [odb::dbGroup_create $region request_queues]
-set queued 0
+set queue_registers {}
 foreach pattern $floorplan(queue_registers) {
-    foreach cell [get_cells $pattern -filter "is_sequential == true"] {
-        $group addInst [sta::sta_to_db_inst $cell]
-        incr queued
-    }
+    set queue_registers [concat $queue_registers [get_cells $pattern -filter "is_sequential == true"]]
 }
-puts $report [format "%-24s %d" queue_registers $queued]
+foreach cell $queue_registers { $group addInst [sta::sta_to_db_inst $cell] }
+puts $report [format "%-24s %d" queue_registers [llength $queue_registers]]
+
+# The queues' logic joins its registers, up to the next registers on either
+# side.  Left out, the placer kept the entries' load multiplexers and the
+# head multiplexers from the region, in the spine below it, so that every
+# entry crossed the spine's north edge two or three times and global
+# routing overflowed there.
+set queue_logic [concat \
+    [get_fanin -to [get_pins -of_objects $queue_registers -filter "name == D"] -only_cells -flat] \
+    [get_fanout -from [get_pins -of_objects $queue_registers -filter "name == Q"] -only_cells -flat]]
+set queue_gates 0
+foreach name [dict keys [cell_names $queue_logic]] {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
+    if {[get_property [get_cells $name] is_sequential]} continue
+    $group addInst $inst
+    incr queue_gates
+}
+puts $report [format "%-24s %d" queue_gates $queue_gates]
 
 # ===========================================================================
 # Reset synchronizers
