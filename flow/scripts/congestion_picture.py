@@ -5,6 +5,7 @@
 # ---------------------------------------------------------------------------
 
 import argparse
+import os
 import re
 import struct
 import sys
@@ -72,7 +73,7 @@ def read_overflow(path):
     return entries
 
 
-def write_png(path, width, height, rows):
+def write_png(path, width, height, rows, notes):
     raw = b"".join(b"\x00" + bytes(row) for row in rows)
     def chunk(kind, data):
         body = kind + data
@@ -80,6 +81,8 @@ def write_png(path, width, height, rows):
     with open(path, "wb") as handle:
         handle.write(b"\x89PNG\r\n\x1a\n")
         handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        for key, text in notes:
+            handle.write(chunk(b"tEXt", key.encode("latin-1") + b"\x00" + text.encode("latin-1")))
         handle.write(chunk(b"IDAT", zlib.compress(raw, 9)))
         handle.write(chunk(b"IEND", b""))
 
@@ -139,7 +142,10 @@ def main():
         fill((lx, ly, ux, uy), (255, shade, shade), least=3)
     fill(die, (0, 0, 0), outline_only=True)
 
-    write_png(args.out, width, height, image)
+    # The picture names its generator and inputs, since it is committed
+    notes = [("Software", "flow/scripts/congestion_picture.py"),
+             ("Source", " ".join(os.path.basename(p) for p in (args.def_file, args.congestion)))]
+    write_png(args.out, width, height, image, notes)
     print(f"{args.out}: {width} x {height} px, {len(cells)} cells, {len(macros)} macros, "
           f"{len(overflow)} edges, {sum(e[0] for e in overflow)} tracks over")
 
