@@ -33,7 +33,9 @@ def read_def(path, sizes):
     dbu = 1000.0
     cells = []
     macros = []
+    blockages = []
     in_components = False
+    in_blockages = False
     placed = re.compile(r"^\s*-\s+(\S+)\s+(\S+).*\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
     with open(path) as handle:
         for line in handle:
@@ -42,10 +44,17 @@ def read_def(path, sizes):
             elif line.startswith("DIEAREA"):
                 numbers = [float(n) for n in re.findall(r"-?\d+", line)]
                 die = [n / dbu for n in numbers[:4]]
+            elif line.startswith("BLOCKAGES"):
+                in_blockages = True
+            elif line.startswith("END BLOCKAGES"):
+                in_blockages = False
+            elif in_blockages and "PLACEMENT" in line:
+                numbers = [int(n) / dbu for n in re.findall(r"-?\d+", line.split("RECT", 1)[1])]
+                blockages.append(tuple(numbers[:4]))
             elif line.startswith("COMPONENTS"):
                 in_components = True
             elif line.startswith("END COMPONENTS"):
-                break
+                in_components = False
             elif in_components:
                 match = placed.match(line)
                 if not match:
@@ -60,7 +69,7 @@ def read_def(path, sizes):
                 (macros if height > 20.0 else cells).append(box)
     if die is None:
         sys.exit(f"Error: no DIEAREA in {path}")
-    return die, cells, macros
+    return die, cells, macros, blockages
 
 
 def read_overflow(path):
@@ -96,14 +105,14 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    die, cells, macros = read_def(args.def_file, read_sizes(args.lef))
+    die, cells, macros, blockages = read_def(args.def_file, read_sizes(args.lef))
     overflow = read_overflow(args.congestion)
     scale = args.width / (die[2] - die[0])
     width = args.width
     height = max(1, round((die[3] - die[1]) * scale))
 
-    # Cell area over bins of about 10 um, from the placed standard cells
-    bin_size = max(1, round(10.0 * scale))
+    # Cell area over bins of about 20 um, from the placed standard cells
+    bin_size = max(1, round(20.0 * scale))
     columns = width // bin_size + 1
     area = [[0.0] * columns for _ in range(height // bin_size + 1)]
     for lx, ly, ux, uy in cells:
@@ -133,10 +142,18 @@ def main():
                     continue
                 image[row][3 * column:3 * column + 3] = bytes(colour)
 
-    # Macros in blue, overflowing gcell edges in red, the worst darkest
+    # Placement blockages in green, macros in blue, overflowing gcell edges
+    # in red, the worst darkest
+    for box in blockages:
+        fill(box, (200, 235, 200))
+        fill(box, (60, 150, 60), outline_only=True)
     for box in macros:
         fill(box, (150, 190, 230))
         fill(box, (40, 80, 140), outline_only=True)
+    # Each overflowing edge is also ringed, so that a single one shows
+    ring = 8 / scale
+    for tracks, lx, ly, ux, uy in overflow:
+        fill((lx - ring, ly - ring, ux + ring, uy + ring), (220, 0, 0), outline_only=True)
     for tracks, lx, ly, ux, uy in sorted(overflow):
         shade = max(0, 200 - 40 * tracks)
         fill((lx, ly, ux, uy), (255, shade, shade), least=3)
