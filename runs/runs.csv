@@ -21,3 +21,5 @@ engine-rc-2,2026-12-21,41b5059,stripe_engine,final,0.934,0.000,0.095,3,0,647466.
 top-rc-3,2026-12-21,41b5059,portolan_tmo,final,0.399,0.000,0.091,4878,0,1204103.0,committed layer RC (mean of three fits) on engine-rc-2; RC check passes, 214 of 214 endpoints within 4%
 engine-full-8,2026-12-21,d37d17e,stripe_engine,final,0.748,0.000,0.066,3,0,646171.3,clone of the commit with each level's fitted layer RC; RC check: every layer within 6%, 219 of 220 endpoints within 4%; full sign-off
 top-full-6,2026-12-21,d37d17e,portolan_tmo,final,0.332,0.000,0.076,5270,0,1203226.6,on engine-full-8 views with the top's fitted layer RC; placed core +0.407 fabric +1.523; RC check passes; full sign-off
+route-congestion-1,2026-12-21,f5f90dd,stripe_engine,detail_route,0.758,0.000,0.088,1,0,646799.1,cell-free corridor east of the SRAM column; XOR net no longer detoured; engine half of the RC fit check passes 208 of 208
+route-congestion-1,2026-12-21,6de8c02,portolan_tmo,detail_route,0.403,0.000,0.035,2,0,1191044.7,queue logic joins the queue region; on the route-congestion-1 engine views; global route setup +0.327
