@@ -47,11 +47,13 @@ Trial                           overflow   setup, ns  hold, ns   XOR net guides
 engine-full-8                   3          +0.661     +0.100     273.6 um
 strip 14.4 um                   5          +0.861     +0.100     129.6 um
 strip 28.8 um (kept)            1          +0.712     +0.101     100.8 um
+strip 36.0 um                   1          +0.516     +0.100     122.4 um
 strip 43.2 um                   1          +0.730     +0.100     100.8 um
 strip 28.8 um, 7.2 um lower     2          +0.925     +0.100     43.2 um
 strip 28.8 um, 14.4 um lower    1          +0.620     +0.100     93.6 um
 strip 14.4 um, 28.8 um lower    10         +0.537     +0.100     not measured
 strip 28.8 um, Metal4 at 0.10   2          +0.795     +0.100     100.8 um
+strip 28.8 um, box under ring   2          +0.698     +0.100     79.2 um
 =============================== ========== ========== ========== ===============
 
 Overflow is the flow's figure (``global_route.summary.rpt``). For the
@@ -60,8 +62,11 @@ left comes back when the repaired nets are routed again incrementally. It
 lies at the same corner gcell
 (792.0, 720.0 um), inside the keep-out ring. Strips that reach below the
 ring cleared that gcell in one trial and not in another, and cost setup
-slack in two of three. A lower Metal4 adjustment gained nothing and was
-dropped.
+slack in two of three. A box of 43.2 by 14.4 um under the ring's corner,
+west of the strip, cleared the corner too, but a track each then went
+over at the pin channel's mouth and east of the strip. A lower Metal4
+adjustment gained nothing. Each of these was dropped: the one or two
+tracks left move from gcell to gcell with the placement.
 
 2. Top
 ======
@@ -169,8 +174,10 @@ macros in blue and placement blockages in green. They were drawn by
 * One track at the engine and two at the top remain over the adjusted
   capacity at the start of detailed routing, on single gcell edges, each
   with free tracks. The goal of none is not met.
-* The top's detailed-route hold slack fell from +0.076 to +0.035 ns. It
-  meets the stage margin of 0 ns; sign-off was not run on these layouts.
+* The top's detailed-route hold slack fell from +0.076 to +0.035 ns, on a
+  write leg into port A of ``u_bank_rmw2``'s sum bank, the same kind of
+  path as before. It meets the stage margin of 0 ns; sign-off was not run
+  on these layouts.
 * Neither level went through fill, the GDS merge, the top's RC fit check,
   the other project checks or sign-off in this run.
 * Only one build of each setting was made, and slack moved by up to
