@@ -22,7 +22,7 @@ All wires between the level-0 pin channel and the logic under the
 level-1 SRAM run east of the SRAM column, since the SRAMs block Metal1 to
 Metal4, Metal5 runs east to west and the engine routes no signal above
 it. They turn at the column's south-east corner, where the cells beside
-the keep-out ring took the same Metal2 and Metal4 tracks for their pins.
+the keep-out ring used the same vertical tracks for their own wires.
 All three overflowing edges were vertical and lay at that corner::
 
    comment: capacity:17 usage:18 congestion:1
@@ -33,8 +33,9 @@ The net from the XOR gate ``_45288_`` to ``_45289_/A2`` on the path to
 ``u_expand_l1.sum_8[18]`` runs from under the SRAM (765, 703 um) to beside
 it (803, 794 um). Global routing took it east to x = 875 um and back,
 273.6 um of guides for 125.7 um between its pins, while detailed routing
-made it 125.4 um long. Its estimate was therefore twice its extracted
-load, which was the RC fit check's one miss.
+made it 125.4 um long. The estimate from global routes thus loaded it
+with 0.044 pF against 0.023 pF extracted, 0.26 ns of the RC fit check's
+one miss (0.361 ns against a bound of 0.348 ns).
 
 The engine floorplan now puts a placement blockage 28.8 um wide (four
 gcells) east of the column's keep-out ring, from the ring under the
@@ -58,9 +59,9 @@ strip 28.8 um, box under ring   2          +0.698     +0.100     79.2 um
 
 Overflow is the flow's figure (``global_route.summary.rpt``). For the
 kept strip the router's final congestion report reads 0, and the track
-left comes back when the repaired nets are routed again incrementally. It
-lies at the same corner gcell
-(792.0, 720.0 um), inside the keep-out ring. Strips that reach below the
+left comes back when the repaired nets are routed again incrementally.
+It lies at the same corner gcell (792.0, 720.0 um), inside the keep-out
+ring. Strips that reach below the
 ring cleared that gcell in one trial and not in another, and cost setup
 slack in two of three. A box of 43.2 by 14.4 um under the ring's corner,
 west of the strip, cleared the corner too, but a track each then went
@@ -143,9 +144,10 @@ cell area, um2                  646,171         646,799         1,203,227       
 
 At global route the top's worst setup paths are the core reset into E3
 (+0.327 ns) and the read-modify-write adders of ``u_bank_rmw0``
-(+0.38 ns). On the views of
-engine-full-8 the same top settings gave 1 track, +0.298 ns, and in
-detailed routing 0 markers in 34.1 s with +0.288 / +0.093 ns.
+(+0.38 ns). On the views of engine-full-8 the same top settings gave 1
+track and +0.298 ns, and in detailed routing 0 markers in 34.1 s with
++0.288 / +0.093 ns. The engine went on through fill, the GDS merge and
+its views, with +0.758 / +0.088 ns in the final database.
 
 The XOR net's guides are now 100.8 um for 105.2 um between its pins, and
 detailed routing made it 104.2 um long. The engine half of the RC fit
@@ -176,10 +178,11 @@ macros in blue and placement blockages in green. They were drawn by
   with free tracks. The goal of none is not met.
 * The top's detailed-route hold slack fell from +0.076 to +0.035 ns, on a
   write leg into port A of ``u_bank_rmw2``'s sum bank, the same kind of
-  path as before. It meets the stage margin of 0 ns; sign-off was not run
-  on these layouts.
-* Neither level went through fill, the GDS merge, the top's RC fit check,
-  the other project checks or sign-off in this run.
-* Only one build of each setting was made, and slack moved by up to
-  0.4 ns between trials whose placement differed, so the figures of the
-  trials are single samples.
+  path as before. It meets the stage margin of 0 ns. Sign-off was not
+  run on these layouts.
+* The top stopped at detailed routing. The top's RC fit check, the other
+  project checks and sign-off were not run on either level.
+* A rebuild of a setting gives the same figures, but slack moved by up to
+  0.4 ns between settings whose placements differed, so small
+  differences between trials are placement noise rather than effects of
+  the setting.
