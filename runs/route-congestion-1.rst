@@ -175,7 +175,10 @@ macros in blue and placement blockages in green. They were drawn by
 
 * One track at the engine and two at the top remain over the adjusted
   capacity at the start of detailed routing, on single gcell edges, each
-  with free tracks. The goal of none is not met.
+  with free tracks. The goal of none is not met. They come back when the
+  repaired nets are routed incrementally. Routing every net once more
+  after repair, in place of the incremental update, left 1 track at the
+  engine and 5 at the top, and was dropped.
 * The top's detailed-route hold slack fell from +0.076 to +0.035 ns, on a
   write leg into port A of ``u_bank_rmw2``'s sum bank, the same kind of
   path as before. It meets the stage margin of 0 ns. Sign-off was not
