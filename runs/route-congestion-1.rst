@@ -23,11 +23,12 @@ level-1 SRAM run east of the SRAM column, since the SRAMs block Metal1 to
 Metal4, Metal5 runs east to west and the engine routes no signal above
 it. They turn at the column's south-east corner, where the cells beside
 the keep-out ring used the same vertical tracks for their own wires.
-All three overflowing edges were vertical and lay at that corner::
+All three overflowing edges were vertical and lay at that corner, and the
+tightest area of the route, (820.8, 777.6) to (849.6, 806.4) um, was
+beside it. The congestion report's worst entry reads::
 
    comment: capacity:17 usage:18 congestion:1
    bbox = (792.0000, 720.0000) - (799.2000, 727.2000) on Layer -
-   [INFO GRT-9011] Tightest area (820.8, 777.6) (849.6, 806.4) um: 80% of what detailed routing can fill; 0.0% of the die is above 100%.
 
 The net from the XOR gate ``_45288_`` to ``_45289_/A2`` on the path to
 ``u_expand_l1.sum_8[18]`` runs from under the SRAM (765, 703 um) to beside
@@ -121,8 +122,8 @@ two out.
 The engine was built with ``make engine-all`` from the tree of commit
 ``f5f90dd``, and the top with ``make build/portolan_tmo/detail_route.odb``
 from the tree of commit ``6de8c02`` on that engine's routed views
-(``ENGINE_VIEWS``). Detailed routing ran on 4 threads on a machine shared
-with other runs, so its times are a guide only. The table compares both
+(``ENGINE_VIEWS``). Detailed routing ran on 4 threads on a busy machine,
+so its times are a guide only. The table compares both
 levels with engine-full-8 and top-full-6.
 
 =============================== =============== =============== =============== ===============
