@@ -25,7 +25,7 @@ it. They turn at the column's south-east corner, where the cells beside
 the keep-out ring used the same vertical tracks for their own wires.
 All three overflowing edges were vertical and lay at that corner, and the
 tightest area of the route, (820.8, 777.6) to (849.6, 806.4) um, was
-beside it. The congestion report's worst entry reads::
+beside it. One entry of the congestion report reads::
 
    comment: capacity:17 usage:18 congestion:1
    bbox = (792.0000, 720.0000) - (799.2000, 727.2000) on Layer -
