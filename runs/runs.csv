@@ -43,3 +43,5 @@ top-full-6,2026-12-21,d37d17e,portolan_tmo,cts,all,0.000,0.276,0.000,0.000,0.100
 top-full-6,2026-12-21,d37d17e,portolan_tmo,global_route,all,-0.100,0.178,0.000,0.000,0.101,5270,,1203226.6,
 top-full-6,2026-12-21,d37d17e,portolan_tmo,detail_route,all,0.000,0.332,0.000,0.000,0.076,,0,1203226.6,
 top-full-6,2026-12-21,d37d17e,portolan_tmo,final,all,0.000,0.332,0.000,0.000,0.076,,,1203226.6,on engine-full-8 views with the top's fitted layer RC; placed core +0.407 fabric +1.523; RC check passes; full sign-off
+route-congestion-1,2026-12-21,f5f90dd,stripe_engine,detail_route,all,0.000,0.758,0.000,0.000,0.088,1,0,646799.1,cell-free corridor east of the SRAM column; XOR net no longer detoured; engine half of the RC fit check passes 208 of 208; overflow is that of global route
+route-congestion-1,2026-12-21,6de8c02,portolan_tmo,detail_route,all,0.000,0.403,0.000,0.000,0.035,2,0,1191044.7,queue logic joins the queue region; on the route-congestion-1 engine views; global route setup +0.327; overflow is that of global route
