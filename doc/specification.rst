@@ -497,7 +497,11 @@ shared pin channel: the upper one is R0, with its pins facing south, and the
 lower one is mirrored (MX), so that its pins face north. The level-1 SRAM stands below them, 20 um from
 the lower body, with its pins facing the logic to the south. No SRAM pin edge
 faces another macro's body. Every SRAM has a 10 um keep-out ring with no
-rows in it.
+rows in it. A 28.8 um strip east of the SRAM column's ring, from the
+level-1 SRAM up to the level-0 pin channel, takes no cells: every wire from
+the pin channel to the logic below turns the column's south-east corner
+there, and with cells beside the ring global routing ran out of tracks and
+detoured nets around it (run route-congestion-1).
 
 7.3 Top
 -------
@@ -513,7 +517,11 @@ macro's unused inputs at about 40% density. The upper bank of each pair is
 R0 and the lower one MX; the west column is mirrored about its vertical axis,
 so that every adder's high-order end lies away from the centre channel. The
 centre channel between the columns is at least 150 um wide and holds the
-arbiter and the sequencer.
+arbiter and the sequencer. The arbiter's request queues stand in a region
+along the spine's north edge under the bank section, together with their
+logic up to the next registers on either side; with the registers alone
+there, their multiplexers sat in the spine and every queue entry crossed
+the spine's edge two or three times (run route-congestion-1).
 
 A spine channel of at least 150 um runs along the south edge under the
 engines and the bank section. The engines stand against the north core
