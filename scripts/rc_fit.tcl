@@ -75,6 +75,11 @@ if {$::env(CHECK_LAYER_RC) ne ""} {
     }
     source $::env(CHECK_LAYER_RC)
 }
+# Cuts at the kit's LEF values, in the estimate and in extraction, as the
+# flow and sign-off take them
+foreach {layer ohms} [join $tech(cut_rc)] {
+    if {$layer ne "Cont"} { set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}] }
+}
 
 # ===========================================================================
 # Layer values in force
@@ -100,7 +105,8 @@ if {![llength $layers] || ![llength $via_r]} {
     exit 1
 }
 # Signal wires of both levels change layer through Via1 to Via4, whose
-# values are equal; the top's few TopVia1 cuts are priced at that value too.
+# values are equal; the top's few TopVia1 cuts are priced at that value in
+# the fit, while the estimate and extraction take each cut's own value.
 set unit_via [expr {1000.0 * [lindex $via_r 0]}]
 
 # ===========================================================================

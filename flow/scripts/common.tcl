@@ -41,6 +41,18 @@ proc read_constraints {{free_ports {}}} {
     # The level's own layer values, fitted to extraction on its routed
     # layouts (generated beside its settings by flow/tech/fit_layer_rc.py)
     source [file join [file dirname $::env(FLOW_SETTINGS)] layer_rc.tcl]
+    set_cut_rc
+}
+
+# Each cut at the kit's LEF resistance, which sign-off's extraction uses.
+# The platform's set-up gives Via1 to Via4 2 ohm against the kit's 20, and
+# the value also reaches the flow's own extraction.
+proc set_cut_rc {} {
+    global tech
+    foreach {layer ohms} [join $tech(cut_rc)] {
+        if {$layer eq "Cont"} continue
+        set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
 }
 
 # Checkpoint as database and as DEF

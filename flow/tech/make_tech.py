@@ -95,6 +95,29 @@ def lef_layers(path):
     return layers
 
 
+def lef_cuts(path):
+    """Cut layers with their resistance per cut in ohm, in order."""
+    cuts = []
+    block = None
+    for line in open(path, encoding="latin-1"):
+        words = line.replace(";", " ").split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "LAYER" and len(words) == 2 and block is None:
+            block = {"name": words[1]}
+        elif block is not None and words[0] == "END" and words[1:2] == [block["name"]]:
+            if block.get("type") == "CUT":
+                if "resistance" not in block:
+                    fail(f"cut layer {block['name']} of {path} has no resistance")
+                cuts.append((block["name"], float(block["resistance"])))
+            block = None
+        elif block is not None and words[0] in ("TYPE", "RESISTANCE") and len(words) == 2:
+            block[words[0].lower()] = words[1]
+    if not cuts:
+        fail(f"no cut layer in {path}")
+    return cuts
+
+
 def layer_span(names, low, high):
     for layer in (low, high):
         if layer not in names:
@@ -172,6 +195,7 @@ def main():
             tracks.append(f"make_tracks {name:<9} -x_offset {offset} -x_pitch {pitch}"
                           f" -y_offset {offset} -y_pitch {pitch}")
     levels = [parse_level(text, names) for text in args.level]
+    cuts = lef_cuts(tech_lef)
 
     # Sources of the set-up, for the record
     sources = [tech_lef, cell_lef, cell_gds, set_rc, rcx_rules] + macro_lef + macro_gds
@@ -218,6 +242,7 @@ def main():
         tcl_var(f"lib,{role}", liberty[role])
     tcl_var("set_rc", [set_rc])
     tcl_var("rcx_rules", [rcx_rules])
+    tcl_var("cut_rc", [f"{name} {ohms:g}" for name, ohms in cuts])
     tcl_var("site", ["CoreSite"])
     tcl_var("macros", args.macro)
     tcl_var("dont_use", dont_use)
