@@ -13,17 +13,94 @@ set corner $::env(FLOW_CORNER)
 set routed [expr {[info exists ::env(FLOW_ROUTED)] && $::env(FLOW_ROUTED)}]
 file mkdir $out_dir/views
 
+# Wire capacitance of each corner against the extraction rules.  The
+# platform's rules are nominal only, and sign-off times the slow corner at
+# 1.12 and the fast one at 0.88 times their capacitance, so the model and
+# the corner's SPEF are scaled alike.
+set rc_scale(slow)    1.12
+set rc_scale(typical) 1.00
+set rc_scale(fast)    0.88
+if {![info exists rc_scale($corner)]} {
+    puts "Error: no wire capacitance scale for corner $corner"
+    exit 1
+}
+
+# $spef with every capacitance scaled, through its unit line
+proc scale_spef {nominal spef scale} {
+    set in  [open $nominal r]
+    set out [open $spef.new w]
+    set scaled 0
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
+            puts $out "*C_UNIT [format %g $scale] PF"
+            set scaled 1
+            break
+        }
+        puts $out $line
+    }
+    if {$scaled} { fcopy $in $out }
+    close $in
+    close $out
+    if {!$scaled} {
+        file delete $spef.new
+        puts "Error: $nominal has no unit line *C_UNIT 1 PF"
+        exit 1
+    }
+    file rename -force $spef.new $spef
+}
+
+# Cut resistance (ohm) of every via layer in the technology LEF
+proc lef_via_resistance {lef} {
+    set handle [open $lef r]
+    set layer ""
+    set cut 0
+    set resistance [dict create]
+    while {[gets $handle line] >= 0} {
+        set words [regexp -all -inline {\S+} $line]
+        switch -- [lindex $words 0] {
+            LAYER { if {[llength $words] == 2} { set layer [lindex $words 1]; set cut 0 } }
+            TYPE  { set cut [expr {[lindex $words 1] eq "CUT"}] }
+            RESISTANCE {
+                if {$cut && $layer ne "" && [string is double -strict [lindex $words 1]]} {
+                    dict set resistance $layer [lindex $words 1]
+                }
+            }
+            END   { if {[lindex $words 1] eq $layer} { set layer "" } }
+        }
+    }
+    close $handle
+    return $resistance
+}
+
 foreach lib $tech(lib,$corner) { read_liberty $lib }
 read_db $::env(FLOW_IN)
 set ::clock_tree_built $routed
 read_constraints
 if {$routed} {
     set_propagated_clock [all_clocks]
+
+    # The platform's RC script sets every via far below the technology
+    # LEF (Via1 2 against 20 ohm), and the layout keeps that value for its
+    # estimates.  Sign-off extracts with the LEF's, so the views do too.
+    set via_resistance [lef_via_resistance [lindex $tech(tech_lef) 0]]
+    if {![dict size $via_resistance]} {
+        puts "Error: no via resistance in [lindex $tech(tech_lef) 0]"
+        exit 1
+    }
+    dict for {name ohm} $via_resistance {
+        set layer [[ord::get_db_tech] findLayer $name]
+        if {$layer eq "NULL" || $layer eq ""} {
+            puts "Error: via layer $name of the technology LEF is not in the database"
+            exit 1
+        }
+        $layer setResistance $ohm
+    }
     extract_parasitics -ext_model_file [lindex $tech(rcx_rules) 0]
     set spef $out_dir/views/$design(top)_$corner.spef
-    write_spef $spef
+    write_spef $spef.nominal
+    scale_spef $spef.nominal $spef $rc_scale($corner)
+    file delete $spef.nominal
     read_spef $spef
-    file delete $spef
 } else {
     estimate_parasitics -placement
 }
