@@ -5,22 +5,26 @@
 # Included by the top-level Makefile after flow/flow.mk and flow/top.mk.
 # make handoff gathers, for each level, what a chip team integrates:
 #
-#   LEVEL.gds                  layout (the top's holds the four engines)
-#   LEVEL.lef                  abstract, from the slow corner's session
-#   LEVEL_{slow,typical,fast}.lib  timing models, one corner a session
-#   LEVEL.v                    final netlist without fill cells
-#   LEVEL.spef                 extracted wires (the platform's OpenRCX rules)
+#   LEVEL.gds                        layout (the top's holds the four engines)
+#   LEVEL.lef                        abstract, from the slow corner's session
+#   LEVEL_{slow,typical,fast}.lib    timing models, one corner a session
+#   LEVEL_{slow,typical,fast}.spef   extracted wires of each corner
+#   LEVEL.v                          final netlist without fill cells
 #   LEVEL_func.sdc, LEVEL_shift.sdc  the sign-off constraints
-#   MANIFEST                   commit, origin and SHA-256 of every file
+#   MANIFEST                         commit, origin and SHA-256 of every file
 #
 # under build/handoff/LEVEL/.  The top's abstract and timing models come
 # from its final database with the engines' models loaded, by the same
-# script and constraints rule as the engine's (no driving cells).  These
-# files are build products and are never committed.
+# script and constraints rule as the engine's (no driving cells).  Each
+# corner's SPEF is the one its timing model was written from: the views
+# rule (flow/scripts/views.tcl) extracts the final database with the
+# platform's OpenRCX rules and the technology LEF's via resistance, and
+# scales capacitance by 1.12 at slow, 1.00 at typical and 0.88 at fast, as
+# sign-off does.  These files are build products and are never committed.
 
 HANDOFF_DIR     := build/handoff
 TOP_VIEW_DIR    := $(TOP_DIR)/views
-HANDOFF_SUFFIX  := .gds .lef _slow.lib _typical.lib _fast.lib .v .spef _func.sdc _shift.sdc
+HANDOFF_SUFFIX  := .gds .lef $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef) .v _func.sdc _shift.sdc
 
 .PHONY: handoff handoff-engine handoff-top top-views
 
@@ -63,10 +67,13 @@ $(TOP_VIEW_DIR)/$(TOP).lef: $(TOP_VIEW_DIR)/$(TOP)_slow.lib
 define handoff_files
 	@rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)
 	@cp $(2) $(HANDOFF_DIR)/$(1)/$(1).gds
-	@cp $(3)/$(1).lef $(3)/$(1)_slow.lib $(3)/$(1)_typical.lib $(3)/$(1)_fast.lib $(HANDOFF_DIR)/$(1)/
+	@cp $(3)/$(1).lef $(VIEW_CORNERS:%=$(3)/$(1)_%.lib) $(HANDOFF_DIR)/$(1)/
+	@for corner in $(VIEW_CORNERS); do \
+	   test -s $(3)/$(1)_$$corner.spef \
+	   || { echo "handoff: no $(3)/$(1)_$$corner.spef (written by the views of a routed level)"; exit 1; }; \
+	   cp $(3)/$(1)_$$corner.spef $(HANDOFF_DIR)/$(1)/; \
+	 done
 	@cp $(4)/final.v $(HANDOFF_DIR)/$(1)/$(1).v
-	@test -s $(4)/final.spef || { echo "handoff: no $(4)/final.spef (written by the final stage)"; exit 1; }
-	@cp $(4)/final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
 	@cp constraints/$(1)/func.sdc $(HANDOFF_DIR)/$(1)/$(1)_func.sdc
 	@cp constraints/$(1)/shift.sdc $(HANDOFF_DIR)/$(1)/$(1)_shift.sdc
 	@cd $(HANDOFF_DIR)/$(1) && for suffix in $(HANDOFF_SUFFIX); do \
@@ -74,7 +81,7 @@ define handoff_files
 	 done && { \
 	   echo "level   $(1)"; \
 	   echo "commit  $$(git -C $(CURDIR) rev-parse HEAD 2>/dev/null || echo unknown)$$(git -C $(CURDIR) diff --quiet HEAD -- 2>/dev/null || echo ' (with uncommitted changes)')"; \
-	   echo "spef    nominal OpenRCX rules of the platform; sign-off scales them by 1.12 and 0.88"; \
+	   echo "spef    OpenRCX rules of the platform, via resistance of the technology LEF, capacitance 1.12 slow, 1.00 typical, 0.88 fast"; \
 	   sha256sum $(addprefix $(1),$(HANDOFF_SUFFIX)); \
 	 } > MANIFEST.new && mv MANIFEST.new MANIFEST
 	@echo "handoff: $(HANDOFF_DIR)/$(1)"; cat $(HANDOFF_DIR)/$(1)/MANIFEST
