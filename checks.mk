@@ -530,3 +530,168 @@ check-antenna-strict-selftest: $(ANTENNA_DIR)/strict.drc
 	   echo "check-antenna-strict-selftest: not_a_deck stops the check as expected"; \
 	 else echo "check-antenna-strict-selftest: not_a_deck MISS"; failed=1; fi; \
 	 exit $$failed
+
+# ===========================================================================
+# Hand-off views
+# ===========================================================================
+# Each check reads the views as make handoff gathered them.  The pin check
+# holds the LEF, every Liberty corner and the netlist to the same signal
+# pins and directions, bus bits one by one.  The corner check holds every
+# clock-to-output entry at fast to at most 0.8 of slow, with typical
+# between: cells take 2.27 to 2.29 times as long at slow as at fast
+# (sign-off's corners check, runs engine-full-8 and top-full-6) and wires
+# stand 0.88 against 1.12, so a view that took another corner's figures
+# gives a ratio of 1 and fails.
+VIEW_CHECK_DIR    := build/checks/views
+VIEW_CASES        := tests/cases/views
+VIEW_LEVELS       := $(ENGINE) $(TOP)
+VIEW_CORNERS_ALL  := slow typical fast
+VIEW_FAST_RATIO   := 0.80
+
+.PHONY: check-views check-view-pins check-view-corners check-view-flat check-views-selftest
+
+check-views:
+	$(call run_each,check-view-pins check-view-corners check-view-flat)
+
+# $(call view_file,LEVEL,SUFFIX): one file of the level's hand-off
+view_file = $(HANDOFF_DIR)/$(1)/$(1)$(2)
+
+check-view-pins:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@failed=0; for level in $(VIEW_LEVELS); do \
+	   echo "checks: view pins of $$level"; \
+	   python3 scripts/view_check.py pins --level $$level --lef $(call view_file,$${level},.lef) \
+	       --netlist $(call view_file,$${level},.v) \
+	       --liberty $(foreach corner,$(VIEW_CORNERS_ALL),$(call view_file,$${level},_$(corner).lib)) \
+	       --report $(VIEW_CHECK_DIR)/$$level.pins.rpt || failed=1; \
+	 done; exit $$failed
+
+check-view-corners:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@failed=0; for level in $(VIEW_LEVELS); do \
+	   echo "checks: view corners of $$level"; \
+	   python3 scripts/view_check.py corners --level $$level --max-fast-ratio $(VIEW_FAST_RATIO) \
+	       $(foreach corner,$(VIEW_CORNERS_ALL),--$(corner) $(call view_file,$${level},_$(corner).lib)) \
+	       --report $(VIEW_CHECK_DIR)/$$level.corners.rpt || failed=1; \
+	 done; exit $$failed
+
+# The top's model against flat timing of the top with the four engines, on
+# the hand-off's netlists and each corner's SPEF.  Both sessions of a corner
+# get the same probe constraints (scripts/view_timing.tcl), so the stream
+# ports' setup and hold slacks differ only by the model.  Every slack must
+# agree within 0.05 ns at slow and at fast.  The model holds each arc at a
+# few slews and loads, between which the timer interpolates (0.013 ns at
+# most on the views of engine-full-8 and top-full-6), and 0.05 ns is under
+# a quarter of the SDC's 0.23 ns setup uncertainty on fabric_clk, so a model
+# within it stays well inside the margin that the chip's own run keeps.
+# VIEW_SPEF_DIR=FOLDER (LEVEL/LEVEL_CORNER.spef) times flat with another
+# extraction, such as sign-off's.
+VIEW_FLAT_CORNERS := slow fast
+VIEW_FLAT_DIR     := $(VIEW_CHECK_DIR)/flat
+VIEW_SPEF_DIR     ?= $(HANDOFF_DIR)
+VIEW_PORTS        := rd*_axis_* wr*_axis_*
+VIEW_PORT_CLOCK   := fabric_clk
+VIEW_SLEW         := 0.1
+VIEW_LOAD         := 0.010
+VIEW_FLAT_BOUND   ?= 0.05
+
+# Periods, derates and held test ports of the top's functional SDC
+VIEW_SDC          := constraints/$(TOP)/func.sdc
+VIEW_CLOCKS       := $(shell awk '$$1 == "set" && $$2 ~ /^(core|fabric)_period$$/ \
+                       { sub(/_period$$/, "_clk", $$2); print $$2, $$3 }' $(VIEW_SDC))
+VIEW_DERATE       := $(shell awk '$$1 == "set_timing_derate" && $$4 == "-cell_delay" { value[$$2] = $$3 } \
+                       END { print value["-early"], value["-late"] }' $(VIEW_SDC))
+VIEW_CASE         := $(shell awk '$$1 == "set_case_analysis" { gsub(/[][]/, "", $$4); print $$4, $$2 }' $(VIEW_SDC))
+
+# $(call view_timing_run,SIDE,CORNER,STEM[,VARIABLES]): one session, its
+# slacks in STEM.txt and its log in STEM.log
+define view_timing_run
+env CHECK_TECH=$(abspath $(TECH_TCL)) CHECK_CORNER=$(2) CHECK_SIDE=$(1) CHECK_CLOCKS='$(VIEW_CLOCKS)' \
+CHECK_PORT_CLOCK=$(VIEW_PORT_CLOCK) CHECK_PORTS='$(VIEW_PORTS)' CHECK_CASE='$(VIEW_CASE)' \
+CHECK_DERATE='$(VIEW_DERATE)' CHECK_SLEW=$(VIEW_SLEW) CHECK_LOAD=$(VIEW_LOAD) \
+CHECK_TOP=$(TOP) CHECK_TOP_NETLIST=$(call view_file,$(TOP),.v) \
+CHECK_TOP_SPEF=$(VIEW_SPEF_DIR)/$(TOP)/$(TOP)_$(2).spef \
+CHECK_BLOCK=$(ENGINE) CHECK_BLOCK_NETLIST=$(call view_file,$(ENGINE),.v) \
+CHECK_BLOCK_SPEF=$(VIEW_SPEF_DIR)/$(ENGINE)/$(ENGINE)_$(2).spef CHECK_BLOCK_INSTANCES="$(FLAT_INSTANCES)" \
+CHECK_MODEL_LIB=$(call view_file,$(TOP),_$(2).lib) CHECK_WRAPPER=$(VIEW_FLAT_DIR)/wrapper_$(2).v \
+CHECK_WRAPPER_TOP=$(TOP)_view CHECK_REPORT=$(3).txt $(4) \
+$(LAYOUT) scripts/view_timing.tcl > $(3).log 2>&1
+endef
+
+check-view-flat: $(TECH_TCL)
+	@echo "checks: timing model of $(TOP) against flat timing"
+	@mkdir -p $(VIEW_FLAT_DIR)
+	@rm -f $(VIEW_FLAT_DIR)/*.rpt
+	@failed=0; for corner in $(VIEW_FLAT_CORNERS); do \
+	   python3 scripts/view_check.py wrapper --level $(TOP) --liberty $(call view_file,$(TOP),_$$corner.lib) \
+	       --module $(TOP)_view --output $(VIEW_FLAT_DIR)/wrapper_$$corner.v || { failed=1; continue; }; \
+	   for side in flat model; do \
+	     rm -f $(VIEW_FLAT_DIR)/$$side.$$corner.txt; \
+	     $(call view_timing_run,$$side,$$corner,$(VIEW_FLAT_DIR)/$$side.$$corner) \
+	     || { grep Error $(VIEW_FLAT_DIR)/$$side.$$corner.log; echo "check-view-flat: no $$side slacks at $$corner"; }; \
+	   done; \
+	   python3 scripts/view_check.py flat --corner $$corner --flat $(VIEW_FLAT_DIR)/flat.$$corner.txt \
+	       --model $(VIEW_FLAT_DIR)/model.$$corner.txt --bound $(VIEW_FLAT_BOUND) \
+	       --inputs $(call view_file,$(TOP),_$$corner.lib) $(VIEW_SPEF_DIR)/$(TOP)/$(TOP)_$$corner.spef \
+	                $(VIEW_SPEF_DIR)/$(ENGINE)/$(ENGINE)_$$corner.spef \
+	       --report $(VIEW_FLAT_DIR)/$$corner.rpt || failed=1; \
+	 done; exit $$failed
+
+# Every bad input (tests/cases/views, each a sed edit of a hand-off file)
+# must stop its check with its own message, and so must a missing file.
+VIEW_SELFTEST := $(VIEW_CHECK_DIR)/selftest
+
+check-views-selftest: $(TECH_TCL)
+	@rm -rf $(VIEW_SELFTEST) && mkdir -p $(VIEW_SELFTEST)
+	@failed=0; top=$(call view_file,$(TOP),); work=$(VIEW_SELFTEST); \
+	 expect() { \
+	   name=$$1; expected=$$2; shift 2; \
+	   "$$@" > $$work/$$name.log 2>&1; status=$$?; \
+	   if [ $$status -ne 0 ] && grep -q "^Error: .*$$expected" $$work/$$name.log; then \
+	     echo "check-views-selftest: $$name fails as expected ($$expected)"; \
+	   else \
+	     echo "check-views-selftest: $$name MISS (exit $$status, expected '$$expected')"; \
+	     grep Error $$work/$$name.log; failed=1; \
+	   fi; \
+	 }; \
+	 edit() { sed -f $(VIEW_CASES)/$$1.sed $$2 > $$work/$$1.$${2##*.}; }; \
+	 pins() { \
+	   python3 scripts/view_check.py pins --level $(TOP) --lef $$1 --netlist $$2 \
+	       --liberty $$3 $${top}_typical.lib $${top}_fast.lib --report $$work/pins.rpt; \
+	 }; \
+	 corners() { \
+	   python3 scripts/view_check.py corners --level $(TOP) --max-fast-ratio $(VIEW_FAST_RATIO) \
+	       --slow $${top}_slow.lib --typical $${top}_typical.lib --fast $$1 --report $$work/corners.rpt; \
+	 }; \
+	 flat() { \
+	   corner=$$1; stem=$$work/$$2; shift 2; \
+	   python3 scripts/view_check.py wrapper --level $(TOP) --liberty $${top}_slow.lib \
+	       --module $(TOP)_view --output $$work/wrapper.v || return 1; \
+	   for side in model flat; do \
+	     $(call view_timing_run,$$side,$$corner,$$stem.$$side,CHECK_WRAPPER=$$work/wrapper.v "$$@") \
+	     || { grep Error $$stem.$$side.log; return 1; }; \
+	   done; \
+	   python3 scripts/view_check.py flat --corner $$corner --flat $$stem.flat.txt --model $$stem.model.txt \
+	       --bound $(VIEW_FLAT_BOUND) --report $$stem.rpt; \
+	 }; \
+	 edit lef_direction $${top}.lef; \
+	 expect lef_direction "pin differences" pins $$work/lef_direction.lef $${top}.v $${top}_slow.lib; \
+	 edit liberty_pin_name $${top}_slow.lib; \
+	 expect liberty_pin_name "pin differences" pins $${top}.lef $${top}.v $$work/liberty_pin_name.lib; \
+	 edit liberty_bus_range $${top}_slow.lib; \
+	 expect liberty_bus_range "outside the range of bus" pins $${top}.lef $${top}.v $$work/liberty_bus_range.lib; \
+	 edit netlist_bus $${top}.v; \
+	 expect netlist_bus "pin differences" pins $${top}.lef $$work/netlist_bus.v $${top}_slow.lib; \
+	 edit liberty_cut $${top}_slow.lib; \
+	 expect liberty_cut "the file ends" pins $${top}.lef $${top}.v $$work/liberty_cut.lib; \
+	 expect missing_lef "no file" pins $$work/absent.lef $${top}.v $${top}_slow.lib; \
+	 edit fast_from_slow $${top}_slow.lib; \
+	 expect fast_from_slow "corners do not differ" corners $$work/fast_from_slow.lib; \
+	 expect missing_fast "no file" corners $$work/absent.lib; \
+	 expect fast_model_from_slow "differ from flat timing" flat fast fast_model_from_slow \
+	     CHECK_MODEL_LIB=$$work/fast_from_slow.lib; \
+	 edit spef_double_c $(VIEW_SPEF_DIR)/$(TOP)/$(TOP)_slow.spef; \
+	 expect spef_double_c "differ from flat timing" flat slow spef_double_c \
+	     CHECK_TOP_SPEF=$$work/spef_double_c.spef; \
+	 expect missing_spef "no file" flat slow missing_spef CHECK_BLOCK_SPEF=$$work/absent.spef; \
+	 exit $$failed
