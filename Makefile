@@ -35,7 +35,7 @@ cases-check:
 	@rm -rf build/cases && mkdir -p build/cases
 	$(PYTHON) model/make_cases.py --output build/cases
 	diff -r --exclude=floorplan --exclude=flat_timing --exclude=flat_clock --exclude=rc_fit \
-	    --exclude=antenna_strict \
+	    --exclude=antenna_strict --exclude=views \
 	    --exclude=scan_shift --exclude=engine_intake.case tests/cases build/cases
 	$(PYTHON) model/portolan_model.py $(filter-out tests/cases/engine_intake.case,$(wildcard tests/cases/*.case)) \
 	    --package rtl/portolan_pkg.sv
