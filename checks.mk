@@ -548,10 +548,11 @@ VIEW_LEVELS       := $(ENGINE) $(TOP)
 VIEW_CORNERS_ALL  := slow typical fast
 VIEW_FAST_RATIO   := 0.80
 
-.PHONY: check-views check-view-pins check-view-corners check-view-flat check-views-selftest
+.PHONY: check-views check-view-pins check-view-corners check-view-flat check-view-exceptions \
+        check-views-selftest
 
 check-views:
-	$(call run_each,check-view-pins check-view-corners check-view-flat)
+	$(call run_each,check-view-pins check-view-corners check-view-flat check-view-exceptions)
 
 # $(call view_file,LEVEL,SUFFIX): one file of the level's hand-off
 view_file = $(HANDOFF_DIR)/$(1)/$(1)$(2)
@@ -637,6 +638,34 @@ check-view-flat: $(TECH_TCL)
 	       --report $(VIEW_FLAT_DIR)/$$corner.rpt || failed=1; \
 	 done; exit $$failed
 
+# Timing models leave out every exception given with -to or -through.  The
+# flat top is timed with the functional SDC, from which the models are
+# written, as it stands and without those exceptions: no port's setup or
+# hold slack may change, so the exceptions that the models lose touch no
+# path that a model holds.
+VIEW_EXCEPTION_DIR := $(VIEW_CHECK_DIR)/exceptions
+
+# $(call view_exception_run,SDC,STEM): port slacks of the flat top at every
+# flat corner with one SDC, the exceptions in STEM.dropped.rpt, the SDC
+# without them in STEM.reduced.sdc, the comparison in STEM.CORNER.rpt
+define view_exception_run
+python3 scripts/view_check.py exceptions --sdc $(1) --output $(2).reduced.sdc --report $(2).dropped.rpt \
+&& for corner in $(VIEW_FLAT_CORNERS); do \
+     for version in full reduced; do \
+       if [ $$version = full ]; then sdc=$(1); else sdc=$(2).reduced.sdc; fi; \
+       $(call view_timing_run,sdc,$$corner,$(2).$$version.$$corner,CHECK_SDC=$$sdc) \
+       || { grep Error $(2).$$version.$$corner.log; exit 1; }; \
+     done; \
+     python3 scripts/view_check.py ports --corner $$corner --full $(2).full.$$corner.txt \
+         --reduced $(2).reduced.$$corner.txt --bound 0.0001 --report $(2).$$corner.rpt || exit 1; \
+   done
+endef
+
+check-view-exceptions: $(TECH_TCL)
+	@echo "checks: exceptions that the timing models of $(TOP) leave out"
+	@rm -rf $(VIEW_EXCEPTION_DIR) && mkdir -p $(VIEW_EXCEPTION_DIR)
+	@($(call view_exception_run,$(VIEW_SDC),$(VIEW_EXCEPTION_DIR)/func))
+
 # Every bad input (tests/cases/views, each a sed edit of a hand-off file)
 # must stop its check with its own message, and so must a missing file.
 VIEW_SELFTEST := $(VIEW_CHECK_DIR)/selftest
@@ -694,4 +723,7 @@ check-views-selftest: $(TECH_TCL)
 	 expect spef_double_c "differ from flat timing" flat slow spef_double_c \
 	     CHECK_TOP_SPEF=$$work/spef_double_c.spef; \
 	 expect missing_spef "no file" flat slow missing_spef CHECK_BLOCK_SPEF=$$work/absent.spef; \
+	 exceptions() { ($(call view_exception_run,$$1,$$2)); }; \
+	 cat $(VIEW_SDC) $(VIEW_CASES)/port_exception.sdc > $$work/port_exception.sdc; \
+	 expect port_exception "port slacks change" exceptions $$work/port_exception.sdc $$work/port_exception; \
 	 exit $$failed

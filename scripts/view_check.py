@@ -491,6 +491,9 @@ def read_figures(path):
             continue
         if len(words) != 4 or words[0] not in ("setup", "hold"):
             fail(f"{path}:{number}: unparsed line '{line.strip()}'")
+        if words[3] == "none":
+            figures[(words[0], words[1], words[2])] = None
+            continue
         try:
             figures[(words[0], words[1], words[2])] = float(words[3])
         except ValueError:
@@ -534,8 +537,9 @@ def check_flat(args):
              f"{'bound_ns':<28} {args.bound:.3f}"]
     for (check, direction), (difference, port) in sorted(worst.items()):
         lines.append(f"{check + '_' + direction + '_worst_ns':<28} {difference:+.3f} {port}")
-    optimistic = sum(1 for key in flat if model[key] > flat[key])
-    lines.append(f"{'model_optimistic':<28} {optimistic}")
+    differences = sorted((model[key] - flat[key], key) for key in flat)
+    lines.append(f"{'most_pessimistic_ns':<28} {differences[0][0]:+.3f} {' '.join(differences[0][1])}")
+    lines.append(f"{'most_optimistic_ns':<28} {differences[-1][0]:+.3f} {' '.join(differences[-1][1])}")
     lines.append(f"{'outside_bound':<28} {len(failures)}")
     lines += [f"  {failure}" for failure in failures[:20]]
     lines.append(f"{'result':<28} {'pass' if not failures else 'FAIL'}")
@@ -543,6 +547,54 @@ def check_flat(args):
     if failures:
         fail(f"{args.corner}: {len(failures)} port slacks of the model differ from flat timing "
              f"by more than {args.bound:g} ns")
+
+
+# ===========================================================================
+# Exceptions that timing models leave out
+# ===========================================================================
+EXCEPTION_COMMANDS = ("set_false_path", "set_multicycle_path", "set_max_delay", "set_min_delay")
+
+
+def drop_exceptions(args):
+    kept = []
+    dropped = []
+    for number, line in enumerate(read_text(args.sdc).splitlines(), 1):
+        words = line.split()
+        if words and words[0] in EXCEPTION_COMMANDS:
+            if line.rstrip().endswith("\\"):
+                fail(f"{args.sdc}:{number}: an exception continued on the next line is not read")
+            if "-to" in words or "-through" in words:
+                dropped.append(f"{number}: {' '.join(words)}")
+                continue
+        kept.append(line)
+    with open(args.output, "w") as handle:
+        handle.write("\n".join(kept) + "\n")
+    lines = [f"{'sdc':<28} {args.sdc}", f"{'dropped':<28} {len(dropped)}"] + [f"  {line}" for line in dropped]
+    write_report(args.report, lines)
+
+
+def compare_ports(args):
+    full = read_figures(args.full)
+    reduced = read_figures(args.reduced)
+    if set(full) != set(reduced):
+        missing = sorted(set(full) ^ set(reduced))
+        fail(f"the two runs time different ports, for example {' '.join(missing[0])}")
+    changed = []
+    for key in sorted(full):
+        a, b = full[key], reduced[key]
+        if (a is None) != (b is None) or (a is not None and abs(a - b) > args.bound):
+            changed.append(f"{' '.join(key)}: {a} ns with every exception, {b} ns without")
+    timed = sum(1 for value in full.values() if value is not None)
+    lines = [f"{'corner':<28} {args.corner}",
+             f"{'port_checks':<28} {len(full)}",
+             f"{'port_checks_timed':<28} {timed}",
+             f"{'changed':<28} {len(changed)}"] + [f"  {line}" for line in changed[:20]]
+    lines.append(f"{'result':<28} {'pass' if not changed else 'FAIL'}")
+    write_report(args.report, lines)
+    if not timed:
+        fail(f"{args.corner}: no port path is timed")
+    if changed:
+        fail(f"{args.corner}: {len(changed)} port slacks change without the exceptions that the models leave out")
 
 
 # ===========================================================================
@@ -588,9 +640,22 @@ def main():
     flat.add_argument("--inputs", nargs="*", default=[])
     flat.add_argument("--report", required=True)
 
+    exceptions = commands.add_parser("exceptions")
+    exceptions.add_argument("--sdc", required=True)
+    exceptions.add_argument("--output", required=True)
+    exceptions.add_argument("--report", required=True)
+
+    ports = commands.add_parser("ports")
+    ports.add_argument("--corner", required=True)
+    ports.add_argument("--full", required=True)
+    ports.add_argument("--reduced", required=True)
+    ports.add_argument("--bound", type=float, required=True)
+    ports.add_argument("--report", required=True)
+
     args = parser.parse_args()
     try:
-        {"pins": check_pins, "corners": check_corners, "wrapper": write_wrapper, "flat": check_flat}[args.command](args)
+        {"pins": check_pins, "corners": check_corners, "wrapper": write_wrapper, "flat": check_flat,
+         "exceptions": drop_exceptions, "ports": compare_ports}[args.command](args)
     except CheckError as error:
         print(f"Error: {error}")
         return 1

@@ -2,11 +2,15 @@
 # view_timing.tcl
 # Port slacks of the top, flat or by its timing model
 # ---------------------------------------------------------------------------
-# One corner and one side a session.  Both sides get the same probe
-# constraints, so a port's slack differs between them only by the model.
+# One corner and one side a session.  The flat and model sides get the same
+# probe constraints, so a port's slack differs between them only by the
+# model.  The sdc side times the flat top with an SDC of the project.
 
-foreach variable {CHECK_TECH CHECK_CORNER CHECK_SIDE CHECK_CLOCKS CHECK_PORT_CLOCK CHECK_PORTS
-                  CHECK_CASE CHECK_DERATE CHECK_SLEW CHECK_LOAD CHECK_REPORT} {
+set probe {CHECK_CLOCKS CHECK_PORT_CLOCK CHECK_PORTS CHECK_CASE CHECK_DERATE CHECK_SLEW CHECK_LOAD}
+set flat  {CHECK_TOP CHECK_TOP_NETLIST CHECK_TOP_SPEF CHECK_BLOCK CHECK_BLOCK_NETLIST
+           CHECK_BLOCK_SPEF CHECK_BLOCK_INSTANCES}
+set flat_files {CHECK_TOP_NETLIST CHECK_TOP_SPEF CHECK_BLOCK_NETLIST CHECK_BLOCK_SPEF}
+foreach variable {CHECK_TECH CHECK_CORNER CHECK_SIDE CHECK_REPORT} {
     if {![info exists ::env($variable)] || $::env($variable) eq ""} {
         puts "Error: $variable is not set"
         exit 1
@@ -14,14 +18,16 @@ foreach variable {CHECK_TECH CHECK_CORNER CHECK_SIDE CHECK_CLOCKS CHECK_PORT_CLO
 }
 set side $::env(CHECK_SIDE)
 if {$side eq "flat"} {
-    set inputs {CHECK_TOP CHECK_TOP_NETLIST CHECK_TOP_SPEF CHECK_BLOCK CHECK_BLOCK_NETLIST
-                CHECK_BLOCK_SPEF CHECK_BLOCK_INSTANCES}
-    set files  {CHECK_TECH CHECK_TOP_NETLIST CHECK_TOP_SPEF CHECK_BLOCK_NETLIST CHECK_BLOCK_SPEF}
+    set inputs [concat $probe $flat]
+    set files  [concat CHECK_TECH $flat_files]
 } elseif {$side eq "model"} {
-    set inputs {CHECK_MODEL_LIB CHECK_WRAPPER CHECK_WRAPPER_TOP}
+    set inputs [concat $probe {CHECK_MODEL_LIB CHECK_WRAPPER CHECK_WRAPPER_TOP}]
     set files  {CHECK_TECH CHECK_MODEL_LIB CHECK_WRAPPER}
+} elseif {$side eq "sdc"} {
+    set inputs [concat $flat CHECK_SDC]
+    set files  [concat CHECK_TECH CHECK_SDC $flat_files]
 } else {
-    puts "Error: CHECK_SIDE is $side, not flat or model"
+    puts "Error: CHECK_SIDE is $side, not flat, model or sdc"
     exit 1
 }
 foreach variable $inputs {
@@ -48,7 +54,7 @@ if {![info exists tech(lib,$corner)]} {
     exit 1
 }
 
-if {$side eq "flat"} {
+if {$side ne "model"} {
     foreach lib $tech(lib,$corner) { read_liberty $lib }
     read_verilog $::env(CHECK_BLOCK_NETLIST)
     read_verilog $::env(CHECK_TOP_NETLIST)
@@ -85,6 +91,51 @@ if {$side eq "flat"} {
     proc read_parasitics {} {}
 }
 read_parasitics
+
+# ===========================================================================
+# Project SDC
+# ===========================================================================
+# Every port but the clock sources, as the flat timing check reads the SDC.
+# A port without a timed path is written as none.
+if {$side eq "sdc"} {
+    set ::clock_tree_built 1
+    read_sdc $::env(CHECK_SDC)
+    set_propagated_clock [all_clocks]
+    read_parasitics
+    set sources {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend sources [get_full_name $source] }
+    }
+    set report [open $::env(CHECK_REPORT).new w]
+    puts $report "# sdc $corner [file tail $::env(CHECK_SDC)]"
+    set timed 0
+    foreach port [concat [all_inputs] [all_outputs]] {
+        set name [get_full_name $port]
+        if {$name in $sources} continue
+        set direction [get_property $port direction]
+        foreach delay {max min} check {setup hold} {
+            if {$direction eq "input"} {
+                set paths [find_timing_paths -from $port -path_delay $delay -group_path_count 1 -sort_by_slack]
+            } else {
+                set paths [find_timing_paths -to $port -path_delay $delay -group_path_count 1 -sort_by_slack]
+            }
+            if {[llength $paths]} {
+                incr timed
+                set slack [format %.4f [get_property [lindex $paths 0] slack]]
+            } else {
+                set slack none
+            }
+            puts $report [format "%-6s %-28s %-7s %9s" $check $name $direction $slack]
+        }
+    }
+    close $report
+    if {!$timed} {
+        puts "Error: no port path is timed with $::env(CHECK_SDC)"
+        exit 1
+    }
+    file rename -force $::env(CHECK_REPORT).new $::env(CHECK_REPORT)
+    exit 0
+}
 
 # ===========================================================================
 # Probe constraints
