@@ -548,11 +548,12 @@ VIEW_LEVELS       := $(ENGINE) $(TOP)
 VIEW_CORNERS_ALL  := slow typical fast
 VIEW_FAST_RATIO   := 0.80
 
-.PHONY: check-views check-view-pins check-view-corners check-view-flat check-view-exceptions \
-        check-views-selftest
+.PHONY: check-views check-view-pins check-view-corners check-view-flat check-view-flat-signoff \
+        check-view-exceptions check-views-selftest
 
 check-views:
-	$(call run_each,check-view-pins check-view-corners check-view-flat check-view-exceptions)
+	$(call run_each,check-view-pins check-view-corners check-view-flat check-view-flat-signoff \
+	                check-view-exceptions)
 
 # $(call view_file,LEVEL,SUFFIX): one file of the level's hand-off
 view_file = $(HANDOFF_DIR)/$(1)/$(1)$(2)
@@ -638,6 +639,22 @@ check-view-flat: $(TECH_TCL)
 	       --report $(VIEW_FLAT_DIR)/$$corner.rpt || failed=1; \
 	 done; exit $$failed
 
+# The same comparison against sign-off's own extraction of each corner
+# (its parasitics folder), which its timing read.  Each level's sign-off
+# report must name the final DEF that the hand-off came from.
+VIEW_SIGNOFF_DIR ?= build/signoff
+
+check-view-flat-signoff: $(TECH_TCL)
+	@rm -rf $(VIEW_CHECK_DIR)/signoff_spef
+	@for level in $(ENGINE) $(TOP); do \
+	   python3 scripts/view_check.py signoff-spef --level $$level \
+	       --signoff-report $(VIEW_SIGNOFF_DIR)/$$level/report.json --def-key build/$$level/final.def \
+	       --def-file build/$$level/final.def --parasitics $(VIEW_SIGNOFF_DIR)/$$level/parasitics \
+	       --corners $(VIEW_FLAT_CORNERS) --out $(VIEW_CHECK_DIR)/signoff_spef || exit 1; \
+	 done
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-view-flat \
+	    VIEW_SPEF_DIR=$(VIEW_CHECK_DIR)/signoff_spef VIEW_FLAT_DIR=$(VIEW_CHECK_DIR)/flat_signoff
+
 # Timing models leave out every exception given with -to or -through.  The
 # flat top is timed with the functional SDC, from which the models are
 # written, as it stands and without those exceptions: no port's setup or
@@ -666,8 +683,9 @@ check-view-exceptions: $(TECH_TCL)
 	@rm -rf $(VIEW_EXCEPTION_DIR) && mkdir -p $(VIEW_EXCEPTION_DIR)
 	@($(call view_exception_run,$(VIEW_SDC),$(VIEW_EXCEPTION_DIR)/func))
 
-# Every bad input (tests/cases/views, each a sed edit of a hand-off file)
-# must stop its check with its own message, and so must a missing file.
+# Every bad input (tests/cases/views, each a sed edit of a hand-off file or
+# an addition to the SDC) must stop its check with its own message, and so
+# must a missing file and a sign-off report of another layout.
 VIEW_SELFTEST := $(VIEW_CHECK_DIR)/selftest
 
 check-views-selftest: $(TECH_TCL)
@@ -723,6 +741,10 @@ check-views-selftest: $(TECH_TCL)
 	 expect spef_double_c "differ from flat timing" flat slow spef_double_c \
 	     CHECK_TOP_SPEF=$$work/spef_double_c.spef; \
 	 expect missing_spef "no file" flat slow missing_spef CHECK_BLOCK_SPEF=$$work/absent.spef; \
+	 expect signoff_other_def "was made from another" python3 scripts/view_check.py signoff-spef \
+	     --level $(TOP) --signoff-report $(VIEW_SIGNOFF_DIR)/$(TOP)/report.json \
+	     --def-key build/$(TOP)/final.def --def-file $(VIEW_CASES)/port_exception.sdc \
+	     --parasitics $(VIEW_SIGNOFF_DIR)/$(TOP)/parasitics --corners slow --out $$work/signoff_spef; \
 	 exceptions() { ($(call view_exception_run,$$1,$$2)); }; \
 	 cat $(VIEW_SDC) $(VIEW_CASES)/port_exception.sdc > $$work/port_exception.sdc; \
 	 expect port_exception "port slacks change" exceptions $$work/port_exception.sdc $$work/port_exception; \

@@ -7,6 +7,7 @@
 import argparse
 import bisect
 import hashlib
+import json
 import math
 import os
 import re
@@ -598,6 +599,42 @@ def compare_ports(args):
 
 
 # ===========================================================================
+# Sign-off's extraction of each corner
+# ===========================================================================
+SIGNOFF_CORNER_PREFIX = {"slow": "slow_", "typical": "typ_", "fast": "fast_"}
+
+
+def signoff_spef(args):
+    try:
+        with open(args.signoff_report) as handle:
+            inputs = json.load(handle).get("inputs", {})
+    except (OSError, ValueError) as error:
+        fail(f"no sign-off report {args.signoff_report} ({error})")
+    if args.def_key not in inputs:
+        fail(f"{args.signoff_report} names no input {args.def_key}")
+    if inputs[args.def_key] != file_digest(args.def_file):
+        fail(f"{args.signoff_report} was made from another {args.def_key} than {args.def_file}")
+    folder = os.path.join(args.out, args.level)
+    os.makedirs(folder, exist_ok=True)
+    for corner in args.corners:
+        prefix = SIGNOFF_CORNER_PREFIX.get(corner)
+        if prefix is None:
+            fail(f"no sign-off corner for {corner}")
+        try:
+            found = sorted(name for name in os.listdir(args.parasitics)
+                           if name.startswith(prefix) and name.endswith(".spef"))
+        except OSError as error:
+            fail(f"no folder {args.parasitics} ({error.strerror})")
+        if len(found) != 1:
+            fail(f"{len(found)} {prefix}*.spef files in {args.parasitics}, expected one")
+        link = os.path.join(folder, f"{args.level}_{corner}.spef")
+        if os.path.lexists(link):
+            os.remove(link)
+        os.symlink(os.path.abspath(os.path.join(args.parasitics, found[0])), link)
+        print(f"{args.level} {corner}: {os.path.join(args.parasitics, found[0])}")
+
+
+# ===========================================================================
 # Main
 # ===========================================================================
 def write_report(path, lines):
@@ -652,10 +689,19 @@ def main():
     ports.add_argument("--bound", type=float, required=True)
     ports.add_argument("--report", required=True)
 
+    spef = commands.add_parser("signoff-spef")
+    spef.add_argument("--level", required=True)
+    spef.add_argument("--signoff-report", required=True)
+    spef.add_argument("--def-key", required=True)
+    spef.add_argument("--def-file", required=True)
+    spef.add_argument("--parasitics", required=True)
+    spef.add_argument("--corners", nargs="+", required=True)
+    spef.add_argument("--out", required=True)
+
     args = parser.parse_args()
     try:
         {"pins": check_pins, "corners": check_corners, "wrapper": write_wrapper, "flat": check_flat,
-         "exceptions": drop_exceptions, "ports": compare_ports}[args.command](args)
+         "exceptions": drop_exceptions, "ports": compare_ports, "signoff-spef": signoff_spef}[args.command](args)
     except CheckError as error:
         print(f"Error: {error}")
         return 1
