@@ -31,17 +31,132 @@ File                     Contents
 ``LEVEL_slow.lib``,      timing models, each written in a session with only
 ``LEVEL_typical.lib``,   its own corner loaded, from the functional SDC
 ``LEVEL_fast.lib``       without its driving-cell lines
+``LEVEL_slow.spef``,     extracted wires of each corner, the ones that the
+``LEVEL_typical.spef``,  corner's timing model was written from (section
+``LEVEL_fast.spef``      1.1)
 ``LEVEL.v``              final netlist without fill cells
-``LEVEL.spef``           wires extracted with the platform's OpenRCX rules
-                         (nominal; sign-off scales them by 1.12 and 0.88)
 ``LEVEL_func.sdc``,      the sign-off constraints of the functional and scan
 ``LEVEL_shift.sdc``      shift modes
 ======================== =====================================================
 
-The top's timing models leave out path exceptions given with ``-through``
-or ``-to``, so they can be tighter than the layout. The engine's views are
-those the top was built on; a chip team that only places the top needs the
-top's views alone.
+The engine's views are those the top was built on; a chip team that only
+places the top needs the top's views alone.
+
+1.1 Timing views
+----------------
+
+Each corner's timing model is written from the final database in a session
+of its own, with the clock tree as built. The session extracts the routed
+wires with the platform's OpenRCX rules and gives every via the resistance
+of the technology LEF, as sign-off does; the platform's RC script, which
+the layout keeps for its estimates, puts Via1 at 2 ohm against the LEF's
+20 ohm. Capacitance is then scaled as in sign-off's corners: by 1.12 at
+slow, 1.00 at typical and 0.88 at fast. The corner's SPEF in the hand-off
+is the one that its model was timed with. Only the functional mode has
+models; the shift SDC is given for the chip's own runs.
+
+The models hold no clock uncertainty. Their setup and hold constraints at
+the inputs already carry the SDC's 5% derates, and their clock-to-output
+arcs do not, so a chip-level run must apply the same derates to the
+block's arcs to time both as the layout is timed.
+
+The model writer leaves out path exceptions given with ``-to`` or
+``-through``. In the functional SDC of the top these are the 16 commands
+of its clock-crossing section, a ``set_max_delay`` of one fabric period
+and a ``set_false_path -hold`` for each of eight groups: the Gray-coded
+pointers of the ingress and egress FIFOs into their synchronizers, the
+FIFO words into their read registers, and the reset synchronizer stages
+that cross between the domains. Every path they touch starts and ends at a
+register inside the top, while a model holds only paths that start or end
+at a port, so no arc loses anything and the models are neither tighter
+nor looser than the layout. The crossing bounds are held by the block's
+own sign-off and cannot be checked through the models. The reset ports'
+exceptions name only ``-from`` and are kept: ``core_rst_n`` and
+``fabric_rst_n`` get a setup arc to their own clock and no hold arc. The
+engine's SDCs hold no exceptions.
+
+1.2 Checks of the views
+-----------------------
+
+``make check-views`` checks the hand-off as gathered, where sign-off does
+not look: sign-off compares the engine's Liberty and model with its LEF
+when it judges the top, and never reads the top's own views. Each check
+fails when a file is missing or a line cannot be read. Its self-test,
+``make check-views-selftest``, gives the checks thirteen bad inputs, most
+of them edits of the hand-off's files kept in ``tests/cases/views``, and
+each must fail with its own message; all thirteen did in run views-1.
+
+The figures below come from run views-1, which rebuilt the views of both
+levels from the final databases of runs engine-full-8 and top-full-6 with
+the committed views script, and which also ran the checks on the views
+that those runs had made before the script changed.
+
+The pin check requires the LEF, each Liberty corner and the netlist to
+give every signal pin the same direction, bus bits one by one, and the
+Liberty's supply pins to be the LEF's. The engine has 175 signal pins (91
+inputs, 84 outputs) and the top 250 (126 inputs, 124 outputs), with no
+difference in any view.
+
+The corner check requires every clock-to-output entry of the fast model to
+be at most 0.8 of the slow one, with typical between them. Cells take 2.27
+to 2.29 times as long at slow as at fast (sign-off's corners check in
+engine-full-8 and top-full-6), so a model written with another corner's
+libraries loaded, which gives a ratio of 1, fails. The table gives the
+largest ratios over all output arcs.
+
+=============== ============== ================= ==================
+Level           Views          Fast over slow    Typical over slow
+=============== ============== ================= ==================
+stripe_engine   rebuilt        0.457             0.659
+portolan_tmo    rebuilt        0.497             0.684
+stripe_engine   before         0.458             0.662
+portolan_tmo    before         0.497             0.685
+=============== ============== ================= ==================
+
+The flat check compares the top's model with flat timing of the top's
+netlist, the four engines' netlists and each level's SPEF. Both runs of a
+corner get the same probe constraints: clocks at their ports without
+uncertainty, the SDC's derates and held test ports, zero delay from the
+clock port's edge on every stream port, 0.1 ns slew at every input and
+10 fF at every output. Every setup and hold slack of the 212 stream ports
+(``rd*_axis_*`` and ``wr*_axis_*``) must agree within 0.05 ns at slow and
+at fast. The model holds each arc at a few slews and loads, between which
+the timer interpolates, and 0.05 ns is under a quarter of the SDC's
+0.23 ns setup uncertainty on ``fabric_clk``, so a model within it stays
+well inside the margin that the chip's own run keeps. The check runs once
+on the hand-off's SPEF and once on sign-off's own extraction of each
+corner (``make check-view-flat-signoff``). The table gives the most
+negative and the most positive difference of the model's slack from the
+flat one over the 424 checks of a corner.
+
+=============== ================= ======= ===================== ======================
+Views           Flat SPEF         Corner  Differences           Checks outside 0.05 ns
+=============== ================= ======= ===================== ======================
+rebuilt         hand-off          slow    -0.002 / +0.013 ns    none
+rebuilt         hand-off          fast    -0.001 / +0.013 ns    none
+rebuilt         sign-off          slow    -0.128 / +0.103 ns    2, both of one port
+rebuilt         sign-off          fast    -0.043 / +0.032 ns    none
+before          hand-off (one,    slow    -0.002 / +0.012 ns    none
+                nominal)
+before          hand-off          fast    -0.001 / +0.013 ns    none
+before          sign-off          slow    -0.290 / +0.372 ns    345
+before          sign-off          fast    -0.092 / +0.107 ns    233
+=============== ================= ======= ===================== ======================
+
+The views made before the change were timed with nominal capacitance and
+the platform's via resistance at every corner, so against sign-off's slow
+extraction their slow model gave ``wr0_axis_tdata[11]`` a clock-to-output
+0.372 ns shorter than the layout's. The rebuilt views miss at one port:
+``wr1_axis_tdata[10]`` at slow is 0.128 ns pessimistic in setup and
+0.103 ns optimistic in hold against sign-off's extraction, because the
+flow's extraction gives the output net of its driving buffer 0.124 pF of
+wire at slow against sign-off's 0.104 pF. That miss stays open, with its
+row in ``tb/pending``.
+
+The exceptions check times the flat top with the functional SDC as it
+stands and without the 16 exceptions that the models lose, at slow and at
+fast. None of the 490 timed port checks (setup and hold of every port but
+the clock sources) changes, which is what section 1.1 relies on.
 
 2. Outline, pins and supplies
 =============================
