@@ -583,9 +583,9 @@ check-view-corners:
 # ports' setup and hold slacks differ only by the model.  Every slack must
 # agree within 0.05 ns at slow and at fast.  The model holds each arc at a
 # few slews and loads, between which the timer interpolates (0.013 ns at
-# most on the views of engine-full-8 and top-full-6), and 0.05 ns is under
-# a quarter of the SDC's 0.23 ns setup uncertainty on fabric_clk, so a model
-# within it stays well inside the margin that the chip's own run keeps.
+# most in run views-1), and 0.05 ns is under a quarter of the SDC's 0.23 ns
+# setup uncertainty on fabric_clk, so a model within it stays well inside
+# the margin that the chip's own run keeps.
 # VIEW_SPEF_DIR=FOLDER (LEVEL/LEVEL_CORNER.spef) times flat with another
 # extraction, such as sign-off's.
 VIEW_FLAT_CORNERS := slow fast

@@ -125,7 +125,8 @@ the timer interpolates, and 0.05 ns is under a quarter of the SDC's
 0.23 ns setup uncertainty on ``fabric_clk``, so a model within it stays
 well inside the margin that the chip's own run keeps. The check runs once
 on the hand-off's SPEF and once on sign-off's own extraction of each
-corner (``make check-view-flat-signoff``). The table gives the most
+corner (``make check-view-flat-signoff``), which needs the reports of
+``make signoff`` on the same layouts. The table gives the most
 negative and the most positive difference of the model's slack from the
 flat one over the 424 checks of a corner.
 
