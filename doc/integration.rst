@@ -71,8 +71,8 @@ register inside the top, while a model holds only paths that start or end
 at a port, so no arc loses anything and the models are neither tighter
 nor looser than the layout. The crossing bounds are held by the block's
 own sign-off and cannot be checked through the models. The reset ports'
-exceptions name only ``-from`` and are kept: ``core_rst_n`` and
-``fabric_rst_n`` get a setup arc to their own clock and no hold arc. The
+exceptions name only ``-from``, and the models give ``core_rst_n`` and
+``fabric_rst_n`` a setup arc to their own clock and no hold arc. The
 engine's SDCs hold no exceptions.
 
 1.2 Checks of the views
