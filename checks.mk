@@ -10,12 +10,14 @@ ENGINE_STAGE_CHECKED ?= final
 TOP_STAGE_CHECKED    ?= final
 RUN_TABLE            ?= runs/runs.csv
 RUN_NOTE             ?=
+ENGINE_RUN           ?=
+TOP_RUN              ?=
 
 ENGINE_CHAINS        := 2
 TOP_CHAINS           := 12
 ENGINE_STAGES        ?= synthesis floorplan pdn scan global_place scan_stitch detail_place \
                         cts global_route detail_route final
-TOP_STAGES           ?= synthesis floorplan pdn scan guides global_place scan_stitch detail_place \
+TOP_STAGES           ?= synthesis floorplan pdn scan guides global_place scan_stitch release detail_place \
                         cts global_route detail_route final
 
 ENGINE_CHECKS        := $(CHECKS_DIR)/$(ENGINE)
@@ -40,7 +42,7 @@ endef
 
 checks:
 	$(call run_each,floorplan-check check-scan check-reset-x check-hold check-flat check-flat-clock \
-	                check-rc-fit check-antenna-strict)
+	                check-rc-fit check-antenna-strict check-ir-sources)
 
 # ===========================================================================
 # Netlists of the checked stage
@@ -196,13 +198,15 @@ $(TOP_CHECKS)/hold_share.rpt: $(TOP_DB) scripts/hold_share.tcl
 # ===========================================================================
 # Run table
 # ===========================================================================
-# One row a level after a full run; a missed stage margin adds the row and
-# then fails.
+# One row for each stage that a level's run reached, with the margins that
+# the stage enforces; a missed margin adds the rows and then fails.
+# ENGINE_RUN and TOP_RUN name the runs (engine-full-9, top-full-7); a run
+# without a name gets the next number.
 record-runs:
 	@python3 scripts/stage_figures.py --level $(ENGINE) --reports $(ENGINE_DIR)/reports \
-	    --stages "$(ENGINE_STAGES)" --table $(RUN_TABLE) --note "$(RUN_NOTE)"; engine=$$?; \
+	    --stages "$(ENGINE_STAGES)" --table $(RUN_TABLE) --run "$(ENGINE_RUN)" --note "$(RUN_NOTE)"; engine=$$?; \
 	 python3 scripts/stage_figures.py --level $(TOP) --reports $(TOP_DIR)/reports \
-	    --stages "$(TOP_STAGES)" --table $(RUN_TABLE) --note "$(RUN_NOTE)"; top=$$?; \
+	    --stages "$(TOP_STAGES)" --table $(RUN_TABLE) --run "$(TOP_RUN)" --note "$(RUN_NOTE)"; top=$$?; \
 	 [ $$engine -eq 0 ] && [ $$top -eq 0 ]
 
 # ===========================================================================
@@ -392,13 +396,16 @@ check-flat-clock-selftest: $(TECH_TCL) flat-inputs
 # repair by more than the corners do.  Layers with under 1% of the routed
 # length are listed but not judged, since their fit rests on too few
 # wires.  Every one of the worst 200 setup endpoints of either run must
-# agree within 4% of its clock's period.
+# agree within 4% of its clock's period.  Every via is priced at the Via1
+# value, so the delay that the vias carry on those paths must stay within
+# 1% of the period, a quarter of that bound.
 RC_FIT_DIR          := build/rc_fit
 RC_FIT_CASES        := tests/cases/rc_fit
 RC_FIT_ERROR        := 0.15
 RC_FIT_LAYER_SHARE  := 0.01
 RC_FIT_PATHS        := 200
 RC_FIT_SLACK_SHARE  := 0.04
+RC_FIT_VIA_SHARE    := 0.01
 
 .PHONY: check-rc-fit check-rc-fit-selftest
 
@@ -410,7 +417,7 @@ env CHECK_TECH=$(abspath $(TECH_TCL)) CHECK_LEVEL=$(1) CHECK_DB=$(2) CHECK_SDC=c
 CHECK_LIBS="$(3)" CHECK_SET_RC= CHECK_LAYER_RC=flow/$(1)/layer_rc.tcl CHECK_RCX_RULES= \
 CHECK_MAX_FIT_ERROR=$(RC_FIT_ERROR) \
 CHECK_MIN_LAYER_SHARE=$(RC_FIT_LAYER_SHARE) CHECK_PATHS=$(RC_FIT_PATHS) \
-CHECK_MAX_SLACK_SHARE=$(RC_FIT_SLACK_SHARE) CHECK_WORK=$(4) CHECK_REPORT=$(4).rpt $(5) \
+CHECK_MAX_SLACK_SHARE=$(RC_FIT_SLACK_SHARE) CHECK_MAX_VIA_SHARE=$(RC_FIT_VIA_SHARE) CHECK_WORK=$(4) CHECK_REPORT=$(4).rpt $(5) \
 $(LAYOUT) scripts/rc_fit.tcl > $(4).log 2>&1
 endef
 
@@ -440,7 +447,7 @@ check-rc-fit: $(TECH_TCL)
 
 # Every bad input must stop the check on the engine with its own message:
 # Metal3 capacitance doubled, Metal3 resistance doubled, a slack bound of a
-# tenth, and a missing database.
+# tenth, a via bound of a hundredth of a percent, and a missing database.
 RC_FIT_SELFTEST := $(RC_FIT_DIR)/selftest
 
 check-rc-fit-selftest: $(TECH_TCL)
@@ -460,6 +467,7 @@ check-rc-fit-selftest: $(TECH_TCL)
 	 run_case metal3_doubled "Metal3 C factor" CHECK_SET_RC=$(RC_FIT_CASES)/metal3_doubled.tcl CHECK_LAYER_RC=; \
 	 run_case metal3_r_doubled "Metal3 R factor" CHECK_SET_RC=$(RC_FIT_CASES)/metal3_r_doubled.tcl CHECK_LAYER_RC=; \
 	 run_case tight_slack "endpoints outside the slack bound" CHECK_MAX_SLACK_SHARE=0.004; \
+	 run_case tight_via "vias carry" CHECK_MAX_VIA_SHARE=0.0001; \
 	 run_case missing_db "no file" CHECK_DB=$(RC_FIT_SELFTEST)/absent.odb; \
 	 exit $$failed
 
@@ -530,6 +538,116 @@ check-antenna-strict-selftest: $(ANTENNA_DIR)/strict.drc
 	   echo "check-antenna-strict-selftest: not_a_deck stops the check as expected"; \
 	 else echo "check-antenna-strict-selftest: not_a_deck MISS"; failed=1; fi; \
 	 exit $$failed
+
+# ===========================================================================
+# Size by unit
+# ===========================================================================
+# Each level is synthesized again with its units kept as modules, by the
+# flow's own script, and set beside the flow's flat netlist.  make
+# unit-sizes writes both tables into the specification (Portolan-TMO
+# specification, section 1.1), and make unit-sizes-check holds the
+# committed tables to a new run.  The top reads the engine's timing view,
+# as its synthesis does (make ENGINE_VIEWS=FOLDER takes a saved set).
+UNIT_SIZES_DIR          := build/unit_sizes
+UNIT_SIZES_UNITS        := flow/unit_sizes.csv
+UNIT_SIZES_DOC          := doc/specification.rst
+UNIT_FLAT_stripe_engine ?= $(ENGINE_DIR)/synth.v
+UNIT_FLAT_portolan_tmo  ?= $(TOP_DIR)/synth.v
+UNITS_stripe_engine     := input_stage log_convert line_buffer_l0 gauss_l0 line_buffer_l1 expand_l1 \
+                           splat_accum slice_cache slice_interp tone_blend output_stage
+UNITS_portolan_tmo      := cdc_fifo config_decoder grid_arbiter bank_rmw grid_sequencer spine_slice \
+                           reset_sync sync_2ff
+UNIT_SIZES_TABLES       := $(UNIT_SIZES_DIR)/$(ENGINE).rst $(UNIT_SIZES_DIR)/$(TOP).rst
+
+# The table names the last commit of its sources, so that writing it into
+# the specification does not change the commit it names
+UNIT_SIZES_SOURCES      := rtl constraints flow tools
+
+.PHONY: unit-sizes unit-sizes-check unit-sizes-selftest
+
+# $(call unit_table,LEVEL,FILE LIST,SETTINGS,SDC,ENVIRONMENT,LIBERTY AND BLOCKS): the
+# level's synthesis with units kept, then its table in $@
+define unit_table
+	@mkdir -p $(UNIT_SIZES_DIR)/$(1)
+	@echo "synthesis: $(1) with its units kept"
+	@$(5) $(SYNTHESIZE_UNITS) $(1) $(TECH_TCL) $(3) $(4) $(UNIT_SIZES_DIR)/$(1) $(2) $(UNITS_$(1)) \
+	    > $(UNIT_SIZES_DIR)/$(1)/synth.log 2>&1 || { tail -20 $(UNIT_SIZES_DIR)/$(1)/synth.log; exit 1; }
+	@python3 flow/scripts/unit_sizes.py table --level $(1) --units $(UNIT_SIZES_UNITS) \
+	    --netlist $(UNIT_SIZES_DIR)/$(1)/synth.v --flat $(UNIT_FLAT_$(1)) \
+	    --commit $$(git log -1 --format=%h -- $(UNIT_SIZES_SOURCES))$$(git diff --quiet HEAD -- \
+	                $(UNIT_SIZES_SOURCES) || echo ' with changes') $(6) > $@.new
+	@mv $@.new $@
+endef
+
+$(UNIT_SIZES_DIR)/$(ENGINE).rst: $(ENGINE_DIR)/rtl.f $(UNIT_FLAT_$(ENGINE)) $(TECH_TCL) FORCE
+	$(call unit_table,$(ENGINE),$(ENGINE_DIR)/rtl.f,$(ENGINE_SETTINGS),$(ENGINE_SDC),,\
+	    $$(cat $(TECH_DIR)/slow.lib.list))
+
+$(UNIT_SIZES_DIR)/$(TOP).rst: $(TOP_DIR)/rtl.f $(UNIT_FLAT_$(TOP)) $(TOP_VIEWS) $(TECH_TCL) FORCE
+	$(call unit_table,$(TOP),$(TOP_DIR)/rtl.f,$(TOP_SETTINGS),$(TOP_SDC),\
+	    FLOW_BLOCK_VIEWS=$(abspath $(ENGINE_VIEWS)),\
+	    --block $(ENGINE) $$(cat $(TECH_DIR)/slow.lib.list) $(ENGINE_VIEWS)/$(ENGINE)_slow.lib)
+
+unit-sizes: $(UNIT_SIZES_TABLES)
+	@for level in $(ENGINE) $(TOP); do \
+	   python3 flow/scripts/unit_sizes.py splice --level $$level --table $(UNIT_SIZES_DIR)/$$level.rst \
+	       --document $(UNIT_SIZES_DOC) || exit 1; \
+	 done
+	@echo "unit-sizes: tables written into $(UNIT_SIZES_DOC)"
+
+unit-sizes-check: $(UNIT_SIZES_TABLES)
+	$(call run_each,$(addprefix unit-sizes-check-,$(ENGINE) $(TOP)))
+
+unit-sizes-check-%:
+	@python3 flow/scripts/unit_sizes.py splice --check --level $* --table $(UNIT_SIZES_DIR)/$*.rst \
+	    --document $(UNIT_SIZES_DOC)
+
+# Bad inputs on the engine's tables, each of which must stop the script
+# with its own message: a unit left out of the units file, and a figure of
+# the specification's table changed by one
+UNIT_SIZES_SELFTEST := $(UNIT_SIZES_DIR)/selftest
+
+unit-sizes-selftest: $(UNIT_SIZES_DIR)/$(ENGINE).rst
+	@mkdir -p $(UNIT_SIZES_SELFTEST)
+	@grep -v '^$(ENGINE),slice_interp,' $(UNIT_SIZES_UNITS) > $(UNIT_SIZES_SELFTEST)/no_slice_interp.csv
+	@sed '/^\.\. unit-sizes $(ENGINE) begin/,/^\.\. unit-sizes $(ENGINE) end/ s/^slice_interp \(.*\) 7,/slice_interp \1 8,/' \
+	    $(UNIT_SIZES_DOC) > $(UNIT_SIZES_SELFTEST)/changed_figure.rst
+	@failed=0; \
+	 if python3 flow/scripts/unit_sizes.py table --level $(ENGINE) --units $(UNIT_SIZES_SELFTEST)/no_slice_interp.csv \
+	      --netlist $(UNIT_SIZES_DIR)/$(ENGINE)/synth.v --flat $(UNIT_FLAT_$(ENGINE)) --commit selftest \
+	      $$(cat $(TECH_DIR)/slow.lib.list) 2>&1 >/dev/null | grep -q '^Error: .*u_slice_interp .* matches 0 rows'; then \
+	   echo "unit-sizes-selftest: no_slice_interp fails as expected"; \
+	 else echo "unit-sizes-selftest: no_slice_interp MISS"; failed=1; fi; \
+	 if cmp -s $(UNIT_SIZES_DOC) $(UNIT_SIZES_SELFTEST)/changed_figure.rst; then \
+	   echo "unit-sizes-selftest: changed_figure MISS (no figure changed)"; failed=1; \
+	 elif python3 flow/scripts/unit_sizes.py splice --check --level $(ENGINE) --table $(UNIT_SIZES_DIR)/$(ENGINE).rst \
+	      --document $(UNIT_SIZES_SELFTEST)/changed_figure.rst 2>&1 | grep -q '^Error: .*differs from'; then \
+	   echo "unit-sizes-selftest: changed_figure fails as expected"; \
+	 else echo "unit-sizes-selftest: changed_figure MISS"; failed=1; fi; \
+	 exit $$failed
+
+# ===========================================================================
+# Supply feed points
+# ===========================================================================
+# Sign-off's static drop of each level is fed at the points in
+# signoff/LEVEL.sources.toml: an engine where the top's TopMetal2 straps
+# cross its TopMetal1 pins, the top where the chip's ring meets the ends of
+# its TopMetal2 straps.  The files are generated from the final layouts
+# (make ir-sources) and must match them.
+IR_SOURCES_ENGINE := signoff/$(ENGINE).sources.toml
+IR_SOURCES_TOP    := signoff/$(TOP).sources.toml
+ir_sources         = python3 flow/scripts/ir_sources.py --top-def $(TOP_DIR)/final.def \
+                         --engine-def $(ENGINE_DIR)/final.def --top-out $(IR_SOURCES_TOP) \
+                         --engine-out $(IR_SOURCES_ENGINE)
+
+.PHONY: ir-sources check-ir-sources
+
+ir-sources:
+	@$(ir_sources)
+
+check-ir-sources:
+	@echo "checks: feed points of $(IR_SOURCES_ENGINE) and $(IR_SOURCES_TOP)"
+	@$(ir_sources) --check
 
 # ===========================================================================
 # Hand-off views
