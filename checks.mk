@@ -695,67 +695,84 @@ check-view-corners:
 	       --report $(VIEW_CHECK_DIR)/$$level.corners.rpt || failed=1; \
 	 done; exit $$failed
 
-# The top's model against flat timing of the top with the four engines, on
-# the hand-off's netlists and each corner's SPEF.  Both sessions of a corner
-# get the same probe constraints (scripts/view_timing.tcl), so the stream
-# ports' setup and hold slacks differ only by the model.  Every slack must
-# agree within 0.05 ns at slow and at fast.  The model holds each arc at a
-# few slews and loads, between which the timer interpolates (0.013 ns at
-# most in run views-1), and 0.05 ns is under a quarter of the SDC's 0.23 ns
-# setup uncertainty on fabric_clk, so a model within it stays well inside
-# the margin that the chip's own run keeps.
+# Each level's model against flat timing of the level, the top with the
+# four engines, on the hand-off's netlists and each corner's SPEF.  Both
+# sessions of a corner get the same probe constraints
+# (scripts/view_timing.tcl), so a port's setup and hold slacks differ only
+# by the model.  The top is compared at its stream ports, the engine at
+# every port but its clock and held test ports.  Every slack must agree
+# within 0.05 ns at slow and at fast.  The model holds each arc at a few
+# slews and loads, between which the timer interpolates (0.013 ns at most
+# in run views-1), and 0.05 ns is under a quarter of the SDC's setup
+# uncertainty (0.23 ns on fabric_clk, 0.26 ns on core_clk), so a model
+# within it stays well inside the margin that the chip's own run keeps.
 # VIEW_SPEF_DIR=FOLDER (LEVEL/LEVEL_CORNER.spef) times flat with another
 # extraction, such as sign-off's.
-VIEW_FLAT_CORNERS := slow fast
-VIEW_FLAT_DIR     := $(VIEW_CHECK_DIR)/flat
-VIEW_SPEF_DIR     ?= $(HANDOFF_DIR)
-VIEW_PORTS        := rd*_axis_* wr*_axis_*
-VIEW_PORT_CLOCK   := fabric_clk
-VIEW_SLEW         := 0.1
-VIEW_LOAD         := 0.010
-VIEW_FLAT_BOUND   ?= 0.05
+VIEW_FLAT_LEVELS          := $(ENGINE) $(TOP)
+VIEW_FLAT_CORNERS         := slow fast
+VIEW_FLAT_DIR             := $(VIEW_CHECK_DIR)/flat
+VIEW_SPEF_DIR             ?= $(HANDOFF_DIR)
+VIEW_PORTS_$(TOP)         := rd*_axis_* wr*_axis_*
+VIEW_PORT_CLOCK_$(TOP)    := fabric_clk
+VIEW_BLOCKS_$(TOP)        := $(FLAT_INSTANCES)
+VIEW_PORTS_$(ENGINE)      := *
+VIEW_PORT_CLOCK_$(ENGINE) := core_clk
+VIEW_BLOCKS_$(ENGINE)     :=
+VIEW_SLEW                 := 0.1
+VIEW_LOAD                 := 0.010
+VIEW_FLAT_BOUND           ?= 0.05
 
-# Periods, derates and held test ports of the top's functional SDC
-VIEW_SDC          := constraints/$(TOP)/func.sdc
-VIEW_CLOCKS       := $(shell awk '$$1 == "set" && $$2 ~ /^(core|fabric)_period$$/ \
-                       { sub(/_period$$/, "_clk", $$2); print $$2, $$3 }' $(VIEW_SDC))
-VIEW_DERATE       := $(shell awk '$$1 == "set_timing_derate" && $$4 == "-cell_delay" { value[$$2] = $$3 } \
-                       END { print value["-early"], value["-late"] }' $(VIEW_SDC))
-VIEW_CASE         := $(shell awk '$$1 == "set_case_analysis" { gsub(/[][]/, "", $$4); print $$4, $$2 }' $(VIEW_SDC))
+# Clocks with their periods, derates and held test ports of a level's
+# functional SDC
+view_sdc    = constraints/$(1)/func.sdc
+view_clocks = $(shell awk '$$1 == "set" { value["$$" $$2] = $$3 } \
+                $$1 == "create_clock" { for (i = 2; i < NF; i++) { if ($$i == "-name") name = $$(i + 1); \
+                                        if ($$i == "-period") period = $$(i + 1) } \
+                                        if (period in value) period = value[period]; print name, period }' \
+                $(call view_sdc,$(1)))
+view_derate = $(shell awk '$$1 == "set_timing_derate" && $$4 == "-cell_delay" { value[$$2] = $$3 } \
+                END { print value["-early"], value["-late"] }' $(call view_sdc,$(1)))
+view_case   = $(shell awk '$$1 == "set_case_analysis" { gsub(/[][]/, "", $$4); print $$4, $$2 }' \
+                $(call view_sdc,$(1)))
 
-# $(call view_timing_run,SIDE,CORNER,STEM[,VARIABLES]): one session, its
-# slacks in STEM.txt and its log in STEM.log
+# $(call view_timing_run,SIDE,CORNER,STEM,LEVEL[,VARIABLES]): one session,
+# its slacks in STEM.txt and its log in STEM.log
 define view_timing_run
-env CHECK_TECH=$(abspath $(TECH_TCL)) CHECK_CORNER=$(2) CHECK_SIDE=$(1) CHECK_CLOCKS='$(VIEW_CLOCKS)' \
-CHECK_PORT_CLOCK=$(VIEW_PORT_CLOCK) CHECK_PORTS='$(VIEW_PORTS)' CHECK_CASE='$(VIEW_CASE)' \
-CHECK_DERATE='$(VIEW_DERATE)' CHECK_SLEW=$(VIEW_SLEW) CHECK_LOAD=$(VIEW_LOAD) \
-CHECK_TOP=$(TOP) CHECK_TOP_NETLIST=$(call view_file,$(TOP),.v) \
-CHECK_TOP_SPEF=$(VIEW_SPEF_DIR)/$(TOP)/$(TOP)_$(2).spef \
+env CHECK_TECH=$(abspath $(TECH_TCL)) CHECK_CORNER=$(2) CHECK_SIDE=$(1) CHECK_CLOCKS='$(call view_clocks,$(4))' \
+CHECK_PORT_CLOCK=$(VIEW_PORT_CLOCK_$(4)) CHECK_PORTS='$(VIEW_PORTS_$(4))' CHECK_CASE='$(call view_case,$(4))' \
+CHECK_DERATE='$(call view_derate,$(4))' CHECK_SLEW=$(VIEW_SLEW) CHECK_LOAD=$(VIEW_LOAD) \
+CHECK_TOP=$(4) CHECK_TOP_NETLIST=$(call view_file,$(4),.v) CHECK_TOP_SPEF=$(VIEW_SPEF_DIR)/$(4)/$(4)_$(2).spef \
 CHECK_BLOCK=$(ENGINE) CHECK_BLOCK_NETLIST=$(call view_file,$(ENGINE),.v) \
-CHECK_BLOCK_SPEF=$(VIEW_SPEF_DIR)/$(ENGINE)/$(ENGINE)_$(2).spef CHECK_BLOCK_INSTANCES="$(FLAT_INSTANCES)" \
-CHECK_MODEL_LIB=$(call view_file,$(TOP),_$(2).lib) CHECK_WRAPPER=$(VIEW_FLAT_DIR)/wrapper_$(2).v \
-CHECK_WRAPPER_TOP=$(TOP)_view CHECK_REPORT=$(3).txt $(4) \
+CHECK_BLOCK_SPEF=$(VIEW_SPEF_DIR)/$(ENGINE)/$(ENGINE)_$(2).spef CHECK_BLOCK_INSTANCES="$(VIEW_BLOCKS_$(4))" \
+CHECK_MODEL_LIB=$(call view_file,$(4),_$(2).lib) CHECK_WRAPPER=$(VIEW_FLAT_DIR)/$(4)_wrapper_$(2).v \
+CHECK_WRAPPER_TOP=$(4)_view CHECK_REPORT=$(3).txt $(5) \
 $(LAYOUT) scripts/view_timing.tcl > $(3).log 2>&1
 endef
 
+# $(call view_flat_level,LEVEL): both corners of one level, setting failed
+define view_flat_level
+echo "checks: timing model of $(1) against flat timing"; \
+for corner in $(VIEW_FLAT_CORNERS); do \
+  stem=$(VIEW_FLAT_DIR)/$(1); \
+  python3 scripts/view_check.py wrapper --level $(1) --liberty $(call view_file,$(1),_$$corner.lib) \
+      --module $(1)_view --output $(VIEW_FLAT_DIR)/$(1)_wrapper_$$corner.v || { failed=1; continue; }; \
+  for side in flat model; do \
+    rm -f $$stem.$$side.$$corner.txt; \
+    $(call view_timing_run,$$side,$$corner,$$stem.$$side.$$corner,$(1)) \
+    || { grep Error $$stem.$$side.$$corner.log; echo "check-view-flat: no $$side slacks of $(1) at $$corner"; }; \
+  done; \
+  python3 scripts/view_check.py flat --corner $$corner --flat $$stem.flat.$$corner.txt \
+      --model $$stem.model.$$corner.txt --bound $(VIEW_FLAT_BOUND) \
+      --inputs $(call view_file,$(1),_$$corner.lib) $(VIEW_SPEF_DIR)/$(1)/$(1)_$$corner.spef \
+               $(if $(VIEW_BLOCKS_$(1)),$(VIEW_SPEF_DIR)/$(ENGINE)/$(ENGINE)_$$corner.spef) \
+      --report $$stem.$$corner.rpt || failed=1; \
+done;
+endef
+
 check-view-flat: $(TECH_TCL)
-	@echo "checks: timing model of $(TOP) against flat timing"
 	@mkdir -p $(VIEW_FLAT_DIR)
 	@rm -f $(VIEW_FLAT_DIR)/*.rpt
-	@failed=0; for corner in $(VIEW_FLAT_CORNERS); do \
-	   python3 scripts/view_check.py wrapper --level $(TOP) --liberty $(call view_file,$(TOP),_$$corner.lib) \
-	       --module $(TOP)_view --output $(VIEW_FLAT_DIR)/wrapper_$$corner.v || { failed=1; continue; }; \
-	   for side in flat model; do \
-	     rm -f $(VIEW_FLAT_DIR)/$$side.$$corner.txt; \
-	     $(call view_timing_run,$$side,$$corner,$(VIEW_FLAT_DIR)/$$side.$$corner) \
-	     || { grep Error $(VIEW_FLAT_DIR)/$$side.$$corner.log; echo "check-view-flat: no $$side slacks at $$corner"; }; \
-	   done; \
-	   python3 scripts/view_check.py flat --corner $$corner --flat $(VIEW_FLAT_DIR)/flat.$$corner.txt \
-	       --model $(VIEW_FLAT_DIR)/model.$$corner.txt --bound $(VIEW_FLAT_BOUND) \
-	       --inputs $(call view_file,$(TOP),_$$corner.lib) $(VIEW_SPEF_DIR)/$(TOP)/$(TOP)_$$corner.spef \
-	                $(VIEW_SPEF_DIR)/$(ENGINE)/$(ENGINE)_$$corner.spef \
-	       --report $(VIEW_FLAT_DIR)/$$corner.rpt || failed=1; \
-	 done; exit $$failed
+	@failed=0; $(foreach level,$(VIEW_FLAT_LEVELS),$(call view_flat_level,$(level))) exit $$failed
 
 # The same comparison against sign-off's own extraction of each corner
 # (its parasitics folder), which its timing read.  Each level's sign-off
@@ -773,22 +790,22 @@ check-view-flat-signoff: $(TECH_TCL)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-view-flat \
 	    VIEW_SPEF_DIR=$(VIEW_CHECK_DIR)/signoff_spef VIEW_FLAT_DIR=$(VIEW_CHECK_DIR)/flat_signoff
 
-# Timing models leave out every exception given with -to or -through.  The
-# flat top is timed with the functional SDC, from which the models are
+# Timing models leave out every exception given with -to or -through.  Each
+# flat level is timed with the functional SDC, from which its models are
 # written, as it stands and without those exceptions: no port's setup or
 # hold slack may change, so the exceptions that the models lose touch no
 # path that a model holds.
 VIEW_EXCEPTION_DIR := $(VIEW_CHECK_DIR)/exceptions
 
-# $(call view_exception_run,SDC,STEM): port slacks of the flat top at every
-# flat corner with one SDC, the exceptions in STEM.dropped.rpt, the SDC
-# without them in STEM.reduced.sdc, the comparison in STEM.CORNER.rpt
+# $(call view_exception_run,SDC,STEM,LEVEL): port slacks of the flat level
+# at every flat corner with one SDC, the exceptions in STEM.dropped.rpt, the
+# SDC without them in STEM.reduced.sdc, the comparison in STEM.CORNER.rpt
 define view_exception_run
 python3 scripts/view_check.py exceptions --sdc $(1) --output $(2).reduced.sdc --report $(2).dropped.rpt \
 && for corner in $(VIEW_FLAT_CORNERS); do \
      for version in full reduced; do \
        if [ $$version = full ]; then sdc=$(1); else sdc=$(2).reduced.sdc; fi; \
-       $(call view_timing_run,sdc,$$corner,$(2).$$version.$$corner,CHECK_SDC=$$sdc) \
+       $(call view_timing_run,sdc,$$corner,$(2).$$version.$$corner,$(3),CHECK_SDC=$$sdc) \
        || { grep Error $(2).$$version.$$corner.log; exit 1; }; \
      done; \
      python3 scripts/view_check.py ports --corner $$corner --full $(2).full.$$corner.txt \
@@ -797,9 +814,11 @@ python3 scripts/view_check.py exceptions --sdc $(1) --output $(2).reduced.sdc --
 endef
 
 check-view-exceptions: $(TECH_TCL)
-	@echo "checks: exceptions that the timing models of $(TOP) leave out"
 	@rm -rf $(VIEW_EXCEPTION_DIR) && mkdir -p $(VIEW_EXCEPTION_DIR)
-	@($(call view_exception_run,$(VIEW_SDC),$(VIEW_EXCEPTION_DIR)/func))
+	@failed=0; \
+	 $(foreach level,$(VIEW_FLAT_LEVELS),echo "checks: exceptions that the timing models of $(level) leave out"; \
+	   ($(call view_exception_run,$(call view_sdc,$(level)),$(VIEW_EXCEPTION_DIR)/$(level),$(level))) || failed=1;) \
+	 exit $$failed
 
 # Every bad input (tests/cases/views, each a sed edit of a hand-off file or
 # an addition to the SDC) must stop its check with its own message, and so
@@ -833,7 +852,7 @@ check-views-selftest: $(TECH_TCL)
 	   python3 scripts/view_check.py wrapper --level $(TOP) --liberty $${top}_slow.lib \
 	       --module $(TOP)_view --output $$work/wrapper.v || return 1; \
 	   for side in model flat; do \
-	     $(call view_timing_run,$$side,$$corner,$$stem.$$side,CHECK_WRAPPER=$$work/wrapper.v "$$@") \
+	     $(call view_timing_run,$$side,$$corner,$$stem.$$side,$(TOP),CHECK_WRAPPER=$$work/wrapper.v "$$@") \
 	     || { grep Error $$stem.$$side.log; return 1; }; \
 	   done; \
 	   python3 scripts/view_check.py flat --corner $$corner --flat $$stem.flat.txt --model $$stem.model.txt \
@@ -863,7 +882,7 @@ check-views-selftest: $(TECH_TCL)
 	     --level $(TOP) --signoff-report $(VIEW_SIGNOFF_DIR)/$(TOP)/report.json \
 	     --def-key build/$(TOP)/final.def --def-file $(VIEW_CASES)/port_exception.sdc \
 	     --parasitics $(VIEW_SIGNOFF_DIR)/$(TOP)/parasitics --corners slow --out $$work/signoff_spef; \
-	 exceptions() { ($(call view_exception_run,$$1,$$2)); }; \
-	 cat $(VIEW_SDC) $(VIEW_CASES)/port_exception.sdc > $$work/port_exception.sdc; \
+	 exceptions() { ($(call view_exception_run,$$1,$$2,$(TOP))); }; \
+	 cat $(call view_sdc,$(TOP)) $(VIEW_CASES)/port_exception.sdc > $$work/port_exception.sdc; \
 	 expect port_exception "port slacks change" exceptions $$work/port_exception.sdc $$work/port_exception; \
 	 exit $$failed

@@ -523,8 +523,15 @@ def check_flat(args):
         fail(f"{args.corner}: the flat and model runs time different ports, for example {' '.join(missing[0])}")
     worst = {}
     failures = []
+    untimed = []
     for key in sorted(flat):
         check, port, direction = key
+        if flat[key] is None or model[key] is None:
+            if flat[key] is None and model[key] is None:
+                untimed.append(key)
+            else:
+                failures.append(f"{check} {direction} {port}: model {model[key]} ns, flat {flat[key]} ns")
+            continue
         difference = model[key] - flat[key]
         group = (check, direction)
         if group not in worst or abs(difference) > abs(worst[group][0]):
@@ -538,7 +545,12 @@ def check_flat(args):
              f"{'bound_ns':<28} {args.bound:.3f}"]
     for (check, direction), (difference, port) in sorted(worst.items()):
         lines.append(f"{check + '_' + direction + '_worst_ns':<28} {difference:+.3f} {port}")
-    differences = sorted((model[key] - flat[key], key) for key in flat)
+    differences = sorted((model[key] - flat[key], key) for key in flat
+                         if flat[key] is not None and model[key] is not None)
+    if not differences:
+        fail(f"{args.corner}: no port check is timed on both sides")
+    lines.append(f"{'untimed_on_both_sides':<28} {len(untimed)} "
+                 f"{' '.join(sorted({key[1] for key in untimed}))}".rstrip())
     lines.append(f"{'most_pessimistic_ns':<28} {differences[0][0]:+.3f} {' '.join(differences[0][1])}")
     lines.append(f"{'most_optimistic_ns':<28} {differences[-1][0]:+.3f} {' '.join(differences[-1][1])}")
     lines.append(f"{'outside_bound':<28} {len(failures)}")

@@ -1,15 +1,20 @@
 # ---------------------------------------------------------------------------
 # view_timing.tcl
-# Port slacks of the top, flat or by its timing model
+# Port slacks of a level, flat or by its timing model
 # ---------------------------------------------------------------------------
 # One corner and one side a session.  The flat and model sides get the same
 # probe constraints, so a port's slack differs between them only by the
-# model.  The sdc side times the flat top with an SDC of the project.
+# model.  The sdc side times the flat level with an SDC of the project.
 
+# A level without blocks leaves CHECK_BLOCK_INSTANCES empty
 set probe {CHECK_CLOCKS CHECK_PORT_CLOCK CHECK_PORTS CHECK_CASE CHECK_DERATE CHECK_SLEW CHECK_LOAD}
-set flat  {CHECK_TOP CHECK_TOP_NETLIST CHECK_TOP_SPEF CHECK_BLOCK CHECK_BLOCK_NETLIST
-           CHECK_BLOCK_SPEF CHECK_BLOCK_INSTANCES}
-set flat_files {CHECK_TOP_NETLIST CHECK_TOP_SPEF CHECK_BLOCK_NETLIST CHECK_BLOCK_SPEF}
+set flat  {CHECK_TOP CHECK_TOP_NETLIST CHECK_TOP_SPEF}
+set flat_files {CHECK_TOP_NETLIST CHECK_TOP_SPEF}
+set blocks [expr {[info exists ::env(CHECK_BLOCK_INSTANCES)] ? $::env(CHECK_BLOCK_INSTANCES) : ""}]
+if {[llength $blocks]} {
+    lappend flat CHECK_BLOCK CHECK_BLOCK_NETLIST CHECK_BLOCK_SPEF
+    lappend flat_files CHECK_BLOCK_NETLIST CHECK_BLOCK_SPEF
+}
 foreach variable {CHECK_TECH CHECK_CORNER CHECK_SIDE CHECK_REPORT} {
     if {![info exists ::env($variable)] || $::env($variable) eq ""} {
         puts "Error: $variable is not set"
@@ -56,13 +61,13 @@ if {![info exists tech(lib,$corner)]} {
 
 if {$side ne "model"} {
     foreach lib $tech(lib,$corner) { read_liberty $lib }
-    read_verilog $::env(CHECK_BLOCK_NETLIST)
+    if {[llength $blocks]} { read_verilog $::env(CHECK_BLOCK_NETLIST) }
     read_verilog $::env(CHECK_TOP_NETLIST)
     if {![link_design -no_black_boxes $::env(CHECK_TOP)]} {
-        puts "Error: $::env(CHECK_TOP) does not link from its netlist and the block netlist"
+        puts "Error: $::env(CHECK_TOP) does not link from its netlists"
         exit 1
     }
-    foreach instance $::env(CHECK_BLOCK_INSTANCES) {
+    foreach instance $blocks {
         set cell [get_cells -quiet $instance]
         if {[llength $cell] != 1 || [get_property $cell ref_name] ne $::env(CHECK_BLOCK)} {
             puts "Error: $instance is not an instance of $::env(CHECK_BLOCK)"
@@ -74,7 +79,7 @@ if {$side ne "model"} {
             puts "Error: top SPEF not read: $message"
             exit 1
         }
-        foreach instance $::env(CHECK_BLOCK_INSTANCES) {
+        foreach instance $::blocks {
             if {[catch {read_spef -path $instance $::env(CHECK_BLOCK_SPEF)} message]} {
                 puts "Error: block SPEF not read into $instance: $message"
                 exit 1
@@ -158,7 +163,15 @@ lassign $::env(CHECK_DERATE) early late
 set_timing_derate -early $early
 set_timing_derate -late  $late
 
-set ports [get_ports -quiet $::env(CHECK_PORTS)]
+# Clock sources and held ports are left out
+set held [dict keys $::env(CHECK_CASE)]
+set ports {}
+foreach port [get_ports -quiet $::env(CHECK_PORTS)] {
+    set name [get_full_name $port]
+    if {[dict exists $::env(CHECK_CLOCKS) $name]} continue
+    if {$name in $held} continue
+    lappend ports $port
+}
 if {![llength $ports]} {
     puts "Error: no port matches $::env(CHECK_PORTS)"
     exit 1
@@ -179,9 +192,11 @@ read_parasitics
 # ===========================================================================
 # Port slacks
 # ===========================================================================
+# A port check without a timed path is written as none: the comparison
+# holds both sides to the same ports.
 set report [open $::env(CHECK_REPORT).new w]
 puts $report "# $side $corner"
-set missing {}
+set timed 0
 foreach port $ports {
     set name [get_full_name $port]
     set direction [get_property $port direction]
@@ -191,17 +206,18 @@ foreach port $ports {
         } else {
             set paths [find_timing_paths -to $port -path_delay $delay -group_path_count 1 -sort_by_slack]
         }
-        if {![llength $paths]} {
-            lappend missing "$check $name"
-            continue
+        if {[llength $paths]} {
+            incr timed
+            set slack [format %.4f [get_property [lindex $paths 0] slack]]
+        } else {
+            set slack none
         }
-        puts $report [format "%-6s %-28s %-7s %9.4f" $check $name $direction \
-                          [get_property [lindex $paths 0] slack]]
+        puts $report [format "%-6s %-28s %-7s %9s" $check $name $direction $slack]
     }
 }
 close $report
-if {[llength $missing]} {
-    puts "Error: no timed path for [llength $missing] port checks, such as [join [lrange $missing 0 4] {, }]"
+if {!$timed} {
+    puts "Error: no port path is timed"
     exit 1
 }
 file rename -force $::env(CHECK_REPORT).new $::env(CHECK_REPORT)
