@@ -847,17 +847,17 @@ check-views-selftest: $(TECH_TCL)
 	   python3 scripts/view_check.py corners --level $(TOP) --max-fast-ratio $(VIEW_FAST_RATIO) \
 	       --slow $${top}_slow.lib --typical $${top}_typical.lib --fast $$1 --report $$work/corners.rpt; \
 	 }; \
-	 flat() { \
+	 $(foreach level,$(VIEW_FLAT_LEVELS),flat_$(level)() { \
 	   corner=$$1; stem=$$work/$$2; shift 2; \
-	   python3 scripts/view_check.py wrapper --level $(TOP) --liberty $${top}_slow.lib \
-	       --module $(TOP)_view --output $$work/wrapper.v || return 1; \
+	   python3 scripts/view_check.py wrapper --level $(level) --liberty $(call view_file,$(level),_slow.lib) \
+	       --module $(level)_view --output $$stem.wrapper.v || return 1; \
 	   for side in model flat; do \
-	     $(call view_timing_run,$$side,$$corner,$$stem.$$side,$(TOP),CHECK_WRAPPER=$$work/wrapper.v "$$@") \
+	     $(call view_timing_run,$$side,$$corner,$$stem.$$side,$(level),CHECK_WRAPPER=$$stem.wrapper.v "$$@") \
 	     || { grep Error $$stem.$$side.log; return 1; }; \
 	   done; \
 	   python3 scripts/view_check.py flat --corner $$corner --flat $$stem.flat.txt --model $$stem.model.txt \
 	       --bound $(VIEW_FLAT_BOUND) --report $$stem.rpt; \
-	 }; \
+	 };) \
 	 edit lef_direction $${top}.lef; \
 	 expect lef_direction "pin differences" pins $$work/lef_direction.lef $${top}.v $${top}_slow.lib; \
 	 edit liberty_pin_name $${top}_slow.lib; \
@@ -872,12 +872,15 @@ check-views-selftest: $(TECH_TCL)
 	 edit fast_from_slow $${top}_slow.lib; \
 	 expect fast_from_slow "corners do not differ" corners $$work/fast_from_slow.lib; \
 	 expect missing_fast "no file" corners $$work/absent.lib; \
-	 expect fast_model_from_slow "differ from flat timing" flat fast fast_model_from_slow \
+	 expect fast_model_from_slow "differ from flat timing" flat_$(TOP) fast fast_model_from_slow \
 	     CHECK_MODEL_LIB=$$work/fast_from_slow.lib; \
+	 sed -f $(VIEW_CASES)/fast_from_slow.sed $(call view_file,$(ENGINE),_slow.lib) > $$work/engine_fast_from_slow.lib; \
+	 expect engine_fast_model_from_slow "differ from flat timing" flat_$(ENGINE) fast engine_fast_model_from_slow \
+	     CHECK_MODEL_LIB=$$work/engine_fast_from_slow.lib; \
 	 edit spef_double_c $(VIEW_SPEF_DIR)/$(TOP)/$(TOP)_slow.spef; \
-	 expect spef_double_c "differ from flat timing" flat slow spef_double_c \
+	 expect spef_double_c "differ from flat timing" flat_$(TOP) slow spef_double_c \
 	     CHECK_TOP_SPEF=$$work/spef_double_c.spef; \
-	 expect missing_spef "no file" flat slow missing_spef CHECK_BLOCK_SPEF=$$work/absent.spef; \
+	 expect missing_spef "no file" flat_$(TOP) slow missing_spef CHECK_BLOCK_SPEF=$$work/absent.spef; \
 	 expect signoff_other_def "was made from another" python3 scripts/view_check.py signoff-spef \
 	     --level $(TOP) --signoff-report $(VIEW_SIGNOFF_DIR)/$(TOP)/report.json \
 	     --def-key build/$(TOP)/final.def --def-file $(VIEW_CASES)/port_exception.sdc \
