@@ -80,11 +80,12 @@ engine's SDCs hold no exceptions.
 
 ``make check-views`` checks the hand-off as gathered, where sign-off does
 not look: sign-off compares the engine's Liberty and model with its LEF
-when it judges the top, and never reads the top's own views. Each check
+when it judges the top, but does not judge that Liberty against the
+engine's layout, and it never reads the top's own views. Each check
 fails when a file is missing or a line cannot be read. Its self-test,
-``make check-views-selftest``, gives the checks thirteen bad inputs, most
+``make check-views-selftest``, gives the checks fourteen bad inputs, most
 of them edits of the hand-off's files kept in ``tests/cases/views``, and
-each must fail with its own message; all thirteen did in run views-1.
+each must fail with its own message; all fourteen did in run views-1.
 
 The figures below come from run views-1, which rebuilt the views of both
 levels from the final databases of runs engine-full-8 and top-full-6 with
@@ -113,51 +114,58 @@ stripe_engine   before         0.458             0.662
 portolan_tmo    before         0.497             0.685
 =============== ============== ================= ==================
 
-The flat check compares the top's model with flat timing of the top's
-netlist, the four engines' netlists and each level's SPEF. Both runs of a
-corner get the same probe constraints: clocks at their ports without
-uncertainty, the SDC's derates and held test ports, zero delay from the
-clock port's edge on every stream port, 0.1 ns slew at every input and
-10 fF at every output. Every setup and hold slack of the 212 stream ports
-(``rd*_axis_*`` and ``wr*_axis_*``) must agree within 0.05 ns at slow and
-at fast. The model holds each arc at a few slews and loads, between which
-the timer interpolates, and 0.05 ns is under a quarter of the SDC's
-0.23 ns setup uncertainty on ``fabric_clk``, so a model within it stays
-well inside the margin that the chip's own run keeps. The check runs once
-on the hand-off's SPEF and once on sign-off's own extraction of each
-corner (``make check-view-flat-signoff``), which needs the reports of
-``make signoff`` on the same layouts. The table gives the most
-negative and the most positive difference of the model's slack from the
-flat one over the 424 checks of a corner.
+The flat check compares each level's model with flat timing of the
+level's netlist and SPEF, the top's with the four engines' netlists and
+SPEF. Both runs of a corner get the same probe constraints: clocks at
+their ports without uncertainty, the SDC's derates and held test ports,
+zero delay from the clock port's edge on every compared port, 0.1 ns slew
+at every input and 10 fF at every output. The top is compared at its 212
+stream ports (``rd*_axis_*`` and ``wr*_axis_*``, 424 setup and hold
+checks), the engine at its 172 ports other than the clock and the held
+test ports (344 checks, of which the six of ``pix_in_last`` and
+``stripe_id[1:0]`` have no timed path on either side). Every slack must
+agree within 0.05 ns at slow and at fast. The model holds each arc at a
+few slews and loads, between which the timer interpolates, and 0.05 ns is
+under a quarter of the SDC's setup uncertainty (0.23 ns on ``fabric_clk``,
+0.26 ns on ``core_clk``), so a model within it stays well inside the
+margin that the chip's own run keeps. The check runs once on the
+hand-off's SPEF and once on sign-off's own extraction of each corner
+(``make check-view-flat-signoff``), which needs the reports of ``make
+signoff`` on the same layouts. The table gives the most negative and the
+most positive difference of the model's slack from the flat one, in ns,
+and the number of checks outside the bound.
 
-=============== ================= ======= ===================== ======================
-Views           Flat SPEF         Corner  Differences           Checks outside 0.05 ns
-=============== ================= ======= ===================== ======================
-rebuilt         hand-off          slow    -0.002 / +0.013 ns    none
-rebuilt         hand-off          fast    -0.001 / +0.013 ns    none
-rebuilt         sign-off          slow    -0.128 / +0.103 ns    2, both of one port
-rebuilt         sign-off          fast    -0.043 / +0.032 ns    none
-before          hand-off (one,    slow    -0.002 / +0.012 ns    none
-                nominal)
-before          hand-off          fast    -0.001 / +0.013 ns    none
-before          sign-off          slow    -0.290 / +0.372 ns    345
-before          sign-off          fast    -0.092 / +0.107 ns    233
-=============== ================= ======= ===================== ======================
+=============== ========= ======= ================= ================= ================= =================
+Views           Flat SPEF Corner  Engine            Engine outside    Top               Top outside
+=============== ========= ======= ================= ================= ================= =================
+rebuilt         hand-off  slow    -0.001 / +0.000   none              -0.002 / +0.013   none
+rebuilt         hand-off  fast    -0.000 / +0.000   none              -0.001 / +0.013   none
+rebuilt         sign-off  slow    -0.027 / +0.027   none              -0.128 / +0.103   2, of one port
+rebuilt         sign-off  fast    -0.010 / +0.011   none              -0.043 / +0.032   none
+before          hand-off  slow    -0.001 / +0.000   none              -0.002 / +0.012   none
+before          hand-off  fast    -0.000 / +0.000   none              -0.001 / +0.013   none
+before          sign-off  slow    -0.121 / +0.143   262               -0.290 / +0.372   345
+before          sign-off  fast    -0.067 / +0.062   4                 -0.092 / +0.107   233
+=============== ========= ======= ================= ================= ================= =================
 
-The views made before the change were timed with nominal capacitance and
-the platform's via resistance at every corner, so against sign-off's slow
-extraction their slow model gave ``wr0_axis_tdata[11]`` a clock-to-output
-0.372 ns shorter than the layout's. The rebuilt views miss at one port:
+The hand-off made before the change held one nominal SPEF a level, which
+stood for both corners. Its models were timed with nominal capacitance
+and the platform's via resistance at every corner, so against sign-off's
+slow extraction the top's slow model gave ``wr0_axis_tdata[11]`` a
+clock-to-output 0.372 ns shorter than the layout's, and the engine's gave
+``pix_out_luma[11]`` one 0.143 ns shorter. The top's own layout and
+sign-off read those engine models. The rebuilt views miss at one port:
 ``wr1_axis_tdata[10]`` at slow is 0.128 ns pessimistic in setup and
 0.103 ns optimistic in hold against sign-off's extraction, because the
 flow's extraction gives the output net of its driving buffer 0.124 pF of
 wire at slow against sign-off's 0.104 pF. That miss stays open, with its
 row in ``tb/pending``.
 
-The exceptions check times the flat top with the functional SDC as it
-stands and without the 16 exceptions that the models lose, at slow and at
-fast. None of the 490 timed port checks (setup and hold of every port but
-the clock sources) changes, which is what section 1.1 relies on.
+The exceptions check times each flat level with its functional SDC as it
+stands and without the exceptions that the models lose (16 at the top,
+none at the engine), at slow and at fast. None of the timed port checks
+(setup and hold of every port but the clock sources, 490 at the top and
+338 at the engine) changes, which is what section 1.1 relies on.
 
 2. Outline, pins and supplies
 =============================

@@ -17,7 +17,7 @@ top-full-6 had made before, with those runs' sign-off parasitics for
 ``check-view-flat-signoff``. The old hand-off holds one nominal SPEF a
 level, which stood for both corners in its flat check. The view sessions
 took about 20 s for the engine's three corners and 60 s for the top's,
-and the checks and the self-test 4 minutes together, with 4 threads.
+and the checks and the self-test 5 minutes together, with 4 threads.
 
 Cause
 =====
@@ -35,7 +35,8 @@ extraction this changes the total wire resistance fourfold::
 
 Against sign-off's slow extraction, the old slow model of the top gave
 ``wr0_axis_tdata[11]`` a clock-to-output 0.372 ns shorter than flat timing
-of the layout did.
+of the layout did, and the engine's gave ``pix_out_luma[11]`` one 0.143 ns
+shorter. The top's layout and its sign-off read those engine models.
 
 Fix
 ===
@@ -55,19 +56,27 @@ Check                                    views before    views rebuilt
 pins, both levels, every view            no difference   no difference
 fast over slow, engine / top             0.458 / 0.497   0.457 / 0.497
 typical over slow, engine / top          0.662 / 0.685   0.659 / 0.684
-flat on the hand-off's SPEF, slow        -0.002/+0.012   -0.002/+0.013
-flat on the hand-off's SPEF, fast        -0.001/+0.013   -0.001/+0.013
-flat on sign-off's SPEF, slow            -0.290/+0.372,  -0.128/+0.103,
+engine flat, hand-off's SPEF, slow       -0.001/+0.000   -0.001/+0.000
+engine flat, hand-off's SPEF, fast       -0.000/+0.000   -0.000/+0.000
+engine flat, sign-off's SPEF, slow       -0.121/+0.143,  -0.027/+0.027
+                                         262 outside
+engine flat, sign-off's SPEF, fast       -0.067/+0.062,  -0.010/+0.011
+                                         4 outside
+top flat, hand-off's SPEF, slow          -0.002/+0.012   -0.002/+0.013
+top flat, hand-off's SPEF, fast          -0.001/+0.013   -0.001/+0.013
+top flat, sign-off's SPEF, slow          -0.290/+0.372,  -0.128/+0.103,
                                          345 outside     2 outside
-flat on sign-off's SPEF, fast            -0.092/+0.107,  -0.043/+0.032,
-                                         233 outside     none outside
-port checks changed without the 16       0 of 490        0 of 490
-exceptions, slow and fast
+top flat, sign-off's SPEF, fast          -0.092/+0.107,  -0.043/+0.032
+                                         233 outside
+port checks changed without the          0 of 338 /      0 of 338 /
+exceptions, engine / top                 0 of 490        0 of 490
 ======================================== =============== ===============
 
-Flat differences are the model's slack less the flat one in ns, over the
-424 setup and hold checks of the 212 stream ports, against a bound of
-0.05 ns. All thirteen self-test cases failed with their own messages.
+Flat differences are the model's slack less the flat one in ns, over 338
+timed checks of the engine's ports and 424 of the top's stream ports,
+against a bound of 0.05 ns. The engine's ``pix_in_last`` and
+``stripe_id[1:0]`` have no timed path, flat or by the model. All fourteen
+self-test cases failed with their own messages.
 
 Also measured
 =============
@@ -93,7 +102,7 @@ At slow, ``wr1_axis_tdata[10]`` misses sign-off's extraction by 0.128 ns
 in setup (pessimistic) and 0.103 ns in hold (optimistic): the flow's
 extraction gives the output net of its driving buffer 0.124 pF of wire
 against sign-off's 0.104 pF; half of it is coupling capacitance in the
-flow's extraction and almost none in sign-off's. The flat timing check, the layer
-RC fit and the final stage's SPEF still extract with the platform's via
-resistance. The engine's own model was not compared with flat timing of
-the engine, and no shift-mode model is written.
+flow's extraction and almost none in sign-off's. The flat timing check,
+the layer RC fit and the final stage's SPEF still extract with the
+platform's via resistance. No shift-mode model is written, and the models
+were compared with flat timing at one slew and one load.
