@@ -16,10 +16,11 @@
 # under build/handoff/LEVEL/.  The top's abstract and timing models come
 # from its final database with the engines' models loaded, by the same
 # script and constraints rule as the engine's (no driving cells).  Each
-# corner's SPEF is the one its timing model was written from: the views
-# rule (flow/scripts/views.tcl) extracts the final database with the
-# platform's OpenRCX rules and the technology LEF's via resistance, and
-# scales capacitance by 1.12 at slow, 1.00 at typical and 0.88 at fast, as
+# corner's SPEF is the one its timing model was written from, in the same
+# session of flow/scripts/views.tcl (the engine's views rule in
+# flow/flow.mk, the top's below): the final database extracted with the
+# platform's OpenRCX rules and the technology LEF's via resistance, its
+# capacitance scaled by 1.12 at slow, 1.00 at typical and 0.88 at fast, as
 # sign-off does.  These files are build products and are never committed.
 
 HANDOFF_DIR     := build/handoff
