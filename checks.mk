@@ -648,3 +648,244 @@ ir-sources:
 check-ir-sources:
 	@echo "checks: feed points of $(IR_SOURCES_ENGINE) and $(IR_SOURCES_TOP)"
 	@$(ir_sources) --check
+
+# ===========================================================================
+# Hand-off views
+# ===========================================================================
+# Each check reads the views as make handoff gathered them.  The pin check
+# holds the LEF, every Liberty corner and the netlist to the same signal
+# pins and directions, bus bits one by one.  The corner check holds every
+# clock-to-output entry at fast to at most 0.8 of slow, with typical
+# between: cells take 2.27 to 2.29 times as long at slow as at fast
+# (sign-off's corners check, runs engine-full-8 and top-full-6) and wires
+# stand 0.88 against 1.12, so a view that took another corner's figures
+# gives a ratio of 1 and fails.
+VIEW_CHECK_DIR    := build/checks/views
+VIEW_CASES        := tests/cases/views
+VIEW_LEVELS       := $(ENGINE) $(TOP)
+VIEW_CORNERS_ALL  := slow typical fast
+VIEW_FAST_RATIO   := 0.80
+
+.PHONY: check-views check-view-pins check-view-corners check-view-flat check-view-flat-signoff \
+        check-view-exceptions check-views-selftest
+
+check-views:
+	$(call run_each,check-view-pins check-view-corners check-view-flat check-view-flat-signoff \
+	                check-view-exceptions)
+
+# $(call view_file,LEVEL,SUFFIX): one file of the level's hand-off
+view_file = $(HANDOFF_DIR)/$(1)/$(1)$(2)
+
+check-view-pins:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@failed=0; for level in $(VIEW_LEVELS); do \
+	   echo "checks: view pins of $$level"; \
+	   python3 scripts/view_check.py pins --level $$level --lef $(call view_file,$${level},.lef) \
+	       --netlist $(call view_file,$${level},.v) \
+	       --liberty $(foreach corner,$(VIEW_CORNERS_ALL),$(call view_file,$${level},_$(corner).lib)) \
+	       --report $(VIEW_CHECK_DIR)/$$level.pins.rpt || failed=1; \
+	 done; exit $$failed
+
+check-view-corners:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@failed=0; for level in $(VIEW_LEVELS); do \
+	   echo "checks: view corners of $$level"; \
+	   python3 scripts/view_check.py corners --level $$level --max-fast-ratio $(VIEW_FAST_RATIO) \
+	       $(foreach corner,$(VIEW_CORNERS_ALL),--$(corner) $(call view_file,$${level},_$(corner).lib)) \
+	       --report $(VIEW_CHECK_DIR)/$$level.corners.rpt || failed=1; \
+	 done; exit $$failed
+
+# Each level's model against flat timing of the level, the top with the
+# four engines, on the hand-off's netlists and each corner's SPEF.  Both
+# sessions of a corner get the same probe constraints
+# (scripts/view_timing.tcl), so a port's setup and hold slacks differ only
+# by the model.  The top is compared at its stream ports, the engine at
+# every port but its clock and held test ports.  Every slack must agree
+# within 0.05 ns at slow and at fast.  The model holds each arc at a few
+# slews and loads, between which the timer interpolates (0.013 ns at most
+# in run views-1), and 0.05 ns is under a quarter of the SDC's setup
+# uncertainty (0.23 ns on fabric_clk, 0.26 ns on core_clk), so a model
+# within it stays well inside the margin that the chip's own run keeps.
+# VIEW_SPEF_DIR=FOLDER (LEVEL/LEVEL_CORNER.spef) times flat with another
+# extraction, such as sign-off's.
+VIEW_FLAT_LEVELS          := $(ENGINE) $(TOP)
+VIEW_FLAT_CORNERS         := slow fast
+VIEW_FLAT_DIR             := $(VIEW_CHECK_DIR)/flat
+VIEW_SPEF_DIR             ?= $(HANDOFF_DIR)
+VIEW_PORTS_$(TOP)         := rd*_axis_* wr*_axis_*
+VIEW_PORT_CLOCK_$(TOP)    := fabric_clk
+VIEW_BLOCKS_$(TOP)        := $(FLAT_INSTANCES)
+VIEW_PORTS_$(ENGINE)      := *
+VIEW_PORT_CLOCK_$(ENGINE) := core_clk
+VIEW_BLOCKS_$(ENGINE)     :=
+VIEW_SLEW                 := 0.1
+VIEW_LOAD                 := 0.010
+VIEW_FLAT_BOUND           ?= 0.05
+
+# Clocks with their periods, derates and held test ports of a level's
+# functional SDC
+view_sdc    = constraints/$(1)/func.sdc
+view_clocks = $(shell awk '$$1 == "set" { value["$$" $$2] = $$3 } \
+                $$1 == "create_clock" { for (i = 2; i < NF; i++) { if ($$i == "-name") name = $$(i + 1); \
+                                        if ($$i == "-period") period = $$(i + 1) } \
+                                        if (period in value) period = value[period]; print name, period }' \
+                $(call view_sdc,$(1)))
+view_derate = $(shell awk '$$1 == "set_timing_derate" && $$4 == "-cell_delay" { value[$$2] = $$3 } \
+                END { print value["-early"], value["-late"] }' $(call view_sdc,$(1)))
+view_case   = $(shell awk '$$1 == "set_case_analysis" { gsub(/[][]/, "", $$4); print $$4, $$2 }' \
+                $(call view_sdc,$(1)))
+
+# $(call view_timing_run,SIDE,CORNER,STEM,LEVEL[,VARIABLES]): one session,
+# its slacks in STEM.txt and its log in STEM.log
+define view_timing_run
+env CHECK_TECH=$(abspath $(TECH_TCL)) CHECK_CORNER=$(2) CHECK_SIDE=$(1) CHECK_CLOCKS='$(call view_clocks,$(4))' \
+CHECK_PORT_CLOCK=$(VIEW_PORT_CLOCK_$(4)) CHECK_PORTS='$(VIEW_PORTS_$(4))' CHECK_CASE='$(call view_case,$(4))' \
+CHECK_DERATE='$(call view_derate,$(4))' CHECK_SLEW=$(VIEW_SLEW) CHECK_LOAD=$(VIEW_LOAD) \
+CHECK_TOP=$(4) CHECK_TOP_NETLIST=$(call view_file,$(4),.v) CHECK_TOP_SPEF=$(VIEW_SPEF_DIR)/$(4)/$(4)_$(2).spef \
+CHECK_BLOCK=$(ENGINE) CHECK_BLOCK_NETLIST=$(call view_file,$(ENGINE),.v) \
+CHECK_BLOCK_SPEF=$(VIEW_SPEF_DIR)/$(ENGINE)/$(ENGINE)_$(2).spef CHECK_BLOCK_INSTANCES="$(VIEW_BLOCKS_$(4))" \
+CHECK_MODEL_LIB=$(call view_file,$(4),_$(2).lib) CHECK_WRAPPER=$(VIEW_FLAT_DIR)/$(4)_wrapper_$(2).v \
+CHECK_WRAPPER_TOP=$(4)_view CHECK_REPORT=$(3).txt $(5) \
+$(LAYOUT) scripts/view_timing.tcl > $(3).log 2>&1
+endef
+
+# $(call view_flat_level,LEVEL): both corners of one level, setting failed
+define view_flat_level
+echo "checks: timing model of $(1) against flat timing"; \
+for corner in $(VIEW_FLAT_CORNERS); do \
+  stem=$(VIEW_FLAT_DIR)/$(1); \
+  python3 scripts/view_check.py wrapper --level $(1) --liberty $(call view_file,$(1),_$$corner.lib) \
+      --module $(1)_view --output $(VIEW_FLAT_DIR)/$(1)_wrapper_$$corner.v || { failed=1; continue; }; \
+  for side in flat model; do \
+    rm -f $$stem.$$side.$$corner.txt; \
+    $(call view_timing_run,$$side,$$corner,$$stem.$$side.$$corner,$(1)) \
+    || { grep Error $$stem.$$side.$$corner.log; echo "check-view-flat: no $$side slacks of $(1) at $$corner"; }; \
+  done; \
+  python3 scripts/view_check.py flat --corner $$corner --flat $$stem.flat.$$corner.txt \
+      --model $$stem.model.$$corner.txt --bound $(VIEW_FLAT_BOUND) \
+      --inputs $(call view_file,$(1),_$$corner.lib) $(VIEW_SPEF_DIR)/$(1)/$(1)_$$corner.spef \
+               $(if $(VIEW_BLOCKS_$(1)),$(VIEW_SPEF_DIR)/$(ENGINE)/$(ENGINE)_$$corner.spef) \
+      --report $$stem.$$corner.rpt || failed=1; \
+done;
+endef
+
+check-view-flat: $(TECH_TCL)
+	@mkdir -p $(VIEW_FLAT_DIR)
+	@rm -f $(VIEW_FLAT_DIR)/*.rpt
+	@failed=0; $(foreach level,$(VIEW_FLAT_LEVELS),$(call view_flat_level,$(level))) exit $$failed
+
+# The same comparison against sign-off's own extraction of each corner
+# (its parasitics folder), which its timing read.  Each level's sign-off
+# report must name the final DEF that the hand-off came from.
+VIEW_SIGNOFF_DIR ?= build/signoff
+
+check-view-flat-signoff: $(TECH_TCL)
+	@rm -rf $(VIEW_CHECK_DIR)/signoff_spef
+	@for level in $(ENGINE) $(TOP); do \
+	   python3 scripts/view_check.py signoff-spef --level $$level \
+	       --signoff-report $(VIEW_SIGNOFF_DIR)/$$level/report.json --def-key build/$$level/final.def \
+	       --def-file build/$$level/final.def --parasitics $(VIEW_SIGNOFF_DIR)/$$level/parasitics \
+	       --corners $(VIEW_FLAT_CORNERS) --out $(VIEW_CHECK_DIR)/signoff_spef || exit 1; \
+	 done
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-view-flat \
+	    VIEW_SPEF_DIR=$(VIEW_CHECK_DIR)/signoff_spef VIEW_FLAT_DIR=$(VIEW_CHECK_DIR)/flat_signoff
+
+# Timing models leave out every exception given with -to or -through.  Each
+# flat level is timed with the functional SDC, from which its models are
+# written, as it stands and without those exceptions: no port's setup or
+# hold slack may change, so the exceptions that the models lose touch no
+# path that a model holds.
+VIEW_EXCEPTION_DIR := $(VIEW_CHECK_DIR)/exceptions
+
+# $(call view_exception_run,SDC,STEM,LEVEL): port slacks of the flat level
+# at every flat corner with one SDC, the exceptions in STEM.dropped.rpt, the
+# SDC without them in STEM.reduced.sdc, the comparison in STEM.CORNER.rpt
+define view_exception_run
+python3 scripts/view_check.py exceptions --sdc $(1) --output $(2).reduced.sdc --report $(2).dropped.rpt \
+&& for corner in $(VIEW_FLAT_CORNERS); do \
+     for version in full reduced; do \
+       if [ $$version = full ]; then sdc=$(1); else sdc=$(2).reduced.sdc; fi; \
+       $(call view_timing_run,sdc,$$corner,$(2).$$version.$$corner,$(3),CHECK_SDC=$$sdc) \
+       || { grep Error $(2).$$version.$$corner.log; exit 1; }; \
+     done; \
+     python3 scripts/view_check.py ports --corner $$corner --full $(2).full.$$corner.txt \
+         --reduced $(2).reduced.$$corner.txt --bound 0.0001 --report $(2).$$corner.rpt || exit 1; \
+   done
+endef
+
+check-view-exceptions: $(TECH_TCL)
+	@rm -rf $(VIEW_EXCEPTION_DIR) && mkdir -p $(VIEW_EXCEPTION_DIR)
+	@failed=0; \
+	 $(foreach level,$(VIEW_FLAT_LEVELS),echo "checks: exceptions that the timing models of $(level) leave out"; \
+	   ($(call view_exception_run,$(call view_sdc,$(level)),$(VIEW_EXCEPTION_DIR)/$(level),$(level))) || failed=1;) \
+	 exit $$failed
+
+# Every bad input (tests/cases/views, each a sed edit of a hand-off file or
+# an addition to the SDC) must stop its check with its own message, and so
+# must a missing file and a sign-off report of another layout.
+VIEW_SELFTEST := $(VIEW_CHECK_DIR)/selftest
+
+check-views-selftest: $(TECH_TCL)
+	@rm -rf $(VIEW_SELFTEST) && mkdir -p $(VIEW_SELFTEST)
+	@failed=0; top=$(call view_file,$(TOP),); work=$(VIEW_SELFTEST); \
+	 expect() { \
+	   name=$$1; expected=$$2; shift 2; \
+	   "$$@" > $$work/$$name.log 2>&1; status=$$?; \
+	   if [ $$status -ne 0 ] && grep -q "^Error: .*$$expected" $$work/$$name.log; then \
+	     echo "check-views-selftest: $$name fails as expected ($$expected)"; \
+	   else \
+	     echo "check-views-selftest: $$name MISS (exit $$status, expected '$$expected')"; \
+	     grep Error $$work/$$name.log; failed=1; \
+	   fi; \
+	 }; \
+	 edit() { sed -f $(VIEW_CASES)/$$1.sed $$2 > $$work/$$1.$${2##*.}; }; \
+	 pins() { \
+	   python3 scripts/view_check.py pins --level $(TOP) --lef $$1 --netlist $$2 \
+	       --liberty $$3 $${top}_typical.lib $${top}_fast.lib --report $$work/pins.rpt; \
+	 }; \
+	 corners() { \
+	   python3 scripts/view_check.py corners --level $(TOP) --max-fast-ratio $(VIEW_FAST_RATIO) \
+	       --slow $${top}_slow.lib --typical $${top}_typical.lib --fast $$1 --report $$work/corners.rpt; \
+	 }; \
+	 $(foreach level,$(VIEW_FLAT_LEVELS),flat_$(level)() { \
+	   corner=$$1; stem=$$work/$$2; shift 2; \
+	   python3 scripts/view_check.py wrapper --level $(level) --liberty $(call view_file,$(level),_slow.lib) \
+	       --module $(level)_view --output $$stem.wrapper.v || return 1; \
+	   for side in model flat; do \
+	     $(call view_timing_run,$$side,$$corner,$$stem.$$side,$(level),CHECK_WRAPPER=$$stem.wrapper.v "$$@") \
+	     || { grep Error $$stem.$$side.log; return 1; }; \
+	   done; \
+	   python3 scripts/view_check.py flat --corner $$corner --flat $$stem.flat.txt --model $$stem.model.txt \
+	       --bound $(VIEW_FLAT_BOUND) --report $$stem.rpt; \
+	 };) \
+	 edit lef_direction $${top}.lef; \
+	 expect lef_direction "pin differences" pins $$work/lef_direction.lef $${top}.v $${top}_slow.lib; \
+	 edit liberty_pin_name $${top}_slow.lib; \
+	 expect liberty_pin_name "pin differences" pins $${top}.lef $${top}.v $$work/liberty_pin_name.lib; \
+	 edit liberty_bus_range $${top}_slow.lib; \
+	 expect liberty_bus_range "outside the range of bus" pins $${top}.lef $${top}.v $$work/liberty_bus_range.lib; \
+	 edit netlist_bus $${top}.v; \
+	 expect netlist_bus "pin differences" pins $${top}.lef $$work/netlist_bus.v $${top}_slow.lib; \
+	 edit liberty_cut $${top}_slow.lib; \
+	 expect liberty_cut "the file ends" pins $${top}.lef $${top}.v $$work/liberty_cut.lib; \
+	 expect missing_lef "no file" pins $$work/absent.lef $${top}.v $${top}_slow.lib; \
+	 edit fast_from_slow $${top}_slow.lib; \
+	 expect fast_from_slow "corners do not differ" corners $$work/fast_from_slow.lib; \
+	 expect missing_fast "no file" corners $$work/absent.lib; \
+	 expect fast_model_from_slow "differ from flat timing" flat_$(TOP) fast fast_model_from_slow \
+	     CHECK_MODEL_LIB=$$work/fast_from_slow.lib; \
+	 sed -f $(VIEW_CASES)/fast_from_slow.sed $(call view_file,$(ENGINE),_slow.lib) > $$work/engine_fast_from_slow.lib; \
+	 expect engine_fast_model_from_slow "differ from flat timing" flat_$(ENGINE) fast engine_fast_model_from_slow \
+	     CHECK_MODEL_LIB=$$work/engine_fast_from_slow.lib; \
+	 edit spef_double_c $(VIEW_SPEF_DIR)/$(TOP)/$(TOP)_slow.spef; \
+	 expect spef_double_c "differ from flat timing" flat_$(TOP) slow spef_double_c \
+	     CHECK_TOP_SPEF=$$work/spef_double_c.spef; \
+	 expect missing_spef "no file" flat_$(TOP) slow missing_spef CHECK_BLOCK_SPEF=$$work/absent.spef; \
+	 expect signoff_other_def "was made from another" python3 scripts/view_check.py signoff-spef \
+	     --level $(TOP) --signoff-report $(VIEW_SIGNOFF_DIR)/$(TOP)/report.json \
+	     --def-key build/$(TOP)/final.def --def-file $(VIEW_CASES)/port_exception.sdc \
+	     --parasitics $(VIEW_SIGNOFF_DIR)/$(TOP)/parasitics --corners slow --out $$work/signoff_spef; \
+	 exceptions() { ($(call view_exception_run,$$1,$$2,$(TOP))); }; \
+	 cat $(call view_sdc,$(TOP)) $(VIEW_CASES)/port_exception.sdc > $$work/port_exception.sdc; \
+	 expect port_exception "port slacks change" exceptions $$work/port_exception.sdc $$work/port_exception; \
+	 exit $$failed
