@@ -78,7 +78,9 @@ if {$::env(CHECK_LAYER_RC) ne ""} {
 # Cuts at the kit's LEF values, in the estimate and in extraction, as the
 # flow and sign-off take them
 foreach {layer ohms} [join $tech(cut_rc)] {
-    if {$layer ne "Cont"} { set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}] }
+    if {$layer eq "Cont"} continue
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 
 # ===========================================================================

@@ -52,6 +52,7 @@ proc set_cut_rc {} {
     foreach {layer ohms} [join $tech(cut_rc)] {
         if {$layer eq "Cont"} continue
         set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
     }
 }
 

@@ -49,29 +49,6 @@ proc scale_spef {nominal spef scale} {
     file rename -force $spef.new $spef
 }
 
-# Cut resistance (ohm) of every via layer in the technology LEF
-proc lef_via_resistance {lef} {
-    set handle [open $lef r]
-    set layer ""
-    set cut 0
-    set resistance [dict create]
-    while {[gets $handle line] >= 0} {
-        set words [regexp -all -inline {\S+} $line]
-        switch -- [lindex $words 0] {
-            LAYER { if {[llength $words] == 2} { set layer [lindex $words 1]; set cut 0 } }
-            TYPE  { set cut [expr {[lindex $words 1] eq "CUT"}] }
-            RESISTANCE {
-                if {$cut && $layer ne "" && [string is double -strict [lindex $words 1]]} {
-                    dict set resistance $layer [lindex $words 1]
-                }
-            }
-            END   { if {[lindex $words 1] eq $layer} { set layer "" } }
-        }
-    }
-    close $handle
-    return $resistance
-}
-
 foreach lib $tech(lib,$corner) { read_liberty $lib }
 read_db $::env(FLOW_IN)
 set ::clock_tree_built $routed
@@ -79,22 +56,7 @@ read_constraints
 if {$routed} {
     set_propagated_clock [all_clocks]
 
-    # The platform's RC script sets every via far below the technology
-    # LEF (Via1 2 against 20 ohm), and the layout keeps that value for its
-    # estimates.  Sign-off extracts with the LEF's, so the views do too.
-    set via_resistance [lef_via_resistance [lindex $tech(tech_lef) 0]]
-    if {![dict size $via_resistance]} {
-        puts "Error: no via resistance in [lindex $tech(tech_lef) 0]"
-        exit 1
-    }
-    dict for {name ohm} $via_resistance {
-        set layer [[ord::get_db_tech] findLayer $name]
-        if {$layer eq "NULL" || $layer eq ""} {
-            puts "Error: via layer $name of the technology LEF is not in the database"
-            exit 1
-        }
-        $layer setResistance $ohm
-    }
+    # Cuts carry the kit's LEF resistance (set_cut_rc), as in sign-off
     extract_parasitics -ext_model_file [lindex $tech(rcx_rules) 0]
     set spef $out_dir/views/$design(top)_$corner.spef
     write_spef $spef.nominal
