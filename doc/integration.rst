@@ -48,9 +48,9 @@ places the top needs the top's views alone.
 Each corner's timing model is written from the final database in a session
 of its own, with the clock tree as built. The session extracts the routed
 wires with the platform's OpenRCX rules and gives every via the resistance
-of the technology LEF, as sign-off does; the platform's RC script, which
-the layout keeps for its estimates, puts Via1 at 2 ohm against the LEF's
-20 ohm. Capacitance is then scaled as in sign-off's corners: by 1.12 at
+of the kit's technology LEF (20 ohm for Via1 to Via4), as sign-off and
+every stage of the flow do; the platform's own RC script would put Via1 at
+2 ohm. Capacitance is then scaled as in sign-off's corners: by 1.12 at
 slow, 1.00 at typical and 0.88 at fast. The corner's SPEF in the hand-off
 is the one that its model was timed with. Only the functional mode has
 models; the shift SDC is given for the chip's own runs.
