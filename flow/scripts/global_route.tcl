@@ -13,7 +13,16 @@ foreach {layer adjustment} $route(adjustment) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-global_route -congestion_report_file $out_dir/reports/global_route.congestion.rpt -verbose
+with_output_to_variable routing {
+    global_route -congestion_report_file $out_dir/reports/global_route.congestion.rpt -verbose
+}
+puts $routing
+
+# Total over the adjusted capacity, from the router's final table
+if {![regexp -line {^Total\s+[0-9]+\s+[0-9]+\s+\S+%\s+[0-9]+\s*/\s*[0-9]+\s*/\s*([0-9]+)\s*$} $routing -> routed_overflow]} {
+    puts "Error: no final congestion table in the router's output"
+    exit 1
+}
 
 # ===========================================================================
 # Repair on the routes
@@ -63,14 +72,21 @@ check_clock_tree global_route
 save_stage global_route
 check_margin global_route
 
-# Tracks over the adjusted capacity, from the last congestion report.  The
-# route itself fails where an edge runs out of real tracks.
-set handle [open $out_dir/reports/global_route.congestion.rpt]
+# Tracks over the adjusted capacity, from the congestion report.  The
+# router writes that report only where some edge is over, so without it the
+# final table must give no overflow.  The route itself fails where an edge
+# runs out of real tracks.
 set overflow 0
-foreach {match tracks} [regexp -all -inline -line {congestion:([0-9]+)} [read $handle]] {
-    incr overflow $tracks
+if {[file exists $out_dir/reports/global_route.congestion.rpt]} {
+    set handle [open $out_dir/reports/global_route.congestion.rpt]
+    foreach {match tracks} [regexp -all -inline -line {congestion:([0-9]+)} [read $handle]] {
+        incr overflow $tracks
+    }
+    close $handle
+} elseif {$routed_overflow != 0} {
+    puts "Error: the router gives $routed_overflow tracks of overflow but wrote no congestion report"
+    exit 1
 }
-close $handle
 set summary [open $out_dir/reports/global_route.summary.rpt a]
 puts $summary [format "%-24s %d" overflow $overflow]
 close $summary
