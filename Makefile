@@ -36,9 +36,8 @@ cases-check:
 	$(PYTHON) model/make_cases.py --output build/cases
 	diff -r --exclude=floorplan --exclude=flat_timing --exclude=flat_clock --exclude=rc_fit \
 	    --exclude=antenna_strict \
-	    --exclude=scan_shift --exclude=engine_intake.case tests/cases build/cases
-	$(PYTHON) model/portolan_model.py $(filter-out tests/cases/engine_intake.case,$(wildcard tests/cases/*.case)) \
-	    --package rtl/portolan_pkg.sv
+	    --exclude=scan_shift tests/cases build/cases
+	$(PYTHON) model/portolan_model.py $(wildcard tests/cases/*.case) --package rtl/portolan_pkg.sv
 
 bench:
 	tb/run_bench.sh all

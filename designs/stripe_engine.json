@@ -31,44 +31,27 @@
     "sync": false
   },
   "bench": {
-    "top": "portolan_tmo_tb",
+    "top": "stripe_engine_tb",
     "files": [
-      "rtl/sync_2ff.sv",
-      "rtl/reset_sync.sv",
-      "rtl/sram_2p_512x32.sv",
-      "rtl/cdc_fifo.sv",
-      "rtl/spine_slice.sv",
-      "rtl/bank_rmw.sv",
-      "rtl/grid_arbiter.sv",
-      "rtl/grid_sequencer.sv",
-      "rtl/config_decoder.sv",
-      "rtl/portolan_tmo.sv",
+      "tb/stripe_engine.vlt",
       "tb/portolan_tb_pkg.sv",
-      "tb/axis_monitor.sv",
-      "tb/reset_checker.sv",
-      "tb/axis_source.sv",
-      "tb/axis_sink.sv",
-      "tb/portolan_tmo_tb.sv"
+      "tb/stripe_engine_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.u_engine0",
     "plusargs": [
-      "+case=workload +seed=1",
-      "+case=flat +seed=2",
-      "+case=hdr +seed=3",
-      "+case=same_cell +seed=4",
-      "+case=reset_core +seed=5",
-      "+case=reset_fabric +seed=6",
-      "+case=frame_skew +seed=7",
-      "+case=packet_cut +seed=8",
-      "+case=scale_change +seed=9 +end_hold=2500",
-      "+case=bad_packets +seed=10",
-      "+case=packet_cut +seed=11 +gap_pct=60 +stall_pct=60",
-      "+case=hdr +seed=12 +gap_pct=70 +stall_pct=70"
+      "+case=engine_workload +seed=1 +stall_pct=0",
+      "+case=engine_flat +seed=2",
+      "+case=engine_hdr +seed=3 +grid_pct=10",
+      "+case=engine_sizes +seed=4 +gap_pct=10 +grid_pct=10",
+      "+case=engine_reset +seed=5 +gap_pct=10 +grid_pct=10",
+      "+case=engine_config +seed=6 +gap_pct=10",
+      "+case=engine_hdr +seed=7 +stall_pct=70 +gap_pct=50 +grid_pct=70",
+      "+case=engine_reset +seed=8 +stall_pct=50 +gap_pct=30 +grid_pct=50",
+      "+case=engine_sizes +seed=9 +stall_pct=0"
     ],
     "timescale": "1ns/1ps"
   },

@@ -470,6 +470,262 @@ CASE_BUILDERS = (
 
 
 # =============================================================================
+# Engine cases
+# =============================================================================
+
+# stripe 1 of the full frame and of the small frame
+ENGINE_WIDE   = WIDE_STRIPES[1]
+ENGINE_SMALL  = SMALL_STRIPES[1]
+ENGINE_NARROW = TALL_STRIPES[0]
+ENGINE_ODD    = model.Stripe(65, 2, 30, 2000)
+ENGINE_EDGE   = model.Stripe(96, 32, 0, 4000)
+ENGINE_PLAIN  = model.Stripe(100, 0, 0, 0)
+
+ENGINE_GRID_Y_STEP = 0x06
+ENGINE_DETAIL_GAIN = 0x08
+
+
+class EngineCase:
+    """Items of the engine bench, with the register copy and grid that the model reads."""
+
+    def __init__(self, name, entries, title):
+        self.name = name
+        self.entries = entries
+        self.title = title
+        self.lines = [f"entries {entries}", "level engine"]
+        self.registers = model.engine_reset_registers(entries)
+        self.blurred = None
+        self.cycles = 0
+        self.frames = 0
+        self.pending_fill = None
+
+    def comment(self, text):
+        self.lines.append(f"# {text}")
+
+    def write(self, address, value):
+        model.engine_write(self.registers, self.entries, address, value)
+        self.lines.append(f"write {address:02x} {value:05x}")
+        self.cycles += 1
+
+    def configure(self, cfg, stripe):
+        """Every register, in the decoder's order."""
+        values = (cfg.height, stripe.in_width, stripe.apron_left, stripe.apron_right, stripe.first_column,
+                  cfg.grid_x_step, cfg.grid_y_step, cfg.grid_z_step, cfg.detail_gain)
+        for address, value in enumerate(values):
+            self.write(address, value)
+        for index, value in enumerate(cfg.curve):
+            self.write(model.ENGINE_CURVE_BASE + index, value)
+
+    def grid(self, values):
+        values = np.asarray(values, dtype=np.int64).ravel()
+        self.lines.append("grid " + " ".join(f"{value:04x}" for value in values))
+
+    def centres(self):
+        self.grid(model.bin_centres(self.registers["grid_z_step"]))
+
+    def blurred_grid(self):
+        self.grid(self.blurred)
+
+    def fill(self, value):
+        self.lines.append(f"fill {value}")
+        self.pending_fill = value
+
+    def frame(self, kind, param, seed):
+        cfg, stripe = model.engine_config(self.registers, self.entries)
+        self.lines.append(f"frame {kind} {param} {seed}")
+        x = stripe.first_column + np.arange(stripe.in_width)
+        pixels = model.pattern(kind, param, seed, x[None, :], np.arange(cfg.height)[:, None])
+        level1 = model.level1_gaussian(model.log_convert(pixels))
+        sums, counts, _ = model.splat(level1, cfg, stripe)
+        self.blurred, _, _ = model.blur_normalize(sums, counts, cfg.grid_z_step)
+        self.cycles += (stripe.in_width + LINE_OVERHEAD) * (cfg.height + DRAIN_LINES)
+        self.frames += 1
+        self.pending_fill = None
+        return cfg, stripe
+
+    def cut(self, rows, columns, length):
+        self.lines.append(f"cut {rows} {columns} {length}")
+        self.registers = model.engine_reset_registers(self.entries)
+        self.blurred = None
+
+    def reset(self, length):
+        self.lines.append(f"reset {length}")
+        self.registers = model.engine_reset_registers(self.entries)
+
+    def estimate(self):
+        return self.cycles
+
+
+def engine_config(entries, height, x_step, y_step, z_step, gain, gamma, top=1.0):
+    return config(entries, (ENGINE_SMALL,) * 4, height, x_step, y_step, z_step, gain, gamma, top)
+
+
+def engine_case_workload(entries):
+    case = EngineCase("engine_workload", entries, "two full-width frames of a scene")
+    cfg = config(entries, (ENGINE_WIDE,) * 4, WORKLOAD_LINES, 4369, 32768, 210, 320, 0.8)
+    case.comment("frame 0 slices bin centres, frame 1 the blurred grid of frame 0")
+    case.configure(cfg, ENGINE_WIDE)
+    case.centres()
+    case.frame(PATTERN_SCENE, 1500, 12)
+    case.configure(cfg, ENGINE_WIDE)
+    case.blurred_grid()
+    case.frame(PATTERN_SCENE, 1500, 13)
+    return case
+
+
+def engine_case_flat(entries):
+    case = EngineCase("engine_flat", entries, "flat frames at full scale and at mid grey")
+    cfg = engine_config(entries, SMALL_HEIGHT, 4369, 3884, 190, 256, 1.0)
+    for index, level in enumerate((0xFFFFF, 0xFFFFF, MID_GREY, MID_GREY)):
+        case.configure(cfg, ENGINE_SMALL)
+        if index == 0:
+            case.centres()
+        else:
+            case.blurred_grid()
+        case.frame(PATTERN_FLAT, level, 0)
+    return case
+
+
+def engine_case_hdr(entries):
+    case = EngineCase("engine_hdr", entries, "deep shadows, clipped highlights and a random grid")
+    boost = engine_config(entries, SMALL_HEIGHT, 32768, 32768, 300, 512, 0.45, top=0.85)
+    lift = engine_config(entries, SMALL_HEIGHT, 32768, 32768, 300, 24, 0.35, top=1.15)
+    steep = engine_config(entries, SMALL_HEIGHT, 21845, 32768, 1048575, 4095, 1.6)
+    rng = np.random.default_rng(3)
+
+    case.comment("frame 0: clipped pattern, detail gain 2.0, curve below white, bin centres")
+    case.configure(boost, ENGINE_SMALL)
+    case.centres()
+    case.frame(PATTERN_CLIPPED, 0, 21)
+    case.comment("frame 1: hdr pattern, curve above 24,575, blurred grid of frame 0")
+    case.configure(lift, ENGINE_SMALL)
+    case.blurred_grid()
+    case.frame(PATTERN_HDR, 0, 22)
+    case.comment("frame 2: noise, largest z step and detail gain, a random grid with both extremes")
+    case.configure(steep, ENGINE_SMALL)
+    values = rng.integers(0, 65536, model.GRID_CELLS)
+    values[::7] = 0
+    values[3::11] = 65535
+    case.grid(values)
+    case.frame(PATTERN_NOISE, 0, 23)
+    return case
+
+
+def engine_case_sizes(entries):
+    case = EngineCase("engine_sizes", entries, "frame sizes and geometry changes")
+    rng = np.random.default_rng(4)
+    plan = (
+        ("16 x 64, no left apron", ENGINE_NARROW, 16, 32768, 32768, 230, PATTERN_SCENE, 60000, "centres"),
+        ("17 x 65, odd height and width, aprons of 2 and 30", ENGINE_ODD, 17, 21845, 4000, 333,
+         PATTERN_SCENE, 90000, "centres"),
+        (f"{DEEP_HEIGHT} x 64, row counters past 511, grid rows 0 to 7 of a random grid", ENGINE_NARROW,
+         DEEP_HEIGHT, 21845, 32768, 260, PATTERN_RAMP, 64, "random"),
+        ("18 x 64, blurred grid of the tall frame", ENGINE_NARROW, 18, 21845, 32768, 260,
+         PATTERN_SCENE, 60000, "blurred"),
+        ("16 x 96 from frame column 4000, grid columns saturate at 15", ENGINE_EDGE, 16, 32768, 32768, 230,
+         PATTERN_SCENE, 60000, "centres"),
+        ("20 x 100 without aprons, z step 1, bin centres at 65,535", ENGINE_PLAIN, 20, 21845, 32768, 1,
+         PATTERN_SCENE, 60000, "centres"),
+        ("the same geometry, blurred grid", ENGINE_PLAIN, 20, 21845, 32768, 1, PATTERN_HDR, 0, "blurred"),
+    )
+    for index, (note, stripe, height, x_step, y_step, z_step, kind, param, grid) in enumerate(plan):
+        cfg = config(entries, (stripe,) * 4, height, x_step, y_step, z_step, 300, 0.6)
+        case.comment(f"frame {index}: {note}")
+        case.configure(cfg, stripe)
+        if grid == "centres":
+            case.centres()
+        elif grid == "blurred":
+            case.blurred_grid()
+        else:
+            case.grid(rng.integers(0, 65536, model.GRID_CELLS))
+        case.frame(kind, param, 31 + index)
+    return case
+
+
+def engine_case_reset(entries):
+    case = EngineCase("engine_reset", entries, "core resets mid-line, in the drain lines and between frames")
+    cfg = engine_config(entries, SMALL_HEIGHT, 32768, 32768, 230, 300, 0.7)
+    other = engine_config(entries, SMALL_HEIGHT, 21845, 32768, 250, 200, 0.6)
+
+    case.comment("frame 0 whole, frame 1 cut 30 pixels into line 6")
+    case.configure(cfg, ENGINE_SMALL)
+    case.centres()
+    case.frame(PATTERN_SCENE, 60000, 41)
+    case.configure(cfg, ENGINE_SMALL)
+    case.blurred_grid()
+    case.frame(PATTERN_SCENE, 60000, 42)
+    case.cut(6, 30, 10)
+    case.comment("frame 2 with the reset values of every register, bin centres of the reset z step")
+    case.centres()
+    case.frame(PATTERN_SCENE, 60000, 43)
+    case.comment("frame 3 cut in its drain lines, once every pixel is in")
+    case.configure(other, ENGINE_SMALL)
+    case.centres()
+    case.frame(PATTERN_HDR, 0, 44)
+    case.cut(other.height, 0, 4)
+    case.comment("frame 4, then a reset between frames with the next first pixel waiting")
+    case.configure(other, ENGINE_SMALL)
+    case.centres()
+    case.frame(PATTERN_SCENE, 60000, 45)
+    case.reset(10)
+    case.comment("frame 5 cut in its second line, while the first slice fetches are out")
+    case.configure(cfg, ENGINE_SMALL)
+    case.centres()
+    case.frame(PATTERN_SCENE, 60000, 46)
+    case.cut(1, 10, 1)
+    case.comment("frames 6 and 7 after the last reset")
+    case.configure(other, ENGINE_SMALL)
+    case.centres()
+    case.frame(PATTERN_RAMP, 300, 47)
+    case.configure(other, ENGINE_SMALL)
+    case.blurred_grid()
+    case.frame(PATTERN_SCENE, 60000, 48)
+    return case
+
+
+def engine_case_config(entries):
+    case = EngineCase("engine_config", entries, "register writes and a cache filled in test mode")
+    first = engine_config(entries, SMALL_HEIGHT, 32768, 32768, 230, 300, 0.7)
+    wrong = config(entries, (ENGINE_ODD,) * 4, 40, 4369, 3884, 999, 4095, 0.2)
+    rng = np.random.default_rng(6)
+
+    case.comment("frame 0: every register written twice, the first time with other values")
+    case.configure(wrong, ENGINE_ODD)
+    case.configure(first, ENGINE_SMALL)
+    case.centres()
+    case.frame(PATTERN_SCENE, 60000, 51)
+    case.comment("frame 1: detail gain, the curve's end entries and the y step alone")
+    case.write(ENGINE_DETAIL_GAIN, 0)
+    case.write(model.ENGINE_CURVE_BASE, 4000)
+    case.write(model.ENGINE_CURVE_BASE + entries - 1, 65535)
+    case.write(ENGINE_GRID_Y_STEP, 3884)
+    case.centres()
+    case.frame(PATTERN_SCENE, 60000, 52)
+    case.comment("frame 2: a curve that falls and rises, written entry by entry in reverse")
+    for index in reversed(range(entries)):
+        case.write(model.ENGINE_CURVE_BASE + index, int(rng.integers(0, 65536)))
+    case.blurred_grid()
+    case.frame(PATTERN_NOISE, 0, 53)
+    case.comment("frame 3: the slice cache filled with 28,672 in test mode after the first line, so")
+    case.comment("every word must take the fill, while the grid answers fetches with other values")
+    case.configure(first, ENGINE_SMALL)
+    case.grid(65535 - 4096 * (np.arange(model.GRID_CELLS) >> 6))
+    case.fill(28672)
+    case.frame(PATTERN_SCENE, 60000, 54)
+    return case
+
+
+ENGINE_CASE_BUILDERS = (
+    engine_case_workload,
+    engine_case_flat,
+    engine_case_hdr,
+    engine_case_sizes,
+    engine_case_reset,
+    engine_case_config,
+)
+
+
+# =============================================================================
 # Scalar cross-check of the pixel path
 # =============================================================================
 
@@ -722,6 +978,59 @@ def check_case(case, blocks):
         raise model.ModelError(f"no checks for {name}")
 
 
+def check_engine_case(case, frames):
+    """What each engine case must show in the model."""
+    name = case.name
+    outputs = [model.engine_frame_output(frame) for frame in frames]
+
+    def signed_gains(beats):
+        gain = (beats >> 12) & 0x3FF
+        return gain - ((gain & 0x200) << 1)
+
+    def centre_output(frame):
+        plain = model.EngineFrame(frame.index, frame.config, frame.stripe,
+                                  model.bin_centres(frame.config.grid_z_step), frame.pattern)
+        return model.engine_frame_output(plain)[0]
+
+    if name == "engine_workload":
+        require(len(frames) == 2 and frames[0].stripe.in_width == 1024, "two frames of 1,024 columns")
+        require(not np.array_equal(outputs[1][0], centre_output(frames[1])), "frame 1 equals bin centres")
+    elif name == "engine_flat":
+        require(len(frames) == 4, "four frames")
+    elif name == "engine_hdr":
+        beats = np.concatenate([output[0].ravel() for output in outputs])
+        gain = signed_gains(beats)
+        require(gain.max() == model.GAIN_MAX and gain.min() < -16, f"gain range {gain.min()} {gain.max()}")
+        require(not np.array_equal(outputs[1][0], centre_output(frames[1])), "frame 1 equals bin centres")
+    elif name == "engine_sizes":
+        heights = [frame.config.height for frame in frames]
+        require(DEEP_HEIGHT in heights, "no deep frame")
+        deep = frames[heights.index(DEEP_HEIGHT)]
+        last_row = (DEEP_HEIGHT - 1) * deep.config.grid_y_step + (deep.config.grid_y_step >> 1) - (1 << 19)
+        require(last_row >> 20 >= 7, "the deep frame does not reach grid row 7")
+        edge = [frame for frame in frames if frame.stripe.first_column == ENGINE_EDGE.first_column]
+        require(edge and (edge[0].stripe.first_column * edge[0].config.grid_x_step) >> 20 > 15,
+                "no frame beyond grid column 15")
+    elif name == "engine_reset":
+        cuts = [frame for frame in frames if frame.cut is not None]
+        require(len(cuts) == 3, "three cut frames")
+        require([output[0] is not None for output in outputs if output[1] == []][:3] == [True, True, False],
+                "listed lines of the cut frames")
+        after = frames[frames.index(cuts[0]) + 1]
+        require(after.config.height == model.RESET_HEIGHT and after.stripe.in_width == model.RESET_IN_WIDTH
+                and after.config.curve == model.reset_curve(case.entries), "frame after the first cut")
+    elif name == "engine_config":
+        require(frames[0].config.grid_z_step == 230 and frames[0].config.height == SMALL_HEIGHT,
+                "frame 0 keeps the first writes")
+        filled = frames[-1]
+        require(filled.fill is not None, "no filled frame")
+        require(not np.array_equal(outputs[-1][0], model.engine_frame_output(
+            model.EngineFrame(filled.index, filled.config, filled.stripe, filled.grid, filled.pattern))[0]),
+            "the filled frame's output does not depend on the fill")
+    else:
+        raise model.ModelError(f"no checks for {name}")
+
+
 def case_items(case, segment, k):
     _, segments, _, _ = model.parse_case("\n".join(case.lines))
     return [item for item in segments[segment][k] if isinstance(item, model.FrameItem)]
@@ -767,6 +1076,28 @@ def main():
         errors = ",".join(str(block.errors) for block in blocks)
         print(f"{case.name:<14} {len(body):>7} {len(blocks):>8} {frames:>14} {errors:>10} {case.estimate():>8}")
         figures.append((case.name, blocks))
+
+    print()
+    print(f"{'engine case':<16} {'bytes':>7} {'frames':>6} {'lines':>6} {'flushes':>7} {'cycles':>8}")
+    for builder in ENGINE_CASE_BUILDERS:
+        case = builder(entries)
+        text = "\n".join(case.lines) + "\n"
+        _, frames, _ = model.parse_engine_case(text)
+        check_engine_case(case, frames)
+        items = model.engine_expected_items(frames)
+        header = [
+            f"# {case.name}.case: {case.title}",
+            "# Generated by model/make_cases.py with TONE_CURVE_ENTRIES from rtl/portolan_pkg.sv.",
+            "# Expected items come from model/portolan_model.py. Do not edit by hand.",
+            f"# Estimated traffic: {case.estimate()} core cycles.",
+        ]
+        body = "\n".join(header + case.lines + [model.format_engine_item(item) for item in items]) + "\n"
+        path = os.path.join(arguments.output, f"{case.name}.case")
+        with open(path, "w") as handle:
+            handle.write(body)
+        lines = sum(item[0] == "expect" for item in items)
+        flushes = sum(item[0] == "flush" for item in items)
+        print(f"{case.name:<16} {len(body):>7} {len(frames):>6} {lines:>6} {flushes:>7} {case.estimate():>8}")
 
     print()
     print(f"{'case':<14} {'first CRC':>9} {'flushes':>8} {'flush sum':>10} {'blur sum':>11} {'blur count':>10}"

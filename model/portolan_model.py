@@ -845,6 +845,217 @@ def format_item(item):
 
 
 # =============================================================================
+# Engine cases
+# =============================================================================
+
+# Register address: (field, width)
+ENGINE_REGISTERS = {
+    0x00: ("height", 12),
+    0x01: ("in_width", 11),
+    0x02: ("apron_left", 6),
+    0x03: ("apron_right", 6),
+    0x04: ("first_column", 12),
+    0x05: ("grid_x_step", 20),
+    0x06: ("grid_y_step", 20),
+    0x07: ("grid_z_step", 20),
+    0x08: ("detail_gain", 12),
+}
+ENGINE_CURVE_BASE = 0x80
+
+
+def engine_reset_registers(entries):
+    registers = {
+        "height": RESET_HEIGHT, "in_width": RESET_IN_WIDTH, "apron_left": 0, "apron_right": 0,
+        "first_column": 0, "grid_x_step": RESET_GRID_STEP, "grid_y_step": RESET_GRID_STEP,
+        "grid_z_step": RESET_GRID_Z_STEP, "detail_gain": RESET_DETAIL_GAIN,
+    }
+    for index, value in enumerate(reset_curve(entries)):
+        registers[index] = value
+    return registers
+
+
+def engine_write(registers, entries, address, value):
+    """One write of the cfg_ bus into the register copy."""
+    if address in ENGINE_REGISTERS:
+        name, width = ENGINE_REGISTERS[address]
+    elif ENGINE_CURVE_BASE <= address < ENGINE_CURVE_BASE + entries:
+        name, width = address - ENGINE_CURVE_BASE, 16
+    else:
+        raise ModelError(f"write to unmapped address {address:02x}")
+    if value >> width:
+        raise ModelError(f"write of {value:x} to address {address:02x} sets bits above its width")
+    registers[name] = value
+
+
+def engine_config(registers, entries):
+    """Config and Stripe of the register copy, within the ranges that a packet allows."""
+    stripe = Stripe(registers["in_width"], registers["apron_left"], registers["apron_right"],
+                    registers["first_column"])
+    config = Config(registers["height"], (stripe,) * STRIPES, registers["grid_x_step"],
+                    registers["grid_y_step"], registers["grid_z_step"], registers["detail_gain"],
+                    tuple(registers[index] for index in range(entries)))
+    if decode_fields(encode_packet(config, entries), entries) is None:
+        raise ModelError("registers outside the ranges of a configuration packet")
+    return config, stripe
+
+
+def splat_flushes(level1, config, stripe):
+    """Flushes of one frame in order: (group, cell, sum, count), a group a run of one x in a row."""
+    flushes = []
+    group = 0
+    columns = [j for j in range(level1.shape[1])
+               if stripe.apron_left <= 2 * j < stripe.in_width - stripe.apron_right]
+    for i in range(level1.shape[0]):
+        y = min(7, (2 * i * config.grid_y_step) >> 20)
+        run_x = None
+        bins = {}
+        for j in columns + [None]:
+            x = None if j is None else min(15, ((stripe.first_column + 2 * j) * config.grid_x_step) >> 20)
+            if x != run_x and bins:
+                for z in sorted(bins):
+                    flushes.append((group, (run_x << 6) | (y << 3) | z, bins[z][0], bins[z][1]))
+                group += 1
+                bins = {}
+            if j is None:
+                break
+            run_x = x
+            sample = int(level1[i, j])
+            z = min(7, (sample * config.grid_z_step) >> 20)
+            total, count = bins.get(z, (0, 0))
+            bins[z] = (total + sample, count + 1)
+    for _, _, total, count in flushes:
+        if total >= FLUSH_SUM_LIMIT or count >= FLUSH_COUNT_LIMIT:
+            raise ModelError("splat flush overflows its field")
+    return flushes
+
+
+@dataclass
+class EngineFrame:
+    """One released frame of an engine case."""
+    index:   int
+    config:  Config
+    stripe:  Stripe
+    grid:    object
+    pattern: tuple
+    fill:    int = None
+    cut:     tuple = None
+
+
+def parse_engine_case(text):
+    """Entries, frames and expectations of an engine case."""
+    entries = None
+    engine = False
+    frames = []
+    expectations = set()
+    registers = None
+    grid = None
+    fill = None
+    for number, line in enumerate(text.splitlines(), 1):
+        line = line.split("#", 1)[0].strip()
+        if not line:
+            continue
+        fields = line.split()
+        word = fields[0]
+        try:
+            if word == "entries":
+                entries = int(fields[1])
+                registers = engine_reset_registers(entries)
+            elif entries is None:
+                raise ValueError("the first item must be 'entries'")
+            elif word == "level":
+                engine = fields[1] == "engine"
+            elif word == "write":
+                engine_write(registers, entries, int(fields[1], 16), int(fields[2], 16))
+            elif word == "grid":
+                values = [int(value, 16) for value in fields[1:]]
+                if len(values) != GRID_CELLS or max(values) > 0xFFFF:
+                    raise ValueError(f"a grid holds {GRID_CELLS} values of 16 bits")
+                grid = np.array(values, dtype=np.int64).reshape(GRID_COLUMNS, GRID_ROWS, GRID_BINS)
+            elif word == "fill":
+                fill = int(fields[1])
+                if not 0 <= fill <= 0xFFFF:
+                    raise ValueError("fill value beyond 16 bits")
+            elif word == "frame":
+                if grid is None:
+                    raise ValueError("a frame before the first grid")
+                config, stripe = engine_config(registers, entries)
+                kind, param, seed = (int(value) for value in fields[1:4])
+                frames.append(EngineFrame(len(frames), config, stripe, grid, (kind, param, seed), fill))
+                fill = None
+            elif word == "cut":
+                rows, columns, length = (int(value) for value in fields[1:4])
+                frame = frames[-1]
+                if frame.cut is not None or rows * frame.stripe.in_width + columns > \
+                        frame.config.height * frame.stripe.in_width or length < 1:
+                    raise ValueError("a cut must fall inside the last frame")
+                frame.cut = (rows, columns, length)
+                registers = engine_reset_registers(entries)
+            elif word == "reset":
+                if int(fields[1]) < 1:
+                    raise ValueError("a reset lasts at least one cycle")
+                registers = engine_reset_registers(entries)
+            elif word == "expect":
+                frame, row, beats = (int(value) for value in fields[1:4])
+                expectations.add(("expect", frame, row, beats, int(fields[4], 16)))
+            elif word == "flush":
+                expectations.add(("flush",) + tuple(int(value) for value in fields[1:6]))
+            else:
+                raise ValueError(f"unknown item '{word}'")
+        except (IndexError, ValueError) as error:
+            raise ModelError(f"line {number}: {error}") from None
+    if not engine:
+        raise ModelError("not an engine case")
+    if fill is not None:
+        raise ModelError("'fill' without a frame after it")
+    return entries, frames, expectations
+
+
+def engine_frame_pixels(frame):
+    """Input pixels of a frame as HEIGHT x IN_WIDTH, or the taken part of a cut frame."""
+    kind, param, seed = frame.pattern
+    x = frame.stripe.first_column + np.arange(frame.stripe.in_width)
+    y = np.arange(frame.config.height)
+    pixels = pattern(kind, param, seed, x[None, :], y[:, None])
+    if frame.cut is None:
+        return pixels
+    rows, columns, _ = frame.cut
+    return pixels.ravel()[:rows * frame.stripe.in_width + columns]
+
+
+def engine_frame_output(frame):
+    """Output beats (listed lines only for a cut frame, None for none) and flushes of a frame."""
+    grid = frame.grid if frame.fill is None else np.full(frame.grid.shape, frame.fill, dtype=np.int64)
+    pixels = engine_frame_pixels(frame)
+    if frame.cut is not None:
+        return cut_frame_lines(pixels, frame.config, frame.stripe, grid), []
+    stages = engine_stages(pixels, frame.config, frame.stripe, grid)
+    return output_beats(stages["tdata"]), splat_flushes(stages["level1"], frame.config, frame.stripe)
+
+
+def engine_expected_items(frames):
+    """Output lines and flushes that the model computes for every frame."""
+    items = []
+    for frame in frames:
+        beats, flushes = engine_frame_output(frame)
+        if beats is not None:
+            for row, crc in enumerate(line_crcs(beats)):
+                items.append(("expect", frame.index, row, beats.shape[1], crc))
+        for group, cell, total, count in flushes:
+            items.append(("flush", frame.index, group, cell, total, count))
+    return items
+
+
+def format_engine_item(item):
+    if item[0] == "expect":
+        return "expect {} {} {} {:08x}".format(*item[1:])
+    return " ".join(str(value) for value in item)
+
+
+def is_engine_case(text):
+    return any(line.split("#", 1)[0].split() == ["level", "engine"] for line in text.splitlines())
+
+
+# =============================================================================
 # Command line
 # =============================================================================
 
@@ -873,16 +1084,32 @@ def main():
     for path in arguments.cases:
         try:
             text = open(path).read()
-            entries, blocks, _, expectations = run_case(text)
+            engine = is_engine_case(text)
+            if engine:
+                entries, frames, expectations = parse_engine_case(text)
+            else:
+                entries, blocks, _, expectations = run_case(text)
             if arguments.package and package_entries(arguments.package) != entries:
                 raise ModelError("entries differ from the package")
         except (OSError, ModelError) as error:
             print(f"ERROR {path}: {error}")
             failures += 1
             continue
-        computed = expected_items(blocks)
+        if engine:
+            computed = engine_expected_items(frames)
+            formatter = format_engine_item
+            if arguments.dump:
+                with open(arguments.dump, "w") as dump:
+                    for frame in frames:
+                        beats, _ = engine_frame_output(frame)
+                        for row in range(0 if beats is None else beats.shape[0]):
+                            values = " ".join(f"{value:06x}" for value in beats[row])
+                            dump.write(f"{frame.index} {row} {values}\n")
+        else:
+            computed = expected_items(blocks)
+            formatter = format_item
 
-        if arguments.dump:
+        if arguments.dump and not engine:
             with open(arguments.dump, "w") as dump:
                 for segment, block in enumerate(blocks):
                     for k in range(STRIPES):
@@ -893,7 +1120,7 @@ def main():
 
         if arguments.print_only:
             for item in computed:
-                print(format_item(item))
+                print(formatter(item))
             continue
 
         missing = [item for item in computed if item not in expectations]
@@ -903,7 +1130,7 @@ def main():
             print(f"FAIL {path}: {len(missing)} computed items not in the case, "
                   f"{len(extra)} case items not computed")
             for item in (missing + extra)[:10]:
-                print("  " + format_item(item))
+                print("  " + formatter(item))
         else:
             print(f"PASS {path}: {len(computed)} items")
     return 1 if failures else 0

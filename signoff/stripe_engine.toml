@@ -5,6 +5,11 @@
 include = "signoff/stripe_engine.limits.toml"
 design  = "designs/stripe_engine.json"
 
+# The equivalence proof and the set-aside analysis of the mutant check stop
+# after about a minute at the engine's size, so every time-out is ten times
+# its default
+patience = 10
+
 [files]
 synth = "build/stripe_engine/synth.v"
 def   = "build/stripe_engine/final.def"
@@ -62,10 +67,6 @@ load_ff = 10.0
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
-# Grid banks, in the top's RTL around the engine that the bench runs
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
 # ===========================================================================
 # Structure
 # ===========================================================================
@@ -86,20 +87,9 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 # ===========================================================================
 # Power
 # ===========================================================================
-# The top's workload run, which exercises u_engine0 in place
+# The engine bench's workload run, two full-width frames without stalls,
+# from the first output pixel of frame 0 to that of frame 1
 [power]
-workload = "case=workload,seed=1"
+workload = "case=engine_workload,seed=1,stall_pct=0"
 from_ns  = "window_start_ns"
 to_ns    = "window_end_ns"
-
-# ===========================================================================
-# Engine bench
-# ===========================================================================
-# The top's decoder passes exactly one frame of pixels to each engine, so the
-# engine's own guards against a beat beyond its frame never act there. This
-# bench drives the engine alone with every frame's first pixel presented
-# before its release.
-[[extra_bench]]
-top      = "stripe_engine_tb"
-files    = ["tb/portolan_tb_pkg.sv", "tb/stripe_engine_tb.sv"]
-plusargs = ["+case=engine_intake +seed=1"]

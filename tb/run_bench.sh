@@ -24,7 +24,15 @@ runs=(
   "+case=hdr +seed=12 +gap_pct=70 +stall_pct=70"
 )
 engine_runs=(
-  "+case=engine_intake +seed=1"
+  "+case=engine_workload +seed=1 +stall_pct=0"
+  "+case=engine_flat +seed=2"
+  "+case=engine_hdr +seed=3 +grid_pct=10"
+  "+case=engine_sizes +seed=4 +gap_pct=10 +grid_pct=10"
+  "+case=engine_reset +seed=5 +gap_pct=10 +grid_pct=10"
+  "+case=engine_config +seed=6 +gap_pct=10"
+  "+case=engine_hdr +seed=7 +stall_pct=70 +gap_pct=50 +grid_pct=70"
+  "+case=engine_reset +seed=8 +stall_pct=50 +gap_pct=30 +grid_pct=50"
+  "+case=engine_sizes +seed=9 +stall_pct=0"
 )
 core_period_ns=8.695
 
@@ -109,7 +117,7 @@ if [ "$top_selected" -eq 1 ]; then
 fi
 if [ "$engine_selected" -eq 1 ]; then
   # shellcheck disable=SC2086
-  build_bench stripe_engine_tb engine_obj $engine_modules tb/portolan_tb_pkg.sv tb/stripe_engine_tb.sv
+  build_bench stripe_engine_tb engine_obj tb/stripe_engine.vlt $engine_modules tb/portolan_tb_pkg.sv tb/stripe_engine_tb.sv
 fi
 
 # ============================================================================
