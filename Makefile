@@ -12,7 +12,7 @@ include checks.mk
 PYTHON      ?= python3
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: ci model cases cases-check bench function function-engine function-top mutants \
+.PHONY: ci model cases cases-check bench bench-engine-selftest function function-engine function-top mutants \
         mutants-engine mutants-top early signoff signoff-engine signoff-top all \
         scan-selftest-stitch
 
@@ -41,6 +41,11 @@ cases-check:
 
 bench:
 	tb/run_bench.sh all
+
+# The engine bench must fail on copies of a case with a wrong CRC, a wrong
+# flush sum and a missing line
+bench-engine-selftest:
+	tb/engine_selftest.sh
 
 # ===========================================================================
 # Sign-off groups

@@ -51,7 +51,8 @@
       "+case=engine_config +seed=6 +gap_pct=10",
       "+case=engine_hdr +seed=7 +stall_pct=70 +gap_pct=50 +grid_pct=70",
       "+case=engine_reset +seed=8 +stall_pct=50 +gap_pct=30 +grid_pct=50",
-      "+case=engine_sizes +seed=9 +stall_pct=0"
+      "+case=engine_sizes +seed=9 +stall_pct=0",
+      "+case=engine_hdr +seed=10 +stall_pct=0 +grid_pct=98"
     ],
     "timescale": "1ns/1ps"
   },

@@ -480,6 +480,8 @@ ENGINE_NARROW = TALL_STRIPES[0]
 ENGINE_ODD    = model.Stripe(65, 2, 30, 2000)
 ENGINE_EDGE   = model.Stripe(96, 32, 0, 4000)
 ENGINE_PLAIN  = model.Stripe(100, 0, 0, 0)
+ENGINE_TALL   = model.Stripe(64, 16, 16, 32)
+ENGINE_BLACK  = model.Stripe(64, 0, 16, 0)
 
 ENGINE_GRID_Y_STEP = 0x06
 ENGINE_DETAIL_GAIN = 0x08
@@ -618,9 +620,10 @@ def engine_case_sizes(entries):
         ("16 x 64, no left apron", ENGINE_NARROW, 16, 32768, 32768, 230, PATTERN_SCENE, 60000, "centres"),
         ("17 x 65, odd height and width, aprons of 2 and 30", ENGINE_ODD, 17, 21845, 4000, 333,
          PATTERN_SCENE, 90000, "centres"),
-        (f"{DEEP_HEIGHT} x 64, row counters past 511, grid rows 0 to 7 of a random grid", ENGINE_NARROW,
-         DEEP_HEIGHT, 21845, 32768, 260, PATTERN_RAMP, 64, "random"),
-        ("18 x 64, blurred grid of the tall frame", ENGINE_NARROW, 18, 21845, 32768, 260,
+        (f"{DEEP_HEIGHT} x 64, row counters past 511, level-1 rows split across grid columns 1 and 2,"
+         " grid rows 0 to 7 of a random grid", ENGINE_TALL, DEEP_HEIGHT, 32768, 32768, 260, PATTERN_RAMP, 64,
+         "random"),
+        ("18 x 64, blurred grid of the tall frame", ENGINE_TALL, 18, 32768, 32768, 260,
          PATTERN_SCENE, 60000, "blurred"),
         ("16 x 96 from frame column 4000, grid columns saturate at 15", ENGINE_EDGE, 16, 32768, 32768, 230,
          PATTERN_SCENE, 60000, "centres"),
@@ -706,7 +709,13 @@ def engine_case_config(entries):
         case.write(model.ENGINE_CURVE_BASE + index, int(rng.integers(0, 65536)))
     case.blurred_grid()
     case.frame(PATTERN_NOISE, 0, 53)
-    case.comment("frame 3: the slice cache filled with 28,672 in test mode after the first line, so")
+    case.comment("frame 3: a ramp from black on bin centres, so that the base, which follows the")
+    case.comment("expanded code, meets curve entries 2 to 5, while the last one written is the highest")
+    black = config(entries, (ENGINE_BLACK,) * 4, SMALL_HEIGHT, 32768, 32768, 230, 256, 0.7)
+    case.configure(black, ENGINE_BLACK)
+    case.centres()
+    case.frame(PATTERN_RAMP, 1, 55)
+    case.comment("frame 4: the slice cache filled with 28,672 in test mode after the first line, so")
     case.comment("every word must take the fill, while the grid answers fetches with other values")
     case.configure(first, ENGINE_SMALL)
     case.grid(65535 - 4096 * (np.arange(model.GRID_CELLS) >> 6))
@@ -978,6 +987,14 @@ def check_case(case, blocks):
         raise model.ModelError(f"no checks for {name}")
 
 
+def replace_entry(cfg, entry):
+    """The configuration with curve entry ENTRY set to the last entry's value, or to 0 if equal."""
+    curve = list(cfg.curve)
+    curve[entry] = curve[-1] if curve[entry] != curve[-1] else 0
+    return model.Config(cfg.height, cfg.stripes, cfg.grid_x_step, cfg.grid_y_step, cfg.grid_z_step,
+                        cfg.detail_gain, tuple(curve))
+
+
 def check_engine_case(case, frames):
     """What each engine case must show in the model."""
     name = case.name
@@ -1006,6 +1023,10 @@ def check_engine_case(case, frames):
         heights = [frame.config.height for frame in frames]
         require(DEEP_HEIGHT in heights, "no deep frame")
         deep = frames[heights.index(DEEP_HEIGHT)]
+        columns = [(deep.stripe.first_column + 2 * j) * deep.config.grid_x_step >> 20
+                   for j in range(deep.stripe.in_width // 2)
+                   if deep.stripe.apron_left <= 2 * j < deep.stripe.in_width - deep.stripe.apron_right]
+        require(len(set(columns)) > 1, "the deep frame's level-1 rows lie in one grid column")
         last_row = (DEEP_HEIGHT - 1) * deep.config.grid_y_step + (deep.config.grid_y_step >> 1) - (1 << 19)
         require(last_row >> 20 >= 7, "the deep frame does not reach grid row 7")
         edge = [frame for frame in frames if frame.stripe.first_column == ENGINE_EDGE.first_column]
@@ -1020,6 +1041,11 @@ def check_engine_case(case, frames):
         require(after.config.height == model.RESET_HEIGHT and after.stripe.in_width == model.RESET_IN_WIDTH
                 and after.config.curve == model.reset_curve(case.entries), "frame after the first cut")
     elif name == "engine_config":
+        ramp = [frame for frame in frames if frame.stripe == ENGINE_BLACK][0]
+        low = [entry for entry in range(2, 6) if not np.array_equal(outputs[ramp.index][0], model.engine_frame_output(
+            model.EngineFrame(ramp.index, replace_entry(ramp.config, entry), ramp.stripe, ramp.grid,
+                              ramp.pattern))[0])]
+        require(low == list(range(2, 6)), f"the ramp reaches only curve entries {low} of 2 to 5")
         require(frames[0].config.grid_z_step == 230 and frames[0].config.height == SMALL_HEIGHT,
                 "frame 0 keeps the first writes")
         filled = frames[-1]

@@ -33,6 +33,7 @@ engine_runs=(
   "+case=engine_hdr +seed=7 +stall_pct=70 +gap_pct=50 +grid_pct=70"
   "+case=engine_reset +seed=8 +stall_pct=50 +gap_pct=30 +grid_pct=50"
   "+case=engine_sizes +seed=9 +stall_pct=0"
+  "+case=engine_hdr +seed=10 +stall_pct=0 +grid_pct=98"
 )
 core_period_ns=8.695
 

@@ -75,6 +75,7 @@ module stripe_engine_tb;
   int          snapshots[$];
 
   string       case_name;
+  string       case_folder;
   real         period_ns;
   int unsigned seed;
   int          stall_percent;
@@ -725,6 +726,7 @@ module stripe_engine_tb;
         if (answer_due[index] <= cycle && (answer < 0 || answer_due[index] < answer_due[answer]))
           answer = index;
       if (answer >= 0) begin
+        last_progress = cycle;
         slice_resp_valid <= 1'b1;
         slice_resp_cell  <= answer_cell[answer];
         slice_resp_value <= (fill_value >= 0) ? CODE_WIDTH'(fill_value) : grid_value(answer_cell[answer]);
@@ -948,9 +950,11 @@ module stripe_engine_tb;
     void'($value$plusargs("stall_pct=%d", stall_percent));
     void'($value$plusargs("gap_pct=%d", gap_percent));
     void'($value$plusargs("grid_pct=%d", grid_percent));
+    case_folder   = "tests/cases";
+    void'($value$plusargs("cases=%s", case_folder));
     if (!$value$plusargs("case=%s", case_name))
       end_run("BENCH FAIL no +case=NAME given");
-    problem = load_case({"tests/cases/", case_name, ".case"});
+    problem = load_case({case_folder, "/", case_name, ".case"});
     if (problem != "")
       end_run($sformatf("BENCH FAIL %s", problem));
     source_state = seed_state(seed, 3);
