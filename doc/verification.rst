@@ -123,8 +123,11 @@ failed on a case with one CRC changed, with an error count changed, with one
 ``expect_frames`` line removed and with ``entries`` differing from the
 package. The per-case checks failed on models without the bin-centre rule,
 without the frame-number rule and without saturation of the error count.
-``--print`` lists the expectations instead of checking them, and ``--dump``
-writes every expected output beat of one case, for tracing a failing line.
+The command line reads the engine cases of section 4.4.1 as well, and
+failed on an engine case with one flush sum changed and on one with the z
+step of frame 0 changed (16 lines differ). ``--print`` lists the
+expectations instead of checking them, and ``--dump`` writes every expected
+output beat of one case, for tracing a failing line.
 
 2. Case format
 ==============
@@ -252,7 +255,8 @@ the runs of section 4.1 this happens on stream 0 at the mid-line resets of
 3.1 Case list
 -------------
 
-Ten cases are generated. Frames are kept small, except in ``workload``,
+Ten cases of the whole block are generated, and six cases of the engine
+alone, which section 4.4.1 lists. Frames are kept small, except in ``workload``,
 ``same_cell``, the first frame of ``reset_core`` and the two tall frames of
 ``scale_change``, so that a simulation of the whole block runs each case in
 a few seconds. The small frames are 192 columns wide (four stripes of 48
@@ -410,10 +414,10 @@ Case                    Seed  Gaps  Stalls Purpose of the settings
 ``hdr``                 12    70%   70%    Deep backpressure on every stream
 ======================= ===== ===== ====== ===================================
 
-``tb/run_bench.sh all`` builds the bench and runs the list, then the engine
-bench of section 4.4. The sign-off bench check runs the same list from
-``designs/portolan_tmo.json``, at the top and for the engine through
-``dut.u_engine0`` to ``dut.u_engine3``.
+``tb/run_bench.sh all`` builds the bench and runs the list, then the ten
+runs of the engine bench (section 4.4). The sign-off bench check of the top
+runs the same list from ``designs/portolan_tmo.json``. The engine's sign-off
+checks run the engine bench alone.
 
 Every run starts with the power-on reset given twice, and the design's
 assertions are held off until the second release. A simulated asynchronous
@@ -527,7 +531,6 @@ scale_change, seed 9     56,733   With the end hold
 bad_packets, seed 10     17,983
 packet_cut, seed 11      11,679
 hdr, seed 12             10,919
-engine_intake, seed 1    44,035   Engine bench (section 4.4)
 ======================= ========= ============================================
 
 The twelve runs of the top take 338,578 core cycles together, against
@@ -545,83 +548,312 @@ seconds on the new cases and 39.7 on the previous ones, and ``tb/run_bench.sh
 all`` timed them at 33.0 s. The sign-off bench check, which builds with
 random start values and runs the twelve runs side by side, reported "the
 runs took 46 s in all" at a load of 6 (run ``bm-bench-top``), against 42 s to
-51 s for the previous cases at loads of 6 to 19, and the engine's check
-reported 43 s (run ``bm-bench-engine``). The full sign-off runs of this
-revision reported 46 and 48 s at the top (top-full-5, top-full-6) and 41
-and 43 s at the engine (engine-full-7, engine-full-8). Its 40 s are
-therefore not shown on this machine. The sign-off figure moves with the load by more than
-the cases have saved, and a further cut would have to drop a purpose of a
+51 s for the previous cases at loads of 6 to 19. The full sign-off runs of
+this revision reported 46 and 48 s at the top (top-full-5, top-full-6). Its
+40 s are therefore not shown at the top on this machine. The engine's
+check ran the top's list through ``dut.u_engine0`` until the engine got its
+own bench (41 and 43 s in engine-full-7 and engine-full-8), and now runs the
+ten engine runs (section 4.4.6). The sign-off figure moves with the load by
+more than the cases have saved, and a further cut would have to drop a purpose of a
 case, such as the workload's second grid row (frames of 34 lines) or the
 514-line frame of ``reset_core`` (about 6 s of the sign-off figure).
 
 4.4 Engine bench
 ----------------
 
-The engine bench (``tb/stripe_engine_tb.sv``) drives one ``stripe_engine``
-alone, for the rule that the top cannot reach. A frame has ``height`` x
-``in_width`` pixels, so an engine must take no pixel of the next frame before
-that frame's release. At the top the decoder passes each engine exactly the
-pixels of one frame, so the engine's own limit on ``pix_in_ready`` never acts
-there. The bench presents every frame's pixels right after the last pixel of
-the frame before, so the next frame's first pixel waits at ``pix_in`` from
-the end of a frame until its release. It writes the geometry registers and
-pulses ``frame_release`` once ``frame_splat_done`` and ``frame_out_done`` are
-both high. The grid side returns one credit a cycle for the updates and
-fetches it has taken, and answers each fetch four cycles after taking it
-with the bin centre of the reset z step. The sink drops ``pix_out_ready`` for
-a cycle with a chance of 10%.
+The engine is a hardened partition, so it has a bench of its own at its
+ports (``tb/stripe_engine_tb.sv``). It is the bench of
+``designs/stripe_engine.json``, and sign-off's bench, gate-level, coverage
+and mutant checks of the engine run it and nothing else. The top's bench
+cannot take its place. It never drives the engine's own guards, because the
+top's decoder passes each engine exactly the pixels of one frame, and a
+release counts only the design's own bench, which cannot name an instance
+inside another design.
 
-The case ``tests/cases/engine_intake.case`` is written by hand. It holds
-frames of 16 x 64, 514 x 64 and 16 x 80 pixels, and the second takes the
-engine's row counters past 511.
+The bench holds one ``stripe_engine`` as ``dut`` and plays the part of the
+top around it: the ingress FIFO on ``pix_in_``, the egress FIFO on
+``pix_out_``, the decoder on ``cfg_``, the frame sequencer on the frame
+handshake and the bank section on the splat and slice ports. Its cases
+(``tests/cases/engine_*.case``) are written by ``model/make_cases.py`` and
+carry the reference model's expectation of every output line and every
+splat flush.
 
-A fourth frame of 16 x 80 pixels is flat and is filled in test mode with
-functional clocks (Portolan-TMO specification, section 2). After its
-first line is taken, the bench holds back the second line until the grid side
-has been quiet for 32 cycles. It then drives 28,672 on ``slice_resp_value``,
-raises ``test_mode`` for four cycles and writes every configuration register
-and tone-curve entry again, because the open gates have loaded them from the
-bus. Every slice-cache word now holds 28,672, so the base is 28,672 at every
-pixel, and a flat frame has E = Y0 and L = 0 everywhere. Every output pixel
-of the frame must therefore have the same luma and gain. The pixel's code of
-40,110 puts both z taps in bin 7, and the right half of the frame reaches the
-third cached column through its upper x tap. In this frame the grid side
-answers fetches with values that fall by 4,096 a grid column from 65,535, so
-the outputs are equal only if the fill reached every cached word.
+4.4.1 Engine cases
+^^^^^^^^^^^^^^^^^^
 
-The checks are listed below.
+An engine case starts with ``entries N`` and ``level engine``. The bench
+runs its items in file order. It keeps a copy of the engine's registers,
+which starts from the reset values (Portolan-TMO interface, section 4) and
+returns to them at every reset, and takes the geometry of each frame from
+that copy. The items are listed below.
+
+================================== ===========================================
+Item                               Meaning
+================================== ===========================================
+``write ADDR VALUE``               One register write on the ``cfg_`` bus
+                                   (hex address and value).
+``grid V0 ... V1023``              The grid that answers slice fetches from
+                                   the next frame on, one 16-bit value (hex)
+                                   a cell in the order of the cell index
+                                   {x, y, z}.
+``fill VALUE``                     The next frame's slice cache is filled
+                                   with VALUE in test mode (section 4.4.4).
+``frame PATTERN PARAM SEED``       A frame of the registers' geometry with
+                                   the pattern of section 2.2. It is
+                                   released once both done levels of the
+                                   frame before are high.
+``cut ROWS COLUMNS LENGTH``        The last frame stops after ROWS lines and
+                                   COLUMNS pixels. Once its listed lines are
+                                   out, a core reset of LENGTH cycles
+                                   follows.
+``reset LENGTH``                   A core reset of LENGTH cycles between two
+                                   frames, while the next frame's first pixel
+                                   waits at ``pix_in``.
+``expect FRAME LINE BEATS CRC``    Output line LINE of frame FRAME, counted
+                                   over the case, has BEATS beats and the
+                                   CRC of section 2.1, with ``pix_out_first``
+                                   as ``tuser`` and ``pix_out_last`` as
+                                   ``tlast``.
+``flush FRAME GROUP CELL SUM       One splat update of frame FRAME. A group
+COUNT``                            is the run of one grid column in one
+                                   level-1 row (Portolan-TMO specification,
+                                   section 4.4). Groups come in order, and
+                                   the updates of one group in any order.
+================================== ===========================================
+
+The model computes the expectations of every frame from its registers, its
+pixels and its grid with the functions of section 1.1. A cut frame lists the
+output lines whose input is complete (section 2.3) and no updates. A filled
+frame is computed with the fill value in every cell. The generator gives each
+frame the grid that the top would slice: bin centres of the frame's z step
+for the first frame and after a change of geometry, and otherwise the
+blurred and normalized grid of the engine's own previous frame
+(specification, section 5.4, with this engine's updates alone). Where a case
+needs values across the whole range, it gives a random grid. The model's
+command line checks the engine cases as it does the others (section 1.4),
+and ``make cases-check`` compares them with the generator's output.
+
+The six engine cases are listed below.
+
+================ ======================================= =====================
+Case             Frames                                  Purpose
+================ ======================================= =====================
+engine_workload  2 frames of 1,024 x 34 (stripe 1 of    Sustained traffic at
+                 the full frame), scene pattern          full width, line
+                                                         rate, power window.
+                                                         Frame 1 slices the
+                                                         blurred grid of
+                                                         frame 0.
+engine_flat      4 flat frames of 80 x 16, full scale    Blurred grids of flat
+                 twice, then mid grey twice              frames in one cell.
+engine_hdr       clipped, hdr and noise frames of        Gains of +511 and
+                 80 x 16, the last with the largest z    below -16, curve
+                 step and detail gain on a random grid   entries above
+                                                         24,575, grid values
+                                                         0 and 65,535.
+engine_sizes     7 frames: 64 x 16, 65 x 17 with         Geometry changes,
+                 aprons of 2 and 30, 64 x 514, 64 x 18,  odd sizes, row
+                 96 x 16 from frame column 4,000,        counters past 511,
+                 100 x 20 without aprons twice           level-1 row 256 in
+                                                         two grid columns,
+                                                         grid rows and
+                                                         columns beyond the
+                                                         grid, z step 1.
+engine_reset     8 frames of 80 x 16 and 64 x 16, with   Resets mid-line, in
+                 cuts in line 6, in the drain lines and  the drain lines,
+                 in line 1, and a reset between frames   between frames and
+                                                         with fetches out.
+                                                         The frame after the
+                                                         first cut runs on
+                                                         reset values only.
+engine_config    5 frames of 80 x 16 and 64 x 16         Every register
+                                                         written twice,
+                                                         single writes,
+                                                         a curve written in
+                                                         reverse, a ramp from
+                                                         black on curve
+                                                         entries 2 to 5, the
+                                                         filled frame.
+================ ======================================= =====================
+
+``make_cases.py`` fails when an engine case does not show its purpose in
+the model. It requires that frame 1 of ``engine_workload`` and of
+``engine_hdr`` differ from their output on bin centres, that ``engine_hdr``
+reaches a gain of +511 and one below -16, that the 514-line frame reaches
+grid row 7 and splits its level-1 rows between two grid columns, that a
+frame of ``engine_sizes`` lies beyond grid column 15, that the listed lines
+of the three cuts are as planned and the frame after the first cut has the
+reset registers, that the ramp of ``engine_config`` changes its output when
+any of curve entries 2 to 5 is replaced, and that the filled frame's output
+depends on the fill.
+
+4.4.2 Stimulus
+^^^^^^^^^^^^^^
+
+The source presents every frame's pixels right after the last pixel of the
+frame before, so the next frame's first pixel waits at ``pix_in`` from the
+end of a frame until its release, also after a reset. With ``+gap_pct=N`` it
+leaves a cycle without a pixel with a chance of N% between beats and then
+drives noise on ``pix_in_data``, ``cfg_addr`` and ``cfg_data``. The sink
+drops ``pix_out_ready`` for a cycle with the stall percentage as its chance
+(10% unless ``+stall_pct`` is given), and one in 500 of those cycles starts
+a hold of up to 200 cycles. The bank section serves the head of each of its
+two queues in a cycle with a chance of 100 - ``grid_pct`` percent and
+returns the request's credit as it serves it. It answers a fetch three
+cycles after serving it, or up to six cycles later when ``grid_pct`` is set,
+so answers may overtake each other, and drives noise on the response bits
+between answers. Without contention a fetch then takes at most 5 cycles
+from the engine's request register to its response register, within the 7
+cycles of the interface document, section 7.5. Registers are written, and a frame is
+released, once both done levels of the frame before are high, as at the
+top's frame boundary. The power-on reset falls before the first clock edge,
+and every reset rises at a falling clock edge, where the later ones also
+fall.
+
+4.4.3 Runs and checks
+^^^^^^^^^^^^^^^^^^^^^
+
+The ten runs are listed below. ``tb/run_bench.sh all`` runs them after the
+top's twelve, and the sign-off checks of the engine run them from
+``designs/stripe_engine.json``.
+
+=================== ==== ====== ==== ===== =================================
+Case                Seed Stalls Gaps Grid  Purpose of the settings
+=================== ==== ====== ==== ===== =================================
+``engine_workload`` 1    0%     0%   0%    Line rate, throughput and the
+                                           power window, no waiting
+``engine_flat``     2    10%    0%   0%
+``engine_hdr``      3    10%    0%   10%
+``engine_sizes``    4    10%    10%  10%
+``engine_reset``    5    10%    10%  10%
+``engine_config``   6    10%    10%  0%
+``engine_hdr``      7    70%    50%  70%   Deep back-pressure on every port
+``engine_reset``    8    50%    30%  50%   Resets under back-pressure
+``engine_sizes``    9    0%     0%   0%    Line rate with new grid rows
+``engine_hdr``      10   0%     0%   98%   Flush buffer busy while a record
+                                           waits at the read stage
+=================== ==== ====== ==== ===== =================================
+
+A run ends with ``BENCH PASS`` only when every check below holds. The first
+twelve errors are printed.
 
 =============================== ==============================================
 Check                           Rule
 =============================== ==============================================
+Lines                           Every output line of a frame that is not cut
+                                has the listed beats and CRC, and every
+                                listed line of a cut frame is out before its
+                                reset. Lines beyond the listed ones are
+                                allowed only in a cut frame.
+Framing                         ``pix_out_first`` on the first beat of a
+                                frame only, ``pix_out_last`` on the last
+                                beat of each line only, no unknown bit, no
+                                output of a frame before its release.
+Flushes                         Every update of a frame that is not cut
+                                matches an expected one of the oldest group
+                                that is still open, and none comes while no
+                                frame runs.
+Credits                         The bank section never holds more than 8
+                                updates or 8 fetches without credit.
 Intake                          No pixel of a frame is taken before that
                                 frame's release.
-Output framing                  Every frame has ``height`` lines of output
-                                width beats, ``pix_out_first`` on its first
-                                beat, ``pix_out_last`` on the last beat of
-                                each line and no unknown bit.
-Done levels                     When both levels are high, every output
-                                pixel of the frame has been taken.
-Filled frame                    Every output pixel of a filled frame has the
-                                luma and gain of its first pixel. The engine
-                                makes no slice fetch while the fill and the
-                                register writes last.
+Done levels                     Both levels are low in the cycle after the
+                                release. ``frame_out_done`` is high only once
+                                every line of the frame is out, and
+                                ``frame_splat_done`` only once every update
+                                has come and left the queue. Both rise for
+                                every frame that is not cut.
+Reset                           While ``core_rst_n`` is low after the
+                                power-on reset, ``pix_in_ready``,
+                                ``pix_out_valid``, ``splat_valid`` and
+                                ``slice_valid`` are low.
+Line rate                       In a run without stalls, gaps or grid
+                                back-pressure, every line after a frame's
+                                first is taken within W + 144 cycles of the
+                                line before, for W input columns (16 extra
+                                cycles a line and 128 for a new grid row,
+                                specification, sections 1 and 4.5).
+Filled frame                    The engine makes no slice fetch while the
+                                fill and the register writes last.
 End                             Every frame is taken in and put out, and
                                 nothing more in 256 cycles.
 Watchdog                        The run fails after 5,000 cycles without a
-                                transfer or after 200,000 cycles.
+                                pixel, output beat, update or fetch answer,
+                                or after 1,000,000 cycles.
 =============================== ==============================================
 
-Outside the filled frame the bench checks framing, not pixel values, which
-the top's runs compare. Its run is listed in ``signoff/stripe_engine.toml``
-as an extra bench, so the engine's mutant and coverage checks include it,
-while a release does not count it. Its intake check was seen to fail on two
-mutated copies of the engine (section 6.1), and its framing check on a copy
-whose ``pix_out_first`` was kept low except on the last pixel of a line
-(first flag 0 on every frame). The filled-frame check failed on a copy of the
-engine whose cache word of slot 0, column 2 and bin 7 has its clock gate's
-test enable tied low (512 errors, output columns 16 to 47 of every line), and
-on a copy of the bench that never raises ``test_mode`` (752 errors).
+``tb/engine_selftest.sh`` (``make bench-engine-selftest``) builds the bench
+and runs ``engine_flat`` on three corrupted copies of its case outside
+``tests/cases``, given with ``+cases=FOLDER``. The bench failed on each: on a
+changed CRC of frame 1, line 5 ("frame 1 line 5: 48 beats, CRC 67aab88c,
+expected 48 beats, CRC f7aab88c"), on a changed flush sum of frame 2 ("frame
+2: flush of cell 6, sum 861432, count 24 not expected in group 0") and on a
+missing line of frame 3.
+
+4.4.4 Filled frame
+^^^^^^^^^^^^^^^^^^
+
+The last frame of ``engine_config`` is filled in test mode with functional
+clocks (Portolan-TMO specification, section 2). After its first line is
+taken, the bench holds back the second line until the grid side has been
+quiet for 32 cycles. It then drives 28,672 on ``slice_resp_value``, raises
+``test_mode`` for four cycles and writes every register and curve entry
+again, because the open gates have loaded them from the bus. Every
+slice-cache word then holds 28,672, and the model computes the frame with
+that value in every cell. During the frame the grid side answers fetches
+with values that fall by 4,096 a grid column from 65,535, so the output
+matches only if the fill reached every cached word that the frame reads.
+
+4.4.5 Simulator setting
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The bench's file list starts with ``tb/stripe_engine.vlt``, which keeps
+``slice_interp`` as a module of its own in Verilator. With the engine alone
+under the bench, Verilator 5.046 inlines it and then computes the product
+``difference * $signed({1'b0, weight})`` of its interpolation as if the
+weight were a signed 8-bit value, so a weight of 128 or more counts as
+negative. Every frame of the first sign-off bench run on the engine's own
+bench failed this way (base 35,441 instead of 40,960 for corner values
+35,872 and 41,391 at weight 236). A ten-line module with the same function
+gives 35,441 in Verilator's default build and 40,960 with ``-O0``, without
+function inlining or in Icarus Verilog, so the fault is the simulator's and
+not the design's. The top's bench, with four engines, does not show it. The
+mutant check simulates its own flattened copy of the engine, where the
+setting names no module, and its unmutated runs pass.
+
+4.4.6 Results
+^^^^^^^^^^^^^
+
+The figures below were printed by the sign-off bench check of the engine
+(run ``eb-fn``). Every run ended with ``BENCH PASS``. Cycles are core cycles
+from the start of the run to its end, including the 256 quiet cycles.
+
+====================================== ========= ===============================
+Run                                    Cycles    Notes
+====================================== ========= ===============================
+engine_workload, seed 1                   78,614 0.833 output pixels a core
+                                                 cycle over frame 0 (32,640
+                                                 pixels in 39,177 cycles), at
+                                                 most 8 cycles beyond the width
+                                                 between two input lines
+engine_flat, seed 2                        9,022
+engine_hdr, seed 3                         6,728
+engine_sizes, seed 4                      65,688
+engine_reset, seed 5                      14,072
+engine_config, seed 6                     11,104
+engine_hdr, seed 7                        14,868
+engine_reset, seed 8                      20,034
+engine_sizes, seed 9                      47,878 at most 62 cycles beyond the
+                                                 width between two input lines
+engine_hdr, seed 10                       19,348
+====================================== ========= ===============================
+
+Run ``eb-gate`` ran the ten runs on the synthesized and final netlists of
+engine-full-8, from three random starts and from all ones, and every run
+passed (20 of 20 items, 149 s). The ten runs take 287,356 core cycles
+together. The check reported 4.8 s
+of simulation for all of them (``rtl_simulation_s``), so the runs stay far
+below the 40 s that sign-off asks for, also in its slower build.
 
 5. Resets and frame boundaries
 ==============================
@@ -685,23 +917,137 @@ The sign-off mutant check was run at both levels with
 ``signoff run signoff/NAME.toml --only mutants``. Its bars are 26 of 30
 mutants drawn over all modules and 14 of 20 in control logic. The results of
 the last runs on the RTL and cases of this revision are listed below, with
-the wall time of each run on a machine loaded with other work (runs
-``bm-mut-top`` and ``m12-mut``). The full sign-off runs top-full-6 and
-engine-full-8 gave the same counts.
+the wall time of each run on a machine loaded with other work. The top's
+figures come from run ``bm-mut-top`` and the full sign-off run top-full-6,
+the engine's from run ``eb-mut`` with the engine bench of section 4.4 as its
+only bench, which is also what a release counts.
 
 ============== ========== ========== ========== ========== =========
 Level          All        Bar        Control    Bar        Wall time
 ============== ========== ========== ========== ========== =========
 portolan_tmo   26 of 30   met        17 of 20   met        7.4 min
-stripe_engine  25 of 30   missed     19 of 20   met        7.0 min
+stripe_engine  25 of 30   missed     20 of 20   met        3.6 min
 ============== ========== ========== ========== ========== =========
 
-The engine's figures include its own bench (section 4.4), which catches three
-of them. By the top's bench alone, which is what a release counts, the engine
-gives 22 of 30. The runs before this revision gave 26 of 30 and 17 of 20 at
-the top and 21 of 30 and 19 of 20 in the engine. Nine survivors of the
-earlier runs were answered with a better test, and each now fails a run.
-They are listed below.
+Before the engine had a bench of its own, the engine's check ran the top's
+bench through ``dut.u_engine0`` with the earlier engine bench as an extra
+bench (engine-full-8). It caught 25 of 30 and 19 of 20, and 22 of 30 by the
+top's bench alone. The engine's draw is the same in both, because the RTL
+did not change.
+
+The survivors of the engine's draw in any of these runs are listed below,
+with the test that now catches each or the reason that none can. The first
+mutant run with the engine bench left mutants 0 and 105 of the draw, which
+the top's bench had caught, and 95 survived every earlier run. The
+numbers are those of ``mutants.csv``.
+
+========================================= ====================================
+Survivor                                  Test that catches it, or why none
+                                          can
+========================================= ====================================
+0: level-1 row bit 8 of the splat row     ``engine_sizes``, seeds 4 and 9. In
+tag stuck at 0                            the 514-line frame the samples of
+                                          level-1 row 256 now span grid
+                                          columns 1 and 2. Every sample of
+                                          that row looks like a new row, goes
+                                          to the grid column of the first
+                                          one and moves the flush groups (217
+                                          and 240 errors).
+105: write decode of curve entry 4        ``engine_config``, seed 6. The ramp
+inverted                                  from black of frame 3 reads curve
+                                          entries 2 to 5 on bin centres,
+                                          while the last entry written holds
+                                          the curve's highest value, which
+                                          the mutant copies into entry 4 (2
+                                          lines differ).
+95: stage-3 term of the flush window      ``engine_hdr``, seed 10. With the
+stuck at 0 (control)                      bank section serving 2% of cycles,
+                                          the flush buffer is still sending
+                                          when a record that starts a run
+                                          stops at the read stage. The mutant
+                                          drops the hold there, the record
+                                          moves its run into the busy buffer,
+                                          and the updates of that group come
+                                          wrong (27 errors). With fewer
+                                          waits the mutant only saves cycles.
+25: skid count without reset              None. The count is read only while
+                                          a frame runs. Until the first frame
+                                          start after a reset, ``running`` is
+                                          low, so ``pix_in_ready`` is low and
+                                          the pipeline enable does not look
+                                          at the count, and every frame start
+                                          clears it.
+7: pixel row bit 7 of the expansion       None. The slice interpolation uses
+stuck at 0                                the row only to see that it
+                                          changed, by comparing two
+                                          consecutive pixel rows, and those
+                                          always differ in bit 0.
+1: read-column limit of the level-1       None. The extra reads fall on pad
+line buffer stuck open                    columns after the last level-1
+                                          column. Reads leave the SRAM
+                                          unchanged, the capture of a real
+                                          column has moved on before a pad
+                                          read lands, and the right clamp
+                                          repeats the last level-1 column
+                                          instead of using the word read.
+16: capture of the level-1 read on a      None. The SRAM output changes only
+stall                                     on a read, because its read enable
+                                          is low on writes, and every read is
+                                          captured in the next cycle, so the
+                                          extra capture loads the word that
+                                          the register already holds.
+13: read enable of a level-0 SRAM high    None. The write-through changes the
+during writes                             SRAM output only at a write, and the
+                                          capture of a read comes in the
+                                          cycle after the read, at the latest
+                                          at the same edge as the next write,
+                                          so it always takes the read word.
+========================================= ====================================
+
+The new tests were seen to fail first on the mutant bench of that first
+run with each mutant selected (``+signoff_mutant=N``), with the
+cases of this revision, and to pass on the unmutated design, before run
+``eb-mut`` repeated them. At 95% grid back-pressure the record never stops
+at the read stage with the buffer busy, and mutant 95 passed, so the run
+uses 98%. A seed of 12 at 98% made the unmutated engine wait more than
+5,000 cycles for its first grid rows, after which fetch answers count as
+progress for the watchdog.
+
+The five remaining survivors are equivalent: no input sequence at the
+engine's ports changes an output, so no test can catch them. Sign-off's
+proof left each of them undecided, and its analysis did not set aside the
+three that change only SRAM reads or their capture. The engine's bar of 26
+is therefore not met with this draw, and the engine's sign-off stays open
+on it (``tb/pending``).
+
+The survivors of the top's draw were each read in the RTL and are listed
+below. The cycle counts come from runs of a copy of the bench built on the
+mutated design, with the cases of the previous revision.
+
+========================================= ====================================
+Survivor                                  Why no run fails
+========================================= ====================================
+Zero flag of the log conversion stuck at  Equivalent. A zero pixel gives code
+0                                         0 through the table as well.
+Arbiter pointer of pair 1 rotated the     Only the grant order changes, and
+other way                                 updates commute. Cycle counts are
+                                          unchanged.
+Flush buffer busy term inverted, flush    Timing only. ``same_cell`` takes 36
+step stuck                                and 111 more cycles, with the same
+                                          output.
+Input stage frame counters (acceptance    The decoder passes exactly one frame
+column held at zero, ready in the         of pixels, so the engine's own
+release cycle)                            frame-end guards never act at the
+                                          top. The engine bench catches such
+                                          mutants of the engine's draw.
+Z pass term of ``middle_held``            The flag is cleared at the start of
+                                          every pass and not read in the z
+                                          pass.
+========================================= ====================================
+
+Nine survivors of runs before this revision were answered with a better
+test, and each fails a run. Those of the engine are now caught by the
+engine bench, those of the top by the top's bench. They are listed below.
 
 ========================================= ====================================
 Survivor                                  Test that catches it
@@ -712,90 +1058,23 @@ Engine 2 signals the end of its output    Boundary-order check with the end
 after its first pixel (top)               hold of ``scale_change``
 First columns never enter the decoder's   ``scale_change`` frame 5, whose
 comparison copy (top)                     first columns alone move by 64
-Slice cache stall on a new grid row       Tall frames of ``scale_change``,
-ignored (engine)                          whose rows 48 and 80 need new rows
+Slice cache stall on a new grid row       Tall frames of ``scale_change``;
+ignored (engine)                          in the engine's draw, the cache
+                                          hold stuck at 0 (mutant 5) fails
+                                          ``engine_hdr``, seed 10
 Flush pair term inverted, which halves    Line-rate check in ``workload``
-the engine's rate (engine)
-Level-1 row bit 8 of the splat row tag    ``reset_core``, seed 5. Samples of
-stuck at 0 (engine)                       level-1 row 256 go to the grid
-                                          column of the stripe's first output
-                                          column, and their y position
-                                          advances with every sample. Line 0
-                                          of the cut frame, which slices the
-                                          514-line frame's grid, differs on
-                                          all four streams at 370.3 us.
-End-of-frame guard on ``pix_in_ready``    Engine bench. The first pixel of
-stuck open (engine)                       frame 2 is taken before its release
-                                          at 345.0 us, after the 514-line
-                                          frame.
-Input row bit 9 of the acceptance         Engine bench. The row count wraps
-counter stuck at 0 (engine)               at 512, the frame never counts as
-                                          taken, the first pixels of frame 2
-                                          are taken at 345.0 us and frame 2
-                                          then waits for a first pixel until
-                                          the watchdog.
-Test pin of one slice-cache clock gate    Engine bench, filled frame. The
-(slot 0, column 2, bin 7) tied low        word keeps its fetched value through
-(engine)                                  the fill, and output columns 16 to
-                                          47 of every line of frame 3 differ
-                                          from the first pixel (luma 1,705
-                                          against 1,826 at 368.3 us, 512
-                                          errors).
+the engine's rate (engine)                and ``engine_workload``
+Level-1 row bit 8 of the splat row tag    ``reset_core``, seed 5, and
+stuck at 0 (engine)                       ``engine_sizes`` (mutant 0 above)
+End-of-frame guard on ``pix_in_ready``    Intake check of the engine bench,
+stuck open (engine)                       ``engine_flat``, seed 2
+Input row bit 9 of the acceptance         Intake check of the engine bench,
+counter stuck at 0 (engine)               ``engine_sizes``, seed 9, in the
+                                          514-line frame
+Test pin of one slice-cache clock gate    Filled frame of ``engine_config``,
+(slot 0, column 2, bin 7) tied low        seed 6
+(engine)
 ========================================= ====================================
-
-The first of the three new tests was seen to fail on the mutant bench of an
-earlier sign-off run with the mutant selected, and the engine bench on two
-copies of the RTL with the change made by hand, before the sign-off runs
-above repeated both. The filled frame was seen to fail on a copy of the RTL
-with the clock gate's test pin tied low by hand, and to pass on the design
-with seeds 1 to 10 and with seed 3 at stall chances of 0% and 50%, before
-run ``m12-mut`` caught the mutant with the same 512 errors. The remaining
-survivors were each read in the RTL and are listed below. The cycle counts
-come from runs of a copy of the bench built on the mutated design, with the
-cases of the previous revision.
-
-========================================= ====================================
-Survivor                                  Why no run fails
-========================================= ====================================
-Zero flag of the log conversion stuck at  Equivalent. A zero pixel gives code
-0 (top)                                   0 through the table as well.
-Arbiter pointer of pair 1 rotated the     Only the grant order changes, and
-other way (top)                           updates commute. Cycle counts are
-                                          unchanged.
-Flush buffer busy term inverted, flush    Timing only. ``same_cell`` takes 36
-step stuck, window term stuck (top,       and 111 more and 95 fewer cycles,
-engine)                                   with the same output.
-Input stage frame counters (top:          The decoder passes exactly one frame
-acceptance column held at zero, ready     of pixels, so the engine's own
-in the release cycle)                     frame-end guards never act at the
-                                          top. The engine bench catches two
-                                          such mutants of the engine's draw.
-Skid count without reset (engine)         Equivalent. The count is read only
-                                          while a frame runs, and every frame
-                                          start clears it first.
-Pixel row bit 7 of the expansion          Equivalent. Only a change of row is
-(engine)                                  used, and two consecutive rows
-                                          always differ in bit 0.
-Read-column limit stuck open (engine)     Equivalent. The extra read falls on
-                                          a pad column, where the right clamp
-                                          repeats the last level-1 column
-                                          instead of using the word read.
-Capture of the level-1 read on a stall    Equivalent. The SRAM output changes
-(engine)                                  only on a read, and every read is
-                                          captured in the next cycle, so the
-                                          extra capture loads the word the
-                                          register already holds.
-Read enable of a level-0 SRAM high        Equivalent. Write-through changes
-during writes (engine)                    the output only after the capture
-                                          of the last read.
-Z pass term of ``middle_held`` (top)      The flag is cleared at the start of
-                                          every pass and not read in the z
-                                          pass.
-========================================= ====================================
-
-The engine's bar of 26 is therefore not met. Its five survivors were all
-read as equivalent, and the sign-off proof did not decide them within its
-time.
 
 6.2 Coverage
 ------------
@@ -803,28 +1082,30 @@ time.
 The sign-off coverage check was run at both levels with
 ``signoff run signoff/NAME.toml --only coverage``. Its bars are 90% of lines
 and 90% of branches over all runs together. No exclusion is used. The results
-on the RTL and cases of this revision are listed below (runs ``bm-cov-top``
-and ``bm-cov-engine``).
+on the RTL and cases of this revision are listed below (run ``bm-cov-top``
+at the top, run ``eb-fn`` with the engine bench alone in the engine).
 
 ============== ==================== ==================== =========
 Level          Lines                Branches             Wall time
 ============== ==================== ==================== =========
 portolan_tmo   1,984 of 2,009       790 of 807           56 s
                (98.8%)              (97.9%)
-stripe_engine  1,231 of 1,245       452 of 462           42 s
-               (98.9%)              (97.8%)
+stripe_engine  1,237 of 1,245       458 of 462           42 s
+               (99.4%)              (99.1%)
 ============== ==================== ==================== =========
 
-The engine's figures include its own bench. By the top's bench alone the
-check reported 98.6% of lines and 97.0% of branches.
-
-Most of what is not reached saturates a position beyond the grid: a frame
-wider than 16 cells or taller than 8 rows (slice and splat position limits),
-the last grid row as the upper interpolation row, a chroma gain below -512
-and luma above full scale. The rest are the ``default`` items of three state
-machines, which no reachable state selects, one arm of the input skid buffer
-and one arm of the slice cache's row lookup.
-
+In the engine, the top's bench with the earlier engine bench had reached
+98.9% of lines and 97.8% of branches. The engine bench now reaches the grid
+positions beyond 16 columns and 8 rows and the last grid row as the upper
+interpolation row. It leaves four branches. A chroma gain below -512 and
+luma above full scale need an output code beyond what the clamp to 24,575
+and an input code of at most 40,960 allow (specification, sections 4.6 and
+4.7). The slice cache never has to allocate the lower row of a record,
+because the first two grid rows are fetched at the frame start and the row
+pair moves by at most one grid row between lines (the largest y step is one
+32nd of a cell a row). These three were read in the RTL, not proved. The
+fourth, the skid buffer's push and pop in one cycle with a count of 2, was
+not reached and not analysed further.
 
 7. Coverage of the design review
 ================================
@@ -922,26 +1203,53 @@ scale_change   909065e5      159   922,004 15,728,640 12,285 1 to 4,094   -74 to
 bad_packets    55c15fb8       37   626,559  4,127,310  1,724 1 to 4,094   21 to 256
 ============== ========= ======= ========= ========== ====== ============ ==========
 
+The same run printed the figures of the engine cases below. Lines and
+flushes count the ``expect`` and ``flush`` items. The cycles are the same
+estimate with one cycle a register write in place of the frame boundaries.
+
+================ ======= ====== ====== ======= ========
+Engine case      Bytes   Frames Lines  Flushes Cycles
+================ ======= ====== ====== ======= ========
+engine_workload   18,502      2     68     192   79,122
+engine_flat       25,513      4     64      32    7,844
+engine_hdr        21,390      3     48     112    5,883
+engine_sizes      72,448      7    621     666   54,596
+engine_reset      50,906      8     94     116   15,327
+engine_config     33,401      5     80      86    9,480
+================ ======= ====== ====== ======= ========
+
+The six files hold 222,160 bytes together. Most of it is the grids, of
+about 5,100 bytes each.
+
 9. Limits of the plan
 =====================
 
 The cases leave the following untested or rest on an assumption.
 
-- Only the first frame of ``reset_core`` is taller than 136 lines, with 514
-  lines in cells of 270 rows, so grid rows 5 to 7 are never splatted or
-  sliced, and rows 2 to 4 only in the two tall frames of ``scale_change``.
-  The bottom lines of a full 2,160-line frame, which the design review names
-  for D5, are not run, and the engine's row counters are run up to 513 but
-  not beyond. Of the frame cut after the 514-line frame only two lines are
-  compared.
-- The engine bench (section 4.4) checks the framing of the engine's output
-  and the order of intake, not pixel values, and a release does not count
-  it. The engine's acceptance guards are therefore held at a release by no
-  run of the top's bench.
-- Five engine mutants of the sign-off draw survive every run (section 6.1),
-  and each was read as changing no output. The one that acts only in test
-  mode is caught by the engine bench's test-mode frame alone, which a
-  release does not count.
+- At the top only the first frame of ``reset_core`` is taller than 136
+  lines, with 514 lines in cells of 270 rows, so grid rows 5 to 7 are never
+  splatted or sliced there, and rows 2 to 4 only in the two tall frames of
+  ``scale_change``. The engine bench's 514-line frame splats into rows up to
+  7 and slices rows 0 to 7, but of a random grid, not of one that the blur
+  made. The bottom lines of a full 2,160-line frame, which the design review
+  names for D5, are not run, and the engine's row counters are run up to 513
+  but not beyond. Of the frame cut after the 514-line frame at the top only
+  two lines are compared.
+- The engine bench answers fetches from a grid that the generator gives, not
+  from banks that four engines fill, and its bank section returns each
+  credit as it serves the request, never later. It writes registers only
+  between frames, at addresses of the register map and with values that a
+  packet accepts, and presents ``pix_in_first`` on every frame's first pixel,
+  as the top does. A register write during a frame, a frame without a first
+  flag and ``test_mode`` together with a low reset pin are not run at the
+  engine.
+- Five engine mutants of the sign-off draw survive every run (section 6.1).
+  Each was read as changing no output, and none was proved, so the engine's
+  bar of 26 of 30 stays unmet with this draw.
+- The engine bench relies on a simulator setting (section 4.4.5) that keeps
+  Verilator 5.046 from miscomputing the slice interpolation. Another version
+  or simulator may not need it, and one that shows the same fault without
+  honouring the setting would fail the bench on correct RTL.
 - The placement of the reset during the blur and the drain of the last frame
   before a reset rest on the estimates of section 2.3.
 - No case sends a packet beat on streams 1 to 3, and no case puts streams
