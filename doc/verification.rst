@@ -614,8 +614,8 @@ Item                               Meaning
                                    CRC of section 2.1, with ``pix_out_first``
                                    as ``tuser`` and ``pix_out_last`` as
                                    ``tlast``.
-``flush FRAME GROUP CELL SUM       One splat update of frame FRAME. A group
-COUNT``                            is the run of one grid column in one
+``flush FRAME GROUP``              One splat update of frame FRAME. A group
+``CELL SUM COUNT``                 is the run of one grid column in one
                                    level-1 row (Portolan-TMO specification,
                                    section 4.4). Groups come in order, and
                                    the updates of one group in any order.
@@ -635,46 +635,34 @@ and ``make cases-check`` compares them with the generator's output.
 
 The six engine cases are listed below.
 
-================ ======================================= =====================
-Case             Frames                                  Purpose
-================ ======================================= =====================
-engine_workload  2 frames of 1,024 x 34 (stripe 1 of    Sustained traffic at
-                 the full frame), scene pattern          full width, line
-                                                         rate, power window.
-                                                         Frame 1 slices the
-                                                         blurred grid of
-                                                         frame 0.
-engine_flat      4 flat frames of 80 x 16, full scale    Blurred grids of flat
-                 twice, then mid grey twice              frames in one cell.
-engine_hdr       clipped, hdr and noise frames of        Gains of +511 and
-                 80 x 16, the last with the largest z    below -16, curve
-                 step and detail gain on a random grid   entries above
-                                                         24,575, grid values
-                                                         0 and 65,535.
-engine_sizes     7 frames: 64 x 16, 65 x 17 with         Geometry changes,
-                 aprons of 2 and 30, 64 x 514, 64 x 18,  odd sizes, row
-                 96 x 16 from frame column 4,000,        counters past 511,
-                 100 x 20 without aprons twice           level-1 row 256 in
-                                                         two grid columns,
-                                                         grid rows and
-                                                         columns beyond the
-                                                         grid, z step 1.
-engine_reset     8 frames of 80 x 16 and 64 x 16, with   Resets mid-line, in
-                 cuts in line 6, in the drain lines and  the drain lines,
-                 in line 1, and a reset between frames   between frames and
-                                                         with fetches out.
-                                                         The frame after the
-                                                         first cut runs on
-                                                         reset values only.
-engine_config    5 frames of 80 x 16 and 64 x 16         Every register
-                                                         written twice,
-                                                         single writes,
-                                                         a curve written in
-                                                         reverse, a ramp from
-                                                         black on curve
-                                                         entries 2 to 5, the
-                                                         filled frame.
-================ ======================================= =====================
+================ ======================================== ==============================
+Case             Frames                                   Purpose
+================ ======================================== ==============================
+engine_workload  2 frames of 1,024 x 34 (stripe 1 of the  Sustained traffic at full
+                 full frame), scene pattern               width, line rate, power
+                                                          window. Frame 1 slices the
+                                                          blurred grid of frame 0.
+engine_flat      4 flat frames of 80 x 16, full scale     Blurred grids of flat frames
+                 twice, then mid grey twice               in one cell.
+engine_hdr       clipped, hdr and noise frames of 80 x    Gains of +511 and below -16,
+                 16, the last with the largest z step and curve entries above 24,575,
+                 detail gain on a random grid             grid values 0 and 65,535.
+engine_sizes     7 frames: 64 x 16, 65 x 17 with aprons   Geometry changes, odd sizes,
+                 of 2 and 30, 64 x 514, 64 x 18, 96 x 16  row counters past 511, level-1
+                 from frame column 4,000, 100 x 20        row 256 in two grid columns,
+                 without aprons twice                     grid rows and columns beyond
+                                                          the grid, z step 1.
+engine_reset     8 frames of 80 x 16 and 64 x 16, with    Resets mid-line, in the drain
+                 cuts in line 6, in the drain lines and   lines, between frames and with
+                 in line 1, and a reset between frames    fetches out. The frame after
+                                                          the first cut runs on reset
+                                                          values only.
+engine_config    5 frames of 80 x 16 and 64 x 16          Every register written twice,
+                                                          single writes, a curve written
+                                                          in reverse, a ramp from black
+                                                          on curve entries 2 to 5, the
+                                                          filled frame.
+================ ======================================== ==============================
 
 ``make_cases.py`` fails when an engine case does not show its purpose in
 the model. It requires that frame 1 of ``engine_workload`` and of
