@@ -770,6 +770,15 @@ Watchdog                        The run fails after 5,000 cycles without a
                                 or after 1,000,000 cycles.
 =============================== ==============================================
 
+Each check was seen to fail. In run ``eb-mut`` the mutants failed the
+line, flush, framing, intake, line-rate, splat-done, release and watchdog
+checks. Copies of the RTL with a fault made by hand failed the others: 9
+update credits after reset ("9 flushes held without credit"), 9 fetch
+credits, ``pix_in_ready`` set by the reset ("in reset: ready 1") and
+``frame_out_done`` kept through the release ("done levels 0 1 in the cycle
+after the release", then "out done with line 0 of 16 next"). The filled
+frame's rule against fetches during the fill was not seen to fail.
+
 ``tb/engine_selftest.sh`` (``make bench-engine-selftest``) builds the bench
 and runs ``engine_flat`` on three corrupted copies of its case outside
 ``tests/cases``, given with ``+cases=FOLDER``. The bench failed on each: on a
