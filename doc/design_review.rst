@@ -114,9 +114,10 @@ R14  The layer R and C that placement,   minor    Each level reads its own value
      extracted slack at the top.
 R15  Five engine mutants survive every   minor    None in the design, which is not   Sign-off mutant check
      run, and none changes an output (a           changed to remove a mutant. The    (engine-full-6 to
-     row bit, a skid count, three                 514-line frame and the engine      engine-full-8).
-     unused SRAM reads).                          bench catch four earlier
-                                                  survivors.
+     row bit, a skid count, three SRAM            514-line frame and the engine      engine-full-8, eb-mut).
+     reads or captures that no output             bench catch four earlier
+     sees).                                       survivors, and the engine's own
+                                                  sign-off bench three more.
 R16  A net that crosses an engine's edge minor    None needed so far. A stricter     Own stricter antenna check on the
      is joined to its driver only at the          antenna check runs on the top's    top's merged GDS.
      top, where the router's antenna              merged GDS: a layer's ratio counts
@@ -185,7 +186,7 @@ R14  Open by one endpoint: every judged layer of both         RC fit check on
      agree within 4% of the period; the engine's agree at     top-full-6
      219 of 220 (one path, far from critical, 0.013 ns
      over)
-R15  Open: 25 of 30 engine mutants caught, bar 26             engine-full-8
+R15  Open: 25 of 30 engine mutants caught, bar 26             eb-mut
 R16  No marker on the top's merged GDS of top-full-6, whose   stricter
      engines' gates and the top's own are all judged          antenna check
 ==== ======================================================== ===============

@@ -107,7 +107,10 @@ Both levels were judged by the machine's ``signoff`` command in full, in
 both modes (runs engine-full-8 and top-full-6). Neither is signed off: the
 engine is open on its mutant bar, and the top on its ``levels`` check,
 which carries the engine's verdict; every other check passes at both
-levels. Points a chip team should know:
+levels. The engine's bench, gate-level, coverage, mutant, power and IR
+checks were run again on the layout of engine-full-8 once the engine had a
+bench of its own (runs eb-fn, eb-gate, eb-mut, eb-power and eb-ir), with
+the same verdicts. Points a chip team should know:
 
 - The top's DRC ran the kit's main rule decks with no marker, and left out
   the kit's extra rules, as a release run does above 10,000 cells; the
