@@ -19,7 +19,7 @@ signoff/stripe_engine.toml --only mutants``), with the benches of that
 time (the top's bench around the engine and the engine's intake bench).
 
 Both runs ended with the same draw, the same verdicts and the same five
-survivors as engine-full-8, in 266 s and about 270 s::
+survivors as engine-full-8, in 266 s and 586 s::
 
    OPEN  mutants      1 of 2 items passed, 266 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
