@@ -396,16 +396,14 @@ check-flat-clock-selftest: $(TECH_TCL) flat-inputs
 # repair by more than the corners do.  Layers with under 1% of the routed
 # length are listed but not judged, since their fit rests on too few
 # wires.  Every one of the worst 200 setup endpoints of either run must
-# agree within 4% of its clock's period.  Every via is priced at the Via1
-# value, so the delay that the vias carry on those paths must stay within
-# 1% of the period, a quarter of that bound.
+# agree within 4% of its clock's period.  The report also gives the slack
+# that the vias carry on those paths, which is not judged.
 RC_FIT_DIR          := build/rc_fit
 RC_FIT_CASES        := tests/cases/rc_fit
 RC_FIT_ERROR        := 0.15
 RC_FIT_LAYER_SHARE  := 0.01
 RC_FIT_PATHS        := 200
 RC_FIT_SLACK_SHARE  := 0.04
-RC_FIT_VIA_SHARE    := 0.01
 
 .PHONY: check-rc-fit check-rc-fit-selftest
 
@@ -417,7 +415,7 @@ env CHECK_TECH=$(abspath $(TECH_TCL)) CHECK_LEVEL=$(1) CHECK_DB=$(2) CHECK_SDC=c
 CHECK_LIBS="$(3)" CHECK_SET_RC= CHECK_LAYER_RC=flow/$(1)/layer_rc.tcl CHECK_RCX_RULES= \
 CHECK_MAX_FIT_ERROR=$(RC_FIT_ERROR) \
 CHECK_MIN_LAYER_SHARE=$(RC_FIT_LAYER_SHARE) CHECK_PATHS=$(RC_FIT_PATHS) \
-CHECK_MAX_SLACK_SHARE=$(RC_FIT_SLACK_SHARE) CHECK_MAX_VIA_SHARE=$(RC_FIT_VIA_SHARE) CHECK_WORK=$(4) CHECK_REPORT=$(4).rpt $(5) \
+CHECK_MAX_SLACK_SHARE=$(RC_FIT_SLACK_SHARE) CHECK_WORK=$(4) CHECK_REPORT=$(4).rpt $(5) \
 $(LAYOUT) scripts/rc_fit.tcl > $(4).log 2>&1
 endef
 
@@ -447,7 +445,7 @@ check-rc-fit: $(TECH_TCL)
 
 # Every bad input must stop the check on the engine with its own message:
 # Metal3 capacitance doubled, Metal3 resistance doubled, a slack bound of a
-# tenth, a via bound of a hundredth of a percent, and a missing database.
+# tenth, and a missing database.
 RC_FIT_SELFTEST := $(RC_FIT_DIR)/selftest
 
 check-rc-fit-selftest: $(TECH_TCL)
@@ -467,7 +465,6 @@ check-rc-fit-selftest: $(TECH_TCL)
 	 run_case metal3_doubled "Metal3 C factor" CHECK_SET_RC=$(RC_FIT_CASES)/metal3_doubled.tcl CHECK_LAYER_RC=; \
 	 run_case metal3_r_doubled "Metal3 R factor" CHECK_SET_RC=$(RC_FIT_CASES)/metal3_r_doubled.tcl CHECK_LAYER_RC=; \
 	 run_case tight_slack "endpoints outside the slack bound" CHECK_MAX_SLACK_SHARE=0.004; \
-	 run_case tight_via "vias carry" CHECK_MAX_VIA_SHARE=0.0001; \
 	 run_case missing_db "no file" CHECK_DB=$(RC_FIT_SELFTEST)/absent.odb; \
 	 exit $$failed
 

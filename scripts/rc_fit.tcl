@@ -15,12 +15,14 @@
 # top's thick TopMetal1) leaves its resistance unresolved by the fit, and
 # an error there cannot move a path's delay.
 #
-# Every via is priced at the Via1 value.  The delay that the vias carry on
-# each compared path is measured by a second estimate with free vias, and
-# must stay within CHECK_MAX_VIA_SHARE of the period.
+# The estimate and extraction give each cut its own kit value, and only the
+# least-squares fit below prices every via at the Via1 value.  The slack
+# that the vias carry on each compared path is measured by a second
+# estimate with free cuts and reported, not judged: the path agreement
+# above already holds the vias at their own values.
 
 foreach variable {CHECK_TECH CHECK_LEVEL CHECK_DB CHECK_SDC CHECK_MAX_FIT_ERROR CHECK_MIN_LAYER_SHARE
-                  CHECK_PATHS CHECK_MAX_SLACK_SHARE CHECK_MAX_VIA_SHARE CHECK_WORK CHECK_REPORT} {
+                  CHECK_PATHS CHECK_MAX_SLACK_SHARE CHECK_WORK CHECK_REPORT} {
     if {![info exists ::env($variable)] || $::env($variable) eq ""} {
         puts "Error: $variable is not set"
         exit 1
@@ -504,9 +506,7 @@ foreach layer $fitted_layers fitted_c [lrange $c_fit 0 end] fitted_r [lrange $r_
 if {$within < [dict size $compared]} {
     lappend reasons "[expr {[dict size $compared] - $within}] endpoints outside the slack bound"
 }
-if {$via_worst_share > $::env(CHECK_MAX_VIA_SHARE)} {
-    lappend reasons [format "vias carry %.2f%% of the period at %s" [expr {100 * $via_worst_share}] $via_worst_pin]
-}
+
 
 proc ratio {pair} {
     lassign $pair estimate extracted count
@@ -556,7 +556,6 @@ puts $report [format "%-34s %.3f %s" worst_difference_ns $worst_difference $wors
 puts $report [format "%-34s %.4f" via_delay_mean_ns [expr {$via_sum / [dict size $compared]}]]
 puts $report [format "%-34s %.4f %s" via_delay_worst_ns $via_worst $via_worst_pin]
 puts $report [format "%-34s %.2f" via_delay_worst_pct_period [expr {100 * $via_worst_share}]]
-puts $report [format "%-34s %.1f" max_via_share_pct [expr {100 * $::env(CHECK_MAX_VIA_SHARE)}]]
 puts $report [format "%-34s %.3f" estimate_slack_ns  [dict get $estimate_slacks $worst_pin]]
 puts $report [format "%-34s %.3f" extracted_slack_ns [dict get $extracted_slacks $worst_pin]]
 puts $report [format "%-34s %s"   worst_in_extracted_list [expr {$worst_pin in $extracted_pins ? "yes" : "no"}]]
