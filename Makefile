@@ -12,7 +12,7 @@ include checks.mk
 PYTHON      ?= python3
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: ci model cases cases-check bench function function-engine function-top mutants \
+.PHONY: ci model cases cases-check bench bench-engine-selftest function function-engine function-top mutants \
         mutants-engine mutants-top early signoff signoff-engine signoff-top all \
         scan-selftest-stitch
 
@@ -35,19 +35,23 @@ cases-check:
 	@rm -rf build/cases && mkdir -p build/cases
 	$(PYTHON) model/make_cases.py --output build/cases
 	diff -r --exclude=floorplan --exclude=flat_timing --exclude=flat_clock --exclude=rc_fit \
-	    --exclude=antenna_strict \
-	    --exclude=scan_shift --exclude=engine_intake.case tests/cases build/cases
-	$(PYTHON) model/portolan_model.py $(filter-out tests/cases/engine_intake.case,$(wildcard tests/cases/*.case)) \
-	    --package rtl/portolan_pkg.sv
+	    --exclude=antenna_strict --exclude=views \
+	    --exclude=scan_shift tests/cases build/cases
+	$(PYTHON) model/portolan_model.py $(wildcard tests/cases/*.case) --package rtl/portolan_pkg.sv
 
 bench:
 	tb/run_bench.sh all
+
+# The engine bench must fail on copies of a case with a wrong CRC, a wrong
+# flush sum and a missing line
+bench-engine-selftest:
+	tb/engine_selftest.sh
 
 # ===========================================================================
 # Sign-off groups
 # ===========================================================================
 # Each group writes to a folder of its own, because a run empties its folder.
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage
 
 function:
 	$(call run_each,function-engine function-top)

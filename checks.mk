@@ -10,12 +10,14 @@ ENGINE_STAGE_CHECKED ?= final
 TOP_STAGE_CHECKED    ?= final
 RUN_TABLE            ?= runs/runs.csv
 RUN_NOTE             ?=
+ENGINE_RUN           ?=
+TOP_RUN              ?=
 
 ENGINE_CHAINS        := 2
 TOP_CHAINS           := 12
 ENGINE_STAGES        ?= synthesis floorplan pdn scan global_place scan_stitch detail_place \
                         cts global_route detail_route fill eco
-TOP_STAGES           ?= synthesis floorplan pdn scan guides global_place scan_stitch detail_place \
+TOP_STAGES           ?= synthesis floorplan pdn scan guides global_place scan_stitch release detail_place \
                         cts global_route detail_route fill eco
 
 ENGINE_CHECKS        := $(CHECKS_DIR)/$(ENGINE)
@@ -40,7 +42,7 @@ endef
 
 checks:
 	$(call run_each,floorplan-check check-scan check-reset-x check-hold check-flat check-flat-clock \
-	                check-rc-fit check-antenna-strict)
+	                check-rc-fit check-antenna-strict check-ir-sources)
 
 # ===========================================================================
 # Netlists of the checked stage
@@ -196,13 +198,15 @@ $(TOP_CHECKS)/hold_share.rpt: $(TOP_DB) scripts/hold_share.tcl
 # ===========================================================================
 # Run table
 # ===========================================================================
-# One row a level after a full run; a missed stage margin adds the row and
-# then fails.
+# One row for each stage that a level's run reached, with the margins that
+# the stage enforces; a missed margin adds the rows and then fails.
+# ENGINE_RUN and TOP_RUN name the runs (engine-full-9, top-full-7); a run
+# without a name gets the next number.
 record-runs:
 	@python3 scripts/stage_figures.py --level $(ENGINE) --reports $(ENGINE_DIR)/reports \
-	    --stages "$(ENGINE_STAGES)" --table $(RUN_TABLE) --note "$(RUN_NOTE)"; engine=$$?; \
+	    --stages "$(ENGINE_STAGES)" --table $(RUN_TABLE) --run "$(ENGINE_RUN)" --note "$(RUN_NOTE)"; engine=$$?; \
 	 python3 scripts/stage_figures.py --level $(TOP) --reports $(TOP_DIR)/reports \
-	    --stages "$(TOP_STAGES)" --table $(RUN_TABLE) --note "$(RUN_NOTE)"; top=$$?; \
+	    --stages "$(TOP_STAGES)" --table $(RUN_TABLE) --run "$(TOP_RUN)" --note "$(RUN_NOTE)"; top=$$?; \
 	 [ $$engine -eq 0 ] && [ $$top -eq 0 ]
 
 # ===========================================================================
@@ -392,7 +396,8 @@ check-flat-clock-selftest: $(TECH_TCL) flat-inputs
 # repair by more than the corners do.  Layers with under 1% of the routed
 # length are listed but not judged, since their fit rests on too few
 # wires.  Every one of the worst 200 setup endpoints of either run must
-# agree within 4% of its clock's period.
+# agree within 4% of its clock's period.  The report also gives the slack
+# that the vias carry on those paths, which is not judged.
 RC_FIT_DIR          := build/rc_fit
 RC_FIT_CASES        := tests/cases/rc_fit
 RC_FIT_ERROR        := 0.15
@@ -529,4 +534,355 @@ check-antenna-strict-selftest: $(ANTENNA_DIR)/strict.drc
 	      2>&1 | grep -q '^Error: the edit'; then \
 	   echo "check-antenna-strict-selftest: not_a_deck stops the check as expected"; \
 	 else echo "check-antenna-strict-selftest: not_a_deck MISS"; failed=1; fi; \
+	 exit $$failed
+
+# ===========================================================================
+# Size by unit
+# ===========================================================================
+# Each level is synthesized again with its units kept as modules, by the
+# flow's own script, and set beside the flow's flat netlist.  make
+# unit-sizes writes both tables into the specification (Portolan-TMO
+# specification, section 1.1), and make unit-sizes-check holds the
+# committed tables to a new run.  The top reads the engine's timing view,
+# as its synthesis does (make ENGINE_VIEWS=FOLDER takes a saved set).
+UNIT_SIZES_DIR          := build/unit_sizes
+UNIT_SIZES_UNITS        := flow/unit_sizes.csv
+UNIT_SIZES_DOC          := doc/specification.rst
+UNIT_FLAT_stripe_engine ?= $(ENGINE_DIR)/synth.v
+UNIT_FLAT_portolan_tmo  ?= $(TOP_DIR)/synth.v
+UNITS_stripe_engine     := input_stage log_convert line_buffer_l0 gauss_l0 line_buffer_l1 expand_l1 \
+                           splat_accum slice_cache slice_interp tone_blend output_stage
+UNITS_portolan_tmo      := cdc_fifo config_decoder grid_arbiter bank_rmw grid_sequencer spine_slice \
+                           reset_sync sync_2ff
+UNIT_SIZES_TABLES       := $(UNIT_SIZES_DIR)/$(ENGINE).rst $(UNIT_SIZES_DIR)/$(TOP).rst
+
+# The table names the last commit of its sources, so that writing it into
+# the specification does not change the commit it names
+UNIT_SIZES_SOURCES      := rtl constraints flow tools
+
+.PHONY: unit-sizes unit-sizes-check unit-sizes-selftest
+
+# $(call unit_table,LEVEL,FILE LIST,SETTINGS,SDC,ENVIRONMENT,LIBERTY AND BLOCKS): the
+# level's synthesis with units kept, then its table in $@
+define unit_table
+	@mkdir -p $(UNIT_SIZES_DIR)/$(1)
+	@echo "synthesis: $(1) with its units kept"
+	@$(5) $(SYNTHESIZE_UNITS) $(1) $(TECH_TCL) $(3) $(4) $(UNIT_SIZES_DIR)/$(1) $(2) $(UNITS_$(1)) \
+	    > $(UNIT_SIZES_DIR)/$(1)/synth.log 2>&1 || { tail -20 $(UNIT_SIZES_DIR)/$(1)/synth.log; exit 1; }
+	@python3 flow/scripts/unit_sizes.py table --level $(1) --units $(UNIT_SIZES_UNITS) \
+	    --netlist $(UNIT_SIZES_DIR)/$(1)/synth.v --flat $(UNIT_FLAT_$(1)) \
+	    --commit $$(git log -1 --format=%h -- $(UNIT_SIZES_SOURCES))$$(git diff --quiet HEAD -- \
+	                $(UNIT_SIZES_SOURCES) || echo ' with changes') $(6) > $@.new
+	@mv $@.new $@
+endef
+
+$(UNIT_SIZES_DIR)/$(ENGINE).rst: $(ENGINE_DIR)/rtl.f $(UNIT_FLAT_$(ENGINE)) $(TECH_TCL) FORCE
+	$(call unit_table,$(ENGINE),$(ENGINE_DIR)/rtl.f,$(ENGINE_SETTINGS),$(ENGINE_SDC),,\
+	    $$(cat $(TECH_DIR)/slow.lib.list))
+
+$(UNIT_SIZES_DIR)/$(TOP).rst: $(TOP_DIR)/rtl.f $(UNIT_FLAT_$(TOP)) $(TOP_VIEWS) $(TECH_TCL) FORCE
+	$(call unit_table,$(TOP),$(TOP_DIR)/rtl.f,$(TOP_SETTINGS),$(TOP_SDC),\
+	    FLOW_BLOCK_VIEWS=$(abspath $(ENGINE_VIEWS)),\
+	    --block $(ENGINE) $$(cat $(TECH_DIR)/slow.lib.list) $(ENGINE_VIEWS)/$(ENGINE)_slow.lib)
+
+unit-sizes: $(UNIT_SIZES_TABLES)
+	@for level in $(ENGINE) $(TOP); do \
+	   python3 flow/scripts/unit_sizes.py splice --level $$level --table $(UNIT_SIZES_DIR)/$$level.rst \
+	       --document $(UNIT_SIZES_DOC) || exit 1; \
+	 done
+	@echo "unit-sizes: tables written into $(UNIT_SIZES_DOC)"
+
+unit-sizes-check: $(UNIT_SIZES_TABLES)
+	$(call run_each,$(addprefix unit-sizes-check-,$(ENGINE) $(TOP)))
+
+unit-sizes-check-%:
+	@python3 flow/scripts/unit_sizes.py splice --check --level $* --table $(UNIT_SIZES_DIR)/$*.rst \
+	    --document $(UNIT_SIZES_DOC)
+
+# Bad inputs on the engine's tables, each of which must stop the script
+# with its own message: a unit left out of the units file, and a figure of
+# the specification's table changed by one
+UNIT_SIZES_SELFTEST := $(UNIT_SIZES_DIR)/selftest
+
+unit-sizes-selftest: $(UNIT_SIZES_DIR)/$(ENGINE).rst
+	@mkdir -p $(UNIT_SIZES_SELFTEST)
+	@grep -v '^$(ENGINE),slice_interp,' $(UNIT_SIZES_UNITS) > $(UNIT_SIZES_SELFTEST)/no_slice_interp.csv
+	@sed '/^\.\. unit-sizes $(ENGINE) begin/,/^\.\. unit-sizes $(ENGINE) end/ s/^slice_interp \(.*\) 7,/slice_interp \1 8,/' \
+	    $(UNIT_SIZES_DOC) > $(UNIT_SIZES_SELFTEST)/changed_figure.rst
+	@failed=0; \
+	 if python3 flow/scripts/unit_sizes.py table --level $(ENGINE) --units $(UNIT_SIZES_SELFTEST)/no_slice_interp.csv \
+	      --netlist $(UNIT_SIZES_DIR)/$(ENGINE)/synth.v --flat $(UNIT_FLAT_$(ENGINE)) --commit selftest \
+	      $$(cat $(TECH_DIR)/slow.lib.list) 2>&1 >/dev/null | grep -q '^Error: .*u_slice_interp .* matches 0 rows'; then \
+	   echo "unit-sizes-selftest: no_slice_interp fails as expected"; \
+	 else echo "unit-sizes-selftest: no_slice_interp MISS"; failed=1; fi; \
+	 if cmp -s $(UNIT_SIZES_DOC) $(UNIT_SIZES_SELFTEST)/changed_figure.rst; then \
+	   echo "unit-sizes-selftest: changed_figure MISS (no figure changed)"; failed=1; \
+	 elif python3 flow/scripts/unit_sizes.py splice --check --level $(ENGINE) --table $(UNIT_SIZES_DIR)/$(ENGINE).rst \
+	      --document $(UNIT_SIZES_SELFTEST)/changed_figure.rst 2>&1 | grep -q '^Error: .*differs from'; then \
+	   echo "unit-sizes-selftest: changed_figure fails as expected"; \
+	 else echo "unit-sizes-selftest: changed_figure MISS"; failed=1; fi; \
+	 exit $$failed
+
+# ===========================================================================
+# Supply feed points
+# ===========================================================================
+# Sign-off's static drop of each level is fed at the points in
+# signoff/LEVEL.sources.toml: an engine where the top's TopMetal2 straps
+# cross its TopMetal1 pins, the top where the chip's ring meets the ends of
+# its TopMetal2 straps.  The files are generated from the final layouts
+# (make ir-sources) and must match them.
+IR_SOURCES_ENGINE := signoff/$(ENGINE).sources.toml
+IR_SOURCES_TOP    := signoff/$(TOP).sources.toml
+ir_sources         = python3 flow/scripts/ir_sources.py --top-def $(TOP_DIR)/final.def \
+                         --engine-def $(ENGINE_DIR)/final.def --top-out $(IR_SOURCES_TOP) \
+                         --engine-out $(IR_SOURCES_ENGINE)
+
+.PHONY: ir-sources check-ir-sources
+
+ir-sources:
+	@$(ir_sources)
+
+check-ir-sources:
+	@echo "checks: feed points of $(IR_SOURCES_ENGINE) and $(IR_SOURCES_TOP)"
+	@$(ir_sources) --check
+
+# ===========================================================================
+# Hand-off views
+# ===========================================================================
+# Each check reads the views as make handoff gathered them.  The pin check
+# holds the LEF, every Liberty corner and the netlist to the same signal
+# pins and directions, bus bits one by one.  The corner check holds every
+# clock-to-output entry at fast to at most 0.8 of slow, with typical
+# between: cells take 2.27 to 2.29 times as long at slow as at fast
+# (sign-off's corners check, runs engine-full-8 and top-full-6) and wires
+# stand 0.88 against 1.12, so a view that took another corner's figures
+# gives a ratio of 1 and fails.
+VIEW_CHECK_DIR    := build/checks/views
+VIEW_CASES        := tests/cases/views
+VIEW_LEVELS       := $(ENGINE) $(TOP)
+VIEW_CORNERS_ALL  := slow typical fast
+VIEW_FAST_RATIO   := 0.80
+
+.PHONY: check-views check-view-pins check-view-corners check-view-flat check-view-flat-signoff \
+        check-view-exceptions check-views-selftest
+
+check-views:
+	$(call run_each,check-view-pins check-view-corners check-view-flat check-view-flat-signoff \
+	                check-view-exceptions)
+
+# $(call view_file,LEVEL,SUFFIX): one file of the level's hand-off
+view_file = $(HANDOFF_DIR)/$(1)/$(1)$(2)
+
+check-view-pins:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@failed=0; for level in $(VIEW_LEVELS); do \
+	   echo "checks: view pins of $$level"; \
+	   python3 scripts/view_check.py pins --level $$level --lef $(call view_file,$${level},.lef) \
+	       --netlist $(call view_file,$${level},.v) \
+	       --liberty $(foreach corner,$(VIEW_CORNERS_ALL),$(call view_file,$${level},_$(corner).lib)) \
+	       --report $(VIEW_CHECK_DIR)/$$level.pins.rpt || failed=1; \
+	 done; exit $$failed
+
+check-view-corners:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@failed=0; for level in $(VIEW_LEVELS); do \
+	   echo "checks: view corners of $$level"; \
+	   python3 scripts/view_check.py corners --level $$level --max-fast-ratio $(VIEW_FAST_RATIO) \
+	       $(foreach corner,$(VIEW_CORNERS_ALL),--$(corner) $(call view_file,$${level},_$(corner).lib)) \
+	       --report $(VIEW_CHECK_DIR)/$$level.corners.rpt || failed=1; \
+	 done; exit $$failed
+
+# Each level's model against flat timing of the level, the top with the
+# four engines, on the hand-off's netlists and each corner's SPEF.  Both
+# sessions of a corner get the same probe constraints
+# (scripts/view_timing.tcl), so a port's setup and hold slacks differ only
+# by the model.  The top is compared at its stream ports, the engine at
+# every port but its clock and held test ports.  Every slack must agree
+# within 0.05 ns at slow and at fast.  The model holds each arc at a few
+# slews and loads, between which the timer interpolates (0.013 ns at most
+# in run views-1), and 0.05 ns is under a quarter of the SDC's setup
+# uncertainty (0.23 ns on fabric_clk, 0.26 ns on core_clk), so a model
+# within it stays well inside the margin that the chip's own run keeps.
+# VIEW_SPEF_DIR=FOLDER (LEVEL/LEVEL_CORNER.spef) times flat with another
+# extraction, such as sign-off's.
+VIEW_FLAT_LEVELS          := $(ENGINE) $(TOP)
+VIEW_FLAT_CORNERS         := slow fast
+VIEW_FLAT_DIR             := $(VIEW_CHECK_DIR)/flat
+VIEW_SPEF_DIR             ?= $(HANDOFF_DIR)
+VIEW_PORTS_$(TOP)         := rd*_axis_* wr*_axis_*
+VIEW_PORT_CLOCK_$(TOP)    := fabric_clk
+VIEW_BLOCKS_$(TOP)        := $(FLAT_INSTANCES)
+VIEW_PORTS_$(ENGINE)      := *
+VIEW_PORT_CLOCK_$(ENGINE) := core_clk
+VIEW_BLOCKS_$(ENGINE)     :=
+VIEW_SLEW                 := 0.1
+VIEW_LOAD                 := 0.010
+VIEW_FLAT_BOUND           ?= 0.05
+
+# Clocks with their periods, derates and held test ports of a level's
+# functional SDC
+view_sdc    = constraints/$(1)/func.sdc
+view_clocks = $(shell awk '$$1 == "set" { value["$$" $$2] = $$3 } \
+                $$1 == "create_clock" { for (i = 2; i < NF; i++) { if ($$i == "-name") name = $$(i + 1); \
+                                        if ($$i == "-period") period = $$(i + 1) } \
+                                        if (period in value) period = value[period]; print name, period }' \
+                $(call view_sdc,$(1)))
+view_derate = $(shell awk '$$1 == "set_timing_derate" && $$4 == "-cell_delay" { value[$$2] = $$3 } \
+                END { print value["-early"], value["-late"] }' $(call view_sdc,$(1)))
+view_case   = $(shell awk '$$1 == "set_case_analysis" { gsub(/[][]/, "", $$4); print $$4, $$2 }' \
+                $(call view_sdc,$(1)))
+
+# $(call view_timing_run,SIDE,CORNER,STEM,LEVEL[,VARIABLES]): one session,
+# its slacks in STEM.txt and its log in STEM.log
+define view_timing_run
+env CHECK_TECH=$(abspath $(TECH_TCL)) CHECK_CORNER=$(2) CHECK_SIDE=$(1) CHECK_CLOCKS='$(call view_clocks,$(4))' \
+CHECK_PORT_CLOCK=$(VIEW_PORT_CLOCK_$(4)) CHECK_PORTS='$(VIEW_PORTS_$(4))' CHECK_CASE='$(call view_case,$(4))' \
+CHECK_DERATE='$(call view_derate,$(4))' CHECK_SLEW=$(VIEW_SLEW) CHECK_LOAD=$(VIEW_LOAD) \
+CHECK_TOP=$(4) CHECK_TOP_NETLIST=$(call view_file,$(4),.v) CHECK_TOP_SPEF=$(VIEW_SPEF_DIR)/$(4)/$(4)_$(2).spef \
+CHECK_BLOCK=$(ENGINE) CHECK_BLOCK_NETLIST=$(call view_file,$(ENGINE),.v) \
+CHECK_BLOCK_SPEF=$(VIEW_SPEF_DIR)/$(ENGINE)/$(ENGINE)_$(2).spef CHECK_BLOCK_INSTANCES="$(VIEW_BLOCKS_$(4))" \
+CHECK_MODEL_LIB=$(call view_file,$(4),_$(2).lib) CHECK_WRAPPER=$(VIEW_FLAT_DIR)/$(4)_wrapper_$(2).v \
+CHECK_WRAPPER_TOP=$(4)_view CHECK_REPORT=$(3).txt $(5) \
+$(LAYOUT) scripts/view_timing.tcl > $(3).log 2>&1
+endef
+
+# $(call view_flat_level,LEVEL): both corners of one level, setting failed
+define view_flat_level
+echo "checks: timing model of $(1) against flat timing"; \
+for corner in $(VIEW_FLAT_CORNERS); do \
+  stem=$(VIEW_FLAT_DIR)/$(1); \
+  python3 scripts/view_check.py wrapper --level $(1) --liberty $(call view_file,$(1),_$$corner.lib) \
+      --module $(1)_view --output $(VIEW_FLAT_DIR)/$(1)_wrapper_$$corner.v || { failed=1; continue; }; \
+  for side in flat model; do \
+    rm -f $$stem.$$side.$$corner.txt; \
+    $(call view_timing_run,$$side,$$corner,$$stem.$$side.$$corner,$(1)) \
+    || { grep Error $$stem.$$side.$$corner.log; echo "check-view-flat: no $$side slacks of $(1) at $$corner"; }; \
+  done; \
+  python3 scripts/view_check.py flat --corner $$corner --flat $$stem.flat.$$corner.txt \
+      --model $$stem.model.$$corner.txt --bound $(VIEW_FLAT_BOUND) \
+      --inputs $(call view_file,$(1),_$$corner.lib) $(VIEW_SPEF_DIR)/$(1)/$(1)_$$corner.spef \
+               $(if $(VIEW_BLOCKS_$(1)),$(VIEW_SPEF_DIR)/$(ENGINE)/$(ENGINE)_$$corner.spef) \
+      --report $$stem.$$corner.rpt || failed=1; \
+done;
+endef
+
+check-view-flat: $(TECH_TCL)
+	@mkdir -p $(VIEW_FLAT_DIR)
+	@rm -f $(VIEW_FLAT_DIR)/*.rpt
+	@failed=0; $(foreach level,$(VIEW_FLAT_LEVELS),$(call view_flat_level,$(level))) exit $$failed
+
+# The same comparison against sign-off's own extraction of each corner
+# (its parasitics folder), which its timing read.  Each level's sign-off
+# report must name the final DEF that the hand-off came from.
+VIEW_SIGNOFF_DIR ?= build/signoff
+
+check-view-flat-signoff: $(TECH_TCL)
+	@rm -rf $(VIEW_CHECK_DIR)/signoff_spef
+	@for level in $(ENGINE) $(TOP); do \
+	   python3 scripts/view_check.py signoff-spef --level $$level \
+	       --signoff-report $(VIEW_SIGNOFF_DIR)/$$level/report.json --def-key build/$$level/final.def \
+	       --def-file build/$$level/final.def --parasitics $(VIEW_SIGNOFF_DIR)/$$level/parasitics \
+	       --corners $(VIEW_FLAT_CORNERS) --out $(VIEW_CHECK_DIR)/signoff_spef || exit 1; \
+	 done
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-view-flat \
+	    VIEW_SPEF_DIR=$(VIEW_CHECK_DIR)/signoff_spef VIEW_FLAT_DIR=$(VIEW_CHECK_DIR)/flat_signoff
+
+# Timing models leave out every exception given with -to or -through.  Each
+# flat level is timed with the functional SDC, from which its models are
+# written, as it stands and without those exceptions: no port's setup or
+# hold slack may change, so the exceptions that the models lose touch no
+# path that a model holds.
+VIEW_EXCEPTION_DIR := $(VIEW_CHECK_DIR)/exceptions
+
+# $(call view_exception_run,SDC,STEM,LEVEL): port slacks of the flat level
+# at every flat corner with one SDC, the exceptions in STEM.dropped.rpt, the
+# SDC without them in STEM.reduced.sdc, the comparison in STEM.CORNER.rpt
+define view_exception_run
+python3 scripts/view_check.py exceptions --sdc $(1) --output $(2).reduced.sdc --report $(2).dropped.rpt \
+&& for corner in $(VIEW_FLAT_CORNERS); do \
+     for version in full reduced; do \
+       if [ $$version = full ]; then sdc=$(1); else sdc=$(2).reduced.sdc; fi; \
+       $(call view_timing_run,sdc,$$corner,$(2).$$version.$$corner,$(3),CHECK_SDC=$$sdc) \
+       || { grep Error $(2).$$version.$$corner.log; exit 1; }; \
+     done; \
+     python3 scripts/view_check.py ports --corner $$corner --full $(2).full.$$corner.txt \
+         --reduced $(2).reduced.$$corner.txt --bound 0.0001 --report $(2).$$corner.rpt || exit 1; \
+   done
+endef
+
+check-view-exceptions: $(TECH_TCL)
+	@rm -rf $(VIEW_EXCEPTION_DIR) && mkdir -p $(VIEW_EXCEPTION_DIR)
+	@failed=0; \
+	 $(foreach level,$(VIEW_FLAT_LEVELS),echo "checks: exceptions that the timing models of $(level) leave out"; \
+	   ($(call view_exception_run,$(call view_sdc,$(level)),$(VIEW_EXCEPTION_DIR)/$(level),$(level))) || failed=1;) \
+	 exit $$failed
+
+# Every bad input (tests/cases/views, each a sed edit of a hand-off file or
+# an addition to the SDC) must stop its check with its own message, and so
+# must a missing file and a sign-off report of another layout.
+VIEW_SELFTEST := $(VIEW_CHECK_DIR)/selftest
+
+check-views-selftest: $(TECH_TCL)
+	@rm -rf $(VIEW_SELFTEST) && mkdir -p $(VIEW_SELFTEST)
+	@failed=0; top=$(call view_file,$(TOP),); work=$(VIEW_SELFTEST); \
+	 expect() { \
+	   name=$$1; expected=$$2; shift 2; \
+	   "$$@" > $$work/$$name.log 2>&1; status=$$?; \
+	   if [ $$status -ne 0 ] && grep -q "^Error: .*$$expected" $$work/$$name.log; then \
+	     echo "check-views-selftest: $$name fails as expected ($$expected)"; \
+	   else \
+	     echo "check-views-selftest: $$name MISS (exit $$status, expected '$$expected')"; \
+	     grep Error $$work/$$name.log; failed=1; \
+	   fi; \
+	 }; \
+	 edit() { sed -f $(VIEW_CASES)/$$1.sed $$2 > $$work/$$1.$${2##*.}; }; \
+	 pins() { \
+	   python3 scripts/view_check.py pins --level $(TOP) --lef $$1 --netlist $$2 \
+	       --liberty $$3 $${top}_typical.lib $${top}_fast.lib --report $$work/pins.rpt; \
+	 }; \
+	 corners() { \
+	   python3 scripts/view_check.py corners --level $(TOP) --max-fast-ratio $(VIEW_FAST_RATIO) \
+	       --slow $${top}_slow.lib --typical $${top}_typical.lib --fast $$1 --report $$work/corners.rpt; \
+	 }; \
+	 $(foreach level,$(VIEW_FLAT_LEVELS),flat_$(level)() { \
+	   corner=$$1; stem=$$work/$$2; shift 2; \
+	   python3 scripts/view_check.py wrapper --level $(level) --liberty $(call view_file,$(level),_slow.lib) \
+	       --module $(level)_view --output $$stem.wrapper.v || return 1; \
+	   for side in model flat; do \
+	     $(call view_timing_run,$$side,$$corner,$$stem.$$side,$(level),CHECK_WRAPPER=$$stem.wrapper.v "$$@") \
+	     || { grep Error $$stem.$$side.log; return 1; }; \
+	   done; \
+	   python3 scripts/view_check.py flat --corner $$corner --flat $$stem.flat.txt --model $$stem.model.txt \
+	       --bound $(VIEW_FLAT_BOUND) --report $$stem.rpt; \
+	 };) \
+	 edit lef_direction $${top}.lef; \
+	 expect lef_direction "pin differences" pins $$work/lef_direction.lef $${top}.v $${top}_slow.lib; \
+	 edit liberty_pin_name $${top}_slow.lib; \
+	 expect liberty_pin_name "pin differences" pins $${top}.lef $${top}.v $$work/liberty_pin_name.lib; \
+	 edit liberty_bus_range $${top}_slow.lib; \
+	 expect liberty_bus_range "outside the range of bus" pins $${top}.lef $${top}.v $$work/liberty_bus_range.lib; \
+	 edit netlist_bus $${top}.v; \
+	 expect netlist_bus "pin differences" pins $${top}.lef $$work/netlist_bus.v $${top}_slow.lib; \
+	 edit liberty_cut $${top}_slow.lib; \
+	 expect liberty_cut "the file ends" pins $${top}.lef $${top}.v $$work/liberty_cut.lib; \
+	 expect missing_lef "no file" pins $$work/absent.lef $${top}.v $${top}_slow.lib; \
+	 edit fast_from_slow $${top}_slow.lib; \
+	 expect fast_from_slow "corners do not differ" corners $$work/fast_from_slow.lib; \
+	 expect missing_fast "no file" corners $$work/absent.lib; \
+	 expect fast_model_from_slow "differ from flat timing" flat_$(TOP) fast fast_model_from_slow \
+	     CHECK_MODEL_LIB=$$work/fast_from_slow.lib; \
+	 sed -f $(VIEW_CASES)/fast_from_slow.sed $(call view_file,$(ENGINE),_slow.lib) > $$work/engine_fast_from_slow.lib; \
+	 expect engine_fast_model_from_slow "differ from flat timing" flat_$(ENGINE) fast engine_fast_model_from_slow \
+	     CHECK_MODEL_LIB=$$work/engine_fast_from_slow.lib; \
+	 edit spef_double_c $(VIEW_SPEF_DIR)/$(TOP)/$(TOP)_slow.spef; \
+	 expect spef_double_c "differ from flat timing" flat_$(TOP) slow spef_double_c \
+	     CHECK_TOP_SPEF=$$work/spef_double_c.spef; \
+	 expect missing_spef "no file" flat_$(TOP) slow missing_spef CHECK_BLOCK_SPEF=$$work/absent.spef; \
+	 expect signoff_other_def "was made from another" python3 scripts/view_check.py signoff-spef \
+	     --level $(TOP) --signoff-report $(VIEW_SIGNOFF_DIR)/$(TOP)/report.json \
+	     --def-key build/$(TOP)/final.def --def-file $(VIEW_CASES)/port_exception.sdc \
+	     --parasitics $(VIEW_SIGNOFF_DIR)/$(TOP)/parasitics --corners slow --out $$work/signoff_spef; \
+	 exceptions() { ($(call view_exception_run,$$1,$$2,$(TOP))); }; \
+	 cat $(call view_sdc,$(TOP)) $(VIEW_CASES)/port_exception.sdc > $$work/port_exception.sdc; \
+	 expect port_exception "port slacks change" exceptions $$work/port_exception.sdc $$work/port_exception; \
 	 exit $$failed

@@ -31,17 +31,141 @@ File                     Contents
 ``LEVEL_slow.lib``,      timing models, each written in a session with only
 ``LEVEL_typical.lib``,   its own corner loaded, from the functional SDC
 ``LEVEL_fast.lib``       without its driving-cell lines
+``LEVEL_slow.spef``,     extracted wires of each corner, the ones that the
+``LEVEL_typical.spef``,  corner's timing model was written from (section
+``LEVEL_fast.spef``      1.1)
 ``LEVEL.v``              final netlist without fill cells
-``LEVEL.spef``           wires extracted with the platform's OpenRCX rules
-                         (nominal; sign-off scales them by 1.12 and 0.88)
 ``LEVEL_func.sdc``,      the sign-off constraints of the functional and scan
 ``LEVEL_shift.sdc``      shift modes
 ======================== =====================================================
 
-The top's timing models leave out path exceptions given with ``-through``
-or ``-to``, so they can be tighter than the layout. The engine's views are
-those the top was built on; a chip team that only places the top needs the
-top's views alone.
+The engine's views are those the top was built on; a chip team that only
+places the top needs the top's views alone.
+
+1.1 Timing views
+----------------
+
+Each corner's timing model is written from the final database in a session
+of its own, with the clock tree as built. The session extracts the routed
+wires with the platform's OpenRCX rules and gives every via the resistance
+of the kit's technology LEF (20 ohm for Via1 to Via4), as sign-off and
+every stage of the flow do; the platform's own RC script would put Via1 at
+2 ohm. Capacitance is then scaled as in sign-off's corners: by 1.12 at
+slow, 1.00 at typical and 0.88 at fast. The corner's SPEF in the hand-off
+is the one that its model was timed with. Only the functional mode has
+models; the shift SDC is given for the chip's own runs.
+
+The models hold no clock uncertainty. Their setup and hold constraints at
+the inputs already carry the SDC's 5% derates, and their clock-to-output
+arcs do not, so a chip-level run must apply the same derates to the
+block's arcs to time both as the layout is timed.
+
+The model writer leaves out path exceptions given with ``-to`` or
+``-through``. In the functional SDC of the top these are the 16 commands
+of its clock-crossing section, a ``set_max_delay`` of one fabric period
+and a ``set_false_path -hold`` for each of eight groups: the Gray-coded
+pointers of the ingress and egress FIFOs into their synchronizers, the
+FIFO words into their read registers, and the reset synchronizer stages
+that cross between the domains. Every path they touch starts and ends at a
+register inside the top, while a model holds only paths that start or end
+at a port, so no arc loses anything and the models are neither tighter
+nor looser than the layout. The crossing bounds are held by the block's
+own sign-off and cannot be checked through the models. The reset ports'
+exceptions name only ``-from``, and the models give ``core_rst_n`` and
+``fabric_rst_n`` a setup arc to their own clock and no hold arc. The
+engine's SDCs hold no exceptions.
+
+1.2 Checks of the views
+-----------------------
+
+``make check-views`` checks the hand-off as gathered, where sign-off does
+not look: sign-off compares the engine's Liberty and model with its LEF
+when it judges the top, but does not judge that Liberty against the
+engine's layout, and it never reads the top's own views. Each check
+fails when a file is missing or a line cannot be read. Its self-test,
+``make check-views-selftest``, gives the checks fourteen bad inputs, most
+of them edits of the hand-off's files kept in ``tests/cases/views``, and
+each must fail with its own message; all fourteen did in run views-1.
+
+The figures below come from run views-1, which rebuilt the views of both
+levels from the final databases of runs engine-full-8 and top-full-6 with
+the committed views script, and which also ran the checks on the views
+that those runs had made before the script changed.
+
+The pin check requires the LEF, each Liberty corner and the netlist to
+give every signal pin the same direction, bus bits one by one, and the
+Liberty's supply pins to be the LEF's. The engine has 175 signal pins (91
+inputs, 84 outputs) and the top 250 (126 inputs, 124 outputs), with no
+difference in any view.
+
+The corner check requires every clock-to-output entry of the fast model to
+be at most 0.8 of the slow one, with typical between them. Cells take 2.27
+to 2.29 times as long at slow as at fast (sign-off's corners check in
+engine-full-8 and top-full-6), so a model written with another corner's
+libraries loaded, which gives a ratio of 1, fails. The table gives the
+largest ratios over all output arcs.
+
+=============== ============== ================= ==================
+Level           Views          Fast over slow    Typical over slow
+=============== ============== ================= ==================
+stripe_engine   rebuilt        0.457             0.659
+portolan_tmo    rebuilt        0.497             0.684
+stripe_engine   before         0.458             0.662
+portolan_tmo    before         0.497             0.685
+=============== ============== ================= ==================
+
+The flat check compares each level's model with flat timing of the
+level's netlist and SPEF, the top's with the four engines' netlists and
+SPEF. Both runs of a corner get the same probe constraints: clocks at
+their ports without uncertainty, the SDC's derates and held test ports,
+zero delay from the clock port's edge on every compared port, 0.1 ns slew
+at every input and 10 fF at every output. The top is compared at its 212
+stream ports (``rd*_axis_*`` and ``wr*_axis_*``, 424 setup and hold
+checks), the engine at its 172 ports other than the clock and the held
+test ports (344 checks, of which the six of ``pix_in_last`` and
+``stripe_id[1:0]`` have no timed path on either side). Every slack must
+agree within 0.05 ns at slow and at fast. The model holds each arc at a
+few slews and loads, between which the timer interpolates, and 0.05 ns is
+under a quarter of the SDC's setup uncertainty (0.23 ns on ``fabric_clk``,
+0.26 ns on ``core_clk``), so a model within it stays well inside the
+margin that the chip's own run keeps. The check runs once on the
+hand-off's SPEF and once on sign-off's own extraction of each corner
+(``make check-view-flat-signoff``), which needs the reports of ``make
+signoff`` on the same layouts. The table gives the most negative and the
+most positive difference of the model's slack from the flat one, in ns,
+and the number of checks outside the bound.
+
+=============== ========= ======= ================= ================= ================= =================
+Views           Flat SPEF Corner  Engine            Engine outside    Top               Top outside
+=============== ========= ======= ================= ================= ================= =================
+rebuilt         hand-off  slow    -0.001 / +0.000   none              -0.002 / +0.013   none
+rebuilt         hand-off  fast    -0.000 / +0.000   none              -0.001 / +0.013   none
+rebuilt         sign-off  slow    -0.027 / +0.027   none              -0.128 / +0.103   2, of one port
+rebuilt         sign-off  fast    -0.010 / +0.011   none              -0.043 / +0.032   none
+before          hand-off  slow    -0.001 / +0.000   none              -0.002 / +0.012   none
+before          hand-off  fast    -0.000 / +0.000   none              -0.001 / +0.013   none
+before          sign-off  slow    -0.121 / +0.143   262               -0.290 / +0.372   345
+before          sign-off  fast    -0.067 / +0.062   4                 -0.092 / +0.107   233
+=============== ========= ======= ================= ================= ================= =================
+
+The hand-off made before the change held one nominal SPEF a level, which
+stood for both corners. Its models were timed with nominal capacitance
+and the platform's via resistance at every corner, so against sign-off's
+slow extraction the top's slow model gave ``wr0_axis_tdata[11]`` a
+clock-to-output 0.372 ns shorter than the layout's, and the engine's gave
+``pix_out_luma[11]`` one 0.143 ns shorter. The top's own layout and
+sign-off read those engine models. The rebuilt views miss at one port:
+``wr1_axis_tdata[10]`` at slow is 0.128 ns pessimistic in setup and
+0.103 ns optimistic in hold against sign-off's extraction, because the
+flow's extraction gives the output net of its driving buffer 0.124 pF of
+wire at slow against sign-off's 0.104 pF. That miss stays open, with its
+row in ``tb/pending``.
+
+The exceptions check times each flat level with its functional SDC as it
+stands and without the exceptions that the models lose (16 at the top,
+none at the engine), at slow and at fast. None of the timed port checks
+(setup and hold of every port but the clock sources, 490 at the top and
+338 at the engine) changes, which is what section 1.1 relies on.
 
 2. Outline, pins and supplies
 =============================
@@ -52,16 +176,25 @@ west edge and write streams on the east edge, on Metal3 and Metal5;
 ``core_clk`` and ``fabric_clk`` enter at the middle of the south edge on
 Metal4 (specification, section 7.3). The top routes signals up to TopMetal1
 and keeps TopMetal2 for power: its ``VDD`` and ``VSS`` pins are TopMetal2
-straps, 4 um wide at a 50.4 um pitch (specification, section 7.4). The
-chip's grid joins them from above.
+straps, 8 um wide at a 50.4 um pitch for each net, running the whole width
+of the block (specification, section 7.4). TopMetal2 is the kit's top
+metal, so the chip's grid cannot cross the block above it.
+
+The block assumes that the chip's TopMetal2 ring meets every strap at both
+of its ends, on the west and east edges of the die. Sign-off's static drop
+of the top is fed at exactly those points (``signoff/portolan_tmo.sources.toml``,
+two a strap), and an engine's at the points where the top's straps cross
+its TopMetal1 pins (``signoff/stripe_engine.sources.toml``). Both files are
+generated from the layouts and checked against them (``make
+check-ir-sources``). A chip that feeds the straps at one end only, or at
+fewer straps, must measure the drop again.
 
 The specification gives the top 1.0% of the 3% static drop on each rail and
-each engine 2.0%. Sign-off measured 0.05% at the top and 0.04% in an engine
-(runs top-full-6 and engine-full-8), with ideal supplies on the pin shapes:
-the drop of the chip's own grid down to those pins comes on top and is the
-chip team's to budget within the rest of the 3%. Power at the workload is
-254 mW at the typical corner (sign-off's power corner), each engine
-counted at its own run's 44.8 mW.
+each engine 2.0%. The drop of the chip's own ring and grid up to the
+straps' ends comes on top and is the chip team's to budget within the rest
+of the 3%. Power at the workload is 254 mW at the typical corner
+(sign-off's power corner, run top-full-6), each engine counted at its own
+run's 44.8 mW.
 
 3. Clocks, resets and constraints
 =================================
@@ -79,13 +212,60 @@ engines (flat clock check on the layouts of top-full-6); the timing models
 carry it. The chip's tree should balance the block's clock pins with that
 latency. ``test_mode`` and ``scan_en`` must be held low in function.
 
-4. Test
+4. Resets and the configuration packet
+======================================
+
+Each reset may be asserted at any time and in any order, and its release
+is synchronized inside the block. A reset of either
+domain aborts the frame in progress and restarts the core from grid
+initialization (interface document, section 6). What the ports show is
+listed below.
+
+=========================== ================================= ================================
+Port                        While ``core_rst_n`` is low       While ``fabric_rst_n`` is low
+=========================== ================================= ================================
+``rdK_axis_tready``         low from the second               low at once, until the
+                            ``fabric_clk`` edge, until two    synchronized release
+                            edges after the core is released
+``wrK_axis_tvalid``         a beat on show is held until      low at once
+                            taken, then nothing until a new
+                            frame's first pixel
+``status_cfg_errors``       0                                 0 from the second ``core_clk``
+                                                              edge (the core is reset too)
+``scan_out``                don't care                        don't care
+=========================== ================================= ================================
+
+Beats offered in the first two fabric cycles of a core reset are lost; the
+first beat offered once ``tready`` is high again is the first of the new
+traffic. Every output changes only on its own clock's edges, reset included.
+
+After a reset the decoder waits for a configuration packet on read stream 0
+(``tuser[1]`` on every word, ``tuser[0]`` on the first, ``tlast`` on the
+last; interface document, section 3), and engines 1 to 3 wait for a first
+pixel. The read DMA must therefore send each frame's packet on stream 0
+ahead of that frame's first pixel, every frame, and keep the four streams'
+frame starts within one frame of each other, also across a reset
+(interface document, section 7.3). A rejected packet is counted in
+``status_cfg_errors`` and its frame is not started.
+
+5. Test
 =======
 
-``test_mode`` holds the asynchronous resets inactive and opens every clock
-gate; ``scan_en`` selects shift. The twelve chains are listed below
-(specification, section 7.5; interface document, section 2.3). Each was
-shifted through on the final netlists by the project's scan shift check.
+Scan is full, with twelve chains (specification, section 7.5; interface
+document, section 2.3). The protocol is:
+
+1. Hold ``test_mode`` at 1 for the whole test. It holds both asynchronous
+   resets inactive and opens every clock gate, so the reset ports are don't
+   care.
+2. Drive ``core_clk`` and ``fabric_clk`` at 25 MHz (40 ns), the shift
+   mode's constraints.
+3. With ``scan_en`` at 1, shift the longest chain's length (4,322 cycles)
+   on both clocks; with ``scan_en`` at 0, pulse each clock once to capture.
+4. Return ``test_mode`` and ``scan_en`` to 0 and assert both resets before
+   function.
+
+The chains are listed below. Each was shifted through on the final
+netlists by the project's scan shift check.
 
 =========== ====================== ============ ==============================
 Chains      Ports                  Flops each   Registers
@@ -98,16 +278,21 @@ Chains      Ports                  Flops each   Registers
                                                 registers
 =========== ====================== ============ ==============================
 
-Outputs leave on the matching ``scan_out`` bits.
+Outputs leave on the matching ``scan_out`` bits. Chains 0 to 9 shift on
+``core_clk`` and chains 10 and 11 on ``fabric_clk``; no chain mixes clocks,
+so no lock-up latch is needed between them.
 
-5. What sign-off covered
+6. What sign-off covered
 ========================
 
 Both levels were judged by the machine's ``signoff`` command in full, in
 both modes (runs engine-full-8 and top-full-6). Neither is signed off: the
 engine is open on its mutant bar, and the top on its ``levels`` check,
 which carries the engine's verdict; every other check passes at both
-levels. Points a chip team should know:
+levels. The engine's bench, gate-level, coverage, mutant, power and IR
+checks were run again on the layout of engine-full-8 once the engine had a
+bench of its own (runs eb-fn, eb-gate, eb-mut, eb-power and eb-ir), with
+the same verdicts. Points a chip team should know:
 
 - The top's DRC ran the kit's main rule decks with no marker, and left out
   the kit's extra rules, as a release run does above 10,000 cells; the
@@ -124,7 +309,7 @@ levels. Points a chip team should know:
 
 The open items are listed in the Portolan-TMO README, section 3.
 
-6. Rebuilding
+7. Rebuilding
 =============
 
 ``make engine-all top-all`` builds both levels to GDS, ``make signoff``

@@ -14,6 +14,12 @@
 # estimate's wire resistance: a layer that adds almost no resistance (the
 # top's thick TopMetal1) leaves its resistance unresolved by the fit, and
 # an error there cannot move a path's delay.
+#
+# The estimate and extraction give each cut its own kit value, and only the
+# least-squares fit below prices every via at the Via1 value.  The slack
+# that the vias carry on each compared path is measured by a second
+# estimate with free cuts and reported, not judged: the path agreement
+# above already holds the vias at their own values.
 
 foreach variable {CHECK_TECH CHECK_LEVEL CHECK_DB CHECK_SDC CHECK_MAX_FIT_ERROR CHECK_MIN_LAYER_SHARE
                   CHECK_PATHS CHECK_MAX_SLACK_SHARE CHECK_WORK CHECK_REPORT} {
@@ -71,6 +77,13 @@ if {$::env(CHECK_LAYER_RC) ne ""} {
     }
     source $::env(CHECK_LAYER_RC)
 }
+# Cuts at the kit's LEF values, in the estimate and in extraction, as the
+# flow and sign-off take them
+foreach {layer ohms} [join $tech(cut_rc)] {
+    if {$layer eq "Cont"} continue
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 
 # ===========================================================================
 # Layer values in force
@@ -85,8 +98,10 @@ foreach {line name resistance capacitance} \
     set unit_c($name) $capacitance
 }
 set via_r {}
+set via_layers {}
 foreach {line name resistance} [regexp -all -inline -line {^\s*(\S+)\s*\|\s*([-0-9.eE+]+)\s*$} $text] {
     lappend via_r $resistance
+    lappend via_layers $name
 }
 if {![llength $layers] || ![llength $via_r]} {
     puts $text
@@ -94,7 +109,8 @@ if {![llength $layers] || ![llength $via_r]} {
     exit 1
 }
 # Signal wires of both levels change layer through Via1 to Via4, whose
-# values are equal; the top's few TopVia1 cuts are priced at that value too.
+# values are equal; the top's few TopVia1 cuts are priced at that value in
+# the fit, while the estimate and extraction take each cut's own value.
 set unit_via [expr {1000.0 * [lindex $via_r 0]}]
 
 # ===========================================================================
@@ -263,6 +279,15 @@ set estimate_worst  [worst_endpoints $path_count]
 set estimate_slacks [endpoint_slacks]
 set estimate_wns    [worst_slack -max]
 
+# Vias' share: the same estimate with every cut free of resistance.  The
+# change of an endpoint's slack is what its paths' vias carry, launch and
+# capture clock included, which bounds what pricing each cut layer apart
+# from Via1 could move.
+foreach layer $via_layers { set_layer_rc -via $layer -resistance 0 }
+estimate_parasitics -global_routing
+set free_via_slacks [endpoint_slacks]
+foreach layer $via_layers resistance $via_r { set_layer_rc -via $layer -resistance $resistance }
+
 # ===========================================================================
 # Extraction
 # ===========================================================================
@@ -307,6 +332,27 @@ dict for {pin figures} $compared {
     }
 }
 set extracted_pins [lmap end $extracted_worst { lindex $end 0 }]
+
+# Slack that the vias carry on the compared endpoints, against each
+# clock's period
+set via_worst 0.0
+set via_worst_share 0.0
+set via_worst_pin ""
+set via_sum 0.0
+dict for {pin figures} $compared {
+    if {![dict exists $free_via_slacks $pin]} {
+        puts "Error: endpoint $pin has no setup slack with free vias"
+        exit 1
+    }
+    set delay [expr {abs([dict get $free_via_slacks $pin] - [dict get $estimate_slacks $pin])}]
+    set share [expr {$delay / ([lindex $figures 1] / $::env(CHECK_MAX_SLACK_SHARE))}]
+    set via_sum [expr {$via_sum + $delay}]
+    if {$share > $via_worst_share} {
+        set via_worst $delay
+        set via_worst_share $share
+        set via_worst_pin $pin
+    }
+}
 
 # ===========================================================================
 # Layer fit
@@ -461,6 +507,7 @@ if {$within < [dict size $compared]} {
     lappend reasons "[expr {[dict size $compared] - $within}] endpoints outside the slack bound"
 }
 
+
 proc ratio {pair} {
     lassign $pair estimate extracted count
     expr {$extracted > 0 ? [format %.3f [expr {$estimate / $extracted}]] : "-"}
@@ -506,6 +553,9 @@ foreach clock [all_clocks] {
                       [expr {$::env(CHECK_MAX_SLACK_SHARE) * [get_property $clock period]}]]
 }
 puts $report [format "%-34s %.3f %s" worst_difference_ns $worst_difference $worst_pin]
+puts $report [format "%-34s %.4f" via_delay_mean_ns [expr {$via_sum / [dict size $compared]}]]
+puts $report [format "%-34s %.4f %s" via_delay_worst_ns $via_worst $via_worst_pin]
+puts $report [format "%-34s %.2f" via_delay_worst_pct_period [expr {100 * $via_worst_share}]]
 puts $report [format "%-34s %.3f" estimate_slack_ns  [dict get $estimate_slacks $worst_pin]]
 puts $report [format "%-34s %.3f" extracted_slack_ns [dict get $extracted_slacks $worst_pin]]
 puts $report [format "%-34s %s"   worst_in_extracted_list [expr {$worst_pin in $extracted_pins ? "yes" : "no"}]]
