@@ -51,7 +51,12 @@ cts              ``cts.tcl``                      0.00     0.00   clock insertio
 global_route     ``global_route.tcl``             -0.10    0.00   antennas repaired, insertion
 detail_route     ``detail_route.tcl``             0.00     0.00   no router marker, no antenna
                                                                   violation, extracted wires
-final            ``final.tcl``                    0.00     0.00   fill, final netlist and SPEF
+fill             ``fill.tcl``                     0.00     0.00   fill, netlist and SPEF of the
+                                                                  routed layout
+eco              ``eco.tcl``                      0.00     0.00   final database, netlist and SPEF,
+                                                                  no slew, load or fanout violation,
+                                                                  no router marker, no antenna
+                                                                  violation (section 7)
 ================ ================================ ======== ====== ==================================
 
 The engine's clock insertion limit is 2.00 ns and the top's 3.10 ns, the
@@ -59,8 +64,9 @@ two shares of the 5.1 ns of the Portolan-TMO specification, section 8.5.
 Up to the clock tree the stages time the slow corner with ideal clocks.
 From the clock tree on, each stage loads the slow and the fast corner
 (``flow/scripts/corners.tcl``), repairs setup at the slow corner and hold
-at the fast one, and times with propagated clocks. The detailed route and
-final stages time OpenRCX's extraction with the platform's rules.
+at the fast one, and times with propagated clocks. The detailed route,
+fill and ECO stages time OpenRCX's extraction with the platform's rules,
+and the ECO stage judges first on sign-off's own extraction.
 
 1.2 Margins
 -----------
@@ -364,5 +370,72 @@ their own (``--out``), because every run empties its folder.
 7. ECO stage
 ============
 
-An ECO stage after the final stage, which reads sign-off's extracted
-parasitics and repairs and routes incrementally, will be described here.
+7.1 Operation
+-------------
+
+The ECO stage repairs the routed layout where sign-off's own parasitics
+show a miss. It takes the filled layout of the fill stage, and its inputs
+are the slow and fast SPEF of a partial sign-off run on that layout
+(``signoff run ... --only parasitics -D layout=fill``, in
+``build/signoff/LEVEL.eco``). Each level's sign-off configuration takes the
+judged stage from ``[vars]`` (``layout = "final"``), so that run extracts
+``fill.def`` and needs no GDS. The stage writes ``final.odb``,
+``final.def``, ``final.v`` and ``final.spef``, from which the GDS, the
+views, the hand-off, the own checks and sign-off read. The two SPEF are
+inputs of the stage's stamp, and the parasitics run is redone only when
+``fill.def`` changes in content.
+
+The stage times both corners on the sign-off SPEF, with the flow's
+constraints and Liberty, and stops when a net with loads has no
+parasitics. It counts a miss where setup or hold slack is negative at
+either corner, or a pin breaks Liberty's or the SDC's slew, load or
+fanout limit. With no miss it writes the filled layout unchanged and
+copies the fill stage's SPEF. With a miss it removes the fill and repairs
+in rounds. The rounds and their aims are listed below.
+
+============= ======================== ======================================
+Step          Setting                  Purpose
+============= ======================== ======================================
+slew and load ``eco(drv_margin)`` 10%  repaired only on a limit miss at
+                                       first, then after every timing repair
+setup         ``eco(setup_margin)``    repaired where setup misses, port
+              0.03 ns                  buffers kept
+hold          ``eco(hold_margin)``     repaired with delay cells where hold
+              0.03 ns                  misses
+rounds        ``eco(rounds)`` 3        repair, legalization, and the changed
+                                       nets timed again
+antennas      ``eco(antenna_rounds)``  diodes and routing again while a
+              3                        violation is found
+============= ======================== ======================================
+
+A repair that splits a net leaves sign-off's parasitics of the whole old
+net on it, which makes a new hold cell look far slower than it is. After
+each round the cells are therefore estimated from the placement and the
+sign-off SPEF is read again, so only the changed nets stay estimated.
+Legalization moves only new, resized and moved cells, the others being
+locked for it. The wires of every net on a changed cell are removed, and
+the global route is updated incrementally before the router runs. The
+stage then places fill, saves the final layout and checks it on its own
+extraction against the stage margins, as the fill stage does, and against
+the limits.
+
+7.2 Report
+----------
+
+``build/LEVEL/reports/eco.rpt`` gives the misses and the repairs that ran,
+the slack and violation counts before the repair, after it (on the sign-off
+SPEF with the changed nets estimated) and after routing (on the stage's
+own extraction), and the cells added, resized, moved, rewired and removed,
+the nets routed again and the diodes added, with the names of each. Its
+summary for the run table is ``eco.summary.rpt``. The first runs are
+recorded in run eco-1.
+
+7.3 Limits
+----------
+
+The stage times both modes at once with the test ports free, and only the
+slow and fast corners. It reads the kit's standard-cell Liberty, which is
+slower than the copy that sign-off reads, so it can repair misses that
+sign-off does not see (run eco-1, section 4). A miss that no sizing or
+buffering can close, such as an SRAM's read path, stops the stage on its
+margin.
