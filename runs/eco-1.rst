@@ -161,6 +161,24 @@ top-full-6, so each ECO stage found nothing and wrote it unchanged. The
 parasitics run was not repeated where its input, the filled DEF, had not
 changed, which the content stamps decide.
 
+After main's changes of the flow were merged (commit ``3e59223``), both
+levels were built from RTL again (``make engine-all``, then ``make
+top-all``), in 3.7 and 7.2 minutes with the parasitics runs. These
+layouts differ from those of engine-full-8 and top-full-6. The ECO stage
+found nothing on either and wrote each unchanged.
+
+=================== ================== ==================
+Figure              Engine             Top
+=================== ================== ==================
+fill setup / hold   +0.633 / +0.061 ns +0.460 / +0.084 ns
+ECO setup, slow     +0.324 ns          +0.446 ns
+ECO hold, fast      +0.060 ns          +0.079 ns
+misses              none               none
+=================== ================== ==================
+
+The fill figures are the flow's own extraction, and the ECO figures its
+timing on sign-off's SPEF. Sign-off itself was not run on these layouts.
+
 6. Bad parasitics
 =================
 
