@@ -11,6 +11,8 @@ include checks.mk
 
 PYTHON      ?= python3
 SIGNOFF_OUT ?= build/signoff
+# Flags of the full sign-off runs, such as --record or -j 8
+SIGNOFF_FLAGS ?=
 
 .PHONY: ci model cases cases-check bench bench-engine-selftest function function-engine function-top mutants \
         mutants-engine mutants-top early signoff signoff-engine signoff-top all \
@@ -117,6 +119,6 @@ signoff:
 signoff-engine: engine-signoff
 
 signoff-top: engine-all top-all
-	signoff run signoff/$(TOP).toml
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
 
 all: signoff handoff

@@ -255,7 +255,7 @@ engine-all: $(ENGINE_DIR)/views/$(ENGINE).gds $(ENGINE_DIR)/final.png
 
 # The full sign-off of the engine
 engine-signoff: engine-all
-	signoff run $(ENGINE_SIGNOFF)
+	signoff run $(ENGINE_SIGNOFF) $(SIGNOFF_FLAGS)
 
 # ===========================================================================
 # Views for the top
