@@ -52,3 +52,20 @@ caught, all         25 of 30       25 of 30       25 of 30
 caught, control     19 of 20       19 of 20       19 of 20
 proved equivalent   0              0              0
 =================== ============== ============== ==============
+
+Retry under sign-off 1.6d (run engine-mut-retry)
+================================================
+
+The machine's notes ask for every pending row whose reason starts with
+``tool:`` to be tried again. Run engine-mut-retry repeated the mutant item
+alone at commit ``24b6375`` with sign-off 1.6d and the committed
+``patience`` of 10 (``signoff run signoff/stripe_engine.toml --only mutants
+-j 4`` in a folder of its own) in 181 s. The draw, the five survivors and
+the proof commands are unchanged::
+
+   OPEN  mutants      1 of 2 items passed, 181 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+   prlimit --cpu=20 --core=0 yosys-abc -c '... dprove -r -m -j -F 2 -V 0 -A 8 -E 500'
+
+The pending row stands, now naming this run as well.

@@ -45,3 +45,29 @@ top-full-6,2026-12-21,d37d17e,portolan_tmo,detail_route,all,0.000,0.332,0.000,0.
 top-full-6,2026-12-21,d37d17e,portolan_tmo,final,all,0.000,0.332,0.000,0.000,0.076,,,1203226.6,on engine-full-8 views with the top's fitted layer RC; placed core +0.407 fabric +1.523; RC check passes; full sign-off
 route-congestion-1,2026-12-21,f5f90dd,stripe_engine,detail_route,all,0.000,0.758,0.000,0.000,0.088,1,0,646799.1,cell-free corridor east of the SRAM column; XOR net no longer detoured; engine half of the RC fit check passes 208 of 208; overflow is that of global route
 route-congestion-1,2026-12-21,6de8c02,portolan_tmo,detail_route,all,0.000,0.403,0.000,0.000,0.035,2,0,1191044.7,queue logic joins the queue region; on the route-congestion-1 engine views; global route setup +0.327; overflow is that of global route
+engine-full-9,2026-12-21 12:31,8fdafe2,stripe_engine,synthesis,estimate,-0.900,0.106,,,,,,,
+engine-full-9,2026-12-21 12:31,8fdafe2,stripe_engine,floorplan,registers,-0.900,1.219,-8691.627,,,,,505270.5,
+engine-full-9,2026-12-21 12:31,8fdafe2,stripe_engine,pdn,registers,-0.900,1.219,-8691.627,,,,,505270.5,
+engine-full-9,2026-12-21 12:31,8fdafe2,stripe_engine,scan,registers,-0.900,1.064,-198027.797,,,,,586885.8,
+engine-full-9,2026-12-21 12:31,8fdafe2,stripe_engine,global_place,all,-0.430,0.960,0.000,,,,,619949.6,
+engine-full-9,2026-12-21 12:31,8fdafe2,stripe_engine,scan_stitch,all,-0.430,0.880,0.000,,,,,622018.1,
+engine-full-9,2026-12-21 12:31,8fdafe2,stripe_engine,detail_place,all,-0.430,0.934,0.000,,,,,622393.6,
+engine-full-9,2026-12-21 12:31,8fdafe2,stripe_engine,cts,all,0.000,0.606,0.000,0.000,0.100,,,643239.3,
+engine-full-9,2026-12-21 12:31,8fdafe2,stripe_engine,global_route,all,-0.100,0.559,0.000,0.000,0.100,0,,644756.1,
+engine-full-9,2026-12-21 12:31,8fdafe2,stripe_engine,detail_route,all,0.000,0.633,0.000,0.000,0.061,,0,644756.1,
+engine-full-9,2026-12-21 12:31,8fdafe2,stripe_engine,fill,all,0.000,0.633,0.000,0.000,0.061,,,644756.1,
+engine-full-9,2026-12-21 12:31,8fdafe2,stripe_engine,eco,all,0.000,0.324,0.000,0.000,0.060,,,644756.1,release 1.0 build from a clean clone of 8fdafe2 (make signoff)
+top-full-7,2026-12-21 12:31,8fdafe2,portolan_tmo,synthesis,estimate,-0.900,0.008,,,,,,,
+top-full-7,2026-12-21 12:31,8fdafe2,portolan_tmo,floorplan,registers,-0.900,0.628,0.000,,,,,868932.5,
+top-full-7,2026-12-21 12:31,8fdafe2,portolan_tmo,pdn,registers,-0.900,0.628,0.000,,,,,868932.5,
+top-full-7,2026-12-21 12:31,8fdafe2,portolan_tmo,scan,registers,-0.900,0.612,-544001.834,,,,,1022029.7,
+top-full-7,2026-12-21 12:31,8fdafe2,portolan_tmo,guides,registers,-0.900,0.612,-544001.834,,,,,1033738.1,
+top-full-7,2026-12-21 12:31,8fdafe2,portolan_tmo,global_place,all,-0.430,0.401,0.000,,,,,1172973.3,
+top-full-7,2026-12-21 12:31,8fdafe2,portolan_tmo,scan_stitch,all,-0.430,0.405,0.000,,,,,1174091.0,
+top-full-7,2026-12-21 12:31,8fdafe2,portolan_tmo,release,all,-0.430,0.405,0.000,,,,,1174091.0,
+top-full-7,2026-12-21 12:31,8fdafe2,portolan_tmo,detail_place,all,-0.430,0.452,0.000,,,,,1174836.7,
+top-full-7,2026-12-21 12:31,8fdafe2,portolan_tmo,cts,all,0.000,0.408,0.000,0.000,0.100,,,1189898.0,
+top-full-7,2026-12-21 12:31,8fdafe2,portolan_tmo,global_route,all,-0.100,0.412,0.000,0.000,0.102,2,,1198316.9,
+top-full-7,2026-12-21 12:31,8fdafe2,portolan_tmo,detail_route,all,0.000,0.460,0.000,0.000,0.084,,0,1198316.9,
+top-full-7,2026-12-21 12:31,8fdafe2,portolan_tmo,fill,all,0.000,0.460,0.000,0.000,0.084,,,1198316.9,
+top-full-7,2026-12-21 12:31,8fdafe2,portolan_tmo,eco,all,0.000,0.446,0.000,0.000,0.079,,,1198316.9,release 1.0 build from a clean clone of 8fdafe2 (make signoff)
