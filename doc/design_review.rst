@@ -114,7 +114,7 @@ R14  The layer R and C that placement,   minor    Each level reads its own value
      extracted slack at the top.
 R15  Five engine mutants survive every   minor    None in the design, which is not   Sign-off mutant check
      run, and none changes an output (a           changed to remove a mutant. The    (engine-full-6 to
-     row bit, a skid count, three SRAM            514-line frame and the engine      engine-full-8, eb-mut).
+     row bit, a skid count, three SRAM            514-line frame and the engine      engine-full-9, eb-mut).
      reads or captures that no output             bench catch four earlier
      sees).                                       survivors, and the engine's own
                                                   sign-off bench three more.
@@ -181,12 +181,14 @@ R11  Gate-level runs pass from every start                    engine-full-5
 R12  Electrical passes at both modes                          engine-full-5
 R13  The top's gate-level check passes 24 of 24 on the        top-full-2,
      netlists of top-full-1 from every start                  top-full-3
-R14  Open by one endpoint: every judged layer of both         RC fit check on
-     levels fits within 10% and the top's 210 endpoints       engine-full-8,
-     agree within 4% of the period; the engine's agree at     top-full-6
-     219 of 220 (one path, far from critical, 0.013 ns
-     over)
-R15  Open: 25 of 30 engine mutants caught, bar 26             eb-mut
+R14  Passes at both levels: every judged layer fits within    RC fit check on
+     15% (engine factors 0.943 to 1.099, top 0.891 to         engine-full-9,
+     1.130), and 216 of 216 compared endpoints at the engine  top-full-7
+     and 208 of 208 at the top agree within 4% of the period
+     (worst -0.113 and -0.176 ns). On engine-full-8 the
+     engine's agreed at 219 of 220.
+R15  Open: 25 of 30 engine mutants caught, bar 26, and 20 of  eb-mut,
+     20 in control logic                                      engine-full-9
 R16  No marker on the top's merged GDS of top-full-6, whose   stricter
      engines' gates and the top's own are all judged          antenna check
 ==== ======================================================== ===============

@@ -90,20 +90,23 @@ each must fail with its own message; all fourteen did in run views-1.
 The figures below come from run views-1, which rebuilt the views of both
 levels from the final databases of runs engine-full-8 and top-full-6 with
 the committed views script, and which also ran the checks on the views
-that those runs had made before the script changed.
+that those runs had made before the script changed. The release build
+(runs engine-full-9 and top-full-7) holds no report of these checks, so
+the figures are those of views-1.
 
 The pin check requires the LEF, each Liberty corner and the netlist to
 give every signal pin the same direction, bus bits one by one, and the
 Liberty's supply pins to be the LEF's. The engine has 175 signal pins (91
 inputs, 84 outputs) and the top 250 (126 inputs, 124 outputs), with no
-difference in any view.
+difference in any view. The LEF files of the release build give the same
+counts and directions.
 
 The corner check requires every clock-to-output entry of the fast model to
 be at most 0.8 of the slow one, with typical between them. Cells take 2.27
-to 2.29 times as long at slow as at fast (sign-off's corners check in
-engine-full-8 and top-full-6), so a model written with another corner's
-libraries loaded, which gives a ratio of 1, fails. The table gives the
-largest ratios over all output arcs.
+times as long at slow as at fast in the engine and 2.28 times in the top
+(sign-off's corners check in engine-full-9 and top-full-7), so a model
+written with another corner's libraries loaded, which gives a ratio of 1,
+fails. The table gives the largest ratios over all output arcs.
 
 =============== ============== ================= ==================
 Level           Views          Fast over slow    Typical over slow
@@ -171,14 +174,16 @@ none at the engine), at slow and at fast. None of the timed port checks
 =============================
 
 The top's die is 7,144.32 x 1,587.60 um with its long axis east to west
-(run top-full-6). Read streams, resets, test and status ports are on the
+(run top-full-7). Read streams, resets, test and status ports are on the
 west edge and write streams on the east edge, on Metal3 and Metal5;
 ``core_clk`` and ``fabric_clk`` enter at the middle of the south edge on
 Metal4 (specification, section 7.3). The top routes signals up to TopMetal1
 and keeps TopMetal2 for power: its ``VDD`` and ``VSS`` pins are TopMetal2
 straps, 8 um wide at a 50.4 um pitch for each net, running the whole width
 of the block (specification, section 7.4). TopMetal2 is the kit's top
-metal, so the chip's grid cannot cross the block above it.
+metal, so the chip's grid cannot cross the block above it. The pin sides,
+layers and straps above are those of the top's LEF in the release build
+(31 ``VDD`` and 32 ``VSS`` straps).
 
 The block assumes that the chip's TopMetal2 ring meets every strap at both
 of its ends, on the west and east edges of the die. Sign-off's static drop
@@ -189,12 +194,25 @@ generated from the layouts and checked against them (``make
 check-ir-sources``). A chip that feeds the straps at one end only, or at
 fewer straps, must measure the drop again.
 
+The static drops that sign-off measured from these points in the release
+build are listed below.
+
+=============== ====================== ============ ============ =============
+Level           Feed points            VDD drop     VSS drop     Run
+=============== ====================== ============ ============ =============
+portolan_tmo    62 VDD, 64 VSS         0.55075%     0.49817%     top-full-7
+stripe_engine   972 VDD, 1,008 VSS     0.04675%     0.045833%    engine-full-9
+=============== ====================== ============ ============ =============
+
+The top's worst VDD drop, 6.61 mV, lies at a fabric clock buffer in the
+spine at (2,667.6, 44.9) um, midway along the straps.
+
 The specification gives the top 1.0% of the 3% static drop on each rail and
 each engine 2.0%. The drop of the chip's own ring and grid up to the
 straps' ends comes on top and is the chip team's to budget within the rest
-of the 3%. Power at the workload is 254 mW at the typical corner
-(sign-off's power corner, run top-full-6), each engine counted at its own
-run's 44.8 mW.
+of the 3%. Power at the workload is 250.5 mW at the typical corner
+(sign-off's power corner, run top-full-7), each engine counted at its own
+run's 43.93 mW (engine-full-9).
 
 3. Clocks, resets and constraints
 =================================
@@ -206,11 +224,34 @@ domain (interface document, section 1). The stream budgets count from the
 mean clock arrival at the top's port registers: 3.4 ns outside the block on
 the west edge and 3.0 ns on the east edge (specification, section 8.4).
 
-Clock insertion from the ``core_clk`` pin to the top's registers is
-2.32 ns at the slow corner, and 2.39 ns to every core register with the
-engines (flat clock check on the layouts of top-full-6); the timing models
-carry it. The chip's tree should balance the block's clock pins with that
-latency. ``test_mode`` and ``scan_en`` must be held low in function.
+Clock insertion from the ``core_clk`` pin is 2.58 ns at the slow corner
+and 1.29 ns at the fast corner, both to the top's own registers and to
+every core register with the engines, with 0.320 ns and 0.245 ns of skew
+(flat clock check on the layouts of top-full-7). The timing models carry
+the latency as two arcs on each clock pin, the shortest and the longest
+path of the tree (``min_clock_tree_path`` and ``max_clock_tree_path``).
+The chip's tree should balance the block's clock pins with that latency.
+``test_mode`` and ``scan_en`` must be held low in function.
+
+The latency that each view gives is listed below. It was read from the
+hand-off's Liberty file of each corner in the release build (runs
+engine-full-9 and top-full-7) as the rising-edge value of the two arcs at
+zero input transition, in ns. The falling edge differs by at most 0.05 ns.
+Sign-off's clock arrival figure of the same run is given beside it.
+
+=============== ============ ========= ================ ================
+Level           Clock        Corner    Model, min / max Sign-off arrival
+=============== ============ ========= ================ ================
+stripe_engine   core_clk     slow      1.078 / 1.485    1.407
+stripe_engine   core_clk     typical   0.691 / 0.962    0.898
+stripe_engine   core_clk     fast      0.471 / 0.659    0.606
+portolan_tmo    core_clk     slow      1.969 / 2.519    2.396
+portolan_tmo    core_clk     typical   1.251 / 1.638    1.527
+portolan_tmo    core_clk     fast      0.845 / 1.151    1.036
+portolan_tmo    fabric_clk   slow      1.164 / 1.385    1.323
+portolan_tmo    fabric_clk   typical   0.776 / 0.953    0.887
+portolan_tmo    fabric_clk   fast      0.545 / 0.706    0.631
+=============== ============ ========= ================ ================
 
 4. Resets and the configuration packet
 ======================================
@@ -286,13 +327,15 @@ so no lock-up latch is needed between them.
 ========================
 
 Both levels were judged by the machine's ``signoff`` command in full, in
-both modes (runs engine-full-8 and top-full-6). Neither is signed off: the
-engine is open on its mutant bar, and the top on its ``levels`` check,
-which carries the engine's verdict; every other check passes at both
-levels. The engine's bench, gate-level, coverage, mutant, power and IR
-checks were run again on the layout of engine-full-8 once the engine had a
-bench of its own (runs eb-fn, eb-gate, eb-mut, eb-power and eb-ir), with
-the same verdicts. Points a chip team should know:
+both modes, in the release 1.0 build (runs engine-full-9 and top-full-7).
+Neither is signed off. The engine's verdict is SIGNOFF OPEN on its mutant
+bar alone: its own bench caught 25 of 30 mutants against a bar of 26, and
+20 of 20 in control logic. That item stands on a pending row that starts
+with ``tool:``, because sign-off's proof limit leaves the five survivors
+undecided. The top's verdict is SIGNOFF OPEN on its ``levels`` check
+alone, which carries the engine's verdict. Every other check at both
+levels passes or is not applicable. A run with ``--release`` counts no pending row, so both
+levels fail there for the same reason. Points a chip team should know:
 
 - The top's DRC ran the kit's main rule decks with no marker, and left out
   the kit's extra rules, as a release run does above 10,000 cells; the
@@ -304,8 +347,9 @@ the same verdicts. Points a chip team should know:
 - The router's antenna check cannot see an engine's gates from the top,
   and sign-off does not look for them; the project's stricter antenna check
   on the top's merged GDS found no marker (design review, finding R16).
-- Hold slack at sign-off is +0.038 ns inside the engine and +0.071 ns at
-  the top at the fast corner, after 0.05 ns of hold uncertainty.
+- Hold slack at sign-off is +0.079 ns inside the engine (engine-full-9)
+  and +0.098 ns at the top (top-full-7) at the fast corner, after 0.05 ns
+  of hold uncertainty.
 
 The open items are listed in the Portolan-TMO README, section 3.
 

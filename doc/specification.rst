@@ -71,7 +71,9 @@ to its ports, and only constants and unread outputs cross them, so the
 units together lie 1.5% above the flat count at the engine (30,093
 against 29,649) and 1.1% above it at the top (50,034 against 49,490). The
 flat counts are those of the flow's synthesis in runs engine-full-8 and
-top-full-6, whose RTL is that of the freeze.
+top-full-6, whose RTL is that of the freeze. The release build's synthesis
+gave 29,649 cells at the engine (run engine-full-9) and 49,485 at the top
+(run top-full-7).
 Every unit holds exactly the flops that the flat netlist holds under its
 instance name, so the difference lies in logic and buffers. A wrapper
 counts in the unit that instantiates it. In the tables, flops are all
@@ -668,3 +670,6 @@ along the block's 7.1 mm length: at 4 um they dropped 0.91% (trial
 top-ir-1, on the layout of top-full-6, 254 mW), so they are 8 um wide,
 which also brings the layer to 32% against its 25% minimum density. An
 engine dropped 0.04% from its feed points (trial engine-ir-1, 44.8 mW).
+In the release build the top dropped 0.55% from its strap ends (run
+top-full-7, 250.5 mW) and an engine 0.047% from its feed points (run
+engine-full-9, 43.9 mW).

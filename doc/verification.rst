@@ -553,7 +553,9 @@ this revision reported 46 and 48 s at the top (top-full-5, top-full-6). Its
 40 s are therefore not shown at the top on this machine. The engine's
 check ran the top's list through ``dut.u_engine0`` until the engine got its
 own bench (41 and 43 s in engine-full-7 and engine-full-8), and now runs the
-ten engine runs (section 4.4.6). The sign-off figure moves with the load by
+ten engine runs (section 4.4.6). In the release build the top's check
+reported 40 s (top-full-7), and the engine's check took 26 s for its ten
+runs (engine-full-9). The sign-off figure moves with the load by
 more than the cases have saved, and a further cut would have to drop a purpose of a
 case, such as the workload's second grid row (frames of 34 lines) or the
 514-line frame of ``reset_core`` (about 6 s of the sign-off figure).
@@ -849,7 +851,8 @@ Run ``eb-gate`` ran the ten runs on the synthesized and final netlists of
 engine-full-8, from three random starts and from all ones, and every run
 passed (20 of 20 items, 149 s). The ten runs take 287,356 core cycles
 together. The check reported 4.8 s
-of simulation for all of them (``rtl_simulation_s``), so the runs stay far
+of simulation for all of them (``rtl_simulation_s``), and 3.9 s in
+engine-full-9, so the runs stay far
 below the 40 s that sign-off asks for, also in its slower build.
 
 5. Resets and frame boundaries
@@ -925,6 +928,10 @@ Level          All        Bar        Control    Bar        Wall time
 portolan_tmo   26 of 30   met        17 of 20   met        7.4 min
 stripe_engine  25 of 30   missed     20 of 20   met        3.6 min
 ============== ========== ========== ========== ========== =========
+
+The full sign-off runs of the release build gave the same counts: 26 of
+30 and 17 of 20 at the top (top-full-7), and 25 of 30 and 20 of 20 at the
+engine with its own bench (engine-full-9).
 
 Before the engine had a bench of its own, the engine's check ran the top's
 bench through ``dut.u_engine0`` with the earlier engine bench as an extra
