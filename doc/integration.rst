@@ -346,7 +346,8 @@ levels fail there for the same reason. Points a chip team should know:
   the same GDS.
 - The router's antenna check cannot see an engine's gates from the top,
   and sign-off does not look for them; the project's stricter antenna check
-  on the top's merged GDS found no marker (design review, finding R16).
+  found no marker on the top's merged GDS of top-full-6 (design review,
+  finding R16).
 - Hold slack at sign-off is +0.079 ns inside the engine (engine-full-9)
   and +0.098 ns at the top (top-full-7) at the fast corner, after 0.05 ns
   of hold uncertainty.

@@ -554,8 +554,8 @@ this revision reported 46 and 48 s at the top (top-full-5, top-full-6). Its
 check ran the top's list through ``dut.u_engine0`` until the engine got its
 own bench (41 and 43 s in engine-full-7 and engine-full-8), and now runs the
 ten engine runs (section 4.4.6). In the release build the top's check
-reported 40 s (top-full-7), and the engine's check took 26 s for its ten
-runs (engine-full-9). The sign-off figure moves with the load by
+reported 40 s (top-full-7), and the engine's check with its ten runs
+took 26 s (engine-full-9). The sign-off figure moves with the load by
 more than the cases have saved, and a further cut would have to drop a purpose of a
 case, such as the workload's second grid row (frames of 34 lines) or the
 514-line frame of ``reset_core`` (about 6 s of the sign-off figure).
