@@ -87,12 +87,13 @@ fails when a file is missing or a line cannot be read. Its self-test,
 of them edits of the hand-off's files kept in ``tests/cases/views``, and
 each must fail with its own message; all fourteen did in run views-1.
 
-The figures below come from run views-1, which rebuilt the views of both
-levels from the final databases of runs engine-full-8 and top-full-6 with
-the committed views script, and which also ran the checks on the views
-that those runs had made before the script changed. The release build
-(runs engine-full-9 and top-full-7) holds no report of these checks, so
-the figures are those of views-1.
+The figures marked "release" come from ``make check-views`` in the
+release 1.0 build, on the views that ``make handoff`` wrote from the final
+databases of runs engine-full-9 and top-full-7 (commit ``8fdafe2``). The
+others come from run views-1, which rebuilt the views of both levels from
+the final databases of runs engine-full-8 and top-full-6, and which also
+ran the checks on the views that those runs had made before the views
+script changed.
 
 The pin check requires the LEF, each Liberty corner and the netlist to
 give every signal pin the same direction, bus bits one by one, and the
@@ -111,6 +112,8 @@ fails. The table gives the largest ratios over all output arcs.
 =============== ============== ================= ==================
 Level           Views          Fast over slow    Typical over slow
 =============== ============== ================= ==================
+stripe_engine   release        0.456             0.658
+portolan_tmo    release        0.484             0.678
 stripe_engine   rebuilt        0.457             0.659
 portolan_tmo    rebuilt        0.497             0.684
 stripe_engine   before         0.458             0.662
@@ -141,6 +144,10 @@ and the number of checks outside the bound.
 =============== ========= ======= ================= ================= ================= =================
 Views           Flat SPEF Corner  Engine            Engine outside    Top               Top outside
 =============== ========= ======= ================= ================= ================= =================
+release         hand-off  slow    -0.001 / +0.000   none              -0.002 / +0.013   none
+release         hand-off  fast    -0.001 / +0.000   none              -0.001 / +0.013   none
+release         sign-off  slow    -0.031 / +0.032   none              -0.051 / +0.041   2, of two ports
+release         sign-off  fast    -0.009 / +0.010   none              -0.017 / +0.021   none
 rebuilt         hand-off  slow    -0.001 / +0.000   none              -0.002 / +0.013   none
 rebuilt         hand-off  fast    -0.000 / +0.000   none              -0.001 / +0.013   none
 rebuilt         sign-off  slow    -0.027 / +0.027   none              -0.128 / +0.103   2, of one port
@@ -157,18 +164,24 @@ and the platform's via resistance at every corner, so against sign-off's
 slow extraction the top's slow model gave ``wr0_axis_tdata[11]`` a
 clock-to-output 0.372 ns shorter than the layout's, and the engine's gave
 ``pix_out_luma[11]`` one 0.143 ns shorter. The top's own layout and
-sign-off read those engine models. The rebuilt views miss at one port:
-``wr1_axis_tdata[10]`` at slow is 0.128 ns pessimistic in setup and
-0.103 ns optimistic in hold against sign-off's extraction, because the
-flow's extraction gives the output net of its driving buffer 0.124 pF of
-wire at slow against sign-off's 0.104 pF. That miss stays open, with its
-row in ``tb/pending``.
+sign-off read those engine models. The rebuilt views of views-1 missed
+at one port: ``wr1_axis_tdata[10]`` at slow was 0.128 ns pessimistic in
+setup and 0.103 ns optimistic in hold against sign-off's extraction,
+because the flow's extraction gave the output net of its driving buffer
+0.124 pF of wire at slow against sign-off's 0.104 pF. The release views
+miss at two ports by 0.001 ns and less: at slow, ``wr0_axis_tdata[3]``
+and ``wr0_axis_tdata[6]`` are 0.051 and 0.050 ns pessimistic in setup
+against sign-off's extraction, with a bound of 0.05 ns; the largest hold
+difference, 0.041 ns optimistic at ``wr0_axis_tdata[6]``, is within it.
+These were not traced net by net. The miss stays open, with its row in
+``tb/pending``.
 
 The exceptions check times each flat level with its functional SDC as it
 stands and without the exceptions that the models lose (16 at the top,
 none at the engine), at slow and at fast. None of the timed port checks
 (setup and hold of every port but the clock sources, 490 at the top and
-338 at the engine) changes, which is what section 1.1 relies on.
+338 at the engine) changes, in views-1 and in the release build, which
+is what section 1.1 relies on.
 
 2. Outline, pins and supplies
 =============================
