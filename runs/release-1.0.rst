@@ -219,6 +219,8 @@ README's open items:
 The release commit is the commit that adds this record, tagged ``v1.0``.
 It changes no input of the build above: the RTL, constraints, flow,
 sign-off configurations and test cases are those of ``8fdafe2``, and
-only documents, run records, the run table and rows of ``tb/pending``
-differ. The build from a clean clone of the release commit, which
+only documents, run records, the run table, rows of ``tb/pending`` and
+``runs/signoff.csv`` differ. The last holds the figures that the two
+``--record`` runs of the release build wrote, which every later sign-off
+run of these layouts compares with. The build from a clean clone of the release commit, which
 confirms these figures, is recorded below once it has run.
