@@ -122,6 +122,16 @@ from the engine's final database once it exists and from the placed one
 before, or from a saved set given with ``make ENGINE_VIEWS=FOLDER``, which
 is then taken as it stands.
 
+Run one make at a time in a build folder. The stamp rules run on every
+make and write ``STAGE.sha256.new`` before moving it into place, so two
+makes that reach the same stamp at once collide: in the release 1.0
+confirming build a ``make check-antenna-strict`` started beside ``make
+handoff`` stopped at once on the engine's floorplan stamp (the handoff
+was not affected). A make may run beside a sign-off run, which reads the
+build but runs no stamp rule: the release builds made the top's layout
+while ``make signoff`` was inside the engine's sign-off, and that make
+had ended before ``make signoff`` reached the top's stamps.
+
 2. Technology set-up
 ====================
 
