@@ -213,14 +213,53 @@ README's open items:
 * The engine bench's simulator setting that keeps the slice interpolation
   a module of its own (verification plan, section 4.4.5).
 
-7. Release commit
-=================
+7. Release commit and its confirming build
+==========================================
 
-The release commit is the commit that adds this record, tagged ``v1.0``.
-It changes no input of the build above: the RTL, constraints, flow,
-sign-off configurations and test cases are those of ``8fdafe2``, and
-only documents, run records, the run table, rows of ``tb/pending`` and
-``runs/signoff.csv`` differ. The last holds the figures that the two
-``--record`` runs of the release build wrote, which every later sign-off
-run of these layouts compares with. The build from a clean clone of the release commit, which
-confirms these figures, is recorded below once it has run.
+The release commit is ``1137366`` (``113736659559f4a83d782c0ad80c9d77a913871b``),
+tagged ``v1.0``. It changes no input of the build above: the RTL,
+constraints, flow, sign-off configurations and test cases are those of
+``8fdafe2``, and only documents, run records, the run table, rows of
+``tb/pending`` and ``runs/signoff.csv`` differ. The last holds the figures
+that the two ``--record`` runs of the release build wrote, which every
+later sign-off run of these layouts compares with.
+
+A second build from a clean clone of the release commit, with ``build/``
+empty, ran ``make signoff SIGNOFF_FLAGS="-j 8"`` (without ``--record``,
+so that each level's ``record`` check compares the new figures with the
+recorded ones), ``make top-all`` beside the engine's sign-off, ``make
+handoff``, and ``signoff run --release`` at both levels (``-j 6`` for the
+engine, ``-j 8`` for the top, in ``build/signoff/engine-rel-2`` and
+``build/signoff/top-rel-2``), beside a CI rehearsal of the same commit.
+
+=============== =========================== ===========================
+Level           normal run                  ``--release``
+=============== =========================== ===========================
+stripe_engine   SIGNOFF OPEN: 29 passed,    SIGNOFF FAIL: 29 passed,
+                open: mutants; record 18    failed: mutants; record 18
+                of 18                       of 18
+portolan_tmo    SIGNOFF OPEN: 30 passed,    SIGNOFF FAIL: 30 passed,
+                open: levels; record 20     failed: levels; record 20
+                of 20                       of 20
+=============== =========================== ===========================
+
+Both levels' final DEF files are byte for byte those of the release
+build, and every sign-off figure of both reports is equal but the
+simulator's wall time (3.9 and 4.5 s at the engine, 40.0 and 42.1 s at
+the top). The hand-off manifests give the same SHA-256 for every file but
+the GDS, whose files differ only in the date fields of the library and
+structure headers (compared with those fields set to zero). The engine's
+sign-off took 49 minutes and the top's 41, beside the other runs.
+
+``make signoff`` then ran the project's own checks (68 minutes, most of
+it the stricter antenna check). Each gave the figures of section 4:
+floorplan, scan shift, reset X, hold share, flat timing, flat clock and
+the RC fit check passed with the same lines, the stricter antenna check
+passed with no gate failing and none standing, and the IR feed points
+matched the layouts. ``make check-views`` after it printed the same lines
+as in the release build, inputs' names aside: every check passes but the
+top's slow model on sign-off's extraction, 0.051 and 0.050 ns at two
+ports against the 0.05 ns bound (row ``view_flat_signoff``).
+
+CI (``.ci/run``, with an empty home) passed on a clean clone of the
+release commit, 13 of 13 steps in 19 minutes.
