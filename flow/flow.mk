@@ -33,8 +33,8 @@ BLOCK_SCRIPTS   := $(ENGINE_SETTINGS) flow/$(ENGINE)/floorplan.tcl flow/$(ENGINE
 # $(call stamp,FILES): sums of FILES into the target, touched only on change
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) && sha256sum $(1) > $$new && \
+	 if cmp -s $$new $@; then rm -f $$new; else chmod 644 $$new && mv -f $$new $@; fi
 endef
 
 # $(call layout,SCRIPT,INPUT[,VARIABLES]): one layout stage, logged
@@ -67,8 +67,8 @@ engine-synth: $(ENGINE_DIR)/synth.v
 
 $(ENGINE_DIR)/rtl.f: FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' $(abspath $(ENGINE_RTL)) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) && printf '%s\n' $(abspath $(ENGINE_RTL)) > $$new && \
+	 if cmp -s $$new $@; then rm -f $$new; else chmod 644 $$new && mv -f $$new $@; fi
 
 $(STAMPS)/synth.sha256: $(ENGINE_DIR)/rtl.f $(ENGINE_RTL) tools/synth.tcl flow/scripts/cell_report.py \
                         $(ENGINE_SETTINGS) $(ENGINE_SDC) $(TECH_TCL) FORCE
@@ -115,6 +115,7 @@ $(ENGINE_DIR)/scan.odb: $(STAMPS)/scan.sha256
 # Placement
 # ===========================================================================
 engine-place:  $(ENGINE_DIR)/detail_place.odb
+engine-spares: $(ENGINE_DIR)/spares.odb
 engine-stitch: $(ENGINE_DIR)/scan_stitch.odb
 
 $(STAMPS)/global_place.sha256: $(ENGINE_DIR)/scan.odb flow/scripts/global_place.tcl $(FLOW_SCRIPTS) \
@@ -138,12 +139,20 @@ engine-netlist: $(ENGINE_DIR)/scan_stitch.v
 $(ENGINE_DIR)/%.v: $(ENGINE_DIR)/%.odb flow/scripts/netlist.tcl $(FLOW_SCRIPTS)
 	$(call layout,netlist,$<)
 
-$(STAMPS)/detail_place.sha256: $(ENGINE_DIR)/scan_stitch.odb flow/scripts/detail_place.tcl \
+# Spare cell clusters in the placement's white space
+$(STAMPS)/spares.sha256: $(ENGINE_DIR)/scan_stitch.odb flow/scripts/spares.tcl \
+                         $(FLOW_SCRIPTS) $(ENGINE_SETTINGS) $(ENGINE_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(ENGINE_DIR)/spares.odb: $(STAMPS)/spares.sha256
+	$(call layout,spares,$(ENGINE_DIR)/scan_stitch.odb)
+
+$(STAMPS)/detail_place.sha256: $(ENGINE_DIR)/spares.odb flow/scripts/detail_place.tcl \
                                $(FLOW_SCRIPTS) $(ENGINE_SETTINGS) $(ENGINE_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(ENGINE_DIR)/detail_place.odb: $(STAMPS)/detail_place.sha256
-	$(call layout,detail_place,$(ENGINE_DIR)/scan_stitch.odb)
+	$(call layout,detail_place,$(ENGINE_DIR)/spares.odb)
 
 # ===========================================================================
 # Clock tree, routing and final layout
@@ -280,8 +289,8 @@ $(ENGINE_DIR)/views.sdc: $(ENGINE_SDC)
 $(STAMPS)/views.sha256: $(ENGINE_DIR)/detail_place.odb $(ENGINE_DIR)/views.sdc flow/scripts/views.tcl \
                         $(FLOW_SCRIPTS) $(ENGINE_SETTINGS) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ENGINE_DIR)/$(view_stage).odb $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) && sha256sum $(ENGINE_DIR)/$(view_stage).odb $(filter-out FORCE,$^) > $$new && \
+	 if cmp -s $$new $@; then rm -f $$new; else chmod 644 $$new && mv -f $$new $@; fi
 
 $(ENGINE_DIR)/views/$(ENGINE)_%.lib: $(STAMPS)/views.sha256
 	@mkdir -p $(ENGINE_DIR)/logs

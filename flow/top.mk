@@ -35,7 +35,7 @@ TOP_RTL         := rtl/portolan_pkg.sv \
 TOP_SCRIPTS     := flow/scripts/common.tcl $(TOP_SETTINGS) flow/$(TOP)/layer_rc.tcl flow/$(TOP)/clock_margins.tcl \
                    $(TOP_FLOW_SDC)
 
-.PHONY: top-synth top-floorplan top-pdn top-scan top-guides top-place top-timing top-picture top-ci
+.PHONY: top-synth top-floorplan top-pdn top-scan top-guides top-spares top-place top-timing top-picture top-ci
 
 # $(call top_layout,STAGE,SCRIPT,INPUT[,VARIABLES]): one layout stage of the top, logged.
 # Every stage runs through clock_margins.tcl, which holds each clock to its
@@ -61,8 +61,8 @@ top-synth: $(TOP_DIR)/synth.v
 
 $(TOP_DIR)/rtl.f: FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' $(abspath $(TOP_RTL)) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) && printf '%s\n' $(abspath $(TOP_RTL)) > $$new && \
+	 if cmp -s $$new $@; then rm -f $$new; else chmod 644 $$new && mv -f $$new $@; fi
 
 $(TOP_STAMPS)/synth.sha256: $(TOP_DIR)/rtl.f $(TOP_RTL) $(TOP_VIEWS) tools/synth.tcl $(TOP_SETTINGS) \
                             $(TOP_SDC) $(TECH_TCL) FORCE
@@ -111,6 +111,7 @@ $(TOP_DIR)/scan.odb: $(TOP_STAMPS)/scan.sha256
 # ===========================================================================
 top-guides: $(TOP_DIR)/guides.odb
 top-place:  $(TOP_DIR)/detail_place.odb
+top-spares: $(TOP_DIR)/spares.odb
 
 $(TOP_STAMPS)/guides.sha256: $(TOP_DIR)/scan.odb flow/$(TOP)/guides.tcl $(TOP_SCRIPTS) $(TOP_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
@@ -138,12 +139,19 @@ $(TOP_STAMPS)/release.sha256: $(TOP_DIR)/scan_stitch.odb flow/$(TOP)/release.tcl
 $(TOP_DIR)/release.odb: $(TOP_STAMPS)/release.sha256
 	$(call top_layout,release,flow/$(TOP)/release.tcl,$(TOP_DIR)/scan_stitch.odb)
 
-$(TOP_STAMPS)/detail_place.sha256: $(TOP_DIR)/release.odb flow/scripts/detail_place.tcl $(TOP_SCRIPTS) \
+# Spare cell clusters in the placement's white space
+$(TOP_STAMPS)/spares.sha256: $(TOP_DIR)/release.odb flow/scripts/spares.tcl $(TOP_SCRIPTS) $(TOP_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(TOP_DIR)/spares.odb: $(TOP_STAMPS)/spares.sha256
+	$(call top_layout,spares,flow/scripts/spares.tcl,$(TOP_DIR)/release.odb)
+
+$(TOP_STAMPS)/detail_place.sha256: $(TOP_DIR)/spares.odb flow/scripts/detail_place.tcl $(TOP_SCRIPTS) \
                                    $(TOP_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(TOP_DIR)/detail_place.odb: $(TOP_STAMPS)/detail_place.sha256
-	$(call top_layout,detail_place,flow/scripts/detail_place.tcl,$(TOP_DIR)/release.odb)
+	$(call top_layout,detail_place,flow/scripts/detail_place.tcl,$(TOP_DIR)/spares.odb)
 
 # ===========================================================================
 # Placed timing report and picture
@@ -260,13 +268,13 @@ $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.
 # GDS merged by KLayout from the final DEF, the kit's layouts and the engine's
 $(TOP_DIR)/lef.list: $(TECH_DIR)/lef.list FORCE
 	@mkdir -p $(@D)
-	@{ cat $<; echo $(abspath $(ENGINE_VIEWS)/$(ENGINE).lef); } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) && { cat $<; echo $(abspath $(ENGINE_VIEWS)/$(ENGINE).lef); } > $$new && \
+	 if cmp -s $$new $@; then rm -f $$new; else chmod 644 $$new && mv -f $$new $@; fi
 
 $(TOP_DIR)/gds.list: $(TECH_DIR)/gds.list FORCE
 	@mkdir -p $(@D)
-	@{ cat $<; echo $(abspath $(ENGINE_GDS)); } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) && { cat $<; echo $(abspath $(ENGINE_GDS)); } > $$new && \
+	 if cmp -s $$new $@; then rm -f $$new; else chmod 644 $$new && mv -f $$new $@; fi
 
 $(TOP_STAMPS)/gds.sha256: $(TOP_DIR)/final.def flow/scripts/merge_gds.py $(TOP_DIR)/lef.list $(TOP_DIR)/gds.list \
                           $(ENGINE_GDS) FORCE

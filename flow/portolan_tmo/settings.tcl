@@ -81,6 +81,8 @@ set grid(tm1_offset)        9.12       ;# first strap a quarter pitch inside the
 set grid(tm2_width)         8.00       ;# TopMetal2 straps, power only: 0.91% drop at 4 um when fed at their ends (top-full-6), and 32% of the layer for its 25% minimum density
 set grid(tm2_pitch)         50.40      ;# 27 vias a net on each engine strap, for the 1.0% drop share
 set grid(tm2_offset)        12.60      ;# first strap a quarter pitch above the south edge
+set grid(thin_box)          {0 0 7144.32 196.56} ;# the spine under the engines, where the crossing traffic peaks
+set grid(thin_keep)         3          ;# a strap's stacks on one rail of its net in three there
 set grid(sram_cells)        RM_IHPSG13_2P_512x32_c2_bm_bist
 set grid(sram_m5_width)     1.60       ;# Metal5 straps across the banks' Metal4 supply pins
 set grid(sram_m5_pitch)     15.12      ;# at least two VDD! crossings in its 47 um pin band
@@ -149,6 +151,34 @@ set margin(release)       -0.43        ;# regions dropped, nothing moved
 set margin(detail_place)  -0.43        ;# the same once legal
 set place(density)        0.60         ;# local target, so the bank section's logic stays compact
 set place(padding)        1            ;# one site either side of each cell for pin access
+
+# ===========================================================================
+# Spare cells
+# ===========================================================================
+# Clusters on a square grid, so that every cell has one within a pitch
+# (Manhattan).  Their size and pitch are derived in the specification.
+set margin(spares)        -0.43        ;# as after global placement
+set spares(pitch)         151.2        ;# forty rows
+set spares(reach)         151.2        ;# farthest spare that a metal-only ECO may take
+set spares(clearance)     15.0         ;# cluster centre from a macro's halo or a kept-out box
+set spares(kinds) {
+    inv    {sg13g2_inv_1    2}
+    buf    {sg13g2_buf_1    2}
+    nand2  {sg13g2_nand2_1  2}
+    nor2   {sg13g2_nor2_1   2}
+    a21oi  {sg13g2_a21oi_1  1}
+    o21ai  {sg13g2_o21ai_1  1}
+    xor2   {sg13g2_xor2_1   1}
+    mux2   {sg13g2_mux2_1   1}
+    sdff   {sg13g2_sdfrbp_1 2}
+}
+set spares(tie_low)       sg13g2_tielo
+set spares(tie_high)      sg13g2_tiehi
+set spares(tie_fanout)    8            ;# the kit's Liberty fanout limit
+set spares(high_pins)     {RESET_B}
+set spares(clock)         core_clk
+set spares(clock_pin)     CLK
+set spares(keepout)       {}           ;# boxes in um, x0 y0 x1 y1
 
 # ===========================================================================
 # Clock tree

@@ -79,7 +79,7 @@ proc check_margin {stage {scope all}} {
         }
         set wns [get_property [lindex $paths 0] slack]
     }
-    set tns [total_negative_slack -max]
+    set tns [margin_tns $scope]
     report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
         > $out_dir/reports/$stage.timing.rpt
     report_checks -path_delay min -group_path_count 5 >> $out_dir/reports/$stage.timing.rpt
@@ -97,6 +97,20 @@ proc check_margin {stage {scope all}} {
     }
 }
 
+# Total negative setup slack over the paths that the margin judges: every
+# endpoint, or before placement the register-to-register paths of the main
+# clock, one path an endpoint
+proc margin_tns {scope} {
+    global design
+    if {$scope eq "all"} { return [total_negative_slack -max] }
+    set tns 0.0
+    foreach path [find_timing_paths -from [all_registers] -to [all_registers] -path_group $design(clock) \
+                      -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+        set tns [expr {$tns + [get_property $path slack]}]
+    }
+    return $tns
+}
+
 # Standard-cell and macro area of the placed design
 proc cell_area {{kind std}} {
     set area 0
@@ -107,6 +121,21 @@ proc cell_area {{kind std}} {
     }
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     return [expr {double($area) / $dbu / $dbu}]
+}
+
+# Spare cells and their tie nets kept from repair and resizing.  The flops
+# stay free until the tree has taken them as sinks, since the tree builder
+# stops on a flop it may not touch.
+proc hold_spares {{flops 0}} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {![string match spare_c* [$inst getName]]} continue
+        if {!$flops && [string match spare_c*_sdff_* [$inst getName]]} continue
+        $inst setDoNotTouch 1
+    }
+    foreach net [$block getNets] {
+        if {[string match spare_c* [$net getName]]} { $net setDoNotTouch 1 }
+    }
 }
 
 # Stop on a finding that a check reports

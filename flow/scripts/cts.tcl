@@ -20,6 +20,7 @@ if {![info exists place(port_buffers)] || $place(port_buffers) ne "stitch"} {
 set clock_buffers [lsearch -all -inline -regexp $tech(clock_cells) {_(buf|inv)_}]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $cts(root_buffer) \
     -sink_clustering_size $cts(leaf_fanout) -max_skew $cts(max_skew)
+hold_spares 1
 
 # Port budgets follow the tree
 set ::clock_tree_built 1

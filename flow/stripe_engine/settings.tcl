@@ -95,6 +95,34 @@ set place(padding)        1            ;# one site either side of each cell for 
 set place(port_buffers)   stitch       ;# with the chains, so the placed views drive the top
 
 # ===========================================================================
+# Spare cells
+# ===========================================================================
+# Clusters on a square grid, so that every cell has one within a pitch
+# (Manhattan).  Their size and pitch are derived in the specification.
+set margin(spares)        -0.43        ;# as after global placement
+set spares(pitch)         151.2        ;# forty rows
+set spares(reach)         151.2        ;# farthest spare that a metal-only ECO may take
+set spares(clearance)     15.0         ;# cluster centre from a macro's halo or a kept-out box
+set spares(kinds) {
+    inv    {sg13g2_inv_1    2}
+    buf    {sg13g2_buf_1    2}
+    nand2  {sg13g2_nand2_1  2}
+    nor2   {sg13g2_nor2_1   2}
+    a21oi  {sg13g2_a21oi_1  1}
+    o21ai  {sg13g2_o21ai_1  1}
+    xor2   {sg13g2_xor2_1   1}
+    mux2   {sg13g2_mux2_1   1}
+    sdff   {sg13g2_sdfrbp_1 2}
+}
+set spares(tie_low)       sg13g2_tielo
+set spares(tie_high)      sg13g2_tiehi
+set spares(tie_fanout)    8            ;# the kit's Liberty fanout limit
+set spares(high_pins)     {RESET_B}
+set spares(clock)         core_clk
+set spares(clock_pin)     CLK
+set spares(keepout)       {}           ;# boxes in um, x0 y0 x1 y1
+
+# ===========================================================================
 # Clock tree
 # ===========================================================================
 set margin(cts)               0.00     ;# met with propagated clocks, before any wire is routed
