@@ -576,14 +576,14 @@ define unit_table
 	@mv $@.new $@
 endef
 
-$(UNIT_SIZES_DIR)/$(ENGINE).rst: $(ENGINE_DIR)/rtl.f $(UNIT_FLAT_$(ENGINE)) $(TECH_TCL) FORCE
+$(UNIT_SIZES_DIR)/$(ENGINE).rst: $(ENGINE_DIR)/rtl.f $(UNIT_FLAT_$(ENGINE)) $(ENGINE_DIR)/final.v $(TECH_TCL) FORCE
 	$(call unit_table,$(ENGINE),$(ENGINE_DIR)/rtl.f,$(ENGINE_SETTINGS),$(ENGINE_SDC),,\
-	    $$(cat $(TECH_DIR)/slow.lib.list))
+	    --spares $(ENGINE_DIR)/final.v $$(cat $(TECH_DIR)/slow.lib.list))
 
-$(UNIT_SIZES_DIR)/$(TOP).rst: $(TOP_DIR)/rtl.f $(UNIT_FLAT_$(TOP)) $(TOP_VIEWS) $(TECH_TCL) FORCE
+$(UNIT_SIZES_DIR)/$(TOP).rst: $(TOP_DIR)/rtl.f $(UNIT_FLAT_$(TOP)) $(TOP_DIR)/final.v $(TOP_VIEWS) $(TECH_TCL) FORCE
 	$(call unit_table,$(TOP),$(TOP_DIR)/rtl.f,$(TOP_SETTINGS),$(TOP_SDC),\
 	    FLOW_BLOCK_VIEWS=$(abspath $(ENGINE_VIEWS)),\
-	    --block $(ENGINE) $$(cat $(TECH_DIR)/slow.lib.list) $(ENGINE_VIEWS)/$(ENGINE)_slow.lib)
+	    --spares $(TOP_DIR)/final.v --block $(ENGINE) $$(cat $(TECH_DIR)/slow.lib.list) $(ENGINE_VIEWS)/$(ENGINE)_slow.lib)
 
 unit-sizes: $(UNIT_SIZES_TABLES)
 	@for level in $(ENGINE) $(TOP); do \
@@ -886,3 +886,35 @@ check-views-selftest: $(TECH_TCL)
 	 cat $(call view_sdc,$(TOP)) $(VIEW_CASES)/port_exception.sdc > $$work/port_exception.sdc; \
 	 expect port_exception "port slacks change" exceptions $$work/port_exception.sdc $$work/port_exception; \
 	 exit $$failed
+
+# ===========================================================================
+# Spare cells
+# ===========================================================================
+# Sign-off's checks that the spare flops touch, on the routed layouts of
+# both levels, each run in a folder of its own
+SPARES_CHECKS   := constrained,clocks,crossings,equiv,rtl
+SPARES_TEST_DIR := build/spares_unclocked
+
+.PHONY: spares-trial spares-trial-engine spares-trial-top spares-unclocked-selftest
+
+spares-trial:
+	$(call run_each,spares-trial-engine spares-trial-top)
+
+spares-trial-engine: engine-all
+	signoff run $(ENGINE_SIGNOFF) --only $(SPARES_CHECKS) -j 8 --out $(SIGNOFF_OUT)/$(ENGINE).spares
+
+spares-trial-top: engine-all top-all
+	signoff run signoff/$(TOP).toml --only $(SPARES_CHECKS) -j 8 --out $(SIGNOFF_OUT)/$(TOP).spares
+
+# Spare flops with their clock pins left open, from the engine's spare
+# stage, then the early run on that DEF.  Sign-off must fail the constraint
+# check on registers with no clock.
+spares-unclocked-selftest: $(ENGINE_DIR)/spares.odb
+	@rm -rf $(SPARES_TEST_DIR) && mkdir -p $(SPARES_TEST_DIR)/logs
+	@FLOW_IN=$(abspath $<) FLOW_OUT=$(abspath $(SPARES_TEST_DIR)) \
+	 $(LAYOUT) tests/cases/spares/open_clocks.tcl > $(SPARES_TEST_DIR)/logs/open_clocks.log 2>&1 \
+	 || { tail -20 $(SPARES_TEST_DIR)/logs/open_clocks.log; exit 1; }
+	@signoff run $(ENGINE_SIGNOFF) --early $(SPARES_TEST_DIR)/open_clocks.def --out $(SIGNOFF_OUT)/$(ENGINE).unclocked \
+	    > $(SPARES_TEST_DIR)/logs/early.log 2>&1; \
+	 python3 scripts/expect_check.py $(SIGNOFF_OUT)/$(ENGINE).unclocked/report.json constrained fail \
+	     --item 'clock/*' --text 'register clock pins have no clock'

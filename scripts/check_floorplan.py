@@ -764,6 +764,16 @@ def check_utilization(report, plan, target, design, masters, sites, netlist):
     report.note("utilization", f"{100 * placed / (core_area - footprints):.2f}% with every placed cell, "
                                f"repair, scan and fill included")
 
+    # Spare cells and their ties are placed after synthesis, so the target
+    # leaves them out and they are reported beside it
+    spares = [masters[master_name] for name, (master_name, *_rest) in design.components.items()
+              if name.startswith("spare_c")]
+    if spares:
+        area = sum(master.width * master.height for master in spares)
+        report.note("utilization", f"spare cells and their ties: {len(spares)} cells, {area:.0f} um2, "
+                                   f"{100 * area / (core_area - footprints):.2f}% of the core"
+                                   + (" less hardened blocks" if footprints else ""))
+
 
 def on_rows(design, masters, sites):
     """Placed standard cells whose origin is not on a row's site grid."""

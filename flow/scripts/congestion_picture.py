@@ -5,6 +5,7 @@
 # ---------------------------------------------------------------------------
 
 import argparse
+import fnmatch
 import os
 import re
 import struct
@@ -28,8 +29,9 @@ def read_sizes(lef_paths):
     return sizes
 
 
-def read_def(path, sizes):
+def read_def(path, sizes, mark=None):
     die = None
+    marked = []
     dbu = 1000.0
     cells = []
     macros = []
@@ -67,9 +69,13 @@ def read_def(path, sizes):
                     width, height = height, width
                 box = (int(x) / dbu, int(y) / dbu, int(x) / dbu + width, int(y) / dbu + height)
                 (macros if height > 20.0 else cells).append(box)
+                if mark and fnmatch.fnmatchcase(name, mark):
+                    marked.append(box)
     if die is None:
         sys.exit(f"Error: no DIEAREA in {path}")
-    return die, cells, macros, blockages
+    if mark and not marked:
+        sys.exit(f"Error: no component of {path} matches {mark}")
+    return die, cells, macros, blockages, marked
 
 
 def read_overflow(path):
@@ -102,10 +108,11 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--congestion", required=True)
     parser.add_argument("--width", type=int, default=1200)
+    parser.add_argument("--mark", help="components whose names match, drawn in orange")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    die, cells, macros, blockages = read_def(args.def_file, read_sizes(args.lef))
+    die, cells, macros, blockages, marked = read_def(args.def_file, read_sizes(args.lef), args.mark)
     overflow = read_overflow(args.congestion)
     scale = args.width / (die[2] - die[0])
     width = args.width
@@ -150,6 +157,8 @@ def main():
     for box in macros:
         fill(box, (150, 190, 230))
         fill(box, (40, 80, 140), outline_only=True)
+    for box in marked:
+        fill(box, (255, 140, 0), least=3)
     # Each overflowing edge is also ringed, so that a single one shows
     ring = 8 / scale
     for tracks, lx, ly, ux, uy in overflow:
@@ -164,7 +173,8 @@ def main():
              ("Source", " ".join(os.path.basename(p) for p in (args.def_file, args.congestion)))]
     write_png(args.out, width, height, image, notes)
     print(f"{args.out}: {width} x {height} px, {len(cells)} cells, {len(macros)} macros, "
-          f"{len(overflow)} edges, {sum(e[0] for e in overflow)} tracks over")
+          f"{len(overflow)} edges, {sum(e[0] for e in overflow)} tracks over"
+          + (f", {len(marked)} marked" if args.mark else ""))
 
 
 if __name__ == "__main__":

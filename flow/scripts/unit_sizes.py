@@ -245,6 +245,19 @@ def table(arguments):
     for row in rows_whole:
         total.add(row["size"])
 
+    # Spare cells of the final layout, a class of their own
+    spare_size = None
+    if arguments.spares:
+        spare_size = Size()
+        final = read_modules(arguments.spares)
+        if len(final) != 1:
+            fail(f"expected one flat module in {arguments.spares}, found {len(final)}")
+        spare_cells = [(master, instance) for master, instance in next(iter(final.values()))
+                       if instance.startswith("spare_c")]
+        if not spare_cells:
+            fail(f"no spare cell in {arguments.spares}")
+        spare_size.add(module_size("spares", {"spares": spare_cells}, areas, blocks, {}))
+
     # Table
     def figures(size):
         return (f"{size.cells():,}", f"{size.count['flops']:,}", f"{size.count['logic']:,}",
@@ -262,6 +275,8 @@ def table(arguments):
     heads = ("Unit", "Estimate", "Cells", "Flops", "Logic", "Buffers", "Area um2", "Flops um2", "Logic um2",
              "Buffers um2", "Main reason for the difference")
     numbers = [figures(row["size"]) for row in rows] + [figures(total), figures(flat_size)]
+    if spare_size:
+        numbers.append(figures(spare_size))
     widths = [max(12, *(len(label) for label in labels)), 8]
     widths += [max(len(heads[2 + i]), *(len(entry[i]) for entry in numbers)) for i in range(8)]
     widths += [REASON_WIDTH]
@@ -291,6 +306,13 @@ def table(arguments):
     estimates = sum(row["estimate"] or 0 for row in rows_whole)
     out.append(line(("units kept", f"{estimates:,}") + figures(total) + ("",)))
     out.append(line(("flat netlist", "") + figures(flat_size) + ("",)))
+    if spare_size:
+        out.append(rule.replace("=", "-"))
+        reason = wrap("Added at layout in clusters, inputs tied, outputs open; tie cells count as logic.",
+                      widths[-1])
+        out.append(line(("spare cells (layout)", "-") + figures(spare_size) + (reason[0],)))
+        for more in reason[1:]:
+            out.append(line(("",) * (len(widths) - 1) + (more,)))
     out.append(rule)
     print("\n".join(out))
 
@@ -349,6 +371,7 @@ def main():
     make.add_argument("--flat", required=True)
     make.add_argument("--commit", required=True)
     make.add_argument("--block", action="append", default=[])
+    make.add_argument("--spares", help="final netlist whose spare cells get a row of their own")
     make.add_argument("liberty", nargs="+")
     place = commands.add_parser("splice")
     place.add_argument("--level", required=True)
