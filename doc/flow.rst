@@ -80,7 +80,14 @@ and the ECO stage judges first on sign-off's own extraction.
 stops the stage with an error when the worst setup slack lies below the
 stage's margin. Before global placement it judges only paths between
 registers of the level's clock, because port, reset and scan-enable nets
-are left unbuffered until placement builds their trees. ``check_hold`` in
+are left unbuffered until placement builds their trees. The summary's
+WNS and TNS come from the same paths as the margin (``margin_paths``):
+``registers`` takes the worst path to each register endpoint from another
+register of the level's clock, and ``all`` every endpoint. The run table
+carries these figures; in its rows recorded before release 1.1 the
+floorplan, pdn, scan and guides stages gave the TNS of every endpoint
+beside the registers' WNS, and those TNS figures are corrected to 0.000,
+which a positive WNS on the same paths implies, with a note in the row. ``check_hold`` in
 ``flow/scripts/corners.tcl`` holds the worst hold slack over both corners
 to the hold margin. The synthesis margin is held against the synthesis
 tool's own layout estimate (``tools/README.rst``, section 3).
@@ -122,15 +129,15 @@ from the engine's final database once it exists and from the placed one
 before, or from a saved set given with ``make ENGINE_VIEWS=FOLDER``, which
 is then taken as it stands.
 
-Run one make at a time in a build folder. The stamp rules run on every
-make and write ``STAGE.sha256.new`` before moving it into place, so two
-makes that reach the same stamp at once collide: in the release 1.0
-confirming build a ``make check-antenna-strict`` started beside ``make
-handoff`` stopped at once on the engine's floorplan stamp (the handoff
-was not affected). A make may run beside a sign-off run, which reads the
-build but runs no stamp rule: the release builds made the top's layout
-while ``make signoff`` was inside the engine's sign-off, and that make
-had ended before ``make signoff`` reached the top's stamps.
+Each stamp rule writes its new sums to a temporary file of a unique name
+(``mktemp``) and moves it over the stamp only when the sums differ, so two
+makes that reach the same stamp at once no longer collide on a shared
+``STAGE.sha256.new``, as a ``make check-antenna-strict`` started beside
+``make handoff`` did in the release 1.0 confirming build. Two makes that
+both find a stage out of date still both build it, so a second make in a
+build folder is safe only for targets that the first one does not
+rebuild. A make may run beside a sign-off run, which reads the build but
+runs no stamp rule.
 
 2. Technology set-up
 ====================

@@ -20,9 +20,9 @@ top-rc-2,2026-12-21,55596c7,portolan_tmo,final,,,0.414,0.000,,0.069,5046,0,11945
 engine-rc-2,2026-12-21,41b5059,stripe_engine,final,,,0.934,0.000,,0.095,3,0,647466.8,committed layer RC (mean of two fits); RC check fails only on Metal1 C (0.847); 217 of 217 endpoints within 4%
 top-rc-3,2026-12-21,41b5059,portolan_tmo,final,,,0.399,0.000,,0.091,4878,0,1204103.0,"committed layer RC (mean of three fits) on engine-rc-2; RC check passes, 214 of 214 endpoints within 4%"
 engine-full-8,2026-12-21,d37d17e,stripe_engine,synthesis,estimate,-0.900,0.106,,,,,,,
-engine-full-8,2026-12-21,d37d17e,stripe_engine,floorplan,registers,-0.900,1.219,-8691.627,,,,,505270.5,
-engine-full-8,2026-12-21,d37d17e,stripe_engine,pdn,registers,-0.900,1.219,-8691.627,,,,,505270.5,
-engine-full-8,2026-12-21,d37d17e,stripe_engine,scan,registers,-0.900,1.064,-198027.797,,,,,586885.8,
+engine-full-8,2026-12-21,d37d17e,stripe_engine,floorplan,registers,-0.900,1.219,0.000,,,,,505270.5,tns_ns corrected from -8691.627 (every endpoint) to the register paths that wns_ns and the margin judge
+engine-full-8,2026-12-21,d37d17e,stripe_engine,pdn,registers,-0.900,1.219,0.000,,,,,505270.5,tns_ns corrected from -8691.627 (every endpoint) to the register paths that wns_ns and the margin judge
+engine-full-8,2026-12-21,d37d17e,stripe_engine,scan,registers,-0.900,1.064,0.000,,,,,586885.8,tns_ns corrected from -198027.797 (every endpoint) to the register paths that wns_ns and the margin judge
 engine-full-8,2026-12-21,d37d17e,stripe_engine,global_place,all,-0.430,0.979,0.000,,,,,619717.4,
 engine-full-8,2026-12-21,d37d17e,stripe_engine,scan_stitch,all,-0.430,0.775,0.000,,,,,621700.5,
 engine-full-8,2026-12-21,d37d17e,stripe_engine,detail_place,all,-0.430,0.883,0.000,,,,,621484.6,
@@ -33,8 +33,8 @@ engine-full-8,2026-12-21,d37d17e,stripe_engine,final,all,0.000,0.748,0.000,0.000
 top-full-6,2026-12-21,d37d17e,portolan_tmo,synthesis,estimate,-0.900,0.052,,,,,,,
 top-full-6,2026-12-21,d37d17e,portolan_tmo,floorplan,registers,-0.900,0.589,0.000,,,,,871637.8,
 top-full-6,2026-12-21,d37d17e,portolan_tmo,pdn,registers,-0.900,0.589,0.000,,,,,871637.8,
-top-full-6,2026-12-21,d37d17e,portolan_tmo,scan,registers,-0.900,0.574,-544326.254,,,,,1024706.0,
-top-full-6,2026-12-21,d37d17e,portolan_tmo,guides,registers,-0.900,0.574,-544326.254,,,,,1036430.6,
+top-full-6,2026-12-21,d37d17e,portolan_tmo,scan,registers,-0.900,0.574,0.000,,,,,1024706.0,tns_ns corrected from -544326.254 (every endpoint) to the register paths that wns_ns and the margin judge
+top-full-6,2026-12-21,d37d17e,portolan_tmo,guides,registers,-0.900,0.574,0.000,,,,,1036430.6,tns_ns corrected from -544326.254 (every endpoint) to the register paths that wns_ns and the margin judge
 top-full-6,2026-12-21,d37d17e,portolan_tmo,global_place,all,-0.430,0.378,0.000,,,,,1179652.1,
 top-full-6,2026-12-21,d37d17e,portolan_tmo,scan_stitch,all,-0.430,0.380,0.000,,,,,1180824.2,
 top-full-6,2026-12-21,d37d17e,portolan_tmo,release,all,-0.430,0.380,0.000,,,,,1180824.2,
@@ -46,9 +46,9 @@ top-full-6,2026-12-21,d37d17e,portolan_tmo,final,all,0.000,0.332,0.000,0.000,0.0
 route-congestion-1,2026-12-21,f5f90dd,stripe_engine,detail_route,all,0.000,0.758,0.000,0.000,0.088,1,0,646799.1,cell-free corridor east of the SRAM column; XOR net no longer detoured; engine half of the RC fit check passes 208 of 208; overflow is that of global route
 route-congestion-1,2026-12-21,6de8c02,portolan_tmo,detail_route,all,0.000,0.403,0.000,0.000,0.035,2,0,1191044.7,queue logic joins the queue region; on the route-congestion-1 engine views; global route setup +0.327; overflow is that of global route
 engine-full-9,2026-12-21 12:31,8fdafe2,stripe_engine,synthesis,estimate,-0.900,0.106,,,,,,,
-engine-full-9,2026-12-21 12:31,8fdafe2,stripe_engine,floorplan,registers,-0.900,1.219,-8691.627,,,,,505270.5,
-engine-full-9,2026-12-21 12:31,8fdafe2,stripe_engine,pdn,registers,-0.900,1.219,-8691.627,,,,,505270.5,
-engine-full-9,2026-12-21 12:31,8fdafe2,stripe_engine,scan,registers,-0.900,1.064,-198027.797,,,,,586885.8,
+engine-full-9,2026-12-21 12:31,8fdafe2,stripe_engine,floorplan,registers,-0.900,1.219,0.000,,,,,505270.5,tns_ns corrected from -8691.627 (every endpoint) to the register paths that wns_ns and the margin judge
+engine-full-9,2026-12-21 12:31,8fdafe2,stripe_engine,pdn,registers,-0.900,1.219,0.000,,,,,505270.5,tns_ns corrected from -8691.627 (every endpoint) to the register paths that wns_ns and the margin judge
+engine-full-9,2026-12-21 12:31,8fdafe2,stripe_engine,scan,registers,-0.900,1.064,0.000,,,,,586885.8,tns_ns corrected from -198027.797 (every endpoint) to the register paths that wns_ns and the margin judge
 engine-full-9,2026-12-21 12:31,8fdafe2,stripe_engine,global_place,all,-0.430,0.960,0.000,,,,,619949.6,
 engine-full-9,2026-12-21 12:31,8fdafe2,stripe_engine,scan_stitch,all,-0.430,0.880,0.000,,,,,622018.1,
 engine-full-9,2026-12-21 12:31,8fdafe2,stripe_engine,detail_place,all,-0.430,0.934,0.000,,,,,622393.6,
@@ -60,8 +60,8 @@ engine-full-9,2026-12-21 12:31,8fdafe2,stripe_engine,eco,all,0.000,0.324,0.000,0
 top-full-7,2026-12-21 12:31,8fdafe2,portolan_tmo,synthesis,estimate,-0.900,0.008,,,,,,,
 top-full-7,2026-12-21 12:31,8fdafe2,portolan_tmo,floorplan,registers,-0.900,0.628,0.000,,,,,868932.5,
 top-full-7,2026-12-21 12:31,8fdafe2,portolan_tmo,pdn,registers,-0.900,0.628,0.000,,,,,868932.5,
-top-full-7,2026-12-21 12:31,8fdafe2,portolan_tmo,scan,registers,-0.900,0.612,-544001.834,,,,,1022029.7,
-top-full-7,2026-12-21 12:31,8fdafe2,portolan_tmo,guides,registers,-0.900,0.612,-544001.834,,,,,1033738.1,
+top-full-7,2026-12-21 12:31,8fdafe2,portolan_tmo,scan,registers,-0.900,0.612,0.000,,,,,1022029.7,tns_ns corrected from -544001.834 (every endpoint) to the register paths that wns_ns and the margin judge
+top-full-7,2026-12-21 12:31,8fdafe2,portolan_tmo,guides,registers,-0.900,0.612,0.000,,,,,1033738.1,tns_ns corrected from -544001.834 (every endpoint) to the register paths that wns_ns and the margin judge
 top-full-7,2026-12-21 12:31,8fdafe2,portolan_tmo,global_place,all,-0.430,0.401,0.000,,,,,1172973.3,
 top-full-7,2026-12-21 12:31,8fdafe2,portolan_tmo,scan_stitch,all,-0.430,0.405,0.000,,,,,1174091.0,
 top-full-7,2026-12-21 12:31,8fdafe2,portolan_tmo,release,all,-0.430,0.405,0.000,,,,,1174091.0,
