@@ -569,6 +569,72 @@ At the top, chains 0 to 7 are the engines' chains, two an engine
 (``u_engineK`` on ``scan_in[2k+1:2k]``). ``scan_en`` reaches every scan flop
 through a buffer tree.
 
+7.6 Spare cells
+---------------
+
+Each level carries spare cells, so that a logic fix after the base layers
+are taped out can be made in metal alone. The spares stand in clusters on
+a square grid over the standard-cell area, placed after global placement
+in the placement's white space, with every input tied and every output
+open. A fix takes the spares of the nearest cluster, and its reach is the
+distance from the pins that it joins to that cluster.
+
+The reach follows from the delay that an ECO net may add. A spare at
+distance d adds about 2d of wire (to the spare and back) on Metal2 and
+Metal3, at about 0.145 fF/um with the levels' fitted layer values. At the
+slow corner a drive-1 gate gains about 4.5 ps for each fF of load
+(``sg13g2_nand2_1``: 0.13 ns at 23 fF against 0.03 ns at 1 fF), so each um
+of reach costs about 1.3 ps, and a reach of 151.2 um about 0.2 ns a spare
+stage. A fix of two spare stages then costs about 0.6 ns with the gates'
+own delay, which fits the slack of any path but the few slowest of either
+level. On a square grid of pitch p, no point lies farther than p from the
+nearest grid point (p/2 in x and in y), so the pitch equals the reach:
+151.2 um, forty rows and 315 sites.
+
+A cluster holds the gates that a logic fix most often needs and two scan
+flops, as listed below. Each input is tied low, except the flops' resets,
+which are tied high, through the kit's tie cells with at most eight pins a
+tie cell (the Liberty fan-out limit), which takes four low and one high
+tie cell a cluster. The flops' clock pins are on ``core_clk`` ahead of the
+clock tree, so that each flop is a sink of a nearby leaf and a fix can use
+it without touching the tree. A trial sign-off run of the checks that the
+flops touch (constrained, clocks, crossings, equiv and rtl) passed at both
+levels with the flops clocked, while the same flops with their clocks tied
+low failed the constraint check (Portolan-TMO design review, section 6).
+
+============ ==================== ===== ========
+Kind         Cell                 Count Area um2
+============ ==================== ===== ========
+inverter     ``sg13g2_inv_1``     2     10.9
+buffer       ``sg13g2_buf_1``     2     14.5
+NAND         ``sg13g2_nand2_1``   2     14.5
+NOR          ``sg13g2_nor2_1``    2     14.5
+AOI          ``sg13g2_a21oi_1``   1     9.1
+OAI          ``sg13g2_o21ai_1``   1     9.1
+XOR          ``sg13g2_xor2_1``    1     14.5
+multiplexer  ``sg13g2_mux2_1``    1     18.1
+scan flop    ``sg13g2_sdfrbp_1``  2     137.9
+tie cells    ``sg13g2_tielo``,    5     36.3
+             ``sg13g2_tiehi``
+total                             19    279.4
+============ ==================== ===== ========
+
+A grid point takes a cluster where a row runs under it and no macro's
+keep-out ring lies within 15 um. The counts below come from the flow's
+spare stage. The spares are fixed in place once legal, kept out of every
+repair and resizing, and stand outside the scan chains, which are stitched
+before they are placed. The floorplan check still judges the synthesized
+cells' utilization of section 7.1 and reports the spares' area beside it.
+
+=================== ======== ====== ========== ========== ==============
+Level               Clusters Spares Tie cells  Area um2   Share of cells
+=================== ======== ====== ========== ========== ==============
+``stripe_engine``   61       854    305        17,045     2.7%
+``portolan_tmo``    101      1,414  505        28,221     2.3%
+=================== ======== ====== ========== ========== ==============
+
+The share is over the standard-cell area of the spare stage's database.
+
 8. Timing budgets
 =================
 

@@ -106,14 +106,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--congestion", required=True)
+    parser.add_argument("--congestion", help="the router's congestion report, written only where an edge is over")
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--mark", help="components whose names match, drawn in orange")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     die, cells, macros, blockages, marked = read_def(args.def_file, read_sizes(args.lef), args.mark)
-    overflow = read_overflow(args.congestion)
+    overflow = read_overflow(args.congestion) if args.congestion else []
     scale = args.width / (die[2] - die[0])
     width = args.width
     height = max(1, round((die[3] - die[1]) * scale))
@@ -170,7 +170,7 @@ def main():
 
     # The picture names its generator and inputs, since it is committed
     notes = [("Software", "flow/scripts/congestion_picture.py"),
-             ("Source", " ".join(os.path.basename(p) for p in (args.def_file, args.congestion)))]
+             ("Source", " ".join(os.path.basename(p) for p in (args.def_file, args.congestion) if p))]
     write_png(args.out, width, height, image, notes)
     print(f"{args.out}: {width} x {height} px, {len(cells)} cells, {len(macros)} macros, "
           f"{len(overflow)} edges, {sum(e[0] for e in overflow)} tracks over"
