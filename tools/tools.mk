@@ -15,6 +15,10 @@ SYNTHESIZE_UNITS := gatesyn tools/synth_units.tcl
 # Layout: LAYOUT SCRIPT, with the stage's inputs in FLOW_* variables
 LAYOUT        := laypnr -exit -no_splash -threads $(THREADS)
 
+# Detailed routing of a metal-only ECO (FLOW_ROUTE_OPTIONS): antennas are
+# cured by metal bridges alone, so that the router adds no repeater
+ROUTE_METAL_ONLY := -bridge_antennas
+
 # Simulation and equivalence, with the word-level reference of the RTL
 SIMULATE      := poppy sim
 EQUIVALENCE   := eqcheck
