@@ -2,7 +2,8 @@
 # portolan_tmo.toml  Sign-off configuration of the Portolan-TMO top
 # ===========================================================================
 
-include = ["signoff/portolan_tmo.limits.toml", "signoff/portolan_tmo.sources.toml"]
+include = ["signoff/portolan_tmo.limits.toml", "signoff/portolan_tmo.sources.toml",
+           "signoff/portolan_tmo.common.toml"]
 design  = "designs/portolan_tmo.json"
 
 # Views of the placed engine; -D engine_views=FOLDER points at another build.
@@ -16,108 +17,3 @@ layout       = "final"
 synth = "build/portolan_tmo/synth.v"
 def   = "build/portolan_tmo/$layout.def"
 gds   = "build/portolan_tmo/$layout.gds"
-
-# ===========================================================================
-# Modes
-# ===========================================================================
-[[mode]]
-name = "func"
-sdc  = ["constraints/portolan_tmo/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/portolan_tmo/shift.sdc"]
-
-# ===========================================================================
-# Macros
-# ===========================================================================
-# Line buffers, inside each engine
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-# Grid banks
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-# Stripe engine, hardened once and placed four times.  Its own sign-off
-# report is named so that a top run with its own --out still finds it.
-[[macro]]
-name   = "stripe_engine"
-lef    = "$engine_views/stripe_engine.lef"
-gds    = "$engine_views/stripe_engine.gds"
-report = "build/signoff/stripe_engine/report.json"
-
-[macro.lib]
-slow    = "$engine_views/stripe_engine_slow.lib"
-typical = "$engine_views/stripe_engine_typical.lib"
-fast    = "$engine_views/stripe_engine_fast.lib"
-
-# ===========================================================================
-# Rule decks
-# ===========================================================================
-# The kit's main decks run in full.  Its extra rules are left out, as a
-# release run leaves them out for a design of over 10,000 cells: in run
-# top-drc-4 the front-end deck of the extra rules (NW to CntB) and the
-# latch-up deck (LU.c, LU.c1) had not ended after 1 h 45 min on the top's
-# merged GDS, while the other four extra decks ended with no marker.  The
-# engine's own run keeps every extra rule.
-[decks]
-extra_rules = false
-
-# ===========================================================================
-# Clock-domain crossings
-# ===========================================================================
-# FIFO pointers
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ingress_fifo*.write_gray", "u_ingress_fifo*.read_gray",
-          "u_egress_fifo*.write_gray",  "u_egress_fifo*.read_gray"]
-reason = "Gray-coded FIFO pointers, each into a two-flop synchronizer in the other clock's domain"
-
-# FIFO words
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ingress_fifo*.memory", "u_egress_fifo*.memory"]
-reason = "a FIFO word is read only after the synchronized write pointer shows it written"
-
-# Reset of one domain seen by the other
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_fabric_reset_sync.stage2"]
-reason = "the synchronized fabric reset enters the core domain through u_fabric_reset_to_core"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_core_reset_sync.stage2", "u_fabric_reset_to_core.stage2"]
-reason = "the core logic reset enters the fabric domain through u_core_reset_to_fabric"
-
-# Reset ports
-[[crossing]]
-scheme = "reset"
-from   = ["core_rst_n", "fabric_rst_n"]
-modes  = ["func"]
-reason = "asynchronous reset ports, each only into the reset synchronizer of its own domain"
-
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "fabric_rst_n"]
-modes  = ["shift"]
-reason = "test_mode holds each reset synchronizer's output inactive, so a reset port reaches only that synchronizer's two flops"
-
-# ===========================================================================
-# Scan
-# ===========================================================================
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement, while the engine's RTL ties its scan outputs low"
-
-# ===========================================================================
-# Power
-# ===========================================================================
-# The workload run, over the frames between its measurement marks
-[power]
-workload = "case=workload,seed=1"
-from_ns  = "window_start_ns"
-to_ns    = "window_end_ns"
