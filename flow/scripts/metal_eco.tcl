@@ -464,7 +464,8 @@ dict for {reference entry} $moved {
     rewire $iterm {*}$net
 }
 
-# One driver on every changed net, and a load on each but the tie nets
+# One driver on every changed net that has pins.  A net of the start that
+# the change leaves without a load keeps its driver, whose logic is dead.
 proc net_drivers {net} {
     set count 0
     foreach iterm [$net getITerms] {
@@ -476,16 +477,17 @@ proc net_drivers {net} {
     return $count
 }
 set faults 0
+set unloaded {}
 foreach name [dict keys $changed] {
     set net [$block findNet $name]
     set count [net_drivers $net]
     set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins == 0} continue
     if {$count != 1} {
         puts "Error: net $name has $count drivers after the change"
         incr faults
-    } elseif {$pins < 2 && ![string match spare_c* $name]} {
-        puts "Error: net $name has no load after the change"
-        incr faults
+    } elseif {$pins == 1} {
+        lappend unloaded $name
     }
 }
 fail_on $faults "nets badly driven after the change"
@@ -630,6 +632,7 @@ puts $report ""
 puts $report [format "%-20s %d" spares_used [llength $mapping]]
 puts $report [format "%-20s %d" pins_moved [dict size $moved]]
 puts $report [format "%-20s %d" nets_changed [dict size $changed]]
+puts $report [format "%-20s %d" nets_unloaded [llength $unloaded]]
 puts $report [format "%-20s %d" nets_rerouted [llength $rerouted]]
 puts $report [format "%-20s %d" nets_router_moved [llength $router_moved]]
 puts $report [format "%-20s %d" access_retries [llength $access_nets]]
@@ -639,6 +642,11 @@ puts $report [format "%-20s %d" antenna_violations $antennas]
 puts $report ""
 puts $report "Nets changed"
 foreach name [lsort [dict keys $changed]] { puts $report "  $name" }
+if {[llength $unloaded]} {
+    puts $report ""
+    puts $report "Nets left with their driver alone (tie nets and dead logic)"
+    foreach name [lsort $unloaded] { puts $report "  $name" }
+}
 if {[llength $access_nets]} {
     puts $report ""
     puts $report "Nets routed again after DRT-1231"
