@@ -918,3 +918,34 @@ spares-unclocked-selftest: $(ENGINE_DIR)/spares.odb
 	    > $(SPARES_TEST_DIR)/logs/early.log 2>&1; \
 	 python3 scripts/expect_check.py $(SIGNOFF_OUT)/$(ENGINE).unclocked/report.json constrained fail \
 	     --item 'clock/*' --text 'register clock pins have no clock'
+
+# ===========================================================================
+# Full DRC of the top
+# ===========================================================================
+# Every deck of the kit, the extra rules included, on the top's final GDS,
+# once a release.  The layout must be the one that the top's sign-off run
+# judged: its GDS and DEF are compared with that run's inputs before the
+# run starts, and the GDS with the full run's own inputs after it ends.
+DRC_FULL_SIGNED ?= $(SIGNOFF_OUT)/$(TOP)/report.json
+DRC_FULL_OUT    := $(SIGNOFF_OUT)/$(TOP).drc_full
+DRC_FULL_DIR    := build/drc_full
+
+.PHONY: drc-full-top drc-full-top-selftest
+
+drc-full-top:
+	@python3 scripts/same_layout.py --signed $(DRC_FULL_SIGNED) $(TOP_DIR)/final.gds $(TOP_DIR)/final.def
+	@git log -1 --format='drc-full-top: commit %H' ; git diff --quiet HEAD -- || echo 'drc-full-top: with uncommitted changes'
+	signoff run signoff/$(TOP).drc_full.toml --only drc -j 4 --out $(DRC_FULL_OUT); status=$$?; \
+	 python3 scripts/same_layout.py --signed $(DRC_FULL_SIGNED) --run $(DRC_FULL_OUT)/report.json \
+	     $(TOP_DIR)/final.gds || exit 1; \
+	 exit $$status
+
+# The comparison must refuse a signed report whose GDS sum is another's
+drc-full-top-selftest:
+	@rm -rf $(DRC_FULL_DIR) && mkdir -p $(DRC_FULL_DIR)
+	@python3 -c "import json, sys; report = json.load(open(sys.argv[1])); \
+	    report['inputs'][sys.argv[2]] = '0' * 64; json.dump(report, open(sys.argv[3], 'w'))" \
+	    $(DRC_FULL_SIGNED) $(TOP_DIR)/final.gds $(DRC_FULL_DIR)/other_layout.json
+	@if python3 scripts/same_layout.py --signed $(DRC_FULL_DIR)/other_layout.json $(TOP_DIR)/final.gds; then \
+	   echo "drc-full-top-selftest: a GDS that the signed run did not judge was taken"; exit 1; \
+	 else echo "drc-full-top-selftest: refused, as expected"; fi

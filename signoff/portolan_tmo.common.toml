@@ -1,5 +1,5 @@
 # ===========================================================================
-# portolan_tmo.common.toml  Top modes, macros, decks, crossings, scan and power
+# portolan_tmo.common.toml  Top modes, macros, crossings, scan and power
 # ===========================================================================
 
 # ===========================================================================
@@ -36,18 +36,6 @@ report = "build/signoff/stripe_engine/report.json"
 slow    = "$engine_views/stripe_engine_slow.lib"
 typical = "$engine_views/stripe_engine_typical.lib"
 fast    = "$engine_views/stripe_engine_fast.lib"
-
-# ===========================================================================
-# Rule decks
-# ===========================================================================
-# The kit's main decks run in full.  Its extra rules are left out, as a
-# release run leaves them out for a design of over 10,000 cells: in run
-# top-drc-4 the front-end deck of the extra rules (NW to CntB) and the
-# latch-up deck (LU.c, LU.c1) had not ended after 1 h 45 min on the top's
-# merged GDS, while the other four extra decks ended with no marker.  The
-# engine's own run keeps every extra rule.
-[decks]
-extra_rules = false
 
 # ===========================================================================
 # Clock-domain crossings
