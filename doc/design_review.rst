@@ -12,7 +12,8 @@ requirements alone. Each finding was worked as a concrete failing case, and
 the plan was changed where the case held. A second review of the plan raised
 four more cases (R1 to R4), which are settled in the specification and the
 interface document. Findings R5 to R16 came from the runs of the
-design. Every finding has a test or a run that covers it. The bench runs
+design, and R17 to R21 from a review of the plan for release 1.1, which
+adds spare cells and a metal-only ECO flow. Every finding has a test or a run that covers it. The bench runs
 named below are those of the Portolan-TMO verification plan.
 
 1. Findings
@@ -127,6 +128,32 @@ R16  A net that crosses an engine's edge minor    None needed so far. A stricter
      higher metal as protection, so an
      engine's gate could be charged
      unseen.
+R17  A test change of the metal-only     serious  Sign-off's frozen check keeps      ECO review target that removes one
+     ECO that removes a tie cell is               base layers, pins and outline      tie cell from a test change and
+     still taken as a metal-only                  against the signed database, and   expects frozen to fail.
+     change.                                      the ECO script cuts a used spare's
+                                                  pins from its tie net and leaves
+                                                  every tie cell in place.
+R18  A spare flip-flop with no clock     serious  The spare flops hang on            Trial sign-off of constrained,
+     leaves registers unclocked, which            ``core_clk`` ahead of the tree, so clocks, crossings, equiv and rtl
+     the constraint checks refuse in one          each is a sink of a nearby leaf.   at both levels; ``make
+     mode or both.                                                                   spares-unclocked-selftest``.
+R19  The spares move the recorded        minor    The release build runs sign-off    Full sign-off of the first build
+     sign-off figures, so the release             with ``--record`` and its          with spares, without ``--record``;
+     build fails ``record`` against               ``runs/signoff.csv`` is committed  the release build and its
+     release 1.0's figures.                       in the release commit, which a     confirming build.
+                                                  second clean build confirms
+                                                  without ``--record``.
+R20  A test change of the ECO flow       serious  The test changes start from a      ECO review target that sums the
+     reaches the final database, the              copy in ``build/metal_eco``, run   final databases, the engine's
+     engine's views or the hand-off.              sign-off with their own            views and the hand-off before
+                                                  configuration and ``--out``, and   and after a test change.
+                                                  the ECO script refuses an output
+                                                  folder beside a signed database.
+R21  The full DRC at the top judges a    minor    The full-DRC run compares the GDS  ``make drc-full-top`` and its
+     layout that is not the release's.            and DEF with the release's         self-test on another run's
+                                                  sign-off report before it starts   report.
+                                                  and its own inputs after it ends.
 ==== =================================== ======== ================================== ===================================
 
 2. Results

@@ -599,8 +599,11 @@ tie cell a cluster. The flops' clock pins are on ``core_clk`` ahead of the
 clock tree, so that each flop is a sink of a nearby leaf and a fix can use
 it without touching the tree. A trial sign-off run of the checks that the
 flops touch (constrained, clocks, crossings, equiv and rtl) passed at both
-levels with the flops clocked, while the same flops with their clocks tied
-low failed the constraint check (Portolan-TMO design review, section 6).
+levels with the flops clocked. With their clock pins left open the same
+flops failed the constraint check in both modes. With the clock pins tied
+low that check passed in an early run, since a constant clock pin leaves
+the flop untimed rather than unclocked, so tying would have hidden the
+flops from timing altogether (Portolan-TMO design review, finding R18).
 
 ============ ==================== ===== ========
 Kind         Cell                 Count Area um2
