@@ -205,8 +205,16 @@ $(ENGINE_DIR)/fill.odb: $(STAMPS)/fill.sha256
 $(ENGINE_DIR)/fill.def $(ENGINE_DIR)/fill.v $(ENGINE_DIR)/fill.spef: $(ENGINE_DIR)/fill.odb
 	@test -f $@
 
-# Sign-off extracts the filled layout from its DEF alone, with no GDS.
-# The ECO reads the slow and the fast corner.
+# Sign-off extracts the filled layout from its DEF alone, with no GDS,
+# and judges its antennas.  The ECO reads the slow and the fast corner and
+# puts a diode at each pin that the antenna check names, so that check may
+# fail here, while parasitics must pass.
+define eco_inputs_ran
+python3 scripts/expect_check.py $(1)/report.json parasitics pass \
+&& { python3 scripts/expect_check.py $(1)/report.json antenna pass 2>/dev/null \
+     || python3 scripts/expect_check.py $(1)/report.json antenna fail; }
+endef
+
 ECO_CORNER_slow := slow_1p08V_125C
 ECO_CORNER_fast := fast_1p32V_m40C
 ENGINE_ECO_OUT  := build/signoff/$(ENGINE).eco
@@ -218,22 +226,25 @@ $(STAMPS)/eco_parasitics.sha256: $(ENGINE_DIR)/fill.def FORCE
 
 $(firstword $(ENGINE_ECO_SPEF)): $(STAMPS)/eco_parasitics.sha256
 	@mkdir -p $(ENGINE_DIR)/logs
-	@echo "parasitics: $(ENGINE) fill"
-	@signoff run $(ENGINE_SIGNOFF) --only parasitics -D layout=fill -j $(THREADS) --out $(ENGINE_ECO_OUT) \
-	    > $(ENGINE_DIR)/logs/eco_parasitics.log 2>&1 || { tail -20 $(ENGINE_DIR)/logs/eco_parasitics.log; exit 1; }
+	@echo "parasitics and antennas: $(ENGINE) fill"
+	@signoff run $(ENGINE_SIGNOFF) --only parasitics,antenna -D layout=fill -j $(THREADS) --out $(ENGINE_ECO_OUT) \
+	    > $(ENGINE_DIR)/logs/eco_parasitics.log 2>&1; \
+	 $(call eco_inputs_ran,$(ENGINE_ECO_OUT)) || { tail -20 $(ENGINE_DIR)/logs/eco_parasitics.log; exit 1; }
 	@test -f $@
 
-$(lastword $(ENGINE_ECO_SPEF)): $(firstword $(ENGINE_ECO_SPEF))
+$(lastword $(ENGINE_ECO_SPEF)) $(ENGINE_ECO_OUT)/antenna/antenna.rpt: $(firstword $(ENGINE_ECO_SPEF))
 	@test -f $@
 
 # ECO on those parasitics: the final database and DEF, and the final netlist
-$(STAMPS)/eco.sha256: $(ENGINE_DIR)/fill.odb $(ENGINE_DIR)/fill.spef $(ENGINE_ECO_SPEF) flow/scripts/eco.tcl \
+$(STAMPS)/eco.sha256: $(ENGINE_DIR)/fill.odb $(ENGINE_DIR)/fill.spef $(ENGINE_ECO_SPEF) \
+                      $(ENGINE_ECO_OUT)/antenna/antenna.rpt flow/scripts/eco.tcl \
                       $(BACKEND_SCRIPTS) $(ENGINE_SETTINGS) $(ENGINE_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(ENGINE_DIR)/final.odb: $(STAMPS)/eco.sha256
 	$(call layout,eco,$(ENGINE_DIR)/fill.odb,$(foreach corner,slow fast, \
-	    FLOW_SPEF_$(corner)=$(abspath $(ENGINE_ECO_OUT)/parasitics/$(ECO_CORNER_$(corner)).spef)))
+	    FLOW_SPEF_$(corner)=$(abspath $(ENGINE_ECO_OUT)/parasitics/$(ECO_CORNER_$(corner)).spef)) \
+	    FLOW_ANTENNA=$(abspath $(ENGINE_ECO_OUT)/antenna/antenna.rpt))
 
 $(ENGINE_DIR)/final.def $(ENGINE_DIR)/final.v $(ENGINE_DIR)/final.spef: $(ENGINE_DIR)/final.odb
 	@test -f $@

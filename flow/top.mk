@@ -244,23 +244,25 @@ $(TOP_STAMPS)/eco_parasitics.sha256: $(TOP_DIR)/fill.def $(TOP_VIEWS) FORCE
 
 $(firstword $(TOP_ECO_SPEF)): $(TOP_STAMPS)/eco_parasitics.sha256
 	@mkdir -p $(TOP_DIR)/logs
-	@echo "parasitics: $(TOP) fill"
-	@signoff run signoff/$(TOP).toml --only parasitics -D layout=fill -D engine_views=$(ENGINE_VIEWS) \
-	    -j $(THREADS) --out $(TOP_ECO_OUT) > $(TOP_DIR)/logs/eco_parasitics.log 2>&1 \
-	 || { tail -20 $(TOP_DIR)/logs/eco_parasitics.log; exit 1; }
+	@echo "parasitics and antennas: $(TOP) fill"
+	@signoff run signoff/$(TOP).toml --only parasitics,antenna -D layout=fill -D engine_views=$(ENGINE_VIEWS) \
+	    -j $(THREADS) --out $(TOP_ECO_OUT) > $(TOP_DIR)/logs/eco_parasitics.log 2>&1; \
+	 $(call eco_inputs_ran,$(TOP_ECO_OUT)) || { tail -20 $(TOP_DIR)/logs/eco_parasitics.log; exit 1; }
 	@test -f $@
 
-$(lastword $(TOP_ECO_SPEF)): $(firstword $(TOP_ECO_SPEF))
+$(lastword $(TOP_ECO_SPEF)) $(TOP_ECO_OUT)/antenna/antenna.rpt: $(firstword $(TOP_ECO_SPEF))
 	@test -f $@
 
 # ECO on those parasitics: the final database and DEF, and the final netlist
-$(TOP_STAMPS)/eco.sha256: $(TOP_DIR)/fill.odb $(TOP_DIR)/fill.spef $(TOP_ECO_SPEF) flow/scripts/eco.tcl \
+$(TOP_STAMPS)/eco.sha256: $(TOP_DIR)/fill.odb $(TOP_DIR)/fill.spef $(TOP_ECO_SPEF) $(TOP_ECO_OUT)/antenna/antenna.rpt \
+                          flow/scripts/eco.tcl \
                           $(TOP_BACKEND) $(TOP_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(TOP_DIR)/final.odb: $(TOP_STAMPS)/eco.sha256
 	$(call top_layout,eco,flow/scripts/eco.tcl,$(TOP_DIR)/fill.odb,$(foreach corner,slow fast, \
-	    FLOW_SPEF_$(corner)=$(abspath $(TOP_ECO_OUT)/parasitics/$(ECO_CORNER_$(corner)).spef)))
+	    FLOW_SPEF_$(corner)=$(abspath $(TOP_ECO_OUT)/parasitics/$(ECO_CORNER_$(corner)).spef)) \
+	    FLOW_ANTENNA=$(abspath $(TOP_ECO_OUT)/antenna/antenna.rpt))
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
 	@test -f $@

@@ -67,6 +67,42 @@ if {[spef_nets $::env(FLOW_SPEF_slow)] != [spef_nets $::env(FLOW_SPEF_fast)]} {
 }
 
 # ===========================================================================
+# Sign-off's antenna findings
+# ===========================================================================
+# Sign-off judges antennas on the layout that it reads from the DEF, and has
+# found ratios over the limit where the flow's own check on its database
+# finds none (a bank's address input at the top read 206.77 against 112.58,
+# run release-1.1 candidate).  Its report of the filled layout is therefore
+# read here: each gate pin under a violated layer gets a diode beside it.
+proc signoff_antennas {report} {
+    if {![file exists $report]} {
+        puts "Error: no sign-off antenna report $report"
+        exit 1
+    }
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {^Net: } $text] && ![regexp {Found 0 net violations} $text]} {
+        puts "Error: sign-off's antenna report $report lists no net and no count"
+        exit 1
+    }
+    set pins {}
+    set net {}
+    set pin {}
+    foreach line [split $text \n] {
+        if {[regexp {^Net: (\S+)} $line -> net]} {
+            set pin {}
+        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+        } elseif {[string match *(VIOLATED)* $line] && $pin ne "" && [list $net $pin] ni $pins} {
+            lappend pins [list $net $pin]
+        }
+    }
+    return $pins
+}
+set antenna_pins [signoff_antennas $::env(FLOW_ANTENNA)]
+puts "ECO: sign-off finds [llength $antenna_pins] gate pins under a violated layer"
+
+# ===========================================================================
 # Figures and misses
 # ===========================================================================
 # Slack of both corners and the count of slew, load and fanout violations
@@ -97,6 +133,7 @@ proc eco_misses {figures} {
 
 set before [eco_figures]
 set misses [eco_misses $before]
+if {[llength $antenna_pins]} { lappend misses antennas }
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $out_dir/reports/eco.before.rpt
 report_checks -path_delay min -group_path_count 10 >> $out_dir/reports/eco.before.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out_dir/reports/eco.before.rpt
@@ -160,6 +197,7 @@ set markers  0
 set antennas 0
 set diodes   0
 set repaired {}
+set repaired_pins {}
 
 if {[llength $misses]} {
     remove_fillers
@@ -172,6 +210,26 @@ if {[llength $misses]} {
     }
     global_route -start_incremental
 
+    # A diode beside each gate pin that sign-off finds under a violated
+    # layer, placed at the pin and legalized with the other new cells
+    set diode_master [[ord::get_db] findMaster $route(antenna_cell)]
+    foreach entry $antenna_pins {
+        lassign $entry net_name pin_name
+        set net   [$block findNet $net_name]
+        set iterm [$block findITerm $pin_name]
+        if {$net eq "NULL" || $iterm eq "NULL" || [$iterm getNet] ne $net} {
+            puts "Error: sign-off's antenna pin $pin_name on $net_name is not in the database"
+            exit 1
+        }
+        set box [$iterm getBBox]
+        set diode [odb::dbInst_create $block $diode_master "antenna_signoff_[llength $repaired_pins]"]
+        [$diode findITerm A] connect $net
+        $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $diode setPlacementStatus PLACED
+        lappend repaired_pins $pin_name
+    }
+    if {[llength $antenna_pins]} { lappend repaired antennas }
+
     # Each repair runs only for a kind of miss that is there, so that a
     # layout that meets the rest keeps it as it is.  A net that a repair
     # splits keeps the parasitics of the whole old net, which makes a new
@@ -179,7 +237,18 @@ if {[llength $misses]} {
     # cells are estimated afresh and sign-off's parasitics read again, which
     # leaves only the changed nets estimated, and the next round repairs
     # what still misses.
-    set round_misses $misses
+    set round_misses [lsearch -all -inline -not -exact $misses antennas]
+    if {[llength $antenna_pins] && ![llength $round_misses]} {
+        # Diodes alone: legalized with every unchanged cell locked
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[string match antenna_signoff_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+        detailed_placement
+        foreach inst $locked { $inst setPlacementStatus PLACED }
+    }
     for {set round 1} {[llength $round_misses] && $round <= $eco(rounds)} {incr round} {
         if {"limits" in $round_misses} {
             repair_design -slew_margin $eco(drv_margin) -cap_margin $eco(drv_margin)
@@ -341,7 +410,8 @@ puts $report [format "%-22s %d" cells_moved   [expr {[llength $moved] / 2}]]
 puts $report [format "%-22s %d" cells_rewired [expr {[llength $rewired] / 2}]]
 puts $report [format "%-22s %d" cells_removed [expr {[llength $removed] / 2}]]
 puts $report [format "%-22s %d" nets_rerouted [llength $rerouted]]
-puts $report [format "%-22s %d" diodes_added $diodes]
+puts $report [format "%-22s %d" signoff_antenna_pins [llength $antenna_pins]]
+puts $report [format "%-22s %d" diodes_added [expr {$diodes + [llength $repaired_pins]}]]
 puts $report [format "%-22s %d" router_markers $markers]
 puts $report [format "%-22s %d" antenna_violations $antennas]
 foreach {title list} [list added $added resized $resized moved $moved rewired $rewired removed $removed] {
