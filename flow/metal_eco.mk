@@ -18,8 +18,11 @@ METAL_ECO_SIGNED ?= build
 # the mutants are left out, because the test change alters the function
 # that they judge; levels, record and goals judge the release, not the
 # test.
-METAL_ECO_CHECKS ?= frozen,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,power,ir,\
-                    drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+METAL_ECO_LOGIC  := frozen,equiv,rtl,structure,crossings
+METAL_ECO_LAYOUT := placement,macros,grid,routing,antenna,power,ir
+METAL_ECO_DECKS  := drc,lvs
+METAL_ECO_TIMING := corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+METAL_ECO_CHECKS ?= $(METAL_ECO_LOGIC),$(METAL_ECO_LAYOUT),$(METAL_ECO_DECKS),$(METAL_ECO_TIMING)
 
 # Level inputs: RTL list, settings, SDC and the layout's extra variables
 metal_eco_rtl_$(ENGINE)      := $(ENGINE_RTL)
@@ -67,7 +70,7 @@ $(METAL_ECO_DIR)/%/rtl.f: $(METAL_ECO_CASES)/%.patch $(sort $(wildcard rtl/*.sv)
 	@if diff -rq rtl $(@D)/rtl > /dev/null; then echo "metal ECO: $< changes nothing"; exit 1; fi
 	@printf '%s\n' $(abspath $(addprefix $(@D)/,$(metal_eco_rtl_$*))) > $@
 
-$(METAL_ECO_DIR)/%/synth.v: $(METAL_ECO_DIR)/%/rtl.f tools/synth.tcl $(TECH_TCL)
+$(METAL_ECO_DIR)/%/synth.v: $(METAL_ECO_DIR)/%/rtl.f tools/synth.tcl flow/%/settings.tcl constraints/%/func.sdc $(TECH_TCL)
 	@mkdir -p $(@D)/logs
 	@echo "synthesis: $* with the changed RTL"
 	@FLOW_BLOCK_VIEWS=$(abspath $(ENGINE_VIEWS)) \
