@@ -288,8 +288,9 @@ top only, ``flow/portolan_tmo/``         ``guides.tcl`` (write-leg delay cells
 make rules                               the level's RTL list, the set-up's
                                          ``--macro`` and ``--level`` arguments,
                                          ``LAYER_RC_RUNS_LEVEL``
-``signoff/LEVEL.toml``,                  sign-off configuration and the design's
-``designs/LEVEL.json``                   description
+``signoff/LEVEL.toml``,                  sign-off configuration, the settings that
+``signoff/LEVEL.common.toml``,           it shares with the ECO test's (section
+``designs/LEVEL.json``                   8.5) and the design's description
 ``flow/unit_sizes.csv``                  the level's units, first estimates and
                                          reasons for the size table
 ======================================== =========================================
@@ -461,3 +462,213 @@ slower than the copy that sign-off reads, so it can repair misses that
 sign-off does not see (run eco-1, section 4). A miss that no sizing or
 buffering can close, such as an SRAM's read path, stops the stage on its
 margin.
+
+8. Metal-only ECO
+=================
+
+8.1 Operation
+-------------
+
+A metal-only ECO puts a small gate-level change into a routed, signed
+layout by rewiring spare cells, so that only wires and vias change and the
+base layers can be kept. Every level holds spare clusters from its spares
+stage. A cluster's cells are named ``spare_cK_KIND_I``, its tie cells
+``spare_cK_tielo_J`` and ``spare_cK_tiehi_J``, and its tie nets
+``spare_cK_lo_J`` and ``spare_cK_hi_J``. Every spare input is on a tie net
+(a spare flop's clock on ``core_clk``), every output is open, and spares
+and ties are FIRM and dont_touch. The kinds, their masters and counts are
+``spares(kinds)`` in the level's settings.
+
+``flow/scripts/metal_eco.tcl`` runs the change on a copy of the signed
+database. Its inputs are listed below.
+
+====================== =====================================================
+Variable               Input
+====================== =====================================================
+``FLOW_IN``            copy of the signed final database
+``FLOW_CHANGE``        change file (section 8.2)
+``FLOW_OUT``           output folder, never a level's build folder
+``FLOW_TECH``,         technology set-up, level settings (``spares(kinds)``,
+``FLOW_SETTINGS``      ``spares(reach)``, routing layers and adjustment)
+``FLOW_SDC``           the level's layout constraints (at the top also
+                       ``FLOW_FUNC_SDC`` and ``FLOW_BLOCK_VIEWS``)
+``FLOW_ROUTE_OPTIONS`` the router's options that keep it from adding cells,
+                       from ``tools/``
+====================== =====================================================
+
+The stage reads and checks the whole change and chooses every spare before
+it edits anything, so a refused change leaves no database. It then times
+the start on the flow's extraction, opens an incremental global route, cuts
+the chosen spares' inputs from their tie nets, makes the connections,
+destroys the wires of every net whose pins changed and closes the
+incremental route, which routes those nets again. Detailed routing follows
+with antennas cured by metal alone. Tie cells stay in place even when the
+change leaves them without a load, and no fill cell, buffer or diode is
+added or removed. The stage writes ``final.odb``, ``final.def``,
+``final.v`` and ``final.spef`` to ``FLOW_OUT``, where the GDS is merged
+as the flow merges it.
+
+Where detailed routing stops on DRT-1231 (a pin without an access point)
+on nets that the change did not touch, the wires of the nets that the
+message names are destroyed as well and the route is run once more. The
+report lists those nets.
+
+8.2 Change file
+---------------
+
+The change file holds one statement a line, and ``#`` starts a comment.
+The two statements are listed below.
+
+=========================================== ====================================
+Statement                                   Meaning
+=========================================== ====================================
+``cell NAME KIND PIN=NET ...``              a new cell of ``KIND`` on a free spare,
+                                            with each named pin on ``NET``;
+                                            inputs not named stay on their tie net
+``move INSTANCE/PIN NET``                   an existing input pin moves to ``NET``
+=========================================== ====================================
+
+``NET`` is a net of the database by name, ``@INSTANCE/PIN`` for the net
+that a pin of the database is on before the change, or a new net. A new
+net must be driven by exactly one new cell's output and must have a load,
+and a new cell's output may drive only a new net. ``NAME`` labels the cell
+in the report, and the spare keeps its own instance name. The engine's test
+change below holds ``u_output_stage.frame_done`` low for a cycle after it
+was set, with an inverter and a NOR gate::
+
+   cell frame_done_n  inv   A=@u_output_stage.frame_done$_DFF_PN0_/D  Y=eco_frame_done_n
+   cell frame_done_d  nor2  A=eco_frame_done_n  B=u_output_stage.frame_done  Y=eco_frame_done_d
+   move u_output_stage.frame_done$_DFF_PN0_/D  eco_frame_done_d
+
+A gate-level change is written by hand from the changed RTL and the final
+netlist of the signed layout: the flop and its nets are found there. No
+tool computes the patch, and the ``equiv`` check of sign-off proves it.
+
+8.3 Spare choice and reach
+--------------------------
+
+Cells are mapped in the order of the file, each onto the free spare of its
+kind nearest the centroid of its connections, by Manhattan distance in
+um between the centroid and the centre of the spare. A spare is free while
+every output is open. A new net counts by the pins moved onto it and the
+spares already chosen for other cells on it. A net of the database can be
+tapped anywhere, so it counts by its pin nearest to the new nets' points,
+or by its driver when the cell has no such point yet. A cell whose nets
+have no placed pin yet waits until the other cells are mapped.
+
+The chosen spare must lie within ``spares(reach)`` of the centroid,
+151.2 um at both levels, the cluster pitch, so that every cell has a
+cluster within reach. The stage refuses, each with a message of its own
+(``Error: metal ECO refused: ...``):
+
+* a kind that ``spares(kinds)`` does not hold;
+* a cell for which no free spare of its kind lies within reach, naming the
+  nearest one and its distance;
+* an output folder inside a folder that holds a level's final database
+  (``build/stripe_engine``, ``build/portolan_tmo``) or inside
+  ``build/handoff``, checked before anything is written;
+* a malformed statement, an unknown instance or pin, an output on an
+  existing net, a new net with two drivers or no load.
+
+8.4 Report and checks
+---------------------
+
+``reports/metal_eco.rpt`` in the output folder gives the spares used with
+their distance and centroid, the tie connections cut, the pins moved, the
+worst setup and hold slack at the slow and fast corners on the flow's own
+extraction of the start and of the result (both modes at once with the
+test ports free), and the counts of nets changed, nets rerouted (every net
+whose wire differs from the start, including those that the router moved
+to make way), nets left without a load, router markers and antenna
+violations, with the nets by name.
+
+The stage fails, after writing its outputs, on any cell added, removed,
+moved, resized or changed in status, on a router marker, on an antenna
+violation and on negative slack at either corner.
+
+8.5 Sign-off of a change
+------------------------
+
+Each level has a configuration of its own for the test change,
+``signoff/LEVEL.eco_test.toml``, named ``LEVEL-eco_test``. It includes
+the level's limits and feed points and ``signoff/LEVEL.common.toml``, the
+modes, port budgets, macros, decks, crossings, scan and power that the
+level's own configuration also includes, so both judge with the same
+settings. Its ``design`` (``designs/LEVEL.eco_test.json``) names the
+changed copy of the RTL, which ``rtl`` compares with the final netlist,
+and ``files.synth`` is the synthesis of that copy, which ``equiv``
+compares with it. ``[frozen]`` compares the result with the copied start
+DEF and keeps ``base_layers``, ``pins`` and ``outline``. The top's
+configuration reads the same engine views as the release.
+
+The test runs judge the layout with the checks listed below, in
+``METAL_ECO_CHECKS``.
+
+=============== ===============================================================
+Group           Checks
+=============== ===============================================================
+logic           frozen, equiv, rtl, structure, crossings
+layout          placement, macros, grid, routing, antenna, power, ir
+decks           drc, lvs
+timing          corners, parasitics, slack, clocks, electrical, sdc,
+                constrained, exceptions (both modes, every corner)
+=============== ===============================================================
+
+The function group and the mutants are left out, because the test change
+alters the function that they judge. ``size`` judges the synthesis, and
+``levels``, ``record`` and ``goals`` judge the release's figures, so a
+test run leaves them out too. The top's run does not judge the engine's
+own report.
+
+8.6 Running a change
+--------------------
+
+A change of a level is kept as two files in ``tests/cases/metal_eco/``: a
+unified diff against ``rtl/`` (``LEVEL.patch``) and the matching change
+file (``LEVEL.change``). The patch is applied to a copy of the RTL only.
+The make targets are listed below.
+
+================================ ===================================================
+Target                           Result
+================================ ===================================================
+``make eco-test-engine``,        the start copied from the level's final database
+``make eco-test-top``            and DEF into ``build/metal_eco/LEVEL/``, the RTL
+                                 copied and patched, synthesized as the flow does,
+                                 the ECO, the GDS and sign-off into
+                                 ``build/signoff/LEVEL.eco_test``; the signed
+                                 layouts, the engine's views and the hand-off are
+                                 proved unchanged around the run
+``make eco-refusal-test``        three engine changes that the stage must refuse:
+                                 a kind out of reach, an unknown kind and an output
+                                 folder in ``build/stripe_engine``
+``make eco-review-tie``          one tie cell taken out of the engine's result, on
+                                 which sign-off's ``frozen`` must fail on
+                                 ``base_layers``
+``make eco-untouched-selftest``  the untouched check on a copy of the guarded
+                                 files, one of which is changed, which must fail
+================================ ===================================================
+
+``METAL_ECO_SIGNED=FOLDER`` takes the start from another build folder, and
+``METAL_ECO_JOBS`` sets sign-off's cores (8). The untouched check
+(``scripts/eco_untouched.py``) records the SHA-256 sums of each level's
+``final.odb``, ``final.def`` and ``final.gds``, of
+``build/stripe_engine/views`` and of ``build/handoff`` before the run and
+compares them after it, also when sign-off fails.
+
+For the next block, the level's spares settings and its entries in
+``flow/metal_eco.mk`` (RTL list, settings, SDC, layout variables and
+blocks whose views the GDS takes) are all that is needed, with a
+configuration ``signoff/LEVEL.eco_test.toml`` and a design description
+``designs/LEVEL.eco_test.json`` made like those of Portolan-TMO.
+
+8.7 Limits
+----------
+
+The mapping is greedy in file order, so a later cell can find the nearest
+spare of its kind taken by an earlier one; a cell counts every net once,
+however many of its pins share it. Only input pins move. The stage times
+only the slow and fast corners on the flow's Liberty and extraction, and
+sign-off is the judge. The router may move wires of neighbouring nets,
+which the report and sign-off's ``nets_rerouted`` count. A spare flop
+takes its clock from the tree, so using one as a flop changes the tree's
+load.
