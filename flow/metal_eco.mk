@@ -193,4 +193,5 @@ eco-untouched-selftest:
 	 fi
 	@cat $(METAL_ECO_GUARD)/bad.log
 	@grep -q "build/$(ENGINE)/final.def" $(METAL_ECO_GUARD)/bad.log
+	@rm -rf $(METAL_ECO_GUARD)/build
 	@echo "untouched check: failed on the changed copy as expected"

@@ -370,17 +370,19 @@ proc cell_records {} {
     return $records
 }
 
+# Every opcode and value of each net's wire, so that a jog moved by a
+# track, which keeps length and box, also counts
 proc wire_records {} {
     set records {}
     foreach net [[ord::get_db_block] getNets] {
         set wire [$net getWire]
-        if {$wire eq "NULL"} {
-            dict set records [$net getName] {}
-        } else {
-            set box [$wire getBBox]
-            dict set records [$net getName] [list [$wire getLength] [$wire count] \
-                [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set data {}
+        if {$wire ne "NULL"} {
+            for {set index 0} {$index < [$wire count]} {incr index} {
+                lappend data [$wire getOpcode $index] [$wire getData $index]
+            }
         }
+        dict set records [$net getName] $data
     }
     return $records
 }
