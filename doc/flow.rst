@@ -646,6 +646,9 @@ Target                           Result
                                  ``base_layers``
 ``make eco-untouched-selftest``  the untouched check on a copy of the guarded
                                  files, one of which is changed, which must fail
+``make eco-cells-selftest``      the engine's change with a route that also moves
+                                 a tie cell, on which the stage's own check of
+                                 cells must fail
 ================================ ===================================================
 
 ``METAL_ECO_SIGNED=FOLDER`` takes the start from another build folder, and

@@ -42,7 +42,7 @@ metal_eco_views_$(TOP)       := $(ENGINE)
            $(METAL_ECO_DIR)/%/lef.list $(METAL_ECO_DIR)/%/gds.list $(METAL_ECO_DIR)/%/synth.v \
            $(METAL_ECO_DIR)/%/final.odb $(METAL_ECO_DIR)/%/final.def $(METAL_ECO_DIR)/%/final.v
 
-.PHONY: eco-test-engine eco-test-top eco-refusal-test eco-review-tie eco-untouched-selftest
+.PHONY: eco-test-engine eco-test-top eco-refusal-test eco-review-tie eco-untouched-selftest eco-cells-selftest
 
 # ===========================================================================
 # Start database and changed RTL
@@ -159,6 +159,23 @@ eco-refusal-test: $(METAL_ECO_DIR)/$(ENGINE)/start.odb
 	$(call metal_eco_refused,kind,$(METAL_ECO_CASES)/$(ENGINE).kind.change,$(METAL_ECO_REFUSED)/kind,does not hold)
 	$(call metal_eco_refused,folder,$(METAL_ECO_CASES)/$(ENGINE).change,$(ENGINE_DIR)/metal_eco,signed database)
 	@test ! -e $(ENGINE_DIR)/metal_eco || { echo "metal ECO: the refused run made $(ENGINE_DIR)/metal_eco"; exit 1; }
+
+# The stage's own check of cells on a route that also moves a tie cell
+# must fail, and name the cell
+METAL_ECO_MOVED := $(METAL_ECO_DIR)/cells_selftest
+
+eco-cells-selftest: $(METAL_ECO_DIR)/$(ENGINE)/start.odb
+	@rm -rf $(METAL_ECO_MOVED) && mkdir -p $(METAL_ECO_MOVED)
+	@if FLOW_TECH=$(abspath $(TECH_TCL)) FLOW_SETTINGS=$(abspath $(ENGINE_SETTINGS)) \
+	    $(metal_eco_env_$(ENGINE)) FLOW_IN=$(abspath $(METAL_ECO_DIR)/$(ENGINE)/start.odb) \
+	    FLOW_CHANGE=$(abspath $(METAL_ECO_CASES)/$(ENGINE).change) FLOW_OUT=$(abspath $(METAL_ECO_MOVED)) \
+	    FLOW_ROUTE_OPTIONS="$(ROUTE_METAL_ONLY)" $(LAYOUT) $(METAL_ECO_CASES)/moved_cell.tcl \
+	    > $(METAL_ECO_MOVED)/run.log 2>&1; then \
+	   echo "metal ECO: a moved cell passed the stage, see $(METAL_ECO_MOVED)/run.log"; exit 1; \
+	 fi
+	@grep "Error: cell spare_c000_tielo_0 changed" $(METAL_ECO_MOVED)/run.log \
+	 || { tail -5 $(METAL_ECO_MOVED)/run.log; echo "metal ECO: the stage failed without naming the moved cell"; exit 1; }
+	@echo "metal ECO: the moved cell failed the stage as expected"
 
 # One tie cell taken out of the engine's ECO result must fail frozen on
 # base_layers, and only that makes this target pass
