@@ -75,27 +75,39 @@ if {[spef_nets $::env(FLOW_SPEF_slow)] != [spef_nets $::env(FLOW_SPEF_fast)]} {
 # run release-1.1 candidate).  Its report of the filled layout is therefore
 # read here: each gate pin under a violated layer gets a diode beside it.
 proc signoff_antennas {report} {
-    if {![file exists $report]} {
-        puts "Error: no sign-off antenna report $report"
+    set log [file join [file dirname $report] antenna.log]
+    foreach file [list $report $log] {
+        if {![file exists $file]} {
+            puts "Error: no sign-off antenna file $file"
+            exit 1
+        }
+    }
+    set handle [open $log]
+    set log_text [read $handle]
+    close $handle
+    if {![regexp {Found ([0-9]+) net violations} $log_text -> count] || ![string match "*SCRIPT FINISHED*" $log_text]} {
+        puts "Error: sign-off's antenna log $log gives no count of net violations"
         exit 1
     }
     set handle [open $report]
     set text [read $handle]
     close $handle
-    if {![regexp -line {^Net: } $text] && ![regexp {Found 0 net violations} $text]} {
-        puts "Error: sign-off's antenna report $report lists no net and no count"
-        exit 1
-    }
     set pins {}
+    set nets {}
     set net {}
     set pin {}
     foreach line [split $text \n] {
         if {[regexp {^Net: (\S+)} $line -> net]} {
             set pin {}
         } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
-        } elseif {[string match *(VIOLATED)* $line] && $pin ne "" && [list $net $pin] ni $pins} {
-            lappend pins [list $net $pin]
+        } elseif {[string match *(VIOLATED)* $line] && $pin ne ""} {
+            if {[list $net $pin] ni $pins} { lappend pins [list $net $pin] }
+            if {$net ni $nets} { lappend nets $net }
         }
+    }
+    if {[llength $nets] != $count} {
+        puts "Error: sign-off counts $count antenna nets and its report shows [llength $nets] violated"
+        exit 1
     }
     return $pins
 }
