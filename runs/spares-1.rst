@@ -39,7 +39,12 @@ global route, with each overflowing gcell edge ringed in red
 ``runs/pictures/spares-1-engine.png`` and ``runs/pictures/spares-1-top.png``.
 At the top the clusters stand in one row along the spine (y = 79 um),
 in the read-modify-write channels, in the centre channel and in the
-queue band under the bank section.
+queue band under the bank section. No overflowing edge lies at a cluster
+or on one of its tie nets: the read-modify-write channels have none, and
+the last track in the spine (section 3) stands about 110 um north of the
+nearest cluster (x = 2,650.8 um, y = 79.4 um), on the gcell row under
+E1's south edge. The clusters were therefore kept where the grid puts
+them, and ``spares(keepout)`` stays empty.
 
 Placed and routed figures of the flow (stage summaries, the flow's own
 extraction after detailed routing):
