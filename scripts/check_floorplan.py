@@ -767,7 +767,7 @@ def check_utilization(report, plan, target, design, masters, sites, netlist):
     # Spare cells and their ties are placed after synthesis, so the target
     # leaves them out and they are reported beside it
     spares = [masters[master_name] for name, (master_name, *_rest) in design.components.items()
-              if name.startswith("spare_c")]
+              if name.startswith(SPARE_PREFIX)]
     if spares:
         area = sum(master.width * master.height for master in spares)
         report.note("utilization", f"spare cells and their ties: {len(spares)} cells, {area:.0f} um2, "
@@ -1107,6 +1107,9 @@ class Netlist:
         return source
 
 
+SPARE_PREFIX = "spare_c"
+
+
 def is_scan_flop(master):
     return master.is_core and "SCD" in master.pins and "SCE" in master.pins
 
@@ -1119,8 +1122,11 @@ def is_flop(master):
 def check_chains(report, plan, values, settings_path, design, masters):
     flops = [name for name, component in design.components.items() if is_flop(masters[component[0]])]
     scan_flops = [name for name in flops if is_scan_flop(masters[design.components[name][0]])]
+    # Spare flops stay off the chains, so they count apart
+    spare_flops = sorted(name for name in scan_flops if name.startswith(SPARE_PREFIX))
+    scan_flops = [name for name in scan_flops if not name.startswith(SPARE_PREFIX)]
     netlist = Netlist(design, masters)
-    plain = sorted(set(flops) - set(scan_flops))
+    plain = sorted(set(flops) - set(scan_flops) - set(spare_flops))
 
     if not scan_flops:
         report.result(False, "chains", f"no scan flop among {len(flops)} flops, so the DEF is from before the "
@@ -1219,6 +1225,11 @@ def check_chains(report, plan, values, settings_path, design, masters):
     loose = sorted(set(scan_flops) - chained)
     if loose:
         problems.append(f"{len(loose)} scan flops are on no chain: {listed(loose)}")
+    spares_chained = sorted(set(spare_flops) & chained)
+    if spares_chained:
+        problems.append(f"{len(spares_chained)} spare flops are on a chain: {listed(spares_chained)}")
+    elif spare_flops:
+        report.note("chains", f"{len(spare_flops)} spare flops, on no chain")
 
     for problem in problems:
         report.result(False, "chains", problem)

@@ -189,6 +189,8 @@ def engine_cases():
          edit(good, "( u_input_stage.valid_q Q ) ( u_input_stage.first_q SCD ) + USE SIGNAL ;",
                     "( u_input_stage.valid_q Q ) + USE SIGNAL ;")),
         ("chain_unstitched.def", "Scan flops with the scan input on D, before the stitch", unstitched),
+        ("spare_chained.def", "A chained flop named as a spare cell",
+         good.replace("u_input_stage.first_q", "spare_c000_sdff_0")),
         ("layers.def", "Signal wire on TopMetal1 and a supply strap on TopMetal2",
          edit(edit(good, f"      NEW Metal1 440 + SHAPE FOLLOWPIN ( {MARGIN_X} 7560 )",
                          f"      NEW TopMetal2 4000 + SHAPE STRIPE ( {MARGIN_X} 500000 ) "
