@@ -50,7 +50,12 @@ def read_report(path):
     return chains
 
 
-# A scan flop is any cell with a scan data pin, as in the stitch step
+# A scan flop is any cell with a scan data pin, as in the stitch step.
+# Spare flops are placed after the stitch and stay off the chains, so they
+# are counted apart.
+SPARE_PREFIX = "spare_c"
+
+
 def scan_flops(path):
     try:
         text = open(path).read()
@@ -58,14 +63,27 @@ def scan_flops(path):
         fail(f"cannot read {path}: {error.strerror}")
     if not re.search(r"^\s*module\s", text, re.M):
         fail(f"{path}: no module")
-    return len(re.findall(r"\.SCD\s*\(", text))
+    chained = spares = 0
+    for statement in text.split(";"):
+        if not re.search(r"\.SCD\s*\(", statement):
+            continue
+        words = statement.split()
+        if len(words) < 2:
+            fail(f"{path}: unparsed cell with a scan data pin: {statement.strip()[:80]}")
+        if words[1].lstrip("\\").startswith(SPARE_PREFIX):
+            spares += 1
+        else:
+            chained += 1
+    return chained, spares
 
 
 def check_count(report, chains, netlist):
-    found = scan_flops(netlist)
+    found, spares = scan_flops(netlist)
     listed = sum(chains.values())
     if found != listed:
-        fail(f"{netlist} holds {found} scan flops, {report} chains {listed}")
+        fail(f"{netlist} holds {found} scan flops and {spares} spare flops, {report} chains {listed}")
+    if spares:
+        print(f"scan_chains.py: {netlist} holds {spares} spare flops, left off the chains", file=sys.stderr)
     return found
 
 
