@@ -15,9 +15,9 @@ TOP_RUN              ?=
 
 ENGINE_CHAINS        := 2
 TOP_CHAINS           := 12
-ENGINE_STAGES        ?= synthesis floorplan pdn scan global_place scan_stitch detail_place \
+ENGINE_STAGES        ?= synthesis floorplan pdn scan global_place scan_stitch spares detail_place \
                         cts global_route detail_route fill eco
-TOP_STAGES           ?= synthesis floorplan pdn scan guides global_place scan_stitch release detail_place \
+TOP_STAGES           ?= synthesis floorplan pdn scan guides global_place scan_stitch release spares detail_place \
                         cts global_route detail_route fill eco
 
 ENGINE_CHECKS        := $(CHECKS_DIR)/$(ENGINE)
