@@ -511,7 +511,8 @@ as the flow merges it.
 Where detailed routing stops on DRT-1231 (a pin without an access point)
 on nets that the change did not touch, the wires of the nets that the
 message names are destroyed as well and the route is run once more. The
-report lists those nets.
+report lists those nets. Every word of the message that is a net of the
+design counts, because the message's exact form has not been seen here.
 
 8.2 Change file
 ---------------
@@ -649,6 +650,12 @@ Target                           Result
 ``make eco-cells-selftest``      the engine's change with a route that also moves
                                  a tie cell, on which the stage's own check of
                                  cells must fail
+``make eco-access-selftest``     the engine's change with a first route that stops
+                                 on DRT-1231, which the stage must route again
+                                 with the named net's wire destroyed
+``make eco-review-equiv``        the engine's result against the synthesis of the
+                                 unchanged RTL, on which ``equiv`` must fail on
+                                 the registers
 ================================ ===================================================
 
 ``METAL_ECO_SIGNED=FOLDER`` takes the start from another build folder, and

@@ -42,7 +42,8 @@ metal_eco_views_$(TOP)       := $(ENGINE)
            $(METAL_ECO_DIR)/%/lef.list $(METAL_ECO_DIR)/%/gds.list $(METAL_ECO_DIR)/%/synth.v \
            $(METAL_ECO_DIR)/%/final.odb $(METAL_ECO_DIR)/%/final.def $(METAL_ECO_DIR)/%/final.v
 
-.PHONY: eco-test-engine eco-test-top eco-refusal-test eco-review-tie eco-untouched-selftest eco-cells-selftest
+.PHONY: eco-test-engine eco-test-top eco-refusal-test eco-review-tie eco-untouched-selftest eco-cells-selftest \
+        eco-review-equiv eco-access-selftest
 
 # ===========================================================================
 # Start database and changed RTL
@@ -177,6 +178,25 @@ eco-cells-selftest: $(METAL_ECO_DIR)/$(ENGINE)/start.odb
 	 || { tail -5 $(METAL_ECO_MOVED)/run.log; echo "metal ECO: the stage failed without naming the moved cell"; exit 1; }
 	@echo "metal ECO: the moved cell failed the stage as expected"
 
+# A route that stops on DRT-1231 must be run again with the named net's
+# wire destroyed, and the report must list the net
+METAL_ECO_ACCESS := $(METAL_ECO_DIR)/access_selftest
+
+eco-access-selftest: $(METAL_ECO_DIR)/$(ENGINE)/start.odb
+	@rm -rf $(METAL_ECO_ACCESS) && mkdir -p $(METAL_ECO_ACCESS)
+	@FLOW_TECH=$(abspath $(TECH_TCL)) FLOW_SETTINGS=$(abspath $(ENGINE_SETTINGS)) \
+	 $(metal_eco_env_$(ENGINE)) FLOW_IN=$(abspath $(METAL_ECO_DIR)/$(ENGINE)/start.odb) \
+	 FLOW_CHANGE=$(abspath $(METAL_ECO_CASES)/$(ENGINE).change) FLOW_OUT=$(abspath $(METAL_ECO_ACCESS)) \
+	 FLOW_ROUTE_OPTIONS="$(ROUTE_METAL_ONLY)" $(LAYOUT) $(METAL_ECO_CASES)/access_stop.tcl \
+	 > $(METAL_ECO_ACCESS)/run.log 2>&1 \
+	 || { grep -E "Error|ERROR" $(METAL_ECO_ACCESS)/run.log | head; echo "metal ECO: no route after DRT-1231"; exit 1; }
+	@sed -n '/^Nets routed again after DRT-1231/,/^$$/p' $(METAL_ECO_ACCESS)/reports/metal_eco.rpt \
+	    > $(METAL_ECO_ACCESS)/retried.txt
+	@cat $(METAL_ECO_ACCESS)/retried.txt
+	@grep -q "^  u_splat_accum.frame_done$$" $(METAL_ECO_ACCESS)/retried.txt \
+	 || { echo "metal ECO: the report does not list the net of DRT-1231"; exit 1; }
+	@echo "metal ECO: routed again after DRT-1231 as expected"
+
 # One tie cell taken out of the engine's ECO result must fail frozen on
 # base_layers, and only that makes this target pass
 METAL_ECO_TIE := $(METAL_ECO_DIR)/review_tie
@@ -193,6 +213,20 @@ eco-review-tie: $(METAL_ECO_DIR)/$(ENGINE)/final.odb
 	    --out build/signoff/$(ENGINE).eco_review_tie
 	@python3 scripts/expect_signoff_fail.py --report build/signoff/$(ENGINE).eco_review_tie/report.json \
 	    --check frozen --item base_layers
+
+# The engine's ECO result against the synthesis of the unchanged RTL must
+# fail equiv on the registers' next states, which shows that the test
+# change reaches the layout
+METAL_ECO_EQUIV := $(METAL_ECO_DIR)/review_equiv
+
+eco-review-equiv: $(METAL_ECO_DIR)/$(ENGINE)/final.odb
+	@rm -rf $(METAL_ECO_EQUIV) && mkdir -p $(METAL_ECO_EQUIV)
+	@cp $(ENGINE_DIR)/synth.v $(METAL_ECO_EQUIV)/synth.v
+	@cp $(addprefix $(METAL_ECO_DIR)/$(ENGINE)/,start.def final.def final.gds) $(METAL_ECO_EQUIV)/
+	-signoff run signoff/$(ENGINE).eco_test.toml --only equiv -D eco=$(METAL_ECO_EQUIV) \
+	    --out build/signoff/$(ENGINE).eco_review_equiv
+	@python3 scripts/expect_signoff_fail.py --report build/signoff/$(ENGINE).eco_review_equiv/report.json \
+	    --check equiv --item registers
 
 # The untouched check on a copy of the guarded files, one of which is
 # changed between its two calls, must fail
