@@ -139,6 +139,18 @@ On the same start:
   changes: spare_c000_tiehi_0 (sg13g2_tiehi gone from 77.28 75.6 MX)``).
 * ``make eco-untouched-selftest`` passed: the untouched check failed on a
   copy of the guarded files whose engine DEF had been changed.
+* ``make eco-review-equiv`` passed: the result against the synthesis of
+  the unchanged RTL failed ``equiv`` on one register alone (``1 of 5625
+  registers' next states differ from the synthesised netlist:
+  u_output_stage.frame_done``), so the change reached the layout.
+* ``make eco-cells-selftest`` passed: with a route that also moves
+  ``spare_c000_tielo_0`` by one site, the stage failed with ``Error: cell
+  spare_c000_tielo_0 changed from {sg13g2_tielo {67680 75600} MX FIRM} to
+  {sg13g2_tielo {68160 75600} MX FIRM}``.
+* ``make eco-access-selftest`` passed: with a first route made to stop on
+  DRT-1231 naming ``u_splat_accum.frame_done``, the stage destroyed that
+  net's wire, routed again and listed the net in its report
+  (``access_retries 1``).
 
 5. Findings
 ===========
