@@ -619,7 +619,11 @@ The function group and the mutants are left out, because the test change
 alters the function that they judge. ``size`` judges the synthesis, and
 ``levels``, ``record`` and ``goals`` judge the release's figures, so a
 test run leaves them out too. The top's run does not judge the engine's
-own report.
+own report, but its DRC and LVS take the engines as black boxes only where
+that report has passed on the engine's present GDS. The engine is
+therefore signed off at its own level before the top's test run, or the
+top's DRC reaches the SRAMs inside the engines and LVS stops on them (run
+eco-test-top-1).
 
 8.6 Running a change
 --------------------
