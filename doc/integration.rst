@@ -336,6 +336,24 @@ Outputs leave on the matching ``scan_out`` bits. Chains 0 to 9 shift on
 ``core_clk`` and chains 10 and 11 on ``fabric_clk``; no chain mixes clocks,
 so no lock-up latch is needed between them.
 
+The spare flops (122 in each engine, 202 in the top) are scan flops with
+their scan inputs tied low, and stand on no chain. They are clocked by
+``core_clk`` and hold 0 once the clock runs.
+
+5.1 Spare cells
+---------------
+
+Both levels carry clusters of spare gates, scan flops and tie cells on a
+151.2 um grid (specification, section 7.6), in the hand-off's GDS,
+netlist and DEF. Their inputs are tied and their outputs open, so they
+have no function until a metal-only ECO rewires them. A fix made after the
+base layers are frozen follows the flow description, section 8: the
+change is mapped onto the nearest free spares, their inputs are cut from
+their tie nets in metal, and sign-off judges the result against the
+signed database with ``frozen`` keeping base layers, pins and outline. A
+fix inside an engine changes the engine's GDS and views, which the top
+then takes as a new engine layout.
+
 6. What sign-off covered
 ========================
 
