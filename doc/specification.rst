@@ -493,7 +493,12 @@ each is about 1.39 mm tall. At 29,652 cells the engine's synthesized area is
 1.80 mm2 and its die 1,316.6 x 1,387.3 um (run engine-full-5). The top's
 synthesized cells and SRAMs take 2.08 mm2 outside the engines, which gives
 a die of 7,144.3 x 1,587.6 um (run top-full-1). The placed level is held to
-its target within one point.
+its target within one point. The top's synthesis reads the engine's timing
+views, so a new engine layout moves its area a little: with the spare
+cells the derived core grew by one row and the die by 16.8 um (the first
+release 1.1 build, ``runs/release-1.1.rst``). The top's core is therefore
+held at the freeze's 418 rows in its settings, which keeps the die at
+7,144.3 x 1,587.6 um.
 
 7.2 Engine
 ----------

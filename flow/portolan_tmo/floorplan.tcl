@@ -97,6 +97,20 @@ set area_rows [expr {round($area_height / $row_height) * $row_height}]
 set fit_rows  [snap_up $row_height_min $row_height]
 set bound       [expr {$area_rows >= $fit_rows ? "area" : "row"}]
 set core_height [expr {max($area_rows, $fit_rows)}]
+
+# An outline held in the settings takes the place of the derived one, so
+# that a later change of the synthesized area (new engine views, say)
+# leaves the die as it was frozen
+if {[info exists floorplan(core_rows)]} {
+    set held_height [expr {$floorplan(core_rows) * $row_height}]
+    if {$held_height < $fit_rows - 1e-6} {
+        puts "Error: the held core of $floorplan(core_rows) rows is lower than the [format %.2f $fit_rows] um that the engines and banks need"
+        exit 1
+    }
+    puts "floorplan: core held at $floorplan(core_rows) rows ([format %.2f $held_height] um), derived [format %.2f $core_height] um"
+    set core_height $held_height
+    set bound held
+}
 set die_height  [expr {$core_height + 2 * $margin_y}]
 set core_width  [expr {round(($aspect * $die_height - 2 * $margin_x) / $site_width) * $site_width}]
 set die_width   [expr {$core_width + 2 * $margin_x}]

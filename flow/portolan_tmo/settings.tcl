@@ -39,6 +39,7 @@ set margin(synth) -0.90                ;# netlist timing before sizing, bufferin
 set margin(floorplan)          -0.90   ;# register paths, no placed wires yet
 set floorplan(utilization)     0.52    ;# standard cells and SRAMs over core, engines taken out of both
 set floorplan(aspect)          4.5     ;# width over height, long axis east to west
+set floorplan(core_rows)       418     ;# outline of the RTL freeze (7,144.32 x 1,587.60 um die), held against later area changes
 set floorplan(margin_x)        4.80    ;# die to core, ten sites
 set floorplan(margin_y)        3.78    ;# die to core, one row
 set floorplan(halo)            10.0    ;# keep-out ring of every SRAM, no rows inside
