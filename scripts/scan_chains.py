@@ -81,7 +81,7 @@ def check_count(report, chains, netlist):
     found, spares = scan_flops(netlist)
     listed = sum(chains.values())
     if found != listed:
-        fail(f"{netlist} holds {found} scan flops and {spares} spare flops, {report} chains {listed}")
+        fail(f"{netlist} holds {found} scan flops, {report} chains {listed}")
     if spares:
         print(f"scan_chains.py: {netlist} holds {spares} spare flops, left off the chains", file=sys.stderr)
     return found
