@@ -218,4 +218,24 @@ R15  Open: 25 of 30 engine mutants caught, bar 26, and 20 of  eb-mut,
      20 in control logic                                      engine-full-9
 R16  No marker on the top's merged GDS of top-full-6, whose   stricter
      engines' gates and the top's own are all judged          antenna check
+R17  Frozen fails on base_layers for a test change that       ``make
+     removes one tie cell; the test changes themselves keep   eco-review-tie``,
+     0 changes on base layers, pins and outline               eco-test-engine-1,
+                                                              eco-test-top-2
+R18  Clocked spare flops pass constrained, clocks,            spares-1
+     crossings, equiv and rtl at both levels; open clock
+     pins fail constrained in both modes (122 pins); clock
+     pins tied low pass the early constraint check unseen
+R19  The engine's full run of the spare layout without        spares-1 (development
+     ``--record`` failed ``record`` on cell area, power and   build),
+     setup slack; the candidate's ``--record`` runs wrote     release-1.1-rc1
+     the new figures, which are committed with the release
+R20  The ECO test runs work on copies in ``build/metal_eco``  eco-test-engine-1,
+     and their own sign-off folders; the guarded layouts and  eco-test-top-2
+     views kept their sums. The guard also failed on
+     hand-off files written beside a test run, as it should
+R21  The comparison refuses an altered GDS sum and the spare  ``make
+     layout against release 1.0's signed report; the          drc-full-top-selftest``,
+     candidate's full DRC was started by hand before its      release-1.1-rc1
+     signed report existed
 ==== ======================================================== ===============

@@ -50,6 +50,8 @@ guides (top)     ``portolan_tmo/guides.tcl``      -0.90    -      write-leg dela
 global_place     ``global_place.tcl``             -0.43    -      constraints complete
 scan_stitch      ``scan_stitch.tcl``              -0.43    -      constraints complete
 release (top)    ``portolan_tmo/release.tcl``     -0.43    -      regions dropped, nothing moved
+spares           ``spares.tcl``                   -0.43    -      spare clusters legal and fixed,
+                                                                  every supply pin on its net
 detail_place     ``detail_place.tcl``             -0.43    -      legal placement
 cts              ``cts.tcl``                      0.00     0.00   clock insertion at the slow
                                                                   corner at most ``cts(max_insertion)``

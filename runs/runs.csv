@@ -71,3 +71,31 @@ top-full-7,2026-12-21 12:31,8fdafe2,portolan_tmo,global_route,all,-0.100,0.412,0
 top-full-7,2026-12-21 12:31,8fdafe2,portolan_tmo,detail_route,all,0.000,0.460,0.000,0.000,0.084,,0,1198316.9,
 top-full-7,2026-12-21 12:31,8fdafe2,portolan_tmo,fill,all,0.000,0.460,0.000,0.000,0.084,,,1198316.9,
 top-full-7,2026-12-21 12:31,8fdafe2,portolan_tmo,eco,all,0.000,0.446,0.000,0.000,0.079,,,1198316.9,release 1.0 build from a clean clone of 8fdafe2 (make signoff)
+engine-full-10,2026-12-21 22:25,6ac1bb4,stripe_engine,synthesis,estimate,-0.900,0.106,,,,,,,
+engine-full-10,2026-12-21 22:25,6ac1bb4,stripe_engine,floorplan,registers,-0.900,1.219,0.000,,,,,505270.5,
+engine-full-10,2026-12-21 22:25,6ac1bb4,stripe_engine,pdn,registers,-0.900,1.219,0.000,,,,,505270.5,
+engine-full-10,2026-12-21 22:25,6ac1bb4,stripe_engine,scan,registers,-0.900,1.064,0.000,,,,,586885.8,
+engine-full-10,2026-12-21 22:25,6ac1bb4,stripe_engine,global_place,all,-0.430,0.960,0.000,,,,,619949.6,
+engine-full-10,2026-12-21 22:25,6ac1bb4,stripe_engine,scan_stitch,all,-0.430,0.880,0.000,,,,,622018.1,
+engine-full-10,2026-12-21 22:25,6ac1bb4,stripe_engine,spares,all,-0.430,0.304,0.000,,,,,639062.5,
+engine-full-10,2026-12-21 22:25,6ac1bb4,stripe_engine,detail_place,all,-0.430,0.944,0.000,,,,,639481.7,
+engine-full-10,2026-12-21 22:25,6ac1bb4,stripe_engine,cts,all,0.000,0.896,0.000,0.000,0.100,,,664126.6,
+engine-full-10,2026-12-21 22:25,6ac1bb4,stripe_engine,global_route,all,-0.100,0.717,0.000,0.000,0.100,0,,666269.5,
+engine-full-10,2026-12-21 22:25,6ac1bb4,stripe_engine,detail_route,all,0.000,0.752,0.000,0.000,0.087,,0,666269.5,
+engine-full-10,2026-12-21 22:25,6ac1bb4,stripe_engine,fill,all,0.000,0.752,0.000,0.000,0.087,,,666269.5,
+engine-full-10,2026-12-21 22:25,6ac1bb4,stripe_engine,eco,all,0.000,0.647,0.000,0.000,0.076,,,666269.5,release 1.1 candidate build (rc1); the engine's layout is unchanged by the top's held outline
+top-full-8,2026-12-21 22:25,6ac1bb4,portolan_tmo,synthesis,estimate,-0.900,0.093,,,,,,,
+top-full-8,2026-12-21 22:25,6ac1bb4,portolan_tmo,floorplan,registers,-0.900,0.676,0.000,,,,,874424.7,
+top-full-8,2026-12-21 22:25,6ac1bb4,portolan_tmo,pdn,registers,-0.900,0.676,0.000,,,,,874424.7,
+top-full-8,2026-12-21 22:25,6ac1bb4,portolan_tmo,scan,registers,-0.900,0.660,0.000,,,,,1027467.5,
+top-full-8,2026-12-21 22:25,6ac1bb4,portolan_tmo,guides,registers,-0.900,0.660,0.000,,,,,1039208.5,
+top-full-8,2026-12-21 22:25,6ac1bb4,portolan_tmo,global_place,all,-0.430,0.423,0.000,,,,,1178866.5,
+top-full-8,2026-12-21 22:25,6ac1bb4,portolan_tmo,scan_stitch,all,-0.430,0.426,0.000,,,,,1179338.2,
+top-full-8,2026-12-21 22:25,6ac1bb4,portolan_tmo,release,all,-0.430,0.426,0.000,,,,,1179338.2,
+top-full-8,2026-12-21 22:25,6ac1bb4,portolan_tmo,spares,all,-0.430,0.413,0.000,,,,,1207559.4,
+top-full-8,2026-12-21 22:25,6ac1bb4,portolan_tmo,detail_place,all,-0.430,0.414,0.000,,,,,1198808.6,
+top-full-8,2026-12-21 22:25,6ac1bb4,portolan_tmo,cts,all,0.000,0.328,0.000,0.000,0.101,,,1208187.2,
+top-full-8,2026-12-21 22:25,6ac1bb4,portolan_tmo,global_route,all,-0.100,0.243,0.000,0.000,0.100,1,,1224369.8,
+top-full-8,2026-12-21 22:25,6ac1bb4,portolan_tmo,detail_route,all,0.000,0.306,0.000,0.000,0.085,,0,1224369.8,
+top-full-8,2026-12-21 22:25,6ac1bb4,portolan_tmo,fill,all,0.000,0.306,0.000,0.000,0.085,,,1224369.8,
+top-full-8,2026-12-21 22:25,6ac1bb4,portolan_tmo,eco,all,0.000,0.306,0.000,0.000,0.085,,0,1224375.3,release 1.1 candidate build (rc1); its top outline is one row taller than the freeze's and is built again
