@@ -99,3 +99,31 @@ top-full-8,2026-12-21 22:25,6ac1bb4,portolan_tmo,global_route,all,-0.100,0.243,0
 top-full-8,2026-12-21 22:25,6ac1bb4,portolan_tmo,detail_route,all,0.000,0.306,0.000,0.000,0.085,,0,1224369.8,
 top-full-8,2026-12-21 22:25,6ac1bb4,portolan_tmo,fill,all,0.000,0.306,0.000,0.000,0.085,,,1224369.8,
 top-full-8,2026-12-21 22:25,6ac1bb4,portolan_tmo,eco,all,0.000,0.306,0.000,0.000,0.085,,0,1224375.3,release 1.1 candidate build (rc1); its top outline is one row taller than the freeze's and is built again
+engine-full-11,2026-12-22 02:15,0240efb,stripe_engine,synthesis,estimate,-0.900,0.106,,,,,,,
+engine-full-11,2026-12-22 02:15,0240efb,stripe_engine,floorplan,registers,-0.900,1.219,0.000,,,,,505270.5,
+engine-full-11,2026-12-22 02:15,0240efb,stripe_engine,pdn,registers,-0.900,1.219,0.000,,,,,505270.5,
+engine-full-11,2026-12-22 02:15,0240efb,stripe_engine,scan,registers,-0.900,1.064,0.000,,,,,586885.8,
+engine-full-11,2026-12-22 02:15,0240efb,stripe_engine,global_place,all,-0.430,0.960,0.000,,,,,619949.6,
+engine-full-11,2026-12-22 02:15,0240efb,stripe_engine,scan_stitch,all,-0.430,0.880,0.000,,,,,622018.1,
+engine-full-11,2026-12-22 02:15,0240efb,stripe_engine,spares,all,-0.430,0.304,0.000,,,,,639062.5,
+engine-full-11,2026-12-22 02:15,0240efb,stripe_engine,detail_place,all,-0.430,0.944,0.000,,,,,639481.7,
+engine-full-11,2026-12-22 02:15,0240efb,stripe_engine,cts,all,0.000,0.896,0.000,0.000,0.100,,,664126.6,
+engine-full-11,2026-12-22 02:15,0240efb,stripe_engine,global_route,all,-0.100,0.717,0.000,0.000,0.100,0,,666269.5,
+engine-full-11,2026-12-22 02:15,0240efb,stripe_engine,detail_route,all,0.000,0.752,0.000,0.000,0.087,,0,666269.5,
+engine-full-11,2026-12-22 02:15,0240efb,stripe_engine,fill,all,0.000,0.752,0.000,0.000,0.087,,,666269.5,
+engine-full-11,2026-12-22 02:15,0240efb,stripe_engine,eco,all,0.000,0.647,0.000,0.000,0.076,,,666269.5,release 1.1 build
+top-full-9,2026-12-22 02:15,0240efb,portolan_tmo,synthesis,estimate,-0.900,0.093,,,,,,,
+top-full-9,2026-12-22 02:15,0240efb,portolan_tmo,floorplan,registers,-0.900,0.676,0.000,,,,,874424.7,
+top-full-9,2026-12-22 02:15,0240efb,portolan_tmo,pdn,registers,-0.900,0.676,0.000,,,,,874424.7,
+top-full-9,2026-12-22 02:15,0240efb,portolan_tmo,scan,registers,-0.900,0.660,0.000,,,,,1027467.5,
+top-full-9,2026-12-22 02:15,0240efb,portolan_tmo,guides,registers,-0.900,0.660,0.000,,,,,1039208.5,
+top-full-9,2026-12-22 02:15,0240efb,portolan_tmo,global_place,all,-0.430,0.393,0.000,,,,,1179403.5,
+top-full-9,2026-12-22 02:15,0240efb,portolan_tmo,scan_stitch,all,-0.430,0.395,0.000,,,,,1180390.6,
+top-full-9,2026-12-22 02:15,0240efb,portolan_tmo,release,all,-0.430,0.395,0.000,,,,,1180390.6,
+top-full-9,2026-12-22 02:15,0240efb,portolan_tmo,spares,all,-0.430,0.369,0.000,,,,,1207773.5,
+top-full-9,2026-12-22 02:15,0240efb,portolan_tmo,detail_place,all,-0.430,0.422,0.000,,,,,1207265.5,
+top-full-9,2026-12-22 02:15,0240efb,portolan_tmo,cts,all,0.000,0.397,0.000,0.000,0.100,,,1209763.9,
+top-full-9,2026-12-22 02:15,0240efb,portolan_tmo,global_route,all,-0.100,0.276,0.000,0.000,0.101,1,,1233278.5,
+top-full-9,2026-12-22 02:15,0240efb,portolan_tmo,detail_route,all,0.000,0.340,0.000,0.000,0.072,,0,1233278.5,
+top-full-9,2026-12-22 02:15,0240efb,portolan_tmo,fill,all,0.000,0.340,0.000,0.000,0.072,,,1233278.5,
+top-full-9,2026-12-22 02:15,0240efb,portolan_tmo,eco,all,0.000,0.340,0.000,0.000,0.072,,0,1233284.0,release 1.1 build
