@@ -390,7 +390,12 @@ Target                          Result
 =============================== ================================================
 
 Sign-off's partial runs take ``--only CHECKS`` and write to a folder of
-their own (``--out``), because every run empties its folder.
+their own (``--out``), because every run empties its folder. A top run
+reads the engine's report in ``build/signoff/stripe_engine`` for its
+power, IR, DRC, LVS and levels checks, so no top run (the full DRC and
+the metal-only ECO test included) may start while the engine's normal
+run is rewriting that folder: in the release 1.1 build two such runs
+ended in ``macro.report: there is no file`` and were started again.
 
 7. ECO stage
 ============

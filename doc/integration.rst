@@ -87,33 +87,37 @@ fails when a file is missing or a line cannot be read. Its self-test,
 of them edits of the hand-off's files kept in ``tests/cases/views``, and
 each must fail with its own message; all fourteen did in run views-1.
 
-The figures marked "release" come from ``make check-views`` in the
-release 1.0 build, on the views that ``make handoff`` wrote from the final
-databases of runs engine-full-9 and top-full-7 (commit ``8fdafe2``). The
-others come from run views-1, which rebuilt the views of both levels from
-the final databases of runs engine-full-8 and top-full-6, and which also
-ran the checks on the views that those runs had made before the views
-script changed.
+The figures marked "release 1.1" come from ``make check-views`` in the
+release 1.1 build, on the views that ``make handoff`` wrote from the final
+databases of runs engine-full-11 and top-full-9 (built at commit
+``0240efb``). Those marked "release 1.0" come from the same check in the
+release 1.0 build, on the views of runs engine-full-9 and top-full-7
+(commit ``8fdafe2``). The others come from run views-1, which rebuilt the
+views of both levels from the final databases of runs engine-full-8 and
+top-full-6, and which also ran the checks on the views that those runs
+had made before the views script changed.
 
 The pin check requires the LEF, each Liberty corner and the netlist to
 give every signal pin the same direction, bus bits one by one, and the
 Liberty's supply pins to be the LEF's. The engine has 175 signal pins (91
 inputs, 84 outputs) and the top 250 (126 inputs, 124 outputs), with no
-difference in any view. The LEF files of the release build give the same
-counts and directions.
+difference in any view. Every view of the release 1.1 build gives the
+same counts and directions.
 
 The corner check requires every clock-to-output entry of the fast model to
-be at most 0.8 of the slow one, with typical between them. Cells take 2.27
-times as long at slow as at fast in the engine and 2.28 times in the top
-(sign-off's corners check in engine-full-9 and top-full-7), so a model
+be at most 0.8 of the slow one, with typical between them. Cells take 2.28
+times as long at slow as at fast in the engine and 2.29 times in the top
+(sign-off's corners check in engine-full-11 and top-full-9), so a model
 written with another corner's libraries loaded, which gives a ratio of 1,
 fails. The table gives the largest ratios over all output arcs.
 
 =============== ============== ================= ==================
 Level           Views          Fast over slow    Typical over slow
 =============== ============== ================= ==================
-stripe_engine   release        0.456             0.658
-portolan_tmo    release        0.484             0.678
+stripe_engine   release 1.1    0.453             0.655
+portolan_tmo    release 1.1    0.484             0.677
+stripe_engine   release 1.0    0.456             0.658
+portolan_tmo    release 1.0    0.484             0.678
 stripe_engine   rebuilt        0.457             0.659
 portolan_tmo    rebuilt        0.497             0.684
 stripe_engine   before         0.458             0.662
@@ -144,10 +148,14 @@ and the number of checks outside the bound.
 =============== ========= ======= ================= ================= ================= =================
 Views           Flat SPEF Corner  Engine            Engine outside    Top               Top outside
 =============== ========= ======= ================= ================= ================= =================
-release         hand-off  slow    -0.001 / +0.000   none              -0.002 / +0.013   none
-release         hand-off  fast    -0.001 / +0.000   none              -0.001 / +0.013   none
-release         sign-off  slow    -0.031 / +0.032   none              -0.051 / +0.041   2, of two ports
-release         sign-off  fast    -0.009 / +0.010   none              -0.017 / +0.021   none
+release 1.1     hand-off  slow    -0.002 / +0.000   none              -0.002 / +0.013   none
+release 1.1     hand-off  fast    -0.001 / +0.000   none              -0.001 / +0.013   none
+release 1.1     sign-off  slow    -0.032 / +0.037   none              -0.046 / +0.036   none
+release 1.1     sign-off  fast    -0.011 / +0.012   none              -0.016 / +0.025   none
+release 1.0     hand-off  slow    -0.001 / +0.000   none              -0.002 / +0.013   none
+release 1.0     hand-off  fast    -0.001 / +0.000   none              -0.001 / +0.013   none
+release 1.0     sign-off  slow    -0.031 / +0.032   none              -0.051 / +0.041   2, of two ports
+release 1.0     sign-off  fast    -0.009 / +0.010   none              -0.017 / +0.021   none
 rebuilt         hand-off  slow    -0.001 / +0.000   none              -0.002 / +0.013   none
 rebuilt         hand-off  fast    -0.000 / +0.000   none              -0.001 / +0.013   none
 rebuilt         sign-off  slow    -0.027 / +0.027   none              -0.128 / +0.103   2, of one port
@@ -168,26 +176,30 @@ sign-off read those engine models. The rebuilt views of views-1 missed
 at one port: ``wr1_axis_tdata[10]`` at slow was 0.128 ns pessimistic in
 setup and 0.103 ns optimistic in hold against sign-off's extraction,
 because the flow's extraction gave the output net of its driving buffer
-0.124 pF of wire at slow against sign-off's 0.104 pF. The release views
-miss at two ports by 0.001 ns and less: at slow, ``wr0_axis_tdata[3]``
-and ``wr0_axis_tdata[6]`` are 0.051 and 0.050 ns pessimistic in setup
-against sign-off's extraction, with a bound of 0.05 ns; the largest hold
-difference, 0.041 ns optimistic at ``wr0_axis_tdata[6]``, is within it.
-These were not traced net by net. The miss stays open, with its row in
-``tb/pending``.
+0.124 pF of wire at slow against sign-off's 0.104 pF. The release 1.0
+views missed at two ports by 0.001 ns and less: at slow,
+``wr0_axis_tdata[3]`` and ``wr0_axis_tdata[6]`` were 0.051 and 0.050 ns
+pessimistic in setup against sign-off's extraction, with a bound of
+0.05 ns, and were not traced net by net. The release 1.1 views (``make
+check-views`` in the release 1.1 build, on the layouts of engine-full-11
+and top-full-9) agree within the bound at every port of both levels on
+both extractions: the largest difference is the top's
+``wr0_axis_tdata[7]`` at slow on sign-off's extraction, 0.046 ns
+pessimistic in setup and 0.036 ns optimistic in hold, and the engine's
+``cfg_valid``, 0.037 ns in setup.
 
 The exceptions check times each flat level with its functional SDC as it
 stands and without the exceptions that the models lose (16 at the top,
 none at the engine), at slow and at fast. None of the timed port checks
 (setup and hold of every port but the clock sources, 490 at the top and
-338 at the engine) changes, in views-1 and in the release build, which
-is what section 1.1 relies on.
+338 at the engine) changes, in views-1 and in the release 1.0 and
+release 1.1 builds, which is what section 1.1 relies on.
 
 2. Outline, pins and supplies
 =============================
 
 The top's die is 7,144.32 x 1,587.60 um with its long axis east to west
-(run top-full-7). Read streams, resets, test and status ports are on the
+(run top-full-9). Read streams, resets, test and status ports are on the
 west edge and write streams on the east edge, on Metal3 and Metal5;
 ``core_clk`` and ``fabric_clk`` enter at the middle of the south edge on
 Metal4 (specification, section 7.3). The top routes signals up to TopMetal1
@@ -195,8 +207,8 @@ and keeps TopMetal2 for power: its ``VDD`` and ``VSS`` pins are TopMetal2
 straps, 8 um wide at a 50.4 um pitch for each net, running the whole width
 of the block (specification, section 7.4). TopMetal2 is the kit's top
 metal, so the chip's grid cannot cross the block above it. The pin sides,
-layers and straps above are those of the top's LEF in the release build
-(31 ``VDD`` and 32 ``VSS`` straps).
+layers and straps above are those of the top's LEF in the release 1.1
+build (31 ``VDD`` and 32 ``VSS`` straps).
 
 The block assumes that the chip's TopMetal2 ring meets every strap at both
 of its ends, on the west and east edges of the die. Sign-off's static drop
@@ -208,24 +220,25 @@ check-ir-sources``). A chip that feeds the straps at one end only, or at
 fewer straps, must measure the drop again.
 
 The static drops that sign-off measured from these points in the release
-build are listed below.
+1.1 build are listed below.
 
-=============== ====================== ============ ============ =============
+=============== ====================== ============ ============ ==============
 Level           Feed points            VDD drop     VSS drop     Run
-=============== ====================== ============ ============ =============
-portolan_tmo    62 VDD, 64 VSS         0.55075%     0.49817%     top-full-7
-stripe_engine   972 VDD, 1,008 VSS     0.04675%     0.045833%    engine-full-9
-=============== ====================== ============ ============ =============
+=============== ====================== ============ ============ ==============
+portolan_tmo    62 VDD, 64 VSS         0.60825%     0.56725%     top-full-9
+stripe_engine   972 VDD, 1,008 VSS     0.037917%    0.031667%    engine-full-11
+=============== ====================== ============ ============ ==============
 
-The top's worst VDD drop, 6.61 mV, lies at a fabric clock buffer in the
-spine at (2,667.6, 44.9) um, midway along the straps.
+The top's worst VDD drop, 7.30 mV, lies at a fabric clock buffer in the
+spine at (2,224.6, 90.2) um, about a third of the way along the straps
+from the west edge.
 
 The specification gives the top 1.0% of the 3% static drop on each rail and
 each engine 2.0%. The drop of the chip's own ring and grid up to the
 straps' ends comes on top and is the chip team's to budget within the rest
-of the 3%. Power at the workload is 250.5 mW at the typical corner
-(sign-off's power corner, run top-full-7), each engine counted at its own
-run's 43.93 mW (engine-full-9).
+of the 3%. Power at the workload is 255.4 mW at the typical corner
+(sign-off's power corner, run top-full-9), each engine counted at its own
+run's 44.92 mW (engine-full-11).
 
 3. Clocks, resets and constraints
 =================================
@@ -237,33 +250,33 @@ domain (interface document, section 1). The stream budgets count from the
 mean clock arrival at the top's port registers: 3.4 ns outside the block on
 the west edge and 3.0 ns on the east edge (specification, section 8.4).
 
-Clock insertion from the ``core_clk`` pin is 2.58 ns at the slow corner
-and 1.29 ns at the fast corner, both to the top's own registers and to
-every core register with the engines, with 0.320 ns and 0.245 ns of skew
-(flat clock check on the layouts of top-full-7). The timing models carry
+Clock insertion from the ``core_clk`` pin is 2.49 ns at the slow corner
+and 1.25 ns at the fast corner, both to the top's own registers and to
+every core register with the engines, with 0.333 ns and 0.188 ns of skew
+(flat clock check on the layouts of top-full-9). The timing models carry
 the latency as two arcs on each clock pin, the shortest and the longest
 path of the tree (``min_clock_tree_path`` and ``max_clock_tree_path``).
 The chip's tree should balance the block's clock pins with that latency.
 ``test_mode`` and ``scan_en`` must be held low in function.
 
 The latency that each view gives is listed below. It was read from the
-hand-off's Liberty file of each corner in the release build (runs
-engine-full-9 and top-full-7) as the rising-edge value of the two arcs at
-zero input transition, in ns. The falling edge differs by at most 0.05 ns.
+hand-off's Liberty file of each corner in the release 1.1 build (runs
+engine-full-11 and top-full-9) as the rising-edge value of the two arcs at
+zero input transition, in ns. The falling edge differs by at most 0.06 ns.
 Sign-off's clock arrival figure of the same run is given beside it.
 
 =============== ============ ========= ================ ================
 Level           Clock        Corner    Model, min / max Sign-off arrival
 =============== ============ ========= ================ ================
-stripe_engine   core_clk     slow      1.078 / 1.485    1.407
-stripe_engine   core_clk     typical   0.691 / 0.962    0.898
-stripe_engine   core_clk     fast      0.471 / 0.659    0.606
-portolan_tmo    core_clk     slow      1.969 / 2.519    2.396
-portolan_tmo    core_clk     typical   1.251 / 1.638    1.527
-portolan_tmo    core_clk     fast      0.845 / 1.151    1.036
-portolan_tmo    fabric_clk   slow      1.164 / 1.385    1.323
-portolan_tmo    fabric_clk   typical   0.776 / 0.953    0.887
-portolan_tmo    fabric_clk   fast      0.545 / 0.706    0.631
+stripe_engine   core_clk     slow      1.070 / 1.379    1.328
+stripe_engine   core_clk     typical   0.684 / 0.886    0.849
+stripe_engine   core_clk     fast      0.468 / 0.617    0.576
+portolan_tmo    core_clk     slow      1.881 / 2.430    2.313
+portolan_tmo    core_clk     typical   1.222 / 1.574    1.494
+portolan_tmo    core_clk     fast      0.853 / 1.110    1.025
+portolan_tmo    fabric_clk   slow      1.212 / 1.420    1.355
+portolan_tmo    fabric_clk   typical   0.809 / 0.965    0.905
+portolan_tmo    fabric_clk   fast      0.578 / 0.705    0.646
 =============== ============ ========= ================ ================
 
 4. Resets and the configuration packet
@@ -336,7 +349,7 @@ Outputs leave on the matching ``scan_out`` bits. Chains 0 to 9 shift on
 ``core_clk`` and chains 10 and 11 on ``fabric_clk``; no chain mixes clocks,
 so no lock-up latch is needed between them.
 
-The spare flops (122 in each engine, 202 in the top) are scan flops with
+The spare flops (122 in each engine, 196 in the top) are scan flops with
 their scan inputs tied low, and stand on no chain. They are clocked by
 ``core_clk`` and hold 0 once the clock runs.
 
@@ -346,27 +359,39 @@ their scan inputs tied low, and stand on no chain. They are clocked by
 Both levels carry clusters of spare gates, scan flops and tie cells on a
 151.2 um grid (specification, section 7.6), in the hand-off's GDS,
 netlist and DEF. Their inputs are tied and their outputs open, so they
-have no function until a metal-only ECO rewires them. A fix made after the
-base layers are frozen follows the flow description, section 8: the
-change is mapped onto the nearest free spares, their inputs are cut from
-their tie nets in metal, and sign-off judges the result against the
-signed database with ``frozen`` keeping base layers, pins and outline. A
-fix inside an engine changes the engine's GDS and views, which the top
-then takes as a new engine layout.
+have no function until a metal-only ECO rewires them. The clusters of the
+release 1.1 build (runs engine-full-11 and top-full-9) are listed below.
+The top's figures leave out the spares inside its four engines.
+
+=============== ======== ====== ========= ====== ==========
+Level           Clusters Spares Tie cells Cells  Area (um2)
+=============== ======== ====== ========= ====== ==========
+stripe_engine   61       854    305       1,159  17,044.5
+portolan_tmo    98       1,372  490       1,862  27,382.9
+=============== ======== ====== ========= ====== ==========
+
+A fix made after the base layers are frozen follows the flow description,
+section 8: the change is mapped onto the nearest free spares, their inputs
+are cut from their tie nets in metal, and sign-off judges the result
+against the signed database with ``frozen`` keeping base layers, pins and
+outline. A fix inside an engine changes the engine's GDS and views, which
+the top then takes as a new engine layout.
 
 6. What sign-off covered
 ========================
 
 Both levels were judged by the machine's ``signoff`` command in full, in
-both modes, in the release 1.0 build (runs engine-full-9 and top-full-7).
+both modes, in the release 1.1 build (runs engine-full-11 and top-full-9).
 Neither is signed off. The engine's verdict is SIGNOFF OPEN on its mutant
 bar alone: its own bench caught 25 of 30 mutants against a bar of 26, and
 20 of 20 in control logic. That item stands on a pending row that starts
 with ``tool:``, because sign-off's proof limit leaves the five survivors
 undecided. The top's verdict is SIGNOFF OPEN on its ``levels`` check
 alone, which carries the engine's verdict. Every other check at both
-levels passes or is not applicable. A run with ``--release`` counts no pending row, so both
-levels fail there for the same reason. Points a chip team should know:
+levels passes or is not applicable. A run with ``--release`` counts no
+pending row, so the engine fails there on the same mutant bar (SIGNOFF
+FAIL, 29 passed, run engine-rel-3), and the top on its ``levels`` check
+(SIGNOFF FAIL, 30 passed, run top-rel-3). Points a chip team should know:
 
 - The top's DRC ran the kit's main rule decks with no marker, and left out
   the kit's extra rules, as a release run does above 10,000 cells; the
@@ -379,8 +404,8 @@ levels fail there for the same reason. Points a chip team should know:
   and sign-off does not look for them; the project's stricter antenna check
   found no marker on the top's merged GDS of top-full-6 (design review,
   finding R16).
-- Hold slack at sign-off is +0.079 ns inside the engine (engine-full-9)
-  and +0.098 ns at the top (top-full-7) at the fast corner, after 0.05 ns
+- Hold slack at sign-off is +0.089 ns inside the engine (engine-full-11)
+  and +0.094 ns at the top (top-full-9) at the fast corner, after 0.05 ns
   of hold uncertainty.
 
 The open items are listed in the Portolan-TMO README, section 3.
