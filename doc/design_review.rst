@@ -220,22 +220,28 @@ R16  No marker on the top's merged GDS of top-full-6, whose   stricter
      engines' gates and the top's own are all judged          antenna check
 R17  Frozen fails on base_layers for a test change that       ``make
      removes one tie cell; the test changes themselves keep   eco-review-tie``,
-     0 changes on base layers, pins and outline               eco-test-engine-1,
-                                                              eco-test-top-2
+     0 changes on base layers, pins and outline, on the       eco-test-engine-1,
+     release 1.1 top too                                      eco-test-top-2,
+                                                              eco-test-top-3
 R18  Clocked spare flops pass constrained, clocks,            spares-1
      crossings, equiv and rtl at both levels; open clock
      pins fail constrained in both modes (122 pins); clock
      pins tied low pass the early constraint check unseen
 R19  The engine's full run of the spare layout without        spares-1 (development
      ``--record`` failed ``record`` on cell area, power and   build),
-     setup slack; the candidate's ``--record`` runs wrote     release-1.1-rc1
-     the new figures, which are committed with the release
+     setup slack; the release build's ``--record`` runs       release-1.1-rc1,
+     wrote the new figures, committed in the release commit   release-1.1
+     ``02b229d``, and its confirming build passed ``record``
+     18 of 18 and 20 of 20 without ``--record``
 R20  The ECO test runs work on copies in ``build/metal_eco``  eco-test-engine-1,
-     and their own sign-off folders; the guarded layouts and  eco-test-top-2
-     views kept their sums. The guard also failed on
-     hand-off files written beside a test run, as it should
+     and their own sign-off folders; the guarded layouts and  eco-test-top-2,
+     views kept their sums. The guard also failed on          eco-test-top-3
+     hand-off files written beside a test run, as it should,
+     and passed on the release top, run before the hand-off
 R21  The comparison refuses an altered GDS sum and the spare  ``make
      layout against release 1.0's signed report; the          drc-full-top-selftest``,
-     candidate's full DRC was started by hand before its      release-1.1-rc1
-     signed report existed
+     candidate's full DRC was started by hand before its      release-1.1-rc1,
+     signed report existed. The release's full DRC was also   release-1.1
+     started by hand; the top's GDS and DEF it read match
+     the signed run top-full-9
 ==== ======================================================== ===============

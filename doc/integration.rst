@@ -402,8 +402,8 @@ FAIL, 29 passed, run engine-rel-3), and the top on its ``levels`` check
   the same GDS.
 - The router's antenna check cannot see an engine's gates from the top,
   and sign-off does not look for them; the project's stricter antenna check
-  found no marker on the top's merged GDS of top-full-6 (design review,
-  finding R16).
+  found no marker on the top's merged GDS of top-full-6 and of top-full-9
+  (design review, finding R16).
 - Hold slack at sign-off is +0.089 ns inside the engine (engine-full-11)
   and +0.094 ns at the top (top-full-9) at the fast corner, after 0.05 ns
   of hold uncertainty.

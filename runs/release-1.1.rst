@@ -46,7 +46,7 @@ engine ``--release`` run (engine-rel-3,         01:35          25 min
   top sign-off, default folder                  01:28          41 min
 top full DRC (``portolan_tmo.drc_full``,        02:01          running
 ``-j 4``)
-  ``make checks``                               02:10          running
+  ``make checks``                               02:10          79 min
 top ``--release`` run (top-rel-3, ``-j 6``)     02:15          51 min
 ``make handoff``, ``make check-views``          02:30          5 min
 =============================================== ============== ==========
@@ -207,9 +207,12 @@ RC fit                          **fails at both levels**: every judged
                                 top 214 of 218 compared endpoints within
                                 4% of the period, the estimate pessimistic
                                 on a few long nets (row ``rc_fit``)
-stricter antennas               running
-IR feed points                  not yet run (after the stricter
-                                antennas in ``make checks``)
+stricter antennas               pass on the top's merged GDS: no gate over
+                                the ratio of 200, none standing between
+                                200 and 220
+IR feed points                  pass: the committed feed points match the
+                                layouts (1,980 at the engine, 126 at the
+                                top)
 hand-off views                  pass at both levels: pins and corners, and
                                 every port within 0.05 ns of flat timing
                                 on the hand-off's SPEF and on sign-off's
@@ -351,8 +354,28 @@ configurations and test cases are those of ``0240efb``, and only
 run of these layouts compares with.
 
 A second build from a clean clone of the release commit, with ``build/``
-empty, started at 02:15 (``make engine-all``, the engine's normal
-sign-off with ``-j 8`` and ``make top-all`` beside it, then the top's
-normal sign-off), without ``--record``, so that each level's ``record``
-check compares the new figures with the recorded ones. It was running
-when this record was written.
+empty, ran ``make engine-all`` (02:15, 7 min), the engine's normal
+sign-off with ``-j 8`` (02:22, 48 min) with ``make top-all`` beside it
+(02:22, 15 min), then the top's normal sign-off (03:10, 49 min), all
+without ``--record``, so that each level's ``record`` check compared the
+new figures with the recorded ones, and then ``make handoff``. It ran
+beside the release build's checks, its top ``--release`` run and the full
+DRC.
+
+=============== ===========================================================
+Level           normal run
+=============== ===========================================================
+stripe_engine   SIGNOFF OPEN: 29 passed, open: mutants; record 18 of 18
+portolan_tmo    SIGNOFF OPEN: 30 passed, open: levels; record 20 of 20
+=============== ===========================================================
+
+Both levels' final DEF files are byte for byte those of the release
+build, and every sign-off figure of both reports is equal but the
+simulator's wall time (4.5 and 4.3 s at the engine, 43.6 and 43.5 s at the
+top). The hand-off manifests give the same SHA-256 for every file but the
+GDS, whose files differ only in the date fields of the library and
+structure headers (compared with those fields set to zero).
+
+CI (``.ci/run``, with an empty home) passed on a clean clone of commit
+``5442f56``, which holds the release commit and this build's records, 13
+of 13 steps in 21 minutes.
