@@ -17,10 +17,12 @@ start. Everything that a level needs of its own is in its settings, its
 floorplan and grid scripts and its constraints, so the next block starts
 from a copy of these and keeps the rest.
 
-Release 1.0 of Portolan-TMO (tag ``v1.0``) marks this flow and technology
-set-up together with the design: the next block starts from that tag.
-The release build, its run times and its figures are in the release 1.0
-run record (``runs/release-1.0.rst``).
+Release 1.1 of Portolan-TMO (tag ``v1.1``) marks this flow and technology
+set-up together with the design, with the spare cells and the metal-only
+ECO flow of section 8: the next block starts from that tag. The release
+build, its run times and its figures are in the release 1.1 run record
+(``runs/release-1.1.rst``), and release 1.0's (tag ``v1.0``) in
+``runs/release-1.0.rst``.
 
 1. Stages and checkpoints
 =========================
