@@ -177,6 +177,18 @@ track moved to the centre channel (run top-outline-1). The review asked
 for none, so it stays open in ``tb/pending``; detailed routing ends with
 no marker at both levels.
 
+Sign-off's antenna check of the filled top, which the ECO stage runs,
+named one net over its ratio, ``net6844``, at the engine input
+``u_engine0/pix_in_data[3]`` (216.22 on Metal4 against 200), and the stage
+put one ``sg13g2_antennanp`` beside it (one net rerouted, no marker). The
+flow's own check on the filled database reads the same pin at 182.86. It
+starts that pin at Metal3, the layer of the engine abstract's gate area,
+and adds the abstract's own ratio of 10.12; sign-off's counts the top's
+Metal2 wire into the pin instead (43.48), so its cumulative ratios read
+higher by about 33 from Metal3 up. The first candidate's net was also at
+a block's input (a bank's ``B_ADDR[3]``). Which reading the kit intends
+was not settled.
+
 5. Own checks
 =============
 
@@ -333,8 +345,8 @@ README's open items:
 * The RC fit check at both levels (row ``rc_fit``).
 * The top's bench took 44 s in sign-off's build, beside other runs,
   against the note of 40 s.
-* Sign-off's antenna check and the flow's own disagree on at least one
-  net; the ECO stage follows sign-off's, and the cause is not traced.
+* Sign-off's antenna check and the flow's own disagree at blocks' input
+  pins (below); the ECO stage follows sign-off's.
 * The full DRC of the top, until its two front-end decks of the extra
   rules end (section 6, row ``drc_full``).
 * The metal-only ECO flow's limits (flow description, section 8): it
