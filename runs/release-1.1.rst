@@ -175,7 +175,15 @@ others), with free tracks left. The thinned via stacks took release 1.0's
 two spine edges out (run spares-1), and with the held outline the last
 track moved to the centre channel (run top-outline-1). The review asked
 for none, so it stays open in ``tb/pending``; detailed routing ends with
-no marker at both levels.
+no marker at both levels. The picture below, drawn by
+``flow/scripts/congestion_picture.py`` from the top's global-route DEF and
+congestion report, marks the grid sequencer's cells in orange and the
+edge over capacity in red: it lies on the east side of the sequencer's
+column, level with the lower east bank pair's read-modify-write channel,
+where the sequencer's write nets turn east into the banks.
+
+.. image:: pictures/top-full-9-global-route.png
+   :alt: The top at global route, sequencer cells in orange, one edge over capacity
 
 Sign-off's antenna check of the filled top, which the ECO stage runs,
 named one net over its ratio, ``net6844``, at the engine input
