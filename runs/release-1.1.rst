@@ -269,10 +269,28 @@ its folder when it starts, so the engine's report that the top's DRC reads
 for the hardened engines did not exist yet. The run was started again at
 02:01, once the engine's report was written.
 
-At 03:10 the three latch-up decks of the extra rules (extra1 to extra3)
-had ended with no marker, and the two front-end decks of the extra rules
-(extra0 and extra4: Activ, GatPoly, nSD, pSD) had run 57 minutes. The
-run goes on in the background.
+The second attempt started its decks at 02:12, four at a time. The GDS
+and DEF that it read are those of the signed run top-full-9
+(``scripts/same_layout.py`` against that run's report: the same SHA-256
+for both).
+
+=================== ============================== ============== ========
+Deck                Rules                          ended (UTC)    markers
+=================== ============================== ============== ========
+extra1              latch-up, LU.a                 02:30          0
+extra2              latch-up, LU.d                 02:51          0
+extra3              latch-up, LU.d1                03:04          0
+extra5              slots                          03:10          0
+wells               NW, nBuLay                     03:16          0
+front               the main deck, front end       03:32          0
+back                the main deck, back end        03:50          0
+extra0, extra4      front-end extras (Activ,       running        -
+                    GatPoly, nSD, pSD)
+=================== ============================== ============== ========
+
+Sign-off runs the two front-end decks of the extra rules flat on one
+thread each. At 04:07 they had run 1 hour 55 minutes; in the first
+candidate's run they had not ended after 2 hours 14 minutes.
 
 7. Metal-only ECO test changes
 ==============================
