@@ -414,6 +414,6 @@ top). The hand-off manifests give the same SHA-256 for every file but the
 GDS, whose files differ only in the date fields of the library and
 structure headers (compared with those fields set to zero).
 
-CI (``.ci/run``, with an empty home) passed on a clean clone of commit
-``5442f56``, which holds the release commit and this build's records, 13
-of 13 steps in 21 minutes.
+CI (``.ci/run``, with an empty home) passed on a clean clone of the tag
+``v1.1``, 13 of 13 steps in 16 minutes, and on a clean clone of commit
+``5442f56``, which adds this build's records, 13 of 13 in 21 minutes.
