@@ -10,6 +10,7 @@ ENGINE_STAGE_CHECKED ?= final
 TOP_STAGE_CHECKED    ?= final
 RUN_TABLE            ?= runs/runs.csv
 RUN_NOTE             ?=
+RUN_COMMIT           ?=
 ENGINE_RUN           ?=
 TOP_RUN              ?=
 
@@ -201,12 +202,13 @@ $(TOP_CHECKS)/hold_share.rpt: $(TOP_DB) scripts/hold_share.tcl
 # One row for each stage that a level's run reached, with the margins that
 # the stage enforces; a missed margin adds the rows and then fails.
 # ENGINE_RUN and TOP_RUN name the runs (engine-full-9, top-full-7); a run
-# without a name gets the next number.
+# without a name gets the next number.  RUN_COMMIT names the commit that
+# built the layouts when the clone has moved on since.
 record-runs:
 	@python3 scripts/stage_figures.py --level $(ENGINE) --reports $(ENGINE_DIR)/reports \
-	    --stages "$(ENGINE_STAGES)" --table $(RUN_TABLE) --run "$(ENGINE_RUN)" --note "$(RUN_NOTE)"; engine=$$?; \
+	    --stages "$(ENGINE_STAGES)" --table $(RUN_TABLE) --run "$(ENGINE_RUN)" --note "$(RUN_NOTE)" --commit "$(RUN_COMMIT)"; engine=$$?; \
 	 python3 scripts/stage_figures.py --level $(TOP) --reports $(TOP_DIR)/reports \
-	    --stages "$(TOP_STAGES)" --table $(RUN_TABLE) --run "$(TOP_RUN)" --note "$(RUN_NOTE)"; top=$$?; \
+	    --stages "$(TOP_STAGES)" --table $(RUN_TABLE) --run "$(TOP_RUN)" --note "$(RUN_NOTE)" --commit "$(RUN_COMMIT)"; top=$$?; \
 	 [ $$engine -eq 0 ] && [ $$top -eq 0 ]
 
 # ===========================================================================

@@ -388,7 +388,9 @@ Target                          Result
 ``make record-runs``            a row for each stage of a run, with its
                                 figures and the margins it enforced, in
                                 ``runs/runs.csv`` (``ENGINE_RUN=NAME``,
-                                ``TOP_RUN=NAME``)
+                                ``TOP_RUN=NAME``, and ``RUN_COMMIT=SHA``
+                                for the commit that built the layouts when
+                                the clone has moved on since)
 =============================== ================================================
 
 Sign-off's partial runs take ``--only CHECKS`` and write to a folder of

@@ -150,7 +150,9 @@ Level               Clusters Spares Tie cells  Area um2   Share of cell area
 
 The spare flops (122 at the engine, 196 at the top) hang on ``core_clk``
 and stand on no scan chain. Stage figures (``runs/runs.csv``, runs
-engine-full-11 and top-full-9):
+engine-full-11 and top-full-9; ``make record-runs`` wrote the clone's
+commit at the time, ``02b229d``, which was set to the build's ``0240efb``
+by hand, and the target has since taken ``RUN_COMMIT``):
 
 =============================== ================ ================
 Figure                          engine           top

@@ -106,7 +106,13 @@ def check_margins(stage, path, figures):
 # ===========================================================================
 # Run table
 # ===========================================================================
-def commit_name():
+def commit_name(given=""):
+    if given:
+        try:
+            return subprocess.run(["git", "rev-parse", "--verify", "--short=12", given + "^{commit}"],
+                                  check=True, capture_output=True, text=True).stdout.strip()
+        except (OSError, subprocess.CalledProcessError):
+            fail(f"no commit {given}")
     try:
         commit = subprocess.run(["git", "rev-parse", "--short=12", "HEAD"], check=True,
                                 capture_output=True, text=True).stdout.strip()
@@ -139,11 +145,14 @@ def main():
     parser.add_argument("--table", required=True)
     parser.add_argument("--run", default="")
     parser.add_argument("--note", default="")
+    parser.add_argument("--commit", default="", help="the commit that built the layouts (default: HEAD)")
     args = parser.parse_args()
 
     if not os.path.isdir(args.reports):
         fail(f"no report folder {args.reports}")
     stages = args.stages.split()
+    if not stages:
+        fail("no stages listed")
     summaries = read_summaries(args.reports)
     if not summaries:
         fail(f"no stage summary in {args.reports}")
@@ -179,7 +188,7 @@ def main():
         numbers = [int(row["run"]) for row in rows if row["run"].isdigit()]
         run = str(max(numbers, default=0) + 1)
     date = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M")
-    commit = commit_name()
+    commit = commit_name(args.commit)
     new_rows = []
     for stage in reached:
         path, _, figures = summaries[stage]
