@@ -242,6 +242,7 @@ R21  The comparison refuses an altered GDS sum and the spare  ``make
      layout against release 1.0's signed report; the          drc-full-top-selftest``,
      candidate's full DRC was started by hand before its      release-1.1-rc1,
      signed report existed. The release's full DRC was also   release-1.1
-     started by hand; the top's GDS and DEF it read match
-     the signed run top-full-9
+     started by hand; the top's GDS and DEF match the signed
+     run top-full-9 before it, and the GDS it judged after
+     it (every deck ended, no marker)
 ==== ======================================================== ===============

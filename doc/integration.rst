@@ -395,8 +395,11 @@ FAIL, 29 passed, run engine-rel-3), and the top on its ``levels`` check
 
 - The top's DRC ran the kit's main rule decks with no marker, and left out
   the kit's extra rules, as a release run does above 10,000 cells; the
-  engine's ran every rule. Neither ran the density rules, and the layouts
-  hold fill cells but no metal fill, which the chip's fill must add.
+  engine's ran every rule. Every deck of the kit, the extra rules
+  included, ran to its end once on the release 1.1 top's GDS (the full
+  DRC of the release record, section 6) with no marker. No run checked
+  the density rules, and the layouts hold fill cells but no metal fill,
+  which the chip's fill must add.
 - DRC and LVS took the kit's SRAMs as black boxes, and the top's took each
   engine as a black box on the strength of the engine's own clean run of
   the same GDS.

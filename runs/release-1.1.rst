@@ -44,7 +44,7 @@ engine ``--release`` run (engine-rel-3,         01:35          25 min
 ``make eco-test-top`` again (eco-test-top-3,    01:35          54 min
 ``METAL_ECO_JOBS=4``)
   top sign-off, default folder                  01:28          41 min
-top full DRC (``portolan_tmo.drc_full``,        02:01          running
+top full DRC (``portolan_tmo.drc_full``,        02:01          3 h 15 min
 ``-j 4``)
   ``make checks``                               02:10          79 min
 top ``--release`` run (top-rel-3, ``-j 6``)     02:15          51 min
@@ -286,13 +286,32 @@ extra5              slots                          03:10          0
 wells               NW, nBuLay                     03:16          0
 front               the main deck, front end       03:32          0
 back                the main deck, back end        03:50          0
-extra0, extra4      front-end extras (Activ,       running        -
-                    GatPoly, nSD, pSD)
+extra4              latch-up, LU.c and LU.c1       04:32 (2 h 19  0
+                                                   min)
+extra0              179 rules of the extra set     05:15 (3 h 03  0
+                    (Activ, GatPoly, pSD, nSD      min)
+                    blocks, contacts, wells, seal
+                    ring, pads, resistors, MIM,
+                    npn devices)
 =================== ============================== ============== ========
 
-Sign-off runs the two front-end decks of the extra rules flat on one
-thread each. At 04:07 they had run 1 hour 55 minutes; in the first
-candidate's run they had not ended after 2 hours 14 minutes.
+Sign-off runs the extra decks flat on one thread each. extra0 and extra4,
+which no earlier run had seen end, took 10,963 s and 8,366 s. The run
+passed, with every deck of the kit ended and no marker::
+
+   PASS  drc          3 of 3 items passed, 11683 s
+           note: black boxes, not checked inside: stripe_engine (passed in build/signoff/stripe_engine/report.json)
+           note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL portolan_tmo-drc_full (not signed off): 1 passed; not run: ...
+
+It ran 862 rules against the normal run's 590. The engines were taken as
+black boxes on their own sign-off, which runs every deck of the kit at
+the engine level, and the SRAMs as the kit's black boxes; density was
+not checked. After the run, ``scripts/same_layout.py`` found the GDS that
+it judged to be the signed run's (``0886824e...``), so the full DRC
+judged the release's top at commit ``0240efb``. The row ``drc_full`` of
+``tb/pending`` is closed.
 
 7. Metal-only ECO test changes
 ==============================
@@ -375,8 +394,6 @@ README's open items:
   against the note of 40 s.
 * Sign-off's antenna check and the flow's own disagree at blocks' input
   pins (below); the ECO stage follows sign-off's.
-* The full DRC of the top, until its two front-end decks of the extra
-  rules end (section 6, row ``drc_full``).
 * The metal-only ECO flow's limits (flow description, section 8): it
   takes the nearest free spare of each kind without searching for a
   better assignment, maps changes of cell inputs only, and its retry of
