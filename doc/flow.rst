@@ -257,7 +257,21 @@ and fast parasitics already stand about 12% from nominal. A layer is
 judged for capacitance when it carries at least 1% of the routed length,
 and for resistance when it carries at least 1% of the wire resistance.
 Every one of the worst 200 setup endpoints of the estimate and of
-extraction must agree within 4% of its clock's period. The check prices
+extraction must agree within 4% of its clock's period. Both sides are
+timed at sign-off's slow-corner parasitics: the estimate's layer values
+and the extraction's capacitance are scaled by 1.12, as sign-off scales
+its nominal extraction (``flow/scripts/corner_rc.tcl``), and the layer
+table gives nominal values over that scale, so that fits stay comparable
+across runs. The report also counts the compared endpoints that lie
+between 3% and 4% of the period.
+
+The layout stages still time both corners on nominal parasitics. A trial
+build with every stage on the scaled corners (slow 1.12, fast 0.88) took
+the engine through its final stage with setup +0.210 ns at global route
+and +0.493 ns routed, hold +0.072 ns, and stopped the top at global route,
+where its slow clock insertion read 3.181 ns against the 3.10 ns share of
+section 1.1. The flow adopts the corners once the top's tree meets that
+share on them. The check prices
 every via at the Via1 value. ``make check-rc-fit-selftest`` runs it on
 doubled Metal3 capacitance, doubled Metal3 resistance, a slack bound of a
 tenth and a missing database, each of which must fail with its own

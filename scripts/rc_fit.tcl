@@ -29,6 +29,7 @@ foreach variable {CHECK_TECH CHECK_LEVEL CHECK_DB CHECK_SDC CHECK_MAX_FIT_ERROR 
     }
 }
 source $::env(CHECK_TECH)
+source [file join [file dirname [info script]] .. flow scripts corner_rc.tcl]
 foreach {variable key} {CHECK_SET_RC set_rc CHECK_RCX_RULES rcx_rules} {
     if {![info exists ::env($variable)] || $::env($variable) eq ""} {
         set ::env($variable) [lindex $tech($key) 0]
@@ -68,14 +69,14 @@ if {$block eq "NULL"} {
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
-source $::env(CHECK_SET_RC)
+source_corner_rc $::env(CHECK_SET_RC)
 if {![info exists ::env(CHECK_LAYER_RC)]} { set ::env(CHECK_LAYER_RC) {} }
 if {$::env(CHECK_LAYER_RC) ne ""} {
     if {![file isfile $::env(CHECK_LAYER_RC)]} {
         puts "Error: no file $::env(CHECK_LAYER_RC) (CHECK_LAYER_RC)"
         exit 1
     }
-    source $::env(CHECK_LAYER_RC)
+    source_corner_rc $::env(CHECK_LAYER_RC)
 }
 # Cuts at the kit's LEF values, in the estimate and in extraction, as the
 # flow and sign-off take them
@@ -292,7 +293,8 @@ foreach layer $via_layers resistance $via_r { set_layer_rc -via $layer -resistan
 # Extraction
 # ===========================================================================
 extract_parasitics -ext_model_file $::env(CHECK_RCX_RULES)
-write_spef $work/extracted.spef
+write_spef $work/extracted_nominal.spef
+scale_spef $work/extracted_nominal.spef $work/extracted.spef $rc_scale(slow)
 read_spef $work/extracted.spef
 set extracted_worst  [worst_endpoints $path_count]
 set extracted_slacks [endpoint_slacks]
@@ -321,11 +323,13 @@ foreach end [concat $extracted_worst $estimate_worst] {
     dict set compared $pin [list $difference [expr {$::env(CHECK_MAX_SLACK_SHARE) * $period}] $clock]
 }
 set within 0
+set near_bound 0
 set worst_difference 0.0
 set worst_pin ""
 dict for {pin figures} $compared {
     lassign $figures difference bound
     if {abs($difference) <= $bound} { incr within }
+    if {abs($difference) > 0.75 * $bound && abs($difference) <= $bound} { incr near_bound }
     if {abs($difference) > abs($worst_difference)} {
         set worst_difference $difference
         set worst_pin $pin
@@ -520,8 +524,11 @@ puts $report [format "%-34s %s" layer_rc   [file tail $::env(CHECK_SET_RC)]]
 puts $report [format "%-34s %s" level_rc   [expr {$::env(CHECK_LAYER_RC) eq "" ? "none" : $::env(CHECK_LAYER_RC)}]]
 puts $report [format "%-34s %s" rules      [file tail $::env(CHECK_RCX_RULES)]]
 puts $report [format "%-34s %d" routed_nets [llength $nets]]
+puts $report [format "%-34s %.2f" c_scale_slow $rc_scale(slow)]
 puts $report ""
 puts $report "Layer fit: estimate value over least-squares value (factor), and"
+puts $report "Both sides carry the slow corner's capacitance scale; the table's values"
+puts $report "are nominal (over the scale), as the layer files give them."
 puts $report "estimate over extraction on nets with 80% of their length on the layer."
 puts $report "share: of the routed length; share_r: of the estimate's wire resistance;"
 puts $report "judged: C where share, R where share_r reaches the minimum share."
@@ -530,7 +537,8 @@ puts $report [format "%-10s %6s %9s %9s %8s %7s %7s %8s %7s %8s %7s %6s %6s" lay
 foreach row $rows fitted_c [lrange $c_fit 0 end] fitted_r [lrange $r_fit 0 end-1] {
     lassign $row layer share share_r factor_c factor_r judged
     puts $report [format "%-10s %5.1f%% %9.3e %9.3e %8s %7s %6.2f%% %8.4f %7.4f %8s %7s %6d %6s" $layer \
-                      [expr {100 * $share}] $unit_c($layer) $fitted_c \
+                      [expr {100 * $share}] [expr {$unit_c($layer) / $rc_scale(slow)}] \
+                      [expr {$fitted_c / $rc_scale(slow)}] \
                       $factor_c [ratio $dominant($layer,c)] [expr {100 * $share_r}] \
                       $unit_r($layer) $fitted_r $factor_r \
                       [ratio $dominant($layer,r)] [lindex $dominant($layer,c) 2] $judged]
@@ -547,6 +555,7 @@ puts $report [format "%-34s %.3f" extracted_wns_ns $extracted_wns]
 puts $report [format "%-34s %d"   worst_endpoints  $path_count]
 puts $report [format "%-34s %d"   compared_endpoints [dict size $compared]]
 puts $report [format "%-34s %d"   within_bound     $within]
+puts $report [format "%-34s %d"   between_3_4_pct  $near_bound]
 foreach clock [all_clocks] {
     set name [get_full_name $clock]
     puts $report [format "%-34s %.3f" "bound_ns $name" \
