@@ -447,7 +447,7 @@ check-rc-fit: $(TECH_TCL)
 
 # Every bad input must stop the check on the engine with its own message:
 # Metal3 capacitance doubled, Metal3 resistance doubled, a slack bound of a
-# tenth, and a missing database.
+# tenth, the clock factor halved, and a missing database.
 RC_FIT_SELFTEST := $(RC_FIT_DIR)/selftest
 
 check-rc-fit-selftest: $(TECH_TCL)
@@ -467,6 +467,7 @@ check-rc-fit-selftest: $(TECH_TCL)
 	 run_case metal3_doubled "Metal3 C factor" CHECK_SET_RC=$(RC_FIT_CASES)/metal3_doubled.tcl CHECK_LAYER_RC=; \
 	 run_case metal3_r_doubled "Metal3 R factor" CHECK_SET_RC=$(RC_FIT_CASES)/metal3_r_doubled.tcl CHECK_LAYER_RC=; \
 	 run_case tight_slack "endpoints outside the slack bound" CHECK_MAX_SLACK_SHARE=0.004; \
+	 run_case clock_factor_halved "clock C factor" CHECK_LAYER_RC=$(RC_FIT_CASES)/clock_factor_halved.tcl; \
 	 run_case missing_db "no file" CHECK_DB=$(RC_FIT_SELFTEST)/absent.odb; \
 	 exit $$failed
 

@@ -18,7 +18,7 @@ ENGINE_SDC      := constraints/$(ENGINE)/func.sdc
 ENGINE_SIGNOFF  := signoff/$(ENGINE).toml
 STAMPS          := $(ENGINE_DIR)/stamps
 
-FLOW_SCRIPTS    := flow/scripts/common.tcl flow/$(ENGINE)/layer_rc.tcl
+FLOW_SCRIPTS    := flow/scripts/common.tcl flow/scripts/corner_rc.tcl flow/$(ENGINE)/layer_rc.tcl
 BLOCK_SCRIPTS   := $(ENGINE_SETTINGS) flow/$(ENGINE)/floorplan.tcl flow/$(ENGINE)/pdn.tcl
 
 # A stage that fails, also on its margin, leaves no output behind
@@ -47,6 +47,21 @@ define layout
 	 || { grep -E "Error|ERROR" $(ENGINE_DIR)/logs/$(1).log | head -20; \
 	      echo "layout: $(1) failed, see $(ENGINE_DIR)/logs/$(1).log"; exit 1; }
 endef
+
+# $(call mode_hold,STAGE,DATABASE): hold of each sign-off mode at both
+# corners on the saved stage, one session a mode; a miss fails the stage
+define mode_hold
+	@for mode in $(HOLD_MODES); do \
+	   FLOW_TECH=$(abspath $(TECH_TCL)) FLOW_SETTINGS=$(abspath $(ENGINE_SETTINGS)) \
+	   FLOW_SDC=$(abspath $(ENGINE_SDC)) FLOW_IN=$(abspath $(2)) FLOW_OUT=$(abspath $(ENGINE_DIR)) \
+	   FLOW_HOLD_STAGE=$(1) FLOW_HOLD_MODE=$$mode FLOW_HOLD_SDC=$(abspath constraints/$(ENGINE))/$$mode.sdc \
+	   $(LAYOUT) flow/scripts/mode_hold.tcl > $(ENGINE_DIR)/logs/$(1).hold_$$mode.log 2>&1 \
+	   || { grep -E "Error|ERROR" $(ENGINE_DIR)/logs/$(1).hold_$$mode.log | head -20; \
+	        echo "layout: $(1) hold in $$mode mode failed, see $(ENGINE_DIR)/logs/$(1).hold_$$mode.log"; exit 1; }; \
+	 done
+endef
+
+HOLD_MODES := func shift
 
 # ===========================================================================
 # Technology set-up
@@ -159,7 +174,8 @@ $(ENGINE_DIR)/detail_place.odb: $(STAMPS)/detail_place.sha256
 # ===========================================================================
 # Each stage after placement loads the slow and the fast corner, so that
 # setup and hold are repaired and judged in one session.
-BACKEND_SCRIPTS := $(FLOW_SCRIPTS) flow/scripts/corners.tcl
+BACKEND_SCRIPTS := $(FLOW_SCRIPTS) flow/scripts/corners.tcl flow/scripts/mode_hold.tcl \
+                   $(HOLD_MODES:%=constraints/$(ENGINE)/%.sdc)
 KLAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: engine-cts engine-global-route engine-route engine-fill engine-final engine-gds engine-picture \
@@ -179,6 +195,7 @@ $(STAMPS)/cts.sha256: $(ENGINE_DIR)/detail_place.odb flow/scripts/cts.tcl $(BACK
 
 $(ENGINE_DIR)/cts.odb: $(STAMPS)/cts.sha256
 	$(call layout,cts,$(ENGINE_DIR)/detail_place.odb)
+	$(call mode_hold,cts,$(ENGINE_DIR)/cts.odb)
 
 $(STAMPS)/global_route.sha256: $(ENGINE_DIR)/cts.odb flow/scripts/global_route.tcl $(BACKEND_SCRIPTS) \
                                $(ENGINE_SETTINGS) $(ENGINE_SDC) FORCE
@@ -186,6 +203,7 @@ $(STAMPS)/global_route.sha256: $(ENGINE_DIR)/cts.odb flow/scripts/global_route.t
 
 $(ENGINE_DIR)/global_route.odb: $(STAMPS)/global_route.sha256
 	$(call layout,global_route,$(ENGINE_DIR)/cts.odb)
+	$(call mode_hold,global_route,$(ENGINE_DIR)/global_route.odb)
 
 $(STAMPS)/detail_route.sha256: $(ENGINE_DIR)/global_route.odb flow/scripts/detail_route.tcl \
                                $(BACKEND_SCRIPTS) $(ENGINE_SETTINGS) $(ENGINE_SDC) FORCE
@@ -193,6 +211,7 @@ $(STAMPS)/detail_route.sha256: $(ENGINE_DIR)/global_route.odb flow/scripts/detai
 
 $(ENGINE_DIR)/detail_route.odb: $(STAMPS)/detail_route.sha256
 	$(call layout,detail_route,$(ENGINE_DIR)/global_route.odb)
+	$(call mode_hold,detail_route,$(ENGINE_DIR)/detail_route.odb)
 
 # Fill cells on the routed layout
 $(STAMPS)/fill.sha256: $(ENGINE_DIR)/detail_route.odb flow/scripts/fill.tcl $(BACKEND_SCRIPTS) \
@@ -201,6 +220,7 @@ $(STAMPS)/fill.sha256: $(ENGINE_DIR)/detail_route.odb flow/scripts/fill.tcl $(BA
 
 $(ENGINE_DIR)/fill.odb: $(STAMPS)/fill.sha256
 	$(call layout,fill,$(ENGINE_DIR)/detail_route.odb)
+	$(call mode_hold,fill,$(ENGINE_DIR)/fill.odb)
 
 $(ENGINE_DIR)/fill.def $(ENGINE_DIR)/fill.v $(ENGINE_DIR)/fill.spef: $(ENGINE_DIR)/fill.odb
 	@test -f $@
@@ -243,8 +263,9 @@ $(STAMPS)/eco.sha256: $(ENGINE_DIR)/fill.odb $(ENGINE_DIR)/fill.spef $(ENGINE_EC
 
 $(ENGINE_DIR)/final.odb: $(STAMPS)/eco.sha256
 	$(call layout,eco,$(ENGINE_DIR)/fill.odb,$(foreach corner,slow fast, \
-	    FLOW_SPEF_$(corner)=$(abspath $(ENGINE_ECO_OUT)/parasitics/$(ECO_CORNER_$(corner)).spef)) \
+	    FLOW_SPEF_$(corner)=$(abspath $(ENGINE_DIR)/fill_$(corner).spef)) \
 	    FLOW_ANTENNA=$(abspath $(ENGINE_ECO_OUT)/antenna/antenna.rpt))
+	$(call mode_hold,eco,$(ENGINE_DIR)/final.odb)
 
 $(ENGINE_DIR)/final.def $(ENGINE_DIR)/final.v $(ENGINE_DIR)/final.spef: $(ENGINE_DIR)/final.odb
 	@test -f $@
@@ -329,8 +350,8 @@ $(ENGINE_DIR)/views/$(ENGINE).gds: $(ENGINE_DIR)/final.gds
 # (add a run's with flow/tech/fit_layer_rc.py add).  Each level takes the
 # mean of the runs named here.
 LAYER_RC_TABLE               := runs/layer_rc_fits.csv
-LAYER_RC_RUNS_stripe_engine  := engine-full-5,engine-rc-1,engine-rc-2
-LAYER_RC_RUNS_portolan_tmo   := top-full-1,top-rc-1,top-rc-2
+LAYER_RC_RUNS_stripe_engine  := engine-rc-1,engine-rc-2,engine-crc-1
+LAYER_RC_RUNS_portolan_tmo   := top-rc-1,top-rc-2,top-crc-1
 LAYER_RC_LEVELS              := stripe_engine portolan_tmo
 
 .PHONY: layer-rc layer-rc-check

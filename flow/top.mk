@@ -32,7 +32,7 @@ TOP_RTL         := rtl/portolan_pkg.sv \
                    rtl/config_decoder.sv \
                    rtl/$(TOP).sv
 
-TOP_SCRIPTS     := flow/scripts/common.tcl $(TOP_SETTINGS) flow/$(TOP)/layer_rc.tcl flow/$(TOP)/clock_margins.tcl \
+TOP_SCRIPTS     := flow/scripts/common.tcl flow/scripts/corner_rc.tcl $(TOP_SETTINGS) flow/$(TOP)/layer_rc.tcl flow/$(TOP)/clock_margins.tcl \
                    $(TOP_FLOW_SDC)
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-guides top-spares top-place top-timing top-picture top-ci
@@ -52,6 +52,21 @@ define top_layout
 	 $(LAYOUT) flow/$(TOP)/clock_margins.tcl > $(TOP_DIR)/logs/$(1).log 2>&1 \
 	 || { grep -E "Error|ERROR" $(TOP_DIR)/logs/$(1).log | head -20; \
 	      echo "layout: $(TOP) $(1) failed, see $(TOP_DIR)/logs/$(1).log"; exit 1; }
+endef
+
+# $(call top_mode_hold,STAGE,DATABASE): hold of each sign-off mode at both
+# corners on the saved stage, one session a mode; a miss fails the stage
+define top_mode_hold
+	@for mode in $(HOLD_MODES); do \
+	   FLOW_TECH=$(abspath $(TECH_TCL)) FLOW_SETTINGS=$(abspath $(TOP_SETTINGS)) \
+	   FLOW_BLOCK_VIEWS=$(abspath $(ENGINE_VIEWS)) \
+	   FLOW_SDC=$(abspath $(TOP_FLOW_SDC)) FLOW_FUNC_SDC=$(abspath $(TOP_SDC)) \
+	   FLOW_IN=$(abspath $(2)) FLOW_OUT=$(abspath $(TOP_DIR)) \
+	   FLOW_HOLD_STAGE=$(1) FLOW_HOLD_MODE=$$mode FLOW_HOLD_SDC=$(abspath constraints/$(TOP))/$$mode.sdc \
+	   $(LAYOUT) flow/scripts/mode_hold.tcl > $(TOP_DIR)/logs/$(1).hold_$$mode.log 2>&1 \
+	   || { grep -E "Error|ERROR" $(TOP_DIR)/logs/$(1).hold_$$mode.log | head -20; \
+	        echo "layout: $(TOP) $(1) hold in $$mode mode failed, see $(TOP_DIR)/logs/$(1).hold_$$mode.log"; exit 1; }; \
+	 done
 endef
 
 # ===========================================================================
@@ -191,7 +206,8 @@ top-early: $(TOP_DIR)/scan_stitch.odb $(VIEW_CORNERS:%=$(ENGINE_VIEWS)/$(ENGINE)
 # ===========================================================================
 # The engine's stage scripts, each loading the slow and the fast corner.
 # The engine's layout lies beside its views, as sign-off also reads it.
-TOP_BACKEND := $(TOP_SCRIPTS) flow/scripts/corners.tcl
+TOP_BACKEND := $(TOP_SCRIPTS) flow/scripts/corners.tcl flow/scripts/mode_hold.tcl \
+               $(HOLD_MODES:%=constraints/$(TOP)/%.sdc)
 ENGINE_GDS  ?= $(ENGINE_VIEWS)/$(ENGINE).gds
 
 .PHONY: top-cts top-global-route top-route top-fill top-final top-gds top-all
@@ -209,12 +225,14 @@ $(TOP_STAMPS)/cts.sha256: $(TOP_DIR)/detail_place.odb flow/scripts/cts.tcl $(TOP
 
 $(TOP_DIR)/cts.odb: $(TOP_STAMPS)/cts.sha256
 	$(call top_layout,cts,flow/scripts/cts.tcl,$(TOP_DIR)/detail_place.odb)
+	$(call top_mode_hold,cts,$(TOP_DIR)/cts.odb)
 
 $(TOP_STAMPS)/global_route.sha256: $(TOP_DIR)/cts.odb flow/scripts/global_route.tcl $(TOP_BACKEND) $(TOP_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(TOP_DIR)/global_route.odb: $(TOP_STAMPS)/global_route.sha256
 	$(call top_layout,global_route,flow/scripts/global_route.tcl,$(TOP_DIR)/cts.odb)
+	$(call top_mode_hold,global_route,$(TOP_DIR)/global_route.odb)
 
 $(TOP_STAMPS)/detail_route.sha256: $(TOP_DIR)/global_route.odb flow/scripts/detail_route.tcl $(TOP_BACKEND) \
                                    $(TOP_SDC) FORCE
@@ -222,6 +240,7 @@ $(TOP_STAMPS)/detail_route.sha256: $(TOP_DIR)/global_route.odb flow/scripts/deta
 
 $(TOP_DIR)/detail_route.odb: $(TOP_STAMPS)/detail_route.sha256
 	$(call top_layout,detail_route,flow/scripts/detail_route.tcl,$(TOP_DIR)/global_route.odb)
+	$(call top_mode_hold,detail_route,$(TOP_DIR)/detail_route.odb)
 
 # Fill cells on the routed layout
 $(TOP_STAMPS)/fill.sha256: $(TOP_DIR)/detail_route.odb flow/scripts/fill.tcl $(TOP_BACKEND) $(TOP_SDC) FORCE
@@ -229,6 +248,7 @@ $(TOP_STAMPS)/fill.sha256: $(TOP_DIR)/detail_route.odb flow/scripts/fill.tcl $(T
 
 $(TOP_DIR)/fill.odb: $(TOP_STAMPS)/fill.sha256
 	$(call top_layout,fill,flow/scripts/fill.tcl,$(TOP_DIR)/detail_route.odb)
+	$(call top_mode_hold,fill,$(TOP_DIR)/fill.odb)
 
 $(TOP_DIR)/fill.def $(TOP_DIR)/fill.v $(TOP_DIR)/fill.spef: $(TOP_DIR)/fill.odb
 	@test -f $@
@@ -261,8 +281,9 @@ $(TOP_STAMPS)/eco.sha256: $(TOP_DIR)/fill.odb $(TOP_DIR)/fill.spef $(TOP_ECO_SPE
 
 $(TOP_DIR)/final.odb: $(TOP_STAMPS)/eco.sha256
 	$(call top_layout,eco,flow/scripts/eco.tcl,$(TOP_DIR)/fill.odb,$(foreach corner,slow fast, \
-	    FLOW_SPEF_$(corner)=$(abspath $(TOP_ECO_OUT)/parasitics/$(ECO_CORNER_$(corner)).spef)) \
+	    FLOW_SPEF_$(corner)=$(abspath $(TOP_DIR)/fill_$(corner).spef)) \
 	    FLOW_ANTENNA=$(abspath $(TOP_ECO_OUT)/antenna/antenna.rpt))
+	$(call top_mode_hold,eco,$(TOP_DIR)/final.odb)
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
 	@test -f $@

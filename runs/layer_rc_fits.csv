@@ -38,3 +38,16 @@ top-rc-3,portolan_tmo,Metal3,35.5,2.006e-04,0.4400
 top-rc-3,portolan_tmo,Metal4,15.0,1.372e-04,0.4397
 top-rc-3,portolan_tmo,Metal5,23.9,1.446e-04,0.4391
 top-rc-3,portolan_tmo,TopMetal1,1.5,1.411e-04,-0.0044
+engine-crc-1,stripe_engine,Metal1,4.4,1.784e-04,0.6852
+engine-crc-1,stripe_engine,Metal2,30.1,1.402e-04,0.4395
+engine-crc-1,stripe_engine,Metal3,35.0,1.639e-04,0.4400
+engine-crc-1,stripe_engine,Metal4,17.5,1.118e-04,0.4399
+engine-crc-1,stripe_engine,Metal5,13.0,1.254e-04,0.4396
+engine-crc-1,stripe_engine,clock_nets,,0.957,
+top-crc-1,portolan_tmo,Metal1,4.7,1.697e-04,0.6918
+top-crc-1,portolan_tmo,Metal2,20.0,1.262e-04,0.4646
+top-crc-1,portolan_tmo,Metal3,36.6,1.961e-04,0.4484
+top-crc-1,portolan_tmo,Metal4,12.0,1.302e-04,0.4410
+top-crc-1,portolan_tmo,Metal5,24.7,1.439e-04,0.4360
+top-crc-1,portolan_tmo,TopMetal1,2.0,1.554e-04,-0.2857
+top-crc-1,portolan_tmo,clock_nets,,0.825,

@@ -57,7 +57,23 @@ set path_count $::env(CHECK_PATHS)
 # ===========================================================================
 # Routed database and constraints
 # ===========================================================================
-foreach lib [concat $tech(lib,slow) $::env(CHECK_LIBS)] { read_liberty $lib }
+# Both corners, as the flow's stages from the tree on load them: the
+# estimate of a two-corner session is the one that those stages time.
+# CHECK_LIBS gives the slow views, and each has its fast view beside it.
+define_corners slow fast
+foreach corner {slow fast} {
+    set libs $tech(lib,$corner)
+    foreach lib $::env(CHECK_LIBS) {
+        set view [string map [list _slow.lib _$corner.lib] $lib]
+        if {![file isfile $view]} {
+            puts "Error: no file $view (CHECK_LIBS, $corner corner)"
+            exit 1
+        }
+        lappend libs $view
+    }
+    foreach lib $libs { read_liberty -corner $corner $lib }
+}
+rc_corners {slow fast}
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 if {$block eq "NULL"} {
@@ -69,20 +85,36 @@ if {$block eq "NULL"} {
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
-source_corner_rc $::env(CHECK_SET_RC)
 if {![info exists ::env(CHECK_LAYER_RC)]} { set ::env(CHECK_LAYER_RC) {} }
+set rc_files [list $::env(CHECK_SET_RC)]
 if {$::env(CHECK_LAYER_RC) ne ""} {
     if {![file isfile $::env(CHECK_LAYER_RC)]} {
         puts "Error: no file $::env(CHECK_LAYER_RC) (CHECK_LAYER_RC)"
         exit 1
     }
-    source_corner_rc $::env(CHECK_LAYER_RC)
+    lappend rc_files $::env(CHECK_LAYER_RC)
+} else {
+    # The platform's values alone carry no clock factor
+    set clock_c_factor 1.0
 }
-# Cuts at the kit's LEF values, in the estimate and in extraction, as the
-# flow and sign-off take them
+
+# One set of wire values on every corner, capacitance at scale times
+# factor, and cuts at the kit's LEF values times via_scale, in the
+# estimate and in extraction, as the flow and sign-off take them
+proc set_check_values {via_scale scale factor} {
+    global rc_files tech rc_corners
+    set corners $rc_corners
+    set rc_corners [list {} $scale]
+    source_scaled_rc $rc_files $factor
+    set rc_corners $corners
+    foreach {layer ohms} [join $tech(cut_rc)] {
+        if {$layer eq "Cont"} continue
+        set_layer_rc -via $layer -resistance [expr {$via_scale * $ohms / 1000.0}]
+    }
+}
+set_check_values 1.0 $rc_scale(slow) 1.0
 foreach {layer ohms} [join $tech(cut_rc)] {
     if {$layer eq "Cont"} continue
-    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 
@@ -275,7 +307,17 @@ proc endpoint_slacks {} {
 # ===========================================================================
 # Estimate from the global routes
 # ===========================================================================
+# Every net at the layer values, for the fits, then the flow's estimate,
+# which prices clock nets at the level's clock factor
 estimate_parasitics -global_routing -spef_file $work/estimate.spef
+if {![file isfile $work/estimate_slow.spef]} {
+    puts "Error: the estimate wrote no $work/estimate_slow.spef"
+    exit 1
+}
+if {[catch {estimate_global_routes {set_check_values 1.0} $work} message]} {
+    puts "Error: $message"
+    exit 1
+}
 set estimate_worst  [worst_endpoints $path_count]
 set estimate_slacks [endpoint_slacks]
 set estimate_wns    [worst_slack -max]
@@ -284,10 +326,9 @@ set estimate_wns    [worst_slack -max]
 # change of an endpoint's slack is what its paths' vias carry, launch and
 # capture clock included, which bounds what pricing each cut layer apart
 # from Via1 could move.
-foreach layer $via_layers { set_layer_rc -via $layer -resistance 0 }
-estimate_parasitics -global_routing
+estimate_global_routes {set_check_values 0.0} $work
 set free_via_slacks [endpoint_slacks]
-foreach layer $via_layers resistance $via_r { set_layer_rc -via $layer -resistance $resistance }
+set_check_values 1.0 $rc_scale(slow) 1.0
 
 # ===========================================================================
 # Extraction
@@ -295,7 +336,9 @@ foreach layer $via_layers resistance $via_r { set_layer_rc -via $layer -resistan
 extract_parasitics -ext_model_file $::env(CHECK_RCX_RULES)
 write_spef $work/extracted_nominal.spef
 scale_spef $work/extracted_nominal.spef $work/extracted.spef $rc_scale(slow)
-read_spef $work/extracted.spef
+scale_spef $work/extracted_nominal.spef $work/extracted_fast.spef $rc_scale(fast)
+read_spef -corner slow $work/extracted.spef
+read_spef -corner fast $work/extracted_fast.spef
 set extracted_worst  [worst_endpoints $path_count]
 set extracted_slacks [endpoint_slacks]
 set extracted_wns    [worst_slack -max]
@@ -364,7 +407,7 @@ dict for {pin figures} $compared {
 # Extracted net totals are fitted by least squares to the routed length on
 # each layer (and, for resistance, the via count).  A layer's factor is the
 # estimate's value over the fitted one.
-set estimated [spef_totals $work/estimate.spef]
+set estimated [spef_totals $work/estimate_slow.spef]
 set extracted [spef_totals $work/extracted.spef]
 
 # Solves the normal equations of a least-squares fit by elimination
@@ -511,6 +554,32 @@ if {$within < [dict size $compared]} {
     lappend reasons "[expr {[dict size $compared] - $within}] endpoints outside the slack bound"
 }
 
+# Clock factor: extracted wire capacitance of the clock nets over their
+# estimate at the layer values
+set clock_estimate 0.0
+set clock_extracted 0.0
+set clock_count 0
+foreach net $nets {
+    if {[[$block findNet $net] getSigType] ne "CLOCK"} continue
+    set key [string map {\\ ""} $net]
+    if {![dict exists $estimated $key] || ![dict exists $extracted $key]} {
+        puts "Error: clock net $net is missing from the estimate's or the extraction's SPEF"
+        exit 1
+    }
+    set clock_estimate  [expr {$clock_estimate + [lindex [dict get $estimated $key] 0]}]
+    set clock_extracted [expr {$clock_extracted + [lindex [dict get $extracted $key] 0]}]
+    incr clock_count
+}
+set clock_c_fit unfit
+set clock_c_error 0.0
+if {$clock_count && $clock_estimate > 0} {
+    set clock_c_fit [format %.3f [expr {$clock_extracted / $clock_estimate}]]
+    set clock_c_error [expr {$clock_c_factor / $clock_c_fit - 1.0}]
+    if {abs($clock_c_error) > $bound} {
+        lappend reasons "clock C factor [format %.3f $clock_c_factor] against fit $clock_c_fit"
+    }
+}
+
 
 proc ratio {pair} {
     lassign $pair estimate extracted count
@@ -546,6 +615,9 @@ foreach row $rows fitted_c [lrange $c_fit 0 end] fitted_r [lrange $r_fit 0 end-1
 puts $report [format "%-34s %.2f ohm fitted %.2f ohm" via_r $unit_via [lindex $r_fit end]]
 puts $report [format "%-34s %.1f" max_fit_error_pct [expr {100 * $bound}]]
 puts $report [format "%-34s %.1f" min_layer_share_pct [expr {100 * $::env(CHECK_MIN_LAYER_SHARE)}]]
+puts $report [format "%-34s %d" clock_nets $clock_count]
+puts $report [format "%-34s %.3f" clock_c_factor $clock_c_factor]
+puts $report [format "%-34s %s" clock_c_fit $clock_c_fit]
 lassign $totals estimate_c extracted_c estimate_r extracted_r
 puts $report [format "%-34s %.3f" global_route_c_ratio [expr {$estimate_c / $extracted_c}]]
 puts $report [format "%-34s %.3f" global_route_r_ratio [expr {$estimate_r / $extracted_r}]]

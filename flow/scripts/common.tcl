@@ -6,6 +6,7 @@
 
 source $::env(FLOW_TECH)
 source $::env(FLOW_SETTINGS)
+source [file join [file dirname [info script]] corner_rc.tcl]
 set out_dir $::env(FLOW_OUT)
 file mkdir $out_dir/reports
 set_thread_count 4
@@ -37,11 +38,27 @@ proc read_constraints {{free_ports {}}} {
     }
     read_sdc $::env(FLOW_SDC)
     foreach port $free_ports { unset_case_analysis [get_ports $port] }
-    source [lindex $tech(set_rc) 0]
-    # The level's own layer values, fitted to extraction on its routed
-    # layouts (generated beside its settings by flow/tech/fit_layer_rc.py)
-    source [file join [file dirname $::env(FLOW_SETTINGS)] layer_rc.tcl]
+    set_wire_values
+}
+
+# Wire values of every corner, capacitance times factor: the platform's,
+# then the level's own, fitted to extraction on its routed layouts
+# (generated beside its settings by flow/tech/fit_layer_rc.py), then cuts
+proc set_wire_values {{factor 1.0}} {
+    global tech
+    source_scaled_rc [list [lindex $tech(set_rc) 0] \
+                          [file join [file dirname $::env(FLOW_SETTINGS)] layer_rc.tcl]] $factor
     set_cut_rc
+}
+
+# The same values on every corner at one scale, for estimate_global_routes
+proc set_common_wire_values {scale factor} {
+    global tech rc_corners
+    set corners $rc_corners
+    set rc_corners [list {} $scale]
+    set status [catch { set_wire_values $factor } message]
+    set rc_corners $corners
+    if {$status} { error $message }
 }
 
 # Each cut at the kit's LEF resistance, which sign-off's extraction uses.

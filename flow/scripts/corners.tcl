@@ -14,17 +14,23 @@ proc open_corners {{tree_built 1}} {
     }
     read_db $::env(FLOW_IN)
     set_dont_use $tech(dont_use)
+    rc_corners {slow fast}
     set ::clock_tree_built $tree_built
     read_constraints $sdc(free_ports)
     if {$tree_built} { set_propagated_clock [all_clocks] }
 }
 
-# Parasitics of the routed metal, by the platform's extraction rules
+# Parasitics of the routed metal, by the platform's extraction rules.  The
+# nominal file serves the flat checks and the ECO flows, and each corner
+# reads its own scaled copy.
 proc extract_routed {stage} {
-    global tech out_dir
+    global tech out_dir rc_scale
     extract_parasitics -ext_model_file [lindex $tech(rcx_rules) 0]
     write_spef $out_dir/$stage.spef
-    foreach corner {slow fast} { read_spef -corner $corner $out_dir/$stage.spef }
+    foreach corner {slow fast} {
+        scale_spef $out_dir/$stage.spef $out_dir/${stage}_$corner.spef $rc_scale($corner)
+        read_spef -corner $corner $out_dir/${stage}_$corner.spef
+    }
 }
 
 # Worst hold slack over both corners, against the stage's hold margin

@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------------------
 # eco.tcl
-# Timing repair on sign-off's parasitics of the filled layout
+# Timing repair on the filled layout's corner parasitics
 # ---------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
@@ -10,8 +10,12 @@ set_thread_count $route(threads)
 set block [ord::get_db_block]
 
 # ===========================================================================
-# Sign-off's parasitics
+# Corner parasitics
 # ===========================================================================
+# The stage judges every figure on one source whether or not it changes the
+# layout: the flow's own extraction, scaled for each corner as sign-off
+# scales its own (corner_rc.tcl).  FLOW_SPEF_slow and FLOW_SPEF_fast are the
+# filled layout's corner files, and a changed layout is extracted again.
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(FLOW_SPEF_$corner)
 }
@@ -246,7 +250,7 @@ if {[llength $misses]} {
     # layout that meets the rest keeps it as it is.  A net that a repair
     # splits keeps the parasitics of the whole old net, which makes a new
     # hold cell look far slower than it is.  After each round the placed
-    # cells are estimated afresh and sign-off's parasitics read again, which
+    # cells are estimated afresh and the corner files read again, which
     # leaves only the changed nets estimated, and the next round repairs
     # what still misses.
     set round_misses [lsearch -all -inline -not -exact $misses antennas]
@@ -387,6 +391,9 @@ if {[llength $misses]} {
     extract_routed final
 } else {
     file copy -force [file rootname $::env(FLOW_IN)].spef $out_dir/final.spef
+    foreach corner {slow fast} {
+        file copy -force $::env(FLOW_SPEF_$corner) $out_dir/final_$corner.spef
+    }
 }
 set after [eco_figures]
 
@@ -394,7 +401,7 @@ set after [eco_figures]
 # Report
 # ===========================================================================
 set report [open $out_dir/reports/eco.rpt w]
-puts $report "ECO of $design(top) on sign-off's parasitics of the filled layout"
+puts $report "ECO of $design(top) on the corner parasitics of the filled layout"
 puts $report ""
 foreach corner {slow fast} {
     puts $report [format "%-14s %s" "spef_$corner" $::env(FLOW_SPEF_$corner)]
@@ -403,8 +410,9 @@ puts $report [format "%-14s %s" misses [expr {[llength $misses] ? [join $misses 
 puts $report [format "%-14s %s" repairs [expr {[llength $repaired] ? [join $repaired " "] : "none"}]]
 puts $report [format "%-14s %s" layout [expr {[llength $misses] ? "changed" : "unchanged"}]]
 puts $report ""
-puts $report "Before and repair are timed on sign-off's parasitics, with repaired nets"
-puts $report "estimated.  Routed is timed on the flow's own extraction of the changed"
+puts $report "Every column is timed on the flow's extraction, scaled for each corner as"
+puts $report "sign-off scales its own.  Before and repair read the filled layout's files,"
+puts $report "with repaired nets estimated.  Routed reads a new extraction of a changed"
 puts $report "layout, or repeats before where the layout is unchanged."
 puts $report [format "%-22s %10s %10s %10s" figure before repair routed]
 foreach key {setup_slow setup_fast hold_slow hold_fast setup_tns_slow setup_tns_fast hold_tns_slow hold_tns_fast} {

@@ -13,41 +13,9 @@ set corner $::env(FLOW_CORNER)
 set routed [expr {[info exists ::env(FLOW_ROUTED)] && $::env(FLOW_ROUTED)}]
 file mkdir $out_dir/views
 
-# Wire capacitance of each corner against the extraction rules.  The
-# platform's rules are nominal only, and sign-off times the slow corner at
-# 1.12 and the fast one at 0.88 times their capacitance, so the model and
-# the corner's SPEF are scaled alike.
-set rc_scale(slow)    1.12
-set rc_scale(typical) 1.00
-set rc_scale(fast)    0.88
-if {![info exists rc_scale($corner)]} {
-    puts "Error: no wire capacitance scale for corner $corner"
-    exit 1
-}
-
-# $spef with every capacitance scaled, through its unit line
-proc scale_spef {nominal spef scale} {
-    set in  [open $nominal r]
-    set out [open $spef.new w]
-    set scaled 0
-    while {[gets $in line] >= 0} {
-        if {[regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
-            puts $out "*C_UNIT [format %g $scale] PF"
-            set scaled 1
-            break
-        }
-        puts $out $line
-    }
-    if {$scaled} { fcopy $in $out }
-    close $in
-    close $out
-    if {!$scaled} {
-        file delete $spef.new
-        puts "Error: $nominal has no unit line *C_UNIT 1 PF"
-        exit 1
-    }
-    file rename -force $spef.new $spef
-}
+# Capacitance of the corner as sign-off derives it (corner_rc.tcl), in the
+# estimate and in the scaled SPEF alike
+rc_single_corner $corner
 
 foreach lib $tech(lib,$corner) { read_liberty $lib }
 read_db $::env(FLOW_IN)

@@ -15,7 +15,8 @@ placement, the clock tree and global routing of a level use.
         zero on a layer with at least --min-share of the routed length,
         otherwise the platform's value stands.  The signal and clock wire
         values for placement are the means over layers weighted by their
-        mean share.
+        mean share.  The clock factor (CLOCK_ROW) is the mean over the named
+        runs that fitted one, and at least one must have.
 
 The mean over layouts built with different values damps the fit's spread
 from one layout to the next (up to 16% on a layer in the runs so far).
@@ -27,6 +28,8 @@ import re
 import sys
 
 FIELDS = ["run", "level", "layer", "share_pct", "c_fit_pf_um", "r_fit_ohm_um"]
+# Row of the clock nets' extracted over estimated capacitance, in c_fit
+CLOCK_ROW = "clock_nets"
 ROW = re.compile(r"^(\S+)\s+([0-9.]+)%\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(?:([0-9.]+)%\s+)?"
                  r"(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\d+)\s+(\S+)$")
 
@@ -43,12 +46,14 @@ def read_table(path):
 
 
 def add(report, run, table):
-    level, rows, in_table = None, [], False
+    level, rows, in_table, clock_fit = None, [], False, None
     with open(report) as handle:
         for line in handle:
             line = line.rstrip("\n")
             if line.startswith("level "):
                 level = line.split()[1]
+            elif line.startswith("clock_c_fit "):
+                clock_fit = line.split()[1]
             elif line.startswith("layer "):
                 in_table = True
             elif in_table:
@@ -64,6 +69,14 @@ def add(report, run, table):
                              "c_fit_pf_um": c_fit, "r_fit_ohm_um": r_fit})
     if level is None or not rows:
         sys.exit(f"Error: no level or no layer rows in {report}")
+    if clock_fit is None:
+        sys.exit(f"Error: no clock_c_fit line in {report}")
+    try:
+        if float(clock_fit) > 0:
+            rows.append({"run": run, "level": level, "layer": CLOCK_ROW, "share_pct": "",
+                         "c_fit_pf_um": clock_fit, "r_fit_ohm_um": ""})
+    except ValueError:
+        pass
     kept = [row for row in read_table(table) if (row["run"], row["level"]) != (run, level)]
     with open(table, "w", newline="") as handle:
         writer = csv.DictWriter(handle, FIELDS, lineterminator="\n")
@@ -74,6 +87,11 @@ def add(report, run, table):
 
 def write(table, level, runs, out, min_share):
     rows = [row for row in read_table(table) if row["level"] == level]
+    clock_fits = [float(row["c_fit_pf_um"]) for row in rows
+                  if row["layer"] == CLOCK_ROW and row["run"] in runs]
+    if not clock_fits:
+        sys.exit(f"Error: none of the runs {','.join(runs)} has a clock factor at level {level}")
+    rows = [row for row in rows if row["layer"] != CLOCK_ROW]
     by_layer = {}
     for run in runs:
         mine = [row for row in rows if row["run"] == run]
@@ -129,7 +147,12 @@ def write(table, level, runs, out, min_share):
         "# layer not listed.  Resistance in kohm/um, capacitance in pF/um.",
         "",
     ]
+    clock_factor = sum(clock_fits) / len(clock_fits)
     footer = [
+        "",
+        "# Clock nets in global-route estimates: extracted over estimated",
+        f"# capacitance, the mean of {len(clock_fits)} run(s)",
+        f"set clock_c_factor {clock_factor:.3f}",
         "",
         "# Placement's wire values: the layers' means weighted by their share",
         f"set_wire_rc -signal -resistance {wire_r / 1000.0:.4E} -capacitance {wire_c:.4E}",
