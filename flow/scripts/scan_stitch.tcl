@@ -132,12 +132,18 @@ foreach {clock ports} $scan(chains) {
             set order [serpentine $strip $band]
         }
 
-        # A chain never ends on a synchronizer's first stage
+        # A chain never ends on a synchronizer stage: the last flop that is
+        # none moves to the end.  Swapping the last two alone loops when
+        # both are stages.
         set last [expr {[llength $order] - 1}]
-        while {$last > 0 && [string match $scan(no_chain_end) [[lindex $order end] getName]]} {
-            set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+        while {$last >= 0 && [string match $scan(no_chain_end) [[lindex $order $last] getName]]} {
             incr last -1
         }
+        if {$last < 0} {
+            puts "Error: every flop of the chain from [lindex $ports [expr {2 * $index}]] is a synchronizer stage"
+            exit 1
+        }
+        set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
         lappend chains [lindex $ports [expr {2 * $index}]] [lindex $ports [expr {2 * $index + 1}]] $order
     }
 }
