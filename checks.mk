@@ -952,3 +952,32 @@ drc-full-top-selftest:
 	@if python3 scripts/same_layout.py --signed $(DRC_FULL_DIR)/other_layout.json $(TOP_DIR)/final.gds; then \
 	   echo "drc-full-top-selftest: a GDS that the signed run did not judge was taken"; exit 1; \
 	 else echo "drc-full-top-selftest: refused, as expected"; fi
+
+# ===========================================================================
+# Liberty revision against sign-off
+# ===========================================================================
+# The flow's routed setup slack with the kit's standard-cell Liberty and
+# with sign-off's copy, joined with sign-off's own endpoint table of the
+# normal run (make signoff-engine and signoff-top first).  A report, not a
+# pass or fail: build/liberty_share/LEVEL.joined.rpt.
+LIBERTY_SHARE_DIR := build/liberty_share
+SIGNOFF_STD_LIB   ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SIGNOFF_SLOW      := slow_1p08V_125C
+
+.PHONY: liberty-share
+
+liberty-share: $(TECH_TCL)
+	@mkdir -p $(LIBERTY_SHARE_DIR)
+	@for level in $(ENGINE) $(TOP); do \
+	   libs=; [ $$level = $(TOP) ] && libs=$(ENGINE_VIEWS)/$(ENGINE)_slow.lib; \
+	   stem=$(LIBERTY_SHARE_DIR)/$$level; \
+	   env CHECK_TECH=$(abspath $(TECH_TCL)) CHECK_DB=build/$$level/final.odb \
+	       CHECK_SDC=constraints/$$level/func.sdc CHECK_SPEF=build/$$level/final_slow.spef \
+	       CHECK_LIBS="$$libs" CHECK_ALT_LIB=$(SIGNOFF_STD_LIB) CHECK_PATHS=20 CHECK_REPORT=$$stem.rpt \
+	       $(LAYOUT) scripts/liberty_share.tcl > $$stem.log 2>&1 \
+	   || { grep Error $$stem.log; echo "liberty-share: $$level failed, see $$stem.log"; exit 1; }; \
+	   python3 scripts/liberty_share.py --flow $$stem.endpoints.tsv \
+	       --signoff $(SIGNOFF_OUT)/$$level/timing/func/$(SIGNOFF_SLOW)/sta.tsv --paths 20 \
+	       --out $$stem.joined.rpt || exit 1; \
+	   grep -E '^wns' $$stem.joined.rpt | sed "s/^/liberty-share: $$level /"; \
+	 done
