@@ -73,9 +73,32 @@ two shares of the 5.1 ns of the Portolan-TMO specification, section 8.5.
 Up to the clock tree the stages time the slow corner with ideal clocks.
 From the clock tree on, each stage loads the slow and the fast corner
 (``flow/scripts/corners.tcl``), repairs setup at the slow corner and hold
-at the fast one, and times with propagated clocks. The detailed route,
-fill and ECO stages time OpenRCX's extraction with the platform's rules,
-and the ECO stage judges first on sign-off's own extraction.
+at the fast one, and times with propagated clocks. Every stage times the
+slow corner at maximum and the fast corner at minimum wire capacitance,
+derived as sign-off derives them (section 3.4). The parasitics that each
+stage times are listed below.
+
+================================= ============================================
+Stages                            Parasitics
+================================= ============================================
+floorplan to detail_place         placement estimate, slow corner at 1.12
+cts                               placement estimate, slow 1.12, fast 0.88
+global_route                      global-route estimate, slow 1.12, fast 0.88,
+                                  clock nets at the level's clock factor
+detail_route, fill, eco           OpenRCX extraction of the stage's layout,
+                                  capacitance scaled 1.12 and 0.88
+================================= ============================================
+
+The functional constraints with the test ports free let the stages repair
+the shift paths' hold, but sign-off never times that union. After each
+stage from the tree on, ``flow/scripts/mode_hold.tcl`` therefore opens the
+saved stage once a mode, reads the stage's parasitics and then the mode's
+own constraints (``constraints/LEVEL/func.sdc`` and ``shift.sdc``), and
+holds the worst hold slack at both corners to the stage's hold margin. Its
+figures are in ``reports/STAGE.hold_MODE.rpt``, and a miss fails the
+stage. Rows of the run table from release 1.2 on carry these parasitics,
+and earlier rows stay as they were recorded, on nominal parasitics at
+both corners.
 
 1.2 Margins
 -----------
@@ -218,7 +241,9 @@ layer takes the mean of the runs named in ``LAYER_RC_RUNS_LEVEL`` in
 ``flow/flow.mk``, and only where every one of them fitted it above zero on
 at least 1% of the routed length. Other layers and all vias keep the
 platform's values. Placement's signal and clock wire values are the means
-over the layers, weighted by their share of the length.
+over the layers, weighted by their share of the length. The clock factor
+of global-route estimates (section 3.4) is the mean over the named runs
+that fitted one, and at least one of them must have.
 
 A fit moves from one layout to the next. The engine's Metal1 capacitance
 ranged from 1.46 to 1.79e-4 pF/um over runs engine-full-5, engine-rc-1 and
@@ -251,31 +276,58 @@ A new block is fitted in these steps:
 ----------------------------
 
 ``make check-rc-fit`` (``scripts/rc_fit.tcl``) extracts each routed level
-at the slow corner in functional mode and fits the layers again. A judged
-layer's estimate must lie within 15% of the fit, because sign-off's slow
-and fast parasitics already stand about 12% from nominal. A layer is
+and fits the layers again. It loads both corners as the stages from the
+tree on do, and makes the flow's own global-route estimate (section 3.4),
+so that the check compares the estimate that global routing times. A
+judged layer's estimate must lie within 15% of the fit, because sign-off's
+slow and fast parasitics already stand about 12% from nominal. A layer is
 judged for capacitance when it carries at least 1% of the routed length,
 and for resistance when it carries at least 1% of the wire resistance.
+The clock factor is judged the same way against its own fit, the clock
+nets' extracted wire capacitance over their estimate at the layer values.
 Every one of the worst 200 setup endpoints of the estimate and of
 extraction must agree within 4% of its clock's period. Both sides are
-timed at sign-off's slow-corner parasitics: the estimate's layer values
-and the extraction's capacitance are scaled by 1.12, as sign-off scales
-its nominal extraction (``flow/scripts/corner_rc.tcl``), and the layer
-table gives nominal values over that scale, so that fits stay comparable
-across runs. The report also counts the compared endpoints that lie
-between 3% and 4% of the period.
-
-The layout stages still time both corners on nominal parasitics. A trial
-build with every stage on the scaled corners (slow 1.12, fast 0.88) took
-the engine through its final stage with setup +0.210 ns at global route
-and +0.493 ns routed, hold +0.072 ns, and stopped the top at global route,
-where its slow clock insertion read 3.181 ns against the 3.10 ns share of
-section 1.1. The flow adopts the corners once the top's tree meets that
-share on them. The check prices
-every via at the Via1 value. ``make check-rc-fit-selftest`` runs it on
-doubled Metal3 capacitance, doubled Metal3 resistance, a slack bound of a
-tenth and a missing database, each of which must fail with its own
+timed at sign-off's slow-corner parasitics, and the layer table gives
+nominal values, so that fits stay comparable across runs. The report
+also counts the compared endpoints that lie between 3% and 4% of the
+period. The check prices every via at the Via1 value in the fit.
+``make check-rc-fit-selftest`` runs it on doubled Metal3 capacitance,
+doubled Metal3 resistance, a slack bound of a tenth, a halved clock
+factor and a missing database, each of which must fail with its own
 message.
+
+3.4 Corner parasitics
+---------------------
+
+Sign-off extracts each layout once with OpenRCX's nominal rules (the same
+rules file as the flow's) and the kit's cut resistances, and times the
+slow corner with every capacitance times 1.12 and the fast corner times
+0.88, resistance unchanged (its slow SPEF carries ``*C_UNIT 1.12 PF``).
+``flow/scripts/corner_rc.tcl`` holds the same derivation for the flow.
+Layer and wire values are read for each corner with the capacitance
+scaled (``source_corner_rc``), and a session with one corner, as the
+stages before the tree, takes the slow corner's 1.12. A routed stage
+writes ``STAGE.spef`` at nominal, for the flat checks and the ECO flows,
+and ``STAGE_slow.spef`` and ``STAGE_fast.spef`` with the unit line scaled,
+which its corners read. The hand-off views use the same code.
+
+The global-route estimate needs two more steps. Once a corner has layer
+values of its own, the layout tool prices every global-route guide at its
+full extent, and the estimate of the engine's release layout rose from
+324 to 395 pF against 329 pF extracted (run corner-rc-1). The placement
+estimate is not affected. ``estimate_global_routes`` therefore estimates
+each corner with one set of values for all corners and reads the result
+back to that corner as SPEF, the slow corner's values staying in force.
+Clock nets are estimated at the layer values times the level's clock
+factor (``clock_c_factor`` in ``layer_rc.tcl``), which
+``flow/tech/fit_layer_rc.py`` takes from the check's fit like the layer
+values. The layer values are fitted on signal nets, while extraction gives
+the tree's nets less capacitance a micron: the trunk carries the tree's
+wider spacing, and the tree is routed ahead of the logic. At the top the
+clock factor is 0.825. Without it the global-route estimate put the top's
+slow clock insertion at 3.268 ns, and at 3.181 ns with values of each
+corner's own, against 2.798 ns extracted on the same layout and the
+3.10 ns share (run corner-rc-1).
 
 4. Block files and shared files
 ===============================
@@ -421,24 +473,26 @@ ended in ``macro.report: there is no file`` and were started again.
 7.1 Operation
 -------------
 
-The ECO stage repairs the routed layout where sign-off's own parasitics
-show a miss. It takes the filled layout of the fill stage, and its inputs
-are the slow and fast SPEF of a partial sign-off run on that layout
-(``signoff run ... --only parasitics -D layout=fill``, in
-``build/signoff/LEVEL.eco``). Each level's sign-off configuration takes the
-judged stage from ``[vars]`` (``layout = "final"``), so that run extracts
-``fill.def`` and needs no GDS. The stage writes ``final.odb``,
-``final.def``, ``final.v`` and ``final.spef``, from which the GDS, the
-views, the hand-off, the own checks and sign-off read. The two SPEF are
-inputs of the stage's stamp, and the parasitics run is redone only when
-``fill.def`` changes in content.
+The ECO stage repairs the routed layout where the corner parasitics show
+a miss. It takes the filled layout of the fill stage and judges every
+figure on one source, whether or not it changes the layout: the flow's
+own extraction of the filled layout, scaled for each corner as sign-off
+scales its own (``fill_slow.spef`` and ``fill_fast.spef``, section 3.4),
+and after a change the same extraction of the changed layout. Its other
+input is the antenna report of a partial sign-off run on the filled
+layout (``signoff run ... --only parasitics,antenna -D layout=fill``, in
+``build/signoff/LEVEL.eco``). Each level's sign-off configuration takes
+the judged stage from ``[vars]`` (``layout = "final"``), so that run
+extracts ``fill.def`` and needs no GDS, and it is redone only when
+``fill.def`` changes in content. The stage writes ``final.odb``,
+``final.def``, ``final.v``, ``final.spef`` and the corner files, from
+which the GDS, the views, the hand-off, the own checks and sign-off read.
 
-The stage times both corners on the sign-off SPEF, with the flow's
-constraints and Liberty, and stops when a net with loads has no
-parasitics. It counts a miss where setup or hold slack is negative at
+The stage times both corners with the flow's constraints and Liberty, and
+stops when a net with loads has no parasitics. It counts a miss where setup or hold slack is negative at
 either corner, or a pin breaks Liberty's or the SDC's slew, load or
 fanout limit. With no miss it writes the filled layout unchanged and
-copies the fill stage's SPEF. With a miss it removes the fill and repairs
+copies the fill stage's SPEF files. With a miss it removes the fill and repairs
 in rounds. The rounds and their aims are listed below.
 
 ============= ======================== ======================================
@@ -456,10 +510,10 @@ antennas      ``eco(antenna_rounds)``  diodes and routing again while a
               3                        violation is found
 ============= ======================== ======================================
 
-A repair that splits a net leaves sign-off's parasitics of the whole old
-net on it, which makes a new hold cell look far slower than it is. After
-each round the cells are therefore estimated from the placement and the
-sign-off SPEF is read again, so only the changed nets stay estimated.
+A repair that splits a net leaves the parasitics of the whole old net on
+it, which makes a new hold cell look far slower than it is. After each
+round the cells are therefore estimated from the placement and the corner
+files are read again, so only the changed nets stay estimated.
 Legalization moves only new, resized and moved cells, the others being
 locked for it. The wires of every net on a changed cell are removed, and
 the global route is updated incrementally before the router runs. The
@@ -471,9 +525,9 @@ the limits.
 ----------
 
 ``build/LEVEL/reports/eco.rpt`` gives the misses and the repairs that ran,
-the slack and violation counts before the repair, after it (on the sign-off
-SPEF with the changed nets estimated) and after routing (on the stage's
-own extraction), and the cells added, resized, moved, rewired and removed,
+the slack and violation counts before the repair, after it (on the corner
+files with the changed nets estimated) and after routing (on a new
+extraction of the changed layout), and the cells added, resized, moved, rewired and removed,
 the nets routed again and the diodes added, with the names of each. Its
 summary for the run table is ``eco.summary.rpt``. The first runs are
 recorded in run eco-1.
@@ -481,10 +535,14 @@ recorded in run eco-1.
 7.3 Limits
 ----------
 
-The stage times both modes at once with the test ports free, and only the
-slow and fast corners. It reads the kit's standard-cell Liberty, which is
-slower than the copy that sign-off reads, so it can repair misses that
-sign-off does not see (run eco-1, section 4). A miss that no sizing or
+The stage repairs both modes at once with the test ports free, and only
+the slow and fast corners; its hold in each mode is then judged on the
+final database (section 1.1). It reads the kit's standard-cell Liberty,
+which is slower than the copy that sign-off reads, and its extraction
+holds about 3% more capacitance than sign-off's of the same layout, so it
+can repair misses that sign-off does not see (run eco-1, section 4, and
+run corner-rc-1, section 8). Runs eco-1 and the ECO tests of release 1.1
+ran the stage on sign-off's SPEF, before it took the flow's corner files. A miss that no sizing or
 buffering can close, such as an SRAM's read path, stops the stage on its
 margin.
 
