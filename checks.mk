@@ -225,11 +225,14 @@ FLAT_CORNERS       := slow fast
 FLAT_INSTANCES     := u_engine0 u_engine1 u_engine2 u_engine3
 FLAT_MIN_ANNOTATED := 0.95
 FLAT_TOP_NETLIST   ?= $(TOP_DIR)/final.v
-FLAT_TOP_SPEF      ?= $(TOP_DIR)/final.spef
 FLAT_BLOCK_NETLIST ?= $(ENGINE_DIR)/final.v
-FLAT_BLOCK_SPEF    ?= $(ENGINE_DIR)/final.spef
-FLAT_COPIES        := $(FLAT_INPUTS)/$(TOP).v $(FLAT_INPUTS)/$(TOP).spef \
-                      $(FLAT_INPUTS)/$(ENGINE).v $(FLAT_INPUTS)/$(ENGINE).spef
+# Each corner's own parasitics, the extraction scaled as sign-off scales it
+FLAT_TOP_SPEF      ?= $(TOP_DIR)/final_%.spef
+FLAT_BLOCK_SPEF    ?= $(ENGINE_DIR)/final_%.spef
+FLAT_SPEF_CORNERS  := slow fast
+FLAT_COPIES        := $(FLAT_INPUTS)/$(TOP).v $(FLAT_INPUTS)/$(ENGINE).v \
+                      $(foreach corner,$(FLAT_SPEF_CORNERS),$(FLAT_INPUTS)/$(TOP)_$(corner).spef \
+                          $(FLAT_INPUTS)/$(ENGINE)_$(corner).spef)
 
 .PHONY: check-flat check-flat-selftest flat-inputs
 
@@ -237,23 +240,24 @@ FLAT_COPIES        := $(FLAT_INPUTS)/$(TOP).v $(FLAT_INPUTS)/$(TOP).spef \
 # beside its report; VARIABLES replace inputs for the self-test
 define flat_run
 env CHECK_TECH=$(abspath $(TECH_TCL)) CHECK_CORNER=$(2) CHECK_MODE=$(1) CHECK_SDC=$(3) \
-CHECK_TOP=$(TOP) CHECK_TOP_NETLIST=$(FLAT_INPUTS)/$(TOP).v CHECK_TOP_SPEF=$(FLAT_INPUTS)/$(TOP).spef \
+CHECK_TOP=$(TOP) CHECK_TOP_NETLIST=$(FLAT_INPUTS)/$(TOP).v CHECK_TOP_SPEF=$(FLAT_INPUTS)/$(TOP)_$(2).spef \
 CHECK_BLOCK=$(ENGINE) CHECK_BLOCK_NETLIST=$(FLAT_INPUTS)/$(ENGINE).v \
-CHECK_BLOCK_SPEF=$(FLAT_INPUTS)/$(ENGINE).spef CHECK_BLOCK_INSTANCES="$(FLAT_INSTANCES)" \
+CHECK_BLOCK_SPEF=$(FLAT_INPUTS)/$(ENGINE)_$(2).spef CHECK_BLOCK_INSTANCES="$(FLAT_INSTANCES)" \
 CHECK_MIN_ANNOTATED=$(FLAT_MIN_ANNOTATED) CHECK_REPORT=$(4) $(5) \
 $(LAYOUT) scripts/flat_timing.tcl > $(4:.rpt=).log 2>&1
 endef
 
 flat-inputs:
 	@mkdir -p $(FLAT_INPUTS)
-	@for file in $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_BLOCK_NETLIST) $(FLAT_BLOCK_SPEF); do \
+	@for file in $(FLAT_TOP_NETLIST) $(FLAT_BLOCK_NETLIST) \
+	   $(foreach corner,$(FLAT_SPEF_CORNERS),$(subst %,$(corner),$(FLAT_TOP_SPEF) $(FLAT_BLOCK_SPEF))); do \
 	   test -s $$file || { echo "check-flat: no input $$file"; exit 1; }; \
 	 done
 	@cp $(FLAT_TOP_NETLIST) $(FLAT_INPUTS)/$(TOP).v
-	@cp $(FLAT_TOP_SPEF) $(FLAT_INPUTS)/$(TOP).spef
 	@cp $(FLAT_BLOCK_NETLIST) $(FLAT_INPUTS)/$(ENGINE).v
-	@cp $(FLAT_BLOCK_SPEF) $(FLAT_INPUTS)/$(ENGINE).spef
-	@{ echo "# copied from $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_BLOCK_NETLIST) $(FLAT_BLOCK_SPEF)"; \
+	@$(foreach corner,$(FLAT_SPEF_CORNERS),cp $(subst %,$(corner),$(FLAT_TOP_SPEF)) $(FLAT_INPUTS)/$(TOP)_$(corner).spef && \
+	   cp $(subst %,$(corner),$(FLAT_BLOCK_SPEF)) $(FLAT_INPUTS)/$(ENGINE)_$(corner).spef &&) true
+	@{ echo "# copied from $(FLAT_TOP_NETLIST) $(FLAT_BLOCK_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_BLOCK_SPEF)"; \
 	   sha256sum $(FLAT_COPIES); } > $(FLAT_INPUTS)/SHA256SUMS
 
 # Each section must end in its result line, so a session that stopped
@@ -288,7 +292,7 @@ FLAT_SELFTEST := $(FLAT_DIR)/selftest
 
 check-flat-selftest: $(TECH_TCL) flat-inputs
 	@mkdir -p $(FLAT_SELFTEST)
-	@sed -E '/^\*PORTS/,$$!s/^(\*[0-9]+) /\1 mismatch_/' $(FLAT_INPUTS)/$(ENGINE).spef \
+	@sed -E '/^\*PORTS/,$$!s/^(\*[0-9]+) /\1 mismatch_/' $(FLAT_INPUTS)/$(ENGINE)_slow.spef \
 	    > $(FLAT_SELFTEST)/mismatch.spef
 	@failed=0; \
 	 run_case() { \
@@ -328,9 +332,9 @@ FLAT_EAST_PORTS     := wr*_axis_*
 # STEM.rpt and its log in STEM.log; VARIABLES replace inputs for the self-test
 define flat_clock_run
 env CHECK_TECH=$(abspath $(TECH_TCL)) CHECK_CORNER=$(1) CHECK_SDC=constraints/$(TOP)/func.sdc \
-CHECK_TOP=$(TOP) CHECK_TOP_NETLIST=$(FLAT_INPUTS)/$(TOP).v CHECK_TOP_SPEF=$(FLAT_INPUTS)/$(TOP).spef \
+CHECK_TOP=$(TOP) CHECK_TOP_NETLIST=$(FLAT_INPUTS)/$(TOP).v CHECK_TOP_SPEF=$(FLAT_INPUTS)/$(TOP)_$(1).spef \
 CHECK_BLOCK=$(ENGINE) CHECK_BLOCK_NETLIST=$(FLAT_INPUTS)/$(ENGINE).v \
-CHECK_BLOCK_SPEF=$(FLAT_INPUTS)/$(ENGINE).spef CHECK_BLOCK_INSTANCES="$(FLAT_INSTANCES)" \
+CHECK_BLOCK_SPEF=$(FLAT_INPUTS)/$(ENGINE)_$(1).spef CHECK_BLOCK_INSTANCES="$(FLAT_INSTANCES)" \
 CHECK_MIN_ANNOTATED=$(FLAT_MIN_ANNOTATED) CHECK_CORE_CLOCK=core_clk CHECK_FABRIC_CLOCK=fabric_clk \
 CHECK_MAX_INSERTION=$(FLAT_MAX_INSERTION) CHECK_MAX_SKEW=$(FLAT_MAX_SKEW) \
 CHECK_WEST_PORTS='$(FLAT_WEST_PORTS)' CHECK_EAST_PORTS='$(FLAT_EAST_PORTS)' CHECK_REPORT=$(2).rpt $(3) \

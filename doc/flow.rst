@@ -422,8 +422,11 @@ the top's ``levels`` check carries the engine's verdict. Each item that
 is not met stands in ``tb/pending`` with its reason. The project's own
 checks judge what sign-off does not, many of them across the hierarchy.
 The floorplan, scan shift, flat timing, flat clock, RC fit and stricter
-antenna checks have self-tests, which must fail on bad inputs. The make
-targets are listed below.
+antenna checks have self-tests, which must fail on bad inputs. The flat
+timing and flat clock checks read each corner's scaled SPEF of both
+levels (``final_slow.spef`` and ``final_fast.spef``); before release 1.2
+they read the nominal extraction at both corners. The make targets are
+listed below.
 
 =============================== ================================================
 Target                          Result
