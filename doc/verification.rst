@@ -926,21 +926,23 @@ only bench, which is also what a release counts.
 Level          All        Bar        Control    Bar        Wall time
 ============== ========== ========== ========== ========== =========
 portolan_tmo   26 of 30   met        17 of 20   met        7.4 min
-stripe_engine  26 of 30   met        20 of 20   met        1.2 min
+stripe_engine  25 of 30   missed     20 of 20   met        3.6 min
 ============== ========== ========== ========== ========== =========
 
-The engine's figures come from run engine-mut-4 (sign-off 1.6d); the
-same check gave 25 of 30, bar missed, in every earlier run. The draw and
-the bench are unchanged. Sign-off's proofs now settle survivor 25 (the
-skid count) as equivalent and draw in its place, so 26 of 30 are
-caught with one proved equivalent, and the survivors are 1, 7, 13 and 16.
-The proofs of 1 and 16 end undecided at eight frames, and no legal input
-at the engine's ports was found that changes an output for any of the
-four: the existing bench already sets off each mutated expression (51 to
-649 extra reads for survivor 1 a run, 8,192 pixels with row bit 7 set for
-survivor 7, 1,336 to 37,814 writes on a capture edge for survivor 13), and
-30 more runs with other seeds and stall, gap and grid mixes caught none of
-them. A second run gave the same counts.
+Sign-off's verdict on the engine depends on how the check is run. In the
+full run (every run before, and engine-crc-2) each survivor is proved by
+a bounded proof under a fixed 20 s of CPU, the five survivors stay
+undecided, and the bar is missed. Run alone with ``--only mutants`` (run
+engine-mut-4, same draw and bench) the proofs take another sequence,
+settle survivor 25 (the skid count), draw in its place, and the item
+passes at 26 of 30. The release counts the full run, so the item stays
+open on a ``tool:`` row. The four other survivors are 1, 7, 13 and 16.
+No legal input at the engine's ports was found that changes an output
+for any of them: the existing bench already sets off each mutated
+expression (51 to 649 extra reads for survivor 1 a run, 8,192 pixels
+with row bit 7 set for survivor 7, 1,336 to 37,814 writes on a capture
+edge for survivor 13), and 30 more runs with other seeds and stall, gap
+and grid mixes caught none of them.
 
 The full sign-off runs of the release build gave the same counts: 26 of
 30 and 17 of 20 at the top (top-full-7), and 25 of 30 and 20 of 20 at the
@@ -1260,9 +1262,10 @@ The cases leave the following untested or rest on an assumption.
   as the top does. A register write during a frame, a frame without a first
   flag and ``test_mode`` together with a low reset pin are not run at the
   engine.
-- Four engine mutants of the sign-off draw survive (section 6.1). Each was
-  read as changing no output at the engine's ports, and sign-off's proof
-  of two of them ends undecided; the bar of 26 of 30 is met.
+- Five engine mutants of the sign-off draw survive the full run (section
+  6.1). Each was read as changing no output, and none was proved there, so
+  the engine's bar of 26 of 30 stays unmet in the full run; a run of the
+  check alone proves one of them and meets it.
 - The engine bench relies on a simulator setting (section 4.4.5) that keeps
   Verilator 5.046 from miscomputing the slice interpolation. Another version
   or simulator may not need it, and one that shows the same fault without
