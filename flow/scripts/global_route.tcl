@@ -47,27 +47,6 @@ repair_design -slew_margin $drv_margin -cap_margin $drv_margin
 detailed_placement
 global_route -end_incremental
 
-# The repairs' incremental routes leave an edge or two over its adjusted
-# capacity, which a full route of the repaired netlist clears.  Where the
-# new route has no marker, the router writes an earlier route's markers
-# into the report and says so (GRT-1279), so that report is removed and
-# the new route's own table decides.
-with_output_to_variable routing {
-    global_route -congestion_report_file $out_dir/reports/global_route.congestion.rpt -verbose
-}
-puts $routing
-if {![regexp -line {^Total\s+[0-9]+\s+[0-9]+\s+\S+%\s+[0-9]+\s*/\s*[0-9]+\s*/\s*([0-9]+)\s*$} $routing -> routed_overflow]} {
-    puts "Error: no final congestion table in the second route's output"
-    exit 1
-}
-if {[string match {*GRT-1279*} $routing]} {
-    if {$routed_overflow != 0} {
-        puts "Error: the second route gives $routed_overflow tracks of overflow but reports earlier markers"
-        exit 1
-    }
-    file delete -force $out_dir/reports/global_route.congestion.rpt
-}
-
 # ===========================================================================
 # Antennas
 # ===========================================================================
