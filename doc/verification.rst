@@ -929,14 +929,13 @@ portolan_tmo   26 of 30   met        17 of 20   met        7.4 min
 stripe_engine  25 of 30   missed     20 of 20   met        3.6 min
 ============== ========== ========== ========== ========== =========
 
-Sign-off's verdict on the engine depends on how the check is run. In the
-full run (every run before, and engine-crc-2) each survivor is proved by
-a bounded proof under a fixed 20 s of CPU, the five survivors stay
-undecided, and the bar is missed. Run alone with ``--only mutants`` (run
-engine-mut-4, same draw and bench) the proofs take another sequence,
-settle survivor 25 (the skid count), draw in its place, and the item
-passes at 26 of 30. The release counts the full run, so the item stays
-open on a ``tool:`` row. The four other survivors are 1, 7, 13 and 16.
+Sign-off's verdict on the engine depends on how busy the machine is.
+Its set-aside analysis, which stops after a fixed time, replaced survivor
+25 (the skid count) in run engine-mut-4, the check alone, and in the full
+run of engine-crc-2, which then passed at 26 of 30. A full run of the same
+draw and bench on a loaded machine left survivor 25 to the proof under a
+fixed 20 s of CPU, which stayed undecided, and missed the bar at 25 of 30,
+as every earlier run had. The item therefore stays on a ``tool:`` row. The four other survivors are 1, 7, 13 and 16.
 No legal input at the engine's ports was found that changes an output
 for any of them: the existing bench already sets off each mutated
 expression (51 to 649 extra reads for survivor 1 a run, 8,192 pixels
@@ -1262,10 +1261,10 @@ The cases leave the following untested or rest on an assumption.
   as the top does. A register write during a frame, a frame without a first
   flag and ``test_mode`` together with a low reset pin are not run at the
   engine.
-- Five engine mutants of the sign-off draw survive the full run (section
-  6.1). Each was read as changing no output, and none was proved there, so
-  the engine's bar of 26 of 30 stays unmet in the full run; a run of the
-  check alone proves one of them and meets it.
+- Four or five engine mutants of the sign-off draw survive, as the machine's
+  load decides (section 6.1). Each was read as changing no output, and none
+  was proved, so the engine's bar of 26 of 30 is met only where sign-off
+  sets survivor 25 aside.
 - The engine bench relies on a simulator setting (section 4.4.5) that keeps
   Verilator 5.046 from miscomputing the slice interpolation. Another version
   or simulator may not need it, and one that shows the same fault without

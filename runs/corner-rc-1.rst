@@ -29,11 +29,13 @@ top-crc-1          (each corner's own ``set_layer_rc -corner``), release
                    routed and ECO setup margins eased to -0.70 ns and its
                    insertion limit to 3.60 ns so that it reached the end,
                    for this trace only
-engine-crc-2,      commit ``bd9005f``: common values for global-route
+engine-crc-2,      commit ``b39c0a7``: common values for global-route
 top-crc-2          estimates, the clock factor, the layer values refitted
-                   with the crc-1 fits, a second full global route, and the
-                   hold sessions by mode; built from the working tree of
-                   that commit
+                   with the crc-1 fits, and the hold sessions by mode;
+                   built from that commit's working tree
+engine-crc-2d      ``b39c0a7`` with the engine's placement density at 0.62
+                   for 0.60, the second layout of section 4, and the same
+                   change built with release 1.1's flow (tag ``v1.1``)
 ================== =========================================================
 
 2. Per-corner values and the global-route estimate
@@ -93,7 +95,7 @@ The check now fits a clock factor, the clock nets' extracted capacitance
 over their estimate at the layer values: 0.957 at the engine and 0.825 at
 the top on crc-1, which ``fit_layer_rc.py`` writes into ``layer_rc.tcl``
 and the global-route estimate applies to clock nets. On crc-2 the fit read
-0.973 and 0.840 against those factors.
+0.973 and 0.837 against those factors.
 
 4. RC fit
 =========
@@ -102,16 +104,24 @@ The crc-1 fits joined the layer means (``engine-rc-1, engine-rc-2,
 engine-crc-1`` and ``top-rc-1, top-rc-2, top-crc-1``). ``make
 check-rc-fit`` on crc-2 gave::
 
-   check-rc-fit: stripe_engine global_route_c_ratio=0.965 compared_endpoints=208 within_bound=208 worst_difference_ns=-0.139 result=pass
-   check-rc-fit: portolan_tmo global_route_c_ratio=1.107 compared_endpoints=232 within_bound=191 worst_difference_ns=-1.585 result=FAIL
+   check-rc-fit: stripe_engine global_route_c_ratio=0.964 compared_endpoints=208 within_bound=208 worst_difference_ns=-0.175 result=pass
+   check-rc-fit: portolan_tmo global_route_c_ratio=1.102 compared_endpoints=235 within_bound=200 worst_difference_ns=-2.139 result=FAIL
 
-Every judged layer is within 15% at both levels (engine factors 0.951 to
-1.045, top 0.936 to 1.117), and no engine endpoint lies between 3% and 4%
-of the period. The release 1.1 engine's worst miss (section 7) was not
-traced again on crc-2, where no engine endpoint misses.
+Every judged layer is within 15% at both levels (engine factors 0.954 to
+1.049, top 0.853 to 1.068), and no compared endpoint lies between 3% and
+4% of the period at either level. The release 1.1 engine's worst miss
+(section 7) was not traced again on crc-2, where no engine endpoint
+misses.
 
-The top's 41 misses all read worse in the estimate than extracted, by up
-to 1.585 ns. They are the long repeated nets of the spine along the south
+A second engine layout, the same but for a placement density of 0.62
+(crc-2d), passed as well, 219 of 219 with the worst at -0.108 ns and
+1 track of overflow. The same change built with release 1.1's flow and
+judged by that flow's own check (one corner, nominal parasitics) passed
+209 of 209 (worst -0.096 ns), with no overflow; the current check was not
+run on it, because that flow's layer file has no clock factor.
+
+The top's 35 misses all read worse in the estimate than extracted, by up
+to 2.139 ns. They are the long repeated nets of the spine along the south
 edge, to the engines' inputs (``cfg_data``, ``pix_in_data``, ``scan_in``),
 from the engines to the egress FIFOs, and to ``status_cfg_errors``. Their
 global and detailed lengths agree within 5%, but their capacitance does
@@ -149,13 +159,19 @@ The top's RC fit stays open (row ``rc_fit`` of ``tb/pending``).
 Every first global route of crc-2 ended with no overflow. The repairs
 after it route their nets incrementally, which left 1 track at the engine
 (x 792 um, at the SRAM column's south-east halo) and 2 at the top (the
-spine at x 2,650 um, by E1's south-east corner). A full route of the
-repaired netlist after the repairs clears them: its table reads 0 at both
-levels. When the new route has no marker the router still writes the
-earlier route's markers into the congestion report and says so
-(GRT-1279), so the stage then takes the route's own table. The top's
-setup at global route moved from -0.020 to -0.099 ns with the second
-route (margin -0.10 ns) and routed from +0.202 to +0.094 ns.
+spine at x 2,650 um, by E1's south-east corner), all with free tracks;
+detailed routing ends with no marker at both levels. Release 1.1 had 0
+and 1 (a vertical edge of the bank section's centre channel at x 3,772.8
+um, which crc-2 does not have). A full route of the repaired netlist
+after the repairs cleared all of them (its table read 0 at both levels;
+where the new route has no marker, the router still writes the earlier
+route's markers into the report, GRT-1279), but nothing repaired the
+paths that it moved: top setup at global route went from -0.020 to
+-0.099 ns and routed from +0.202 to +0.094 ns, and on crc-2d the engine
+went from +0.682 to -0.374 ns at global route, on a reset input's
+recovery path, against the -0.10 ns margin. A setup repair after the full
+route brought the overflow back (engine 1, top 2). The full route was
+dropped (commit ``b39c0a7``), and the overflow stays open.
 
 6. Hold by mode and stage figures
 =================================
@@ -169,22 +185,22 @@ in func, +13.35 ns in shift). Figures (ns):
 ============= ============ ============ ============ ============
 Stage         engine slow  engine fast  top slow     top fast
 ============= ============ ============ ============ ============
-cts           0.292        0.100        0.248        0.067
-global_route  0.335        0.125        0.346        0.128
-detail_route  0.351        0.110        0.114        0.109
-eco           0.351        0.110        0.114        0.109
+cts           0.292        0.100        0.295        0.083
+global_route  0.349        0.126        0.370        0.112
+detail_route  0.346        0.120        0.369        0.118
+eco           0.346        0.120        0.369        0.118
 ============= ============ ============ ============ ============
 
 The check fails on a missing mode file, a stage with no known parasitics
 and a raised margin (``hold_margin 0.20``: "eco hold slack 0.120 ns in
 mode func at corner fast misses the stage margin 0.20 ns").
 
-The CI floorplan check on crc-2's stitched top failed: scan chain 10 ended
+The CI floorplan check of commit ``bd9005f`` failed on the stitched top: scan chain 10 ended
 on ``u_ingress_fifo1.u_read_pointer_sync.stage1[4]``. The stitch swapped
 the last two flops while the last was a synchronizer stage, which flips
 two stages back and forth and leaves one at the end. It now moves the last
 flop that is no stage to the end. The check's build reads the engine's
-placed views, and crc-2's own stitch, on the final views, did not end on a
+placed views, and the stitch of the full build, on the final views, did not end on a
 stage: with the fix both levels' stitched databases came out unchanged.
 
 7. Trace of the release 1.1 misses
