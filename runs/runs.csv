@@ -127,3 +127,24 @@ top-full-9,2026-12-22 02:15,0240efb,portolan_tmo,global_route,all,-0.100,0.276,0
 top-full-9,2026-12-22 02:15,0240efb,portolan_tmo,detail_route,all,0.000,0.340,0.000,0.000,0.072,,0,1233278.5,
 top-full-9,2026-12-22 02:15,0240efb,portolan_tmo,fill,all,0.000,0.340,0.000,0.000,0.072,,,1233278.5,
 top-full-9,2026-12-22 02:15,0240efb,portolan_tmo,eco,all,0.000,0.340,0.000,0.000,0.072,,0,1233284.0,release 1.1 build
+engine-crc-2,2026-12-22 21:53,b39c0a778354,stripe_engine,synthesis,estimate,-0.900,0.106,,,,,,,
+engine-crc-2,2026-12-22 21:53,b39c0a778354,stripe_engine,floorplan,registers,-0.900,1.219,0.000,,,,,505270.5,
+engine-crc-2,2026-12-22 21:53,b39c0a778354,stripe_engine,pdn,registers,-0.900,1.219,0.000,,,,,505270.5,
+engine-crc-2,2026-12-22 21:53,b39c0a778354,stripe_engine,scan,registers,-0.900,1.064,0.000,,,,,586885.8,
+engine-crc-2,2026-12-22 21:53,b39c0a778354,stripe_engine,global_place,all,-0.430,0.917,0.000,,,,,620695.4,
+engine-crc-2,2026-12-22 21:53,b39c0a778354,stripe_engine,scan_stitch,all,-0.430,0.701,0.000,,,,,622734.7,corner parasitics at every stage
+top-crc-2,2026-12-22 21:53,b39c0a778354,portolan_tmo,synthesis,estimate,-0.900,0.101,,,,,,,
+top-crc-2,2026-12-22 21:53,b39c0a778354,portolan_tmo,floorplan,registers,-0.900,0.688,0.000,,,,,871545.2,
+top-crc-2,2026-12-22 21:53,b39c0a778354,portolan_tmo,pdn,registers,-0.900,0.688,0.000,,,,,871545.2,
+top-crc-2,2026-12-22 21:53,b39c0a778354,portolan_tmo,scan,registers,-0.900,0.673,0.000,,,,,1024644.3,
+top-crc-2,2026-12-22 21:53,b39c0a778354,portolan_tmo,guides,registers,-0.900,0.673,0.000,,,,,1036352.6,
+top-crc-2,2026-12-22 21:53,b39c0a778354,portolan_tmo,global_place,all,-0.430,0.346,0.000,,,,,1177776.0,
+top-crc-2,2026-12-22 21:53,b39c0a778354,portolan_tmo,scan_stitch,all,-0.430,0.348,0.000,,,,,1178144.4,
+top-crc-2,2026-12-22 21:53,b39c0a778354,portolan_tmo,release,all,-0.430,0.348,0.000,,,,,1178144.4,
+top-crc-2,2026-12-22 21:53,b39c0a778354,portolan_tmo,spares,all,-0.430,0.331,0.000,,,,,1205527.3,
+top-crc-2,2026-12-22 21:53,b39c0a778354,portolan_tmo,detail_place,all,-0.430,0.349,0.000,,,,,1205527.3,
+top-crc-2,2026-12-22 21:53,b39c0a778354,portolan_tmo,cts,all,0.000,0.356,0.000,0.000,0.100,,,1208368.6,
+top-crc-2,2026-12-22 21:53,b39c0a778354,portolan_tmo,global_route,all,-0.100,-0.020,-0.020,0.000,0.136,2,,1213984.2,
+top-crc-2,2026-12-22 21:53,b39c0a778354,portolan_tmo,detail_route,all,0.000,0.202,0.000,0.000,0.124,,0,1213984.2,
+top-crc-2,2026-12-22 21:53,b39c0a778354,portolan_tmo,fill,all,0.000,0.202,0.000,0.000,0.124,,,1213984.2,
+top-crc-2,2026-12-22 21:53,b39c0a778354,portolan_tmo,eco,all,0.000,0.202,0.000,0.000,0.124,,,1213984.2,corner parasitics at every stage
