@@ -544,7 +544,7 @@ final database (section 1.1). It reads the kit's standard-cell Liberty,
 which is slower than the copy that sign-off reads, and its extraction
 holds about 3% more capacitance than sign-off's of the same layout, so it
 can repair misses that sign-off does not see (run eco-1, section 4, and
-run corner-rc-1, section 8). Runs eco-1 and the ECO tests of release 1.1
+run corner-rc-1, section 9). Runs eco-1 and the ECO tests of release 1.1
 ran the stage on sign-off's SPEF, before it took the flow's corner files. A miss that no sizing or
 buffering can close, such as an SRAM's read path, stops the stage on its
 margin.

@@ -410,6 +410,18 @@ FAIL, 29 passed, run engine-rel-3), and the top on its ``levels`` check
 - Hold slack at sign-off is +0.089 ns inside the engine (engine-full-11)
   and +0.094 ns at the top (top-full-9) at the fast corner, after 0.05 ns
   of hold uncertainty.
+- The flow and the project's flat timing read the kit's standard-cell
+  Liberty (revision 0.1.4), and sign-off its own copy (revision 0.1.3),
+  whose tables are faster at every endpoint. The layouts of commit
+  ``b39c0a7`` (runs engine-crc-2 and top-crc-2, built after release 1.1
+  with the flow timing every stage at sign-off's corner parasitics) meet
+  setup and hold with both: flat timing across both levels on the kit's
+  revision gives setup +0.202 ns and hold +0.050 ns over both modes and
+  corners, and sign-off on its own passes at both levels with setup
+  +0.895 and +0.285 ns and hold +0.131 and +0.139 ns (engine, top). The
+  revision accounts for 0.210 ns of the engine's and 0.063 ns of the
+  top's worst setup path (run corner-rc-1, section 9). These layouts are
+  not a release, and no hand-off views were made of them.
 
 The open items are listed in the Portolan-TMO README, section 3.
 

@@ -219,43 +219,61 @@ net's global and detailed length by layer and both capacitances, with a
 one-corner estimate and no clock factor; they stop on an endpoint that is
 not in the design.
 
-8. Routed setup against sign-off
+8. Sign-off of crc-2
+====================
+
+Both levels of crc-2 were judged by the full sign-off run (``make
+signoff-engine`` and ``make signoff-top``, no ``--record``, no
+``--release``), and both passed::
+
+   SIGNOFF PASS stripe_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS portolan_tmo: 31 passed; not applicable: frozen, rebuilt, faults
+
+============================ ============ ============
+Figure                       engine       top
+============================ ============ ============
+setup slack, both modes      +0.895 ns    +0.285 ns
+hold slack, both modes       +0.131 ns    +0.139 ns
+mutants, all / control       26 / 20      26 / 17
+power, typical corner        45.0 mW      257.1 mW
+============================ ============ ============
+
+The engine's mutant item passed with survivor 25 set aside (section 6.1 of
+the verification plan, and run engine-mut-4 for the run that did not). The
+top's full DRC with the extra rules was not run on these layouts.
+
+9. Routed setup against sign-off
 ================================
 
-Sign-off's slack check ran on crc-2's final layouts (``signoff run ...
---only parasitics,slack``, folders of their own), and
-``scripts/liberty_share.tcl`` timed the same layouts in the flow's own
+``make liberty-share`` times each final layout in the flow's own
 session, functional mode and slow corner, on the flow's slow SPEF, once
 with the kit's standard-cell Liberty (revision 0.1.4, which the flow
-reads) and once with sign-off's copy (revision 0.1.3).
-``scripts/liberty_share.py`` joins both with sign-off's endpoint table.
-The worst setup slack of each (ns):
+reads) and once with sign-off's copy (revision 0.1.3), and joins both
+with the endpoint table of sign-off's run of section 8. The worst setup
+slack of each (ns):
 
 ============================ ============ ============
 Timing                       engine       top
 ============================ ============ ============
-flow, kit Liberty            +0.551       +0.094
-flow, sign-off's Liberty     +0.841       +0.163
-sign-off                     +0.910       +0.186
-Liberty share at the worst   -0.289       -0.070
-rest at the worst            -0.069       -0.023
+flow, kit Liberty            +0.691       +0.202
+flow, sign-off's Liberty     +0.901       +0.264
+sign-off                     +0.895       +0.285
+Liberty share at the worst   -0.210       -0.063
+rest at the worst            +0.006       -0.020
 ============================ ============ ============
 
 Both sides time the same endpoints (12,991 and 23,066). Over all of them
-the Liberty share averages -0.066 ns at the engine (-0.004 to -0.415) and
--0.079 ns at the top (-0.002 to -0.388): the kit's tables are slower at
+the Liberty share averages -0.066 ns at the engine (-0.004 to -0.416) and
+the rest -0.013 ns (-0.111 to +0.034): the kit's tables are slower at
 every endpoint, most on long logic paths such as the engine's
-``u_gauss_l0.vertical[18]`` (-0.289 ns) and ``u_slice_cache.corner_delta``
-paths. The rest averages -0.014 and -0.020 ns. On the engine layout of
-run engine-full-11 the rest was split further: sign-off's own SPEF, put
-into the flow's session with sign-off's Liberty, reproduced sign-off's
-slack within 5 ps at 12,800 of 12,991 endpoints. The flow's extraction
-holds 2.9% more capacitance than sign-off's of the same layout (more of it
-as coupling), which gives most of the rest on register paths, and the
-flow's timer reads the 84 output ports 0.09 to 0.11 ns worse (it takes
-the output delay's reference pin at its early arrival) and 107 SRAM
+``u_gauss_l0.vertical`` and ``u_slice_cache.corner_delta`` paths. On the
+engine layout of run engine-full-11 the rest was split further: sign-off's
+own SPEF, put into the flow's session with sign-off's Liberty, reproduced
+sign-off's slack within 5 ps at 12,800 of 12,991 endpoints. The flow's
+extraction holds 2.9% more capacitance than sign-off's of the same layout
+(more of it as coupling), which gives most of the rest on register paths,
+and the flow's timer reads the 84 output ports 0.09 to 0.11 ns worse (it
+takes the output delay's reference pin at its early arrival) and 107 SRAM
 capture paths 5 to 14 ps worse (the macro's 30/70% slew thresholds are
-converted differently). The rest was not split on crc-2. ``make
-liberty-share`` writes the table of the worst 20 endpoints of each side
-to ``build/liberty_share/LEVEL.joined.rpt`` after the normal sign-off
-runs.
+converted differently). The rest was not split on crc-2. The joined table
+lists one SRAM capture endpoint twice, which was not traced.
