@@ -154,6 +154,32 @@ R21  The full DRC at the top judges a    minor    The full-DRC run compares the 
      layout that is not the release's.            and DEF with the release's         self-test on another run's
                                                   sign-off report before it starts   report.
                                                   and its own inputs after it ends.
+R22  A pass of the RC fit check          serious  The check times both sides at      Run corner-rc-1, sections 4 and 9:
+     against a nominal extraction is              sign-off's slow-corner parasitics  RC fit at both levels; the flow's
+     not agreement with extracted                 and on the estimate that global    routed slack against sign-off's
+     sign-off slack, which sign-off               routing times; ``make              report with the Liberty share.
+     takes at maximum RC on its own               liberty-share`` gives the share
+     Liberty.                                     of the Liberty revision.
+R23  The ECO stage's figure moves by     minor    The stage judges every figure on   ECO stage runs of crc-2, which
+     about 0.1 ns with the parasitics             the flow's own corner files,       changed nothing; no run in which
+     source that it uses.                         changed layout or not (flow        it changes the layout was made on
+                                                  description, section 7).           the new source.
+R24  Removing setup pessimism from the   serious  Hold in each sign-off mode at both Hold sessions by mode at every
+     corners or constraints can stop              corners after every stage from     stage, and sign-off, of crc-2.
+     the shift paths' hold repair.                the tree on, on the stage's own
+                                                  parasitics; the free test ports
+                                                  and hold margins stay.
+R25  A second layout that passed before  minor    The second layout is built with    Run corner-rc-1, section 4
+     the fix proves nothing, and a check          both flows in clones and build     (crc-2d).
+     in the release folder replaces the           folders of their own.
+     release's reports.
+R26  An idea judged at global route      minor    Each idea is judged through        Run corner-rc-1, sections 4 and 5.
+     alone says nothing of agreement              detailed routing with the RC fit
+     with extraction and can add                  check, and by the whole level's
+     overflow elsewhere.                          overflow.
+R27  The full DRC and the ECO test       minor    Tie each to the release build's    Open: no release 1.2 build, full
+     changes can judge a layout other             layout with the project's layout   DRC or ECO test run was made.
+     than the release's.                          comparison (R21, R20).
 ==== =================================== ======== ================================== ===================================
 
 2. Results
@@ -245,4 +271,19 @@ R21  The comparison refuses an altered GDS sum and the spare  ``make
      started by hand; the top's GDS and DEF match the signed
      run top-full-9 before it, and the GDS it judged after
      it (every deck ended, no marker)
+R22  Engine: 208 of 208 within 4% (worst -0.175 ns, none      corner-rc-1
+     between 3% and 4%); top: 200 of 235 (open, row
+     ``rc_fit``). Against sign-off's report the flow's worst
+     setup reads 0.204 ns (engine) and 0.083 ns (top) lower,
+     of which the Liberty revision gives 0.210 and 0.063 ns
+R23  The stage changed nothing on crc-2 at either level; the   engine-crc-2,
+     case where it changes the layout was not run              top-crc-2
+R24  Worst hold at every stage in func and shift, both         engine-crc-2,
+     corners: engine +0.100 ns or more, top +0.083 ns or       top-crc-2
+     more; sign-off hold +0.131 and +0.139 ns
+R25  The fixed flow passes the engine's second layout (219 of  engine-crc-2d
+     219); the top's second layout was not built
+R26  Metal3 cut over the spine overflowed (245, 932 tracks);   corner-rc-1
+     a full second route cleared the overflow but cost setup
+R27  Open, no release 1.2                                      none
 ==== ======================================================== ===============
