@@ -16,7 +16,7 @@ TOP_STAMPS      := $(TOP_DIR)/stamps
 # Engine views: the engine flow's own by default, or a saved set of them
 # (make ENGINE_VIEWS=FOLDER), which then is taken as it stands
 ENGINE_VIEWS    ?= $(ENGINE_DIR)/views
-TOP_VIEWS       := $(ENGINE_VIEWS)/$(ENGINE).lef $(ENGINE_VIEWS)/$(ENGINE)_slow.lib
+TOP_VIEWS       := $(ENGINE_VIEWS)/$(ENGINE).lef $(VIEW_CORNERS:%=$(ENGINE_VIEWS)/$(ENGINE)_%.lib)
 
 # The top's own RTL: every unit outside the engine, in dependency order
 TOP_RTL         := rtl/portolan_pkg.sv \
