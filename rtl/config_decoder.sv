@@ -80,7 +80,7 @@ module config_decoder
   // Configuration copies
   // ==========================================================================
 
-  // Pending holds the packet being read, committed the last accepted one
+  // Pending holds the packet being read, committed the last released frame's
   typedef struct packed {
     logic [11:0]      height;
     logic [3:0][10:0] in_width;
@@ -193,6 +193,34 @@ module config_decoder
   assign aligned       = aligning & !abandon_frame & beat_first_pixel[0] & (&stream_equal);
 
   // ==========================================================================
+  // Dropped frames
+  // ==========================================================================
+
+  logic frame_drop;
+
+  assign frame_drop = stream0_state == SEEK_PACKET & beat_first_pixel[0];
+
+  // A first pixel that stream 0 drops while it seeks a packet belongs to a
+  // frame that can no longer be released, after a rejected packet or a
+  // dropped frame. Streams 1 to 3 drop a held first pixel of that frame or
+  // of the one before, until they hold a newer one or a packet is accepted.
+  logic [1:0]      drop_number;
+  logic [3:1]      drop_pending;
+  logic [3:1][1:0] drop_lead;
+  logic [3:1]      stream_stale;
+  logic [3:1]      stream_past_drop;
+
+  always_comb begin
+    for (int k = 1; k < 4; k++) begin
+      drop_lead[k]        = beat_number[k] - drop_number;
+      stream_stale[k]     = stream_holding[k] & drop_pending[k]
+                          & (drop_lead[k] == 2'd0 || drop_lead[k] == 2'd3);
+      stream_past_drop[k] = stream_holding[k] & drop_pending[k]
+                          & (drop_lead[k] == 2'd0 || drop_lead[k] == 2'd1 || drop_lead[k] == 2'd2);
+    end
+  end
+
+  // ==========================================================================
   // Beat acceptance
   // ==========================================================================
 
@@ -261,7 +289,8 @@ module config_decoder
         other_ready[k] = beat_packet[k] | output_free[k];
         other_pass[k]  = stream_valid[k] & !beat_packet[k] & output_free[k];
       end else begin
-        other_ready[k] = beat_kind[k] != KIND_FIRST_PIXEL || (aligning & stream_older[k]);
+        other_ready[k] = beat_kind[k] != KIND_FIRST_PIXEL || (aligning & stream_older[k])
+                       || stream_stale[k];
         other_pass[k]  = 1'b0;
       end
     end
@@ -308,6 +337,59 @@ module config_decoder
   end
 
   // ==========================================================================
+  // Grid extent
+  // ==========================================================================
+
+  // Every splatted sample must fall inside the grid, so that no cell takes
+  // more samples than the step bounds allow. Once both steps are read, one
+  // product a cycle checks the last splatted column of each stripe and the
+  // last level-1 row, long before the packet's last word.
+  logic [2:0]  extent_index;
+  logic        extent_busy;
+  logic        extent_error;
+  logic [10:0] last_column;
+  logic [12:0] extent_coordinate;
+  logic [15:0] extent_step;
+  logic [28:0] extent_product;
+  logic        extent_bad;
+
+  assign last_column = (pending.in_width[extent_index[1:0]] - {5'b0, pending.apron_right[extent_index[1:0]]}
+                        - 11'd1) & ~11'd1;
+
+  always_comb begin
+    if (extent_index[2]) begin
+      extent_coordinate = {1'b0, (pending.height - 12'd1) & ~12'd1};
+      extent_step       = pending.grid_y_step[15:0];
+    end else begin
+      extent_coordinate = {1'b0, pending.first_column[extent_index[1:0]]} + {2'b0, last_column};
+      extent_step       = pending.grid_x_step[15:0];
+    end
+    extent_product = extent_coordinate * extent_step;
+    extent_bad     = extent_index[2] ? (extent_product[28:23] != '0) : (extent_product[28:24] != '0);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      extent_index <= '0;
+      extent_busy  <= 1'b0;
+      extent_error <= 1'b0;
+    end else if (stream0_state != READ_PACKET) begin
+      extent_index <= '0;
+      extent_busy  <= 1'b0;
+      extent_error <= 1'b0;
+    end else if (read_word & word_index == 8'd19) begin
+      extent_index <= '0;
+      extent_busy  <= 1'b1;
+    end else if (extent_busy) begin
+      extent_error <= extent_error | extent_bad;
+      extent_index <= extent_index + 3'd1;
+      if (extent_index == 3'd4) begin
+        extent_busy <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Stream 0 sequence
   // ==========================================================================
 
@@ -316,7 +398,8 @@ module config_decoder
   logic packet_reject;
 
   assign packet_end    = read_word & (word_is_last | beat_last[0]);
-  assign packet_accept = packet_end & word_is_last & beat_last[0] & !packet_error & !word_bad;
+  assign packet_accept = packet_end & word_is_last & beat_last[0] & !packet_error & !word_bad
+                       & !extent_busy & !extent_error;
   assign packet_reject = packet_cut | (packet_end & !packet_accept);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -386,13 +469,30 @@ module config_decoder
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_number  <= '0;
+      drop_pending <= '0;
+    end else if (frame_drop) begin
+      drop_number  <= beat_number[0];
+      drop_pending <= '1;
+    end else if (packet_accept) begin
+      drop_pending <= '0;
+    end else begin
+      for (int k = 1; k < 4; k++) begin
+        if (stream_past_drop[k]) begin
+          drop_pending[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
   // ==========================================================================
   // Release request
   // ==========================================================================
 
-  // A packet whose frame stream 0 then drops still counts as written. Its
-  // bin centres are owed until the next release, so the frame after the drop
-  // slices centres whenever either packet changed the geometry.
+  // The geometry is compared with the last released frame's, so a packet
+  // whose frame is dropped changes nothing. Pending holds until alignment.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       config_done    <= 1'b0;
@@ -401,14 +501,9 @@ module config_decoder
       centres_owed   <= 1'b1;
     end else begin
       config_done <= aligned;
-      if (packet_accept) begin
-        committed <= pending;
-        if (pending != committed) begin
-          centres_owed <= 1'b1;
-        end
-      end
       if (aligned) begin
-        centres_needed <= centres_owed;
+        committed      <= pending;
+        centres_needed <= centres_owed | (pending != committed);
         centres_owed   <= 1'b0;
       end
     end

@@ -79,22 +79,25 @@ module portolan_tmo
   // Resets
   // ==========================================================================
 
-  // Both resets are also read as data: the core logic reset by its
-  // synchronizer into the fabric domain, the fabric reset by the stream
-  // assertion below
-  logic core_rst_sync_n;
+  // Either reset port clears the core logic's synchronizer and the fabric
+  // side's flush synchronizer at once, so a pulse of any width resets the
+  // whole core and no port takes a beat while the core is in reset. Release
+  // passes two flops of each synchronizer's own clock.
+  logic any_rst_n;
   /* verilator lint_off SYNCASYNCNET */
-  logic fabric_rst_sync_n;
-  logic fabric_reset_seen_n;
   logic core_logic_rst_n;
+  logic fabric_rst_sync_n;
   /* verilator lint_on SYNCASYNCNET */
+  logic core_running_sync;
   logic core_running;
+
+  assign any_rst_n = core_rst_n & fabric_rst_n;
 
   reset_sync u_core_reset_sync (
     .clk        (core_clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (any_rst_n),
     .test_mode  (test_mode),
-    .rst_sync_n (core_rst_sync_n)
+    .rst_sync_n (core_logic_rst_n)
   );
 
   reset_sync u_fabric_reset_sync (
@@ -104,25 +107,17 @@ module portolan_tmo
     .rst_sync_n (fabric_rst_sync_n)
   );
 
-  sync_2ff u_fabric_reset_to_core (
-    .clk   (core_clk),
-    .rst_n (core_rst_sync_n),
-    .d     (fabric_rst_sync_n),
-    .q     (fabric_reset_seen_n)
-  );
-
-  // A reset of either domain resets all core logic. Test mode holds it
-  // inactive, as the synchronizers' own outputs are.
-  assign core_logic_rst_n = (core_rst_sync_n & fabric_reset_seen_n) | test_mode;
-
-  // The fabric side of every FIFO is flushed synchronously while the core
-  // logic is in reset.
+  // The fabric side of every FIFO is flushed while the core logic is in
+  // reset, and until the second fabric edge after the core leaves it
   sync_2ff u_core_reset_to_fabric (
     .clk   (fabric_clk),
-    .rst_n (fabric_rst_sync_n),
+    .rst_n (any_rst_n),
     .d     (core_logic_rst_n),
-    .q     (core_running)
+    .q     (core_running_sync)
   );
+
+  // Test mode holds the flush off, as it holds the synchronizers' outputs
+  assign core_running = core_running_sync | test_mode;
 
   // ==========================================================================
   // Stream ports

@@ -53,29 +53,24 @@ scheme = "qualified"
 from   = ["u_ingress_fifo*.memory", "u_egress_fifo*.memory"]
 reason = "a FIFO word is read only after the synchronized write pointer shows it written"
 
-# Reset of one domain seen by the other
+# Core logic reset seen by the fabric side
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_fabric_reset_sync.stage2"]
-reason = "the synchronized fabric reset enters the core domain through u_fabric_reset_to_core"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_core_reset_sync.stage2", "u_fabric_reset_to_core.stage2"]
-reason = "the core logic reset enters the fabric domain through u_core_reset_to_fabric"
+from   = ["u_core_reset_sync.stage2"]
+reason = "the core logic reset's release enters the fabric domain through u_core_reset_to_fabric"
 
 # Reset ports
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "fabric_rst_n"]
 modes  = ["func"]
-reason = "asynchronous reset ports, each only into the reset synchronizer of its own domain"
+reason = "asynchronous reset ports, only into the clears of reset synchronizers: both into the core logic's and the fabric flush's, fabric_rst_n also into its own domain's"
 
 [[crossing]]
 scheme = "other"
 from   = ["core_rst_n", "fabric_rst_n"]
 modes  = ["shift"]
-reason = "test_mode holds each reset synchronizer's output inactive, so a reset port reaches only that synchronizer's two flops"
+reason = "test_mode holds each reset synchronizer's output and the fabric flush inactive, so a reset port reaches only the synchronizers' own flops"
 
 # ===========================================================================
 # Scan

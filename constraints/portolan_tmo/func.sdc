@@ -99,10 +99,12 @@ set_input_delay  {*}$core_outside -min 0.0          $test_inputs
 # ===========================================================================
 # Asynchronous resets
 # ===========================================================================
-# Each reset port drives only the clears of its own reset synchronizer.
-# Assertion is asynchronous to every clock, so the port's path to those
-# clears is bounded to one period of the domain's clock. Release comes from
-# the synchronizer's second stage and is timed from there.
+# The reset ports drive only the clears of the reset synchronizers: both
+# ports those of the core logic's and of the fabric side's flush, and the
+# fabric port also those of its own. Assertion is asynchronous to every
+# clock, so each port's paths are bounded to one period of its own domain's
+# clock. Release comes from a synchronizer's second stage and is timed from
+# there.
 set core_reset   [get_ports core_rst_n]
 set fabric_reset [get_ports fabric_rst_n]
 
@@ -120,10 +122,10 @@ set_false_path -hold -from $fabric_reset
 # Clock crossings
 # ===========================================================================
 # The clocks are asynchronous. The only paths between them are the FIFO
-# pointers and words, and the reset seen by the other domain. Each is bounded
-# to the fabric period, the shorter one, so that the bits of one Gray pointer
-# value arrive within one cycle of either clock and a FIFO word is stable
-# before its pointer has passed the synchronizer.
+# pointers and words, and the core logic reset seen by the fabric side.
+# Each is bounded to the fabric period, the shorter one, so that the bits of
+# one Gray pointer value arrive within one cycle of either clock and a FIFO
+# word is stable before its pointer has passed the synchronizer.
 set crossing_bound $fabric_period
 
 # fabric_clk to core_clk
@@ -145,13 +147,6 @@ set_false_path -hold -from $from -to $to
 set from [get_cells u_ingress_fifo*.memory*]
 set to   [get_cells {u_ingress_fifo*.read_control* u_ingress_fifo*.read_payload*}]
 # Ingress words, read only after their write pointer has passed the synchronizer
-set_max_delay $crossing_bound -ignore_clock_latency -from $from -to $to
-# No hold check between asynchronous clocks
-set_false_path -hold -from $from -to $to
-
-set from [get_cells u_fabric_reset_sync.stage2*]
-set to   [get_cells u_fabric_reset_to_core.stage1*]
-# Synchronized fabric reset into the core's two-flop synchronizer
 set_max_delay $crossing_bound -ignore_clock_latency -from $from -to $to
 # No hold check between asynchronous clocks
 set_false_path -hold -from $from -to $to
@@ -179,7 +174,7 @@ set_max_delay $crossing_bound -ignore_clock_latency -from $from -to $to
 # No hold check between asynchronous clocks
 set_false_path -hold -from $from -to $to
 
-set from [get_cells {u_core_reset_sync.stage2* u_fabric_reset_to_core.stage2*}]
+set from [get_cells u_core_reset_sync.stage2*]
 set to   [get_cells u_core_reset_to_fabric.stage1*]
 # Core logic reset into the fabric's two-flop synchronizer
 set_max_delay $crossing_bound -ignore_clock_latency -from $from -to $to

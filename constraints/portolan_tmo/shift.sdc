@@ -100,9 +100,9 @@ set_input_delay  {*}$core_outside -min 0.0          $test_inputs
 # ===========================================================================
 # Asynchronous resets
 # ===========================================================================
-# Each reset port drives only the clears of its own reset synchronizer,
-# whose output test mode holds inactive. The port's path to those clears
-# keeps its functional bound of one period of the domain's clock.
+# The reset ports drive only the clears of the reset synchronizers, whose
+# outputs test mode holds inactive. Each port's paths keep their functional
+# bound of one period of its own domain's clock.
 set core_reset   [get_ports core_rst_n]
 set fabric_reset [get_ports fabric_rst_n]
 

@@ -117,7 +117,7 @@ set scan(shape)           loop         ;# chains run out and back, both ends at 
 # Roots of the two reset trees, kept in the middle of the spine.  The
 # fabric side's view of the core reset stays free: it also gates the read
 # streams' tready at the west edge.
-set floorplan(reset_registers) {u_core_reset_sync.* u_fabric_reset_sync.* u_fabric_reset_to_core.*}
+set floorplan(reset_registers) {u_core_reset_sync.* u_fabric_reset_sync.*}
 set floorplan(reset_box)  60.0         ;# square at the middle of the south edge, inside the spine
 set floorplan(return_box) 60.0         ;# square for one engine's 29 return registers, at the top of the spine
 
