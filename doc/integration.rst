@@ -245,8 +245,9 @@ run's 44.92 mW (engine-full-11).
 
 ``core_clk`` runs at 115 MHz and ``fabric_clk`` at 133 MHz, asynchronous to
 each other; in scan shift both ports run at 25 MHz. Each reset is
-asynchronous in assertion and released through a synchronizer of its own
-domain (interface document, section 1). The stream budgets count from the
+asynchronous in assertion, puts all core logic into reset at once, and is
+released through a two-flop synchronizer of each domain (interface document,
+section 1). The stream budgets count from the
 mean clock arrival at the top's port registers: 3.4 ns outside the block on
 the west edge and 3.0 ns on the east edge (specification, section 8.4).
 
@@ -291,20 +292,24 @@ listed below.
 =========================== ================================= ================================
 Port                        While ``core_rst_n`` is low       While ``fabric_rst_n`` is low
 =========================== ================================= ================================
-``rdK_axis_tready``         low from the second               low at once, until the
-                            ``fabric_clk`` edge, until two    synchronized release
-                            edges after the core is released
+``rdK_axis_tready``         low at once, until the second     low at once, until the second
+                            ``fabric_clk`` edge after the     ``fabric_clk`` edge after the
+                            core is released                  core is released
 ``wrK_axis_tvalid``         a beat on show is held until      low at once
                             taken, then nothing until a new
                             frame's first pixel
-``status_cfg_errors``       0                                 0 from the second ``core_clk``
-                                                              edge (the core is reset too)
+``status_cfg_errors``       0 at once                         0 at once (the core is reset
+                                                              too)
 ``scan_out``                don't care                        don't care
 =========================== ================================= ================================
 
-Beats offered in the first two fabric cycles of a core reset are lost; the
-first beat offered once ``tready`` is high again is the first of the new
-traffic. Every output changes only on its own clock's edges, reset included.
+No read beat is accepted while the core is in reset, and the first beat
+offered once ``tready`` is high again is the first of the new traffic. After
+a core reset a write stream presents only the beat that was on show when the
+reset fell, until it is taken, and then nothing until the first pixel of a
+new frame. Every output changes only on its own clock's edges, except that
+either reset lowers ``tready`` and clears ``status_cfg_errors`` at once, and a
+fabric reset also lowers ``tvalid`` at once.
 
 After a reset the decoder waits for a configuration packet on read stream 0
 (``tuser[1]`` on every word, ``tuser[0]`` on the first, ``tlast`` on the
@@ -313,7 +318,11 @@ pixel. The read DMA must therefore send each frame's packet on stream 0
 ahead of that frame's first pixel, every frame, and keep the four streams'
 frame starts within one frame of each other, also across a reset
 (interface document, section 7.3). A rejected packet is counted in
-``status_cfg_errors`` and its frame is not started.
+``status_cfg_errors`` and its frame is not started on any stream: once
+stream 0 drops the frame's first pixel, streams 1 to 3 drop that frame too.
+A packet may also be sent again with the same frame number, ahead of the
+frame's first pixel on stream 0. A packet is also rejected when a sample of
+any stripe would lie beyond the grid (interface document, section 3).
 
 5. Test
 =======
@@ -321,9 +330,11 @@ frame starts within one frame of each other, also across a reset
 Scan is full, with twelve chains (specification, section 7.5; interface
 document, section 2.3). The protocol is:
 
-1. Hold ``test_mode`` at 1 for the whole test. It holds both asynchronous
-   resets inactive and opens every clock gate, so the reset ports are don't
-   care.
+1. Hold ``test_mode`` at 1 and both reset ports high for the whole test.
+   Test mode holds both resets inactive and opens every clock gate, but the
+   two flops of each reset synchronizer (on chains 8 and 9 for the core and
+   10 and 11 for the fabric) are cleared by the reset ports directly, so a
+   reset port held low during shift breaks the chain through them.
 2. Drive ``core_clk`` and ``fabric_clk`` at 25 MHz (40 ns), the shift
    mode's constraints.
 3. With ``scan_en`` at 1, shift the longest chain's length (4,322 cycles)

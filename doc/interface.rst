@@ -28,8 +28,11 @@ core_rst_n     in    core domain reset, active low, asynchronous assertion
 fabric_rst_n   in    fabric domain reset, active low, asynchronous assertion
 ============== ===== =========================================================
 
-Each reset is released through a synchronizer in its own domain. A reset of
-either domain aborts the frame in the core, as section 6 describes. The two
+Either reset port puts all core logic into reset at once. Each domain's
+logic is released through a two-flop synchronizer of its own clock, so it
+leaves reset at the second edge of its own clock after the port rises (the
+core logic after both ports are high). A reset of either domain aborts the
+frame in the core, as section 6 describes. The two
 clocks are asynchronous to each other. In the shift mode both clock ports are
 driven at 25 MHz.
 
@@ -58,7 +61,8 @@ A beat with ``tuser[1:0]`` = 2'b01 is the first pixel of a frame and carries
 the frame number in ``tuser[3:2]`` (modulo 4). A beat with ``tuser[1:0]`` =
 2'b11 is the first word of a configuration packet, and also carries the frame
 number that the packet configures. Later packet words have ``tuser[1:0]`` =
-2'b10. Packets are valid on stream 0 only; on streams 1 to 3 a beat with
+2'b10. ``tuser[3:2]`` is read only on a first pixel and on a packet's first
+word. Packets are valid on stream 0 only; on streams 1 to 3 a beat with
 ``tuser[1]`` set is dropped. ``tlast`` on pixel beats is not used, since line
 lengths come from the configuration.
 
@@ -92,8 +96,9 @@ the middle of the south edge.
 Port                Dir   Width  Function
 =================== ===== ====== =============================================
 scan_en             in    1      scan shift enable
-test_mode           in    1      holds asynchronous resets inactive and opens
-                                 every clock gate
+test_mode           in    1      holds every reset inactive, except the
+                                 clears of the reset synchronizers' own
+                                 flops, and opens every clock gate
 scan_in             in    12     scan chain inputs
 scan_out            out   12     scan chain outputs
 status_cfg_errors   out   8      count of rejected configuration packets and
@@ -138,16 +143,24 @@ apron_left - apron_right``, which must be at least 16.
 A packet is rejected, and ``status_cfg_errors`` counts one, when any of these
 hold: the sync code or length is wrong, a word after the first lacks
 ``tuser[1]`` or has ``tuser[0]``, ``tlast`` is missing on the last word or set
-earlier, a field is out of range or has high bits set. A rejected packet has
-no effect on the next frame, although its words may already have been written
-into the engines, because the next accepted packet rewrites every register
-before any release. Every beat with ``tuser[1]`` set that arrives on stream 0
-while engine 0 still expects pixels of a frame is dropped and counted.
+earlier, a field is out of range or has high bits set, or a splatted sample
+of any stripe would lie beyond the grid. The last rule rejects the packet
+when (X * ``grid_x_step``) >> 20 > 15 for the last splatted column of any
+stripe, X = ``first_column`` + ((``in_width`` - ``apron_right`` - 1) & ~1),
+or (Y * ``grid_y_step``) >> 20 > 7 for the last level-1 row, Y =
+(``height`` - 1) & ~1. A rejected packet has no effect on the next frame,
+although its words may already have been written into the engines, because
+the next accepted packet rewrites every register before any release. Its
+frame is dropped on every stream (section 7.3). Every beat with ``tuser[1]``
+set that arrives on stream 0 while engine 0 still expects pixels of a frame
+is dropped and counted. Beats on stream 0 between a packet's last word and
+its frame's first pixel are dropped and not counted.
 
 The grid steps are fixed-point reciprocals of the cell size, for example
 ``grid_x_step`` = round(2^20 / 240) = 4369 for 240-column cells. The lower
-bounds keep a cell within about 240 columns and 270 rows, so that no grid word
-overflows (specification, section 5.4).
+bounds keep a cell within 241 columns and 270 rows, and the rule above keeps
+every sample inside the grid, so that no run of samples overflows its count
+and no grid word overflows (specification, sections 4.4 and 5.4).
 
 4. Registers
 ============
@@ -242,16 +255,15 @@ is given below, for the reset asserted and for the cycles after release.
 6.1 Core reset alone
 --------------------
 
-- All core logic is reset: engines, arbiter, sequencer, decoder, the core side
-  of every FIFO and ``status_cfg_errors`` (to 0).
-- The fabric side sees the core reset through a two-flop synchronizer. From
-  the second ``fabric_clk`` edge after ``core_rst_n`` falls until the second
-  edge after the core logic leaves reset, every ``rdK_axis_tready`` is low and
-  the fabric side of every FIFO is held empty. ``tready`` therefore changes
-  only on ``fabric_clk`` edges. Beats accepted in the first two fabric cycles
-  of the reset are lost.
-- A write stream that is presenting a beat keeps presenting it, unchanged,
-  until ``tready`` takes it, then presents nothing until the first pixel of a
+- All core logic is reset at once: engines, arbiter, sequencer, decoder, the
+  core side of every FIFO and ``status_cfg_errors`` (to 0).
+- Every ``rdK_axis_tready`` falls at once with ``core_rst_n`` and stays low,
+  with the fabric side of every FIFO held empty, until the second
+  ``fabric_clk`` edge after the core logic leaves reset. No read beat is
+  accepted while the core is in reset.
+- A write stream that is presenting a beat when the reset falls keeps
+  presenting it, unchanged, until ``tready`` takes it. After that beat, or at
+  once when none was on show, it presents nothing until the first pixel of a
   new frame. The write DMA therefore sees a truncated frame and no protocol
   violation.
 - After release the sequencer initializes the grid (section 7) and the
@@ -265,10 +277,11 @@ is given below, for the reset asserted and for the cycles after release.
 - The fabric side of every FIFO and every stream port is reset at once:
   ``rdK_axis_tready`` and ``wrK_axis_tvalid`` are low while ``fabric_rst_n``
   is low and until its synchronized release.
-- The core sees the fabric reset through a two-flop synchronizer and resets
-  all core logic from then until two ``core_clk`` edges after the fabric
-  side leaves reset, exactly as for a core reset. A reset of either domain
-  therefore restarts the core from grid initialization.
+- The fabric reset port also resets all core logic at once, whatever the
+  width of its pulse, until the second ``core_clk`` edge after both reset
+  ports are high, exactly as a core reset does. ``tready`` stays low until the
+  second ``fabric_clk`` edge after that. A reset of either domain therefore
+  restarts the core from grid initialization.
 
 6.3 First cycle after a reset
 -----------------------------
@@ -295,8 +308,10 @@ A frame boundary runs four steps in order.
    cleared and the parities swap.
 4. The decoder reads the packet that waits on stream 0 and writes it into the
    engines. If height, any stripe's width, aprons or first column, or any grid
-   step differs from the previous frame, or this is the first frame after a
-   reset, the sequencer writes the bin centres into the current slice buffer.
+   step differs from the last frame released since the reset, or this is the
+   first frame after a reset, the sequencer writes the bin centres into the
+   current slice buffer. A packet whose frame is rejected or dropped changes
+   nothing in this comparison.
    The engines are then released together, once the frame numbers agree
    (section 7.3).
 
@@ -321,8 +336,18 @@ pixel. The engines are released when all four numbers agree. This keeps the
 stripes of one output frame from one input frame after a reset near a frame
 boundary.
 
+A first pixel that stream 0 drops while it seeks a packet (after a rejected
+packet, after dropping its frame, or with no packet sent) belongs to a frame
+that is never released. Streams 1 to 3 then drop that frame too: each drops
+a held first pixel of it or of the frame before, with the beats that follow
+up to its next first pixel, until it holds a newer first pixel or the next
+packet is accepted. A packet sent again with the same number after a
+rejection keeps its frame, since stream 0 has not yet dropped that frame's
+first pixel.
+
 The rule needs the read DMA to keep the next frame start of every stream
-within one frame of the others, also across a reset. Two-bit numbers cannot
+within one frame of the others, also across a reset. A frame that the read
+DMA sends on stream 0 alone counts as started on every stream. Two-bit numbers cannot
 order streams that are two or more frames apart: with stream 0 two frames
 ahead, stripes four frames apart would be released together.
 

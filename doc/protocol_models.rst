@@ -283,11 +283,11 @@ The model settles the following points, which the interface does not state.
   levels still show the previous frame.
 - The frame-number check waits until every stream holds a first pixel, then
   applies the rule of the interface, section 7.3.
-- Whether bin centres are needed is decided by comparing the packet with the
-  configuration last written, and is forced for the first packet after a
-  reset. When stream 0 drops its frame after its packet was written, the next
-  packet is compared with the dropped one. This is correct because bin
-  centres were already written for the dropped packet if it needed them.
+- Whether bin centres are needed is decided at release by comparing the
+  packet with the configuration of the last released frame, and is forced
+  for the first frame after a reset. A packet whose frame stream 0 drops is
+  never compared, since nothing is written for it, and the next packet is
+  compared with the frame released before it.
 - The bin centres written during grid initialization are always rewritten at
   step 4 of the first frame before any slice read. A run in which
   initialization writes only the zeros passes, so they serve no check in the

@@ -197,21 +197,23 @@ spare cells (layout)                   -  1,862    196  1,274     392   27,383  
 ``fabric_clk`` clocks the stream ports and the fabric side of every FIFO. The
 only crossings are the eight FIFOs (Gray-coded pointers through two-flop
 synchronizers) and the reset synchronizers. Each reset asserts asynchronously
-and is released through ``reset_sync`` in its own domain.
+and is released through a two-flop synchronizer.
 
-The core logic reset is the synchronized ``core_rst_n`` combined with the
-fabric reset seen through a two-flop synchronizer in the core domain, so a
-reset of either domain resets all core logic. The fabric side of each FIFO is
-reset by the synchronized ``fabric_rst_n`` and, synchronously, by the core
-logic reset seen through a two-flop synchronizer in the fabric domain. A core
-reset therefore lowers ``tready`` and freezes the write-stream output register
-only on ``fabric_clk`` edges, and a write beat that is presented stays
-presented until it is taken. The behaviour at the ports is in the interface
-document, section 6.
+The core logic reset comes from ``reset_sync`` in the core domain, whose
+flops both reset ports clear, so a reset of either domain, of any width,
+resets all core logic at once and for at least two ``core_clk`` edges. The
+fabric side of each FIFO is reset by the synchronized ``fabric_rst_n`` and
+flushed by a ``sync_2ff`` in the fabric domain whose flops both ports also
+clear and which then follows the core logic reset. A reset therefore lowers
+``tready`` at once, no read beat is taken while the core is in reset, and a
+write beat that is presented stays presented until it is taken. The
+behaviour at the ports is in the interface document, section 6.
 
 In the ``shift`` mode ``scan_en`` and ``test_mode`` are 1. ``test_mode`` holds
-every asynchronous reset inactive (the reset synchronizers' outputs are forced
-inactive) and opens every clock gate through the gate's test enable. Scan is
+every reset inactive (the reset synchronizers' outputs and the fabric flush
+are forced inactive), except the clears of the synchronizers' own flops, which
+the reset ports drive directly, and opens every clock gate through the gate's
+test enable. Scan is
 full. Chains do not mix clocks and never end on a synchronizer's first stage.
 
 With functional clocks and ``test_mode`` at 1, every clock-gated register
@@ -313,7 +315,10 @@ sums, the final grid does not depend on how the engine batches updates. The
 engine keeps eight bins (sum and count) for the current run of samples with
 one (x, y), and flushes every bin with a count above zero when x changes or
 the level-1 row ends. Each flush is one update (cell, 24-bit sum, 8-bit
-count); a run holds at most 121 samples, so neither field overflows.
+count). The decoder accepts only configurations whose samples all lie inside
+the grid (interface document, section 3), so the clamps above never act on x
+or y, a cell spans at most 241 columns, and a run holds at most 121 samples.
+Neither field overflows.
 ``frame_splat_done`` rises once the last level-1 row (which needs the drain
 lines) is flushed and every update is committed.
 
@@ -436,8 +441,10 @@ the sequencer runs three passes, along x, then y, then z. Each pass takes
     c'(k) = c(k - 1) + 2 c(k) + c(k + 1)
 
 with zero outside the grid. Sums keep their scale and counts grow by 4 a
-pass. With at most 16,200 samples of at most 40,960 in a cell, no sum
-exceeds 6.7e8 and no count 1,036,800, so neither overflows 32 bits. The
+pass. A cell spans at most 241 columns and 270 rows, so one stripe puts at
+most 121 x 135 = 16,335 samples into it, and four stripes whose columns
+overlap at most 65,340. With samples of at most 40,960, no sum exceeds
+2.68e9 and no count 4,181,760, so neither overflows 32 bits. The
 normalized value of a cell is
 
     v = centre(z)                           if c''' = 0
