@@ -38,7 +38,7 @@ cases-check:
 	@rm -rf build/cases && mkdir -p build/cases
 	$(PYTHON) model/make_cases.py --output build/cases
 	diff -r --exclude=floorplan --exclude=flat_timing --exclude=flat_clock --exclude=rc_fit \
-	    --exclude=antenna_strict --exclude=views --exclude=metal_eco --exclude=spares \
+	    --exclude=antenna_strict --exclude=views --exclude=metal_eco --exclude=spares --exclude=rc_signoff \
 	    --exclude=scan_shift tests/cases build/cases
 	$(PYTHON) model/portolan_model.py $(wildcard tests/cases/*.case) --package rtl/portolan_pkg.sv
 

@@ -476,6 +476,126 @@ check-rc-fit-selftest: $(TECH_TCL)
 	 exit $$failed
 
 # ===========================================================================
+# Global-route estimate against sign-off's slack
+# ===========================================================================
+# The estimate that check-rc-fit judges, timed at the slow corner in
+# functional mode, against the slack of sign-off's own timing check on its
+# own extraction and Liberty, endpoint by endpoint.  Every one of the worst
+# 200 setup endpoints of either side must agree within 4% of its clock's
+# period.  Each endpoint's Liberty share (the estimate under the kit's
+# Liberty minus under sign-off's copy) is reported, not judged.  Sign-off's
+# run must have read the layout file of the checked stage and the same
+# functional SDC, so run its timing group on the same layouts first, into
+# ENGINE_RC_SIGNOFF_OUT and TOP_RC_SIGNOFF_OUT.
+RC_SIGNOFF_DIR        := build/rc_signoff
+RC_SIGNOFF_CASES      := tests/cases/rc_signoff
+RC_SIGNOFF_PATHS      := 200
+RC_SIGNOFF_SHARE      := 0.04
+ENGINE_RC_SIGNOFF_OUT ?= $(SIGNOFF_OUT)/$(ENGINE)
+TOP_RC_SIGNOFF_OUT    ?= $(SIGNOFF_OUT)/$(TOP)
+
+.PHONY: check-rc-signoff check-rc-signoff-selftest
+
+# $(call rc_signoff_run,LEVEL,DATABASE,LIBS,STEM[,VARIABLES]): the estimate's
+# endpoint table in STEM.estimate.tsv, its log in STEM.log
+define rc_signoff_run
+env CHECK_TECH=$(abspath $(TECH_TCL)) CHECK_LEVEL=$(1) CHECK_DB=$(2) CHECK_SDC=constraints/$(1)/func.sdc \
+CHECK_LIBS="$(3)" CHECK_SET_RC= CHECK_LAYER_RC=flow/$(1)/layer_rc.tcl CHECK_ALT_LIB=$(SIGNOFF_STD_LIB) \
+CHECK_WORK=$(4) CHECK_TABLE=$(4).estimate.tsv $(5) \
+$(LAYOUT) scripts/rc_signoff.tcl > $(4).log 2>&1
+endef
+
+# $(call rc_signoff_judge,LEVEL,ESTIMATE TABLE,SIGN-OFF FOLDER,LAYOUT,REPORT[,PATHS[,OPTIONS]])
+define rc_signoff_judge
+python3 scripts/rc_signoff.py --level $(1) --estimate $(2) \
+  --signoff $(3)/timing/func/$(SIGNOFF_SLOW)/sta.tsv --signed $(3)/report.json --layout $(4) $(7) \
+  --paths $(or $(6),$(RC_SIGNOFF_PATHS)) --share $(RC_SIGNOFF_SHARE) --out $(5)
+endef
+
+check-rc-signoff: $(TECH_TCL)
+	@echo "checks: global-route estimate of $(ENGINE_DB) and $(TOP_DB) against sign-off"
+	@mkdir -p $(RC_SIGNOFF_DIR)
+	@rm -f $(RC_SIGNOFF_DIR)/*.rpt $(RC_SIGNOFF_DIR)/*.estimate.tsv
+	@failed=0; \
+	 for level in $(ENGINE) $(TOP); do \
+	   if [ $$level = $(ENGINE) ]; then \
+	     db=$(ENGINE_DB); libs=; out=$(ENGINE_RC_SIGNOFF_OUT); layout=$(ENGINE_DIR)/$(ENGINE_STAGE_CHECKED).def; \
+	   else \
+	     db=$(TOP_DB); libs=$(ENGINE_VIEWS)/$(ENGINE)_slow.lib; out=$(TOP_RC_SIGNOFF_OUT); \
+	     layout=$(TOP_DIR)/$(TOP_STAGE_CHECKED).def; \
+	   fi; \
+	   stem=$(RC_SIGNOFF_DIR)/$$level; \
+	   if ! $(call rc_signoff_run,$$level,$$db,$$libs,$$stem); then \
+	     grep Error $$stem.log; echo "check-rc-signoff: no estimate table for $$level"; failed=1; continue; \
+	   fi; \
+	   $(call rc_signoff_judge,$$level,$$stem.estimate.tsv,$$out,$$layout,$$stem.rpt,,--same constraints/$$level/func.sdc) \
+	     > $$stem.judge.log 2>&1; \
+	   status=$$?; \
+	   if ! tail -1 $$stem.rpt 2>/dev/null | grep -Eq '^result +(pass|FAIL)$$'; then \
+	     cat $$stem.judge.log; echo "check-rc-signoff: no report for $$level (exit $$status)"; failed=1; continue; \
+	   fi; \
+	   awk -v level=$$level '/^(compared_endpoints|outside_bound|between_3_4_pct|outside_rest_within_bound) / \
+	     { line = line " " $$1 "=" $$2 } /^worst_difference_(ns|pct_period)/ { line = line " " $$1 "=" $$2 } \
+	     /^result/ { line = line " result=" $$2 } END { print "check-rc-signoff:", level line }' $$stem.rpt; \
+	   if [ $$status -ne 0 ]; then cat $$stem.judge.log; failed=1; fi; \
+	 done; \
+	 echo "check-rc-signoff: reports $(RC_SIGNOFF_DIR)/$(ENGINE).rpt $(RC_SIGNOFF_DIR)/$(TOP).rpt"; \
+	 exit $$failed
+
+# The judge on the written tables of tests/cases/rc_signoff, worst 4
+# endpoints: the good pair must pass, and one endpoint's sign-off slack
+# moved by 0.5 ns, a missing endpoint, an unparsed line, a cut table, a
+# layout that sign-off did not read and a missing table must fail with
+# their own messages.  The good pair holds one endpoint between 3% and 4%
+# of the period, and the moved endpoint's Liberty share brings its rest
+# inside the bound; both reports must count them.  The estimate script must
+# stop on a missing database and a missing Liberty copy.
+RC_SIGNOFF_SELFTEST := $(RC_SIGNOFF_DIR)/selftest
+
+check-rc-signoff-selftest: $(TECH_TCL)
+	@rm -rf $(RC_SIGNOFF_SELFTEST) && mkdir -p $(RC_SIGNOFF_SELFTEST)
+	@failed=0; \
+	 judge_case() { \
+	   name=$$1; expected=$$2; table=$$3; signed=$$4; figure=$$5; \
+	   mkdir -p $(RC_SIGNOFF_SELFTEST)/$$name/timing/func/$(SIGNOFF_SLOW); \
+	   cp $(RC_SIGNOFF_CASES)/$$signed $(RC_SIGNOFF_SELFTEST)/$$name/report.json; \
+	   [ -z "$$table" ] || cp $(RC_SIGNOFF_CASES)/$$table $(RC_SIGNOFF_SELFTEST)/$$name/timing/func/$(SIGNOFF_SLOW)/sta.tsv; \
+	   $(call rc_signoff_judge,case,$(RC_SIGNOFF_CASES)/estimate.tsv,$(RC_SIGNOFF_SELFTEST)/$$name,$(RC_SIGNOFF_CASES)/layout_stub.def,$(RC_SIGNOFF_SELFTEST)/$$name.rpt,4) \
+	     > $(RC_SIGNOFF_SELFTEST)/$$name.log 2>&1; status=$$?; \
+	   if [ -n "$$figure" ] && ! grep -Eq "^$$figure$$" $(RC_SIGNOFF_SELFTEST)/$$name.rpt 2>/dev/null; then \
+	     echo "check-rc-signoff-selftest: $$name MISS (no line '$$figure' in its report)"; failed=1; \
+	   elif [ -z "$$expected" ] && [ $$status -eq 0 ]; then \
+	     echo "check-rc-signoff-selftest: $$name passes as expected$${figure:+ ($$figure)}"; \
+	   elif [ -n "$$expected" ] && [ $$status -ne 0 ] && grep -q "^Error: .*$$expected" $(RC_SIGNOFF_SELFTEST)/$$name.log; then \
+	     echo "check-rc-signoff-selftest: $$name fails as expected ($$expected$${figure:+; $$figure})"; \
+	   else \
+	     echo "check-rc-signoff-selftest: $$name MISS (exit $$status, expected '$$expected')"; \
+	     cat $(RC_SIGNOFF_SELFTEST)/$$name.log; failed=1; \
+	   fi; \
+	 }; \
+	 estimate_case() { \
+	   name=$$1; expected=$$2; shift 2; \
+	   $(call rc_signoff_run,$(ENGINE),$(ENGINE_DB),,$(RC_SIGNOFF_SELFTEST)/$$name,"$$@"); status=$$?; \
+	   if [ $$status -ne 0 ] && grep -q "^Error: .*$$expected" $(RC_SIGNOFF_SELFTEST)/$$name.log; then \
+	     echo "check-rc-signoff-selftest: $$name fails as expected ($$expected)"; \
+	   else \
+	     echo "check-rc-signoff-selftest: $$name MISS (exit $$status, expected '$$expected')"; \
+	     grep Error $(RC_SIGNOFF_SELFTEST)/$$name.log; failed=1; \
+	   fi; \
+	 }; \
+	 judge_case good "" signoff_good.tsv signed.json "between_3_4_pct +1"; \
+	 judge_case moved_slack "1 endpoints outside the slack bound" signoff_moved_slack.tsv signed.json \
+	   "outside_rest_within_bound +1"; \
+	 judge_case missing_endpoint "missing from one side" signoff_missing_endpoint.tsv signed.json; \
+	 judge_case unparsed_line "unparsed line" signoff_unparsed_line.tsv signed.json; \
+	 judge_case cut_table "no end row" signoff_cut_table.tsv signed.json; \
+	 judge_case other_layout "is not the layout" signoff_good.tsv other_layout.json; \
+	 judge_case missing_table "no sign-off endpoint table" "" signed.json; \
+	 estimate_case missing_db "no file" CHECK_DB=$(RC_SIGNOFF_SELFTEST)/absent.odb; \
+	 estimate_case missing_alt_lib "no file" CHECK_ALT_LIB=$(RC_SIGNOFF_SELFTEST)/absent.lib; \
+	 exit $$failed
+
+# ===========================================================================
 # Stricter antenna check of the top's merged GDS
 # ===========================================================================
 # The kit's antenna deck takes a net as protected when any diffusion joins
