@@ -469,6 +469,170 @@ CASE_BUILDERS = (
 )
 
 
+def gain_beyond_12_bits(cfg, entries):
+    words = model.encode_packet(cfg, entries)
+    words[21] = 0x01000
+    return words
+
+
+def case_reject_frames(entries):
+    case = Case("reject_frames", entries, "rejected packets with their frames on every stream")
+    cfg = config(entries, SMALL_STRIPES, SMALL_HEIGHT, 32768, 32768, 230, 300, 0.7)
+    bad_words = gain_beyond_12_bits(cfg, entries)
+
+    case.comment("frame 0, so that later frames slice a blurred grid")
+    case.packet(0, cfg)
+    case.frame(0, cfg, PATTERN_SCENE, 60000, 131)
+    for number in (1, 2):
+        case.comment(f"frame {number}: detail gain with bit 12 set, rejected, its pixels on every stream")
+        case.packet(number, cfg, words=bad_words)
+        case.frame(number, cfg, PATTERN_SCENE, 60000, 131 + number)
+        case.bad_packets += 1
+    case.comment("frames 3, 0, 1 and 2, each released from its own pixels")
+    for index, number in enumerate((3, 0, 1, 2)):
+        case.packet(number, cfg)
+        case.frame(number, cfg, PATTERN_SCENE, 60000, 134 + index)
+    case.comment("frame 3 on streams 1 to 3 alone, dropped with rejected frame 0 as the frame before it")
+    case.frame(3, cfg, PATTERN_SCENE, 60000, 138, streams=[1, 2, 3])
+    case.packet(0, cfg, words=bad_words)
+    case.frame(0, cfg, PATTERN_SCENE, 60000, 139)
+    case.bad_packets += 1
+    case.comment("frame 1 released")
+    case.packet(1, cfg)
+    case.frame(1, cfg, PATTERN_SCENE, 60000, 140)
+    return case
+
+
+def case_skew_reject(entries):
+    case = Case("skew_reject", entries, "core reset across a frame start, then a rejected packet")
+    cfg = config(entries, SMALL_STRIPES, SMALL_HEIGHT, 32768, 32768, 230, 300, 0.7)
+    bad_words = gain_beyond_12_bits(cfg, entries)
+    taken = 8
+
+    case.comment("segment 0: frame 0, then streams 2 and 3 alone take the first pixels of frame 1")
+    case.packet(0, cfg)
+    case.frame(0, cfg, PATTERN_SCENE, 60000, 141)
+    for k in (2, 3):
+        case.beats(k, pixel_beats(1, cfg.stripes[k], PATTERN_SCENE, 60000, 142, 0, 0, taken, first=True))
+    case.reset("core", 3000, 6)
+
+    case.comment("segment 1: stream 1 holds frame 1 and streams 2 and 3 frame 2, so stream 0 drops frame 1")
+    case.packet(1, cfg)
+    case.frame(1, cfg, PATTERN_SCENE, 60000, 142, streams=[0, 1])
+    for k in (2, 3):
+        stripe = cfg.stripes[k]
+        case.beats(k, pixel_beats(1, stripe, PATTERN_SCENE, 60000, 142, 0, taken, stripe.in_width))
+        for row in range(1, cfg.height):
+            case.beats(k, pixel_beats(1, stripe, PATTERN_SCENE, 60000, 142, row, 0, stripe.in_width))
+    case.comment("frame 2 rejected on every stream, frames 3 and 0 released")
+    case.packet(2, cfg, words=bad_words)
+    case.frame(2, cfg, PATTERN_SCENE, 60000, 143)
+    case.bad_packets += 1
+    case.packet(3, cfg)
+    case.frame(3, cfg, PATTERN_SCENE, 60000, 144)
+    case.packet(0, cfg)
+    case.frame(0, cfg, PATTERN_SCENE, 60000, 145)
+    return case
+
+
+# 64-column stripes whose last splatted column, 510, lies in grid column 15
+EDGE_STRIPES = tuple(model.Stripe(64, 0, 0, first) for first in (0, 128, 256, 448))
+
+# stripe 0 from column 0 to 991 and stripe 3 from 480 to 543 run past grid column 15
+RUN_STRIPES = (
+    model.Stripe(992, 0, 0, 0),
+    model.Stripe(64,  0, 0, 64),
+    model.Stripe(64,  0, 0, 128),
+    model.Stripe(64,  0, 0, 480),
+)
+
+# Level-1 rows 112 to 219 of a 440-line frame lie in grid row 7, and
+# columns 480 to 988 in grid column 15, so a frame at full scale would put
+# 4 x 255 x 108 samples of code 40,960 into one cell
+DEEP_EDGE_STRIPES = (model.Stripe(510, 0, 0, 480),) * 4
+DEEP_EDGE_HEIGHT  = 440
+DEEP_EDGE_LINES   = 2
+
+# the most lines whose last level-1 row lies in grid row 7 at the largest y step
+EDGE_HEIGHT = 256
+
+
+def case_grid_run(entries):
+    case = Case("grid_run", entries, "stripes beyond the last grid column, then stripes that end in it")
+    beyond = config(entries, RUN_STRIPES, SMALL_HEIGHT, 32768, 32768, 205, 256, 0.7)
+    edge = config(entries, EDGE_STRIPES, SMALL_HEIGHT, 32768, 32768, 205, 256, 0.7)
+
+    case.comment("frames 0 and 1 rejected: 256 samples a level-1 row of stripe 0 beyond grid column 15")
+    case.packet(0, beyond)
+    case.frame(0, beyond, PATTERN_FLAT, MID_GREY, 0)
+    case.packet(1, beyond)
+    case.frame(1, beyond, PATTERN_RAMP, 1000, 161)
+    case.bad_packets += 2
+    case.comment("frames 2 and 3 released, the last column of stripe 3 in grid column 15")
+    case.packet(2, edge)
+    case.frame(2, edge, PATTERN_SCENE, 60000, 162)
+    case.packet(3, edge)
+    case.frame(3, edge, PATTERN_RAMP, 1000, 163)
+    return case
+
+
+def case_grid_words(entries):
+    case = Case("grid_words", entries, "frames whose corner cell would overflow its grid words")
+    beyond = config(entries, DEEP_EDGE_STRIPES, DEEP_EDGE_HEIGHT, 32768, 32768, 205, 256, 0.7)
+    tall = config(entries, EDGE_STRIPES, EDGE_HEIGHT + 2, 32768, 32768, 205, 256, 0.7)
+    edge = config(entries, EDGE_STRIPES, EDGE_HEIGHT, 32768, 32768, 205, 256, 0.7)
+
+    # The block drops a rejected frame at one beat a core cycle, and the whole
+    # frame would take 224,400 cycles, so only its first lines are sent
+    case.comment(f"frame 0 rejected: {DEEP_EDGE_HEIGHT} lines at full scale, {DEEP_EDGE_LINES} of them sent")
+    case.packet(0, beyond)
+    case.frame(0, beyond, PATTERN_FLAT, 0xFFFFF, 0, lines=DEEP_EDGE_LINES)
+    case.comment(f"frame 1 rejected: {EDGE_HEIGHT + 2} lines, inside the grid in x only")
+    case.packet(1, tall)
+    case.frame(1, tall, PATTERN_SCENE, 60000, 172)
+    case.bad_packets += 2
+    case.comment(f"frame 2 released: {EDGE_HEIGHT} lines, the last level-1 row in grid row 7")
+    case.packet(2, edge)
+    case.frame(2, edge, PATTERN_SCENE, 60000, 173)
+    return case
+
+
+def case_dropped_packet(entries):
+    case = Case("dropped_packet", entries, "a packet whose frame stream 0 drops keeps the grid")
+    cfg = config(entries, SMALL_STRIPES, SMALL_HEIGHT, 32768, 32768, 205, 300, 0.7)
+    taller = config(entries, SMALL_STRIPES, SMALL_HEIGHT + 4, 32768, 32768, 600, 300, 0.7)
+
+    case.comment("frame 0, bin centres")
+    case.packet(0, cfg)
+    case.frame(0, cfg, PATTERN_SCENE, 60000, 151)
+    case.comment("frame 1 on stream 0 alone, 4 lines taller with z step 600, dropped for frame 2")
+    case.packet(1, taller)
+    case.frame(1, taller, PATTERN_SCENE, 60000, 152, streams=[0])
+    case.comment("frame 2 with the geometry of frame 0 slices its blurred grid")
+    case.packet(2, cfg)
+    case.frame(2, cfg, PATTERN_SCENE, 60000, 153)
+    return case
+
+
+CASE_BUILDERS = (
+    case_workload,
+    case_flat,
+    case_hdr,
+    case_same_cell,
+    lambda entries: reset_case("reset_core", "core", entries),
+    lambda entries: reset_case("reset_fabric", "fabric", entries),
+    case_frame_skew,
+    case_packet_cut,
+    case_scale_change,
+    case_bad_packets,
+    case_reject_frames,
+    case_skew_reject,
+    case_grid_run,
+    case_grid_words,
+    case_dropped_packet,
+)
+
+
 # =============================================================================
 # Engine cases
 # =============================================================================
@@ -903,6 +1067,42 @@ def uses_real_grid(block, index):
     return record
 
 
+def own_frames(block):
+    """Seed of every released frame, which every stream must take from its own frame item."""
+    seeds = []
+    for record in block.frames:
+        found = {source.seed if isinstance(source, model.FrameItem) else None for source in record.sources}
+        require(len(found) == 1 and None not in found, f"frame {record.number} from frames {found}")
+        seeds.append(found.pop())
+    return seeds
+
+
+def case_packets(case):
+    """Configurations of the packets of a case that pass the field checks."""
+    packets = []
+    for line in case.lines:
+        fields = line.split()
+        if fields[0] == "packet":
+            cfg = model.decode_fields([int(word, 16) for word in fields[2:]], case.entries)
+            if cfg is not None:
+                packets.append(cfg)
+    return packets
+
+
+def full_frame_splat(cfg, k, level):
+    """Splat of stripe K of a whole flat frame of CFG."""
+    stripe = cfg.stripes[k]
+    pixels = np.full((cfg.height, stripe.in_width), level, dtype=np.int64)
+    return model.splat(model.level1_gaussian(model.log_convert(pixels)), cfg, stripe)
+
+
+def grid_reach(cfg):
+    """Grid column and row of the last splatted sample of any stripe."""
+    column = max(((stripe.first_column + ((stripe.in_width - stripe.apron_right - 1) & ~1)) * cfg.grid_x_step)
+                 >> 20 for stripe in cfg.stripes)
+    return column, (((cfg.height - 1) & ~1) * cfg.grid_y_step) >> 20
+
+
 def check_case(case, blocks):
     name = case.name
     counts = [frames_per_stream(block) for block in blocks]
@@ -964,7 +1164,8 @@ def check_case(case, blocks):
         require([block.frames[0].number for block in blocks[1:]] == [3, 1], "restart frame numbers")
         require([record.number for record in blocks[2].frames] == [1, 2, 0], "frames after the drop")
         require(blocks[1].frames[0].config.grid_z_step == 230, "restarted on the skipped packet")
-        require(centres[2] == [True, False, True], "no bin centres after the dropped packet")
+        require(centres[2] == [True, False, False], "bin centres after the dropped packet")
+        uses_real_grid(blocks[2], 2)
         require(errors == [0, 0, 0], f"errors {errors}")
     elif name == "packet_cut":
         require(counts == [[1] * 4, [1] * 4], f"frames {counts}")
@@ -983,6 +1184,49 @@ def check_case(case, blocks):
         require(case.bad_packets + case.stray_beats > model.COUNTER_MAX, "count does not saturate")
         require(errors == [model.COUNTER_MAX, 1], f"errors {errors}")
         require(centres == [[True] + [False] * (frames - 1), [True]], "bin centres after a rejected packet")
+    elif name == "reject_frames":
+        require(counts == [[6] * 4], f"frames {counts}")
+        require(errors == [case.bad_packets] and blocks[0].rejected == 3, f"errors {errors}")
+        require([record.number for record in blocks[0].frames] == [0, 3, 0, 1, 2, 1], "released frames")
+        require(own_frames(blocks[0]) == [131, 134, 135, 136, 137, 140], "a stripe from another frame")
+        require(centres == [[True] + [False] * 5], f"bin centres {centres}")
+    elif name == "skew_reject":
+        require(counts == [[1] * 4, [2] * 4], f"frames {counts}")
+        require(errors == [0, 1] and blocks[1].rejected == 1, f"errors {errors}")
+        require([record.number for record in blocks[1].frames] == [3, 0], "released frames")
+        require(own_frames(blocks[1]) == [144, 145], "a stripe from another frame")
+        items = [case_items(case, 1, k) for k in range(4)]
+        require(items[1][0].number == 1 and items[2][0].number == 2 and items[3][0].number == 2,
+                "streams 2 and 3 not a frame ahead of stream 1 after the reset")
+    elif name in ("grid_run", "grid_words"):
+        packets = case_packets(case)
+        rejected = [cfg for cfg in packets if not model.within_grid(cfg)]
+        require(len(rejected) == case.bad_packets, "a packet rejected for another reason")
+        require(counts == [[len(packets) - len(rejected)] * 4], f"frames {counts}")
+        require(errors == [case.bad_packets], f"errors {errors}")
+        released = blocks[0].frames[-1].config
+        require(grid_reach(released) == (15, 7 if name == "grid_words" else 0), "released frame off the grid edge")
+        if name == "grid_run":
+            require(grid_reach(rejected[0])[0] > 15 and rejected[0].stripes[3].first_column == 480,
+                    "no stripe beyond grid column 15")
+            require(full_frame_splat(rejected[0], 0, MID_GREY)[2]["max_count"] > model.COUNTER_MAX,
+                    "no run of 256 samples")
+            record = uses_real_grid(blocks[0], 1)
+            centres_edge = model.bin_centres(record.config.grid_z_step)[15]
+            require(not np.array_equal(record.grid_values[15], centres_edge), "grid column 15 holds bin centres")
+        else:
+            require(grid_reach(rejected[0])[1] > 7 and grid_reach(rejected[-1]) == (15, 8),
+                    "no frame beyond grid row 7 alone")
+            corner = sum(full_frame_splat(rejected[0], k, 0xFFFFF)[0][15, 7, 7] for k in range(4))
+            require(corner > model.WORD_MASK, f"corner cell sum {corner} fits its word")
+    elif name == "dropped_packet":
+        require(counts == [[2] * 4], f"frames {counts}")
+        require(errors == [0], f"errors {errors}")
+        require([record.number for record in blocks[0].frames] == [0, 2], "released frames")
+        packets = case_packets(case)
+        require(packets[1].geometry() != packets[0].geometry() == packets[2].geometry(), "geometry of the packets")
+        require(centres == [[True, False]], f"bin centres {centres}")
+        uses_real_grid(blocks[0], 1)
     else:
         raise model.ModelError(f"no checks for {name}")
 
@@ -1081,7 +1325,7 @@ def main():
 
     os.makedirs(arguments.output, exist_ok=True)
     figures = []
-    print(f"{'case':<14} {'bytes':>7} {'segments':>8} {'frames':>14} {'errors':>10} {'cycles':>8}")
+    print(f"{'case':<16} {'bytes':>7} {'segments':>8} {'frames':>14} {'errors':>10} {'cycles':>8}")
     for builder in CASE_BUILDERS:
         case = builder(entries)
         text = "\n".join(case.lines) + "\n"
@@ -1100,7 +1344,7 @@ def main():
             handle.write(body)
         frames = "/".join(",".join(str(n) for n in frames_per_stream(block)) for block in blocks)
         errors = ",".join(str(block.errors) for block in blocks)
-        print(f"{case.name:<14} {len(body):>7} {len(blocks):>8} {frames:>14} {errors:>10} {case.estimate():>8}")
+        print(f"{case.name:<16} {len(body):>7} {len(blocks):>8} {frames:>14} {errors:>10} {case.estimate():>8}")
         figures.append((case.name, blocks))
 
     print()
@@ -1126,7 +1370,7 @@ def main():
         print(f"{case.name:<16} {len(body):>7} {len(frames):>6} {lines:>6} {flushes:>7} {case.estimate():>8}")
 
     print()
-    print(f"{'case':<14} {'first CRC':>9} {'flushes':>8} {'flush sum':>10} {'blur sum':>11} {'blur count':>10}"
+    print(f"{'case':<16} {'first CRC':>9} {'flushes':>8} {'flush sum':>10} {'blur sum':>11} {'blur count':>10}"
           f" {'luma':>10} {'gain':>10}")
     for name, blocks in figures:
         records = [record for block in blocks for record in block.frames]
@@ -1135,7 +1379,7 @@ def main():
         beats = np.concatenate([frame.ravel() for block in blocks for outputs in block.outputs for frame in outputs])
         luma = beats & 0xFFF
         gain = ((beats >> 12) & 0x1FF) - ((beats >> 12) & 0x200)
-        print(f"{name:<14}  {first:08x} {max(f['count'] for f in flushes):>8} "
+        print(f"{name:<16}  {first:08x} {max(f['count'] for f in flushes):>8} "
               f"{max(f['max_sum'] for f in flushes):>10} {max(r.peak_sum for r in records):>11} "
               f"{max(r.peak_count for r in records):>10} {luma.min():>4}..{luma.max():<4} "
               f"{gain.min():>4}..{gain.max():<4}")

@@ -147,6 +147,18 @@ def decode_fields(words, entries):
     return Config(height, tuple(stripes), x_step, y_step, z_step, gain, tuple(curve))
 
 
+def within_grid(config):
+    """Every splatted sample of every stripe lies inside the grid."""
+    last_row = (config.height - 1) & ~1
+    if (last_row * config.grid_y_step) >> 20 > GRID_ROWS - 1:
+        return False
+    for stripe in config.stripes:
+        last_column = stripe.first_column + ((stripe.in_width - stripe.apron_right - 1) & ~1)
+        if (last_column * config.grid_x_step) >> 20 > GRID_COLUMNS - 1:
+            return False
+    return True
+
+
 # =============================================================================
 # Test patterns
 # =============================================================================
@@ -592,13 +604,21 @@ class Stream:
             self.advance()
         return None
 
-    def skip_to_packet(self):
-        """Drop beats up to a packet's first word. Returns False at the end."""
+    def skip_to_packet(self, first_pixels=None):
+        """Drop beats up to a packet's first word. Returns False at the end.
+
+        The frame number of every first pixel dropped on the way is appended
+        to FIRST_PIXELS.
+        """
         while not self.at_end():
             item = self.items[self.index]
             if isinstance(item, FrameItem):
+                if self.offset == 0 and first_pixels is not None:
+                    first_pixels.append(item.number & 3)
                 self.skip_item_rest()
                 continue
+            if item.tuser & 3 == TUSER_FIRST_PIXEL and first_pixels is not None:
+                first_pixels.append((item.tuser >> 2) & 3)
             if item.tuser & 3 == TUSER_PACKET_FIRST:
                 return True
             self.advance()
@@ -654,6 +674,7 @@ class FrameRecord:
     peak_sum:     int = 0
     peak_count:   int = 0
     grid_values:  object = None
+    sources:      tuple = ()
 
 
 class Block:
@@ -663,7 +684,8 @@ class Block:
         self.entries = entries
         self.grid = Grid()
         self.errors = 0
-        self.written = None
+        self.released = None
+        self.marked = None
         self.slice_centres = True
         self.frames = []
         self.outputs = [[] for _ in range(STRIPES)]
@@ -676,7 +698,7 @@ class Block:
         self.errors = min(COUNTER_MAX, self.errors + amount)
 
     def read_packet(self, stream):
-        """Decoder. Returns ('end', None), ('rejected', None) or ('accepted', (config, number))."""
+        """Decoder. Returns ('end', None), ('rejected', number) or ('accepted', (config, number))."""
         if not stream.skip_to_packet():
             return "end", None
         header, first_tuser, first_last = stream.peek()
@@ -685,29 +707,32 @@ class Block:
         stream.advance()
         length = packet_length(self.entries)
         if first_last:
-            return "rejected", None
+            return "rejected", number
         while True:
             if stream.at_end():
                 return "end", None
             tdata, tuser, tlast = stream.peek()
             if tuser & 3 == TUSER_PACKET_FIRST:
-                return "rejected", None
+                return "rejected", number
             stream.advance()
             if tuser & 3 != TUSER_PACKET_WORD:
-                return "rejected", None
+                return "rejected", number
             words.append(tdata)
             if tlast and len(words) < length:
-                return "rejected", None
+                return "rejected", number
             if len(words) == length:
                 if not tlast:
-                    return "rejected", None
+                    return "rejected", number
                 config = decode_fields(words, self.entries)
-                if config is None:
-                    return "rejected", None
+                if config is None or not within_grid(config):
+                    return "rejected", number
                 return "accepted", (config, number)
 
     def align(self, streams, number):
         """Frame-number alignment. Returns 'release', 'drop' or 'end'."""
+        # stream 0 drops every beat up to its first pixel, uncounted
+        if streams[0].skip_to_first_pixel() is None:
+            return "end"
         while True:
             numbers = []
             for stream in streams[1:]:
@@ -723,12 +748,35 @@ class Block:
                 if found != number:
                     stream.advance()
 
+    def drop_marked(self, streams, number):
+        """Streams 1 to 3 drop frame NUMBER, whose first pixel stream 0 dropped.
+
+        A stream drops a held first pixel of frame NUMBER or of the frame
+        before it, and stops at a newer one. The streams are read ahead of
+        stream 0 here, so a case whose next accepted packet is of frame NUMBER
+        or the frame before would depend on when the first pixels arrive, and
+        run() refuses it.
+        """
+        self.marked = number
+        for stream in streams[1:]:
+            while True:
+                found = stream.skip_to_first_pixel()
+                if found is None or newer(found, number):
+                    break
+                stream.advance()
+                if found == number:
+                    break
+
     def run(self, items):
         streams = [Stream(stream_items) for stream_items in items]
         while True:
 
             # step 4: packet and alignment
             while True:
+                first_pixels = []
+                streams[0].skip_to_packet(first_pixels)
+                for dropped in first_pixels:
+                    self.drop_marked(streams, dropped)
                 verdict, result = self.read_packet(streams[0])
                 if verdict == "end":
                     return
@@ -737,19 +785,24 @@ class Block:
                     self.count_error()
                     continue
                 config, number = result
-
-                # bin centres: compared with the last accepted packet, dropped frames included
-                if self.written is None or config.geometry() != self.written.geometry():
-                    self.grid.write_centres(config.grid_z_step)
-                    self.slice_centres = True
-                self.written = config
+                if self.marked is not None and (number - self.marked) % 4 in (0, 3):
+                    raise ModelError(f"packet of frame {number} accepted while frame {self.marked} is marked "
+                                     "dropped, so the release depends on timing")
+                self.marked = None
                 alignment = self.align(streams, number)
                 if alignment == "end":
                     return
                 if alignment == "release":
                     break
 
+            # bin centres: compared with the last released frame
+            if self.released is None or config.geometry() != self.released:
+                self.grid.write_centres(config.grid_z_step)
+                self.slice_centres = True
+            self.released = config.geometry()
+
             # release
+            sources = tuple(stream.items[stream.index] if not stream.at_end() else None for stream in streams)
             pixels = []
             for k, stream in enumerate(streams):
                 stripe = config.stripes[k]
@@ -760,7 +813,7 @@ class Block:
                 pixels.append(taken)
             grid_values = self.grid.slice_values()
             record = FrameRecord(number, config, self.slice_centres, tuple(p is not None for p in pixels),
-                                 grid_values=grid_values)
+                                 grid_values=grid_values, sources=sources)
             self.frames.append(record)
 
             sums = np.zeros((GRID_COLUMNS, GRID_ROWS, GRID_BINS), dtype=np.int64)
@@ -888,7 +941,11 @@ def engine_write(registers, entries, address, value):
 
 
 def engine_config(registers, entries):
-    """Config and Stripe of the register copy, within the ranges that a packet allows."""
+    """Config and Stripe of the register copy, within the field ranges of a packet.
+
+    The decoder's grid bound is not applied, since the engine alone still
+    clamps samples beyond the grid to its edge cells.
+    """
     stripe = Stripe(registers["in_width"], registers["apron_left"], registers["apron_right"],
                     registers["first_column"])
     config = Config(registers["height"], (stripe,) * STRIPES, registers["grid_x_step"],
