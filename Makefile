@@ -82,10 +82,11 @@ early:
 # Continuous integration
 # ===========================================================================
 # Every step runs even after an earlier one has failed, and the summary
-# gives each step's verdict and wall time.  The engine's early sign-off is part of
+# gives each step's verdict and wall time.  Sign-off's bench takes twelve
+# runs at most, so the bench's full run list runs as a step of its own.  The engine's early sign-off is part of
 # engine-ci, so only the top's follows.
 CI_STEPS   ?= tools-check cases-check layer-rc-check floorplan-check-selftest check-antenna-strict-selftest \
-              check-reset-x-rtl function \
+              check-reset-x-rtl function bench \
               engine-ci floorplan-check-engine scan-selftest-stitch top-early floorplan-check-top-stitch \
               mutants
 CI_SUMMARY := $(CHECKS_DIR)/ci_summary.txt

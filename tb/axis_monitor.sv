@@ -29,7 +29,11 @@ module axis_monitor
   end
 
   // Ports change only at rising edges, so they are sampled mid-cycle. A
-  // fabric reset is the only way a presented beat may be withdrawn.
+  // fabric reset is the only way a presented beat may be withdrawn, also by
+  // a pulse that ends between two edges.
+  always @(negedge fabric_rst_n)
+    waiting = 0;
+
   always @(negedge fabric_clk) begin
     if (!fabric_rst_n) begin
       waiting = 0;

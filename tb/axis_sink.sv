@@ -259,15 +259,15 @@ module axis_sink
       previous_valid     = 0;
       stale_beat         = 0;
     end else begin
-      // After a reset only a first pixel may start a new presentation. The
-      // output register may still load at the second edge after the reset
-      // falls, so the check starts one edge later.
+      // After a reset only a first pixel may start a new presentation. A beat
+      // that an edge before the fall presented is the one held across the
+      // reset, so the check in the reset starts at the first edge after it.
       if (tvalid && (!previous_valid || previous_handshake)) begin
         stale_beat = 0;
         if (state == WAITING_FIRST && !tuser)
           report_error($sformatf("write stream %0d: new beat after a reset that is not a first pixel",
                                  STREAM));
-        else if (state == ABORTED && abort_edges >= 3)
+        else if (state == ABORTED && abort_edges >= 1)
           report_error($sformatf("write stream %0d: new beat presented while the reset is in progress",
                                  STREAM));
       end

@@ -25,6 +25,17 @@ module portolan_tmo_tb;
   longint      stall_limit;
   logic        loaded;
 
+  // Reset timing and the read DMA around a reset
+  string       reset_edge;
+  int          reset_offset_ps;
+  int          reset_width_ps;
+  int          fabric_lead_min_ps;
+  int          fabric_lead_max_ps;
+  string       offer;
+  string       write_in_reset;
+  logic        taking_in_reset;
+  realtime     fabric_rise_time;
+
   // ==========================================================================
   // Clocks, resets and test inputs
   // ==========================================================================
@@ -41,6 +52,7 @@ module portolan_tmo_tb;
   logic [11:0] scan_in      = '0;
   logic [11:0] scan_out;
   logic [7:0]  status_cfg_errors;
+  logic        powered_on;
 
   // ==========================================================================
   // Streams
@@ -206,6 +218,7 @@ module portolan_tmo_tb;
       .test_mode    (test_mode),
       .read_tready  (rd_tready[stream]),
       .write_tvalid (wr_tvalid[stream]),
+      .write_tready (wr_tready[stream]),
       .write_tdata  (wr_tdata[stream]),
       .write_tuser  (wr_tuser[stream]),
       .write_tlast  (wr_tlast[stream])
@@ -219,11 +232,13 @@ module portolan_tmo_tb;
   // Once a stream has sent its part of a segment that ends in a reset and
   // every listed line is out, whatever else comes out belongs to a frame
   // that the reset cuts. Its write DMA stops taking beats, so that one is
-  // still presented when the reset comes.
+  // still presented when the reset comes. With write_in_reset=take the
+  // write DMA takes beats again from the reset's fall.
   always_comb begin
     for (int stream = 0; stream < 4; stream++)
       hold_cut[stream] = run_segment >= 0 && run_segment < segment_count - 1 &&
-                         sent_segments[stream] > run_segment && sink_complete[stream];
+                         sent_segments[stream] > run_segment && sink_complete[stream] &&
+                         !taking_in_reset;
   end
 
   // ==========================================================================
@@ -269,6 +284,9 @@ module portolan_tmo_tb;
     #(fabric_phase_ns);
     forever #(fabric_period_ns / 2.0) fabric_clk = ~fabric_clk;
   end
+
+  always @(posedge fabric_clk)
+    fabric_rise_time = $realtime;
 
   // ==========================================================================
   // Cycle count and watchdog
@@ -326,12 +344,43 @@ module portolan_tmo_tb;
   // Reset barrier
   // ==========================================================================
 
+  // A reset given a width in ps falls reset_offset_ps after a rising edge of
+  // the clock that reset_edge names. After a core edge the next fabric edge
+  // must follow within the lead window, so that a short pulse falls and
+  // rises between the two edges.
+  task automatic place_reset(output string timing);
+    realtime lead_ns;
+    int      cycles;
+
+    if (reset_edge == "fabric") begin
+      @(posedge fabric_clk);
+      timing = $sformatf("for %0d ps, %0d ps after a fabric edge", reset_width_ps, reset_offset_ps);
+    end else begin
+      cycles = 0;
+      do begin
+        @(posedge core_clk);
+        last_progress = core_cycle;
+        cycles++;
+        if (cycles > 1000)
+          abort_run($sformatf("no core edge in 1000 with the next fabric edge %0d to %0d ps later",
+                              fabric_lead_min_ps, fabric_lead_max_ps));
+        lead_ns = fabric_rise_time + fabric_period_ns - $realtime;
+      end while (lead_ns * 1000.0 < fabric_lead_min_ps || lead_ns * 1000.0 > fabric_lead_max_ps);
+      timing = $sformatf("for %0d ps, %0d ps after a core edge with the next fabric edge %0d ps later",
+                         reset_width_ps, reset_offset_ps, $rtoi(lead_ns * 1000.0 + 0.5));
+    end
+    #(reset_offset_ps / 1000.0);
+  endtask
+
   // The write DMA holds tready low from shortly before the reset until after
-  // its release, so that a write beat is presented across the reset.
+  // its release, so that a write beat is presented across the reset, unless
+  // write_in_reset=take. With offer=fall the read DMA presents the next
+  // segment from the reset's fall.
   task automatic reset_barrier(int segment);
     reset_item_t barrier;
     int          lead;
     string       kind;
+    string       timing;
 
     barrier = resets[segment];
     lead    = (barrier.delay > 2) ? barrier.delay - 2 : 0;
@@ -345,18 +394,34 @@ module portolan_tmo_tb;
     check_errors(segment);
 
     // Assert between core edges, release between edges of the reset's own clock
-    #(core_period_ns * 0.3);
+    if (reset_width_ps > 0) begin
+      place_reset(timing);
+    end else begin
+      #(core_period_ns * 0.3);
+      timing = $sformatf("for %0d cycles", barrier.length);
+    end
     closed_segments = segment + 1;
     kind = barrier.core ? "core" : "fabric";
-    $display("INFO %.1f ns %s reset for %0d cycles after %0d core cycles, write beats presented %b%b%b%b",
-             $realtime, kind, barrier.length, barrier.delay, wr_tvalid[3], wr_tvalid[2], wr_tvalid[1],
+    $display("INFO %.3f ns %s reset after %0d core cycles, %s, write beats presented %b%b%b%b",
+             $realtime, kind, barrier.delay, timing, wr_tvalid[3], wr_tvalid[2], wr_tvalid[1],
              wr_tvalid[0]);
-    if (barrier.core) begin
+    if (barrier.core)
       core_rst_n = 1'b0;
+    else
+      fabric_rst_n = 1'b0;
+    if (offer == "fall")
+      run_segment = segment + 1;
+    if (write_in_reset == "take") begin
+      taking_in_reset = 1'b1;
+      hold_ready      = 1'b0;
+    end
+
+    if (reset_width_ps > 0) begin
+      #(reset_width_ps / 1000.0);
+    end else if (barrier.core) begin
       repeat (barrier.length) @(posedge core_clk);
       #(core_period_ns * 0.3);
     end else begin
-      fabric_rst_n = 1'b0;
       repeat (barrier.length) @(posedge fabric_clk);
       #(fabric_period_ns * 0.3);
     end
@@ -364,11 +429,20 @@ module portolan_tmo_tb;
     core_rst_n        = 1'b1;
     fabric_rst_n      = 1'b1;
     run_segment       = segment + 1;
+    taking_in_reset   = 1'b0;
     last_progress     = core_cycle;
 
     repeat (4) @(posedge fabric_clk);
     hold_ready = 1'b0;
   endtask
+
+  // Either reset port clears the error count at once
+  always @(negedge core_rst_n or negedge fabric_rst_n) begin
+    #0.01;
+    if (powered_on && !test_mode && status_cfg_errors !== 8'd0)
+      report_error($sformatf("status_cfg_errors %0d just after a reset port fell, expected 0",
+                             status_cfg_errors));
+  end
 
   // ==========================================================================
   // Test mode
@@ -453,8 +527,6 @@ module portolan_tmo_tb;
 
   // Gate-level runs start every flop from a random value, so the design's
   // assertions are held off until the power-on reset has acted.
-  logic powered_on;
-
   initial begin
     $assertoff;
     @(posedge powered_on);
@@ -477,6 +549,7 @@ module portolan_tmo_tb;
     closed_segments   = 0;
     released_segments = 0;
     hold_ready        = 1'b0;
+    taking_in_reset   = 1'b0;
     finish            = 1'b0;
 
     // Settings
@@ -502,6 +575,32 @@ module portolan_tmo_tb;
     void'($value$plusargs("end_hold=%d", end_hold));
     fabric_phase_ns = real'(hash32(seed) % 1000) / 1000.0 * fabric_period_ns;
 
+    // Reset timing, in place of the case's cycle counts
+    reset_edge         = "";
+    reset_offset_ps    = 0;
+    reset_width_ps     = 0;
+    fabric_lead_min_ps = 0;
+    fabric_lead_max_ps = $rtoi(fabric_period_ns * 1000.0) - 1;
+    offer              = "release";
+    write_in_reset     = "hold";
+    void'($value$plusargs("reset_edge=%s", reset_edge));
+    void'($value$plusargs("reset_offset_ps=%d", reset_offset_ps));
+    void'($value$plusargs("reset_width_ps=%d", reset_width_ps));
+    void'($value$plusargs("fabric_lead_min_ps=%d", fabric_lead_min_ps));
+    void'($value$plusargs("fabric_lead_max_ps=%d", fabric_lead_max_ps));
+    void'($value$plusargs("offer=%s", offer));
+    void'($value$plusargs("write_in_reset=%s", write_in_reset));
+    if (reset_edge != "" && reset_edge != "core" && reset_edge != "fabric")
+      end_run("BENCH FAIL +reset_edge must be core or fabric");
+    if ((reset_edge != "") != (reset_width_ps > 0))
+      end_run("BENCH FAIL +reset_edge and +reset_width_ps are given together");
+    if (reset_edge == "core" && reset_offset_ps + reset_width_ps >= fabric_lead_min_ps)
+      end_run("BENCH FAIL the pulse must end before the fabric edge: offset and width below +fabric_lead_min_ps");
+    if (offer != "release" && offer != "fall")
+      end_run("BENCH FAIL +offer must be release or fall");
+    if (write_in_reset != "hold" && write_in_reset != "take")
+      end_run("BENCH FAIL +write_in_reset must be hold or take");
+
     case_path = {"tests/cases/", case_name, ".case"};
     problem   = load_case(case_path, portolan_pkg::TONE_CURVE_ENTRIES);
     if (problem != "")
@@ -509,6 +608,10 @@ module portolan_tmo_tb;
     $display("INFO case %s: %0d segments, core %.3f ns, fabric %.3f ns, seed %0d, gaps %0d%%, stalls %0d%%, end hold %0d",
              case_name, segment_count, core_period_ns, fabric_period_ns, seed, gap_percent,
              stall_percent, end_hold);
+    if (reset_width_ps > 0)
+      $display("INFO resets of %0d ps, %0d ps after a %s edge", reset_width_ps, reset_offset_ps, reset_edge);
+    if (offer != "release" || write_in_reset != "hold")
+      $display("INFO next segment offered at the reset's %s, write beats in a reset: %s", offer, write_in_reset);
     loaded = 1'b1;
 
     // Power-on reset, given twice.  A simulated asynchronous reset acts only
