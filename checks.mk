@@ -698,8 +698,8 @@ define unit_table
 	    > $(UNIT_SIZES_DIR)/$(1)/synth.log 2>&1 || { tail -20 $(UNIT_SIZES_DIR)/$(1)/synth.log; exit 1; }
 	@python3 flow/scripts/unit_sizes.py table --level $(1) --units $(UNIT_SIZES_UNITS) \
 	    --netlist $(UNIT_SIZES_DIR)/$(1)/synth.v --flat $(UNIT_FLAT_$(1)) \
-	    --commit $$(git log -1 --format=%h -- $(UNIT_SIZES_SOURCES))$$(git diff --quiet HEAD -- \
-	                $(UNIT_SIZES_SOURCES) || echo ' with changes') $(6) > $@.new
+	    --commit "$$(git log -1 --format=%h -- $(UNIT_SIZES_SOURCES))$$(git diff --quiet HEAD -- \
+	                $(UNIT_SIZES_SOURCES) || echo ' with changes')" $(6) > $@.new
 	@mv $@.new $@
 endef
 
