@@ -43,7 +43,7 @@ endef
 
 checks:
 	$(call run_each,floorplan-check check-scan check-reset-x check-hold check-flat check-flat-clock \
-	                check-rc-fit check-antenna-strict check-ir-sources)
+	                check-rc-fit check-rc-signoff check-antenna-strict check-ir-sources)
 
 # ===========================================================================
 # Netlists of the checked stage
