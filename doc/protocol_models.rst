@@ -31,16 +31,17 @@ the current state are left undefined, which keeps idle registers from
 multiplying the states and makes any read of an idle field an error.
 
 The results of the run of ``model/murphi/run.sh`` on the models as committed
-with this document are listed below. The third row is a separate run of the
-frame sequence model with three engines and at most two resets, made once
-with the same tools and not part of ``make model``.
+with this document are listed below, at a machine load of 5 to 7. The third
+row is a separate run of the frame sequence model with three engines and at
+most two resets, made once with the same tools and threads but without the
+time limit, and not part of ``make model``.
 
 ======================= ========= ======== ============ ========= ============
 Model                   Engines   Resets   States       Time      Result
 ======================= ========= ======== ============ ========= ============
-bank read-modify-write  2         none     2,918,160    25 s      no error
-frame sequence          2         3        122,720      4 s       no error
-frame sequence          3         2        3,012,104    252 s     no error
+bank read-modify-write  2         none     2,918,160    35 s      no error
+frame sequence          2         3        231,890      15 s      no error
+frame sequence          3         2        4,675,760    815 s     no error
 ======================= ========= ======== ============ ========= ============
 
 2. Bank read-modify-write model
@@ -166,23 +167,27 @@ Unit                States and messages
 =================== ==========================================================
 engine              input (dropping, holding a first pixel, running), splat
                     (active, draining, done), output (first beat, active,
-                    done), one splat flush in flight, configuration register.
-                    Sends splat-done and last pixel to the sequencer.
+                    done), one splat flush in flight, configuration register,
+                    and on engines 1 and up whether a dropped frame is
+                    marked. Sends splat-done and last pixel to the sequencer.
 grid sequencer      initialization, waiting for configuration, bin centres,
                     waiting for release, frame, blur, waiting for last pixels,
                     clear. Sends configuration request and grid ready to the
                     decoder.
-decoder             dropping to a header, holding a header, reading a packet,
-                    waiting for the grid, checking frame numbers, running,
-                    dropping stream 0's frame. Sends configuration done (with
-                    scale and whether bin centres are needed) to the
-                    sequencer, writes every engine's configuration and
-                    releases the engines.
+decoder             dropping to a header after a reset, holding a header,
+                    reading a packet, checking frame numbers, waiting for the
+                    grid, releasing, running, dropping stream 0's frame after
+                    a rejected or dropped packet. Marks the frame of a first
+                    pixel that it drops on stream 0 (its number is held with
+                    the mark). Sends configuration done (with scale and
+                    whether bin centres are needed) to the sequencer, writes
+                    every engine's configuration and releases the engines.
 grid buffers        for each parity: initializing, zero, splat, blurring,
                     ready (with its grid scale), bin centres, clearing
 read streams        for each stream, its frame number and whether the next
                     beat is a header (stream 0), a packet beat, a first pixel
-                    or a pixel
+                    or a pixel. After a rejected packet stream 0 sends its
+                    frame or the packet again with the same number.
 write streams       the beat each stream presents
 =================== ==========================================================
 
@@ -203,7 +208,8 @@ numbers are two bits as in the interface, and the grid scale is one bit. At
 most three resets are taken in one run: two are needed for a reset during the
 recovery from another, and the third gives margin at little cost. The
 three-engine run in section 1 adds the cases where two engines other than
-engine 0 disagree with each other, and found nothing new.
+engine 0 disagree with each other. It showed that the DMA assumption must
+hold for the frame starts as presented as well (section 3.3).
 
 3.3 DMA assumption
 ------------------
@@ -211,7 +217,14 @@ engine 0 disagree with each other, and found nothing new.
 Two-bit frame numbers can order streams only if they are close. The model
 therefore assumes that, after any reset, the frame starts that the streams
 will next show are at most one frame apart, and checks that the design's own
-drops keep them so. Flush outcomes beyond this are discarded. Without the
+drops keep them so. Flush outcomes beyond this are discarded. Both the frame
+starts as the DMA presents them and those left after the drops already due
+(stream 0's frame after a lost header, and the frames that a mark removes on
+the other streams) must be within one frame. The first matters only with
+three engines, because a mark can end at an accepted packet before a slower
+stream reaches the marked frame, so two streams that a flush left two frames
+apart stay apart. The DMA also presents stream 0's next packet only within
+one frame of every other stream's next frame start. Without the
 assumption, two resets that flush unequal amounts can leave stream 0 two
 frames ahead of stream 1. Stream 0 then sees stream 1 as newer, drops frames
 until the numbers agree modulo 4, and releases stripes four frames apart. By
@@ -251,7 +264,8 @@ bin centres before release              At release the slice buffer is ready
                                         splat buffer is zero.
 frame alignment                         At release every stream is at the
                                         packet's frame.
-stream spread                           The design's own drops keep the
+stream spread                           The design's own drops, those that
+                                        a mark makes included, keep the
                                         streams' next frame starts within one
                                         frame (section 3.3).
 messages                                No unit receives a message that its
@@ -268,7 +282,10 @@ checked without any further reset.
 
 Covers show a core reset while stream 1 holds its first pixel and stream 0
 is still in its frame, a core reset with the packet half read, a new grid
-scale after step 3, and each of the two drop cases of the frame-number rule.
+scale after step 3, each of the two drop cases of the frame-number rule, a
+rejected packet and one sent again after a rejection, a first pixel that
+stream 0 drops after a reset and after a rejected or dropped frame, and
+stream 1 dropping a marked frame and the frame before a marked one.
 
 3.5 Decisions
 -------------
@@ -283,6 +300,13 @@ The model settles the following points, which the interface does not state.
   levels still show the previous frame.
 - The frame-number check waits until every stream holds a first pixel, then
   applies the rule of the interface, section 7.3.
+- A first pixel that stream 0 drops while it seeks a packet marks its frame
+  on the other streams, and a rejected packet alone marks nothing (interface,
+  section 7.3). A stream acts on a marked first pixel at its head before the
+  decoder ends the next packet, since the stream needs a few cycles and the
+  packet has 54 words. A stream still inside a frame may reach the marked
+  frame only after the next accepted packet has ended the mark, and the
+  frame-number check then drops it as older.
 - Whether bin centres are needed is decided at release by comparing the
   packet with the configuration of the last released frame, and is forced
   for the first frame after a reset. A packet whose frame stream 0 drops is
@@ -345,6 +369,25 @@ F8   Packet read before step 4      messages                  The decoder takes 
                                                               arrives.
 F9   Newer and older exchanged      streams within one frame  Stream 0 drops its frame while
                                                               it is the newer stream.
+F10  A first pixel dropped on       streams within one frame  Two core resets each lose stream
+     stream 0 marks nothing                                   0's header. Stream 0 drops the
+                                                              first pixels of frames 0 and 1
+                                                              while stream 1 still presents
+                                                              frame 0.
+F11  Mark set at a rejected packet  streams within one frame  The same as F10, with no packet
+     and at stream 0's frame drop                             read.
+     instead of at a dropped first
+     pixel
+F12  Marked streams drop only the   deadlock                  Stream 1 reaches frame 1 only
+     marked frame, not the one                                after a rejected packet has moved
+     before it                                                the mark to frame 2. It keeps
+                                                              frame 1, and the DMA holds back
+                                                              stream 0's next packet.
+F13  Bin centres compared with the  bin centres before        After a reset a packet is dropped
+     last accepted packet, dropped  release                   for stream 1's newer frame, and
+     frames included                                          the next packet, of the same
+                                                              scale, is released without bin
+                                                              centres.
 ==== ============================== ========================= ================================
 
 5. Open points and omissions
@@ -362,6 +405,12 @@ remains open.
   credits at the bank section, the four engines, the sum and count banks as
   separate words, and the blur, clear and initialization writes through port
   A are not modelled.
+- The model checks that marks keep the streams within one frame and the
+  sequence live, not which frames are released. That a packet sent again
+  after a rejection keeps its frame is shown by the case ``bad_packets``
+  (Portolan-TMO verification plan, section 1.4), and the trace of F11 needs
+  a reset that loses stream 0's header. A frame sent on stream 0 without a
+  packet after a released frame is not modelled.
 - The frame sequence model abstracts a frame to its first pixel, its body
   and its end. Line counts, drain lines, tone-curve contents, packet length
   and the error counter are not modelled, nor are the synchronizer delays and

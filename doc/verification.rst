@@ -58,12 +58,18 @@ of the blur.
 The model splits a case at every reset into segments and runs each segment
 from the reset state: error count zero, parity zero, splat buffer zero and
 bin centres of the reset grid steps in the slice buffer. Within a segment it
-follows the interface document, sections 6 and 7. The decoder drops beats up
-to a packet's first word and checks the packet. Streams 1 to 3 are held at a
-first pixel and compared with the packet's frame number. The engines then
-take their pixels, the splats of the four engines are summed, and the blur,
-clear and parity swap prepare the grid for the next frame. Output is recorded
-for every engine that received all the pixels of a released frame.
+follows the interface document, sections 3, 6 and 7. The decoder drops beats
+up to a packet's first word and checks the packet, which includes the grid
+bound: a packet is rejected when the last splatted column of any stripe or
+the last level-1 row would lie beyond grid column 15 or grid row 7. Streams 1
+to 3 are held at a first pixel and compared with the packet's frame number.
+A first pixel that stream 0 drops while it seeks a packet marks its frame as
+dropped on streams 1 to 3. Bin centres are written at release when the
+frame's geometry differs from that of the last frame released since the
+reset. The engines then take their pixels, the splats of the four engines
+are summed, and the blur, clear and parity swap prepare the grid for the
+next frame. Output is recorded for every engine that received all the pixels
+of a released frame.
 
 1.3 Readings where the documents are silent
 -------------------------------------------
@@ -89,12 +95,32 @@ Counting                     A rejected packet counts one. A stray packet
                              are not counted.
 Packet beats on streams 1    Dropped and not counted. No case sends one.
 to 3
-Bin centres                  Decided when a packet is accepted, by comparing
-                             it with the last accepted packet, including one
-                             whose frame stream 0 then drops, and forced for
-                             the first accepted packet after a reset. This
-                             follows the Portolan-TMO protocol models,
-                             section 3.5.
+Stream 0 after a packet      Beats between a packet's last word and its
+                             frame's first pixel are dropped and not counted
+                             (interface document, section 3). No case sends
+                             one.
+Bin centres                  Decided at release, by comparing the frame's
+                             geometry with that of the last frame released
+                             since the reset, and forced for the first frame
+                             after a reset (interface document, section
+                             7.1). A packet whose frame is rejected or
+                             dropped changes nothing. The sequencer writes
+                             bin centres only for a frame that it releases,
+                             never for a dropped packet.
+Frame dropped on stream 0    A first pixel of frame n that stream 0 drops
+                             while it seeks a packet (after a rejected
+                             packet, after dropping its frame for a newer
+                             one, or with no packet sent) marks frame n on
+                             streams 1 to 3. Each drops a held first pixel
+                             of frame n or n - 1, with the beats up to its
+                             next first pixel, until it drops frame n or
+                             holds a newer one. The next accepted packet
+                             ends the mark. A rejected packet alone marks
+                             nothing (interface document, section 7.3). The
+                             model reads streams 1 to 3 ahead of stream 0,
+                             so it refuses a case whose next accepted packet
+                             is of frame n or n - 1, since its outcome would
+                             depend on when the first pixels arrive.
 Partly fed frame             An engine that received all its pixels completes
                              its output frame while another engine still
                              waits for pixels when the reset comes.
@@ -123,6 +149,20 @@ failed on a case with one CRC changed, with an error count changed, with one
 ``expect_frames`` line removed and with ``entries`` differing from the
 package. The per-case checks failed on models without the bin-centre rule,
 without the frame-number rule and without saturation of the error count.
+For the rules on dropped frames, the grid bound and bin centres they
+failed on copies of the model as committed, which marks a frame at a first
+pixel that stream 0 drops. A copy that marks nothing gave 3 frames a stream
+in ``reject_frames`` instead of 6, and ``skew_reject``, ``grid_run`` and
+``grid_words`` failed too. A copy whose streams drop only the marked frame
+and not the frame before it gave 5 in ``reject_frames``. Without the grid
+bound ``grid_run`` stopped on a splat flush beyond its 8-bit count and
+``grid_words`` gave no frame. A copy that compares bin centres with the last
+accepted packet sliced bin centres after the dropped packet in
+``frame_skew`` and ``dropped_packet``. A copy that marks the frame at a
+rejected packet and at stream 0's dropped frame, instead of at a dropped
+first pixel, refused ``bad_packets`` (a packet of frame 1 accepted while
+frame 1 is marked) and gave the same expectations for the other fourteen
+cases.
 The command line reads the engine cases of section 4.4.1 as well, and
 failed on an engine case with one flush sum changed and on one with the z
 step of frame 0 changed (16 lines differ). ``--print`` lists the
@@ -170,6 +210,12 @@ Item                                           Meaning
                                                continues with the next items
                                                from the first fabric cycle in
                                                which ``tready`` is high again.
+                                               The run's plusargs may replace
+                                               the reset's timing, and the
+                                               next items are then offered
+                                               from the first fabric cycle
+                                               after the release or from the
+                                               reset's fall (section 4.1).
 ``expect K SEGMENT FRAME LINE BEATS CRC``      On write stream K, in segment
                                                SEGMENT, output frame FRAME
                                                (from 0) has BEATS beats on
@@ -249,17 +295,27 @@ the runs of section 4.1 this happens on stream 0 at the mid-line resets of
 ``reset_core`` and ``reset_fabric`` and at the first reset of
 ``frame_skew``.
 
+A reset given a width in picoseconds falls a set time after a rising edge of
+``core_clk`` or ``fabric_clk``. After a core edge the bench waits for one
+whose next fabric edge follows within a given window, so that a pulse
+shorter than a fabric cycle falls and rises between the two edges. The delay
+then covers a few more core cycles, while the write DMA already holds
+``tready`` low. Such a reset still follows all of its segment's items, so the
+read streams are idle when it falls. At a mid-line reset the engines wait
+inside a line, and at a mid-packet reset the decoder waits inside a packet.
+
 3. Cases
 ========
 
 3.1 Case list
 -------------
 
-Ten cases of the whole block are generated, and six cases of the engine
+Fifteen cases of the whole block are generated, and six cases of the engine
 alone, which section 4.4.1 lists. Frames are kept small, except in ``workload``,
-``same_cell``, the first frame of ``reset_core`` and the two tall frames of
-``scale_change``, so that a simulation of the whole block runs each case in
-a few seconds. The small frames are 192 columns wide (four stripes of 48
+``same_cell``, the first frame of ``reset_core``, the two tall frames of
+``scale_change``, stripe 0 of ``grid_run`` and the frames of 256 and 258
+lines of ``grid_words``, so that a simulation of the whole block runs each
+case in a few seconds. The small frames are 192 columns wide (four stripes of 48
 output columns, 16 apron columns on inner edges) and 16 lines high. The
 cases are listed below.
 
@@ -314,6 +370,8 @@ frame_skew     3 segments                      Stream 0 stopped in frame 1
                                                one frame behind, and streams
                                                1 to 3 skipping a frame whose
                                                packet changes the grid scale.
+                                               The frame after it slices the
+                                               blurred grid.
 packet_cut     2 segments                      A core reset with a packet
                                                half sent. The rest, sent
                                                after the reset, is dropped
@@ -338,6 +396,54 @@ bad_packets    2 segments, 6 frames            22 rejected packets in two
                                                frame, so the count saturates
                                                at 255. After a reset one
                                                more rejected packet counts 1.
+reject_frames  10 frames of 192 x 16           Frames 1 and 2 have a detail
+                                               gain with bit 12 set and their
+                                               pixels on every stream. Both
+                                               are rejected and dropped on
+                                               every stream, and frames 3, 0,
+                                               1 and 2 come out, each from
+                                               its own pixels. Then frame 3
+                                               on streams 1 to 3 alone and a
+                                               rejected frame 0, both
+                                               dropped, and frame 1. The
+                                               count is 3.
+skew_reject    2 segments, 5 frames of 192 x   A core reset while streams 2
+               16                              and 3 have taken the first
+                                               pixels of frame 1 and stream 1
+                                               has not. After it stream 0
+                                               drops frame 1, stream 1 drops
+                                               it too, frame 2 is rejected
+                                               and dropped on every stream,
+                                               and frames 3 and 0 come out.
+grid_run       4 frames of 16 lines, no        Frames 0 and 1 (stripe 0 of
+               aprons, grid steps of 32,768    992 columns from column 0,
+                                               stripe 3 of 64 from column
+                                               480) put 256 samples of one
+                                               level-1 row into grid column
+                                               15 and are rejected. Frames 2
+                                               and 3 (stripes of 64 columns,
+                                               the last from column 448) end
+                                               exactly in grid column 15 and
+                                               come out, frame 3 slicing it.
+grid_words     3 frames, grid steps of 32,768  Frame 0 (four stripes of 510
+                                               columns at column 480, 440
+                                               lines) would put 4 x 255 x
+                                               108 samples into cell (15, 7,
+                                               7) and is rejected. Only two
+                                               of its lines are sent, because
+                                               the block drops a frame at one
+                                               beat a cycle. Frame 1 (258
+                                               lines of 64 columns) lies
+                                               beyond grid row 7 alone and is
+                                               rejected. Frame 2 (256 lines)
+                                               ends exactly in grid row 7 and
+                                               comes out.
+dropped_packet 3 frames of 192 x 16            Frame 1, 4 lines taller with
+                                               z step 600, is sent on stream
+                                               0 alone and dropped for frame
+                                               2, which has the geometry of
+                                               frame 0 and slices its blurred
+                                               grid.
 ============== =============================== ===============================
 
 The rejected packets of ``bad_packets`` are of two kinds. Seven break the
@@ -372,10 +478,27 @@ with equal seeds, that the frame cut by the first reset of ``reset_core``
 follows the 514-line frame, slices its blurred grid and has two listed lines
 on every stream (``reset_fabric`` likewise after its small frame), that
 ``frame_skew`` restarts on frames 3 and 1 and
-releases the frame after a dropped one with bin centres, and that
+releases the frame after a dropped one on the blurred grid, and that
 ``bad_packets`` rejects every bad packet and counts every stray beat. The
 check on the cut frame's listed lines failed on a copy of the generator that
 cut the frame of ``reset_core`` after five lines.
+
+For the cases of rejected frames, the grid bound and dropped packets it
+requires that every stream of every frame that ``reject_frames`` and
+``skew_reject`` release takes its pixels from its own frame item of that
+frame (seeds 131, 134 to 137 and 140, and 144 and 145),
+with frame numbers 0, 3, 0, 1, 2, 1 and 3, 0, and that streams 2 and 3 start
+segment 1 of ``skew_reject`` a frame ahead of stream 1. In ``grid_run`` and
+``grid_words`` every packet that passes the field checks but lies beyond the
+grid must be rejected and counted, and every other one released. The
+released frames must reach grid column 15, and in ``grid_words`` grid row 7,
+with their last splatted sample. The rejected packets must need the bound:
+``grid_run``'s stripe 0 would give a run of 256 samples in one level-1 row,
+and ``grid_words``' first frame would sum more than 2^32 - 1 into cell (15,
+7, 7), while its second frame lies beyond grid row 7 in y alone. Frame 3 of
+``grid_run`` must slice a grid column 15 other than bin centres. In
+``dropped_packet`` the dropped packet must differ in geometry from frames 0
+and 2, which are equal, and frame 2 must slice the blurred grid.
 
 4. Testbench
 ============
@@ -393,8 +516,20 @@ seeded by ``+seed``, and the seed also sets the phase of ``fabric_clk``
 against ``core_clk``. With ``+end_hold=N`` the sink of stream k holds
 ``tready`` low for N fabric cycles from the first beat of the second-to-last
 line of frame k of every segment. The engine has then sent its last splat,
-so the blur runs while that engine alone still has output to send. The
-twelve runs are listed below.
+so the blur runs while that engine alone still has output to send.
+
+Seven plusargs set the timing of every reset of a run and the DMAs'
+behaviour around it. ``+reset_edge`` (``core`` or ``fabric``),
+``+reset_offset_ps`` and ``+reset_width_ps`` place the fall that many
+picoseconds after a rising edge of the named clock and hold the reset for
+that width, in place of the case's cycle count. With ``+reset_edge=core``,
+``+fabric_lead_min_ps`` and ``+fabric_lead_max_ps`` bound the time from that
+core edge to the next fabric edge, and the offset and width together must be
+less than the minimum. With ``+offer=fall`` the read DMA presents the next
+segment's beats from the reset's fall. With ``+write_in_reset=take`` the
+write DMA takes beats again from the fall instead of holding ``tready`` low
+until after the release. A run with a setting out of range ends with
+``BENCH FAIL``. The runs are listed below.
 
 ======================= ===== ===== ====== ===================================
 Case                    Seed  Gaps  Stalls Purpose of the settings
@@ -412,12 +547,44 @@ Case                    Seed  Gaps  Stalls Purpose of the settings
 ``bad_packets``         10    10%   10%
 ``packet_cut``          11    60%   60%    A reset with long gaps and stalls
 ``hdr``                 12    70%   70%    Deep backpressure on every stream
+``reject_frames``       21    10%   10%
+``skew_reject``         22    10%   10%
+``grid_run``            23    10%   10%
+``grid_words``          24    10%   10%
+``dropped_packet``      25    10%   10%
+``frame_skew``          13    10%   10%    Core resets of 3 ns, 250 ps after
+                                           a fabric edge. The next frame is
+                                           offered at the first fabric edge
+                                           after the rise.
+``packet_cut``          14    10%   10%    The same with 500 ps, 480 ps
+                                           after a fabric edge
+``packet_cut``          15    10%   10%    The same with 5.5 ns, 20 ps after
+                                           a fabric edge
+``frame_skew``          16    10%   10%    Core resets of 15 ns, next frame
+                                           offered from the fall
+``packet_cut``          17    10%   10%    Core reset of 22 ns, next frame
+                                           offered from the fall
+``frame_skew``          26    10%   10%    The write DMA takes the held beat
+                                           during the reset
+``reset_fabric``        18    10%   10%    Fabric pulses of 666 ps, 20 ps
+                                           after a core edge whose next
+                                           fabric edge follows 700 to 950 ps
+                                           later
+``reset_fabric``        19    10%   10%    The same with 30 ps, 300 ps after
+                                           the core edge, fabric edge 350 to
+                                           500 ps later
+``reset_fabric``        20    10%   10%    The same with 300 ps, 100 ps
+                                           after the core edge, fabric edge
+                                           450 to 950 ps later
 ======================= ===== ===== ====== ===================================
 
-``tb/run_bench.sh all`` builds the bench and runs the list, then the ten
-runs of the engine bench (section 4.4). The sign-off bench check of the top
-runs the same list from ``designs/portolan_tmo.json``. The engine's sign-off
-checks run the engine bench alone.
+``tb/run_bench.sh all`` (``make bench``) builds the bench and runs the
+list, then the ten runs of the engine bench (section 4.4). CI runs it as a
+step of its own. Sign-off's bench takes twelve runs at most, so the sign-off
+bench check of the top runs the first twelve, from
+``designs/portolan_tmo.json``, and the other fourteen (the runs of the
+defect cases and of the reset timing) run only in ``make bench``. The
+engine's sign-off checks run the engine bench alone.
 
 Every run starts with the power-on reset given twice, and the design's
 assertions are held off until the second release. A simulated asynchronous
@@ -446,23 +613,35 @@ Handshake                       On all eight stream ports ``tvalid`` and
                                 beat has no unknown bit, and a beat waiting
                                 for ``tready`` keeps ``tvalid`` and its bits.
                                 Only a fabric reset may withdraw it.
+Reset window                    Either reset port puts all core logic in
+                                reset at its fall. The core logic leaves
+                                reset at the second ``core_clk`` edge after
+                                both ports are high. The stream ports may
+                                restart from the second ``fabric_clk`` edge
+                                after that.
+Read ports in a reset           Every ``rdK_axis_tready`` is low 10 ps after
+                                either reset port falls, and stays low until
+                                the restart.
+Write ports in a reset          ``wrK_axis_tvalid`` is low 10 ps after
+                                ``fabric_rst_n`` falls. A beat presented when
+                                ``core_rst_n`` falls stays until it is taken.
+                                After it, or at once when none was
+                                presented, nothing is presented until the
+                                restart.
 Restart                         After a reset a write stream presents nothing
-                                new until a first pixel, and nothing new
-                                while the reset is in progress.
-Fabric reset                    ``tready`` and ``tvalid`` are low at once
-                                when ``fabric_rst_n`` falls, while it is low
-                                and until the second ``fabric_clk`` edge
-                                after it rises.
-Core reset                      Every ``rdK_axis_tready`` is low from the
-                                second ``fabric_clk`` edge after
-                                ``core_rst_n`` falls until the second edge
-                                after the core logic leaves reset.
-Fabric edges                    From the fall of ``core_rst_n`` until 16
-                                ``fabric_clk`` edges after its release,
-                                ``rdK_axis_tready`` and ``wrK_axis_tvalid``,
-                                ``tdata``, ``tuser`` and ``tlast`` change only
-                                in the time step of a ``fabric_clk`` rising
-                                edge.
+                                new until a first pixel, and nothing new from
+                                the first fabric edge after the fall until
+                                the release.
+Fabric edges                    From a reset port's fall until 16
+                                ``fabric_clk`` edges after the core logic
+                                leaves reset, ``rdK_axis_tready`` and
+                                ``wrK_axis_tvalid``, ``tdata``, ``tuser`` and
+                                ``tlast`` change only in the time step of a
+                                ``fabric_clk`` rising edge. The one exception
+                                is ``tready`` or ``tvalid`` falling at the
+                                fall itself.
+Error count at a reset          ``status_cfg_errors`` is 0 10 ps after either
+                                reset port falls.
 Line rate                       In a run without gaps and stalls, every
                                 line after a frame's first is taken at the
                                 read port within W + 161 core cycles of the
@@ -501,39 +680,67 @@ the test-mode check on a copy whose fabric reset synchronizer ignores
 a copy whose splat accumulator stalls on every flush (1,993 cycles for a line
 of 1,024).
 
+The reset checks failed on the RTL of commit ``fd722a1``, before the reset
+crossings were mended. There ``tready`` was still high after ``core_rst_n``
+fell and stayed high through short core resets, a write beat was presented
+while the core was in reset after the held beat had been taken
+(``frame_skew``, seed 26), and ``status_cfg_errors`` was not cleared by a
+short fabric pulse. The at-once check on ``fabric_rst_n`` failed on a copy of
+that RTL whose fabric reset was asserted through a flop, and the fabric-edge
+check on ``tready`` on a copy whose ``rd0_axis_tready`` was gated by
+``core_rst_n``.
+
 4.3 Results
 -----------
 
-The figures below were printed by ``tb/run_bench.sh all`` on the RTL of this
-revision. Every run ended with ``BENCH PASS``. Cycles are core cycles from the
-release of the power-on reset to the last listed line. The throughput figure
-``pixels_per_clock`` is the number of output pixels of frame 0 over the core
-cycles between the first output beats of frames 0 and 1, so it includes the
-four drain lines and the boundary of a 34-line frame. Both ends are taken at
-the write ports, because the read ports take the first pixels of the next
-frame into the ingress FIFOs before the release.
+The figures below were printed by ``tb/run_bench.sh all`` on commit
+``ec94b20``, whose RTL is that of commit ``3c3d72a``. Every run ended with
+``BENCH PASS``. Cycles are core cycles from the release of the power-on reset
+to the last listed line. The throughput figure ``pixels_per_clock`` is the
+number of output pixels of frame 0 over the core cycles between the first
+output beats of frames 0 and 1, so it includes the four drain lines and the
+boundary of a 34-line frame. Both ends are taken at the write ports, because
+the read ports take the first pixels of the next frame into the ingress FIFOs
+before the release.
 
 ======================= ========= ============================================
 Run                     Cycles    Notes
 ======================= ========= ============================================
-workload, seed 1         79,463   3.310 output pixels a core cycle over frame
+workload, seed 1         79,461   3.310 output pixels a core cycle over frame
                                   0 (130,560 pixels in 39,445 cycles)
-flat, seed 2             13,492
-hdr, seed 3               6,303
-same_cell, seed 4        21,116
-reset_core, seed 5       60,504   Write beat presented at the mid-line reset
+flat, seed 2             13,486
+hdr, seed 3               6,300
+same_cell, seed 4        21,115
+reset_core, seed 5       60,492   Write beat presented at the mid-line reset
                                   on stream 0
-reset_fabric, seed 6     22,761   The same at the mid-line fabric reset
-frame_skew, seed 7       30,144   Write beat presented at the first reset on
+reset_fabric, seed 6     22,760   The same at the mid-line fabric reset
+frame_skew, seed 7       29,850   Write beat presented at the first reset on
                                   stream 0
-packet_cut, seed 8        7,465
+packet_cut, seed 8        7,460
 scale_change, seed 9     56,733   With the end hold
-bad_packets, seed 10     17,983
+bad_packets, seed 10     17,982
 packet_cut, seed 11      11,679
 hdr, seed 12             10,919
+reject_frames, seed 21   26,953
+skew_reject, seed 22     15,399   Core reset with frame 1 taken on streams 2
+                                  and 3 alone
+grid_run, seed 23        43,358   Two rejected frames of 15,872 beats on
+                                  stream 0
+grid_words, seed 24      42,151
+dropped_packet, seed 25   8,132
+frame_skew, seed 13      29,440
+packet_cut, seed 14       7,519
+packet_cut, seed 15       7,591
+frame_skew, seed 16      29,588
+packet_cut, seed 17       7,416
+frame_skew, seed 26      29,503   Write beat presented at the first reset on
+                                  stream 0 and taken during it
+reset_fabric, seed 18    23,070
+reset_fabric, seed 19    22,983
+reset_fabric, seed 20    23,033
 ======================= ========= ============================================
 
-The twelve runs of the top take 338,578 core cycles together, against
+The twelve runs of sign-off's list take 338,237 core cycles together, against
 396,288 for the cases of the previous revision, although the first frame of
 ``reset_core`` alone adds about 37,000. The workload went from three frames
 of 40, 40 and 16 lines to two of 34 lines, ``same_cell`` from 40 lines to
@@ -559,6 +766,21 @@ took 26 s (engine-full-9). The sign-off figure moves with the load by
 more than the cases have saved, and a further cut would have to drop a purpose of a
 case, such as the workload's second grid row (frames of 34 lines) or the
 514-line frame of ``reset_core`` (about 6 s of the sign-off figure).
+
+In the run above the five runs of the defect cases took 12.7 s and the nine
+runs of the reset timing 17.7 s, with a model check running beside them
+(load about 14). On the RTL before commit ``3c3d72a`` each of the five defect
+runs failed: ``reject_frames``, ``grid_run``, ``grid_words`` and
+``dropped_packet`` on their output lines, ``skew_reject`` on the watchdog
+with no frame released after the reset, and ``grid_run`` also on the
+assertion ``count_in_range`` of engine 0.
+
+On the RTL of commit ``fd722a1`` each of the nine runs of the reset timing
+failed. The core-reset runs first reported "read stream 3: tready high just
+after core_rst_n fell", then the watchdog ("no transfer for 20000 core
+cycles") and line CRC errors, because the packet's first word was lost. The
+fabric pulses reported "write stream 0: new beat after a reset that is not a
+first pixel" and "status_cfg_errors 54, expected 0".
 
 4.4 Engine bench
 ----------------
@@ -704,7 +926,7 @@ fall.
 ^^^^^^^^^^^^^^^^^^^^^
 
 The ten runs are listed below. ``tb/run_bench.sh all`` runs them after the
-top's twelve, and the sign-off checks of the engine run them from
+top's 26, and the sign-off checks of the engine run them from
 ``designs/stripe_engine.json``.
 
 =================== ==== ====== ==== ===== =================================
@@ -869,13 +1091,14 @@ streams restart on frame 3 (segment 1). A second reset is followed by streams
 1 and 3 one frame behind, which drop their frame, and by a frame that streams
 1 to 3 skip after its packet changed the grid scale. Every line of the three
 segments must match the model, which releases the engines only on a frame
-number that all four streams share. Two faults were found by this run and
-fixed. The decoder compared a packet with the last released configuration,
-so the frame after a dropped scale change sliced the old blurred grid. It
-now counts a packet whose frame stream 0 drops as written (Portolan-TMO
-protocol models, section 3.5). The case gave the reset after segment 1 a
-delay of 300 core cycles, less than the drain of the last frame, and now
-gives it 800.
+number that all four streams share. The frame after the dropped scale
+change must slice the blurred grid of the frame released before it, since a
+packet whose frame is dropped changes nothing in the bin-centre comparison
+(interface document, section 7.1). An earlier reading compared a packet with
+the last accepted one, dropped frames included, and the RTL followed it, so
+that frame sliced bin centres until the RTL of commit ``3c3d72a``. The case
+gave the reset after segment 1 a delay of 300 core cycles, less than the
+drain of the last frame, and now gives it 800.
 
 5.2 Rest of a cut packet (R2)
 -----------------------------
@@ -890,10 +1113,11 @@ two frames and an error count of 0. The run with seed 11 repeats this with
 ------------------------------------------
 
 The fabric-edge check of section 4.2 runs in every run with a core reset:
-``reset_core``, ``frame_skew``, ``packet_cut`` and ``bad_packets``, and at
-the power-on reset of every run. Before a reset a write stream whose listed
-lines are all out stops taking beats (section 2.3), so the check also sees a
-presented write beat held across a core reset. The RTL passed it unchanged.
+``reset_core``, ``frame_skew``, ``packet_cut``, ``bad_packets`` and
+``skew_reject``, and at the power-on reset of every run. Before a reset a
+write stream whose listed lines are all out stops taking beats (section
+2.3), so the check also sees a presented write beat held across a core
+reset. The RTL of commit ``3c3d72a`` passes it in every run (section 4.3).
 
 5.4 Bin centres for a new scale (R4)
 ------------------------------------
@@ -1195,9 +1419,16 @@ frame_skew      18,491        3 1,2,2,2/2,2,2,2/3,3,3,3         0,0,0     52,442
 packet_cut       5,930        2 1,1,1,1/1,1,1,1                 0,0        9,788
 scale_change    51,020        1 10,10,10,10                     0         64,668
 bad_packets     28,649        2 4,4,4,4/1,1,1,1                 255,1     29,316
+reject_frames   15,471        1 6,6,6,6                         3         45,286
+skew_reject     47,378        2 1,1,1,1/2,2,2,2                 0,1       28,236
+grid_run         5,877        1 2,2,2,2                         2         53,976
+grid_words      31,207        1 1,1,1,1                         2         52,758
+dropped_packet   5,329        1 2,2,2,2                         0         13,602
 ============== ======= ======== =============================== ======= ========
 
-The ten files hold 226,269 bytes together. Output frames count complete
+The fifteen files hold 331,531 bytes together. The estimate counts a
+rejected frame as if it were released, so it overstates ``grid_run`` and
+``grid_words``. Output frames count complete
 frames only. The frame cut by the first reset of ``reset_core`` and
 ``reset_fabric``, and stream 0's cut frame in ``frame_skew``, add two listed
 lines each to the files. The grid and output figures of
@@ -1219,6 +1450,11 @@ frame_skew     98f03e8b       38   626,558  4,128,247  1,724 1 to 4,094   21 to 
 packet_cut     f398285c       37   626,555  4,127,452  1,720 1 to 4,094   21 to 205
 scale_change   909065e5      159   922,004 15,728,640 12,285 1 to 4,094   -74 to 272
 bad_packets    55c15fb8       37   626,559  4,127,310  1,724 1 to 4,094   21 to 256
+reject_frames  201f2921       38   626,554  4,127,884  1,720 1 to 4,094   21 to 256
+skew_reject    713bebc5       37   626,558  4,127,347  1,724 1 to 4,094   21 to 224
+grid_run       f00d55ce       39   655,360  4,959,270  1,536 1 to 4,094   0 to 256
+grid_words     423c467a      557   655,360 10,485,760  6,144 1 to 4,094   0 to 256
+dropped_packet 5e2ce8ee       38   626,555  3,063,358  1,488 1 to 4,094   21 to 256
 ============== ========= ======= ========= ========== ====== ============ ==========
 
 The same run printed the figures of the engine cases below. Lines and
@@ -1275,6 +1511,38 @@ The cases leave the following untested or rest on an assumption.
   two frames apart, which the interface document, section 7.3, excludes from
   the read DMA's behaviour. The reading of ``newer`` for a difference of two
   is therefore not tested.
+- The model and the RTL mark a frame at a first pixel that stream 0 drops
+  while it seeks a packet (section 1.3). The cases reach the mark after a
+  rejected packet (``reject_frames``, ``skew_reject``, ``grid_run``,
+  ``grid_words``) and after stream 0 dropped its frame for a newer one
+  (``frame_skew``, ``skew_reject``, ``dropped_packet``), but never with no
+  packet sent, after a reset or after a released frame. The protocol model
+  checks the mark after a reset, and nothing checks a frame sent on stream 0
+  without a packet after a released frame. A packet sent again with the
+  same number after a rejection keeps its frame in ``bad_packets``. Because
+  the model refuses a case whose next accepted packet is of the marked frame
+  or the one before, no case runs a packet that races the streams' drops.
+- Only two of the 440 lines of the first frame of ``grid_words`` are sent.
+  The block drops the frame of a rejected packet at one beat a core cycle,
+  so the whole frame would add about 224,000 cycles. A trial case with two
+  such frames on stream 0 took 522,719 cycles and 44 s of Verilator time. A
+  whole frame after a rejected packet is run in ``reject_frames``,
+  ``skew_reject``, ``grid_run`` (15,872 beats on stream 0) and the 258-line
+  frame of ``grid_words``.
+- The grid bound is run only at x and y steps of 32,768, where a stripe of
+  64 columns from column 448 and a frame of 256 lines end exactly in grid
+  column 15 and grid row 7.
+- No case lets a reset land while read beats are moving. Every reset comes
+  at the barrier, after the segment's items are sent (section 2.3).
+- The restart rule of section 4.2 is only a lower bound. A design that
+  raises ``tready`` late passes, and one that never raises it fails only on
+  the watchdog.
+- The reset checker samples "at once" 10 ps after a reset port's fall. That
+  suits a zero-delay RTL bench but is too tight for a netlist with gate
+  delays.
+- No reset falls exactly on a clock edge. ``reset_core`` is not among the
+  runs with reset timing in picoseconds, and ``+write_in_reset=take`` runs
+  only with resets of 10 cycles.
 - The readings of section 1.3 are the model's. A decoder that counts the
   beats after a rejected packet's end, or that does not start a new packet on
   a first word, fails ``bad_packets`` without being wrong by the interface

@@ -30,8 +30,8 @@ type
                        B_BINS, B_CLEARING };
   sequencer_message_t : enum { NO_SEQUENCER_MESSAGE, CONFIG_REQUEST, GRID_READY };
 
-  decoder_t   : enum { D_DROP, D_HOLD, D_READ, D_WAIT_GRID, D_CHECK, D_RUN,
-                       D_DROP_FRAME };
+  decoder_t   : enum { D_DROP, D_HOLD, D_READ, D_CHECK, D_WAIT_GRID, D_RELEASE,
+                       D_RUN, D_DROP_FRAME };
   decoder_message_t : enum { NO_DECODER_MESSAGE, CONFIG_DONE };
 
 -- ----------------------------------------------------------------------------
@@ -43,6 +43,11 @@ var
   position     : array [engine_t] of position_t;
   stream_frame : array [engine_t] of frame_t;
   resets_left  : 0..RESETS;
+
+  -- frame of a first pixel that stream 0 dropped while seeking a packet,
+  -- marked on streams 1 and up
+  marked      : array [engine_t] of boolean;
+  mark_number : frame_t;
 
   -- engines
   input_phase     : array [engine_t] of input_t;
@@ -87,8 +92,19 @@ var
 -- Functions
 -- ----------------------------------------------------------------------------
 
--- frame number that a stream will show at its next frame start
+-- stream 0 seeks a packet with a first pixel still ahead of it, which it
+-- will drop
+function first_pixel_ahead() : boolean;
+begin
+  return (decoder = D_DROP | decoder = D_DROP_FRAME)
+       & (position[0] = IN_PACKET | position[0] = AT_FIRST);
+end;
+
+-- frame number that a stream will show at its next frame start, past the
+-- frames that a mark drops, the mark of that first pixel included
 function candidate(s : engine_t) : frame_t;
+var next : frame_t;
+    mark : frame_t;
 begin
   if s = 0 then
     if decoder = D_RUN
@@ -97,10 +113,21 @@ begin
     end;
     return stream_frame[0];
   end;
+  next := stream_frame[s];
   if position[s] = IN_PIXELS then
-    return (stream_frame[s] + 1) % 4;
+    next := (stream_frame[s] + 1) % 4;
   end;
-  return stream_frame[s];
+  if first_pixel_ahead() then
+    mark := stream_frame[0];
+  elsif marked[s] then
+    mark := mark_number;
+  else
+    return next;
+  end;
+  if (next + 4 - mark) % 4 = 0 | (next + 4 - mark) % 4 = 3 then
+    return (mark + 1) % 4;
+  end;
+  return next;
 end;
 
 -- next frame starts at most one frame apart, the DMA assumption
@@ -113,9 +140,42 @@ begin
          end;
 end;
 
+-- next frame start that the DMA presents on a stream, before any drop
+function presented(s : engine_t) : frame_t;
+begin
+  if position[s] = IN_PIXELS then
+    return (stream_frame[s] + 1) % 4;
+  end;
+  return stream_frame[s];
+end;
+
+-- The DMA assumption on the frame starts as presented. A mark can end at an
+-- accepted packet before a slower stream reaches the marked frame, so after
+-- a reset the starts must be within one frame before any drop as well.
+function presented_within_one_frame() : boolean;
+begin
+  return forall s : engine_t do
+           forall t : engine_t do
+             (presented(s) + 4 - presented(t)) % 4 != 2
+           end
+         end;
+end;
+
+-- A stream acts on a first pixel at its head within a few cycles, while the
+-- decoder takes a whole packet to accept or reject the next one.
+function mark_pending() : boolean;
+begin
+  return exists e : engine_t do marked[e] & position[e] = AT_FIRST end;
+end;
+
 function newer(b : frame_t; a : frame_t) : boolean;
 begin
   return (b + 4 - a) % 4 = 1 | (b + 4 - a) % 4 = 2;
+end;
+
+function bins_needed() : boolean;
+begin
+  return !current.valid | current.scale != packet_scale;
 end;
 
 function engine_idle(e : engine_t) : boolean;
@@ -159,6 +219,10 @@ begin
   config_requested := false;
   undefine current;
   current.valid := false;
+  for e : engine_t do
+    marked[e] := false;
+  end;
+  undefine mark_number;
   undefine from_decoder;
   from_decoder.kind := NO_DECODER_MESSAGE;
 end;
@@ -182,6 +246,24 @@ begin
       end;
       position[s] := IN_PIXELS;
     end;
+  end;
+end;
+
+-- Streams 1 and up drop that frame and the frame before it until they drop
+-- it or hold a newer one. A later drop on stream 0 replaces the mark.
+procedure mark_frame(number : frame_t);
+begin
+  for e : engine_t do
+    marked[e] := e != 0;
+  end;
+  mark_number := number;
+end;
+
+procedure unmark(e : engine_t);
+begin
+  marked[e] := false;
+  if forall f : engine_t do !marked[f] end then
+    undefine mark_number;
   end;
 end;
 
@@ -221,7 +303,7 @@ ruleset mask : 0..(1 << ENGINES) - 1 do
       flush_stream(s, lost(mask, s));
     end;
     reset_core();
-    assume streams_within_one_frame();
+    assume streams_within_one_frame() & presented_within_one_frame();
   end;
 
   -- The fabric side of the write FIFOs is reset with the write DMA, so a
@@ -238,7 +320,7 @@ ruleset mask : 0..(1 << ENGINES) - 1 do
       write_beat[e] := NO_BEAT;
     end;
     reset_core();
-    assume streams_within_one_frame();
+    assume streams_within_one_frame() & presented_within_one_frame();
   end;
 end;
 
@@ -261,6 +343,30 @@ ruleset e : engine_t do
   begin
     input_phase[e] := INPUT_WAIT;
     held_frame[e] := stream_frame[e];
+  end;
+
+  rule "engine drops a marked frame"
+    e != 0 & marked[e] & input_phase[e] = INPUT_WAIT
+    & ((held_frame[e] + 4 - mark_number) % 4 = 0 | (held_frame[e] + 4 - mark_number) % 4 = 3)
+  ==>
+  begin
+    cover "stream 1 drops a marked frame" true;
+    assert position[e] = AT_FIRST "held first pixel lost";
+    if held_frame[e] = mark_number then
+      unmark(e);
+    else
+      cover "stream 1 drops the frame before a marked one" true;
+    end;
+    position[e] := IN_PIXELS;
+    input_phase[e] := INPUT_DROP;
+    undefine held_frame[e];
+  end;
+
+  rule "engine holds a frame newer than the mark"
+    e != 0 & marked[e] & input_phase[e] = INPUT_WAIT & newer(held_frame[e], mark_number)
+  ==>
+  begin
+    unmark(e);
   end;
 
   rule "engine takes the last input beat"
@@ -433,8 +539,26 @@ end;
 -- Configuration decoder
 -- ----------------------------------------------------------------------------
 
+-- A first pixel that stream 0 drops while it seeks a packet belongs to a
+-- frame that is never released, so it marks that frame on the other streams.
+rule "decoder drops stream 0 beats up to a first pixel"
+  first_pixel_ahead()
+==>
+begin
+  if decoder = D_DROP then
+    cover "stream 0 drops a first pixel after a reset" true;
+  else
+    cover "stream 0 drops a first pixel after a rejected or dropped frame" true;
+  end;
+  mark_frame(stream_frame[0]);
+  position[0] := IN_PIXELS;
+end;
+
+-- The DMA presents stream 0's next packet only within one frame of the
+-- other streams (Portolan-TMO protocol models, section 3.3).
 rule "decoder drops stream 0 beats up to a header"
-  (decoder = D_DROP | decoder = D_DROP_FRAME) & position[0] != AT_HEADER
+  (decoder = D_DROP | decoder = D_DROP_FRAME) & position[0] = IN_PIXELS
+  & forall e : engine_t do e = 0 | (stream_frame[0] + 1 + 4 - presented(e)) % 4 != 2 end
 ==>
 begin
   position[0] := AT_HEADER;
@@ -459,7 +583,7 @@ begin
     config_requested := true;
   else
     assert decoder = D_WAIT_GRID "unexpected grid ready";
-    decoder := D_CHECK;
+    decoder := D_RELEASE;
   end;
   to_decoder := NO_SEQUENCER_MESSAGE;
 end;
@@ -476,8 +600,10 @@ ruleset scale : scale_t do
   end;
 end;
 
+-- Accepting a packet ends every mark, and its alignment drops every older
+-- stream as before.
 rule "decoder writes the configuration"
-  decoder = D_READ & from_decoder.kind = NO_DECODER_MESSAGE
+  decoder = D_READ & !mark_pending()
 ==>
 begin
   assert position[0] = IN_PACKET "packet body missing";
@@ -488,24 +614,33 @@ begin
     config[e].valid := true;
     config[e].number := packet_number;
     config[e].scale := packet_scale;
+    marked[e] := false;
   end;
-
-  from_decoder.kind := CONFIG_DONE;
-  from_decoder.scale := packet_scale;
-  if !current.valid then
-    from_decoder.bins_needed := true;
-  else
-    from_decoder.bins_needed := current.scale != packet_scale;
-    if current.scale != packet_scale then
-      cover "new grid scale after step 3" true;
-    end;
-  end;
-  current.valid := true;
-  current.scale := packet_scale;
+  undefine mark_number;
 
   input_phase[0] := INPUT_WAIT;
   held_frame[0] := packet_number;
-  decoder := D_WAIT_GRID;
+  decoder := D_CHECK;
+end;
+
+-- The DMA follows a rejected packet with its frame or sends the packet
+-- again with the same number. The rejection itself marks nothing.
+ruleset again : boolean do
+  rule "decoder rejects the packet"
+    decoder = D_READ & !mark_pending()
+  ==>
+  begin
+    cover "packet rejected" true;
+    assert position[0] = IN_PACKET "packet body missing";
+    if again then
+      cover "packet sent again after a rejection" true;
+      position[0] := AT_HEADER;
+    else
+      position[0] := AT_FIRST;
+    end;
+    undefine packet_scale;
+    decoder := D_DROP_FRAME;
+  end;
 end;
 
 rule "decoder drops stream 0 for a newer frame"
@@ -517,6 +652,7 @@ begin
   cover "stream 0 drops its frame" true;
   input_phase[0] := INPUT_DROP;
   undefine held_frame[0];
+  undefine packet_scale;
   decoder := D_DROP_FRAME;
 end;
 
@@ -536,11 +672,28 @@ ruleset e : engine_t do
   end;
 end;
 
-rule "decoder releases the engines"
+-- Bin centres are needed when the frame differs from the last frame
+-- released since the reset, which a dropped or rejected packet leaves alone.
+rule "decoder finds the frame numbers equal"
   decoder = D_CHECK & from_decoder.kind = NO_DECODER_MESSAGE
   & forall e : engine_t do input_phase[e] = INPUT_WAIT & held_frame[e] = packet_number end
 ==>
 begin
+  from_decoder.kind := CONFIG_DONE;
+  from_decoder.scale := packet_scale;
+  from_decoder.bins_needed := bins_needed();
+  if current.valid & current.scale != packet_scale then
+    cover "new grid scale after step 3" true;
+  end;
+  decoder := D_WAIT_GRID;
+end;
+
+rule "decoder releases the engines"
+  decoder = D_RELEASE & from_decoder.kind = NO_DECODER_MESSAGE
+==>
+begin
+  assert forall e : engine_t do input_phase[e] = INPUT_WAIT & held_frame[e] = packet_number end
+         "held frames changed before the release";
   assert buffer[splat_parity] = B_ZERO "splat buffer not cleared at release";
   assert buffer[1 - splat_parity] = B_READY "slice buffer not ready at release";
   assert !isundefined(buffer_scale[1 - splat_parity])
@@ -573,6 +726,8 @@ begin
   end;
   sequencer := S_FRAME;
 
+  current.valid := true;
+  current.scale := packet_scale;
   config_requested := false;
   decoder := D_RUN;
 end;
