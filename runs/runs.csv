@@ -148,3 +148,18 @@ top-crc-2,2026-12-22 21:53,b39c0a778354,portolan_tmo,global_route,all,-0.100,-0.
 top-crc-2,2026-12-22 21:53,b39c0a778354,portolan_tmo,detail_route,all,0.000,0.202,0.000,0.000,0.124,,0,1213984.2,
 top-crc-2,2026-12-22 21:53,b39c0a778354,portolan_tmo,fill,all,0.000,0.202,0.000,0.000,0.124,,,1213984.2,
 top-crc-2,2026-12-22 21:53,b39c0a778354,portolan_tmo,eco,all,0.000,0.202,0.000,0.000,0.124,,,1213984.2,corner parasitics at every stage
+top-prt-1,2026-12-23 11:10,3c3d72a96d10,portolan_tmo,synthesis,estimate,-0.900,0.058,,,,,,,
+top-prt-1,2026-12-23 11:10,3c3d72a96d10,portolan_tmo,floorplan,registers,-0.900,0.671,0.000,,,,,881422.8,
+top-prt-1,2026-12-23 11:10,3c3d72a96d10,portolan_tmo,pdn,registers,-0.900,0.671,0.000,,,,,881422.8,
+top-prt-1,2026-12-23 11:10,3c3d72a96d10,portolan_tmo,scan,registers,-0.900,0.657,0.000,,,,,1034634.4,
+top-prt-1,2026-12-23 11:10,3c3d72a96d10,portolan_tmo,guides,registers,-0.900,0.657,0.000,,,,,1046326.4,
+top-prt-1,2026-12-23 11:10,3c3d72a96d10,portolan_tmo,global_place,all,-0.430,0.312,0.000,,,,,1199599.6,
+top-prt-1,2026-12-23 11:10,3c3d72a96d10,portolan_tmo,scan_stitch,all,-0.430,0.313,0.000,,,,,1199908.1,
+top-prt-1,2026-12-23 11:10,3c3d72a96d10,portolan_tmo,release,all,-0.430,0.313,0.000,,,,,1199908.1,
+top-prt-1,2026-12-23 11:10,3c3d72a96d10,portolan_tmo,spares,all,-0.430,0.260,0.000,,,,,1227291.0,
+top-prt-1,2026-12-23 11:10,3c3d72a96d10,portolan_tmo,detail_place,all,-0.430,0.358,0.000,,,,,1225463.9,
+top-prt-1,2026-12-23 11:10,3c3d72a96d10,portolan_tmo,cts,all,0.000,0.331,0.000,0.000,0.100,,,1227485.1,
+top-prt-1,2026-12-23 11:10,3c3d72a96d10,portolan_tmo,global_route,all,-0.100,0.073,0.000,0.000,0.132,1,,1233302.1,
+top-prt-1,2026-12-23 11:10,3c3d72a96d10,portolan_tmo,detail_route,all,0.000,0.141,0.000,0.000,0.102,,0,1233302.1,
+top-prt-1,2026-12-23 11:10,3c3d72a96d10,portolan_tmo,fill,all,0.000,0.141,0.000,0.000,0.102,,,1233302.1,
+top-prt-1,2026-12-23 11:10,3c3d72a96d10,portolan_tmo,eco,all,0.000,0.141,0.000,0.000,0.102,,,1233302.1,mend of the port defects; the same layout signed at ec94b20
