@@ -337,7 +337,7 @@ document, section 2.3). The protocol is:
    reset port held low during shift breaks the chain through them.
 2. Drive ``core_clk`` and ``fabric_clk`` at 25 MHz (40 ns), the shift
    mode's constraints.
-3. With ``scan_en`` at 1, shift the longest chain's length (4,322 cycles)
+3. With ``scan_en`` at 1, shift the longest chain's length (4,326 cycles)
    on both clocks; with ``scan_en`` at 0, pulse each clock once to capture.
 4. Return ``test_mode`` and ``scan_en`` to 0 and assert both resets before
    function.
@@ -350,7 +350,7 @@ Chains      Ports                  Flops each   Registers
 =========== ====================== ============ ==============================
 0 to 7      ``scan_in[7:0]``       2,813 and    engine k on chains 2k and
                                    2,812        2k+1, ``core_clk``
-8, 9        ``scan_in[9:8]``       4,322        the top's ``core_clk``
+8, 9        ``scan_in[9:8]``       4,326        the top's ``core_clk``
                                                 registers
 10, 11      ``scan_in[11:10]``     954          the top's ``fabric_clk``
                                                 registers
