@@ -218,7 +218,9 @@ R1   Streams restart on one frame after resets near a frame   bench
 R2   Remainder of a cut packet dropped, no error counted      bench
                                                               ``packet_cut``
 R3   Stream ports change only on fabric_clk edges during a    all bench runs
-     core reset                                               with resets
+     reset, but for tready and tvalid falling at its fall;    with resets
+     no read beat is taken in a core reset (mend of commit
+     ``3c3d72a``)
 R4   Packet after the last pixels: bin centres written        bench
      before release                                           ``scale_change``
 R5   Open: the top's 49,543 synthesized cells exceed the      top-full-1
@@ -234,12 +236,16 @@ R11  Gate-level runs pass from every start                    engine-full-5
 R12  Electrical passes at both modes                          engine-full-5
 R13  The top's gate-level check passes 24 of 24 on the        top-full-2,
      netlists of top-full-1 from every start                  top-full-3
-R14  Passes at both levels: every judged layer fits within    RC fit check on
-     15% (engine factors 0.943 to 1.099, top 0.891 to         engine-full-9,
-     1.130), and 216 of 216 compared endpoints at the engine  top-full-7
-     and 208 of 208 at the top agree within 4% of the period
-     (worst -0.113 and -0.176 ns). On engine-full-8 the
-     engine's agreed at 219 of 220.
+R14  Open. Every judged layer fits within 15% (engine         RC fit check on
+     factors 0.943 to 1.099, top 0.891 to 1.130). Against     engine-full-9,
+     the project's own extraction 216 of 216 compared         top-full-7;
+     endpoints at the engine and 208 of 208 at the top        check-rc-signoff
+     agreed within 4% of the period (worst -0.113 and -0.176  on engine-prt-1,
+     ns), which is not the requirement's measure. Against     top-prt-1
+     sign-off's own report both levels miss on the layouts
+     of commit ``ec94b20``: 62 of 262 endpoints at the
+     engine and 24 of 229 at the top (run ports-1,
+     section 4).
 R15  Open: 25 of 30 engine mutants caught, bar 26, and 20 of  eb-mut,
      20 in control logic                                      engine-full-9
 R16  No marker on the top's merged GDS of top-full-6, whose   stricter

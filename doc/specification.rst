@@ -697,7 +697,10 @@ a layer's capacitance, where the layer carries at least 1% of the routed
 length, and its resistance, where it carries 1% of the wire resistance, to
 within 15% of a fit on the current layout, and the worst 200 setup
 endpoints of the estimate and of extraction to within 4% of the period of
-each other.
+each other. The requirement's agreement is judged against sign-off's own
+timing report of the same layout (``make check-rc-signoff``), which also
+gives the share of each endpoint's difference that the Liberty revision
+explains.
 
 8.2 SRAM timing
 ---------------
