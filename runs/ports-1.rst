@@ -107,8 +107,10 @@ The reset crossing into the core and its two exceptions are gone, and the
 top's worst setup path is a bank's read-modify-write adder, as before. The
 figures were written anew from the same layout with ``--record --only
 slack,exceptions,constrained,parasitics,routing`` and ``--record --only
-size``, and ``runs/signoff.csv`` was committed with them. The engine's
-``record`` passed 18 of 18.
+size``, and ``runs/signoff.csv`` was committed with them. A run of the
+size, slack, exceptions, constrained, parasitics, routing and record checks
+on the same layout, without ``--record``, then passed ``record`` 10 of 10
+against the committed file. The engine's ``record`` passed 18 of 18.
 
 ======================================= ================ ================
 Figure (sign-off)                       stripe_engine    portolan_tmo
