@@ -6,6 +6,7 @@
     "rtl/sram_1p_512x64.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_request.sv",
     "rtl/sram_2p_512x32.sv",
     "rtl/input_stage.sv",
     "rtl/log_convert.sv",

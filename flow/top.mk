@@ -21,6 +21,7 @@ TOP_VIEWS       := $(ENGINE_VIEWS)/$(ENGINE).lef $(VIEW_CORNERS:%=$(ENGINE_VIEWS
 # The top's own RTL: every unit outside the engine, in dependency order
 TOP_RTL         := rtl/portolan_pkg.sv \
                    rtl/reset_sync.sv \
+                   rtl/reset_request.sv \
                    rtl/sync_2ff.sv \
                    rtl/clock_gate.sv \
                    rtl/sram_2p_512x32.sv \

@@ -79,26 +79,21 @@ module portolan_tmo
   // Resets
   // ==========================================================================
 
-  // Either reset port clears the core logic's synchronizer and the fabric
-  // side's flush synchronizer at once, so a pulse of any width resets the
-  // whole core and no port takes a beat while the core is in reset. Release
-  // passes two flops of each synchronizer's own clock.
-  logic any_rst_n;
+  // A fabric reset clears both domains at once. A core reset is first
+  // caught and carried into the fabric domain, where tready falls and the
+  // write streams stop on a fabric_clk edge; the core logic enters reset at
+  // the next edge and is held there until the request has ended and the
+  // fabric side has seen the core in reset. The flush lasts until the
+  // fabric side has seen the core leave reset again.
   /* verilator lint_off SYNCASYNCNET */
   logic core_logic_rst_n;
   logic fabric_rst_sync_n;
   /* verilator lint_on SYNCASYNCNET */
-  logic core_running_sync;
+  logic core_reset_request_n;
+  logic core_hold_n;
+  logic core_logic_clear_n;
+  logic core_running_seen;
   logic core_running;
-
-  assign any_rst_n = core_rst_n & fabric_rst_n;
-
-  reset_sync u_core_reset_sync (
-    .clk        (core_clk),
-    .rst_n      (any_rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (core_logic_rst_n)
-  );
 
   reset_sync u_fabric_reset_sync (
     .clk        (fabric_clk),
@@ -107,17 +102,45 @@ module portolan_tmo
     .rst_sync_n (fabric_rst_sync_n)
   );
 
-  // The fabric side of every FIFO is flushed while the core logic is in
-  // reset, and until the second fabric edge after the core leaves it
-  sync_2ff u_core_reset_to_fabric (
-    .clk   (fabric_clk),
-    .rst_n (any_rst_n),
-    .d     (core_logic_rst_n),
-    .q     (core_running_sync)
+  // Core reset request
+  reset_request u_core_reset_request (
+    .clk            (fabric_clk),
+    .rst_n          (fabric_rst_sync_n),
+    .request_n      (core_rst_n),
+    .request_sync_n (core_reset_request_n)
   );
 
-  // Test mode holds the flush off, as it holds the synchronizers' outputs
-  assign core_running = core_running_sync | test_mode;
+  // Hold of the core logic
+  always_ff @(posedge fabric_clk or negedge fabric_rst_sync_n) begin
+    if (!fabric_rst_sync_n) begin
+      core_hold_n <= 1'b0;
+    end else if (!core_reset_request_n) begin
+      core_hold_n <= 1'b0;
+    end else if (!core_running_seen) begin
+      core_hold_n <= 1'b1;
+    end
+  end
+
+  // Test mode keeps the hold off the synchronizer's clear, so that the
+  // clear has only the reset ports in scan
+  assign core_logic_clear_n = fabric_rst_n & (core_hold_n | test_mode);
+
+  reset_sync u_core_reset_sync (
+    .clk        (core_clk),
+    .rst_n      (core_logic_clear_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (core_logic_rst_n)
+  );
+
+  sync_2ff u_core_reset_to_fabric (
+    .clk   (fabric_clk),
+    .rst_n (fabric_rst_sync_n),
+    .d     (core_logic_rst_n),
+    .q     (core_running_seen)
+  );
+
+  // FIFO flush on the fabric side
+  assign core_running = (core_reset_request_n & core_hold_n & core_running_seen) | test_mode;
 
   // ==========================================================================
   // Stream ports

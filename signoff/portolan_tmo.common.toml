@@ -59,18 +59,25 @@ scheme = "synchroniser"
 from   = ["u_core_reset_sync.stage2"]
 reason = "the core logic reset's release enters the fabric domain through u_core_reset_to_fabric"
 
+# Hold of the core logic by the fabric side
+[[crossing]]
+scheme = "reset"
+from   = ["core_hold_n"]
+modes  = ["func"]
+reason = "a fabric register that asserts the core logic reset, only into the clears of the core logic's reset synchronizer"
+
 # Reset ports
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "fabric_rst_n"]
 modes  = ["func"]
-reason = "asynchronous reset ports, only into the clears of reset synchronizers: both into the core logic's and the fabric flush's, fabric_rst_n also into its own domain's"
+reason = "asynchronous reset ports, only into the clears of synchronizers: core_rst_n into the first stage of the fabric side's request, fabric_rst_n into its own domain's reset synchronizer and the core logic's"
 
 [[crossing]]
 scheme = "other"
 from   = ["core_rst_n", "fabric_rst_n"]
 modes  = ["shift"]
-reason = "test_mode holds each reset synchronizer's output and the fabric flush inactive, so a reset port reaches only the synchronizers' own flops"
+reason = "test_mode holds each reset synchronizer's output, the request's effect and the fabric flush inactive, so a reset port reaches only the synchronizers' own flops"
 
 # ===========================================================================
 # Scan

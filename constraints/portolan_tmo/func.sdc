@@ -99,21 +99,22 @@ set_input_delay  {*}$core_outside -min 0.0          $test_inputs
 # ===========================================================================
 # Asynchronous resets
 # ===========================================================================
-# The reset ports drive only the clears of the reset synchronizers: both
-# ports those of the core logic's and of the fabric side's flush, and the
-# fabric port also those of its own. Assertion is asynchronous to every
-# clock, so each port's paths are bounded to one period of its own domain's
-# clock. Release comes from a synchronizer's second stage and is timed from
-# there.
+# The reset ports drive only the clears of synchronizer stages: the core
+# port the first stage of the fabric side's request, the fabric port its own
+# domain's synchronizer and the core logic's. Assertion is asynchronous to
+# every clock, so each port's paths are bounded to one period of the clock
+# of the flops that it clears. Release comes from a synchronizer's last
+# stage and is timed from there.
 set core_reset   [get_ports core_rst_n]
 set fabric_reset [get_ports fabric_rst_n]
 
 # Core reset assertion, asynchronous to every clock
-set_max_delay $core_period -ignore_clock_latency -from $core_reset
-# The two stages resolve a release at any time, so no removal check
+set_max_delay $fabric_period -ignore_clock_latency -from $core_reset
+# The stages after the first resolve a release at any time, so no removal check
 set_false_path -hold -from $core_reset
 
-# Fabric reset assertion, asynchronous to every clock
+# Fabric reset assertion, asynchronous to every clock. Its paths to the core
+# logic's synchronizer are bounded by the same fabric period.
 set_max_delay $fabric_period -ignore_clock_latency -from $fabric_reset
 # The two stages resolve a release at any time, so no removal check
 set_false_path -hold -from $fabric_reset
@@ -122,7 +123,8 @@ set_false_path -hold -from $fabric_reset
 # Clock crossings
 # ===========================================================================
 # The clocks are asynchronous. The only paths between them are the FIFO
-# pointers and words, and the core logic reset seen by the fabric side.
+# pointers and words, the fabric side's hold of the core logic reset and the
+# core logic reset seen by the fabric side.
 # Each is bounded to the fabric period, the shorter one, so that the bits of
 # one Gray pointer value arrive within one cycle of either clock and a FIFO
 # word is stable before its pointer has passed the synchronizer.
@@ -149,6 +151,13 @@ set to   [get_cells {u_ingress_fifo*.read_control* u_ingress_fifo*.read_payload*
 # Ingress words, read only after their write pointer has passed the synchronizer
 set_max_delay $crossing_bound -ignore_clock_latency -from $from -to $to
 # No hold check between asynchronous clocks
+set_false_path -hold -from $from -to $to
+
+set from [get_cells core_hold_n*]
+set to   [get_cells u_core_reset_sync.stage*]
+# Hold of the core logic, into the clears of its reset synchronizer
+set_max_delay $crossing_bound -ignore_clock_latency -from $from -to $to
+# The two stages resolve a release at any time, so no removal check
 set_false_path -hold -from $from -to $to
 
 # core_clk to fabric_clk

@@ -100,15 +100,15 @@ set_input_delay  {*}$core_outside -min 0.0          $test_inputs
 # ===========================================================================
 # Asynchronous resets
 # ===========================================================================
-# The reset ports drive only the clears of the reset synchronizers, whose
+# The reset ports drive only the clears of synchronizer stages, whose
 # outputs test mode holds inactive. Each port's paths keep their functional
-# bound of one period of its own domain's clock.
+# bound of one period of the clock of the flops that it clears.
 set core_reset   [get_ports core_rst_n]
 set fabric_reset [get_ports fabric_rst_n]
 
 # Core reset assertion, asynchronous to every clock
-set_max_delay $core_period -ignore_clock_latency -from $core_reset
-# The two stages resolve a release at any time, so no removal check
+set_max_delay $fabric_period -ignore_clock_latency -from $core_reset
+# The stages after the first resolve a release at any time, so no removal check
 set_false_path -hold -from $core_reset
 
 # Fabric reset assertion, asynchronous to every clock

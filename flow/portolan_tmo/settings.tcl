@@ -107,7 +107,7 @@ set scan(chains) {
 }
 set margin(scan_stitch)   -0.43        ;# as after global placement
 set scan(band)            30.24        ;# eight rows a band of the serpentine walk
-set scan(no_chain_end)    *.stage[12]*  ;# any synchronizer stage, also a reset synchronizer's output
+set scan(no_chain_end)    *.stage[012]* ;# any synchronizer stage, also a reset synchronizer's output
 set scan(end_edge)        west         ;# scan ports on the west edge
 set scan(shape)           loop         ;# chains run out and back, both ends at that edge
 
