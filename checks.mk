@@ -680,7 +680,7 @@ UNIT_FLAT_portolan_tmo  ?= $(TOP_DIR)/synth.v
 UNITS_stripe_engine     := input_stage log_convert line_buffer_l0 gauss_l0 line_buffer_l1 expand_l1 \
                            splat_accum slice_cache slice_interp tone_blend output_stage
 UNITS_portolan_tmo      := cdc_fifo config_decoder grid_arbiter bank_rmw grid_sequencer spine_slice \
-                           reset_sync sync_2ff
+                           reset_sync reset_request sync_2ff
 UNIT_SIZES_TABLES       := $(UNIT_SIZES_DIR)/$(ENGINE).rst $(UNIT_SIZES_DIR)/$(TOP).rst
 
 # The table names the last commit of its sources, so that writing it into

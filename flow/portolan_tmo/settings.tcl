@@ -209,6 +209,7 @@ set route(adjustment) {
 }
 set route(antenna_cell)       sg13g2_antennanp
 set route(antenna_margin)     30       ;# percent below the ratio limits, so that detailed routing keeps them
+set route(final_setup)        1        ;# setup repaired again after hold buffers and diodes
 set route(threads)            4
 
 # ===========================================================================

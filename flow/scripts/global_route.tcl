@@ -54,6 +54,17 @@ global_route -end_incremental
 unset_dont_use $route(antenna_cell)
 repair_antennas $route(antenna_cell) -ratio_margin $route(antenna_margin)
 set_dont_use $route(antenna_cell)
+
+# Hold buffers and diodes load nets after the setup repair has judged them.
+# A level that sets route(final_setup) repairs setup once more on the final
+# global routes, where its long reset and scan nets lost their slack to them.
+if {[info exists route(final_setup)] && $route(final_setup)} {
+    estimate_global_routes set_common_wire_values $out_dir
+    global_route -start_incremental
+    repair_timing -setup -skip_buffer_removal
+    detailed_placement
+    global_route -end_incremental
+}
 check_antennas -report_file $out_dir/reports/global_route.antenna.rpt
 
 # ===========================================================================
