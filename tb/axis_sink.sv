@@ -16,6 +16,7 @@ module axis_sink
   input  int          stall_percent,
   input  int          end_hold,
   input  logic        hold_ready,
+  input  int          abort_tail_edges,
   input  int          closed_segments,
   input  int          released_segments,
   input  logic        finish,
@@ -42,6 +43,7 @@ module axis_sink
   int          checked_segments;
   int          lines_seen;
   int          abort_edges;
+  int          tail_edges;
   bit          previous_handshake;
   bit          previous_valid;
   bit          stale_beat;
@@ -189,6 +191,8 @@ module axis_sink
   // Reset barriers
   // ==========================================================================
 
+  // After a core reset alone the write stream may load beats of the cut
+  // frame for a few fabric edges, also after a short reset has ended
   always @(closed_segments) begin
     if (loaded && closed_segments > checked_segments) begin
       while (checked_segments < closed_segments) begin
@@ -197,6 +201,7 @@ module axis_sink
       end
       state       = ABORTED;
       abort_edges = 0;
+      tail_edges  = abort_tail_edges;
     end
   end
 
@@ -241,7 +246,8 @@ module axis_sink
     checked_segments   = 0;
     lines_seen         = 0;
     unexpected_lines   = 0;
-    abort_edges        = 0;
+    abort_edges        = 1000;
+    tail_edges         = 0;
     hold_cycles        = 0;
     previous_handshake = 0;
     previous_valid     = 0;
@@ -260,16 +266,20 @@ module axis_sink
       stale_beat         = 0;
     end else begin
       // After a reset only a first pixel may start a new presentation. A beat
-      // that an edge before the fall presented is the one held across the
-      // reset, so the check in the reset starts at the first edge after it.
+      // that an edge before the fall presented belongs to the cut frame, and
+      // so do beats that the stream loads up to the tail's last edge.
       if (tvalid && (!previous_valid || previous_handshake)) begin
-        stale_beat = 0;
-        if (state == WAITING_FIRST && !tuser)
-          report_error($sformatf("write stream %0d: new beat after a reset that is not a first pixel",
-                                 STREAM));
-        else if (state == ABORTED && abort_edges >= 1)
-          report_error($sformatf("write stream %0d: new beat presented while the reset is in progress",
-                                 STREAM));
+        if (abort_edges <= tail_edges) begin
+          stale_beat = 1;
+        end else begin
+          stale_beat = 0;
+          if (state == WAITING_FIRST && !tuser)
+            report_error($sformatf("write stream %0d: new beat after a reset that is not a first pixel",
+                                   STREAM));
+          else if (state == ABORTED && abort_edges >= 1)
+            report_error($sformatf("write stream %0d: new beat presented while the reset is in progress",
+                                   STREAM));
+        end
       end
 
       if (tvalid && tready) begin
@@ -292,7 +302,7 @@ module axis_sink
   end
 
   always @(posedge fabric_clk) begin
-    if (state == ABORTED && abort_edges < 1000)
+    if (abort_edges < 1000)
       abort_edges++;
 
     if (hold_cycles > 0)

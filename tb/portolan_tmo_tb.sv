@@ -36,6 +36,17 @@ module portolan_tmo_tb;
   logic        taking_in_reset;
   realtime     fabric_rise_time;
 
+  // Read DMA around a core reset: the segment that each stream may offer,
+  // and the one granted once it has seen tready low after the fall
+  int          offer_segment [4];
+  int          granted_segment;
+  bit          offer_after_stop;
+  bit          watching_stop;
+  bit          seen_stop [4];
+  realtime     core_fall_time;
+  int          core_low_edges;
+  int          abort_tail_edges;
+
   // ==========================================================================
   // Clocks, resets and test inputs
   // ==========================================================================
@@ -147,7 +158,7 @@ module portolan_tmo_tb;
       .fabric_clk    (fabric_clk),
       .fabric_rst_n  (fabric_rst_n),
       .loaded        (loaded),
-      .run_segment   (run_segment),
+      .run_segment   (offer_segment[stream]),
       .seed          (seed),
       .gap_percent   (gap_percent),
       .stall_percent (stall_percent),
@@ -169,6 +180,7 @@ module portolan_tmo_tb;
       .stall_percent     (stall_percent),
       .end_hold          (end_hold),
       .hold_ready        (hold_ready || hold_cut[stream]),
+      .abort_tail_edges  (abort_tail_edges),
       .closed_segments   (closed_segments),
       .released_segments (released_segments),
       .finish            (finish),
@@ -211,17 +223,19 @@ module portolan_tmo_tb;
     reset_checker #(
       .STREAM (stream)
     ) u_reset_checker (
-      .fabric_clk   (fabric_clk),
-      .core_clk     (core_clk),
-      .core_rst_n   (core_rst_n),
-      .fabric_rst_n (fabric_rst_n),
-      .test_mode    (test_mode),
-      .read_tready  (rd_tready[stream]),
-      .write_tvalid (wr_tvalid[stream]),
-      .write_tready (wr_tready[stream]),
-      .write_tdata  (wr_tdata[stream]),
-      .write_tuser  (wr_tuser[stream]),
-      .write_tlast  (wr_tlast[stream])
+      .fabric_clk        (fabric_clk),
+      .core_clk          (core_clk),
+      .core_rst_n        (core_rst_n),
+      .fabric_rst_n      (fabric_rst_n),
+      .test_mode         (test_mode),
+      .check_errors      (powered_on && stream == 0),
+      .status_cfg_errors (status_cfg_errors),
+      .read_tready       (rd_tready[stream]),
+      .write_tvalid      (wr_tvalid[stream]),
+      .write_tready      (wr_tready[stream]),
+      .write_tdata       (wr_tdata[stream]),
+      .write_tuser       (wr_tuser[stream]),
+      .write_tlast       (wr_tlast[stream])
     );
   end
 
@@ -375,7 +389,8 @@ module portolan_tmo_tb;
   // The write DMA holds tready low from shortly before the reset until after
   // its release, so that a write beat is presented across the reset, unless
   // write_in_reset=take. With offer=fall the read DMA presents the next
-  // segment from the reset's fall.
+  // segment from the reset's fall, after a core reset once it has seen
+  // tready low.
   task automatic reset_barrier(int segment);
     reset_item_t barrier;
     int          lead;
@@ -400,17 +415,22 @@ module portolan_tmo_tb;
       #(core_period_ns * 0.3);
       timing = $sformatf("for %0d cycles", barrier.length);
     end
-    closed_segments = segment + 1;
+    abort_tail_edges = barrier.core ? CORE_TAIL_EDGES : 0;
+    closed_segments  = segment + 1;
     kind = barrier.core ? "core" : "fabric";
     $display("INFO %.3f ns %s reset after %0d core cycles, %s, write beats presented %b%b%b%b",
              $realtime, kind, barrier.delay, timing, wr_tvalid[3], wr_tvalid[2], wr_tvalid[1],
              wr_tvalid[0]);
-    if (barrier.core)
+    if (barrier.core) begin
+      watch_stop();
       core_rst_n = 1'b0;
-    else
+    end else begin
       fabric_rst_n = 1'b0;
-    if (offer == "fall")
+    end
+    if (offer == "fall") begin
       run_segment = segment + 1;
+      offer_next(segment + 1, barrier.core);
+    end
     if (write_in_reset == "take") begin
       taking_in_reset = 1'b1;
       hold_ready      = 1'b0;
@@ -432,16 +452,62 @@ module portolan_tmo_tb;
     taking_in_reset   = 1'b0;
     last_progress     = core_cycle;
 
+    // A core reset across the least width ends after tready has fallen
+    if (offer == "release")
+      offer_next(segment + 1, barrier.core && core_low_edges < LEAST_RESET_EDGES);
+    if (barrier.core)
+      $display("INFO %.3f ns core reset across %0d fabric edges, next segment offered %s",
+               $realtime, core_low_edges, offer_after_stop ? "once tready is seen low" : "at once");
+
     repeat (4) @(posedge fabric_clk);
     hold_ready = 1'b0;
   endtask
 
-  // Either reset port clears the error count at once
-  always @(negedge core_rst_n or negedge fabric_rst_n) begin
-    #0.01;
-    if (powered_on && !test_mode && status_cfg_errors !== 8'd0)
-      report_error($sformatf("status_cfg_errors %0d just after a reset port fell, expected 0",
-                             status_cfg_errors));
+  // ==========================================================================
+  // Read DMA around a core reset
+  // ==========================================================================
+
+  // A core reset alone stops the read ports at the second or third fabric
+  // edge after its fall, and beats taken up to then are dropped. A core
+  // reset held low across three fabric edges has stopped them by its rise.
+  // After a shorter one a stream offers new traffic only once it has seen
+  // its tready low at a fabric edge after the fall.
+  localparam int LEAST_RESET_EDGES = 3;
+
+  // Fabric edges after a core reset's fall at which the write streams may
+  // still load beats of the cut frame
+  localparam int CORE_TAIL_EDGES = 3;
+
+  task automatic watch_stop();
+    core_fall_time = $realtime;
+    core_low_edges = 0;
+    for (int stream = 0; stream < 4; stream++)
+      seen_stop[stream] = 0;
+    watching_stop = 1;
+  endtask
+
+  task automatic offer_next(int next_segment, bit after_stop);
+    granted_segment  = next_segment;
+    offer_after_stop = after_stop;
+    for (int stream = 0; stream < 4; stream++)
+      if ((seen_stop[stream] || !after_stop) && offer_segment[stream] < next_segment)
+        offer_segment[stream] = next_segment;
+  endtask
+
+  always @(posedge fabric_clk)
+    if (watching_stop && core_rst_n === 1'b0 && core_low_edges < 1000)
+      core_low_edges++;
+
+  // A mid-cycle sample is what the DMA sees at the next rising edge
+  always @(negedge fabric_clk) begin
+    if (watching_stop && $realtime > core_fall_time) begin
+      for (int stream = 0; stream < 4; stream++) begin
+        if (rd_tready[stream] === 1'b0)
+          seen_stop[stream] = 1;
+        if (seen_stop[stream] && offer_segment[stream] < granted_segment)
+          offer_segment[stream] = granted_segment;
+      end
+    end
   end
 
   // ==========================================================================
@@ -546,6 +612,14 @@ module portolan_tmo_tb;
     scan_in           = '0;
     loaded            = 1'b0;
     run_segment       = -1;
+    offer_segment     = '{-1, -1, -1, -1};
+    granted_segment   = -1;
+    offer_after_stop  = 0;
+    watching_stop     = 0;
+    seen_stop         = '{0, 0, 0, 0};
+    core_fall_time    = 0.0;
+    core_low_edges    = 0;
+    abort_tail_edges  = 0;
     closed_segments   = 0;
     released_segments = 0;
     hold_ready        = 1'b0;
@@ -633,6 +707,7 @@ module portolan_tmo_tb;
     powered_on  = 1'b1;
     start_cycle = core_cycle;
     run_segment = 0;
+    offer_next(0, 0);
 
     // Segments and their reset barriers
     for (int segment = 0; segment < segment_count - 1; segment++) begin
