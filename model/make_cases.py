@@ -614,6 +614,28 @@ def case_dropped_packet(entries):
     return case
 
 
+def case_reset_send(entries):
+    case = Case("reset_send", entries, "core reset while every write stream sends a cut frame")
+    cfg = config(entries, SMALL_STRIPES, SMALL_HEIGHT, 32768, 32768, 230, 300, 0.7)
+
+    # Output line 2 of the cut frame is all but out when the reset falls, so
+    # every write stream still has beats of it to send
+    case.comment("segment 0: a frame, then the next frame stops 8 pixels before the end of line 6")
+    case.packet(0, cfg)
+    case.frame(0, cfg, PATTERN_SCENE, 60000, 161)
+    case.packet(1, cfg)
+    case.frame(1, cfg, PATTERN_SCENE, 60000, 162, lines=6)
+    for k in range(4):
+        stripe = cfg.stripes[k]
+        case.beats(k, pixel_beats(1, stripe, PATTERN_SCENE, 60000, 162, 6, 0, stripe.in_width - 8))
+    case.reset("core", 200, 10)
+
+    case.comment("segment 1: the next frame, whole")
+    case.packet(2, cfg)
+    case.frame(2, cfg, PATTERN_SCENE, 60000, 163)
+    return case
+
+
 CASE_BUILDERS = (
     case_workload,
     case_flat,
@@ -630,6 +652,7 @@ CASE_BUILDERS = (
     case_grid_run,
     case_grid_words,
     case_dropped_packet,
+    case_reset_send,
 )
 
 
@@ -1227,6 +1250,12 @@ def check_case(case, blocks):
         require(packets[1].geometry() != packets[0].geometry() == packets[2].geometry(), "geometry of the packets")
         require(centres == [[True, False]], f"bin centres {centres}")
         uses_real_grid(blocks[0], 1)
+    elif name == "reset_send":
+        require(counts == [[1] * 4, [1] * 4], f"frames {counts}")
+        require(errors == [0, 0], f"errors {errors}")
+        require(all(frames[0] for frames in centres), "first frame after reset without bin centres")
+        require(all(lines is not None and len(lines) == 2 for lines in blocks[0].cut_outputs),
+                "two listed lines of the cut frame on every stream")
     else:
         raise model.ModelError(f"no checks for {name}")
 
