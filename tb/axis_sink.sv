@@ -16,6 +16,7 @@ module axis_sink
   input  int          stall_percent,
   input  int          end_hold,
   input  logic        hold_ready,
+  input  logic        take_all,
   input  int          abort_tail_edges,
   input  int          closed_segments,
   input  int          released_segments,
@@ -309,7 +310,9 @@ module axis_sink
       hold_cycles--;
     held_frame[STREAM] = (hold_cycles > 0) ? frame : -1;
 
-    if (hold_ready || hold_cycles > 0)
+    if (take_all)
+      tready <= 1'b1;
+    else if (hold_ready || hold_cycles > 0)
       tready <= 1'b0;
     else
       tready <= (stall_percent == 0) || (next_random(random_state) % 100 >= stall_percent);

@@ -34,6 +34,7 @@ module portolan_tmo_tb;
   string       offer;
   string       write_in_reset;
   logic        taking_in_reset;
+  logic        take_all;
   realtime     fabric_rise_time;
 
   // Read DMA around a core reset: the segment that each stream may offer,
@@ -180,6 +181,7 @@ module portolan_tmo_tb;
       .stall_percent     (stall_percent),
       .end_hold          (end_hold),
       .hold_ready        (hold_ready || hold_cut[stream]),
+      .take_all          (take_all),
       .abort_tail_edges  (abort_tail_edges),
       .closed_segments   (closed_segments),
       .released_segments (released_segments),
@@ -387,10 +389,12 @@ module portolan_tmo_tb;
   endtask
 
   // The write DMA holds tready low from shortly before the reset until after
-  // its release, so that a write beat is presented across the reset, unless
-  // write_in_reset=take. With offer=fall the read DMA presents the next
-  // segment from the reset's fall, after a core reset once it has seen
-  // tready low.
+  // its release, so that a write beat is presented across the reset. With
+  // write_in_reset=take it takes beats again from the fall, and with
+  // write_in_reset=send it takes every beat from the fabric edge before the
+  // fall, so that the cut frame's output is being taken when the reset
+  // comes. With offer=fall the read DMA presents the next segment from the
+  // reset's fall, after a core reset once it has seen tready low.
   task automatic reset_barrier(int segment);
     reset_item_t barrier;
     int          lead;
@@ -408,6 +412,14 @@ module portolan_tmo_tb;
     hold_ready = 1'b1;
     check_errors(segment);
 
+    // The held output is taken from the edge that the fall follows
+    if (write_in_reset == "send") begin
+      @(negedge fabric_clk);
+      taking_in_reset = 1'b1;
+      hold_ready      = 1'b0;
+      take_all        = 1'b1;
+    end
+
     // Assert between core edges, release between edges of the reset's own clock
     if (reset_width_ps > 0) begin
       place_reset(timing);
@@ -421,6 +433,8 @@ module portolan_tmo_tb;
     $display("INFO %.3f ns %s reset after %0d core cycles, %s, write beats presented %b%b%b%b",
              $realtime, kind, barrier.delay, timing, wr_tvalid[3], wr_tvalid[2], wr_tvalid[1],
              wr_tvalid[0]);
+    if (write_in_reset == "send")
+      check_sending(barrier.core);
     if (barrier.core) begin
       watch_stop();
       core_rst_n = 1'b0;
@@ -450,6 +464,7 @@ module portolan_tmo_tb;
     fabric_rst_n      = 1'b1;
     run_segment       = segment + 1;
     taking_in_reset   = 1'b0;
+    take_all          = 1'b0;
     last_progress     = core_cycle;
 
     // A core reset across the least width ends after tready has fallen
@@ -509,6 +524,60 @@ module portolan_tmo_tb;
       end
     end
   end
+
+  // ==========================================================================
+  // Core reset while the write streams send
+  // ==========================================================================
+
+  // With write_in_reset=send a core reset must fall with every read port
+  // ready and idle, every write DMA taking and a cut frame's beat presented
+  // on at least one stream, 1.5 to 6 ns before the next fabric edge
+  localparam realtime SEND_LEAD_MIN_NS = 1.5;
+  localparam realtime SEND_LEAD_MAX_NS = 6.0;
+
+  task automatic check_sending(bit core);
+    int      presenting;
+    realtime lead_ns;
+
+    presenting = 0;
+    if (!core)
+      report_error("send: the reset is a fabric reset, a core reset is needed");
+    lead_ns    = fabric_rise_time + fabric_period_ns - $realtime;
+    if (lead_ns < SEND_LEAD_MIN_NS || lead_ns > SEND_LEAD_MAX_NS)
+      report_error($sformatf("send: reset falls %.3f ns before the next fabric edge, outside %.1f to %.1f ns",
+                             lead_ns, SEND_LEAD_MIN_NS, SEND_LEAD_MAX_NS));
+    for (int stream = 0; stream < 4; stream++) begin
+      if (rd_tready[stream] !== 1'b1 || rd_tvalid[stream] !== 1'b0 || wr_tready[stream] !== 1'b1)
+        report_error($sformatf("send: stream %0d at the fall has read tready %b, read tvalid %b, write tready %b, expected 1, 0, 1",
+                               stream, rd_tready[stream], rd_tvalid[stream], wr_tready[stream]));
+      if (wr_tvalid[stream] === 1'b1)
+        presenting++;
+    end
+    if (presenting == 0)
+      report_error("send: no write beat presented at the fall");
+    $display("INFO send: %0d write streams presenting a beat, next fabric edge %.3f ns after the fall",
+             presenting, lead_ns);
+    fork
+      check_quiet(lead_ns);
+    join_none
+  endtask
+
+  // No stream port may change between a core reset's fall and the next
+  // fabric edge; the ports are compared 1 ps before that edge
+  task automatic check_quiet(realtime lead_ns);
+    logic [25:0] at_fall [4];
+    logic [25:0] at_edge [4];
+
+    for (int stream = 0; stream < 4; stream++)
+      at_fall[stream] = {rd_tready[stream], wr_tvalid[stream], wr_tuser[stream], wr_tlast[stream], wr_tdata[stream]};
+    #(lead_ns - 0.001);
+    for (int stream = 0; stream < 4; stream++) begin
+      at_edge[stream] = {rd_tready[stream], wr_tvalid[stream], wr_tuser[stream], wr_tlast[stream], wr_tdata[stream]};
+      if (at_edge[stream] !== at_fall[stream])
+        report_error($sformatf("send: stream %0d ports changed before the first fabric edge after the fall",
+                               stream));
+    end
+  endtask
 
   // ==========================================================================
   // Test mode
@@ -620,6 +689,7 @@ module portolan_tmo_tb;
     core_fall_time    = 0.0;
     core_low_edges    = 0;
     abort_tail_edges  = 0;
+    take_all          = 1'b0;
     closed_segments   = 0;
     released_segments = 0;
     hold_ready        = 1'b0;
@@ -672,8 +742,10 @@ module portolan_tmo_tb;
       end_run("BENCH FAIL the pulse must end before the fabric edge: offset and width below +fabric_lead_min_ps");
     if (offer != "release" && offer != "fall")
       end_run("BENCH FAIL +offer must be release or fall");
-    if (write_in_reset != "hold" && write_in_reset != "take")
-      end_run("BENCH FAIL +write_in_reset must be hold or take");
+    if (write_in_reset != "hold" && write_in_reset != "take" && write_in_reset != "send")
+      end_run("BENCH FAIL +write_in_reset must be hold, take or send");
+    if (write_in_reset == "send" && reset_edge != "fabric")
+      end_run("BENCH FAIL +write_in_reset=send needs +reset_edge=fabric");
 
     case_path = {"tests/cases/", case_name, ".case"};
     problem   = load_case(case_path, portolan_pkg::TONE_CURVE_ENTRIES);

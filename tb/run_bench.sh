@@ -36,6 +36,10 @@ runs=(
   "+case=reset_fabric +seed=18 +reset_edge=core +reset_offset_ps=20 +reset_width_ps=666 +fabric_lead_min_ps=700 +fabric_lead_max_ps=950"
   "+case=reset_fabric +seed=19 +reset_edge=core +reset_offset_ps=300 +reset_width_ps=30 +fabric_lead_min_ps=350 +fabric_lead_max_ps=500"
   "+case=reset_fabric +seed=20 +reset_edge=core +reset_offset_ps=100 +reset_width_ps=300 +fabric_lead_min_ps=450 +fabric_lead_max_ps=950"
+  "+case=reset_send +seed=27 +reset_edge=fabric +reset_offset_ps=3000 +reset_width_ps=1000 +write_in_reset=send"
+  "+case=reset_send +seed=28 +reset_edge=fabric +reset_offset_ps=5500 +reset_width_ps=5000 +write_in_reset=send"
+  "+case=reset_send +seed=29 +reset_edge=fabric +reset_offset_ps=2000 +reset_width_ps=40000 +write_in_reset=send"
+  "+case=reset_send +seed=30 +reset_edge=fabric +reset_offset_ps=4000 +reset_width_ps=15000 +write_in_reset=send +offer=fall"
 )
 engine_runs=(
   "+case=engine_workload +seed=1 +stall_pct=0"
