@@ -304,13 +304,35 @@ then covers a few more core cycles, while the write DMA already holds
 read streams are idle when it falls. At a mid-line reset the engines wait
 inside a line, and at a mid-packet reset the decoder waits inside a packet.
 
+A core reset alone reaches the stream ports only at rising ``fabric_clk``
+edges. Every ``rdK_axis_tready`` falls at the second edge after the fall, or
+at the third when the fall meets a flop's setup window, and the core logic
+enters reset at the edge after that. Up to that edge a read port may still
+take beats, which belong to the aborted traffic and are dropped, and a
+write stream may still load beats of the cut frame. The read DMA of the
+bench therefore offers the next segment after a core reset only once a
+stream has seen its own ``tready`` low at a fabric edge after the fall,
+unless the reset was held low across three or more rising fabric edges; such
+a reset ends after ``tready`` has fallen, and the next segment is offered
+from the first fabric edge after the rise. A fabric reset stops every port
+at once, and the next segment is offered at its release as before.
+
+In ``reset_send`` the write DMA holds back the cut frame's output as above
+and takes it again from the fabric edge that the reset's fall follows, with
+``tready`` high on every stream. Every write stream is then sending the cut
+frame, every read port is ready and the read DMA has stopped offering when
+``core_rst_n`` falls, 1.5 to 6 ns before the next fabric edge. The cut frame
+stops 8 pixels before the end of input line 6, so output line 2 is all but
+out and every stream still has beats of it to send. The frame after the
+reset must come out whole.
+
 3. Cases
 ========
 
 3.1 Case list
 -------------
 
-Fifteen cases of the whole block are generated, and six cases of the engine
+Sixteen cases of the whole block are generated, and six cases of the engine
 alone, which section 4.4.1 lists. Frames are kept small, except in ``workload``,
 ``same_cell``, the first frame of ``reset_core``, the two tall frames of
 ``scale_change``, stripe 0 of ``grid_run`` and the frames of 256 and 258
@@ -444,6 +466,12 @@ dropped_packet 3 frames of 192 x 16            Frame 1, 4 lines taller with
                                                2, which has the geometry of
                                                frame 0 and slices its blurred
                                                grid.
+reset_send     2 segments, 3 frames of 192 x   A core reset while every write
+               16, the second cut 8 pixels     stream sends the cut frame's
+               before the end of line 6        output and every read port is
+                                               ready. The frame after the
+                                               reset comes out whole, on bin
+                                               centres.
 ============== =============================== ===============================
 
 The rejected packets of ``bad_packets`` are of two kinds. Seven break the
@@ -478,10 +506,12 @@ with equal seeds, that the frame cut by the first reset of ``reset_core``
 follows the 514-line frame, slices its blurred grid and has two listed lines
 on every stream (``reset_fabric`` likewise after its small frame), that
 ``frame_skew`` restarts on frames 3 and 1 and
-releases the frame after a dropped one on the blurred grid, and that
-``bad_packets`` rejects every bad packet and counts every stray beat. The
-check on the cut frame's listed lines failed on a copy of the generator that
-cut the frame of ``reset_core`` after five lines.
+releases the frame after a dropped one on the blurred grid, that
+``bad_packets`` rejects every bad packet and counts every stray beat, and
+that ``reset_send`` has one complete frame in each segment, no error, bin
+centres after the reset and two listed lines of the cut frame on every
+stream. The check on the cut frame's listed lines failed on a copy of the
+generator that cut the frame of ``reset_core`` after five lines.
 
 For the cases of rejected frames, the grid bound and dropped packets it
 requires that every stream of every frame that ``reject_frames`` and
@@ -526,10 +556,17 @@ that width, in place of the case's cycle count. With ``+reset_edge=core``,
 ``+fabric_lead_min_ps`` and ``+fabric_lead_max_ps`` bound the time from that
 core edge to the next fabric edge, and the offset and width together must be
 less than the minimum. With ``+offer=fall`` the read DMA presents the next
-segment's beats from the reset's fall. With ``+write_in_reset=take`` the
-write DMA takes beats again from the fall instead of holding ``tready`` low
-until after the release. A run with a setting out of range ends with
-``BENCH FAIL``. The runs are listed below.
+segment's beats from the reset's fall, after a core reset once the stream
+has seen its ``tready`` low (section 2.3). With the default
+``+offer=release`` it presents them from the release, and after a core reset
+held low across fewer than three rising fabric edges also only once it has
+seen ``tready`` low. With ``+write_in_reset=take`` the write DMA takes beats
+again from the fall instead of holding ``tready`` low until after the
+release. With ``+write_in_reset=send``, which needs ``+reset_edge=fabric``,
+it takes every beat from the fabric edge that the fall follows until the
+release, and the bench checks the conditions of section 2.3 at the fall. A
+run with a setting out of range ends with ``BENCH FAIL``. The runs are
+listed below.
 
 ======================= ===== ===== ====== ===================================
 Case                    Seed  Gaps  Stalls Purpose of the settings
@@ -554,16 +591,16 @@ Case                    Seed  Gaps  Stalls Purpose of the settings
 ``dropped_packet``      25    10%   10%
 ``frame_skew``          13    10%   10%    Core resets of 3 ns, 250 ps after
                                            a fabric edge. The next frame is
-                                           offered at the first fabric edge
-                                           after the rise.
+                                           offered once ``tready`` is seen
+                                           low, after the rise.
 ``packet_cut``          14    10%   10%    The same with 500 ps, 480 ps
                                            after a fabric edge
 ``packet_cut``          15    10%   10%    The same with 5.5 ns, 20 ps after
                                            a fabric edge
 ``frame_skew``          16    10%   10%    Core resets of 15 ns, next frame
-                                           offered from the fall
-``packet_cut``          17    10%   10%    Core reset of 22 ns, next frame
-                                           offered from the fall
+                                           offered from the fall once
+                                           ``tready`` is seen low
+``packet_cut``          17    10%   10%    Core reset of 22 ns, the same
 ``frame_skew``          26    10%   10%    The write DMA takes the held beat
                                            during the reset
 ``reset_fabric``        18    10%   10%    Fabric pulses of 666 ps, 20 ps
@@ -576,13 +613,27 @@ Case                    Seed  Gaps  Stalls Purpose of the settings
 ``reset_fabric``        20    10%   10%    The same with 300 ps, 100 ps
                                            after the core edge, fabric edge
                                            450 to 950 ps later
+``reset_send``          27    10%   10%    Core reset of 1 ns while the write
+                                           streams send, 3 ns after a fabric
+                                           edge. It ends before ``tready``
+                                           falls.
+``reset_send``          28    10%   10%    The same with 5 ns, 5.5 ns after
+                                           a fabric edge, across one edge
+``reset_send``          29    10%   10%    The same with 40 ns, 2 ns after a
+                                           fabric edge, across five edges.
+                                           The next frame is offered from the
+                                           first fabric edge after the rise.
+``reset_send``          30    10%   10%    The same with 15 ns, 4 ns after a
+                                           fabric edge, next frame offered
+                                           from the fall once ``tready`` is
+                                           seen low
 ======================= ===== ===== ====== ===================================
 
 ``tb/run_bench.sh all`` (``make bench``) builds the bench and runs the
 list, then the ten runs of the engine bench (section 4.4). CI runs it as a
 step of its own. Sign-off's bench takes twelve runs at most, so the sign-off
 bench check of the top runs the first twelve, from
-``designs/portolan_tmo.json``, and the other fourteen (the runs of the
+``designs/portolan_tmo.json``, and the other eighteen (the runs of the
 defect cases and of the reset timing) run only in ``make bench``. The
 engine's sign-off checks run the engine bench alone.
 
@@ -613,35 +664,61 @@ Handshake                       On all eight stream ports ``tvalid`` and
                                 beat has no unknown bit, and a beat waiting
                                 for ``tready`` keeps ``tvalid`` and its bits.
                                 Only a fabric reset may withdraw it.
-Reset window                    Either reset port puts all core logic in
-                                reset at its fall. The core logic leaves
-                                reset at the second ``core_clk`` edge after
-                                both ports are high. The stream ports may
-                                restart from the second ``fabric_clk`` edge
-                                after that.
+Reset window                    A fabric reset puts all core logic in
+                                reset at its fall, and the core logic leaves
+                                reset no earlier than the second
+                                ``core_clk`` edge after both ports are high.
+                                After a core reset alone it leaves reset no
+                                earlier than the second ``core_clk`` edge
+                                after the third rising ``fabric_clk`` edge
+                                after ``core_rst_n`` rises. The stream ports
+                                may restart from the second ``fabric_clk``
+                                edge after that lower bound.
 Read ports in a reset           Every ``rdK_axis_tready`` is low 10 ps after
-                                either reset port falls, and stays low until
-                                the restart.
+                                ``fabric_rst_n`` falls. After a core reset
+                                alone it is low from the third rising
+                                fabric edge after the fall at the latest
+                                (it falls at the second, or at the third
+                                after a fall in a setup window). In both
+                                cases it stays low until the restart.
 Write ports in a reset          ``wrK_axis_tvalid`` is low 10 ps after
-                                ``fabric_rst_n`` falls. A beat presented when
-                                ``core_rst_n`` falls stays until it is taken.
-                                After it, or at once when none was
-                                presented, nothing is presented until the
-                                restart.
+                                ``fabric_rst_n`` falls. After a core reset
+                                alone a write stream may load beats up to
+                                the edge at which ``rdK_axis_tready`` falls
+                                (the second, or the third when that is not
+                                known). The beat on show at that edge stays
+                                until it is taken. After it, or at once when
+                                none was on show, nothing is presented until
+                                the restart.
 Restart                         After a reset a write stream presents nothing
-                                new until a first pixel, and nothing new from
-                                the first fabric edge after the fall until
-                                the release.
+                                new until a first pixel. After a fabric reset
+                                it presents nothing new from the first
+                                fabric edge after the fall until the
+                                release, after a core reset nothing from the
+                                fourth. Beats loaded up to the third edge
+                                after a core reset's fall belong to the cut
+                                frame, also when the reset has ended.
 Fabric edges                    From a reset port's fall until 16
                                 ``fabric_clk`` edges after the core logic
                                 leaves reset, ``rdK_axis_tready`` and
                                 ``wrK_axis_tvalid``, ``tdata``, ``tuser`` and
                                 ``tlast`` change only in the time step of a
-                                ``fabric_clk`` rising edge. The one exception
-                                is ``tready`` or ``tvalid`` falling at the
-                                fall itself.
-Error count at a reset          ``status_cfg_errors`` is 0 10 ps after either
-                                reset port falls.
+                                ``fabric_clk`` rising edge, also at a core
+                                reset's fall and rise. Only while
+                                ``fabric_rst_n`` is low may they change
+                                between edges.
+Error count at a reset          ``status_cfg_errors`` is 0 10 ps after
+                                ``fabric_rst_n`` falls. After a core reset
+                                alone it is 0 10 ps after the fourth rising
+                                fabric edge after the fall and does not
+                                change until the restart.
+Core reset while sending        With ``+write_in_reset=send`` a core reset
+                                falls 1.5 to 6 ns before a fabric edge, with
+                                every read port ready and idle, every write
+                                DMA taking and a write beat presented on at
+                                least one stream. No stream port differs
+                                1 ps before that edge from its value at the
+                                fall.
 Line rate                       In a run without gaps and stalls, every
                                 line after a frame's first is taken at the
                                 read port within W + 161 core cycles of the
@@ -680,15 +757,74 @@ the test-mode check on a copy whose fabric reset synchronizer ignores
 a copy whose splat accumulator stalls on every flush (1,993 cycles for a line
 of 1,024).
 
-The reset checks failed on the RTL of commit ``fd722a1``, before the reset
-crossings were mended. There ``tready`` was still high after ``core_rst_n``
-fell and stayed high through short core resets, a write beat was presented
-while the core was in reset after the held beat had been taken
-(``frame_skew``, seed 26), and ``status_cfg_errors`` was not cleared by a
-short fabric pulse. The at-once check on ``fabric_rst_n`` failed on a copy of
-that RTL whose fabric reset was asserted through a flop, and the fabric-edge
-check on ``tready`` on a copy whose ``rd0_axis_tready`` was gated by
-``core_rst_n``.
+Under the earlier reset rules, in which ``tready`` fell at once with either
+reset port, the reset checks failed on the RTL of commit ``fd722a1``, before
+the reset crossings were mended. There ``tready`` was still high after
+``core_rst_n`` fell and stayed high through short core resets, a write
+beat was presented while the core was in reset after the held beat had been
+taken (``frame_skew``, seed 26), and ``status_cfg_errors`` was not cleared
+by a short fabric pulse. The at-once check on ``fabric_rst_n`` failed on a
+copy of that RTL whose fabric reset was asserted through a flop, and the
+fabric-edge check on ``tready`` on a copy whose ``rd0_axis_tready`` was gated
+by ``core_rst_n``. The at-once check on ``core_rst_n`` has since been
+replaced by the rules above.
+
+Under the present rules the whole list passes on the RTL of commit
+``91cd42f``. On the RTL of commit ``8983415``, whose core reset lowers every
+``rdK_axis_tready`` at once, every run with a core reset fails (the sixteen
+runs of ``reset_core``, ``frame_skew``, ``packet_cut``, ``bad_packets``,
+``skew_reject`` and ``reset_send``), each first with "read stream 1: tready
+changed between fabric_clk edges in a reset" at the fall, and the four runs
+of ``reset_send`` also with "send: stream 0 ports changed before the first
+fabric edge after the fall". The runs with fabric resets alone pass there.
+Each of the other new checks failed on a broken copy of the RTL of commit
+``91cd42f``:
+
+- a core reset request carried through two more fabric stages, so that
+  ``tready`` falls at the fourth edge: "tready high at fabric edge 3 after
+  core_rst_n fell" in the four runs of ``reset_send`` and the four core-reset
+  runs of ``frame_skew``;
+- the egress FIFOs flushed two fabric edges after ``tready`` falls: "beat
+  presented after the ports stopped" on every write stream in the runs of
+  ``reset_send`` and in ``frame_skew``, seed 26, and in ``reset_send``, seed
+  27, "new beat after a reset that is not a first pixel" from the sink at the
+  fourth edge;
+- the error count shown through a register that only a fabric reset clears:
+  "status_cfg_errors 255 at the fourth fabric edge after core_rst_n fell" in
+  ``bad_packets``;
+- the error count forced to 1 from the fifth fabric edge after the fall until
+  the core logic is released: "status_cfg_errors changed to 1 in a core reset
+  before the restart" in ``reset_send`` and ``bad_packets``;
+- the port flush ended as soon as the request ends, without waiting for the
+  core logic: "tready high at fabric edge 4 after core_rst_n fell, before the
+  restart" in ``reset_send`` and ``packet_cut``, seed 14.
+
+The checks of ``+write_in_reset=send`` failed on bad settings: a fall 500 ps
+after a fabric edge ("reset falls 7.018 ns before the next fabric edge"), and
+``frame_skew``, whose second reset finds no write beat presented ("no write
+beat presented at the fall"). The four runs of ``reset_send`` and runs 13
+and 14 also pass with ``TONE_CURVE_ENTRIES`` set to 128 and the top's cases
+generated for it. At 128 entries the generator writes the top's cases and
+then stops at its check of an engine case ("the ramp reaches only curve
+entries [] of 2 to 5"); the engine cases were not run at 128.
+
+The reset checks have these limits. Beats that a read port takes after a
+core reset's fall and before ``tready`` falls are dropped by the design and
+not counted by the bench; only the whole output of the next frame shows
+that no beat of the new traffic was lost. The beats that a write stream
+loads in the same edges are not compared with the cut frame's next beats,
+only held to the handshake rules. Each checker infers the edge at which
+``tready`` falls from its own stream: when ``tready`` was already low at the
+first edge after the fall, it allows write beats up to the third edge. The
+zero-delay bench never meets a flop's setup window, so a fall of ``tready``
+at the third edge is allowed but never seen. The release of the core logic
+is checked against a lower bound, and the error count only up to it. The
+read DMA's wait for ``tready`` low assumes that a low ``tready`` after the
+fall is the reset's stop; a ``tready`` held low by a full ingress FIFO at
+the first edge after the fall would let a DMA offer new beats while the port
+may still take them. The read DMA is idle at every reset of the list, so
+this is not exercised. The port comparison of ``+write_in_reset=send`` is
+taken at one instant; the fabric-edge check covers the rest of the cycle.
 
 4.3 Results
 -----------
