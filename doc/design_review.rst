@@ -67,7 +67,9 @@ R2   After a reset the rest of a cut     serious  Only ``tuser[1:0]`` = 2'b11 st
                                                   after a reset.
 R3   A core reset changes ``tready`` and serious  The core reset reaches the fabric  Bench protocol checks during resets
      the write-stream output                      side through a synchronizer, so    (``tready`` only on fabric edges),
-     asynchronously to ``fabric_clk``.            both change on fabric edges.       crossing check of the netlist.
+     asynchronously to ``fabric_clk``.            both change on fabric edges. The   crossing check of the netlist.
+                                                  core logic enters reset one edge
+                                                  after ``tready`` falls.
 R4   Bin centres for a new scale are     serious  The bin-centre write moves into    Bench run ``scale_change`` with the
      written at step 3, before the                step 4, after the packet is read,  packet sent after the last pixels.
      packet that changes the scale is             and release waits for it.
@@ -217,10 +219,11 @@ R1   Streams restart on one frame after resets near a frame   bench
      boundary                                                 ``frame_skew``
 R2   Remainder of a cut packet dropped, no error counted      bench
                                                               ``packet_cut``
-R3   Stream ports change only on fabric_clk edges during a    all bench runs
-     reset, but for tready and tvalid falling at its fall;    with resets
-     no read beat is taken in a core reset (mend of commit
-     ``3c3d72a``)
+R3   In a core reset every stream port changes only on        all bench runs
+     fabric_clk edges; tready falls at the second fabric      with resets,
+     edge after core_rst_n falls and the core enters reset    crossing check
+     at the next; no read beat is taken in a core reset; a
+     fabric reset lowers tready and tvalid at once
 R4   Packet after the last pixels: bin centres written        bench
      before release                                           ``scale_change``
 R5   Open: the top's 49,543 synthesized cells exceed the      top-full-1

@@ -75,8 +75,11 @@ From the clock tree on, each stage loads the slow and the fast corner
 (``flow/scripts/corners.tcl``), repairs setup at the slow corner and hold
 at the fast one, and times with propagated clocks. Every stage times the
 slow corner at maximum and the fast corner at minimum wire capacitance,
-derived as sign-off derives them (section 3.4). The parasitics that each
-stage times are listed below.
+derived as sign-off derives them (section 3.4). At global route the setup
+repair comes before the hold repair and the antenna diodes, which load the
+nets that it has judged. A level that sets ``route(final_setup)`` (the top)
+therefore repairs setup once more on the final global routes. The parasitics
+that each stage times are listed below.
 
 ================================= ============================================
 Stages                            Parasitics

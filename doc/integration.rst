@@ -245,9 +245,10 @@ run's 44.92 mW (engine-full-11).
 
 ``core_clk`` runs at 115 MHz and ``fabric_clk`` at 133 MHz, asynchronous to
 each other; in scan shift both ports run at 25 MHz. Each reset is
-asynchronous in assertion, puts all core logic into reset at once, and is
-released through a two-flop synchronizer of each domain (interface document,
-section 1). The stream budgets count from the
+asynchronous in assertion and is released through a two-flop synchronizer
+of each domain. A fabric reset puts all core logic into reset at once, and a
+core reset does so one ``fabric_clk`` edge after the stream ports have
+stopped (interface document, sections 1 and 6). The stream budgets count from the
 mean clock arrival at the top's port registers: 3.4 ns outside the block on
 the west edge and 3.0 ns on the east edge (specification, section 8.4).
 
@@ -290,26 +291,36 @@ initialization (interface document, section 6). What the ports show is
 listed below.
 
 =========================== ================================= ================================
-Port                        While ``core_rst_n`` is low       While ``fabric_rst_n`` is low
+Port                        After ``core_rst_n`` falls        While ``fabric_rst_n`` is low
 =========================== ================================= ================================
-``rdK_axis_tready``         low at once, until the second     low at once, until the second
+``rdK_axis_tready``         low from the second               low at once, until the second
                             ``fabric_clk`` edge after the     ``fabric_clk`` edge after the
-                            core is released                  core is released
-``wrK_axis_tvalid``         a beat on show is held until      low at once
-                            taken, then nothing until a new
-                            frame's first pixel
-``status_cfg_errors``       0 at once                         0 at once (the core is reset
-                                                              too)
+                            fall (third when the fall lands   core is released
+                            in an edge's setup time), until
+                            the second ``fabric_clk`` edge
+                            after the core is released
+``wrK_axis_tvalid``         the frame's next beats up to      low at once
+                            that edge; a beat on show then
+                            is held until taken, then
+                            nothing until a new frame's
+                            first pixel
+``status_cfg_errors``       0 from the next ``fabric_clk``    0 at once (the core is reset
+                            edge, when the core logic         too)
+                            enters reset
 ``scan_out``                don't care                        don't care
 =========================== ================================= ================================
 
-No read beat is accepted while the core is in reset, and the first beat
-offered once ``tready`` is high again is the first of the new traffic. After
-a core reset a write stream presents only the beat that was on show when the
-reset fell, until it is taken, and then nothing until the first pixel of a
-new frame. Every output changes only on its own clock's edges, except that
-either reset lowers ``tready`` and clears ``status_cfg_errors`` at once, and a
-fabric reset also lowers ``tvalid`` at once.
+Every stream port changes only on ``fabric_clk`` edges, except that a fabric
+reset lowers ``tready`` and ``tvalid`` at once. A core reset reaches the
+ports through a synchronizer, so the read ports may take beats until
+``tready`` falls. Those beats belong to the traffic that the reset aborts
+and are dropped. No read beat is taken while the core logic is in reset,
+and the first beat offered once ``tready`` is high again is the first of the
+new traffic. A ``core_rst_n`` pulse must span at least three rising
+``fabric_clk`` edges (22.6 ns) for a beat offered in the first fabric cycle
+after it to be new traffic. After a shorter pulse, the read DMA must offer
+new traffic only after the third rising ``fabric_clk`` edge after the fall.
+A pulse of any width resets the whole core.
 
 After a reset the decoder waits for a configuration packet on read stream 0
 (``tuser[1]`` on every word, ``tuser[0]`` on the first, ``tlast`` on the

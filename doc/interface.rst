@@ -28,13 +28,14 @@ core_rst_n     in    core domain reset, active low, asynchronous assertion
 fabric_rst_n   in    fabric domain reset, active low, asynchronous assertion
 ============== ===== =========================================================
 
-Either reset port puts all core logic into reset at once. Each domain's
-logic is released through a two-flop synchronizer of its own clock, so it
-leaves reset at the second edge of its own clock after the port rises (the
-core logic after both ports are high). A reset of either domain aborts the
-frame in the core, as section 6 describes. The two
-clocks are asynchronous to each other. In the shift mode both clock ports are
-driven at 25 MHz.
+A fabric reset puts all core logic and the fabric side of every FIFO into
+reset at once. A core reset reaches the fabric side first, through a
+synchronizer of ``fabric_clk``, which stops the stream ports on a
+``fabric_clk`` edge and then puts the core logic into reset (section 6.1).
+Each domain's logic is released through a two-flop synchronizer of its own
+clock. A reset of either domain aborts the frame in the core, as section 6
+describes. The two clocks are asynchronous to each other. In the shift mode
+both clock ports are driven at 25 MHz.
 
 2. Top-level ports
 ==================
@@ -255,17 +256,48 @@ is given below, for the reset asserted and for the cycles after release.
 6.1 Core reset alone
 --------------------
 
-- All core logic is reset at once: engines, arbiter, sequencer, decoder, the
-  core side of every FIFO and ``status_cfg_errors`` (to 0).
-- Every ``rdK_axis_tready`` falls at once with ``core_rst_n`` and stays low,
-  with the fabric side of every FIFO held empty, until the second
-  ``fabric_clk`` edge after the core logic leaves reset. No read beat is
-  accepted while the core is in reset.
-- A write stream that is presenting a beat when the reset falls keeps
-  presenting it, unchanged, until ``tready`` takes it. After that beat, or at
-  once when none was on show, it presents nothing until the first pixel of a
-  new frame. The write DMA therefore sees a truncated frame and no protocol
-  violation.
+The fabric side sees ``core_rst_n`` through a first flop that the port
+clears at once, whatever the width of its pulse, and two more stages of
+``fabric_clk``. The core reset then takes the steps below, counted in rising
+``fabric_clk`` edges after ``core_rst_n`` falls. Every stream port changes
+only on a ``fabric_clk`` edge.
+
+======================= =======================================================
+Edge                    Ports and core logic
+======================= =======================================================
+2nd (3rd when the fall  Every ``rdK_axis_tready`` falls and each write stream
+lands within a flop's   loads no new beat. Beats that a read port takes up to
+setup time of an edge)  this edge belong to the aborted traffic and are
+                        dropped.
+next edge               All core logic enters reset: engines, arbiter,
+                        sequencer, decoder and the core side of every FIFO.
+                        ``status_cfg_errors`` reads 0 from just after this
+                        edge.
+======================= =======================================================
+
+- The fabric side releases the core logic at the fourth ``fabric_clk`` edge
+  after ``core_rst_n`` rises, or later if it has not yet seen the core logic
+  in reset through its synchronizer, so a pulse of any width resets the whole
+  core. The core logic leaves reset at the second ``core_clk`` edge after the
+  fabric side releases it.
+- Every ``rdK_axis_tready`` stays low, with the fabric side of every FIFO
+  held empty, until the second ``fabric_clk`` edge after the core logic
+  leaves reset. No read beat is taken while the core logic is in reset.
+- Up to the edge at which ``tready`` falls, a write stream may go on
+  presenting the next beats of its frame, in order. A beat on show at that
+  edge stays, unchanged, until ``tready`` takes it. After that beat, or at
+  once when none is on show, the stream presents nothing until the first
+  pixel of a new frame. The write DMA therefore sees a truncated frame and
+  no protocol violation.
+- A ``core_rst_n`` pulse that spans at least three rising ``fabric_clk``
+  edges (22.6 ns at 133 MHz) ends after ``tready`` has fallen, so a read beat
+  offered from the first fabric cycle after its rise waits for ``tready`` and
+  is the first beat of the new traffic. A shorter pulse can end while
+  ``tready`` is still high, and the beats taken before ``tready`` falls are
+  dropped. After such a pulse the read DMA must offer new traffic only after
+  the third rising ``fabric_clk`` edge after the fall, when ``tready`` is low
+  whatever the width. A low ``tready`` seen earlier is no sign of the reset,
+  because a full ingress FIFO also holds it low.
 - After release the sequencer initializes the grid (section 7) and the
   decoder drops every stream-0 beat until a packet's first word, while engines
   1 to 3 drop beats until a first pixel. The frame then starts as in section
@@ -278,18 +310,24 @@ is given below, for the reset asserted and for the cycles after release.
   ``rdK_axis_tready`` and ``wrK_axis_tvalid`` are low while ``fabric_rst_n``
   is low and until its synchronized release.
 - The fabric reset port also resets all core logic at once, whatever the
-  width of its pulse, until the second ``core_clk`` edge after both reset
-  ports are high, exactly as a core reset does. ``tready`` stays low until the
-  second ``fabric_clk`` edge after that. A reset of either domain therefore
-  restarts the core from grid initialization.
+  width of its pulse, and ``status_cfg_errors`` reads 0 at once. The fabric
+  side releases the core logic at the third ``fabric_clk`` edge after its own
+  release, and the core logic leaves reset at the second ``core_clk`` edge
+  after that. ``tready`` stays low until the second
+  ``fabric_clk`` edge after the core logic leaves reset. A reset of either
+  domain therefore restarts the core from grid initialization.
 
 6.3 First cycle after a reset
 -----------------------------
 
 A read beat presented in the first fabric cycle in which ``tready`` is high
 again is accepted and is the first beat of the new traffic. Beats presented
-earlier are not accepted. No port accepts a transfer while the logic behind
-it is in reset.
+earlier are not accepted, apart from the beats that a core reset's read
+ports take before ``tready`` falls, which belong to the aborted traffic
+(section 6.1). After a ``core_rst_n`` pulse of at least three
+``fabric_clk`` edges, a beat offered in the first fabric cycle after the
+pulse is therefore the first of the new traffic. No port accepts a transfer
+while the logic behind it is in reset.
 
 7. Frame sequence and shared resources
 ======================================

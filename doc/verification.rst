@@ -822,8 +822,10 @@ is checked against a lower bound, and the error count only up to it. The
 read DMA's wait for ``tready`` low assumes that a low ``tready`` after the
 fall is the reset's stop; a ``tready`` held low by a full ingress FIFO at
 the first edge after the fall would let a DMA offer new beats while the port
-may still take them. The read DMA is idle at every reset of the list, so
-this is not exercised. The port comparison of ``+write_in_reset=send`` is
+may still take them. The interface document, section 6.1, therefore asks
+a DMA to wait for the third fabric edge after the fall instead. The read
+DMA is idle at every reset of the list, where both give the same edge, so
+the difference is not exercised. The port comparison of ``+write_in_reset=send`` is
 taken at one instant; the fabric-edge check covers the rest of the cycle.
 
 4.3 Results
