@@ -39,7 +39,7 @@ cases-check:
 	$(PYTHON) model/make_cases.py --output build/cases
 	diff -r --exclude=floorplan --exclude=flat_timing --exclude=flat_clock --exclude=rc_fit \
 	    --exclude=antenna_strict --exclude=views --exclude=metal_eco --exclude=spares --exclude=rc_signoff \
-	    --exclude=scan_shift tests/cases build/cases
+	    --exclude=scan_shift --exclude=mutants tests/cases build/cases
 	$(PYTHON) model/portolan_model.py $(wildcard tests/cases/*.case) --package rtl/portolan_pkg.sv
 
 bench:
@@ -86,7 +86,7 @@ early:
 # runs at most, so the bench's full run list runs as a step of its own.  The engine's early sign-off is part of
 # engine-ci, so only the top's follows.
 CI_STEPS   ?= tools-check cases-check layer-rc-check floorplan-check-selftest check-antenna-strict-selftest \
-              check-reset-x-rtl function bench \
+              check-reset-x-rtl function bench check-mutant-ports check-mutant-ports-selftest \
               engine-ci floorplan-check-engine scan-selftest-stitch top-early floorplan-check-top-stitch \
               mutants
 CI_SUMMARY := $(CHECKS_DIR)/ci_summary.txt

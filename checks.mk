@@ -1105,3 +1105,29 @@ liberty-share: $(TECH_TCL)
 	       --out $$stem.joined.rpt || exit 1; \
 	   grep -E '^wns' $$stem.joined.rpt | sed "s/^/liberty-share: $$level /"; \
 	 done
+
+# ===========================================================================
+# Mutants hidden at the ports
+# ===========================================================================
+# Sign-off's proof cannot settle a mutant whose effect two asynchronous
+# clocks mask. The bench's whole run list on a copy of the RTL with such a
+# mutant stands in: every run must pass. The self-test's mutant, a core
+# reset request that never reaches the fabric side, must be caught.
+MUTANT_CASES   := tests/cases/mutants
+MUTANT_HIDDEN  := reset_request_stage2
+MUTANT_OUT     := build/mutant_ports
+
+.PHONY: check-mutant-ports check-mutant-ports-selftest
+
+check-mutant-ports:
+	@failed=0; \
+	 for mutant in $(MUTANT_HIDDEN); do \
+	   scripts/mutant_ports.sh $(MUTANT_CASES)/$$mutant.patch $(MUTANT_OUT)/$$mutant all || failed=1; \
+	 done; \
+	 exit $$failed
+
+check-mutant-ports-selftest:
+	@scripts/mutant_ports.sh $(MUTANT_CASES)/reset_request_ignored.patch $(MUTANT_OUT)/selftest reset_core; \
+	 status=$$?; \
+	 if [ $$status -eq 1 ]; then echo "check-mutant-ports-selftest: caught as expected"; \
+	 else echo "check-mutant-ports-selftest: MISS (exit $$status, expected 1)"; exit 1; fi

@@ -1276,129 +1276,51 @@ blurred grid.
 -----------
 
 The sign-off mutant check was run at both levels with
-``signoff run signoff/NAME.toml --only mutants``. Its bars are 26 of 30
-mutants drawn over all modules and 14 of 20 in control logic. The results of
-the last runs on the RTL and cases of this revision are listed below, with
-the wall time of each run on a machine loaded with other work. The top's
-figures come from run ``bm-mut-top`` and the full sign-off run top-full-6,
-the engine's from run ``eb-mut`` with the engine bench of section 4.4 as its
-only bench, which is also what a release counts.
+``signoff run signoff/NAME.toml --only mutants`` and in full sign-off runs.
+Its bars are 26 of 30 mutants drawn over all modules and 14 of 20 in control
+logic. The results of the full runs on the layouts of the core reset's mend
+(runs engine-rst-1 and top-rst-1, on a machine loaded with other work) are
+listed below.
 
 ============== ========== ========== ========== ========== =========
 Level          All        Bar        Control    Bar        Wall time
 ============== ========== ========== ========== ========== =========
-portolan_tmo   26 of 30   met        17 of 20   met        7.4 min
-stripe_engine  25 of 30   missed     20 of 20   met        3.6 min
+portolan_tmo   25 of 30   missed     17 of 20   met        24 min
+stripe_engine  26 of 30   met        20 of 20   met        19 min
 ============== ========== ========== ========== ========== =========
 
-Sign-off's verdict on the engine depends on how busy the machine is.
+Sign-off's verdict on the engine has depended on how busy the machine is.
 Its set-aside analysis, which stops after a fixed time, replaced survivor
-25 (the skid count) in run engine-mut-4, the check alone, and in the full
-run of engine-crc-2, which then passed at 26 of 30. A full run of the same
-draw and bench on a loaded machine left survivor 25 to the proof under a
-fixed 20 s of CPU, which stayed undecided, and missed the bar at 25 of 30,
-as every earlier run had. The item therefore stays on a ``tool:`` row. The four other survivors are 1, 7, 13 and 16.
-No legal input at the engine's ports was found that changes an output
-for any of them: the existing bench already sets off each mutated
-expression (51 to 649 extra reads for survivor 1 a run, 8,192 pixels
-with row bit 7 set for survivor 7, 1,336 to 37,814 writes on a capture
-edge for survivor 13), and 30 more runs with other seeds and stall, gap
-and grid mixes caught none of them.
-
-The full sign-off runs of the release build gave the same counts: 26 of
-30 and 17 of 20 at the top (top-full-7), and 25 of 30 and 20 of 20 at the
-engine with its own bench (engine-full-9).
-
-Before the engine had a bench of its own, the engine's check ran the top's
-bench through ``dut.u_engine0`` with the earlier engine bench as an extra
-bench (engine-full-8). It caught 25 of 30 and 19 of 20, and 22 of 30 by the
-top's bench alone. The engine's draw is the same in both, because the RTL
-did not change.
-
-The survivors of the engine's draw in any of these runs are listed below,
-with the test that now catches each or the reason that none can. The first
-mutant run with the engine bench left mutants 0 and 105 of the draw, which
-the top's bench had caught, and 95 survived every earlier run. The
-numbers are those of ``mutants.csv``.
-
-========================================= ====================================
-Survivor                                  Test that catches it, or why none
-                                          can
-========================================= ====================================
-0: level-1 row bit 8 of the splat row     ``engine_sizes``, seeds 4 and 9. In
-tag stuck at 0                            the 514-line frame the samples of
-                                          level-1 row 256 now span grid
-                                          columns 1 and 2. Every sample of
-                                          that row looks like a new row, goes
-                                          to the grid column of the first
-                                          one and moves the flush groups (217
-                                          and 240 errors).
-105: write decode of curve entry 4        ``engine_config``, seed 6. The ramp
-inverted                                  from black of frame 3 reads curve
-                                          entries 2 to 5 on bin centres,
-                                          while the last entry written holds
-                                          the curve's highest value, which
-                                          the mutant copies into entry 4 (2
-                                          lines differ).
-95: stage-3 term of the flush window      ``engine_hdr``, seed 10. With the
-stuck at 0 (control)                      bank section serving 2% of cycles,
-                                          the flush buffer is still sending
-                                          when a record that starts a run
-                                          stops at the read stage. The mutant
-                                          drops the hold there, the record
-                                          moves its run into the busy buffer,
-                                          and the updates of that group come
-                                          wrong (27 errors). With fewer
-                                          waits the mutant only saves cycles.
-25: skid count without reset              None. The count is read only while
-                                          a frame runs. Until the first frame
-                                          start after a reset, ``running`` is
-                                          low, so ``pix_in_ready`` is low and
-                                          the pipeline enable does not look
-                                          at the count, and every frame start
-                                          clears it.
-7: pixel row bit 7 of the expansion       None. The slice interpolation uses
-stuck at 0                                the row only to see that it
-                                          changed, by comparing two
-                                          consecutive pixel rows, and those
-                                          always differ in bit 0.
-1: read-column limit of the level-1       None. The extra reads fall on pad
-line buffer stuck open                    columns after the last level-1
-                                          column. Reads leave the SRAM
-                                          unchanged, the capture of a real
-                                          column has moved on before a pad
-                                          read lands, and the right clamp
-                                          repeats the last level-1 column
-                                          instead of using the word read.
-16: capture of the level-1 read on a      None. The SRAM output changes only
-stall                                     on a read, because its read enable
-                                          is low on writes, and every read is
-                                          captured in the next cycle, so the
-                                          extra capture loads the word that
-                                          the register already holds.
-13: read enable of a level-0 SRAM high    None. The write-through changes the
-during writes                             SRAM output only at a write, and the
-                                          capture of a read comes in the
-                                          cycle after the read, at the latest
-                                          at the same edge as the next write,
-                                          so it always takes the read word.
-========================================= ====================================
-
-The new tests were seen to fail first on the mutant bench of that first
-run with each mutant selected (``+signoff_mutant=N``), with the
-cases of this revision, and to pass on the unmutated design, before run
-``eb-mut`` repeated them. At 95% grid back-pressure the record never stops
-at the read stage with the buffer busy, and mutant 95 passed, so the run
-uses 98%. A seed of 12 at 98% made the unmutated engine wait more than
-5,000 cycles for its first grid rows, after which fetch answers count as
-progress for the watchdog.
-
-The five remaining survivors are equivalent: no input sequence at the
+25 (the skid count) in run engine-mut-4, the check alone, in the full run
+of engine-crc-2 and in engine-rst-1, which then passed at 26 of 30. A full
+run of the same draw and bench on a loaded machine (engine-prt-1) left
+survivor 25 to the proof under a fixed 20 s of CPU, which stayed
+undecided, and missed the bar at 25 of 30. The four other survivors are
+1, 7, 13 and 16.
+The five survivors are equivalent: no input sequence at the
 engine's ports changes an output, so no test can catch them. Sign-off's
 proof left each of them undecided, and its analysis did not set aside the
-three that change only SRAM reads or their capture. The engine's bar of 26
-is therefore not met with this draw, and the engine's sign-off stays open
-on it (``tb/pending``).
+three that change only SRAM reads or their capture.
+
+The top's draw holds one mutant of the core reset's request synchronizer,
+survivor 24: its last stage (``u_core_reset_request.stage2``) loses its
+reset. After a fabric reset the stage then shows no request for one
+``fabric_clk`` cycle, and ``core_hold_n`` rises for that cycle and falls
+again at the next edge, when the stage takes the request of the stage
+before it. The core logic's reset synchronizer needs two ``core_clk``
+edges with its clear released to leave reset, and a fabric cycle (7.518
+ns) is shorter than two core periods, so the core logic stays in reset
+and every state is as without the mutant from that edge on. No port
+changes. Sign-off's proof left it undecided, so the top misses its bar at
+25 of 30 on a ``tool:`` row. ``make check-mutant-ports`` stands in: the
+bench's whole run list on a copy of the RTL with this mutant
+(``tests/cases/mutants/reset_request_stage2.patch``) passes 40 of 40 runs.
+Its self-test, a request that never reaches the fabric side, fails
+``reset_core``. The mutant stayed hidden in three more runs of
+``reset_fabric`` with ``fabric_clk`` slowed to 15 and 20 ns (a scratch
+copy of the bench), where one fabric cycle holds two core edges; the
+flush then ends at the same edge at which the ingress FIFOs' ready
+register is first loaded, so ``tready`` stays low.
 
 The survivors of the top's draw were each read in the RTL and are listed
 below. The cycle counts come from runs of a copy of the bench built on the
@@ -1407,6 +1329,8 @@ mutated design, with the cases of the previous revision.
 ========================================= ====================================
 Survivor                                  Why no run fails
 ========================================= ====================================
+Request synchronizer's last stage         Equivalent at the rated clocks, as
+never reset (survivor 24)                 above.
 Zero flag of the log conversion stuck at  Equivalent. A zero pixel gives code
 0                                         0 through the table as well.
 Arbiter pointer of pair 1 rotated the     Only the grant order changes, and
