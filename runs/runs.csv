@@ -163,3 +163,7 @@ top-prt-1,2026-12-23 11:10,3c3d72a96d10,portolan_tmo,global_route,all,-0.100,0.0
 top-prt-1,2026-12-23 11:10,3c3d72a96d10,portolan_tmo,detail_route,all,0.000,0.141,0.000,0.000,0.102,,0,1233302.1,
 top-prt-1,2026-12-23 11:10,3c3d72a96d10,portolan_tmo,fill,all,0.000,0.141,0.000,0.000,0.102,,,1233302.1,
 top-prt-1,2026-12-23 11:10,3c3d72a96d10,portolan_tmo,eco,all,0.000,0.141,0.000,0.000,0.102,,,1233302.1,mend of the port defects; the same layout signed at ec94b20
+top-rst-1,2026-12-23 17:30,8a7572c739f7,portolan_tmo,global_route,all,-0.100,-0.001,-0.001,0.000,0.133,4,,1232514.7,
+top-rst-1,2026-12-23 17:30,8a7572c739f7,portolan_tmo,detail_route,all,0.000,0.209,0.000,0.000,0.116,,0,1232514.7,
+top-rst-1,2026-12-23 17:30,8a7572c739f7,portolan_tmo,fill,all,0.000,0.209,0.000,0.000,0.116,,,1232514.7,
+top-rst-1,2026-12-23 17:30,8a7572c739f7,portolan_tmo,eco,all,0.000,0.209,0.000,0.000,0.116,,,1232514.7,"core reset mend; final setup repair at global route; stages before global_route not recorded"

@@ -7,16 +7,16 @@ portolan_tmo,cell_area_um2,1.23328e+06
 portolan_tmo,core_area_um2,1.12731e+07
 portolan_tmo,die_area_um2,1.13423e+07
 portolan_tmo,die_aspect_ratio,4.50008
-portolan_tmo,excepted_endpoints,1146
-portolan_tmo,exceptions,38
-portolan_tmo,hold_slack_ns,0.117022
-portolan_tmo,max_delays_ns,16.213
+portolan_tmo,excepted_endpoints,1130
+portolan_tmo,exceptions,40
+portolan_tmo,hold_slack_ns,0.135229
+portolan_tmo,max_delays_ns,7.518
 portolan_tmo,period_ns,8.695
 portolan_tmo,power_mw,255.384
-portolan_tmo,setup_slack_ns,0.22448
+portolan_tmo,setup_slack_ns,0.267913
 portolan_tmo,synth_cells,50605
-portolan_tmo,timed_endpoints,45086
-portolan_tmo,wire_length_um,5.59389e+06
+portolan_tmo,timed_endpoints,45103
+portolan_tmo,wire_length_um,5.78075e+06
 stripe_engine,bench_cycles,78614
 stripe_engine,bench_pixels_per_clock,0.833
 stripe_engine,bench_window_end_ns,377498
