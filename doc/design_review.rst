@@ -243,14 +243,16 @@ R14  Open. Every judged layer fits within 15% (engine         RC fit check on
      factors 0.943 to 1.099, top 0.891 to 1.130). Against     engine-full-9,
      the project's own extraction 216 of 216 compared         top-full-7;
      endpoints at the engine and 208 of 208 at the top        check-rc-signoff
-     agreed within 4% of the period (worst -0.113 and -0.176  on engine-prt-1,
-     ns), which is not the requirement's measure. Against     top-prt-1
+     agreed within 4% of the period (worst -0.113 and -0.176  on engine-rst-1,
+     ns), which is not the requirement's measure. Against     top-rst-1
      sign-off's own report both levels miss on the layouts
-     of commit ``ec94b20``: 62 of 262 endpoints at the
-     engine and 24 of 229 at the top (run ports-1,
-     section 4).
-R15  Open: 25 of 30 engine mutants caught, bar 26, and 20 of  eb-mut,
-     20 in control logic                                      engine-full-9
+     of runs engine-rst-1 and top-rst-1: 62 of 262
+     endpoints at the engine and 85 of 267 at the top (run
+     record core-reset-1, section 4).
+R15  26 of 30 engine mutants caught, bar 26, and 20 of 20     engine-rst-1
+     in control logic, with survivor 25 set aside by
+     sign-off's analysis; 25 of 30 in earlier runs on a
+     loaded machine (engine-prt-1)
 R16  No marker on the top's merged GDS of top-full-6, whose   stricter
      engines' gates and the top's own are all judged          antenna check
 R17  Frozen fails on base_layers for a test change that       ``make

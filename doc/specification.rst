@@ -73,9 +73,9 @@ against 29,649) and 1.1% above it at the top (50,034 against 49,490). The
 flat counts are those of the flow's synthesis in runs engine-full-8 and
 top-full-6, whose RTL is that of the freeze. The release build's synthesis
 gave 29,649 cells at the engine (run engine-full-9) and 49,485 at the top
-(run top-full-7). The mend of the port defects (commit ``3c3d72a``) leaves
-the engine unchanged and gives the top 50,605 cells (run top-prt-1), the
-decoder's grid-extent product taking most of the increase; the tables
+(run top-full-7). The current RTL gives 29,649 cells at the engine and
+51,103 at the top (run top-rst-1), the decoder's grid-extent product and
+the restructured FIFO flush taking most of the top's increase; the tables
 below are of that RTL.
 Every unit holds exactly the flops that the flat netlist holds under its
 instance name, so the difference lies in logic and buffers. A wrapper

@@ -831,8 +831,8 @@ taken at one instant; the fabric-edge check covers the rest of the cycle.
 4.3 Results
 -----------
 
-The figures below were printed by ``tb/run_bench.sh all`` on commit
-``ec94b20``, whose RTL is that of commit ``3c3d72a``. Every run ended with
+The figures below were printed by ``tb/run_bench.sh all`` on the RTL of
+commit ``91cd42f`` with the bench of commit ``8ef8a04``. Every run ended with
 ``BENCH PASS``. Cycles are core cycles from the release of the power-on reset
 to the last listed line. The throughput figure ``pixels_per_clock`` is the
 number of output pixels of frame 0 over the core cycles between the first
@@ -844,41 +844,48 @@ before the release.
 ======================= ========= ============================================
 Run                     Cycles    Notes
 ======================= ========= ============================================
-workload, seed 1         79,461   3.310 output pixels a core cycle over frame
+workload, seed 1         79,464   3.310 output pixels a core cycle over frame
                                   0 (130,560 pixels in 39,445 cycles)
-flat, seed 2             13,486
-hdr, seed 3               6,300
-same_cell, seed 4        21,115
-reset_core, seed 5       60,492   Write beat presented at the mid-line reset
+flat, seed 2             13,492
+hdr, seed 3               6,303
+same_cell, seed 4        21,116
+reset_core, seed 5       60,506   Write beat presented at the mid-line reset
                                   on stream 0
-reset_fabric, seed 6     22,760   The same at the mid-line fabric reset
-frame_skew, seed 7       29,850   Write beat presented at the first reset on
+reset_fabric, seed 6     22,772   The same at the mid-line fabric reset
+frame_skew, seed 7       29,863   Write beat presented at the first reset on
                                   stream 0
-packet_cut, seed 8        7,460
-scale_change, seed 9     56,733   With the end hold
-bad_packets, seed 10     17,982
+packet_cut, seed 8        7,466
+scale_change, seed 9     56,739   With the end hold
+bad_packets, seed 10     17,983
 packet_cut, seed 11      11,679
 hdr, seed 12             10,919
-reject_frames, seed 21   26,953
-skew_reject, seed 22     15,399   Core reset with frame 1 taken on streams 2
+reject_frames, seed 21   26,955
+skew_reject, seed 22     15,403   Core reset with frame 1 taken on streams 2
                                   and 3 alone
-grid_run, seed 23        43,358   Two rejected frames of 15,872 beats on
+grid_run, seed 23        43,361   Two rejected frames of 15,872 beats on
                                   stream 0
-grid_words, seed 24      42,151
-dropped_packet, seed 25   8,132
-frame_skew, seed 13      29,440
-packet_cut, seed 14       7,519
-packet_cut, seed 15       7,591
-frame_skew, seed 16      29,588
-packet_cut, seed 17       7,416
-frame_skew, seed 26      29,503   Write beat presented at the first reset on
+grid_words, seed 24      42,154
+dropped_packet, seed 25   8,135
+frame_skew, seed 13      29,454
+packet_cut, seed 14       7,528
+packet_cut, seed 15       7,598
+frame_skew, seed 16      29,600
+packet_cut, seed 17       7,421
+frame_skew, seed 26      29,511   Write beat presented at the first reset on
                                   stream 0 and taken during it
-reset_fabric, seed 18    23,070
-reset_fabric, seed 19    22,983
-reset_fabric, seed 20    23,033
+reset_fabric, seed 18    23,081
+reset_fabric, seed 19    22,988
+reset_fabric, seed 20    23,038
+reset_send, seed 27       8,037   Core pulse of 1 ns, ended before ``tready``
+                                  falls
+reset_send, seed 28       8,076   Core pulse of 5 ns across one fabric edge
+reset_send, seed 29       8,019   Core pulse of 40 ns, next frame offered from
+                                  the first edge after it
+reset_send, seed 30       7,921   Core pulse of 15 ns, next frame offered from
+                                  the fall
 ======================= ========= ============================================
 
-The twelve runs of sign-off's list take 338,237 core cycles together, against
+The twelve runs of sign-off's list take 338,302 core cycles together, against
 396,288 for the cases of the previous revision, although the first frame of
 ``reset_core`` alone adds about 37,000. The workload went from three frames
 of 40, 40 and 16 lines to two of 34 lines, ``same_cell`` from 40 lines to
@@ -905,7 +912,7 @@ more than the cases have saved, and a further cut would have to drop a purpose o
 case, such as the workload's second grid row (frames of 34 lines) or the
 514-line frame of ``reset_core`` (about 6 s of the sign-off figure).
 
-In the run above the five runs of the defect cases took 12.7 s and the nine
+In a run on commit ``ec94b20`` the five runs of the defect cases took 12.7 s and the nine
 runs of the reset timing 17.7 s, with a model check running beside them
 (load about 14). On the RTL before commit ``3c3d72a`` each of the five defect
 runs failed: ``reject_frames``, ``grid_run``, ``grid_words`` and
