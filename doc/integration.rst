@@ -363,7 +363,7 @@ Chains      Ports                  Flops each   Registers
                                    2,812        2k+1, ``core_clk``
 8, 9        ``scan_in[9:8]``       4,326        the top's ``core_clk``
                                                 registers
-10, 11      ``scan_in[11:10]``     954          the top's ``fabric_clk``
+10, 11      ``scan_in[11:10]``     956          the top's ``fabric_clk``
                                                 registers
 =========== ====================== ============ ==============================
 
