@@ -158,8 +158,14 @@ slack,exceptions,constrained,parasitics,routing`` and committed. A run of
 the size, slack, exceptions, constrained, parasitics, routing, record and
 mutants checks on the same layout, without ``--record`` and with the new
 pending row, then passed ``record`` 10 of 10 and read the mutant bar as
-open (the same 25 of 30, 17 of 20), so the top's verdict on this layout is
-SIGNOFF OPEN on that row alone.
+open (the same 25 of 30, 17 of 20).
+
+Both levels were then built again from a clean clone of commit
+``5965c10``, in a build folder of its own, and signed off in full normal
+runs there. The final DEF of each level is byte-identical to that of the
+first build. The engine passed (SIGNOFF PASS, 30 checks) and the top read
+SIGNOFF OPEN, with 30 checks passed, ``record`` among them, and the mutant
+bar open on its row, at the same figures.
 
 ======================================= ================ ================
 Figure (sign-off)                       stripe_engine    portolan_tmo
